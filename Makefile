@@ -32,10 +32,14 @@ define restamp
 	touch $(1)
 endef
 
-# Run the checks that CI holds the project to
-.PHONY: ci
-ci: ci-units ci-signoff-merger ci-signoff-lane lane-gate lane-check lane-check-cases lane-early
+# Run the checks that CI holds the project to. The bench runs and the
+# partition's flow go side by side; the flow's openroad takes THREADS cores.
+.PHONY: ci ci-lane-flow
+ci: ci-units
+	$(MAKE) --no-print-directory -j3 ci-signoff-merger ci-signoff-lane ci-lane-flow
 	$(MAKE) --no-print-directory merger-early MERGER_LANE_ODB=$(LANE_BUILD)/5_place.odb
+ci-lane-flow:
+	$(MAKE) --no-print-directory -j1 lane-gate lane-check lane-check-cases lane-early
 
 # Run the units' own tests and the latency probe
 .PHONY: ci-units
@@ -46,12 +50,12 @@ ci-units:
 	python3 tests/top/run.py
 	python3 tests/latency/run.py
 
-# Run the bench and its mutants at each level, each into a folder of its own
+# Run the bench, its coverage and its mutants at each level, each into a folder of its own
 .PHONY: ci-signoff-merger ci-signoff-lane
 ci-signoff-merger:
-	signoff run signoff/chirp_merger.toml --only lock,design,bench,mutants --out build/signoff/ci_merger
+	signoff run signoff/chirp_merger.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_merger
 ci-signoff-lane:
-	signoff run signoff/chirp_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane
+	signoff run signoff/chirp_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane
 
 # Run the Murphi models, outside CI
 .PHONY: model
