@@ -624,6 +624,89 @@ stand along the west edge at a pitch of 77.76 um with 11.34 um channels. The
 bank field runs from x = 324.86 to 498.94 um and y = 21.60 to 114.24 um, west of
 the inner corner as the review asked.
 
+Power
+-----
+
+Both levels run from one supply pair, VDD and VSS. The static drop allowed on
+each rail is 2.5% of the supply. Of that, 2.0% belongs to the top, from the
+bumps down to the partitions' supply pins, and 0.5% to each partition's own
+grid. Each SRAM is taken at 2.0 mW, since the kit's RAM views give no power.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Level
+     - Layers
+     - Pitch
+     - Fed from
+   * - chirp_lane
+     - M1 rails, M5 and M6 straps
+     - 5.4 um on M5 and M6
+     - Its M6 straps, which are its supply pins
+   * - chirp_merger
+     - M1 and M2 rails, M5, M6 and M7 straps, M8 and M9 mesh
+     - 5.4 um on M5 and M6, 10.8 um on M7, 25 um on M8 and M9
+     - Bump points on M9
+
+The top's M7 straps drop onto the partitions' M6 pins through vias placed at
+a 78 nm cut pitch, and the RAMs' M4 pins are joined from the M5 straps that
+cross them. Each rail has a 16 um bump every 50 um on every other M9 strap,
+with the VSS bumps offset by 25 um, and a bump feeds its strap at three points
+6 um apart. The top's flow writes those points, and sign-off takes them as the
+grid's sources. The kit gives M8 and M9 no resistance, so the flow sets their
+resistance to the extraction rules' values before any drop analysis.
+
+Clock trees
+-----------
+
+``clk_core`` enters the top at a pin near the inner corner of the L. Its tree
+has one branch to each partition's ``clk_core`` pin, one to the bank field and
+one to the top's logic in the west leg. Each partition builds its own
+``clk_core`` tree with about 200 ps of insertion, and the top pads its local
+branches to match, so that the registers on both sides of every partition link
+see the same edge. Across the hierarchy, measured flat, insertion must stay
+within 600 ps and skew within 100 ps.
+
+SRAM clock pins hang on branches about 40 ps earlier than the registers
+around them. Every RAM input has a short path from a register and needs about
+50 ps of hold at FF, which the early clock covers without buffers. The write
+paths have the setup slack to pay for it, and each lane's four banks share one
+write-data register.
+
+Each ``rx_clk`` tree stays inside its partition, with at most 350 ps of
+insertion and 80 ps of skew. ``cfg_clk`` has a small tree at the top. Clock
+gates are ICG cells whose test enable is ``scan_en``. They sit on the predictor,
+the slot capture registers, the read staging and the AXI slice. Clock wires are
+estimated on M5, whose resistance per micron is a third of the kit's default
+estimate.
+
+Scan
+----
+
+Every flop except a reset synchronizer's is a scan flop (SDFHx1). Chains are
+stitched by location after placement, inside one level, with at most 300 flops
+each. A chain keeps to one clock domain where it can, and where it must cross
+into another it passes a DLLx1 lockup latch clocked by the domain that it
+leaves. No chain ends on the first stage of a synchronizer. The kit's scan flop
+has only an inverted output, so a chain inverts at every flop, and a tester
+pattern must allow for the parity of the chain's length.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Where
+   * - chirp_lane
+     - 24
+     - ``scan_in[23:0]`` to ``scan_out[23:0]``
+   * - chirp_merger
+     - 116
+     - The partitions' 96 chains on the top's first 96 scan ports, then the top's own 20
+
+In shift mode (``scan_en`` = 1, ``test_mode`` = 1) every clock port carries the
+same 100 MHz tester clock, and the reset synchronizers follow their ports.
+
 Partition port budgets
 ----------------------
 
