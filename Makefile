@@ -215,3 +215,48 @@ merger-gate: | $(MERGER_PLACE)
 .PHONY: merger-early
 merger-early: | $(MERGER_SYNTH)
 	signoff run signoff/chirp_merger.toml --early $(MERGER_BUILD)/1_synth.v
+
+# ==============================================================================
+# Netlist simulations: four-state reset and scan shift
+# ==============================================================================
+
+XSIM_BUILD := build/xsim
+
+# Simulate each level's synthesized netlist in Icarus from an unknown start through
+# its resets, and list the RTL run, which Icarus cannot read. Outside CI: about 3 minutes.
+.PHONY: reset-x-netlist reset-x-netlist-cases
+reset-x-netlist:
+	python3 tests/reset_x/netlist.py
+
+# Show that the reset check fails on a partition netlist with one counter flop's reset removed
+reset-x-netlist-cases:
+	mkdir -p $(XSIM_BUILD)/reset_x_cases
+	python3 tests/cases/reset_x/remove_reset.py $(XSIM_BUILD)/reset_x_cases/no_missing_reset.v
+	if python3 tests/reset_x/netlist.py --levels lane --lane-netlist $(XSIM_BUILD)/reset_x_cases/no_missing_reset.v \
+	  --out $(XSIM_BUILD)/reset_x_cases > $(XSIM_BUILD)/reset_x_cases/no_missing_reset.log; then \
+	  echo "A counter flop without reset passed"; exit 1; fi
+	grep "unknown in" $(XSIM_BUILD)/reset_x_cases/no_missing_reset.log
+	grep -q "^  cnt_missing unknown in" $(XSIM_BUILD)/reset_x_cases/no_missing_reset.log
+	test "$$(grep -c 'unknown in' $(XSIM_BUILD)/reset_x_cases/no_missing_reset.log)" = 1
+	@echo "The reset check failed on the flop without reset, and on that output only"
+
+# Shift a pattern through every chain of both levels' stitched netlists in Verilator.
+# Outside CI: about 8 minutes. Give the final databases once they exist.
+SCAN_LANE_ODB ?= $(LANE_BUILD)/5_place.odb
+SCAN_MERGER_ODB ?= $(MERGER_BUILD)/5_place.odb
+.PHONY: scan-shift scan-shift-cases
+scan-shift:
+	python3 tests/scan_shift/run.py --lane-odb $(SCAN_LANE_ODB) --merger-odb $(SCAN_MERGER_ODB)
+
+# Show that the scan check fails on a partition netlist with one chain cut, on that chain only
+scan-shift-cases:
+	mkdir -p $(XSIM_BUILD)/scan_shift_cases
+	python3 tests/cases/scan_shift/break_chain.py --odb $(SCAN_LANE_ODB) $(XSIM_BUILD)/scan_shift_cases/broken_chain.v
+	if python3 tests/scan_shift/run.py --levels lane --lane-netlist $(XSIM_BUILD)/scan_shift_cases/broken_chain.v \
+	  --out $(XSIM_BUILD)/scan_shift_cases > $(XSIM_BUILD)/scan_shift_cases/broken_chain.log; then \
+	  echo "A broken chain passed"; exit 1; fi
+	grep "FAIL" $(XSIM_BUILD)/scan_shift_cases/broken_chain.log | head -5
+	grep -q "^ *3 .*FAIL trace breaks after 100 flops; scan_out\[3\] repeats scan_in\[3\] at no delay" \
+	  $(XSIM_BUILD)/scan_shift_cases/broken_chain.log
+	test "$$(grep -cE '^ +[0-9]+ +[0-9]+ .*FAIL' $(XSIM_BUILD)/scan_shift_cases/broken_chain.log)" = 1
+	@echo "The scan check failed on the broken chain, in its trace and its shift, and on no other chain"

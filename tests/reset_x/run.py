@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
-BUILD = ROOT / "build" / "bench" / "reset_x"
+BUILD = ROOT / "build" / "xsim" / "reset_x" / "rtl"
 
 
 def design_files(rtl):
