@@ -151,6 +151,14 @@ While a domain is in reset, the ports behind it accept nothing. A link ignores
 ``rx_valid``, the partition link holds ``mrg_ready`` low, the register port
 gives no ``reg_ack``, and the AXI output holds ``m_axis_tvalid`` low.
 
+Every control output is 0 or 1 from the first cycle after its domain's reset.
+That covers the valid, ready and acknowledge signals, ``m_axis_tlast`` and
+``m_axis_tuser`` (both 0 after reset), the flags and the counters. Data that a
+valid or a strobe qualifies is not reset and is unknown until first loaded.
+That is ``m_axis_tdata``, ``mrg_data``, and the partition's frame and
+announcement numbers (``frm_number_out``, ``ann_chirp_out``,
+``ann_frame_out``), which are loaded with their strobes.
+
 .. list-table:: A reset of one domain alone
    :header-rows: 1
 

@@ -67,15 +67,28 @@ module axi_slice (
     end
   end
 
-  // Load the port register from the skid entry first
+  // Load the port data from the skid entry first
   always_ff @(posedge clk) begin
     if (main_open) begin
       if (skid_valid) begin
         m_axis_tdata <= skid_data;
+      end else if (in_take) begin
+        m_axis_tdata <= in_data;
+      end
+    end
+  end
+
+  // Load the port's last and user flags the same way, cleared by reset
+  // so that no flag leaves the block unknown
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      m_axis_tlast <= 1'b0;
+      m_axis_tuser <= '0;
+    end else if (main_open) begin
+      if (skid_valid) begin
         m_axis_tlast <= skid_last;
         m_axis_tuser <= skid_user;
       end else if (in_take) begin
-        m_axis_tdata <= in_data;
         m_axis_tlast <= in_last;
         m_axis_tuser <= in_user;
       end
