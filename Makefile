@@ -260,3 +260,92 @@ scan-shift-cases:
 	  $(XSIM_BUILD)/scan_shift_cases/broken_chain.log
 	test "$$(grep -cE '^ +[0-9]+ +[0-9]+ .*FAIL' $(XSIM_BUILD)/scan_shift_cases/broken_chain.log)" = 1
 	@echo "The scan check failed on the broken chain, in its trace and its shift, and on no other chain"
+
+# ==============================================================================
+# Own measurements: clock trees, hold buffers, SLVT share, flat timing
+# ==============================================================================
+
+# Measure the final netlists, parasitics and databases by default. With
+# MEASURE_FROM=odb the clock report and flat timing take the databases named
+# by MEASURE_LANE_DB and MEASURE_TOP_DB instead, with parasitics estimated
+# from placement, for example after the clock trees:
+#   make clock-report MEASURE_FROM=odb MEASURE_LANE_DB=build/chirp_lane/6_cts.odb \
+#     MEASURE_TOP_DB=build/chirp_merger/6_cts.odb
+MEASURE_BUILD := build/measure
+MEASURE_FROM ?= final
+MEASURE_LANE_DB ?= $(LANE_BUILD)/8_final.odb
+MEASURE_TOP_DB ?= $(MERGER_BUILD)/8_final.odb
+MEASURE_LANE_NETLIST ?= $(LANE_BUILD)/8_final.v
+MEASURE_TOP_NETLIST ?= $(MERGER_BUILD)/8_final.v
+MEASURE_LANE_SPEF ?= $(LANE_BUILD)/8_final.spef
+MEASURE_TOP_SPEF ?= $(MERGER_BUILD)/8_final.spef
+MEASURE_PARTITION_LIBS := SS=$(MERGER_VIEWS)/chirp_lane_slow.lib TT=$(MERGER_VIEWS)/chirp_lane_typical.lib \
+  FF=$(MERGER_VIEWS)/chirp_lane_fast.lib
+
+# Give both levels to the flat scripts, and their parasitics to the hold buffer count
+ifeq ($(MEASURE_FROM),final)
+MEASURE_LEVELS := --lane-netlist $(MEASURE_LANE_NETLIST) --lane-spef $(MEASURE_LANE_SPEF) \
+  --top-netlist $(MEASURE_TOP_NETLIST) --top-spef $(MEASURE_TOP_SPEF)
+MEASURE_LANE_PARASITICS := --spef $(MEASURE_LANE_SPEF)
+MEASURE_TOP_PARASITICS := --spef $(MEASURE_TOP_SPEF)
+else
+MEASURE_LEVELS := --lane-odb $(MEASURE_LANE_DB) --top-odb $(MEASURE_TOP_DB)
+endif
+
+# Clock skew and insertion; MEASURE_LANE_ONLY=1 measures the partition alone
+.PHONY: clock-report hold-buffers slvt-share flat-timing measure-cases
+clock-report:
+	python3 scripts/clock_report.py $(MEASURE_LEVELS) $(if $(MEASURE_LANE_ONLY),--lane-only) \
+	  --reports $(MEASURE_BUILD)/clock_report
+
+# Hold buffers of each level at each corner, both run before either fails
+hold-buffers:
+	status=0; \
+	python3 scripts/hold_buffers.py chirp_lane $(MEASURE_LANE_DB) --limit 8 --vts "$(ASAP7_USE_VT)" \
+	  --sdc $(LANE_FUNC_SDC) --sdc constraints/chirp_lane_shift.sdc $(MEASURE_LANE_PARASITICS) \
+	  --logs $(MEASURE_BUILD)/hold_buffers || status=1; \
+	python3 scripts/hold_buffers.py chirp_merger $(MEASURE_TOP_DB) --limit 10 --vts "$(MERGER_VT)" \
+	  --sdc $(MERGER_FUNC_SDC) --sdc $(MERGER_SHIFT_SDC) $(addprefix --lib ,$(MEASURE_PARTITION_LIBS)) \
+	  $(MEASURE_TOP_PARASITICS) --logs $(MEASURE_BUILD)/hold_buffers || status=1; \
+	exit $$status
+
+# SLVT share of each level's cells
+slvt-share:
+	python3 scripts/slvt_share.py chirp_lane=$(MEASURE_LANE_DB) chirp_merger=$(MEASURE_TOP_DB)
+
+# Setup and hold of the top with its partitions, flat, at each corner and mode
+flat-timing:
+	python3 scripts/flat_timing.py $(MEASURE_LEVELS) --reports $(MEASURE_BUILD)/flat_timing
+
+# Show that each measurement fails on its bad input, on the item meant
+MEASURE_CASES := $(MEASURE_BUILD)/cases
+measure-cases:
+	mkdir -p $(MEASURE_CASES)
+	if python3 scripts/slvt_share.py too_many_slvt=tests/cases/slvt_share/too_many_slvt.def \
+	  > $(MEASURE_CASES)/slvt_share.log; then echo "A 30% SLVT share passed"; exit 1; fi
+	grep "^FAIL" $(MEASURE_CASES)/slvt_share.log
+	grep -q "^FAIL SLVT share too_many_slvt: 30.0% (3 of 10 cells)" $(MEASURE_CASES)/slvt_share.log
+	if python3 scripts/hold_buffers.py too_many_hold_buffers tests/cases/hold_buffers/too_many_hold_buffers.def \
+	  --limit 8 --vts LVT --sdc tests/cases/hold_buffers/too_many_hold_buffers.sdc \
+	  --logs $(MEASURE_CASES)/hold_buffers > $(MEASURE_CASES)/hold_buffers.log; then \
+	  echo "Hold buffers of a fifth of the area passed"; exit 1; fi
+	grep "^FAIL" $(MEASURE_CASES)/hold_buffers.log
+	test "$$(grep -c '^FAIL hold buffers too_many_hold_buffers [A-Z]*: inserted 20.00% (3 cells' \
+	  $(MEASURE_CASES)/hold_buffers.log)" = 3
+	if python3 scripts/clock_report.py --lane-only --partition skewed_rx_tree --vts LVT \
+	  --lane-netlist tests/cases/clock_report/skewed_rx_tree.v --lane-spef tests/cases/clock_report/skewed_rx_tree.spef \
+	  --lane-sdc tests/cases/clock_report/skewed_rx_tree.sdc --reports $(MEASURE_CASES)/clock_report \
+	  > $(MEASURE_CASES)/clock_report.log; then echo "A skewed rx_clk tree passed"; exit 1; fi
+	grep "^FAIL" $(MEASURE_CASES)/clock_report.log
+	test "$$(grep -c '^FAIL rx_clk [A-Z]* skew' $(MEASURE_CASES)/clock_report.log)" = 3
+	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/clock_report.log)" = 3
+	if python3 scripts/flat_timing.py --top top --partition part --vts LVT \
+	  --top-netlist tests/cases/flat_timing/late_capture_top.v --top-spef tests/cases/flat_timing/late_capture_top.spef \
+	  --lane-netlist tests/cases/flat_timing/late_capture_part.v \
+	  --lane-spef tests/cases/flat_timing/late_capture_part.spef \
+	  --mode func=tests/cases/flat_timing/late_capture.sdc --reports $(MEASURE_CASES)/flat_timing \
+	  > $(MEASURE_CASES)/flat_timing.log; then echo "A hold miss across the partition's edge passed"; exit 1; fi
+	grep "^FAIL" $(MEASURE_CASES)/flat_timing.log
+	test "$$(grep -c '^FAIL flat func [A-Z]* hold: .*worst at u_part[0-3]/capture/D' $(MEASURE_CASES)/flat_timing.log)" = 3
+	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/flat_timing.log)" = 3
+	@echo "Each measurement failed on its bad input, on the item meant"
