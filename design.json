@@ -111,7 +111,8 @@
       "+test=review_backpressure +seed=6",
       "+test=review_directed +seed=7",
       "+test=review_silent +seed=8",
-      "+test=review_frames +seed=9"
+      "+test=review_frames +seed=9",
+      "+test=review_deadlines +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

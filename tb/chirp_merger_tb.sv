@@ -238,6 +238,7 @@ module chirp_merger_tb;
   longint frame_lag_ps [MAX_FRAMES][LINKS];
   longint frame_start_offset_ps [MAX_FRAMES][LINKS];
   bit frame_silent [MAX_FRAMES][LINKS];
+  bit frame_start_lost [MAX_FRAMES][LINKS];
   byte sent_status [MAX_FRAMES][LINKS][MAX_CHIRPS];
   byte expect_kind [MAX_FRAMES][LINKS][MAX_CHIRPS];
   bit manual_send [MAX_FRAMES][LINKS][MAX_CHIRPS];
@@ -281,6 +282,7 @@ module chirp_merger_tb;
       frame_lag_ps[id][p] = 0;
       frame_start_offset_ps[id][p] = 0;
       frame_silent[id][p] = 1'b0;
+      frame_start_lost[id][p] = 1'b0;
       for (int c = 0; c < MAX_CHIRPS; c++) begin
         sent_status[id][p][c] = SENT_GOOD;
         expect_kind[id][p][c] = EXPECT_STREAM;
@@ -641,8 +643,10 @@ module chirp_merger_tb;
     for (int p = 0; p < LINKS; p++) begin
       if (frame_silent[frame_id][p]) continue;
       base = frame_start_ps[frame_id] + frame_lag_ps[frame_id][p];
-      queue_packet(p, base - FRAME_START_LEAD_PS + frame_start_offset_ps[frame_id][p], PACKET_FRAME_START,
-                   frame_number[frame_id], frame_id, 0, FAULT_NONE, 0);
+      if (!frame_start_lost[frame_id][p]) begin
+        queue_packet(p, base - FRAME_START_LEAD_PS + frame_start_offset_ps[frame_id][p], PACKET_FRAME_START,
+                     frame_number[frame_id], frame_id, 0, FAULT_NONE, 0);
+      end
       for (int c = 0; c < cpf; c++) begin
         if (manual_send[frame_id][p][c]) continue;
         queue_chirp(p, frame_id, c, base + c * interval_ps + chirp_extra_ps[frame_id][p][c]);
@@ -2245,6 +2249,9 @@ module chirp_merger_tb;
     wait_core_cycles(50);
     configure(12);
     frame_s3 = new_frame(12, SOURCE_FUNCTION);
+
+    // Repeat the last number before the reset, which a core reset forgets, so the frame opens
+    frame_number[frame_s3] = frame_number[frame_s2];
     frame_start_ps[frame_s3] = now_ps() + 1000000;
     relax_frame(frame_s3);
     frame_silent[frame_s3][0] = 1'b1;
@@ -2291,6 +2298,137 @@ module chirp_merger_tb;
     end
     wait_core_cycles(100);
     check_counters("back-to-back frames");
+  endtask
+
+  // Deadlines against the references, lost Frame Starts and a timeout written mid-frame
+  task automatic run_review_deadlines();
+    int frame_drift;
+    int frame_lost [2];
+    int frame_late;
+    int frame_write;
+    int frame_jump;
+    longint last_line_ps;
+    longint start;
+    start_up(6, 40.0);
+
+    // Send chirps 2,400 cycles apart against the configured 2,250, with links 0 and 3
+    // lagging by 1,000 cycles. Each deadline follows the latest Line Start, so the on-time
+    // links' chirps are all taken. The lagging links' packets end after their chirps'
+    // deadlines, 2,500 cycles after the on-time Line Starts, so lanes 0 and 3 rebuild all.
+    $display("[%t] review_deadlines: chirps 2,400 cycles apart, links 0 and 3 lagging by 1,000 cycles",
+             $realtime);
+    frame_drift = new_frame(6, SOURCE_FUNCTION);
+    frame_start_ps[frame_drift] = now_ps() + 1000000;
+    frame_interval[frame_drift] = 2400;
+    for (int c = 0; c < 6; c++) begin
+      expect_kind[frame_drift][0][c] = EXPECT_REBUILD;
+      expect_kind[frame_drift][3][c] = EXPECT_REBUILD;
+    end
+    frame_lag_ps[frame_drift][0] = 1000 * core_period_ps();
+    frame_lag_ps[frame_drift][3] = 1000 * core_period_ps();
+    queue_frame(frame_drift);
+
+    // Drop the Frame Starts of the next two frames on link 0, which lags by 400 cycles.
+    // Its Line Starts then name a frame that is neither open nor pending, so lane 0 drops
+    // every chirp of both frames, including chirp 0 of the second while that frame is
+    // still pending behind the rebuild of the first one's last chirps.
+    start = frame_start_ps[frame_drift] + frame_length_ps(frame_drift) + 500 * core_period_ps();
+    for (int k = 0; k < 2; k++) begin
+      frame_lost[k] = new_frame(4, SOURCE_FUNCTION);
+      frame_start_ps[frame_lost[k]] = start;
+      frame_start_lost[frame_lost[k]][0] = 1'b1;
+      frame_lag_ps[frame_lost[k]][0] = 400 * core_period_ps();
+      for (int c = 0; c < 4; c++) expect_kind[frame_lost[k]][0][c] = EXPECT_REBUILD;
+      start = start + frame_length_ps(frame_lost[k]);
+      queue_frame(frame_lost[k]);
+    end
+
+    // Delay the next frame's chirp 1 by 830 cycles on every link, so that it is rebuilt.
+    // Lane 0 still owes the last chirps of the frame before and holds this frame pending
+    // when its chirp 1 enters the window, so that deadline comes from the pending reference.
+    frame_late = new_frame(4, SOURCE_FUNCTION);
+    frame_start_ps[frame_late] = start;
+    for (int p = 0; p < LINKS; p++) begin
+      chirp_extra_ps[frame_late][p][1] = 830 * core_period_ps();
+      expect_kind[frame_late][p][1] = EXPECT_REBUILD;
+    end
+    queue_frame(frame_late);
+
+    // Shorten the frames that follow
+    wait_until_ps(chirp_time_ps(frame_drift, 0, 2));
+    register_write(ADDRESS_CHIRPS, 32'd4);
+    wait_frame_done(frame_drift, frame_end_ps(frame_drift) - now_ps() + 20000000);
+    $display("[%t] review_deadlines: link 0 without the Frame Starts of two frames", $realtime);
+    for (int k = 0; k < 2; k++) begin
+      wait_frame_done(frame_lost[k], frame_end_ps(frame_lost[k]) - now_ps() + 20000000);
+    end
+    $display("[%t] review_deadlines: chirp 1 late on every link after a pending frame", $realtime);
+    wait_frame_done(frame_late, frame_end_ps(frame_late) - now_ps() + 20000000);
+    wait_core_cycles(100);
+    check_counters("lagging links, lost Frame Starts and a late chirp");
+
+    // Stop the readout in chirp 0, so that chirps 4 to 6 wait in the window with chirp 6
+    // at its far end. Write TIMEOUT_CYCLES to 600 while chirp 6's packets arrive and back
+    // after them. Chirp 6's deadline was given at its Line Start and is kept, so chirp 6
+    // is still taken on every lane.
+    $display("[%t] review_deadlines: TIMEOUT_CYCLES written while the window waits", $realtime);
+    register_write(ADDRESS_CHIRPS, 32'd7);
+    frame_write = new_frame(7, SOURCE_FUNCTION);
+    frame_start_ps[frame_write] = now_ps() + 1000000;
+    queue_frame(frame_write);
+    while (!(out_started && out_frame == frame_write && out_index == 0 && out_beat >= 100)) begin
+      @(posedge clk_core);
+    end
+    ready_mode = READY_LOW;
+
+    // Find the last link's Line Start of chirp 6
+    last_line_ps = 0;
+    for (int p = 0; p < LINKS; p++) begin
+      if (chirp_time_ps(frame_write, p, 6) > last_line_ps) last_line_ps = chirp_time_ps(frame_write, p, 6);
+    end
+    wait_until_ps(last_line_ps + 300 * core_period_ps());
+    register_write(ADDRESS_TIMEOUT, 32'd600);
+    register_expect(ADDRESS_TIMEOUT, 32'd600, "timeout written mid-frame");
+    wait_until_ps(last_line_ps + 2000 * core_period_ps());
+    register_write(ADDRESS_TIMEOUT, 32'd2500);
+    ready_mode = READY_HIGH;
+    wait_frame_done(frame_write, frame_end_ps(frame_write) - now_ps() + 20000000);
+    wait_core_cycles(100);
+    check_counters("timeout written mid-frame");
+
+    // Let link 1 lead by 400 cycles, send chirps 0 to 2 and then announce chirp 33 of a
+    // 40-chirp frame. That Line Start is the latest reference, 31 to 29 chirps ahead of
+    // chirps 2 to 4 in the other lanes' windows, so their deadlines have passed and they
+    // are rebuilt. Chirp 5 enters the window about when the next reference arrives and
+    // may go either way. A core reset ends the frame once chirp 5 has left.
+    $display("[%t] review_deadlines: link 1 announces chirp 33 during chirp 2", $realtime);
+    register_write(ADDRESS_CHIRPS, 32'd40);
+    frame_jump = new_frame(40, SOURCE_FUNCTION);
+    frame_start_ps[frame_jump] = now_ps() + 1000000;
+    for (int p = 0; p < LINKS; p++) begin
+      if (p != 1) frame_lag_ps[frame_jump][p] = 400 * core_period_ps();
+    end
+    for (int c = 3; c < 40; c++) begin
+      manual_send[frame_jump][1][c] = 1'b1;
+      set_status(frame_jump, 1, c, SENT_NOTHING);
+    end
+    for (int p = 0; p < LINKS; p++) begin
+      if (p == 1) continue;
+      for (int c = 2; c <= 4; c++) expect_kind[frame_jump][p][c] = EXPECT_REBUILD;
+      expect_kind[frame_jump][p][5] = EXPECT_EITHER;
+    end
+    queue_frame(frame_jump);
+
+    // Put the Line Start of chirp 33 ahead of link 1's Frame End
+    link_queue[1].insert(link_queue[1].size() - 1,
+                         '{start_ps: chirp_time_ps(frame_jump, 1, 2) + 1900 * core_period_ps(),
+                           kind: 8'(PACKET_LINE_START), field: 16'd33, frame_id: 8'(frame_jump),
+                           chirp: 8'd0, fault: 8'(FAULT_NONE), fault_arg: 16'd0});
+    wait_chirp_out(frame_jump, 5, 30000000);
+    $display("[%t] review_deadlines: chirps 0 to 5 checked, a core reset ends the frame", $realtime);
+    flush_links();
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
   endtask
 
   // Start and finish
@@ -2401,6 +2539,10 @@ module chirp_merger_tb;
       "review_frames": begin
         watchdog_ns = 200000.0;
         run_review_frames();
+      end
+      "review_deadlines": begin
+        watchdog_ns = 150000.0;
+        run_review_deadlines();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
