@@ -115,6 +115,36 @@ LANE_SCAN := $(LANE_STAMPS)/scan.$(lane_scan_key)
 LANE_GLOBAL_PLACE := $(LANE_STAMPS)/global_place.$(lane_global_place_key)
 LANE_PLACE := $(LANE_STAMPS)/place.$(lane_place_key)
 
+# Key the stages after placement alike
+LANE_SHIFT_SDC := constraints/chirp_lane_shift.sdc
+lane_cts_tree_key := $(call key,$(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_FLOW)/cts.tcl \
+  flow/common/clock_tree.tcl flow/common/hold_buffers.tcl flow/common/port_buffers.tcl \
+  flow/common/report.tcl flow/common/connect_supplies.tcl,$(lane_place_key))
+LANE_CTS_TREE := $(LANE_STAMPS)/cts_tree.$(lane_cts_tree_key)
+lane_cts_key := $(call key,$(LANE_COMMON) $(LANE_SHIFT_SDC) $(LANE_FLOW)/cts_shift.tcl \
+  flow/common/hold_buffers.tcl flow/common/report.tcl flow/common/connect_supplies.tcl,$(lane_cts_tree_key))
+LANE_CTS := $(LANE_STAMPS)/cts.$(lane_cts_key)
+lane_global_route_key := $(call key,$(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_FLOW)/global_route.tcl \
+  flow/common/clock_tree.tcl flow/common/hold_buffers.tcl flow/common/report.tcl \
+  flow/common/connect_supplies.tcl,$(lane_cts_key))
+LANE_GLOBAL_ROUTE := $(LANE_STAMPS)/global_route.$(lane_global_route_key)
+lane_detail_route_key := $(call key,$(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_FLOW)/detail_route.tcl \
+  flow/common/connect_supplies.tcl,$(lane_global_route_key))
+LANE_DETAIL_ROUTE := $(LANE_STAMPS)/detail_route.$(lane_detail_route_key)
+lane_eco_extract_key := $(call key,$(LANE_FLOW)/eco_extract.tcl,$(lane_detail_route_key))
+LANE_ECO_EXTRACT := $(LANE_STAMPS)/eco_extract.$(lane_eco_extract_key)
+lane_eco_key := $(call key,$(LANE_COMMON) $(LANE_SHIFT_SDC) $(LANE_FLOW)/eco.tcl flow/common/eco.tcl \
+  flow/common/hold_buffers.tcl flow/common/report.tcl flow/common/connect_supplies.tcl,$(lane_eco_extract_key))
+LANE_ECO := $(LANE_STAMPS)/eco.$(lane_eco_key)
+lane_final_key := $(call key,$(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_FLOW)/final.tcl \
+  flow/common/clock_tree.tcl flow/common/hold_buffers.tcl flow/common/report.tcl \
+  flow/common/physical_cells.tcl flow/common/port_nets.tcl flow/common/connect_supplies.tcl,$(lane_eco_key))
+LANE_FINAL := $(LANE_STAMPS)/final.$(lane_final_key)
+lane_gds_key := $(call key,flow/common/check_gds.py,$(lane_final_key))
+LANE_GDS := $(LANE_STAMPS)/gds.$(lane_gds_key)
+lane_views_key := $(call key,$(LANE_FUNC_SDC) flow/common/write_views.tcl flow/common/clock_tree.tcl,$(lane_final_key))
+LANE_VIEWS := $(LANE_STAMPS)/views.$(lane_views_key)
+
 .PHONY: lane lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-check lane-image lane-check-cases
 lane: lane-place lane-check lane-image
 lane-synth: $(LANE_SYNTH)
@@ -157,6 +187,120 @@ $(LANE_GLOBAL_PLACE): | $(LANE_SCAN)
 $(LANE_PLACE): | $(LANE_GLOBAL_PLACE)
 	$(call run_stage,$(LANE_FLOW)/place.tcl,$(LANE_BUILD)/5_1_global_place.odb,$(LANE_BUILD)/5_place.odb,LANE)
 	$(call restamp,$@)
+
+# Buffer bare inputs, build the clock trees, hang the RAMs on early
+# branches, repair setup and hold
+.PHONY: lane-cts
+lane-cts: $(LANE_CTS)
+$(LANE_CTS_TREE): | $(LANE_PLACE)
+	$(call run_stage,$(LANE_FLOW)/cts.tcl,$(LANE_BUILD)/5_place.odb,$(LANE_BUILD)/6_1_cts.odb,LANE)
+	$(call restamp,$@)
+
+# Repair hold in scan shift, with the shift constraints in place of the functional ones
+LANE_SHIFT_ENV := $(LANE_ENV) FUNC_SDC=$(LANE_SHIFT_SDC)
+LANE_SHIFT_BUILD := $(LANE_BUILD)
+$(LANE_CTS): | $(LANE_CTS_TREE)
+	$(call run_stage,$(LANE_FLOW)/cts_shift.tcl,$(LANE_BUILD)/6_1_cts.odb,$(LANE_BUILD)/6_cts.odb,LANE_SHIFT)
+	$(call restamp,$@)
+
+# Route globally and repair on the routed estimates; judge this before detailed routing
+.PHONY: lane-global-route lane-route
+lane-global-route: $(LANE_GLOBAL_ROUTE)
+$(LANE_GLOBAL_ROUTE): | $(LANE_CTS)
+	$(call run_stage,$(LANE_FLOW)/global_route.tcl,$(LANE_BUILD)/6_cts.odb,$(LANE_BUILD)/7_1_global_route.odb,LANE)
+	$(call restamp,$@)
+
+# Fill the rows and route in detail
+lane-route: $(LANE_DETAIL_ROUTE)
+$(LANE_DETAIL_ROUTE): | $(LANE_GLOBAL_ROUTE)
+	$(call run_stage,$(LANE_FLOW)/detail_route.tcl,$(LANE_BUILD)/7_1_global_route.odb,$(LANE_BUILD)/7_route.odb,LANE)
+	$(call restamp,$@)
+
+# Repair shift-mode hold and removal on the routed database: extract it,
+# then edit and reroute what changed
+.PHONY: lane-eco
+lane-eco: $(LANE_ECO)
+$(LANE_ECO_EXTRACT): | $(LANE_DETAIL_ROUTE)
+	$(call run_stage,$(LANE_FLOW)/eco_extract.tcl,$(LANE_BUILD)/7_route.odb,$(LANE_BUILD)/7_3_extract.spef,LANE)
+	$(call restamp,$@)
+LANE_ECO_ENV := $(LANE_SHIFT_ENV) ECO_SPEF=$(LANE_BUILD)/7_3_extract.spef
+LANE_ECO_BUILD := $(LANE_BUILD)
+$(LANE_ECO): | $(LANE_ECO_EXTRACT)
+	$(call run_stage,$(LANE_FLOW)/eco.tcl,$(LANE_BUILD)/7_route.odb,$(LANE_BUILD)/7_4_eco.odb,LANE_ECO)
+	$(call restamp,$@)
+
+# Write the final database, DEF, netlist and extracted parasitics
+.PHONY: lane-final lane-gds lane-views lane-complete lane-signoff
+lane-final: $(LANE_FINAL)
+$(LANE_FINAL): | $(LANE_ECO)
+	$(call run_stage,$(LANE_FLOW)/final.tcl,$(LANE_BUILD)/7_4_eco.odb,$(LANE_BUILD)/8_final.odb,LANE)
+	$(call restamp,$@)
+
+# Stream the GDS through KLayout with the platform's layer map, then hold
+# its vias to the DEF's. The run-time .lyt names its LEFs from the DEF's
+# folder, or the GDS loses its vias. The kit ships no layout for
+# fakeram_256x64, which stays an empty cell.
+LANE_GDS_DIR := $(LANE_BUILD)/gds
+LANE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(FAKERAM_LEF)
+LANE_CELL_GDS := $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LANE_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# Write a .lyt (1: output, 2: folder its LEF paths count from) and stream
+# the final DEF through it (3: GDS, 4: log)
+define lane_stream
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_TECH) \
+	  --output $(1) --lef-files $(LANE_LEFS) --reference-dir $(2)
+	env GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=chirp_lane \
+	  -rd in_def=$(LANE_BUILD)/8_final.def -rd in_files="$(LANE_CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$(3) -rd tech_file=$(1) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(4)
+endef
+LANE_CHECK_GDS := $(PYTHON_EXE) flow/common/check_gds.py --def $(LANE_BUILD)/8_final.def \
+  --tech $(LANE_TECH) --lef $(LANE_LEFS) --gds
+
+lane-gds: $(LANE_GDS)
+$(LANE_GDS): | $(LANE_FINAL)
+	mkdir -p $(LANE_GDS_DIR)
+	$(call lane_stream,$(LANE_GDS_DIR)/klayout.lyt,$(LANE_BUILD),$(LANE_BUILD)/8_final.gds,$(LANE_BUILD)/logs/8_gds.log)
+	$(LANE_CHECK_GDS) $(LANE_BUILD)/8_final.gds | tee $(LANE_BUILD)/logs/8_gds_check.log
+	$(call restamp,$@)
+
+# Show that the GDS check fails on a GDS streamed through a .lyt whose LEF
+# paths count from the project's root, the trap that loses the vias
+LANE_GDS_CASES := $(LANE_GDS_DIR)/cases
+.PHONY: lane-gds-cases
+lane-gds-cases: | $(LANE_FINAL)
+	mkdir -p $(LANE_GDS_CASES)
+	$(call lane_stream,$(LANE_GDS_CASES)/lef_from_root.lyt,.,$(LANE_GDS_CASES)/lef_from_root.gds,$(LANE_GDS_CASES)/lef_from_root.log)
+	if $(LANE_CHECK_GDS) $(LANE_GDS_CASES)/lef_from_root.gds > $(LANE_GDS_CASES)/lef_from_root_check.log; then \
+	  echo "A GDS with LEF paths from the root passed"; exit 1; fi
+	grep "^FAIL V2" $(LANE_GDS_CASES)/lef_from_root_check.log
+	@echo "The GDS check failed on the GDS that lost its vias"
+
+# Write the hand-off views, each corner in a session of its own, from the
+# functional constraints without set_driving_cell
+LANE_VIEW_DIR := $(LANE_BUILD)/views
+lane-views: $(LANE_VIEWS)
+$(LANE_VIEWS): | $(LANE_FINAL)
+	mkdir -p $(LANE_VIEW_DIR)
+	grep -v '^ *set_driving_cell' $(LANE_FUNC_SDC) > $(LANE_VIEW_DIR)/chirp_lane_views.sdc
+	for corner in slow typical fast; do \
+	  env $(LANE_ENV) VIEW_CORNER=$$corner VIEW_ODB=$(LANE_BUILD)/8_final.odb VIEW_SPEF=$(LANE_BUILD)/8_final.spef \
+	    VIEW_SDC=$(LANE_VIEW_DIR)/chirp_lane_views.sdc VIEW_DIR=$(LANE_VIEW_DIR) VIEW_REPORTS=$(LANE_BUILD)/reports \
+	    WRITE_LEF=$$([ $$corner = typical ] && echo 1 || echo 0) \
+	    $(OPENROAD) flow/common/write_views.tcl 2>&1 | tee $(LANE_BUILD)/logs/views_$$corner.log; \
+	  cp $(LANE_BUILD)/8_final.spef $(LANE_VIEW_DIR)/chirp_lane_$$corner.spef; \
+	done
+	cp $(LANE_BUILD)/8_final.v $(LANE_VIEW_DIR)/chirp_lane.v
+	$(call restamp,$@)
+
+# Take the partition to its GDS and views
+lane-complete: lane-gds lane-views lane-gds-cases
+
+# Run the whole sign-off on the partition
+lane-signoff: lane-complete
+	signoff run signoff/chirp_lane.toml --out build/signoff/lane_full
 
 # Fail on an unconstrained endpoint, an unmatched constraint, an illegal macro or a floating supply.
 # The timer prints some findings outside the log that the gate reads, so its whole output is searched too.
@@ -211,10 +355,22 @@ merger-gate: | $(MERGER_PLACE)
 	grep -q "^gate: PASS" $(MERGER_BUILD)/logs/gate.log
 	! grep -E "$(GATE_FAILURES)" $(MERGER_BUILD)/logs/gate.log
 
-# Hold the top's constraints to its limits on its synthesized netlist
+# Hold the top's constraints to its limits on its synthesized netlist, with
+# the partition's views that the top's flow used
 .PHONY: merger-early
 merger-early: | $(MERGER_SYNTH)
-	signoff run signoff/chirp_merger.toml --early $(MERGER_BUILD)/1_synth.v
+	signoff run signoff/chirp_merger.toml --early $(MERGER_BUILD)/1_synth.v -D lane_views=$(MERGER_VIEWS)
+
+# Copy the bumps' feed points from the power grid's list into the top's
+# sign-off configuration
+.PHONY: merger-sources
+merger-sources: | $(MERGER_PDN)
+	python3 $(MERGER_FLOW)/power_sources.py $(MERGER_BUILD)/bumps.toml signoff/chirp_merger.toml
+
+# Run the whole sign-off on the top, from its GDS and the partition's hand-off views
+.PHONY: merger-signoff
+merger-signoff: merger-complete
+	signoff run signoff/chirp_merger.toml --out build/signoff/top_full
 
 # ==============================================================================
 # Netlist simulations: four-state reset and scan shift

@@ -2,6 +2,11 @@
 include = "signoff/chirp_lane.limits.toml"
 design = "designs/chirp_lane.json"
 
+[files]
+synth = "build/chirp_lane/1_synth.v"
+odb = "build/chirp_lane/8_final.odb"
+gds = "build/chirp_lane/8_final.gds"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
@@ -52,12 +57,19 @@ from = ["rst_rx_n", "rst_core_n"]
 reason = "the link and core resets, each released through a two-flop synchronizer in both domains that it reaches"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_rx_fifo.memory_kind", "u_rx_fifo.memory_data"]
-reason = "rx_fifo entries, read on clk_core only behind the synchronized write pointer"
-
-[[crossing]]
 scheme = "other"
 to = ["scan_out"]
 from = ["u_rx_fifo.memory_data", "u_csi_rx.header_number[8]", "u_csi_rx.link_data", "u_rx_fifo.g_read_sync[0].u_sync.second_stage"]
 reason = "scan outputs carry data only in shift mode, where every clock is the one tester clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.memory_kind", "u_rx_fifo.memory_data"]
+reason = "rx_fifo entries, read on clk_core only behind the synchronized write pointer"
+
+# Scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan stage swaps the flops for scan flops, stitches the chains from scan_in to scan_out and joins the clock gates' test enables to scan_en; scan_out is tied low in the RTL"

@@ -1,0 +1,64 @@
+# Lane partition hold ECO on the routed database
+
+# Shift mode, timed on the extracted routing, misses hold and removal by a
+# few ps where the tree stage's estimates did not: the Gray pointers and
+# FIFO entries into the core domain, the scan inputs, and the core reset
+# into its synchronizers. This stage reads the shift constraints, repairs
+# those, and reroutes only the nets that changed.
+
+set ::clock_tree_built 1
+source $::env(PROJECT_ROOT)/flow/common/stage.tcl
+source $::env(PROJECT_ROOT)/flow/common/report.tcl
+source $::env(PROJECT_ROOT)/flow/common/hold_buffers.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
+set report_dir $::env(LEVEL_BUILD)/reports
+
+# Shift the chains, as sign-off's shift mode does, on the extracted routing
+set_case_analysis 1 [get_ports scan_en]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_stage 7_4_eco_before $report_dir
+
+# Free the rows and start an incremental global route
+remove_fillers
+global_route -start_incremental
+set before [instance_masters]
+
+# Repair hold and removal. Sign-off's extraction read these paths 8 to
+# 16 ps worse than this session, hence the margins.
+set hold_margin 15
+set removal_margin 25
+repair_timing -hold -hold_margin $hold_margin
+repair_removal BUFx2_ASAP7_75t_L $removal_margin 4
+
+# Legalize the new cells only, and route what changed
+set locked [lock_cells $before]
+detailed_placement
+unlock_cells $locked
+check_placement -verbose
+puts "Unrouted [unroute_changed_nets $before] changed nets"
+global_route -end_incremental -congestion_report_file $report_dir/7_4_eco_congestion.rpt
+detailed_route -output_drc $report_dir/7_4_eco_drc.rpt -verbose 1
+
+# Fill the rows again and join the supplies
+set fill_cells {}
+foreach vt $::env(ASAP7_USE_VT) {
+  set tag [string map {VT ""} $vt]
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+source $::env(PROJECT_ROOT)/flow/common/connect_supplies.tcl
+
+# Report and save
+set drc_count 0
+if {[file exists $report_dir/7_4_eco_drc.rpt]} {
+  set drc_count [llength [regexp -all -inline -line {^violation type} [read [open $report_dir/7_4_eco_drc.rpt]]]]
+}
+puts "7_4_eco: $drc_count routing violations"
+report_hold_buffers 7_4_eco $report_dir/7_4_eco.hold_buffers.txt
+write_db $::env(STAGE_OUTPUT)
