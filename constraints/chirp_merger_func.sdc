@@ -99,6 +99,16 @@ set reset_pins [concat [get_cells {u_core_reset* u_cfg_reset*}] \
 set_max_delay 888.889 -ignore_clock_latency -from $reset_ports -to $reset_pins
 set_false_path -hold -from $reset_ports -to $reset_pins
 
+# The partitions' views check the release at their reset pins against
+# clk_core, and the timer counts such a check as unconstrained unless the
+# reset arrives on a clock. These delays give that arrival only, from the
+# clock's edge at the port rather than the registers' mean arrival, which
+# would take the bound's time. The resets stay asynchronous, and the bound
+# above takes the place of the check.
+set lane_reset_ports [get_ports {rst_core_n rst_rx_n*}]
+set_input_delay -clock clk_core -max 50 $lane_reset_ports
+set_input_delay -clock clk_core -min 20 $lane_reset_ports
+
 # Register port request: a level from the cfg side into the core side's
 # two-flop synchronizer, bounded to one core period. The first stage
 # resolves its timing, so no hold check applies.

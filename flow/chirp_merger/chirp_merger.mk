@@ -1,4 +1,4 @@
-# Chirp merger top (chirp_merger), synthesis to placement
+# Chirp merger top (chirp_merger), synthesis to GDS
 
 # Included from the top Makefile, after flow/common/settings.mk and rtl.mk,
 # whose key, run_stage and restamp it uses.
@@ -22,11 +22,22 @@ MERGER_SYNTH_RTL := $(CHIRP_PKG) $(MERGER_RTL) $(patsubst %,$(PROJECT_ROOT)/rtl/
 # The partition's ports are declared in its top module, with the package's widths
 MERGER_LANE_PORTS_RTL := $(CHIRP_PKG) $(PROJECT_ROOT)/rtl/chirp_lane.sv
 
-# Partition views: budget views from its ports, or, when MERGER_LANE_ODB
-# names the placed partition's database, views written from it
+# Partition views: the routed partition's hand-off views once all of them
+# exist, else views written from the placed partition's database when
+# MERGER_LANE_ODB names it, else budget views from its ports
 MERGER_LANE_ODB ?=
 MERGER_LANE_SDC := constraints/chirp_lane_func.sdc
 MERGER_VIEWS := $(MERGER_BUILD)/lane
+MERGER_LANE_HANDOFF := $(LANE_BUILD)/views
+MERGER_LANE_ROUTED := $(addprefix $(MERGER_LANE_HANDOFF)/chirp_lane,.lef _slow.lib _typical.lib _fast.lib)
+MERGER_LANE_GDS := $(LANE_BUILD)/8_final.gds
+ifeq ($(wildcard $(MERGER_LANE_ROUTED)),$(MERGER_LANE_ROUTED))
+MERGER_VIEWS_FROM := routed
+else ifneq ($(MERGER_LANE_ODB),)
+MERGER_VIEWS_FROM := placed
+else
+MERGER_VIEWS_FROM := budget
+endif
 
 # Elaborate only the partition's ports for its port list, its modules black boxes
 MERGER_LANE_MODULES := $(filter-out chirp_lane,$(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(LANE_RTL)))
@@ -45,17 +56,22 @@ MERGER_ENV := PROJECT_ROOT=$(PROJECT_ROOT) THREADS=$(THREADS) \
   LEVEL_FLOW=$(MERGER_FLOW) LEVEL_BUILD=$(MERGER_BUILD) \
   FUNC_SDC=$(MERGER_FUNC_SDC) SHIFT_SDC=$(MERGER_SHIFT_SDC)
 
-# Key each stage by its inputs and the key of the stage before it
-ifeq ($(MERGER_LANE_ODB),)
-merger_views_key := $(call key,$(MERGER_LANE_PORTS_RTL) $(MERGER_FLOW)/lane_budget_views.py)
-else
+# Key each stage by its inputs and the key of the stage before it. The
+# openroad stages are keyed by the settings that reach them, the thread
+# count aside, rather than by the make files, so that a new target leaves
+# the stages before it standing.
+ifeq ($(MERGER_VIEWS_FROM),routed)
+merger_views_key := $(call key,$(MERGER_LANE_ROUTED))
+else ifeq ($(MERGER_VIEWS_FROM),placed)
 merger_views_key := $(call key,$(MERGER_LANE_ODB) $(MERGER_LANE_SDC) $(MERGER_FLOW)/lane_views.tcl)
+else
+merger_views_key := $(call key,$(MERGER_LANE_PORTS_RTL) $(MERGER_FLOW)/lane_budget_views.py)
 endif
-MERGER_COMMON := Makefile $(MERGER_FLOW)/chirp_merger.mk flow/common/settings.mk \
-  flow/common/stage.tcl $(MERGER_FLOW)/top_stage.tcl $(MERGER_FLOW)/layout.tcl
+merger_settings := $(shell echo '$(filter-out PROJECT_ROOT=% THREADS=%,$(MERGER_ENV))' | sha1sum | cut -c1-12)
+MERGER_COMMON := flow/common/settings.mk flow/common/stage.tcl $(MERGER_FLOW)/top_stage.tcl $(MERGER_FLOW)/layout.tcl
 merger_synth_key := $(call key,$(MERGER_SYNTH_RTL) flow/common/settings.mk $(MERGER_FUNC_SDC) \
   $(MERGER_FLOW)/config.mk $(MERGER_FLOW)/synth.tcl flow/common/count_cells.tcl,$(merger_views_key))
-merger_floorplan_key := $(call key,$(MERGER_COMMON) $(MERGER_FLOW)/floorplan.tcl,$(merger_synth_key))
+merger_floorplan_key := $(call key,$(MERGER_COMMON) $(MERGER_FLOW)/floorplan.tcl,$(merger_synth_key) $(merger_settings))
 merger_pdn_key := $(call key,$(MERGER_COMMON) $(MERGER_FLOW)/pdn.tcl,$(merger_floorplan_key))
 merger_scan_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/scan.tcl \
   flow/common/scan_replace.tcl flow/common/connect_supplies.tcl,$(merger_pdn_key))
@@ -64,6 +80,22 @@ merger_global_place_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) \
 merger_place_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/place.tcl \
   flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/connect_supplies.tcl,$(merger_global_place_key))
 
+merger_cts_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/cts.tcl $(MERGER_FLOW)/figures.tcl \
+  $(MERGER_FLOW)/clock_branches.tcl flow/common/clock_tree.tcl flow/common/hold_buffers.tcl \
+  flow/common/report.tcl flow/common/connect_supplies.tcl,$(merger_place_key))
+merger_global_route_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/global_route.tcl $(MERGER_FLOW)/figures.tcl \
+  $(MERGER_FLOW)/clock_branches.tcl flow/common/clock_tree.tcl flow/common/hold_buffers.tcl \
+  flow/common/report.tcl flow/common/connect_supplies.tcl,$(merger_cts_key))
+merger_route_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/route.tcl $(MERGER_FLOW)/figures.tcl \
+  $(MERGER_FLOW)/fill.tcl flow/common/connect_supplies.tcl,$(merger_global_route_key))
+merger_eco_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/eco.tcl $(MERGER_FLOW)/figures.tcl \
+  $(MERGER_FLOW)/fill.tcl flow/common/report.tcl \
+  flow/common/connect_supplies.tcl,$(merger_route_key))
+merger_final_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/final.tcl $(MERGER_FLOW)/figures.tcl \
+  $(MERGER_FLOW)/clock_branches.tcl flow/common/clock_tree.tcl flow/common/hold_buffers.tcl \
+  flow/common/report.tcl flow/common/physical_cells.tcl flow/common/connect_supplies.tcl,$(merger_eco_key))
+merger_gds_key := $(call key,$(wildcard $(MERGER_LANE_GDS)),$(merger_final_key))
+
 MERGER_VIEWS_DONE := $(MERGER_STAMPS)/views.$(merger_views_key)
 MERGER_SYNTH := $(MERGER_STAMPS)/synth.$(merger_synth_key)
 MERGER_FLOORPLAN := $(MERGER_STAMPS)/floorplan.$(merger_floorplan_key)
@@ -71,8 +103,15 @@ MERGER_PDN := $(MERGER_STAMPS)/pdn.$(merger_pdn_key)
 MERGER_SCAN := $(MERGER_STAMPS)/scan.$(merger_scan_key)
 MERGER_GLOBAL_PLACE := $(MERGER_STAMPS)/global_place.$(merger_global_place_key)
 MERGER_PLACE := $(MERGER_STAMPS)/place.$(merger_place_key)
+MERGER_CTS := $(MERGER_STAMPS)/cts.$(merger_cts_key)
+MERGER_GLOBAL_ROUTE := $(MERGER_STAMPS)/global_route.$(merger_global_route_key)
+MERGER_ROUTE := $(MERGER_STAMPS)/route.$(merger_route_key)
+MERGER_ECO := $(MERGER_STAMPS)/eco.$(merger_eco_key)
+MERGER_FINAL := $(MERGER_STAMPS)/final.$(merger_final_key)
+MERGER_GDS := $(MERGER_STAMPS)/gds.$(merger_gds_key)
 
 .PHONY: merger merger-views merger-synth merger-floorplan merger-pdn merger-scan merger-place merger-image
+.PHONY: merger-cts merger-global-route merger-route merger-eco merger-final merger-gds merger-complete
 merger: merger-place merger-image
 merger-views: $(MERGER_VIEWS_DONE)
 merger-synth: $(MERGER_SYNTH)
@@ -80,12 +119,22 @@ merger-floorplan: $(MERGER_FLOORPLAN)
 merger-pdn: $(MERGER_PDN)
 merger-scan: $(MERGER_SCAN)
 merger-place: $(MERGER_PLACE)
+merger-cts: $(MERGER_CTS)
+merger-global-route: $(MERGER_GLOBAL_ROUTE)
+merger-route: $(MERGER_ROUTE)
+merger-eco: $(MERGER_ECO)
+merger-final: $(MERGER_FINAL)
+merger-gds: $(MERGER_GDS)
+merger-complete: merger-gds
 
-# Write the partition's views: from its port list at the planned size, or
-# from the placed partition, one session for each corner
+# Take the partition's views: the routed partition's hand-off views, or
+# views from the placed partition, one session for each corner, or views
+# from its port list at the planned size
 $(MERGER_VIEWS_DONE):
 	mkdir -p $(MERGER_STAMPS) $(MERGER_VIEWS) $(MERGER_BUILD)/logs
-ifeq ($(MERGER_LANE_ODB),)
+ifeq ($(MERGER_VIEWS_FROM),routed)
+	cp $(MERGER_LANE_ROUTED) $(MERGER_VIEWS)/
+else ifeq ($(MERGER_VIEWS_FROM),budget)
 	yosys -q -l $(MERGER_BUILD)/logs/lane_ports.log -p "read_liberty -lib $(FAKERAM_LIB); \
 	  read_slang $(LANE_RTL) --top chirp_lane $(addprefix --blackboxed-module ,$(MERGER_LANE_MODULES)); \
 	  write_json $(MERGER_VIEWS)/ports.json"
@@ -142,3 +191,72 @@ $(MERGER_PLACE): | $(MERGER_GLOBAL_PLACE)
 merger-image: | $(MERGER_PLACE)
 	env $(MERGER_ENV) STAGE_INPUT=$(PROJECT_ROOT)/$(MERGER_BUILD)/5_place.odb IMAGE=$(PROJECT_ROOT)/$(MERGER_BUILD)/5_place.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(MERGER_FLOW)/image.tcl
+
+# Build the clk_core trunk and the local trees, hang the banks on early
+# branches, repair setup and hold
+$(MERGER_CTS): | $(MERGER_PLACE)
+	$(call run_stage,$(MERGER_FLOW)/cts.tcl,$(MERGER_BUILD)/5_place.odb,$(MERGER_BUILD)/6_cts.odb,MERGER)
+	$(call restamp,$@)
+
+# Route globally and repair on the routed estimates; judge this before detailed routing
+$(MERGER_GLOBAL_ROUTE): | $(MERGER_CTS)
+	$(call run_stage,$(MERGER_FLOW)/global_route.tcl,$(MERGER_BUILD)/6_cts.odb,$(MERGER_BUILD)/7_1_global_route.odb,MERGER)
+	$(call restamp,$@)
+
+# Fill the rows, route in detail, check antennas and extract
+$(MERGER_ROUTE): | $(MERGER_GLOBAL_ROUTE)
+	$(call run_stage,$(MERGER_FLOW)/route.tcl,$(MERGER_BUILD)/7_1_global_route.odb,$(MERGER_BUILD)/7_route.odb,MERGER)
+	$(call restamp,$@)
+
+# Repair what the extracted routed layout still misses
+$(MERGER_ECO): | $(MERGER_ROUTE)
+	$(call run_stage,$(MERGER_FLOW)/eco.tcl,$(MERGER_BUILD)/7_route.odb,$(MERGER_BUILD)/7_eco.odb,MERGER)
+	$(call restamp,$@)
+
+# Write the final database, DEF, netlist and parasitics. ASAP7 has one
+# extraction rule set, so the corners' SPEF files are the same extraction.
+$(MERGER_FINAL): | $(MERGER_ECO)
+	$(call run_stage,$(MERGER_FLOW)/final.tcl,$(MERGER_BUILD)/7_eco.odb,$(MERGER_BUILD)/8_final.odb,MERGER)
+	for corner in slow typical fast; do cp $(MERGER_BUILD)/8_final.spef $(MERGER_BUILD)/8_final_$$corner.spef; done
+	$(call restamp,$@)
+
+# Stream the GDS through KLayout with the platform's layer map, the
+# partition's GDS merged in. The run-time .lyt names its LEFs from the
+# DEF's folder, or the GDS loses its vias. The kit ships no layout for
+# fakeram_256x64, which stays an empty cell.
+MERGER_GDS_DIR := $(MERGER_BUILD)/gds
+MERGER_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(subst VT,,$(MERGER_VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FAKERAM_LEF) $(MERGER_VIEWS)/chirp_lane.lef
+MERGER_CELL_GDS := $(foreach vt,$(subst VT,,$(MERGER_VT)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MERGER_GDS_FAILURES := ERROR|WARN.*(not found|[Cc]an't)
+
+# Stream the final DEF: GDS files to merge, output, log
+define merger_stream
+	env GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=chirp_merger \
+	  -rd in_def=$(MERGER_BUILD)/8_final.def -rd in_files="$(1)" -rd seal_file= \
+	  -rd out_file=$(2) -rd tech_file=$(MERGER_GDS_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(3) 2>&1
+endef
+
+$(MERGER_GDS): | $(MERGER_FINAL)
+	mkdir -p $(MERGER_GDS_DIR)
+	test -f $(MERGER_LANE_GDS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(MERGER_GDS_DIR)/klayout.lyt --lef-files $(MERGER_LEFS) --reference-dir $(MERGER_BUILD)
+	$(call merger_stream,$(MERGER_CELL_GDS) $(MERGER_LANE_GDS),$(MERGER_BUILD)/8_final.gds,$(MERGER_BUILD)/logs/8_gds.log)
+	cat $(MERGER_BUILD)/logs/8_gds.log
+	! grep -E "$(MERGER_GDS_FAILURES)" $(MERGER_BUILD)/logs/8_gds.log
+	$(call restamp,$@)
+
+# Show that the stream's check fails when the partition's layout is left
+# out, on the partition's cell
+.PHONY: merger-gds-cases
+MERGER_GDS_CASES := $(MERGER_GDS_DIR)/cases
+merger-gds-cases: | $(MERGER_GDS)
+	mkdir -p $(MERGER_GDS_CASES)
+	-$(call merger_stream,$(MERGER_CELL_GDS),$(MERGER_GDS_CASES)/no_partition.gds,$(MERGER_GDS_CASES)/no_partition.log)
+	if ! grep -E "$(MERGER_GDS_FAILURES)" $(MERGER_GDS_CASES)/no_partition.log; then \
+	  echo "A GDS without the partition's layout passed"; exit 1; fi
+	grep -q "LEF Cell 'chirp_lane' has no matching GDS" $(MERGER_GDS_CASES)/no_partition.log
+	@echo "The stream check failed without the partition's layout, on the partition's cell"

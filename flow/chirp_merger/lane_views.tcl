@@ -1,8 +1,9 @@
 # Lane partition views for the top
 
-# Writes the placed partition's abstract LEF and its Liberty view at one
-# corner. Run one session for each corner: with several corners loaded, the
-# fast view takes the slow clock-to-output and hides hold at the top.
+# Writes a placed partition's abstract LEF and its Liberty view at one
+# corner, with its clocks propagated once its trees are built. Run one
+# session for each corner: with several corners loaded, the fast view
+# takes the slow clock-to-output and hides hold at the top.
 
 set corner $::env(VIEW_CORNER)
 set_thread_count $::env(THREADS)
@@ -23,6 +24,18 @@ read_liberty $::env(FAKERAM_LIB)
 # which write_timing_model would count into every arc
 read_db $::env(LANE_ODB)
 read_sdc $::env(VIEW_SDC)
+
+# Propagate the clocks of a partition whose trees are built, that is one
+# whose clk_core port drives buffers only
+set tree_built 1
+foreach iterm [[[[ord::get_db_block] findBTerm clk_core] getNet] getITerms] {
+  if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set tree_built 0
+  }
+}
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

@@ -74,12 +74,16 @@ for {set chain $lane_chains} {$chain < $lane_chains + $top_chains} {incr chain} 
 }
 puts "Moved [expr {2 * $top_chains}] scan ports to their chains' ends"
 
-# Buffer the ports, so that each port that switches drives or is driven by one buffer
+# Buffer the ports, so that each port that switches drives or is driven by
+# one buffer. buffer_ports and repair_design pass over an input under case
+# analysis, so test_mode is free for them and held low again for timing.
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs
 
 # Repair slew, capacitance and long wires, then setup, then legalize
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
 repair_design
 detailed_placement

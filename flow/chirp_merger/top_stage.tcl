@@ -11,11 +11,12 @@ foreach corner {slow fast} {
 }
 source $::env(PROJECT_ROOT)/flow/common/stage.tcl
 
-# After stage.tcl's unset_case_analysis OpenSTA still simulates test_mode
-# as 0, so that buffer_ports and repair_design pass over its net: setting
-# and unsetting the case again clears it
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-unset_case_analysis [get_ports {scan_en test_mode}]
+# Clear scan_en's case once more, so that no stale constant is left on its
+# net. test_mode stays low as in functional mode, since with it free the
+# timer would time the reset ports through the synchronizers' bypass on
+# the functional clocks; place.tcl frees it only to buffer its port.
+set_case_analysis 0 [get_ports scan_en]
+unset_case_analysis [get_ports scan_en]
 
 
 # The platform gives M8 and M9 no resistance, which stops drop analysis

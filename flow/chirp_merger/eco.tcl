@@ -1,0 +1,108 @@
+# Chirp merger routed ECO
+
+# Pads the clk_core branches again where the extracted routed layout shows
+# them apart, then repairs the setup and hold misses that it still shows at
+# either corner. Only the nets of new, resized and moved cells are routed
+# again. With nothing to change, the database passes unchanged.
+
+set ::clock_tree_built 1
+source $::env(PROJECT_ROOT)/flow/chirp_merger/figures.tcl
+source $::env(PROJECT_ROOT)/flow/chirp_merger/top_stage.tcl
+source $::env(PROJECT_ROOT)/flow/common/report.tcl
+source $::env(PROJECT_ROOT)/flow/chirp_merger/fill.tcl
+source $::env(PROJECT_ROOT)/flow/common/clock_tree.tcl
+source $::env(PROJECT_ROOT)/flow/chirp_merger/clock_branches.tcl
+set report_dir $::env(LEVEL_BUILD)/reports
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
+
+# Read the routed layout's parasitics, which the routing stage extracted
+# after saving, since extraction drops the router's patches from the
+# database. ASAP7 has one rule set, so one extraction serves both corners.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(LEVEL_BUILD)/7_route.spef
+}
+report_stage 7_route $report_dir
+
+# Find the worst setup and hold over both corners
+proc worst_slacks {} {
+  set setup inf
+  set hold inf
+  foreach corner {slow fast} {
+    set setup [expr {min($setup, [sta::worst_slack -corner $corner -max])}]
+    set hold [expr {min($hold, [sta::worst_slack -corner $corner -min])}]
+  }
+  return [list $setup $hold]
+}
+lassign [worst_slacks] setup hold
+puts [format "7_eco: routed setup WNS %.1f ps, hold WNS %.1f ps over both corners" $setup $hold]
+
+# Find how far the branches lie apart
+read_clock_branches [clock_branch_heads]
+report_branches 7_route $report_dir/7_route.branches.txt
+set pad_tolerance 6.0
+set pad_buffer BUFx2_ASAP7_75t_L
+set arrivals [branch_arrivals slow]
+set means [lmap times [dict values $arrivals] {lindex $times 0}]
+set apart [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+puts [format "7_eco: branches %.1f ps apart at the slow corner" $apart]
+
+set change [expr {$setup < 0 || $hold < 0 || $apart > $pad_tolerance}]
+if {!$change} {
+  puts "7_eco: nothing to change"
+} else {
+  # Note each cell's master and place, and free the rows
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  remove_fillers
+
+  # Pad the branches, then repair on the extracted parasitics with the
+  # stage's small margins, the global router following the changes
+  global_route -start_incremental
+  pad_branches slow $pad_tolerance $pad_buffer {}
+  repair_timing -setup -setup_margin 2
+  repair_timing -hold -hold_margin 2 -setup_margin 2
+
+  # Legalize the new and resized cells and find the nets that changed
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "7_eco: [dict size $touched] nets to route again"
+
+  # Route the touched nets again, then fill the rows
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
+  fill_rows
+}
+
+# Save, then report on the layout as extracted after any change
+write_db $::env(STAGE_OUTPUT)
+if {$change} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(LEVEL_BUILD)/7_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(LEVEL_BUILD)/7_eco.spef
+  }
+  lassign [worst_slacks] setup hold
+  puts [format "7_eco: repaired setup WNS %.1f ps, hold WNS %.1f ps over both corners" $setup $hold]
+  report_stage 7_eco $report_dir
+  report_branches 7_eco $report_dir/7_eco.branches.txt
+}
+write_stage_figures 7_eco $report_dir
