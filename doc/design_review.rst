@@ -62,7 +62,10 @@ First review
      - moderate
      - SRAM clock pins sit on branches about 40 ps early, and each lane's four
        banks share one write-data register.
-     - Not run yet. The hold-buffer share script comes with the clock tree.
+     - Hold-buffer share script (``make hold-buffers``), after the clock tree:
+       3.77% of the partition's cell area, and the partition's final stage
+       report, 4.71%. The clock tree stage reports where each RAM's clock
+       pin arrives against its registers.
    * - R6
      - With chirps n - 1 and n lost on a target rotating by 60 degrees a chirp,
        u = 1 rebuilt n at half amplitude, and at 90 degrees at zero.

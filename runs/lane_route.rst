@@ -1,0 +1,108 @@
+Partition clock trees, routing and first sign-off
+==================================================
+
+The partition went from placement through its clock trees, routing and GDS
+twice. The figures here are the second pass's. It used the clock tree and
+routing stages as committed at c8d4813, but ran before the shift-mode ECO
+stage was added, so its final database came straight from detailed routing.
+
+Clock trees
+-----------
+
+Clock wires are estimated on M5 and the trees use BUFx12-class buffers. The
+slot RAMs' clock pins are taken off the tree before it is built and hung on
+earlier taps afterwards, as the specification's clock plan asks.
+
+.. list-table:: Clock trees after routing (8_final, SS and FF)
+   :header-rows: 1
+
+   * - Clock
+     - Insertion SS
+     - Skew SS
+     - Insertion FF
+     - Skew FF
+     - Limit
+   * - clk_core, 4,006 registers
+     - 247.4 ps
+     - 56.5 ps
+     - 148.9 ps
+     - 42.9 ps
+     - near 200 ps in the partition, 600 and 100 ps flat
+   * - rx_clk, 1,779 registers
+     - 201.9 ps
+     - 27.7 ps
+     - 120.9 ps
+     - 18.3 ps
+     - 350 and 80 ps
+
+At the tree stage the RAM clock pins arrived 57 ps (slots 0 and 1) and 29 ps
+(slots 2 and 3) before the mean of the registers at SS. The partition's
+clk_core insertion came out about 50 ps above the plan's 200 ps. The top pads
+its branches to the figure that the partition's Liberty view gives, so the
+difference is absorbed there.
+
+Routing
+-------
+
+.. list-table:: Stage figures (functional mode)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS SS
+     - Hold WNS FF
+     - Hold buffers
+     - Overflow or DRC
+   * - 6_cts
+     - +79.0 ps
+     - +4.4 ps
+     - 3,463 cells, 4.56%
+     - not routed
+   * - 7_1_global_route
+     - +51.5 ps
+     - +10.0 ps
+     - 3,577 cells, 4.71%
+     - 0 overflow, 21.6% of resources used
+   * - 8_final
+     - +113.5 ps
+     - +6.1 ps
+     - 3,577 cells, 4.71%
+     - 0 router violations, 0 antenna violations
+
+Detailed routing took 65 minutes on 8 threads, with 10,201 violations after
+the first pass and none after the last.
+
+First sign-off run
+------------------
+
+``signoff run signoff/chirp_lane.toml`` on the second pass gave FAIL. These
+lines carry the findings.
+
+.. code-block:: text
+
+   equiv fail  outputs: 1 of 230 outputs differ from the synthesised netlist: frm_pending_out
+   structure fail  loop: 1 combinational loops (place457); drivers: 25 nets with drivers that can fight:
+               frm_pending_out, scan_out[0], scan_out[10] ...
+   gatesim fail  final/test=workload,seed=1: frame 0 not finished: 0 of 16 chirps left
+   drc fail  rule/V1.S.3: 48 of 'Min. corner-to-corner spacing between two V1 instances'
+   slack fail  removal/shift/SS: -0.0146 ns, rst_core_n to u_reset_core/first_stage/RESETN
+               hold/shift/SS: -0.0030 ns, scan_in[3] to u_rx_fifo/read_kind[0]/SI
+
+Lock, design, bench, coverage, mutants, size, placement, macros, grid, routing,
+LVS, corners, parasitics, clocks, electrical, sdc, constrained and exceptions
+passed. Antenna had nothing to judge.
+
+The netlist faults have one cause. After scan stitching, the tie nets that the
+RTL gives ``scan_out`` and a buffered net of ``frm_pending_out`` kept their
+ports' names without being the ports' nets. ``write_verilog`` then joins each
+to its port, which gives every ``scan_out`` bit a second driver and makes a
+loop through the ``frm_pending_out`` buffer. The bench on the final netlist,
+power and IR drop fail from that. The fix renames those nets before the final
+database is written (``flow/common/port_nets.tcl``).
+
+The shift-mode misses are a few ps at the scan inputs, the FIFO's Gray
+pointers and the core reset into its synchronizers, which the tree stage's
+estimates did not show. A hold ECO on the extracted routing repairs them in
+shift mode and reroutes only the changed nets (``flow/chirp_lane/eco.tcl``).
+
+The V1.S.3 faults are V1 cuts within 30 nm corner to corner, all at the same
+few x positions beside the slot RAMs. They are open.
