@@ -59,6 +59,46 @@ The fast-corner hold misses of both levels lie at the SRAM data and address
 inputs, which need 50 ps of hold. They are left for the clock tree, which puts
 the SRAM clock pins on early branches, and for hold repair after it.
 
+.. list-table:: Runs after placement, propagated clocks
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Commit
+     - Setup WNS (slow)
+     - TNS
+     - Hold WNS (fast)
+     - Overflow
+     - DRC
+     - Hold buffers
+   * - chirp_lane
+     - clock trees
+     - c8d4813
+     - +79.0 ps
+     - 0
+     - +4.4 ps
+     - not routed
+     - not routed
+     - 3,463, 4.56%
+   * - chirp_lane
+     - global route
+     - c8d4813
+     - +51.5 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - not routed
+     - 3,577, 4.71%
+   * - chirp_lane
+     - routed, before the shift ECO
+     - c8d4813 without the ECO stage
+     - +113.5 ps
+     - 0
+     - +6.1 ps
+     - 0
+     - 0 in the router, 48 V1.S.3 in sign-off's deck
+     - 3,577, 4.71%
+
 .. list-table:: Bench figures, ``signoff run --only bench`` at 7f299c4
    :header-rows: 1
 
@@ -84,3 +124,4 @@ Records
 * ``runs/predictor_stage.rst``: the predictor's last stage set the partition's timing.
 * ``runs/flow_gate.rst``: the flow gate found floating supplies and unconstrained partition resets.
 * ``runs/rebuild_latency.rst``: the port-level rebuild latency bound.
+* ``runs/lane_route.rst``: the partition's clock trees, routing and first sign-off run.
