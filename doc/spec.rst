@@ -632,6 +632,30 @@ stand along the west edge at a pitch of 77.76 um with 11.34 um channels. The
 bank field runs from x = 324.86 to 498.94 um and y = 21.60 to 114.24 um, west of
 the inner corner as the review asked.
 
+Die outline
+-----------
+
+The outline is fixed at RTL freeze and does not change after it. Each die's
+bounding box comes from the starting utilization (54% in the partition and 52%
+at the top) with W = 1.6 H for the top's L, as derived above.
+
+.. list-table:: Die outlines
+   :header-rows: 1
+
+   * - Level
+     - Bounding box
+     - Area
+     - Shape
+   * - chirp_lane
+     - 208.71 by 66.42 um
+     - 13,862.5 um2
+     - Rectangle
+   * - chirp_merger
+     - 503.28 by 315.36 um
+     - 158,714.4 um2 (box), 132,148.5 um2 (L)
+     - L, with the northeast 168.48 by 157.68 um taken out from the inner
+       corner at (334.80, 157.68)
+
 Power
 -----
 

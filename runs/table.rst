@@ -125,3 +125,4 @@ Records
 * ``runs/flow_gate.rst``: the flow gate found floating supplies and unconstrained partition resets.
 * ``runs/rebuild_latency.rst``: the port-level rebuild latency bound.
 * ``runs/lane_route.rst``: the partition's clock trees, routing and first sign-off run.
+* ``runs/rtl_freeze.rst``: the RTL freeze and the state of the RTL at it.

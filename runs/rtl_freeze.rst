@@ -1,0 +1,38 @@
+RTL freeze
+==========
+
+The RTL is frozen at f353a74. A later change to ``rtl/`` needs a reason from a
+report, a review finding or a failing test, named in its commit.
+
+The last change before the freeze came from the four-state reset simulation
+of the top's synthesized netlist, which showed ``m_axis_tlast`` and
+``m_axis_tuser`` unknown after reset. Both flags now clear with the core
+reset, and the simulation passes on both levels (``make reset-x-netlist``).
+
+.. list-table:: State of the RTL at the freeze
+   :header-rows: 1
+
+   * - Check
+     - Top
+     - Partition
+     - Run
+   * - Bench, ten runs
+     - pass
+     - pass
+     - ``signoff run --only bench``, 67b045a
+   * - Line and branch coverage
+     - 99.7% and 98.5%
+     - 99.8% and 99.1%
+     - ``signoff run --only coverage``, 67b045a
+   * - Mutants, all and control
+     - 27 of 30, 17 of 20
+     - 28 of 30, 16 of 20
+     - ``signoff run --only mutants``, 67b045a
+   * - Four-state reset, synthesized netlist
+     - pass
+     - pass
+     - ``make reset-x-netlist``, f353a74
+
+No report from the clock tree, routing or sign-off runs of either level has
+called for an RTL change. The die outline is fixed with the freeze, as the
+specification's "Die outline" section gives it.
