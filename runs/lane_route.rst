@@ -6,6 +6,12 @@ twice. The figures here are the second pass's. It used the clock tree and
 routing stages as committed at c8d4813, but ran before the shift-mode ECO
 stage was added, so its final database came straight from detailed routing.
 
+.. image:: chirp_lane_routed.png
+   :width: 700
+
+The picture shows the routed partition after the shift-mode ECO, with the four
+slot RAMs along the south edge and the link pins on the west edge.
+
 Clock trees
 -----------
 
@@ -106,3 +112,46 @@ shift mode and reroutes only the changed nets (``flow/chirp_lane/eco.tcl``).
 
 The V1.S.3 faults are V1 cuts within 30 nm corner to corner, all at the same
 few x positions beside the slot RAMs. They are open.
+
+Shift-mode ECO
+--------------
+
+The ECO stage read the extracted routing, repaired hold and removal in shift
+mode with a 10 ps margin and rerouted the changed nets. It inserted 698 hold
+buffers, and its detailed routing went from 825 violations to none. After it
+the partition's own scripts read these figures from the final netlist and its
+parasitics.
+
+.. list-table:: After the ECO (scripts/hold_buffers.py, scripts/clock_report.py --lane-only)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Limit
+   * - Hold buffers inserted, share of cell area
+     - 6.06%
+     - 6.06%
+     - 6.06%
+     - 8%
+   * - Hold buffers that the corner needs
+     - 0.28%
+     - 0.82%
+     - 1.31%
+     -
+   * - rx_clk skew
+     - 29.6 ps
+     - 22.0 ps
+     - 18.8 ps
+     - 80 ps
+   * - rx_clk insertion
+     - 221.5 ps
+     - 165.2 ps
+     - 133.6 ps
+     - 350 ps
+   * - clk_core skew and insertion, RAM pins included
+     - 90.9 and 284.6 ps
+     - 71.5 and 217.2 ps
+     - 60.3 and 178.4 ps
+     - judged flat only
