@@ -155,3 +155,48 @@ parasitics.
      - 71.5 and 217.2 ps
      - 60.3 and 178.4 ps
      - judged flat only
+
+Sign-off after the ECO
+----------------------
+
+``signoff run signoff/chirp_lane.toml --out build/signoff/lane_full`` on the
+final database (flow and RTL as at c8d4813) gave FAIL on four checks, all
+listed in ``signoff/pending``. Every other check passed or had nothing to
+judge, gatesim, equiv, rtl, structure, crossings and power among them.
+
+.. code-block:: text
+
+   ir fail     drop/VDD: 1.3066 % (at most 0.5), 9.15 mV at u_tracker/u_arbiter/_1480_ (71.82, 42.12)
+               drop/VSS: 1.2353 % (at most 0.5), 8.65 mV at hold2890 (85.779, 41.85)
+   drc fail    rule/V1.S.3: 49 of 'Min. corner-to-corner spacing between two V1 instances'
+   slack fail  hold/shift/SS: -0.004784 ns, scan_in[3] to u_rx_fifo/read_kind[0]/SI
+               hold/shift/FF: -0.006787 ns, u_rx_fifo/memory_data[10][62]/QN to u_rx_fifo/read_data[62]/D;
+               49 of 11904 endpoints miss
+   record      runs/signoff.csv has no row for chirp_lane
+
+.. list-table:: Sign-off figures of the partition
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, SS / TT / FF
+     - +13.7 / +203.8 / +261.7 ps
+   * - Hold slack, func, SS / TT / FF
+     - +10.0 / +12.7 / +6.2 ps
+   * - Hold slack, shift, SS / TT / FF
+     - -4.8 / -1.5 / -6.8 ps
+   * - Placed cells, cell area, utilization
+     - 38,690, 5,592.2 um2, 61.6%
+   * - Power on the workload (RAMs at 2.0 mW each)
+     - 27.3 mW
+   * - Static drop, VDD / VSS
+     - 1.31% / 1.24%
+   * - DRC faults in the kit's deck
+     - 49 (V1.S.3)
+
+Sign-off times setup 100 ps tighter than the flow's own report (+113.5 ps),
+since it extracts the layout itself and applies 5% OCV. The drop is more than
+twice the partition's share. The grid has no strap layer between the M1 rails
+and the M5 straps, so finer M5 straps or a second rail layer are the next
+step; neither was tried. The shift-mode misses remain after the ECO, whose
+10 ps margin was measured on the flow's own extraction, not on sign-off's.
