@@ -14,8 +14,9 @@ source $::env(PROJECT_ROOT)/flow/common/eco.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
 set report_dir $::env(LEVEL_BUILD)/reports
 
-# Shift the chains, as sign-off's shift mode does, on the extracted routing
-set_case_analysis 1 [get_ports scan_en]
+# Read the extracted routing. scan_en stays free: sign-off's shift mode
+# also checks hold at the flops' data pins, which this timer leaves
+# unchecked once scan_en is held at 1.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -26,9 +27,9 @@ remove_fillers
 global_route -start_incremental
 set before [instance_masters]
 
-# Repair hold and removal. Sign-off's extraction read these paths 8 to
-# 16 ps worse than this session, hence the margins.
-set hold_margin 15
+# Repair hold and removal. Sign-off read the core reset's removal 16 ps
+# worse than this session (hold within 1 ps), hence the removal margin.
+set hold_margin 8
 set removal_margin 25
 repair_timing -hold -hold_margin $hold_margin
 repair_removal BUFx2_ASAP7_75t_L $removal_margin 4

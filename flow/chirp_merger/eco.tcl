@@ -10,6 +10,7 @@ source $::env(PROJECT_ROOT)/flow/chirp_merger/figures.tcl
 source $::env(PROJECT_ROOT)/flow/chirp_merger/top_stage.tcl
 source $::env(PROJECT_ROOT)/flow/common/report.tcl
 source $::env(PROJECT_ROOT)/flow/chirp_merger/fill.tcl
+source $::env(PROJECT_ROOT)/flow/chirp_merger/detail_route.tcl
 source $::env(PROJECT_ROOT)/flow/common/clock_tree.tcl
 source $::env(PROJECT_ROOT)/flow/chirp_merger/clock_branches.tcl
 set report_dir $::env(LEVEL_BUILD)/reports
@@ -64,8 +65,21 @@ if {!$change} {
   repair_timing -setup -setup_margin 2
   repair_timing -hold -hold_margin 2 -setup_margin 2
 
-  # Legalize the new and resized cells and find the nets that changed
+  # Legalize the new cells with the others held where they are. The
+  # legalizer fails on LOCKED cells here, so they are held FIRM.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Find the nets of new, resized and moved cells
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -87,7 +101,7 @@ if {!$change} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
+  route_in_detail $report_dir/7_eco_drc.rpt 3
   fill_rows
 }
 

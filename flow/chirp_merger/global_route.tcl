@@ -32,18 +32,11 @@ estimate_parasitics -global_routing
 report_stage 7_1_global_route_first $report_dir
 puts "7_1_global_route_first: [congested_tiles $report_dir/7_1_congestion.rpt] overflowing tiles"
 
-# Pad the clk_core branches again on the routed estimates. The tree's
-# long wires run on higher layers than the tree stage's M5 estimate, so a
-# branch with more wire comes out earlier than it was balanced.
+# Report the clk_core branches on the routed estimates. They stay within
+# about 25 ps here, while extraction puts the long clock wires faster
+# still, so the routed ECO pads them on the extracted layout.
 read_clock_branches [clock_branch_heads]
 report_branches 7_1_global_route_first $report_dir/7_1_global_route_first.branches.txt
-set pad_tolerance 6.0
-set pad_buffer BUFx2_ASAP7_75t_L
-global_route -start_incremental
-pad_branches slow $pad_tolerance $pad_buffer {estimate_parasitics -global_routing}
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/7_1_congestion_padded.rpt
-estimate_parasitics -global_routing
 
 # Repair slew, capacitance and timing on the routed estimates, then
 # legalize and reroute what moved. The margins are those of the tree stage.
