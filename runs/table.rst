@@ -126,3 +126,4 @@ Records
 * ``runs/rebuild_latency.rst``: the port-level rebuild latency bound.
 * ``runs/lane_route.rst``: the partition's clock trees, routing and first sign-off run.
 * ``runs/rtl_freeze.rst``: the RTL freeze and the state of the RTL at it.
+* ``runs/top_route.rst``: the top's clock trunk and routing.
