@@ -55,6 +55,6 @@ partition adds about 250 ps inside, so its registers see the edge near 525 ps
 against the top's mean of 481 ps. The top's own skew is already over the
 100 ps that the specification allows across the hierarchy, so the flat
 measurement (``make clock-report``) is expected to fail until the trunk is
-rebalanced. The first pass's hold misses after detailed routing lie where the
-routed clock wires came out faster than the tree stage's M5 estimate, which is
-what the routed ECO stage pads on the extracted layout.
+rebalanced. The first pass's hold misses after detailed routing were left for
+the routed ECO stage, which pads the clk_core branches on the extracted layout
+and repairs hold. Its result was not kept.
