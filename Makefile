@@ -505,3 +505,16 @@ measure-cases:
 	test "$$(grep -c '^FAIL flat func [A-Z]* hold: .*worst at u_part[0-3]/capture/D' $(MEASURE_CASES)/flat_timing.log)" = 3
 	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/flat_timing.log)" = 3
 	@echo "Each measurement failed on its bad input, on the item meant"
+
+# ==============================================================================
+# Whole sign-off of both levels, outside CI
+# ==============================================================================
+
+# Rebuild both levels to their GDS, run the whole sign-off at each, then the
+# project's own simulations and measurements on the final databases
+.PHONY: signoff
+signoff: lane-signoff
+	$(MAKE) --no-print-directory merger-signoff
+	$(MAKE) --no-print-directory reset-x-netlist
+	$(MAKE) --no-print-directory scan-shift SCAN_LANE_ODB=$(LANE_BUILD)/8_final.odb SCAN_MERGER_ODB=$(MERGER_BUILD)/8_final.odb
+	$(MAKE) --no-print-directory clock-report hold-buffers slvt-share flat-timing
