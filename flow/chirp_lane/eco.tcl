@@ -27,12 +27,15 @@ remove_fillers
 global_route -start_incremental
 set before [instance_masters]
 
-# Repair hold and removal. Sign-off read the core reset's removal 16 ps
-# worse than this session (hold within 1 ps), hence the removal margin.
+# Repair hold and removal. Sign-off read hold within 1 ps of this session
+# between registers, but the core reset's removal 16 ps and input ports'
+# hold up to 13 ps worse, hence the larger margins at the ports.
 set hold_margin 8
 set removal_margin 25
+set port_hold_margin 20
 repair_timing -hold -hold_margin $hold_margin
 repair_removal BUFx2_ASAP7_75t_L $removal_margin 4
+repair_port_hold BUFx2_ASAP7_75t_L $port_hold_margin 4
 
 # Legalize the new cells only, and route what changed
 set locked [lock_cells $before]

@@ -88,3 +88,42 @@ proc repair_removal {buffer margin rounds} {
     error "Removal slack still misses $margin ps after $rounds rounds"
   }
 }
+
+# Delay the inputs whose hold slack at any corner is under the margin (ps)
+# by a buffer behind the port's own buffer, a round at a time. Port paths
+# count from a reference register that a session with one corner picks
+# apart from one with several, so their hold needs a margin of its own.
+proc repair_port_hold {buffer margin rounds} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set index 0
+    foreach port [all_inputs] {
+      set name [get_full_name $port]
+      if {$name in $clock_ports} continue
+      set slack [get_property $port slack_min]
+      if {$slack eq "" || $slack eq "INF" || $slack >= $margin} continue
+
+      # Find the net behind the port's buffer
+      set loads [[[$block findBTerm $name] getNet] getITerms]
+      if {[llength $loads] != 1} {
+        error "Input $name has [llength $loads] loads, not its one buffer"
+      }
+      set net [[[lindex $loads 0] getInst] findITerm Y]
+      insert_buffer -net [[$net getNet] getName] -buffer_cell $buffer \
+        -buffer_name port_hold_${round}_$index -net_name port_held_${round}_$index
+      incr index
+    }
+    if {!$index} {
+      puts "Input hold slack meets $margin ps after $round rounds"
+      return
+    }
+    puts "Round $round: delayed $index inputs"
+  }
+  error "Input hold slack still misses $margin ps after $rounds rounds"
+}
