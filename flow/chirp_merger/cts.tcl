@@ -164,13 +164,16 @@ foreach group {banks logic} {
 # did not, and gated registers came out up to 190 ps late. It also
 # rebuilds every clock net that it finds, the trunk too, and lost some of
 # the trunk's sinks there. So the trunk is cut from the pin for the while,
-# and each tap drives a clock of its own.
+# and each tap drives a clock of its own. Leaves stay within 40 um, since
+# wider ones left a few clock pins over the 60 ps slew limit at TT.
 set root_input [[$block findInst clk_core_root_buffer] findITerm A]
 $root_input disconnect
 foreach net $tap_nets {
   create_clock -name $net -period 888.889 [get_pins ${net}_buffer/Y]
 }
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable
+set cluster_diameter 40
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
+  -sink_clustering_max_diameter $cluster_diameter
 foreach net $tap_nets {
   delete_clock [get_clocks $net]
 }
@@ -186,6 +189,30 @@ report_branches 6_cts_unpadded $report_dir/6_cts_unpadded.branches.txt
 set pad_tolerance 6.0
 set pad_buffer BUFx2_ASAP7_75t_L
 pad_branches slow $pad_tolerance $pad_buffer {estimate_parasitics -placement}
+
+# Pad cfg_clk at its port up to clk_core's mean at the slow corner. In
+# shift mode one tester clock drives every clock port, and cfg_clk's
+# shallow tree left the register port's paths into the core side 300 ps
+# short of hold.
+proc register_mean {clock corner} {
+  sta::worst_slack_cmd max
+  return [lindex [spread [lmap pin [register_clock_pins $clock] {clock_arrival $pin $clock $corner}]] 0]
+}
+set config_port [$block findBTerm cfg_clk]
+set pin_box [[lindex [$config_port getBPins] 0] getBBox]
+set pad_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
+set pad_y [expr {[[$block getCoreArea] yMax] / double($units)}]
+set target [register_mean clk_core slow]
+set config_pads 0
+while {$target - [register_mean cfg_clk slow] > $pad_tolerance && $config_pads < 60} {
+  set loads [lmap iterm [[$config_port getNet] getITerms] {sta_pin $iterm}]
+  insert_buffer -buffer_cell $pad_buffer -load_pins $loads -location [list $pad_x $pad_y] \
+    -buffer_name cfg_clk_pad_buffer -net_name cfg_clk_pad
+  incr config_pads
+  estimate_parasitics -placement
+}
+puts [format "Padded cfg_clk with %d buffers: registers at %.1f ps, clk_core's at %.1f ps" \
+  $config_pads [register_mean cfg_clk slow] $target]
 report_branches 6_cts_padded $report_dir/6_cts_padded.branches.txt
 
 # Hang each bank's clock pin on a buffer of its own, about 40 ps (at FF)

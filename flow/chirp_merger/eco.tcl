@@ -1,8 +1,8 @@
 # Chirp merger routed ECO
 
 # Pads the clk_core branches again where the extracted routed layout shows
-# them apart, then repairs the setup and hold misses that it still shows at
-# either corner. Only the nets of new, resized and moved cells are routed
+# them apart, then repairs the slew, setup and hold misses that it still
+# shows at either corner. Only the nets of new, resized and moved cells are routed
 # again. With nothing to change, the database passes unchanged.
 
 set ::clock_tree_built 1
@@ -13,6 +13,7 @@ source $::env(PROJECT_ROOT)/flow/chirp_merger/fill.tcl
 source $::env(PROJECT_ROOT)/flow/chirp_merger/detail_route.tcl
 source $::env(PROJECT_ROOT)/flow/common/clock_tree.tcl
 source $::env(PROJECT_ROOT)/flow/chirp_merger/clock_branches.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco.tcl
 set report_dir $::env(LEVEL_BUILD)/reports
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
 
@@ -47,7 +48,17 @@ set means [lmap times [dict values $arrivals] {lindex $times 0}]
 set apart [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
 puts [format "7_eco: branches %.1f ps apart at the slow corner" $apart]
 
-set change [expr {$setup < 0 || $hold < 0 || $apart > $pad_tolerance}]
+# Count the slew, capacitance and fanout misses
+tee -quiet -variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set electrical_misses [regexp -all -line {VIOLATED} $electrical]
+puts "7_eco: $electrical_misses slew, capacitance and fanout misses"
+
+# The first sign-off run missed hold at scan inputs by up to 22 ps. Port
+# paths count from a reference register that this session, with two
+# corners, picks apart from sign-off, so ports keep a margin of their own
+# and any hold slack under it calls for a change.
+set port_hold_margin 25
+set change [expr {$setup < 0 || $hold < $port_hold_margin || $apart > $pad_tolerance || $electrical_misses > 0}]
 if {!$change} {
   puts "7_eco: nothing to change"
 } else {
@@ -62,8 +73,10 @@ if {!$change} {
   # stage's small margins, the global router following the changes
   global_route -start_incremental
   pad_branches slow $pad_tolerance $pad_buffer {}
+  repair_design
   repair_timing -setup -setup_margin 2
   repair_timing -hold -hold_margin 2 -setup_margin 2
+  repair_port_hold $pad_buffer $port_hold_margin 4
 
   # Legalize the new cells with the others held where they are. The
   # legalizer fails on LOCKED cells here, so they are held FIRM.
