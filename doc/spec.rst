@@ -677,16 +677,18 @@ grid. Each SRAM is taken at 2.0 mW, since the kit's RAM views give no power.
      - Its M6 straps, which are its supply pins
    * - chirp_merger
      - M1 and M2 rails, M5, M6 and M7 straps, M8 and M9 mesh
-     - 5.4 um on M5 and M6, 10.8 um on M7, 25 um on M8 and M9
+     - 5.4 um on M5, M6 and M7, 10 um on M8 and M9
      - Bump points on M9
 
 The top's M7 straps drop onto the partitions' M6 pins through vias placed at
 a 78 nm cut pitch, and the RAMs' M4 pins are joined from the M5 straps that
-cross them. Each rail has a 16 um bump every 50 um on every other M9 strap,
-with the VSS bumps offset by 25 um, and a bump feeds its strap at three points
-6 um apart. The top's flow writes those points, and sign-off takes them as the
-grid's sources. The kit gives M8 and M9 no resistance, so the flow sets their
-resistance to the extraction rules' values before any drop analysis.
+cross them. The M8 and M9 straps are 1.8 um wide, close to the 2 um that the
+kit's rules allow. Each rail has a 16 um bump every 50 um in both directions,
+over a crossing of its own M8 and M9 straps, with the VSS bumps midway between
+the VDD bumps. A bump feeds its M9 strap at three points 6 um apart. The
+top's flow writes those points, and sign-off takes them as the grid's sources.
+The kit gives M8 and M9 no resistance, so the flow sets their resistance to
+the extraction rules' values before any drop analysis.
 
 Clock trees
 -----------

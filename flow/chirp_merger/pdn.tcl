@@ -10,15 +10,23 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, M5 and M6 straps for the cells, an M7 strap layer
-# and an M8 and M9 mesh that carries power only
+# and an M8 and M9 mesh that carries power only. M7 straps stand 5.4 um
+# apart, as the partitions' M6 pins do, since signals use under 2% of M7
+# and each partition's current enters through the vias onto its pins.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 25.0 -offset 1.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 25.0 -offset 22.84 -extend_to_boundary
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4 -offset 2.7
+
+# Build the mesh of 1.8 um straps, near the deck's widest of 2 um, 10 um
+# apart. At 1.6 um and 25 um apart, with bumps off the M8 straps, the M9
+# straps alone dropped 25 mV between a bump and the mesh.
+set mesh_width 1.8
+set mesh_pitch 10.0
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 2.84 -extend_to_boundary
 
 # Vias between the layers; the kit's deck wants V6 cuts 45 nm apart and V8
 # cuts 57 nm apart, closer than pdngen's default arrays
@@ -44,51 +52,73 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -dont_require_terminals
 }
 
-# Return the M9 straps of a net as {x y0 y1} in um, joined where they touch
-proc m9_straps {net_name} {
+# Return a net's straps on a layer as {center low high} in um, along the
+# strap, joined where they touch
+proc straps {net_name layer} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set pieces {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      lappend pieces [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
-        [expr {[$box yMin] / double($units)}] [expr {[$box yMax] / double($units)}]]
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set length [expr {[$box yMax] - [$box yMin]}]
+      if {$length > $width} {
+        lappend pieces [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+          [expr {[$box yMin] / double($units)}] [expr {[$box yMax] / double($units)}]]
+      } else {
+        lappend pieces [list [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}] \
+          [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}]]
+      }
     }
   }
-  set straps {}
+  set joined {}
   foreach piece [lsort -real -index 1 [lsort -real -index 0 $pieces]] {
-    lassign $piece x y0 y1
-    lassign [lindex $straps end] last_x last_y0 last_y1
-    if {[llength $straps] && abs($x - $last_x) < 0.001 && $y0 <= $last_y1} {
-      lset straps end [list $x $last_y0 [expr {max($y1, $last_y1)}]]
+    lassign $piece center low high
+    lassign [lindex $joined end] last_center last_low last_high
+    if {[llength $joined] && abs($center - $last_center) < 0.001 && $low <= $last_high} {
+      lset joined end [list $center $last_low [expr {max($high, $last_high)}]]
     } else {
-      lappend straps $piece
+      lappend joined $piece
     }
   }
-  return $straps
+  return $joined
 }
 
-# List the bumps' feed points: each rail has a bump every 50 um on every
-# other of its M9 straps, VSS offset by 25 um in y. A bump is a 16 um pad,
-# so it feeds its strap at three points 6 um apart, where the strap runs.
-set die_top [expr {[[$block getDieArea] yMax] / double($units)}]
+# Return whether a strap of the list at this center covers a point
+proc covers {straps center point} {
+  foreach strap $straps {
+    lassign $strap strap_center low high
+    if {abs($strap_center - $center) < 0.001 && $point > $low + 1.0 && $point < $high - 1.0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# List the bumps' feed points. Each rail has a 16 um bump every 50 um in
+# both directions, over a crossing of its own M9 and M8 straps, so that its
+# current enters the mesh without running along a thin strap first. The
+# VSS bumps sit midway between the VDD bumps. A bump feeds its M9 strap at
+# three points 6 um apart.
+set bump_step 5
 set bumps [open $::env(LEVEL_BUILD)/bumps.toml w]
 puts $bumps "# M9 feed points of the bumps (layer, x, y in um), for \[power\].sources"
-foreach {net y_first} {VDD 25.0 VSS 50.0} {
-  set straps [m9_straps $net]
-  set columns [lsort -real -unique [lmap strap $straps {lindex $strap 0}]]
+foreach {net first} {VDD 0 VSS 3} {
+  set m9 [straps $net M9]
+  set m8 [straps $net M8]
+  set columns [lsort -real -unique [lmap strap $m9 {lindex $strap 0}]]
+  set rows [lsort -real -unique [lmap strap $m8 {lindex $strap 0}]]
   set points {}
-  foreach {x skip} $columns {
-    for {set y $y_first} {$y < $die_top} {set y [expr {$y + 50.0}]} {
+  for {set column $first} {$column < [llength $columns]} {incr column $bump_step} {
+    set x [lindex $columns $column]
+    for {set row $first} {$row < [llength $rows]} {incr row $bump_step} {
+      set y [lindex $rows $row]
+      if {![covers $m9 $x $y] || ![covers $m8 $y $x]} continue
       foreach offset {-6.0 0.0 6.0} {
         set point_y [expr {$y + $offset}]
-        foreach strap $straps {
-          lassign $strap strap_x y0 y1
-          if {abs($strap_x - $x) < 0.001 && $point_y > $y0 + 1.0 && $point_y < $y1 - 1.0} {
-            lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
-            break
-          }
+        if {[covers $m9 $x $point_y]} {
+          lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
         }
       }
     }
