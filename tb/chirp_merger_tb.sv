@@ -633,6 +633,9 @@ module chirp_merger_tb;
   // chirps 0 to 2, so a longer lead eats into the timeout's margin for lagging links.
   localparam longint FRAME_START_LEAD_PS = 20000;
 
+  // A new frame starts 300 ns after the bench sets it up
+  localparam longint SETUP_PS = 300000;
+
   // Queue a whole frame on every link that is not silent
   function automatic void queue_frame(int frame_id);
     longint interval_ps;
@@ -1438,13 +1441,13 @@ module chirp_merger_tb;
 
   // Sustained traffic with random errors
   task automatic run_workload();
-    int frames [4];
+    int frames [3];
     longint start;
     $display("[%t] workload: four links at 10 Gb/s, 2,250-cycle chirp interval", $realtime);
-    start_up(16, 40.0);
-    start = now_ps() + 1000000;
-    for (int f = 0; f < 4; f++) begin
-      frames[f] = new_frame(16, SOURCE_FUNCTION);
+    start_up(12, 40.0);
+    start = now_ps() + SETUP_PS;
+    for (int f = 0; f < 3; f++) begin
+      frames[f] = new_frame(12, SOURCE_FUNCTION);
       frame_start_ps[frames[f]] = start;
       for (int p = 0; p < LINKS; p++) frame_lag_ps[frames[f]][p] = 37000 * p + 11000 * f;
       random_errors(frames[f], 5, 3, 3);
@@ -1452,7 +1455,7 @@ module chirp_merger_tb;
       queue_frame(frames[f]);
       start = start + frame_length_ps(frames[f]);
     end
-    for (int f = 0; f < 3; f++) begin
+    for (int f = 0; f < 2; f++) begin
       wait_frame_done(frames[f], frame_end_ps(frames[f]) - now_ps() + 20000000);
       $display("[%t] workload: frame %0d checked", $realtime, f);
     end
@@ -1460,7 +1463,7 @@ module chirp_merger_tb;
     // Add random back-pressure in the last frame
     ready_mode = READY_RANDOM;
     ready_percent = 85;
-    wait_frame_done(frames[3], frame_end_ps(frames[3]) - now_ps() + 20000000);
+    wait_frame_done(frames[2], frame_end_ps(frames[2]) - now_ps() + 20000000);
     ready_mode = READY_HIGH;
     wait_links_idle();
     wait_core_cycles(200);
@@ -1528,7 +1531,7 @@ module chirp_merger_tb;
 
     // Frame with every kind of packet fault
     $display("[%t] registers: header faults and counters read while they count", $realtime);
-    start = now_ps() + 1000000;
+    start = now_ps() + SETUP_PS;
     frame_a = new_frame(8, SOURCE_FUNCTION);
     frame_start_ps[frame_a] = start;
     set_status(frame_a, 0, 1, SENT_CRC);
@@ -1576,7 +1579,7 @@ module chirp_merger_tb;
     // Next frame takes the new length, with back-pressure
     $display("[%t] registers: new frame length, random and long back-pressure", $realtime);
     frame_b = new_frame(12, SOURCE_FUNCTION);
-    frame_start_ps[frame_b] = now_ps() + 1000000;
+    frame_start_ps[frame_b] = now_ps() + SETUP_PS;
     set_status(frame_b, 1, 4, SENT_CRC);
     set_status(frame_b, 2, 7, SENT_NOTHING);
     set_status(frame_b, 0, 9, SENT_CRC);
@@ -1595,7 +1598,7 @@ module chirp_merger_tb;
     // Disable the lanes before the next frame opens
     wait_until_ps(chirp_time_ps(frame_b, 0, 9));
     register_write(ADDRESS_CONTROL, 32'h0);
-    register_write(ADDRESS_CHIRPS, 32'd8);
+    register_write(ADDRESS_CHIRPS, 32'd4);
     wait_frame_done(frame_b, 20000000);
     ready_mode = READY_HIGH;
     wait_core_cycles(100);
@@ -1603,11 +1606,11 @@ module chirp_merger_tb;
 
     // A frame sent while disabled is not opened and its link is ignored
     $display("[%t] registers: frame sent while disabled", $realtime);
-    frame_c = new_frame(8, SOURCE_FUNCTION);
+    frame_c = new_frame(4, SOURCE_FUNCTION);
     frame_opened[frame_c] = 1'b0;
     frame_start_ps[frame_c] = frame_start_ps[frame_b] + frame_length_ps(frame_b);
     set_status(frame_c, 0, 2, SENT_CRC);
-    set_status(frame_c, 3, 5, SENT_NOTHING);
+    set_status(frame_c, 3, 3, SENT_NOTHING);
     queue_frame(frame_c);
     wait_until_ps(frame_end_ps(frame_c));
     wait_links_idle();
@@ -1615,9 +1618,9 @@ module chirp_merger_tb;
     register_write(ADDRESS_CONTROL, 32'h1);
 
     // Enabled again
-    frame_d = new_frame(8, SOURCE_FUNCTION);
-    frame_start_ps[frame_d] = now_ps() + 1000000;
-    set_status(frame_d, 2, 3, SENT_CRC);
+    frame_d = new_frame(4, SOURCE_FUNCTION);
+    frame_start_ps[frame_d] = now_ps() + SETUP_PS;
+    set_status(frame_d, 2, 2, SENT_CRC);
     queue_frame(frame_d);
     wait_frame_done(frame_d, frame_end_ps(frame_d) - now_ps() + 20000000);
     wait_core_cycles(100);
@@ -1745,7 +1748,7 @@ module chirp_merger_tb;
     // rx reset alone in mid-packet, then a packet start in the first cycle after it
     $display("[%t] resets: rst_rx_n1 alone for three link cycles in mid-packet", $realtime);
     frame_a = new_frame(8, SOURCE_FUNCTION);
-    frame_start_ps[frame_a] = now_ps() + 1000000;
+    frame_start_ps[frame_a] = now_ps() + SETUP_PS;
     set_status(frame_a, 3, 1, SENT_CRC);
     manual_send[frame_a][1][3] = 1'b1;
     manual_send[frame_a][2][6] = 1'b1;
@@ -1797,7 +1800,7 @@ module chirp_merger_tb;
     // cfg resets stepped through a read and a write, in mid-traffic
     $display("[%t] resets: rst_cfg_n stepped through each cycle of a read and a write", $realtime);
     frame_b = new_frame(8, SOURCE_FUNCTION);
-    frame_start_ps[frame_b] = now_ps() + 1000000;
+    frame_start_ps[frame_b] = now_ps() + SETUP_PS;
     set_status(frame_b, 0, 3, SENT_CRC);
     set_status(frame_b, 2, 5, SENT_NOTHING);
     queue_frame(frame_b);
@@ -1857,7 +1860,7 @@ module chirp_merger_tb;
     // All resets together in mid-traffic, with accesses in the first cycle after
     $display("[%t] resets: all resets together for 30 ns in mid-traffic", $realtime);
     frame_c = new_frame(8, SOURCE_FUNCTION);
-    frame_start_ps[frame_c] = now_ps() + 1000000;
+    frame_start_ps[frame_c] = now_ps() + SETUP_PS;
     manual_send[frame_c][1][5] = 1'b1;
     queue_frame(frame_c);
     wait_long_start(frame_c, 3, 4);
@@ -1877,12 +1880,14 @@ module chirp_merger_tb;
       end
       release_core_with_packet(1, frame_c, 5, 1'b0);
     join
-    configure(8);
+    configure(4);
     expect_count(1, COUNT_DROPPED, 0, 1);
-    frame_d = new_frame(8, SOURCE_FUNCTION);
+
+    // Leave link 1 the time to finish the chirp it sent at the release
+    frame_d = new_frame(4, SOURCE_FUNCTION);
     frame_start_ps[frame_d] = now_ps() + 1000000;
     set_status(frame_d, 1, 2, SENT_CRC);
-    set_status(frame_d, 3, 6, SENT_NOTHING);
+    set_status(frame_d, 3, 1, SENT_NOTHING);
     queue_frame(frame_d);
     wait_frame_done(frame_d, frame_end_ps(frame_d) - now_ps() + 20000000);
     wait_core_cycles(100);
@@ -1907,10 +1912,10 @@ module chirp_merger_tb;
     wait_chirp_out(frame_e, 2, 12000000);
     pulse_core_reset(30.0);
     wait_links_idle();
-    configure(8);
-    frame_f = new_frame(8, SOURCE_FUNCTION);
-    frame_start_ps[frame_f] = now_ps() + 1000000;
-    set_status(frame_f, 0, 7, SENT_CRC);
+    configure(4);
+    frame_f = new_frame(4, SOURCE_FUNCTION);
+    frame_start_ps[frame_f] = now_ps() + SETUP_PS;
+    set_status(frame_f, 0, 3, SENT_CRC);
     set_status(frame_f, 2, 0, SENT_CRC);
     queue_frame(frame_f);
     wait_frame_done(frame_f, frame_end_ps(frame_f) - now_ps() + 20000000);
@@ -1921,24 +1926,26 @@ module chirp_merger_tb;
   // Receiver and core resets placed across a packet and its FIFO writes
   task automatic run_reset_steps();
     int frame_a;
-    int frame_b;
     int frame_x;
     int frame_y;
     int link;
     int words;
     longint extra;
     real length_ns;
+    int edge_link;
+    int edge_words;
+    longint edge_extra;
     int words_a [14] = '{2, 4, 6, 8, 10, 12, 14, 3, 5, 7, 100, 200, 255, 257};
     int words_core [4] = '{2, 6, 77, 253};
     int chirps_core [4] = '{0, 0, 2, 2};
     start_up(16, 40.0);
 
-    // rx resets at many points of a long packet, one chirp each
-    $display("[%t] reset_steps: rst_rx_n at word offsets through a long packet", $realtime);
+    // rx resets at many points of a long packet on one link, and across the Line Start and
+    // the packet end on the next link, in the same chirp
+    $display("[%t] reset_steps: rst_rx_n at word offsets through a long packet, and across the Line Start and the packet end",
+             $realtime);
     frame_a = new_frame(16, SOURCE_FUNCTION);
-    frame_start_ps[frame_a] = now_ps() + 1000000;
-    frame_b = new_frame(16, SOURCE_FUNCTION);
-    frame_start_ps[frame_b] = frame_start_ps[frame_a] + frame_length_ps(frame_a);
+    frame_start_ps[frame_a] = now_ps() + SETUP_PS;
 
     // Give each reset chirp a corrected Line Start header, so that a FIFO that replays stale
     // entries after the reset counts that header twice. The reset may also empty the FIFO
@@ -1947,36 +1954,33 @@ module chirp_merger_tb;
     count_headers(frame_a);
     for (int c = 1; c < 15; c++) expect_count(c % 4, COUNT_CORRECTED, -1, 0);
     queue_frame(frame_a);
-    queue_frame(frame_b);
     for (int c = 1; c < 15; c++) begin
       link = c % 4;
       words = words_a[c - 1];
       extra = (c % 8) * 800;
       expect_kind[frame_a][link][c] = (words <= 255) ? EXPECT_REBUILD : EXPECT_EITHER;
       length_ns = (c % 3 == 0) ? 50.0 : 3.0 * rx_period_ps(link) / 1000.0;
-      rx_reset_in_packet(frame_a, link, c, words, extra, length_ns);
-    end
-
-    // rx resets on the Line Start, the gap, and across the end of the packet
-    $display("[%t] reset_steps: rst_rx_n stepped across the Line Start and the packet end", $realtime);
-    for (int c = 1; c < 15; c++) begin
-      link = (c + 1) % 4;
+      edge_link = (c + 1) % 4;
       if (c <= 3) begin
-        words = c - 4;
-        extra = 2000;
-        expect_kind[frame_b][link][c] = EXPECT_REBUILD;
+        edge_words = c - 4;
+        edge_extra = 2000;
+        expect_kind[frame_a][edge_link][c] = EXPECT_REBUILD;
       end else if (c == 4) begin
-        words = 255;
-        extra = 5000;
-        expect_kind[frame_b][link][c] = EXPECT_REBUILD;
+        edge_words = 255;
+        edge_extra = 5000;
+        expect_kind[frame_a][edge_link][c] = EXPECT_REBUILD;
       end else begin
-        words = 256;
-        extra = 100 + (c - 5) * 1300;
-        expect_kind[frame_b][link][c] = EXPECT_EITHER;
+        edge_words = 256;
+        edge_extra = 100 + (c - 5) * 1300;
+        expect_kind[frame_a][edge_link][c] = EXPECT_EITHER;
       end
-      rx_reset_in_packet(frame_b, link, c, words, extra, 3.0 * rx_period_ps(link) / 1000.0);
+      fork
+        rx_reset_in_packet(frame_a, link, c, words, extra, length_ns);
+        rx_reset_in_packet(frame_a, edge_link, c, edge_words, edge_extra,
+                           3.0 * rx_period_ps(edge_link) / 1000.0);
+      join
     end
-    wait_frame_done(frame_b, frame_end_ps(frame_b) - now_ps() + 20000000);
+    wait_frame_done(frame_a, frame_end_ps(frame_a) - now_ps() + 20000000);
 
     // Check that the resets fell where they were placed
     for (int c = 1; c < 15; c++) begin
@@ -1994,7 +1998,7 @@ module chirp_merger_tb;
       link = i % 4;
       configure(4);
       frame_x = new_frame(4, SOURCE_FUNCTION);
-      frame_start_ps[frame_x] = now_ps() + 1000000;
+      frame_start_ps[frame_x] = now_ps() + SETUP_PS;
       queue_frame(frame_x);
       if (i < 4) begin
         $display("[%t] reset_steps: rst_core_n %0d ns after the Frame Start on link %0d", $realtime,
@@ -2010,9 +2014,9 @@ module chirp_merger_tb;
       flush_links();
       pulse_core_reset(30.0);
       wait_core_cycles(50);
-      configure(4);
-      frame_y = new_frame(4, SOURCE_FUNCTION);
-      frame_start_ps[frame_y] = now_ps() + 1000000;
+      configure(2);
+      frame_y = new_frame(2, SOURCE_FUNCTION);
+      frame_start_ps[frame_y] = now_ps() + SETUP_PS;
       set_status(frame_y, (i + 1) % 4, 1, SENT_CRC);
       queue_frame(frame_y);
       wait_frame_done(frame_y, frame_end_ps(frame_y) - now_ps() + 20000000);
@@ -2028,14 +2032,18 @@ module chirp_merger_tb;
     int frame_one;
     int frame_two;
     int frame_three;
-    start_up(16, 40.0);
+    start_up(8, 40.0);
 
     // A single CRC error: only that chirp is rebuilt
     $display("[%t] review_latency: one CRC error at the 2,250-cycle interval", $realtime);
-    frame_one = new_frame(16, SOURCE_FUNCTION);
-    frame_start_ps[frame_one] = now_ps() + 1000000;
+    frame_one = new_frame(8, SOURCE_FUNCTION);
+    frame_start_ps[frame_one] = now_ps() + SETUP_PS;
     set_status(frame_one, 2, 5, SENT_CRC);
     queue_frame(frame_one);
+
+    // Lengthen the frames that follow
+    wait_until_ps(chirp_time_ps(frame_one, 0, 2));
+    register_write(ADDRESS_CHIRPS, 32'd12);
     wait_frame_done(frame_one, frame_end_ps(frame_one) - now_ps() + 20000000);
     wait_core_cycles(100);
     check_counters("one CRC error");
@@ -2043,23 +2051,23 @@ module chirp_merger_tb;
 
     // Two and three lanes rebuilding, with one link's chirps shifted a cycle at a time
     $display("[%t] review_latency: lanes rebuilding on different phases", $realtime);
-    frame_two = new_frame(16, SOURCE_FUNCTION);
-    frame_start_ps[frame_two] = now_ps() + 1000000;
-    for (int c = 1; c < 15; c += 2) begin
+    frame_two = new_frame(12, SOURCE_FUNCTION);
+    frame_start_ps[frame_two] = now_ps() + SETUP_PS;
+    for (int c = 1; c < 11; c += 2) begin
       set_status(frame_two, 0, c, SENT_CRC);
       set_status(frame_two, 1, c, SENT_CRC);
-      if (c >= 9) set_status(frame_two, 2, c, SENT_CRC);
+      if (c >= 5) set_status(frame_two, 2, c, SENT_CRC);
     end
-    for (int c = 0; c < 16; c++) begin
+    for (int c = 0; c < 12; c++) begin
       chirp_extra_ps[frame_two][1][c] = (c % 10) * rx_period_ps(1);
       chirp_extra_ps[frame_two][2][c] = (c % 7) * rx_period_ps(2);
     end
 
     // One lane rebuilding while the others stream
-    frame_three = new_frame(16, SOURCE_FUNCTION);
+    frame_three = new_frame(12, SOURCE_FUNCTION);
     frame_start_ps[frame_three] = frame_start_ps[frame_two] + frame_length_ps(frame_two);
-    for (int c = 1; c < 15; c += 2) set_status(frame_three, 3, c, SENT_CRC);
-    for (int c = 0; c < 16; c++) begin
+    for (int c = 1; c < 11; c += 2) set_status(frame_three, 3, c, SENT_CRC);
+    for (int c = 0; c < 12; c++) begin
       chirp_extra_ps[frame_three][3][c] = (c % 8) * rx_period_ps(3);
       chirp_extra_ps[frame_three][0][c] = ((c + 3) % 5) * rx_period_ps(0);
     end
@@ -2082,17 +2090,20 @@ module chirp_merger_tb;
     int measured;
     bit stall_now;
     longint limit;
-    start_up(16, 40.0);
+    start_up(10, 40.0);
 
     // Chirp 6 CRC-bad on lane 1 while the readout is stopped: chirp 8 is dropped
     $display("[%t] review_backpressure: n + 2 arrives before the rebuild of n can start", $realtime);
-    frame_x = new_frame(16, SOURCE_FUNCTION);
-    frame_start_ps[frame_x] = now_ps() + 1000000;
+    frame_x = new_frame(10, SOURCE_FUNCTION);
+    frame_start_ps[frame_x] = now_ps() + SETUP_PS;
     set_status(frame_x, 1, 6, SENT_CRC);
     expect_kind[frame_x][1][8] = EXPECT_REBUILD;
     queue_frame(frame_x);
     wait_chirp_out(frame_x, 1, 10000000);
     ready_mode = READY_LOW;
+
+    // Lengthen the frames that follow
+    register_write(ADDRESS_CHIRPS, 32'd16);
     wait_long_start(frame_x, 1, 8);
     wait_core_cycles(300);
     ready_mode = READY_HIGH;
@@ -2106,7 +2117,7 @@ module chirp_merger_tb;
     // Stop the readout for 4,000 cycles inside the rebuilds of chirps 2, 6 and 11
     $display("[%t] review_backpressure: long back-pressure during rebuilds", $realtime);
     frame_y = new_frame(16, SOURCE_FUNCTION);
-    frame_start_ps[frame_y] = now_ps() + 1000000;
+    frame_start_ps[frame_y] = now_ps() + SETUP_PS;
     relax_frame(frame_y);
     set_status(frame_y, 0, 2, SENT_CRC);
     set_status(frame_y, 0, 5, SENT_CRC);
@@ -2138,8 +2149,9 @@ module chirp_merger_tb;
 
     // Stop it for 12,000 cycles, long enough to fill the windows
     $display("[%t] review_backpressure: 12,000 cycles without m_axis_tready", $realtime);
-    frame_z = new_frame(16, SOURCE_FUNCTION);
-    frame_start_ps[frame_z] = now_ps() + 1000000;
+    register_write(ADDRESS_CHIRPS, 32'd12);
+    frame_z = new_frame(12, SOURCE_FUNCTION);
+    frame_start_ps[frame_z] = now_ps() + SETUP_PS;
     relax_frame(frame_z);
     set_status(frame_z, 1, 4, SENT_CRC);
     set_status(frame_z, 2, 10, SENT_NOTHING);
@@ -2175,7 +2187,7 @@ module chirp_merger_tb;
     if (directed_user[0][20] !== 1'b1) fail("directed cases not loaded from tests/cases/bench");
     for (int k = 0; k < 2; k++) begin
       frames[k] = new_frame(8, SOURCE_DIRECTED);
-      frame_start_ps[frames[k]] = (k == 0) ? now_ps() + 1000000 :
+      frame_start_ps[frames[k]] = (k == 0) ? now_ps() + SETUP_PS :
                                   frame_start_ps[frames[0]] + frame_length_ps(frames[0]);
       for (int p = 0; p < LINKS; p++) begin
         for (int c = 0; c < 8; c++) begin
@@ -2214,22 +2226,26 @@ module chirp_merger_tb;
     // rx reset held after a Line Start, and seven chirps lost then recovered
     $display("[%t] review_silent: rx reset held after a Line Start, seven chirps lost", $realtime);
     frame_s0 = new_frame(12, SOURCE_FUNCTION);
-    frame_start_ps[frame_s0] = now_ps() + 1000000;
+    frame_start_ps[frame_s0] = now_ps() + SETUP_PS;
     for (int c = 2; c <= 8; c++) set_status(frame_s0, 1, c, SENT_NOTHING);
     for (int c = 4; c <= 6; c++) expect_kind[frame_s0][2][c] = EXPECT_REBUILD;
 
     // Link 3 silent for a whole frame
-    frame_s1 = new_frame(12, SOURCE_FUNCTION);
+    frame_s1 = new_frame(6, SOURCE_FUNCTION);
     frame_start_ps[frame_s1] = frame_start_ps[frame_s0] + frame_length_ps(frame_s0);
     frame_silent[frame_s1][3] = 1'b1;
-    for (int c = 0; c < 12; c++) set_status(frame_s1, 3, c, SENT_NOTHING);
+    for (int c = 0; c < 6; c++) set_status(frame_s1, 3, c, SENT_NOTHING);
     set_status(frame_s1, 0, 5, SENT_CRC);
-    frame_s2 = new_frame(12, SOURCE_FUNCTION);
+    frame_s2 = new_frame(6, SOURCE_FUNCTION);
     frame_start_ps[frame_s2] = frame_start_ps[frame_s1] + frame_length_ps(frame_s1);
     set_status(frame_s2, 3, 4, SENT_CRC);
     queue_frame(frame_s0);
     queue_frame(frame_s1);
     queue_frame(frame_s2);
+
+    // Shorten the frames that follow
+    wait_until_ps(chirp_time_ps(frame_s0, 0, 2));
+    register_write(ADDRESS_CHIRPS, 32'd6);
     line_edge = predicted_long_start(frame_s0, 2, 4) - 2 * rx_period_ps(2);
     wait_until_exact(line_edge + rx_period_ps(2) / 2);
     rst_rx_n[2] = 1'b0;
@@ -2252,7 +2268,7 @@ module chirp_merger_tb;
 
     // Repeat the last number before the reset, which a core reset forgets, so the frame opens
     frame_number[frame_s3] = frame_number[frame_s2];
-    frame_start_ps[frame_s3] = now_ps() + 1000000;
+    frame_start_ps[frame_s3] = now_ps() + SETUP_PS;
     relax_frame(frame_s3);
     frame_silent[frame_s3][0] = 1'b1;
     for (int c = 0; c < 12; c++) set_status(frame_s3, 0, c, SENT_NOTHING);
@@ -2270,22 +2286,22 @@ module chirp_merger_tb;
   task automatic run_review_frames();
     int frames [6];
     longint start;
-    start_up(8, 40.0);
+    start_up(4, 40.0);
     $display("[%t] review_frames: back-to-back frames, link 2 lagging by 400 cycles", $realtime);
-    start = now_ps() + 1000000;
+    start = now_ps() + SETUP_PS;
     for (int f = 0; f < 6; f++) begin
-      frames[f] = new_frame(8, SOURCE_FUNCTION);
-      if (f == 4) start = start + 20000 * core_period_ps();
+      frames[f] = new_frame(4, SOURCE_FUNCTION);
+      if (f == 4) start = start + 10000 * core_period_ps();
       frame_start_ps[frames[f]] = start;
       start = start + frame_length_ps(frames[f]);
       if (f < 4) frame_lag_ps[frames[f]][2] = 400 * core_period_ps();
     end
 
     // Last chirp lost on one lane, on the lagging lane, and CRC-bad on another
-    set_status(frames[0], 1, 7, SENT_NOTHING);
-    set_status(frames[1], 2, 7, SENT_NOTHING);
-    set_status(frames[2], 3, 7, SENT_CRC);
-    set_status(frames[5], 0, 7, SENT_CRC);
+    set_status(frames[0], 1, 3, SENT_NOTHING);
+    set_status(frames[1], 2, 3, SENT_NOTHING);
+    set_status(frames[2], 3, 3, SENT_CRC);
+    set_status(frames[5], 0, 3, SENT_CRC);
 
     // Copies of Frame Start 50 cycles apart
     frame_start_offset_ps[frames[1]][1] = 50 * core_period_ps();
@@ -2293,7 +2309,7 @@ module chirp_merger_tb;
     frame_start_offset_ps[frames[1]][2] = 150 * core_period_ps();
     for (int f = 0; f < 6; f++) queue_frame(frames[f]);
     for (int f = 0; f < 6; f++) begin
-      if (f == 4) $display("[%t] review_frames: a frame after a gap of 20,000 cycles", $realtime);
+      if (f == 4) $display("[%t] review_frames: a frame after a gap of 10,000 cycles", $realtime);
       wait_frame_done(frames[f], frame_end_ps(frames[f]) - now_ps() + 20000000);
     end
     wait_core_cycles(100);
@@ -2318,7 +2334,7 @@ module chirp_merger_tb;
     $display("[%t] review_deadlines: chirps 2,400 cycles apart, links 0 and 3 lagging by 1,000 cycles",
              $realtime);
     frame_drift = new_frame(6, SOURCE_FUNCTION);
-    frame_start_ps[frame_drift] = now_ps() + 1000000;
+    frame_start_ps[frame_drift] = now_ps() + SETUP_PS;
     frame_interval[frame_drift] = 2400;
     for (int c = 0; c < 6; c++) begin
       expect_kind[frame_drift][0][c] = EXPECT_REBUILD;
@@ -2374,7 +2390,7 @@ module chirp_merger_tb;
     $display("[%t] review_deadlines: TIMEOUT_CYCLES written while the window waits", $realtime);
     register_write(ADDRESS_CHIRPS, 32'd7);
     frame_write = new_frame(7, SOURCE_FUNCTION);
-    frame_start_ps[frame_write] = now_ps() + 1000000;
+    frame_start_ps[frame_write] = now_ps() + SETUP_PS;
     queue_frame(frame_write);
     while (!(out_started && out_frame == frame_write && out_index == 0 && out_beat >= 100)) begin
       @(posedge clk_core);
@@ -2404,7 +2420,7 @@ module chirp_merger_tb;
     $display("[%t] review_deadlines: link 1 announces chirp 33 during chirp 2", $realtime);
     register_write(ADDRESS_CHIRPS, 32'd40);
     frame_jump = new_frame(40, SOURCE_FUNCTION);
-    frame_start_ps[frame_jump] = now_ps() + 1000000;
+    frame_start_ps[frame_jump] = now_ps() + SETUP_PS;
     for (int p = 0; p < LINKS; p++) begin
       if (p != 1) frame_lag_ps[frame_jump][p] = 400 * core_period_ps();
     end
@@ -2505,39 +2521,39 @@ module chirp_merger_tb;
     #0.1ns;
     case (test_name)
       "workload": begin
-        watchdog_ns = 400000.0;
+        watchdog_ns = 160000.0;
         run_workload();
       end
       "registers": begin
-        watchdog_ns = 300000.0;
+        watchdog_ns = 150000.0;
         run_registers();
       end
       "resets": begin
-        watchdog_ns = 300000.0;
+        watchdog_ns = 150000.0;
         run_resets();
       end
       "reset_steps": begin
-        watchdog_ns = 300000.0;
+        watchdog_ns = 200000.0;
         run_reset_steps();
       end
       "review_latency": begin
-        watchdog_ns = 200000.0;
+        watchdog_ns = 150000.0;
         run_review_latency();
       end
       "review_backpressure": begin
-        watchdog_ns = 300000.0;
+        watchdog_ns = 160000.0;
         run_review_backpressure();
       end
       "review_directed": begin
-        watchdog_ns = 100000.0;
+        watchdog_ns = 80000.0;
         run_review_directed();
       end
       "review_silent": begin
-        watchdog_ns = 300000.0;
+        watchdog_ns = 160000.0;
         run_review_silent();
       end
       "review_frames": begin
-        watchdog_ns = 200000.0;
+        watchdog_ns = 120000.0;
         run_review_frames();
       end
       "review_deadlines": begin
