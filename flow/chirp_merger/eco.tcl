@@ -76,7 +76,7 @@ if {!$change} {
   repair_design
   repair_timing -setup -setup_margin 2
   repair_timing -hold -hold_margin 2 -setup_margin 2
-  repair_port_hold $pad_buffer $port_hold_margin 4
+  repair_port_hold $pad_buffer $port_hold_margin 8
 
   # Legalize the new cells with the others held where they are. The
   # legalizer fails on LOCKED cells here, so they are held FIRM.
