@@ -13,8 +13,14 @@ proc route_in_detail {report_file attempts} {
     if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
       error $message
     }
+    # Find the cell by its name as the router prints it, escapes and all,
+    # or else without the escapes
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
     set pin [string map {\\ ""} $pin]
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     if {$inst eq "NULL"} {
       error "no instance for pin $pin: $message"
     }
