@@ -99,6 +99,43 @@ the SRAM clock pins on early branches, and for hold repair after it.
      - 0 in the router, 48 V1.S.3 in sign-off's deck
      - 3,577, 4.71%
 
+   * - chirp_lane
+     - shift ECO with a 20 ps input hold margin
+     - 324dd2c
+     - sign-off +13.5 ps
+     - 0
+     - sign-off func +8.2 ps, shift +8.0 ps
+     - 0
+     - 0 in the router, 48 V1.S.3 in sign-off's deck
+     - 3,591, 4.71%
+   * - chirp_merger
+     - clock trees, new mesh and cfg_clk padding
+     - bbd771e
+     - +28.4 ps
+     - 0
+     - -14.3 ps
+     - not routed
+     - not routed
+     - 538, 1.72%
+   * - chirp_merger
+     - global route
+     - bbd771e
+     - +3.1 ps
+     - 0
+     - -1.2 ps
+     - 0
+     - not routed
+     - 664, 2.11%
+   * - chirp_merger
+     - detailed route, before the ECO
+     - bbd771e
+     - +37.5 ps
+     - 0
+     - -25.3 ps (-28.6 ps at SS)
+     - 0
+     - 0 router and 0 antenna violations, 62 minutes
+     - 664, 2.11%
+
 .. list-table:: Bench figures, ``signoff run --only bench`` at 7f299c4
    :header-rows: 1
 
@@ -127,3 +164,4 @@ Records
 * ``runs/lane_route.rst``: the partition's clock trees, routing and first sign-off run.
 * ``runs/rtl_freeze.rst``: the RTL freeze and the state of the RTL at it.
 * ``runs/top_route.rst``: the top's clock trunk and routing.
+* ``runs/top_grid.rst``: the top's static drop and its new mesh and bump map.

@@ -47,5 +47,6 @@ The grid now has three changes (flow/chirp_merger/pdn.tcl):
 - M7 straps 5.4 um apart instead of 10.8 um, which doubles the vias onto the
   partitions' M6 pins. Signals used 1.6% of M7 at global route.
 
-The drop after these changes is given in the whole sign-off run of the top
-(see the table of runs).
+The top has been routed on the new mesh (bbd771e, 0 router violations), but
+its whole sign-off run on it has not been made, so the drop after these
+changes has not been measured.
