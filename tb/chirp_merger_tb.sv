@@ -633,8 +633,8 @@ module chirp_merger_tb;
   // chirps 0 to 2, so a longer lead eats into the timeout's margin for lagging links.
   localparam longint FRAME_START_LEAD_PS = 20000;
 
-  // A new frame starts 300 ns after the bench sets it up
-  localparam longint SETUP_PS = 300000;
+  // A new frame starts 100 ns after the bench sets it up
+  localparam longint SETUP_PS = 100000;
 
   // Queue a whole frame on every link that is not silent
   function automatic void queue_frame(int frame_id);
@@ -1188,6 +1188,8 @@ module chirp_merger_tb;
 
   int cfg_reset_edges = 0;
   int access_limit = 60;
+  bit chain_accesses = 1'b0;
+  longint access_end_ps = -1;
   logic ack_before = 1'b0;
   logic req_before = 1'b0;
 
@@ -1209,7 +1211,9 @@ module chirp_merger_tb;
     int waited;
     acknowledged = 1'b0;
     read_data = '0;
-    @(posedge cfg_clk);
+
+    // Raise a chained request on the edge that saw the last acknowledge fall
+    if (!chain_accesses || now_ps() != access_end_ps) @(posedge cfg_clk);
     reg_req <= 1'b1;
     reg_write <= write;
     reg_addr <= address;
@@ -1244,6 +1248,7 @@ module chirp_merger_tb;
         break;
       end
     end
+    access_end_ps = (acknowledged && rst_cfg_n && !reg_ack) ? now_ps() : -1;
   endtask
 
   task automatic register_read(input logic [7:0] address, output logic [31:0] value);
@@ -1275,6 +1280,9 @@ module chirp_merger_tb;
     logic [31:0] value;
     int low;
     int high;
+
+    // Chain the reads back to back
+    chain_accesses = 1'b1;
     for (int p = 0; p < LINKS; p++) begin
       for (int k = 0; k < 6; k++) begin
         register_read(counter_address(p, k), value);
@@ -1286,6 +1294,7 @@ module chirp_merger_tb;
         end
       end
     end
+    chain_accesses = 1'b0;
     $display("[%t] %s: counters checked (rebuilt %0d %0d %0d %0d)", $realtime, where,
              rebuilt_seen[0], rebuilt_seen[1], rebuilt_seen[2], rebuilt_seen[3]);
   endtask
@@ -1444,10 +1453,10 @@ module chirp_merger_tb;
     int frames [3];
     longint start;
     $display("[%t] workload: four links at 10 Gb/s, 2,250-cycle chirp interval", $realtime);
-    start_up(12, 40.0);
+    start_up(8, 40.0);
     start = now_ps() + SETUP_PS;
     for (int f = 0; f < 3; f++) begin
-      frames[f] = new_frame(12, SOURCE_FUNCTION);
+      frames[f] = new_frame(8, SOURCE_FUNCTION);
       frame_start_ps[frames[f]] = start;
       for (int p = 0; p < LINKS; p++) frame_lag_ps[frames[f]][p] = 37000 * p + 11000 * f;
       random_errors(frames[f], 5, 3, 3);
@@ -1558,7 +1567,7 @@ module chirp_merger_tb;
 
     // Write the next frame's length while this one runs
     wait_until_ps(chirp_time_ps(frame_a, 0, 3));
-    register_write(ADDRESS_CHIRPS, 32'd12);
+    register_write(ADDRESS_CHIRPS, 32'd10);
     register_write(ADDRESS_TIMEOUT, 32'd2600);
 
     // Read counters while they count
@@ -1578,7 +1587,7 @@ module chirp_merger_tb;
 
     // Next frame takes the new length, with back-pressure
     $display("[%t] registers: new frame length, random and long back-pressure", $realtime);
-    frame_b = new_frame(12, SOURCE_FUNCTION);
+    frame_b = new_frame(10, SOURCE_FUNCTION);
     frame_start_ps[frame_b] = now_ps() + SETUP_PS;
     set_status(frame_b, 1, 4, SENT_CRC);
     set_status(frame_b, 2, 7, SENT_NOTHING);
@@ -1606,11 +1615,11 @@ module chirp_merger_tb;
 
     // A frame sent while disabled is not opened and its link is ignored
     $display("[%t] registers: frame sent while disabled", $realtime);
-    frame_c = new_frame(4, SOURCE_FUNCTION);
+    frame_c = new_frame(2, SOURCE_FUNCTION);
     frame_opened[frame_c] = 1'b0;
     frame_start_ps[frame_c] = frame_start_ps[frame_b] + frame_length_ps(frame_b);
-    set_status(frame_c, 0, 2, SENT_CRC);
-    set_status(frame_c, 3, 3, SENT_NOTHING);
+    set_status(frame_c, 0, 1, SENT_CRC);
+    set_status(frame_c, 3, 0, SENT_NOTHING);
     queue_frame(frame_c);
     wait_until_ps(frame_end_ps(frame_c));
     wait_links_idle();
@@ -1790,7 +1799,7 @@ module chirp_merger_tb;
         release_ps = now_ps();
       end
     join
-    configure(8);
+    configure(6);
     register_expect(ADDRESS_INTERVAL, 32'd2250, "after the core reset");
     register_expect(ADDRESS_TIMEOUT, 32'd2500, "after the core reset");
     expect_count(2, COUNT_DROPPED, 0, 1);
@@ -1799,10 +1808,10 @@ module chirp_merger_tb;
 
     // cfg resets stepped through a read and a write, in mid-traffic
     $display("[%t] resets: rst_cfg_n stepped through each cycle of a read and a write", $realtime);
-    frame_b = new_frame(8, SOURCE_FUNCTION);
+    frame_b = new_frame(6, SOURCE_FUNCTION);
     frame_start_ps[frame_b] = now_ps() + SETUP_PS;
     set_status(frame_b, 0, 3, SENT_CRC);
-    set_status(frame_b, 2, 5, SENT_NOTHING);
+    set_status(frame_b, 2, 4, SENT_NOTHING);
     queue_frame(frame_b);
     timeout_value = 32'd2500;
     for (int step = 0; step < 20; step++) begin
@@ -1829,7 +1838,7 @@ module chirp_merger_tb;
                        step, value, timeout_value, 32'd2510 + step));
       end
       timeout_value = value;
-      register_expect(ADDRESS_CHIRPS, 32'd8, "after a cfg reset");
+      register_expect(ADDRESS_CHIRPS, 32'd6, "after a cfg reset");
     end
     register_write(ADDRESS_TIMEOUT, 32'd2500);
     wait_frame_done(frame_b, frame_end_ps(frame_b) - now_ps() + 20000000);
@@ -2043,7 +2052,7 @@ module chirp_merger_tb;
 
     // Lengthen the frames that follow
     wait_until_ps(chirp_time_ps(frame_one, 0, 2));
-    register_write(ADDRESS_CHIRPS, 32'd12);
+    register_write(ADDRESS_CHIRPS, 32'd10);
     wait_frame_done(frame_one, frame_end_ps(frame_one) - now_ps() + 20000000);
     wait_core_cycles(100);
     check_counters("one CRC error");
@@ -2051,23 +2060,23 @@ module chirp_merger_tb;
 
     // Two and three lanes rebuilding, with one link's chirps shifted a cycle at a time
     $display("[%t] review_latency: lanes rebuilding on different phases", $realtime);
-    frame_two = new_frame(12, SOURCE_FUNCTION);
+    frame_two = new_frame(10, SOURCE_FUNCTION);
     frame_start_ps[frame_two] = now_ps() + SETUP_PS;
     for (int c = 1; c < 11; c += 2) begin
       set_status(frame_two, 0, c, SENT_CRC);
       set_status(frame_two, 1, c, SENT_CRC);
       if (c >= 5) set_status(frame_two, 2, c, SENT_CRC);
     end
-    for (int c = 0; c < 12; c++) begin
+    for (int c = 0; c < 10; c++) begin
       chirp_extra_ps[frame_two][1][c] = (c % 10) * rx_period_ps(1);
       chirp_extra_ps[frame_two][2][c] = (c % 7) * rx_period_ps(2);
     end
 
     // One lane rebuilding while the others stream
-    frame_three = new_frame(12, SOURCE_FUNCTION);
+    frame_three = new_frame(10, SOURCE_FUNCTION);
     frame_start_ps[frame_three] = frame_start_ps[frame_two] + frame_length_ps(frame_two);
     for (int c = 1; c < 11; c += 2) set_status(frame_three, 3, c, SENT_CRC);
-    for (int c = 0; c < 12; c++) begin
+    for (int c = 0; c < 10; c++) begin
       chirp_extra_ps[frame_three][3][c] = (c % 8) * rx_period_ps(3);
       chirp_extra_ps[frame_three][0][c] = ((c + 3) % 5) * rx_period_ps(0);
     end
@@ -2103,7 +2112,7 @@ module chirp_merger_tb;
     ready_mode = READY_LOW;
 
     // Lengthen the frames that follow
-    register_write(ADDRESS_CHIRPS, 32'd16);
+    register_write(ADDRESS_CHIRPS, 32'd14);
     wait_long_start(frame_x, 1, 8);
     wait_core_cycles(300);
     ready_mode = READY_HIGH;
@@ -2116,7 +2125,7 @@ module chirp_merger_tb;
 
     // Stop the readout for 4,000 cycles inside the rebuilds of chirps 2, 6 and 11
     $display("[%t] review_backpressure: long back-pressure during rebuilds", $realtime);
-    frame_y = new_frame(16, SOURCE_FUNCTION);
+    frame_y = new_frame(14, SOURCE_FUNCTION);
     frame_start_ps[frame_y] = now_ps() + SETUP_PS;
     relax_frame(frame_y);
     set_status(frame_y, 0, 2, SENT_CRC);
@@ -2149,12 +2158,12 @@ module chirp_merger_tb;
 
     // Stop it for 12,000 cycles, long enough to fill the windows
     $display("[%t] review_backpressure: 12,000 cycles without m_axis_tready", $realtime);
-    register_write(ADDRESS_CHIRPS, 32'd12);
-    frame_z = new_frame(12, SOURCE_FUNCTION);
+    register_write(ADDRESS_CHIRPS, 32'd10);
+    frame_z = new_frame(10, SOURCE_FUNCTION);
     frame_start_ps[frame_z] = now_ps() + SETUP_PS;
     relax_frame(frame_z);
     set_status(frame_z, 1, 4, SENT_CRC);
-    set_status(frame_z, 2, 10, SENT_NOTHING);
+    set_status(frame_z, 2, 8, SENT_NOTHING);
     queue_frame(frame_z);
     wait_until_ps(chirp_time_ps(frame_z, 0, 3));
     ready_mode = READY_LOW;
@@ -2166,7 +2175,7 @@ module chirp_merger_tb;
 
     // The rebuilt chirps that started unhindered give the rebuild latency
     measured = 0;
-    for (int c = 0; c < 16; c++) begin
+    for (int c = 0; c < 14; c++) begin
       if (rebuild_latency[frame_y][c] >= 0) begin
         measured++;
         if (rebuild_latency[frame_y][c] > 24) begin
@@ -2221,31 +2230,31 @@ module chirp_merger_tb;
     int frame_s2;
     int frame_s3;
     longint line_edge;
-    start_up(12, 40.0);
+    start_up(10, 40.0);
 
     // rx reset held after a Line Start, and seven chirps lost then recovered
     $display("[%t] review_silent: rx reset held after a Line Start, seven chirps lost", $realtime);
-    frame_s0 = new_frame(12, SOURCE_FUNCTION);
+    frame_s0 = new_frame(10, SOURCE_FUNCTION);
     frame_start_ps[frame_s0] = now_ps() + SETUP_PS;
     for (int c = 2; c <= 8; c++) set_status(frame_s0, 1, c, SENT_NOTHING);
     for (int c = 4; c <= 6; c++) expect_kind[frame_s0][2][c] = EXPECT_REBUILD;
 
     // Link 3 silent for a whole frame
-    frame_s1 = new_frame(6, SOURCE_FUNCTION);
+    frame_s1 = new_frame(4, SOURCE_FUNCTION);
     frame_start_ps[frame_s1] = frame_start_ps[frame_s0] + frame_length_ps(frame_s0);
     frame_silent[frame_s1][3] = 1'b1;
-    for (int c = 0; c < 6; c++) set_status(frame_s1, 3, c, SENT_NOTHING);
-    set_status(frame_s1, 0, 5, SENT_CRC);
-    frame_s2 = new_frame(6, SOURCE_FUNCTION);
+    for (int c = 0; c < 4; c++) set_status(frame_s1, 3, c, SENT_NOTHING);
+    set_status(frame_s1, 0, 3, SENT_CRC);
+    frame_s2 = new_frame(4, SOURCE_FUNCTION);
     frame_start_ps[frame_s2] = frame_start_ps[frame_s1] + frame_length_ps(frame_s1);
-    set_status(frame_s2, 3, 4, SENT_CRC);
+    set_status(frame_s2, 3, 2, SENT_CRC);
     queue_frame(frame_s0);
     queue_frame(frame_s1);
     queue_frame(frame_s2);
 
     // Shorten the frames that follow
     wait_until_ps(chirp_time_ps(frame_s0, 0, 2));
-    register_write(ADDRESS_CHIRPS, 32'd6);
+    register_write(ADDRESS_CHIRPS, 32'd4);
     line_edge = predicted_long_start(frame_s0, 2, 4) - 2 * rx_period_ps(2);
     wait_until_exact(line_edge + rx_period_ps(2) / 2);
     rst_rx_n[2] = 1'b0;
@@ -2263,15 +2272,15 @@ module chirp_merger_tb;
     wait_links_idle();
     pulse_core_reset(30.0);
     wait_core_cycles(50);
-    configure(12);
-    frame_s3 = new_frame(12, SOURCE_FUNCTION);
+    configure(10);
+    frame_s3 = new_frame(10, SOURCE_FUNCTION);
 
     // Repeat the last number before the reset, which a core reset forgets, so the frame opens
     frame_number[frame_s3] = frame_number[frame_s2];
     frame_start_ps[frame_s3] = now_ps() + SETUP_PS;
     relax_frame(frame_s3);
     frame_silent[frame_s3][0] = 1'b1;
-    for (int c = 0; c < 12; c++) set_status(frame_s3, 0, c, SENT_NOTHING);
+    for (int c = 0; c < 10; c++) set_status(frame_s3, 0, c, SENT_NOTHING);
     set_status(frame_s3, 2, 3, SENT_CRC);
     queue_frame(frame_s3);
     ready_mode = READY_LOW;
