@@ -135,6 +135,15 @@ the SRAM clock pins on early branches, and for hold repair after it.
      - 0
      - 0 router and 0 antenna violations, 62 minutes
      - 664, 2.11%
+   * - chirp_merger
+     - routed ECO and final, flow at 2cd6638
+     - run at 1a70295
+     - -18.2 ps at the ECO, -30.9 ps final, sign-off -21.4 ps
+     - -315.2 ps final
+     - +1.2 ps, sign-off func +1.2 ps, shift -71.4 ps
+     - 0
+     - 359 router spacing faults on non-default-rule nets, sign-off routing clean, 70 V1.S.3 inside the partitions
+     - 727, 2.30%
 
 .. list-table:: Bench figures, ``signoff run --only bench`` at 7f299c4
    :header-rows: 1
@@ -165,3 +174,4 @@ Records
 * ``runs/rtl_freeze.rst``: the RTL freeze and the state of the RTL at it.
 * ``runs/top_route.rst``: the top's clock trunk and routing.
 * ``runs/top_grid.rst``: the top's static drop and its new mesh and bump map.
+* ``runs/top_signoff.rst``: the top's routed ECO and its first whole sign-off run on the final partition.

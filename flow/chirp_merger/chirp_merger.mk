@@ -111,7 +111,7 @@ MERGER_ECO := $(MERGER_STAMPS)/eco.$(merger_eco_key)
 MERGER_FINAL := $(MERGER_STAMPS)/final.$(merger_final_key)
 MERGER_GDS := $(MERGER_STAMPS)/gds.$(merger_gds_key)
 
-.PHONY: merger merger-views merger-synth merger-floorplan merger-pdn merger-scan merger-place merger-image
+.PHONY: merger merger-views merger-synth merger-floorplan merger-pdn merger-scan merger-place merger-image merger-final-image
 .PHONY: merger-cts merger-global-route merger-route merger-eco merger-final merger-gds merger-complete
 merger: merger-place merger-image
 merger-views: $(MERGER_VIEWS_DONE)
@@ -191,6 +191,11 @@ $(MERGER_PLACE): | $(MERGER_GLOBAL_PLACE)
 # Draw the placed top
 merger-image: | $(MERGER_PLACE)
 	env $(MERGER_ENV) STAGE_INPUT=$(PROJECT_ROOT)/$(MERGER_BUILD)/5_place.odb IMAGE=$(PROJECT_ROOT)/$(MERGER_BUILD)/5_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(MERGER_FLOW)/image.tcl
+
+# Draw the final top, for the run records
+merger-final-image: | $(MERGER_FINAL)
+	env $(MERGER_ENV) STAGE_INPUT=$(PROJECT_ROOT)/$(MERGER_BUILD)/8_final.odb IMAGE=$(PROJECT_ROOT)/$(MERGER_BUILD)/8_final.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(MERGER_FLOW)/image.tcl
 
 # Build the clk_core trunk and the local trees, hang the banks on early
