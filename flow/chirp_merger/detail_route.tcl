@@ -7,7 +7,10 @@
 proc route_in_detail {report_file attempts} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    if {![catch {tee -variable output {detailed_route -output_drc $report_file -verbose 1}} message]} {
+    # Substitute the report's path here: tee runs its command in a scope
+    # of its own, where report_file is not set
+    set command [list detailed_route -output_drc $report_file -verbose 1]
+    if {![catch {tee -variable output $command} message]} {
       return
     }
     if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {

@@ -58,6 +58,10 @@ puts "7_eco: $electrical_misses slew, capacitance and fanout misses"
 # corners, picks apart from sign-off, so ports keep a margin of their own
 # and any hold slack under it calls for a change.
 set port_hold_margin 25
+
+# The input buffers that the first ECO added took m_axis_tready 31 ps past
+# its setup budget, so an input keeps this much setup slack
+set port_setup_margin 40
 set change [expr {$setup < 0 || $hold < $port_hold_margin || $apart > $pad_tolerance || $electrical_misses > 0}]
 if {!$change} {
   puts "7_eco: nothing to change"
@@ -79,7 +83,7 @@ if {!$change} {
 
   # Leave to sign-off any input that the rounds cannot bring to the margin,
   # since one input's hold did not move with its added buffers
-  if {[catch {repair_port_hold $pad_buffer $port_hold_margin 8} message]} {
+  if {[catch {repair_port_hold $pad_buffer $port_hold_margin 8 $port_setup_margin} message]} {
     puts "7_eco: $message"
     foreach port [all_inputs] {
       set slack [get_property $port slack_min]
@@ -118,15 +122,21 @@ if {!$change} {
   }
   puts "7_eco: [dict size $touched] nets to route again"
 
-  # Route the touched nets again, then fill the rows
+  # Fill the rows ahead of routing, as the routing stage does, so that
+  # the router sees the decap cells' metal
+  fill_rows
+
+  # Route the touched nets again. Their non-default rule comes off: with
+  # its double spacing the clock nets found no room between fixed
+  # neighbours, and 359 violations stood through 64 iterations.
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    $net setNonDefaultRule NULL
   }
   global_route -end_incremental
   route_in_detail $report_dir/7_eco_drc.rpt 3
-  fill_rows
 }
 
 # Save, then report on the layout as extracted after any change

@@ -93,7 +93,8 @@ proc repair_removal {buffer margin rounds} {
 # by a buffer behind the port's own buffer, a round at a time. Port paths
 # count from a reference register that a session with one corner picks
 # apart from one with several, so their hold needs a margin of its own.
-proc repair_port_hold {buffer margin rounds} {
+# An input whose setup slack is under setup_margin (ps) is left alone.
+proc repair_port_hold {buffer margin rounds {setup_margin -inf}} {
   set block [ord::get_db_block]
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -103,11 +104,17 @@ proc repair_port_hold {buffer margin rounds} {
   }
   for {set round 0} {$round < $rounds} {incr round} {
     set index 0
+    set short_of_setup {}
     foreach port [all_inputs] {
       set name [get_full_name $port]
       if {$name in $clock_ports} continue
       set slack [get_property $port slack_min]
       if {$slack eq "" || $slack eq "INF" || $slack >= $margin} continue
+      set setup [get_property $port slack_max]
+      if {$setup ne "" && $setup ne "INF" && $setup < $setup_margin} {
+        lappend short_of_setup $name
+        continue
+      }
 
       # Find the net behind the port's buffer
       set loads [[[$block findBTerm $name] getNet] getITerms]
@@ -118,6 +125,9 @@ proc repair_port_hold {buffer margin rounds} {
       insert_buffer -net [[$net getNet] getName] -buffer_cell $buffer \
         -buffer_name port_hold_${round}_$index -net_name port_held_${round}_$index
       incr index
+    }
+    if {!$index && [llength $short_of_setup]} {
+      error "Input hold slack misses $margin ps after $round rounds at inputs with under $setup_margin ps of setup slack: $short_of_setup"
     }
     if {!$index} {
       puts "Input hold slack meets $margin ps after $round rounds"
