@@ -11,6 +11,7 @@ source $::env(PROJECT_ROOT)/flow/common/stage.tcl
 source $::env(PROJECT_ROOT)/flow/common/report.tcl
 source $::env(PROJECT_ROOT)/flow/common/hold_buffers.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+source $::env(PROJECT_ROOT)/flow/common/detail_route.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
 set report_dir $::env(LEVEL_BUILD)/reports
 
@@ -44,7 +45,7 @@ unlock_cells $locked
 check_placement -verbose
 puts "Unrouted [unroute_changed_nets $before] changed nets"
 global_route -end_incremental -congestion_report_file $report_dir/7_4_eco_congestion.rpt
-detailed_route -output_drc $report_dir/7_4_eco_drc.rpt -verbose 1
+route_in_detail $report_dir/7_4_eco_drc.rpt 3
 
 # Fill the rows again and join the supplies
 set fill_cells {}

@@ -89,7 +89,7 @@ merger_global_route_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERG
 merger_route_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/route.tcl $(MERGER_FLOW)/figures.tcl \
   $(MERGER_FLOW)/fill.tcl flow/common/connect_supplies.tcl,$(merger_global_route_key))
 merger_eco_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/eco.tcl $(MERGER_FLOW)/figures.tcl \
-  $(MERGER_FLOW)/fill.tcl $(MERGER_FLOW)/detail_route.tcl flow/common/report.tcl flow/common/eco.tcl \
+  $(MERGER_FLOW)/fill.tcl flow/common/detail_route.tcl flow/common/report.tcl flow/common/eco.tcl \
   flow/common/clock_tree.tcl $(MERGER_FLOW)/clock_branches.tcl \
   flow/common/connect_supplies.tcl,$(merger_route_key))
 merger_final_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/final.tcl $(MERGER_FLOW)/figures.tcl \

@@ -10,7 +10,7 @@ source $::env(PROJECT_ROOT)/flow/chirp_merger/figures.tcl
 source $::env(PROJECT_ROOT)/flow/chirp_merger/top_stage.tcl
 source $::env(PROJECT_ROOT)/flow/common/report.tcl
 source $::env(PROJECT_ROOT)/flow/chirp_merger/fill.tcl
-source $::env(PROJECT_ROOT)/flow/chirp_merger/detail_route.tcl
+source $::env(PROJECT_ROOT)/flow/common/detail_route.tcl
 source $::env(PROJECT_ROOT)/flow/common/clock_tree.tcl
 source $::env(PROJECT_ROOT)/flow/chirp_merger/clock_branches.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl

@@ -1,4 +1,4 @@
-# Chirp merger detailed routing on a routed layout
+# Detailed routing on a routed layout
 
 # Route in detail, writing the router's remaining violations to
 # report_file. On a routed layout the router can stop on a pin that it
