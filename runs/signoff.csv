@@ -10,7 +10,7 @@ chirp_lane,exceptions,16
 chirp_lane,hold_slack_ns,0.006452
 chirp_lane,max_delays_ns,0.888889
 chirp_lane,period_ns,0.888889
-chirp_lane,power_mw,27.3205
+chirp_lane,power_mw,27.344
 chirp_lane,setup_slack_ns,0.013543
 chirp_lane,synth_cells,33689
 chirp_lane,timed_endpoints,24332

@@ -111,6 +111,17 @@ functional hold at every corner pass (+5.3 ps hold at TT, +1.2 ps at FF).
 the same layout after the ``[[crossing]]`` entry for the scan outputs was
 widened to every register of the register port, passes.
 
+The partition's whole run at the same commit
+--------------------------------------------
+
+``signoff run signoff/chirp_lane.toml --record --out
+build/signoff/lane_1a70295``, on the partition that the top holds (its layout
+from 324dd2c), ends SIGNOFF OPEN. Only ir (1.31% VDD, 1.23% VSS against 0.5%)
+and drc (48 V1.S.3) fail, both on pending rows. Setup is +13.5 ps at SS, hold
++8.2 ps in the functional mode and +6.5 ps in shift mode, and power 27.34 mW
+on the shortened bench. Both levels therefore have a GDS and a whole run at
+1a70295.
+
 Own measurements on the same layouts
 ------------------------------------
 
