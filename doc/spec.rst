@@ -672,15 +672,18 @@ grid. Each SRAM is taken at 2.0 mW, since the kit's RAM views give no power.
      - Pitch
      - Fed from
    * - chirp_lane
-     - M1 rails, M5 and M6 straps
-     - 5.4 um on M5 and M6
+     - M1 and M2 rails, M5 and M6 straps
+     - 2.7 um on M5, 5.4 um on M6
      - Its M6 straps, which are its supply pins
    * - chirp_merger
      - M1 and M2 rails, M5, M6 and M7 straps, M8 and M9 mesh
      - 5.4 um on M5, M6 and M7, 10 um on M8 and M9
      - Bump points on M9
 
-The top's M7 straps drop onto the partitions' M6 pins through vias placed at
+In the partition the M2 rails are joined to the M1 rails along their whole
+length, and the M5 straps stand at half the M6 pitch, so that a row that ends
+at a slot RAM's halo lies within 2.7 um of a strap. The top's M7 straps drop
+onto the partitions' M6 pins through vias placed at
 a 78 nm cut pitch, and the RAMs' M4 pins are joined from the M5 straps that
 cross them. The M8 and M9 straps are 1.8 um wide, close to the 2 um that the
 kit's rules allow. Each rail has a 16 um bump every 50 um in both directions,

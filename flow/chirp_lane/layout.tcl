@@ -37,8 +37,8 @@ set PLACE_DENSITY 0.62
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M6
 
-# Build the grid from M1 rails and M5 and M6 straps, with pins on M6
-set PDN_LAYERS {M1 M5 M6}
+# Build the grid from M1 and M2 rails and M5 and M6 straps, with pins on M6
+set PDN_LAYERS {M1 M2 M5 M6}
 set PDN_PIN_LAYER M6
 
 # Stitch chains of at most this many flops, with this headroom in percent
