@@ -146,6 +146,50 @@ puts about 40 ps early, and each partition spreads its own sinks over 91 ps
 at SS. rx_clk meets its targets in every partition (22.4 ps skew and 156.2 ps
 insertion at TT).
 
+.. list-table:: ``make flat-timing``, both netlists with their SPEF
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup WNS
+     - Hold WNS
+   * - SS func
+     - -244.6 ps
+     - -9.8 ps
+   * - TT func
+     - -64.0 ps
+     - +2.8 ps
+   * - FF func
+     - +46.7 ps
+     - 0.0 ps
+   * - SS, TT, FF shift
+     - over +5.5 ns
+     - -226.7, -187.2, -173.8 ps
+
+The functional setup misses are all paths from the top's scan_in ports to
+the partitions' scan inputs, under the top's set_max_delay with
+-ignore_clock_latency. Flat, that bound ends at the flop's SI pin and drops
+the partition's own rx_clk insertion of about 205 ps, which its Liberty view
+counts. The functional hold miss lies at u_announce_relay.held_frame[61],
+18 ps worse than sign-off's figure from the views. The shift hold misses lie
+at the partitions' synchronizer first stages, where clk_core reaches the
+partition's pin about 275 ps after rx_clk does, and at the top's cfg_clk
+reset synchronizer (removal, -121.5 ps flat against sign-off's -73.2 ps).
+
+.. list-table:: ``make hold-buffers`` and ``make slvt-share``
+   :header-rows: 1
+
+   * - Level
+     - Hold buffers, share of cell area
+     - SLVT share of cells
+   * - chirp_lane
+     - 5.37% (4,092 cells), limit 8%
+     - 13.4%, limit 25%
+   * - chirp_merger
+     - 2.30% (727 cells), limit 10%
+     - 5.1%, limit 25%
+
+Both pass at every corner.
+
 Changes that follow
 -------------------
 
