@@ -175,3 +175,4 @@ Records
 * ``runs/top_route.rst``: the top's clock trunk and routing.
 * ``runs/top_grid.rst``: the top's static drop and its new mesh and bump map.
 * ``runs/top_signoff.rst``: the top's routed ECO and its first whole sign-off run on the final partition.
+* ``runs/lane_grid.rst``: the partition's static drop and V1.S.3 faults, and its new grid.
