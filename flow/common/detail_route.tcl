@@ -27,13 +27,10 @@ proc route_in_detail {report_file attempts} {
     if {$inst eq "NULL"} {
       error "no instance for pin $pin: $message"
     }
-    # Take the non-default rule off as well: with double spacing a clock
-    # net finds no room between fixed neighbours
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        $net setNonDefaultRule NULL
       }
     }
     puts "Pin $pin had no access point; its cell's nets are routed again"

@@ -33,9 +33,7 @@ proc unlock_cells {locked} {
 }
 
 # Destroy the wires of every net on an added or resized instance, so that
-# the router routes them anew, and return their count. Their non-default
-# rule comes off, since with double spacing a clock net finds no room
-# between fixed neighbours.
+# the router routes them anew, and return their count
 proc unroute_changed_nets {before} {
   set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -52,7 +50,6 @@ proc unroute_changed_nets {before} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    $net setNonDefaultRule NULL
   }
   return [dict size $nets]
 }
