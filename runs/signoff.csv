@@ -2,19 +2,19 @@ name,figure,value
 chirp_lane,bench_merge_latency_cycles,570
 chirp_lane,bench_rebuild_cycles,512
 chirp_lane,bench_rebuild_latency_cycles,21
-chirp_lane,cell_area_um2,5557.21
+chirp_lane,cell_area_um2,5554.95
 chirp_lane,core_area_um2,13714.2
 chirp_lane,die_area_um2,13862.5
 chirp_lane,excepted_endpoints,204
 chirp_lane,exceptions,16
-chirp_lane,hold_slack_ns,0.006452
+chirp_lane,hold_slack_ns,0.004389
 chirp_lane,max_delays_ns,0.888889
 chirp_lane,period_ns,0.888889
-chirp_lane,power_mw,27.344
-chirp_lane,setup_slack_ns,0.013543
+chirp_lane,power_mw,27.3971
+chirp_lane,setup_slack_ns,0.020899
 chirp_lane,synth_cells,33689
 chirp_lane,timed_endpoints,24332
-chirp_lane,wire_length_um,188811
+chirp_lane,wire_length_um,189392
 chirp_merger,bench_merge_latency_cycles,570
 chirp_merger,bench_rebuild_cycles,512
 chirp_merger,bench_rebuild_latency_cycles,21

@@ -144,6 +144,15 @@ the SRAM clock pins on early branches, and for hold repair after it.
      - 0
      - 359 router spacing faults on non-default-rule nets, sign-off routing clean, 70 V1.S.3 inside the partitions
      - 727, 2.30%
+   * - chirp_lane
+     - new grid, routed ECO and final
+     - 35432ba, sign-off at 3758b42
+     - sign-off +20.9 ps
+     - 0
+     - sign-off func +5.7 ps, shift +4.4 ps
+     - 0
+     - 441 router faults on non-default-rule nets, sign-off routing and DRC clean
+     - 3,580, 4.70%
 
 .. list-table:: Bench figures, ``signoff run --only bench`` at 7f299c4
    :header-rows: 1
