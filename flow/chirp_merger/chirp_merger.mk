@@ -88,7 +88,8 @@ merger_global_route_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERG
   flow/common/report.tcl flow/common/connect_supplies.tcl,$(merger_cts_key))
 merger_route_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/route.tcl $(MERGER_FLOW)/figures.tcl \
   $(MERGER_FLOW)/fill.tcl flow/common/connect_supplies.tcl,$(merger_global_route_key))
-merger_eco_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/eco.tcl $(MERGER_FLOW)/figures.tcl \
+merger_eco_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_SHIFT_SDC) $(MERGER_FLOW)/eco_shift.tcl \
+  $(MERGER_FLOW)/eco.tcl $(MERGER_FLOW)/figures.tcl \
   $(MERGER_FLOW)/fill.tcl flow/common/detail_route.tcl flow/common/report.tcl flow/common/eco.tcl \
   flow/common/clock_tree.tcl $(MERGER_FLOW)/clock_branches.tcl \
   flow/common/connect_supplies.tcl,$(merger_route_key))
@@ -214,9 +215,14 @@ $(MERGER_ROUTE): | $(MERGER_GLOBAL_ROUTE)
 	$(call run_stage,$(MERGER_FLOW)/route.tcl,$(MERGER_BUILD)/7_1_global_route.odb,$(MERGER_BUILD)/7_route.odb,MERGER)
 	$(call restamp,$@)
 
-# Repair what the extracted routed layout still misses
+# Repair what the extracted routed layout still misses, the shift mode
+# first in a session with its own constraints, then the functional mode,
+# which routes the changes of both in detail
+MERGER_SHIFT_ENV := $(MERGER_ENV) FUNC_SDC=$(MERGER_SHIFT_SDC)
+MERGER_SHIFT_BUILD := $(MERGER_BUILD)
 $(MERGER_ECO): | $(MERGER_ROUTE)
-	$(call run_stage,$(MERGER_FLOW)/eco.tcl,$(MERGER_BUILD)/7_route.odb,$(MERGER_BUILD)/7_eco.odb,MERGER)
+	$(call run_stage,$(MERGER_FLOW)/eco_shift.tcl,$(MERGER_BUILD)/7_route.odb,$(MERGER_BUILD)/7_eco_shift.odb,MERGER_SHIFT)
+	$(call run_stage,$(MERGER_FLOW)/eco.tcl,$(MERGER_BUILD)/7_eco_shift.odb,$(MERGER_BUILD)/7_eco.odb,MERGER)
 	$(call restamp,$@)
 
 # Write the final database, DEF, netlist and parasitics. ASAP7 has one

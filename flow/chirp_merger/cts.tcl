@@ -66,6 +66,98 @@ proc lay_branch {name net x0 y0 x1 y1 step} {
   return $net
 }
 
+# Split each leaf of the tree whose sinks spread over more than span um
+# along x or y, at the widest gap along that side, until none does. The
+# part away from the leaf's buffer gets a copy of the buffer on the same
+# input net at the part's middle, so that its sinks keep their depth, and
+# the old buffer moves to the middle of the part that it keeps. The tree
+# builder scales its diameter limit to the shorter side of each clock's
+# sink region, so in the tall west leg its leaves came out up to 93 um
+# tall and their far registers over the slew limit.
+proc split_wide_leaves {span} {
+  global block units
+  set limit [expr {$span * $units}]
+  set queue {}
+  foreach net [$block getNets] {
+    if {[string match clknet_leaf* [$net getName]]} {
+      lappend queue $net
+    }
+  }
+  set splits 0
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+
+    # Find the sinks and the longer side of their box
+    set places {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] - x y
+        lappend places [list $iterm $x $y]
+      }
+    }
+    if {[llength $places] < 2} continue
+    set xs [lmap place $places {lindex $place 1}]
+    set ys [lmap place $places {lindex $place 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $limit} continue
+
+    # Cut at the widest gap along the longer side
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $places]
+    set cut 0
+    set widest -1
+    for {set index 0} {$index < [llength $sorted] - 1} {incr index} {
+      set gap [expr {[lindex $sorted $index+1 $axis] - [lindex $sorted $index $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+    set parts [list [lrange $sorted 0 $cut] [lrange $sorted $cut+1 end]]
+
+    # Keep the part nearer the buffer on the old net
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    set driver_place [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set first_side [expr {abs([lindex $parts 0 end $axis] - $driver_place)}]
+    set second_side [expr {abs([lindex $parts 1 0 $axis] - $driver_place)}]
+    if {$first_side > $second_side} {
+      set parts [lreverse $parts]
+    }
+    lassign $parts kept moved
+
+    # Drive the other part from a copy of the buffer at its middle
+    set name [$net getName]_split
+    set suffix 0
+    while {[$block findNet $name$suffix] ne "NULL"} {
+      incr suffix
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$suffix]
+    set copy_net [odb::dbNet_create $block $name$suffix]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach place $moved {
+      set iterm [lindex $place 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    foreach {inst part} [list $copy $moved $driver $kept] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap place $part {lindex $place 1}]] / double([llength $part]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap place $part {lindex $place 2}]] / double([llength $part]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    puts [format "Split %s (%.1f by %.1f um) into %d and %d sinks" [$net getName] \
+      [expr {$width / double($units)}] [expr {$height / double($units)}] [llength $kept] [llength $moved]]
+    incr splits
+    lappend queue $net $copy_net
+  }
+  puts "Split $splits clock leaves wider than $span um"
+}
+
 # Give each rx_clk port one buffer beside its pin, so that every port
 # drives a buffer, and leave the rest of the wire to the partition's pin
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -165,7 +257,9 @@ foreach group {banks logic} {
 # rebuilds every clock net that it finds, the trunk too, and lost some of
 # the trunk's sinks there. So the trunk is cut from the pin for the while,
 # and each tap drives a clock of its own. Leaves stay within 40 um, since
-# wider ones left a few clock pins over the 60 ps slew limit at TT.
+# wider ones left a few clock pins over the 60 ps slew limit at TT. The
+# tree builder scales that limit to the shorter side of a clock's sink
+# region, so leaves that come out wider are split after it.
 set root_input [[$block findInst clk_core_root_buffer] findITerm A]
 $root_input disconnect
 foreach net $tap_nets {
@@ -178,6 +272,7 @@ foreach net $tap_nets {
   delete_clock [get_clocks $net]
 }
 $root_input connect $core_net
+split_wide_leaves $cluster_diameter
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -2,8 +2,9 @@
 
 # Pads the clk_core branches again where the extracted routed layout shows
 # them apart, then repairs the slew, setup and hold misses that it still
-# shows at either corner. Only the nets of new, resized and moved cells are routed
-# again. With nothing to change, the database passes unchanged.
+# shows at either corner. Only the nets of new, resized and moved cells,
+# and those that the shift-mode ECO changed, are routed again. With nothing
+# to change, the database passes unchanged.
 
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/chirp_merger/figures.tcl
@@ -62,7 +63,21 @@ set port_hold_margin 25
 # The input buffers that the first ECO added took m_axis_tready 31 ps past
 # its setup budget, so an input keeps this much setup slack
 set port_setup_margin 40
-set change [expr {$setup < 0 || $hold < $port_hold_margin || $apart > $pad_tolerance || $electrical_misses > 0}]
+# Take the nets that the shift-mode ECO changed
+set shift_nets {}
+set list [open $::env(LEVEL_BUILD)/7_eco_shift.nets]
+foreach name [split [string trim [read $list]] \n] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "The shift-mode ECO's net $name is not in the database"
+  }
+  dict set shift_nets $name $net
+}
+close $list
+puts "7_eco: [dict size $shift_nets] nets from the shift-mode ECO"
+
+set change [expr {[dict size $shift_nets] || $setup < 0 || $hold < $port_hold_margin
+  || $apart > $pad_tolerance || $electrical_misses > 0}]
 if {!$change} {
   puts "7_eco: nothing to change"
 } else {
@@ -108,7 +123,7 @@ if {!$change} {
   }
 
   # Find the nets of new, resized and moved cells
-  set touched {}
+  set touched $shift_nets
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]
