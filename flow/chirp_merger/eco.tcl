@@ -92,7 +92,11 @@ if {!$change} {
   # stage's small margins, the global router following the changes
   global_route -start_incremental
   pad_branches slow $pad_tolerance $pad_buffer {}
-  repair_design
+
+  # The first sign-off run found five pins up to 9% over the slew limit
+  # after this repair, on long nets into the partitions, so slew and
+  # capacitance keep a margin of 10%
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 2
   repair_timing -hold -hold_margin 2 -setup_margin 2
 
