@@ -475,6 +475,11 @@ flat-timing:
 
 # Show that each measurement fails on its bad input, on the item meant
 MEASURE_CASES := $(MEASURE_BUILD)/cases
+
+# Flat timing of the small top and partition, whose inputs each case gives
+FLAT_CASES := tests/cases/flat_timing
+FLAT_CASE := python3 scripts/flat_timing.py --top top --partition part --vts LVT \
+  --lane-netlist $(FLAT_CASES)/late_capture_part.v --lane-spef $(FLAT_CASES)/late_capture_part.spef
 measure-cases:
 	mkdir -p $(MEASURE_CASES)
 	if python3 scripts/slvt_share.py too_many_slvt=tests/cases/slvt_share/too_many_slvt.def \
@@ -495,15 +500,68 @@ measure-cases:
 	grep "^FAIL" $(MEASURE_CASES)/clock_report.log
 	test "$$(grep -c '^FAIL rx_clk [A-Z]* skew' $(MEASURE_CASES)/clock_report.log)" = 3
 	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/clock_report.log)" = 3
-	if python3 scripts/flat_timing.py --top top --partition part --vts LVT \
-	  --top-netlist tests/cases/flat_timing/late_capture_top.v --top-spef tests/cases/flat_timing/late_capture_top.spef \
-	  --lane-netlist tests/cases/flat_timing/late_capture_part.v \
-	  --lane-spef tests/cases/flat_timing/late_capture_part.spef \
-	  --mode func=tests/cases/flat_timing/late_capture.sdc --reports $(MEASURE_CASES)/flat_timing \
+	if $(FLAT_CASE) --top-netlist $(FLAT_CASES)/late_capture_top.v --top-spef $(FLAT_CASES)/late_capture_top.spef \
+	  --mode func=$(FLAT_CASES)/late_capture.sdc --reports $(MEASURE_CASES)/flat_timing \
 	  > $(MEASURE_CASES)/flat_timing.log; then echo "A hold miss across the partition's edge passed"; exit 1; fi
 	grep "^FAIL" $(MEASURE_CASES)/flat_timing.log
 	test "$$(grep -c '^FAIL flat func [A-Z]* hold: .*worst at u_part[0-3]/capture/D' $(MEASURE_CASES)/flat_timing.log)" = 3
 	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/flat_timing.log)" = 3
+	if $(FLAT_CASE) --top-netlist $(FLAT_CASES)/long_path_top.v --top-spef $(FLAT_CASES)/long_path_top.spef \
+	  --mode func=$(FLAT_CASES)/partition_bound.sdc --reports $(MEASURE_CASES)/flat_timing_long_path \
+	  > $(MEASURE_CASES)/flat_timing_long_path.log; then \
+	  echo "A path over its bound by more than the partition's clock insertion passed"; exit 1; fi
+	grep "^FAIL" $(MEASURE_CASES)/flat_timing_long_path.log
+	test "$$(grep -c '^FAIL flat func [A-Z]* setup: .*worst at u_part[0-3]/capture/D' $(MEASURE_CASES)/flat_timing_long_path.log)" = 3
+	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/flat_timing_long_path.log)" = 3
+	if ! $(FLAT_CASE) --top-netlist $(FLAT_CASES)/late_capture_top.v --top-spef $(FLAT_CASES)/late_capture_top.spef \
+	  --mode func=$(FLAT_CASES)/partition_bound.sdc --reports $(MEASURE_CASES)/flat_timing_bound \
+	  > $(MEASURE_CASES)/flat_timing_bound.log; then \
+	  echo "A path over its bound by less than the partition's clock insertion failed"; exit 1; fi
+	grep "^PASS" $(MEASURE_CASES)/flat_timing_bound.log
+	test "$$(grep -c '^PASS flat func [A-Z]* setup: ' $(MEASURE_CASES)/flat_timing_bound.log)" = 3
+	test "$$(grep -c '^note: flat func [A-Z]*: 4 paths of the top.s bounds' $(MEASURE_CASES)/flat_timing_bound.log)" = 3
+	if $(FLAT_CASE) --top-netlist $(FLAT_CASES)/late_capture_top.v --top-spef $(FLAT_CASES)/late_capture_top.spef \
+	  --mode func=$(FLAT_CASES)/output_budget.sdc --reports $(MEASURE_CASES)/flat_timing_budget \
+	  > $(MEASURE_CASES)/flat_timing_budget.log; then echo "Outputs late on the top's own clock arrival passed"; exit 1; fi
+	grep "^FAIL" $(MEASURE_CASES)/flat_timing_budget.log
+	test "$$(grep -c '^FAIL flat func [A-Z]* setup: .*worst at q[0-3]$$' $(MEASURE_CASES)/flat_timing_budget.log)" = 3
+	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/flat_timing_budget.log)" = 3
+	test "$$(grep -c '^note: flat func [A-Z]*: port budgets count from clk at launch/CLK$$' \
+	  $(MEASURE_CASES)/flat_timing_budget.log)" = 3
+	if $(FLAT_CASE) --top-netlist $(FLAT_CASES)/long_path_top.v --top-spef $(FLAT_CASES)/long_path_top.spef \
+	  --mode func=$(FLAT_CASES)/partition_pin_bound.sdc --reports $(MEASURE_CASES)/flat_timing_pin_bound \
+	  > $(MEASURE_CASES)/flat_timing_pin_bound.log; then echo "A long path bounded to the partitions' pins passed"; exit 1; fi
+	grep "^FAIL" $(MEASURE_CASES)/flat_timing_pin_bound.log
+	test "$$(grep -c '^FAIL flat func [A-Z]* setup: .*worst at u_part[0-3]/capture/D' $(MEASURE_CASES)/flat_timing_pin_bound.log)" = 3
+	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/flat_timing_pin_bound.log)" = 3
+	test "$$(grep -c '^note: flat func [A-Z]*: 2 of the top.s exceptions run through a partition.s pins' \
+	  $(MEASURE_CASES)/flat_timing_pin_bound.log)" = 3
+	test "$$(grep -c '^note: flat func [A-Z]*: 4 paths of the top.s bounds' $(MEASURE_CASES)/flat_timing_pin_bound.log)" = 3
+	if $(FLAT_CASE) --top-netlist $(FLAT_CASES)/late_capture_top.v --top-spef $(FLAT_CASES)/late_capture_top.spef \
+	  --mode func=$(FLAT_CASES)/unapplied_exception.sdc --reports $(MEASURE_CASES)/flat_timing_unapplied \
+	  > $(MEASURE_CASES)/flat_timing_unapplied.log; then echo "An exception to no end point passed"; exit 1; fi
+	grep "^FAIL" $(MEASURE_CASES)/flat_timing_unapplied.log
+	test "$$(grep -c '^FAIL flat func [A-Z]*: an exception does not apply flat, .*is not a valid endpoint' \
+	  $(MEASURE_CASES)/flat_timing_unapplied.log)" = 3
+	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/flat_timing_unapplied.log)" = 3
+	if $(FLAT_CASE) --top-netlist $(FLAT_CASES)/late_capture_top.v --top-spef $(FLAT_CASES)/late_capture_top.spef \
+	  --mode func=$(FLAT_CASES)/unclocked_output.sdc --reports $(MEASURE_CASES)/flat_timing_unclocked \
+	  > $(MEASURE_CASES)/flat_timing_unclocked.log; then echo "Outputs without a delay over their bound passed"; exit 1; fi
+	grep "^FAIL" $(MEASURE_CASES)/flat_timing_unclocked.log
+	test "$$(grep -c '^FAIL flat func [A-Z]* setup: .*worst at q[0-3]$$' $(MEASURE_CASES)/flat_timing_unclocked.log)" = 3
+	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/flat_timing_unclocked.log)" = 3
+	if ! $(FLAT_CASE) --top-netlist $(FLAT_CASES)/many_paths_top.v --top-spef $(FLAT_CASES)/many_paths_top.spef \
+	  --mode func=$(FLAT_CASES)/many_paths.sdc --reports $(MEASURE_CASES)/flat_timing_many_paths \
+	  > $(MEASURE_CASES)/flat_timing_many_paths.log; then echo "A bound of nine paths to each end point failed"; exit 1; fi
+	test "$$(grep -c '^PASS flat func [A-Z]* setup: ' $(MEASURE_CASES)/flat_timing_many_paths.log)" = 3
+	test "$$(grep -c '^note: flat func [A-Z]*: 8 paths of the top.s bounds' $(MEASURE_CASES)/flat_timing_many_paths.log)" = 3
+	if $(FLAT_CASE) --top-netlist $(FLAT_CASES)/many_paths_top.v --top-spef $(FLAT_CASES)/many_paths_top.spef \
+	  --mode func=$(FLAT_CASES)/many_paths.sdc --path-limit 8 --reports $(MEASURE_CASES)/flat_timing_path_limit \
+	  > $(MEASURE_CASES)/flat_timing_path_limit.log; then echo "A search over its limit of paths passed"; exit 1; fi
+	grep "^FAIL" $(MEASURE_CASES)/flat_timing_path_limit.log
+	test "$$(grep -c '^FAIL flat func [A-Z]*: a bound .* has 8 paths or more at u_part[0-3]/capture/D' \
+	  $(MEASURE_CASES)/flat_timing_path_limit.log)" = 3
+	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/flat_timing_path_limit.log)" = 3
 	@echo "Each measurement failed on its bad input, on the item meant"
 
 # ==============================================================================

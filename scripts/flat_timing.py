@@ -8,9 +8,16 @@
 # The top's constraints give the clocks, delays and exceptions. The
 # partition's own exceptions (its synchronizers, FIFO entries, resets and
 # scan ports) are applied at each instance as well, since the top's
-# constraints leave those paths to the partition. An exception that names
-# a partition's pin in the top's constraints does not apply flat, where
-# that pin is no end point. Such warnings are listed as notes.
+# constraints leave those paths to the partition. An exception from or to
+# a partition's pin, in either level's constraints, runs through that pin
+# flat, where the pin is no start or end point. An exception that the timer
+# still drops fails the run.
+#
+# The top's bounds that ignore clock latency count the insertion inside a
+# partition that they reach, as the partition's Liberty view does. Each of
+# their paths in or out of a partition gets a bound of its own, so the
+# search for those paths must find all of them. It fails where an end point
+# has --path-limit paths or more.
 #
 # Run from the project's root with the final netlists and parasitics:
 #
@@ -42,6 +49,9 @@ DEFAULT_MODES = [
     "func=constraints/chirp_merger_func.sdc,constraints/chirp_lane_func.sdc",
     "shift=constraints/chirp_merger_shift.sdc,constraints/chirp_lane_shift.sdc",
 ]
+
+# Warnings of an exception, or part of one, that the timer drops
+UNAPPLIED = re.compile(r"is not a valid (endpoint|start point)|no valid objects specified")
 
 # Cells without logic, which the netlists may hold and the Liberty lacks
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
@@ -160,8 +170,8 @@ def prepare_levels(args, log, names=("top", "lane")):
 
 def read_session(output, log_path):
     """Read a session's DATA lines and the timer's warnings, and return the facts, or raise."""
-    facts = {"exceptions": {}, "warnings": collections.Counter(), "examples": {}, "black_boxes": set(),
-             "unannotated_drivers": [], "unknown": []}
+    facts = {"exceptions": {}, "references": {}, "path_limits": [], "warnings": collections.Counter(), "examples": {},
+             "black_boxes": set(), "unannotated_drivers": [], "unknown": []}
     for line in output.splitlines():
         words = line.split()
         if not words:
@@ -202,6 +212,12 @@ def read_session(output, log_path):
                 facts[kind] = (float(words[2]), float(words[3]))
             elif kind in ("worst_setup", "worst_hold") and len(words) == 4:
                 facts[kind] = (float(words[2]), words[3])
+            elif kind in ("pin_bounds", "pin_exceptions") and len(words) == 3:
+                facts[kind] = int(words[2])
+            elif kind == "path_limit" and len(words) == 4:
+                facts["path_limits"].append((int(words[2]), words[3]))
+            elif kind == "reference" and len(words) == 4:
+                facts["references"][words[2]] = words[3]
             elif kind == "loops" and len(words) == 3:
                 facts["loops"] = int(words[2])
             elif kind == "done" and len(words) == 2:
@@ -210,7 +226,8 @@ def read_session(output, log_path):
                 raise ValueError
         except (ValueError, IndexError):
             raise RuntimeError(f"unparsed line: {line}")
-    for key in ("partitions", "instances", "loops", "unannotated", "setup", "hold", "done"):
+    for key in ("partitions", "instances", "pin_exceptions", "pin_bounds", "loops", "unannotated", "setup", "hold",
+                "done"):
         if key not in facts:
             raise RuntimeError(f"the report has no '{key}' line, see {log_path}")
     return facts
@@ -224,7 +241,7 @@ def run_session(args, levels, corner, mode, sdc, exceptions):
                        MEASURE_NETLISTS=f"{levels['lane'][0]} {levels['top'][0]}",
                        MEASURE_TOP=args.top, MEASURE_PARTITION=args.partition,
                        MEASURE_TOP_SPEF=levels["top"][1][corner], MEASURE_LANE_SPEF=levels["lane"][1][corner],
-                       MEASURE_SDC=sdc, MEASURE_EXCEPTIONS=exceptions,
+                       MEASURE_SDC=sdc, MEASURE_EXCEPTIONS=exceptions, MEASURE_PATH_LIMIT=str(args.path_limit),
                        MEASURE_REPORTS=os.path.join(args.reports, name))
     log_path = os.path.join(args.reports, f"{name}.log")
     command = ["sta", "-no_init", "-no_splash", "-exit", "-threads", "1", os.path.join(HERE, "flat_timing.tcl")]
@@ -260,6 +277,13 @@ def judge(args, corner, mode, facts):
     if unmatched:
         problems.append("the constraints name objects that the netlists lack, such as "
                         + facts["examples"][unmatched[0]])
+    unapplied = [number for number, example in facts["examples"].items() if UNAPPLIED.search(example)]
+    if unapplied:
+        problems.append("an exception does not apply flat, such as " + facts["examples"][unapplied[0]])
+    for limit, end in facts["path_limits"]:
+        where = "in all" if end == "all" else f"at {end}"
+        problems.append(f"a bound that ignores clock latency has {limit} paths or more {where}, the search's limit, "
+                        "so some may lack their partition's insertion")
     if args.exceptions_needed.get(mode) and sorted(facts["exceptions"]) != sorted(facts["partitions"]):
         problems.append("the partition's exceptions were not applied at every instance")
     if problems:
@@ -275,6 +299,12 @@ def judge(args, corner, mode, facts):
                       f"{target} {check}: WNS {wns:.1f} ps, TNS {tns:.1f} ps{endpoint}"))
     notes = [f"{target}: {count} warnings {number} such as: {facts['examples'][number]}"
              for number, count in sorted(facts["warnings"].items())]
+    notes += [f"{target}: port budgets count from {clock} at {pin}" for clock, pin in sorted(facts["references"].items())]
+    if facts["pin_exceptions"]:
+        notes.append(f"{target}: {facts['pin_exceptions']} of the top's exceptions run through a partition's pins")
+    if facts["pin_bounds"]:
+        notes.append(f"{target}: {facts['pin_bounds']} paths of the top's bounds that ignore clock latency "
+                     "count the insertion inside their partition")
     return lines, notes
 
 
@@ -296,6 +326,8 @@ def main():
     parser.add_argument("--vts", default="LVT RVT SLVT", help="the kit's threshold voltages to read")
     parser.add_argument("--reports", default="build/measure/flat_timing", help="folder for reports and logs")
     parser.add_argument("--jobs", type=int, default=2, help="sta sessions at a time, one thread each")
+    parser.add_argument("--path-limit", type=int, default=1024,
+                        help="paths to one end point that a bound's search may find before it fails")
     args = parser.parse_args()
     args.work = os.path.join(args.reports, "levels")
 
