@@ -153,6 +153,24 @@ the SRAM clock pins on early branches, and for hold repair after it.
      - 0
      - 441 router faults on non-default-rule nets, sign-off routing and DRC clean
      - 3,580, 4.70%
+   * - chirp_merger
+     - on the signed-off partition, clock tree to detailed route
+     - aa08d19
+     - +20.1 ps at CTS, +13.4 ps at global route, +25.2 ps routed
+     - 0
+     - -12.2 ps routed (-15.7 ps at SS)
+     - 0
+     - 0 router and 0 antenna violations, 66 minutes
+     - 1,114, 3.49%
+   * - chirp_merger
+     - shift-mode then functional ECO, and final
+     - f0e8ade, sign-off at f0e8ade
+     - +25.2 ps final, sign-off +25.2 ps
+     - 0
+     - +2.5 ps final, sign-off func met, shift -14.5 ps
+     - 0
+     - 0 router faults, sign-off routing, DRC and LVS clean
+     - 1,484, 4.57%
 
 .. list-table:: Bench figures, ``signoff run --only bench`` at 7f299c4
    :header-rows: 1
@@ -185,3 +203,4 @@ Records
 * ``runs/top_grid.rst``: the top's static drop and its new mesh and bump map.
 * ``runs/top_signoff.rst``: the top's routed ECO and its first whole sign-off run on the final partition.
 * ``runs/lane_grid.rst``: the partition's static drop and V1.S.3 faults, and its new grid.
+* ``runs/top_final_partition.rst``: the top rebuilt on the signed-off partition, with shift-mode repair in its ECO.
