@@ -7,12 +7,8 @@ it at 1a70295 (``signoff run signoff/chirp_merger.toml --record --out
 build/signoff/top_full``). The verdict is SIGNOFF FAIL. Every miss stands in
 ``signoff/pending`` with its cause.
 
-.. image:: chirp_merger_routed.png
-   :width: 700
-
-The picture shows the final top (``make merger-final-image``) with the four
-partitions along the west edge, the sixteen banks in the short leg, the
-safety controller's corner blocked and the power mesh hidden.
+The routed picture of this layout gave way to that of the next build
+(``runs/top_final_partition.rst``), whose floorplan is the same.
 
 Routed ECO
 ----------
