@@ -215,14 +215,14 @@ $(MERGER_ROUTE): | $(MERGER_GLOBAL_ROUTE)
 	$(call run_stage,$(MERGER_FLOW)/route.tcl,$(MERGER_BUILD)/7_1_global_route.odb,$(MERGER_BUILD)/7_route.odb,MERGER)
 	$(call restamp,$@)
 
-# Repair what the extracted routed layout still misses, the shift mode
-# first in a session with its own constraints, then the functional mode,
+# Repair what the extracted routed layout still misses, the functional
+# mode first, then the shift mode in a session with its own constraints,
 # which routes the changes of both in detail
 MERGER_SHIFT_ENV := $(MERGER_ENV) FUNC_SDC=$(MERGER_SHIFT_SDC)
 MERGER_SHIFT_BUILD := $(MERGER_BUILD)
 $(MERGER_ECO): | $(MERGER_ROUTE)
-	$(call run_stage,$(MERGER_FLOW)/eco_shift.tcl,$(MERGER_BUILD)/7_route.odb,$(MERGER_BUILD)/7_eco_shift.odb,MERGER_SHIFT)
-	$(call run_stage,$(MERGER_FLOW)/eco.tcl,$(MERGER_BUILD)/7_eco_shift.odb,$(MERGER_BUILD)/7_eco.odb,MERGER)
+	$(call run_stage,$(MERGER_FLOW)/eco.tcl,$(MERGER_BUILD)/7_route.odb,$(MERGER_BUILD)/7_eco_func.odb,MERGER)
+	$(call run_stage,$(MERGER_FLOW)/eco_shift.tcl,$(MERGER_BUILD)/7_eco_func.odb,$(MERGER_BUILD)/7_eco.odb,MERGER_SHIFT)
 	$(call restamp,$@)
 
 # Write the final database, DEF, netlist and parasitics. ASAP7 has one

@@ -1,17 +1,15 @@
-# Chirp merger routed ECO
+# Chirp merger functional ECO
 
 # Pads the clk_core branches again where the extracted routed layout shows
 # them apart, then repairs the slew, setup and hold misses that it still
-# shows at either corner. Only the nets of new, resized and moved cells,
-# and those that the shift-mode ECO changed, are routed again. With nothing
-# to change, the database passes unchanged.
+# shows at either corner. The new cells are placed and their nets routed
+# globally. The shift-mode ECO that follows repairs hold on the padded
+# tree and routes the nets of both in detail, from the list of changed
+# nets that this stage writes.
 
 set ::clock_tree_built 1
-source $::env(PROJECT_ROOT)/flow/chirp_merger/figures.tcl
 source $::env(PROJECT_ROOT)/flow/chirp_merger/top_stage.tcl
 source $::env(PROJECT_ROOT)/flow/common/report.tcl
-source $::env(PROJECT_ROOT)/flow/chirp_merger/fill.tcl
-source $::env(PROJECT_ROOT)/flow/common/detail_route.tcl
 source $::env(PROJECT_ROOT)/flow/common/clock_tree.tcl
 source $::env(PROJECT_ROOT)/flow/chirp_merger/clock_branches.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
@@ -63,21 +61,9 @@ set port_hold_margin 25
 # The input buffers that the first ECO added took m_axis_tready 31 ps past
 # its setup budget, so an input keeps this much setup slack
 set port_setup_margin 40
-# Take the nets that the shift-mode ECO changed
-set shift_nets {}
-set list [open $::env(LEVEL_BUILD)/7_eco_shift.nets]
-foreach name [split [string trim [read $list]] \n] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "The shift-mode ECO's net $name is not in the database"
-  }
-  dict set shift_nets $name $net
-}
-close $list
-puts "7_eco: [dict size $shift_nets] nets from the shift-mode ECO"
-
-set change [expr {[dict size $shift_nets] || $setup < 0 || $hold < $port_hold_margin
-  || $apart > $pad_tolerance || $electrical_misses > 0}]
+set change [expr {$setup < 0 || $hold < $port_hold_margin || $apart > $pad_tolerance
+  || $electrical_misses > 0}]
+set touched {}
 if {!$change} {
   puts "7_eco: nothing to change"
 } else {
@@ -127,7 +113,6 @@ if {!$change} {
   }
 
   # Find the nets of new, resized and moved cells
-  set touched $shift_nets
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]
@@ -139,37 +124,16 @@ if {!$change} {
       }
     }
   }
-  puts "7_eco: [dict size $touched] nets to route again"
 
-  # Fill the rows ahead of routing, as the routing stage does, so that
-  # the router sees the decap cells' metal
-  fill_rows
-
-  # Route the touched nets again. Their non-default rule comes off: with
-  # its double spacing the clock nets found no room between fixed
-  # neighbours, and 359 violations stood through 64 iterations.
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    $net setNonDefaultRule NULL
-  }
+  # Route them globally, so that their guides go to the shift-mode ECO
   global_route -end_incremental
-  route_in_detail $report_dir/7_eco_drc.rpt 3
+  puts [format "7_eco: repaired setup WNS %.1f ps, hold WNS %.1f ps over both corners, before extraction" \
+    {*}[worst_slacks]]
 }
+puts "7_eco: [dict size $touched] nets to route in detail"
 
-# Save, then report on the layout as extracted after any change
+# Save the database and the list of changed nets
+set list [open $::env(LEVEL_BUILD)/7_eco_func.nets w]
+puts $list [join [dict keys $touched] \n]
+close $list
 write_db $::env(STAGE_OUTPUT)
-if {$change} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(LEVEL_BUILD)/7_eco.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(LEVEL_BUILD)/7_eco.spef
-  }
-  lassign [worst_slacks] setup hold
-  puts [format "7_eco: repaired setup WNS %.1f ps, hold WNS %.1f ps over both corners" $setup $hold]
-  report_stage 7_eco $report_dir
-  report_branches 7_eco $report_dir/7_eco.branches.txt
-}
-write_stage_figures 7_eco $report_dir

@@ -1,22 +1,26 @@
 # Chirp merger shift-mode ECO
 
-# Repairs the shift mode's hold, removal and output hold on the extracted
-# routed layout, places the new cells and routes their nets globally. The
-# functional ECO that follows routes them in detail with its own, from the
-# list of changed nets that this stage writes. The shift mode runs in a
+# Repairs the shift mode's hold, removal and output hold after the
+# functional ECO, on the routed layout's parasitics, then routes in detail
+# the nets that either ECO changed, and extracts. The shift mode runs in a
 # session of its own because its constraints cannot be read over the
 # functional ones: the functional mode's false hold paths from the
 # register port, the reset ports and the chains would stay and hide the
-# shift mode's misses there.
+# shift mode's misses there. It runs second because the functional ECO
+# pads the clk_core branches, which moved the register port's paths into
+# the core side 22 ps short of hold when the order was the other way.
 
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/chirp_merger/top_stage.tcl
 source $::env(PROJECT_ROOT)/flow/common/report.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+source $::env(PROJECT_ROOT)/flow/chirp_merger/fill.tcl
+source $::env(PROJECT_ROOT)/flow/common/detail_route.tcl
 set report_dir $::env(LEVEL_BUILD)/reports
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
 
-# Read the routed layout's parasitics
+# Read the routed layout's parasitics. The functional ECO's new nets have
+# none, and its pad buffers sit beside the cells that they drive.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(LEVEL_BUILD)/7_route.spef
 }
@@ -88,8 +92,21 @@ set removal_count [llength [concat {*}[dict values [removal_misses $removal_marg
 puts [format "7_eco_shift: hold WNS %.1f ps, %d pins under %d ps of removal slack" \
   $hold $removal_count $removal_margin]
 
+# Take the nets that the functional ECO changed
 set touched {}
-if {$hold >= $port_hold_margin && !$removal_count} {
+set list [open $::env(LEVEL_BUILD)/7_eco_func.nets]
+foreach name [split [string trim [read $list]] \n] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "The functional ECO's net $name is not in the database"
+  }
+  dict set touched $name $net
+}
+close $list
+puts "7_eco_shift: [dict size $touched] nets from the functional ECO"
+
+set change [expr {$hold < $port_hold_margin || $removal_count || [dict size $touched]}]
+if {!$change} {
   puts "7_eco_shift: nothing to change"
 } else {
   # Note each cell's master and place, and free the rows
@@ -115,7 +132,7 @@ if {$hold >= $port_hold_margin && !$removal_count} {
     puts "7_eco_shift: $message"
     report_port_hold [all_outputs] $port_hold_margin
   }
-  puts [format "7_eco_shift: hold WNS %.1f ps after repair" [worst_hold]]
+  puts [format "7_eco_shift: hold WNS %.1f ps after repair, before extraction" [worst_hold]]
 
   # Legalize the new cells with the others held where they are. The
   # legalizer fails on LOCKED cells here, so they are held FIRM.
@@ -140,18 +157,40 @@ if {$hold >= $port_hold_margin && !$removal_count} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] 1
+        dict set touched [$net getName] $net
       }
     }
   }
 
-  # Route them globally, so that their guides go to the functional ECO
-  global_route -end_incremental
-}
-puts "7_eco_shift: [dict size $touched] nets to route in detail"
+  puts "7_eco_shift: [dict size $touched] nets to route again"
 
-# Save the database and the list of changed nets
-set list [open $::env(LEVEL_BUILD)/7_eco_shift.nets w]
-puts $list [join [dict keys $touched] \n]
-close $list
+  # Fill the rows ahead of routing, as the routing stage does, so that
+  # the router sees the decap cells' metal
+  fill_rows
+
+  # Route the touched nets again. Their non-default rule comes off: with
+  # its double spacing the clock nets found no room between fixed
+  # neighbours, and 359 violations stood through 64 iterations.
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net setNonDefaultRule NULL
+  }
+  global_route -end_incremental
+  route_in_detail $report_dir/7_eco_drc.rpt 3
+}
+
+# Save, then report the shift mode on the layout as extracted after any
+# change. The final stage reports the functional mode.
 write_db $::env(STAGE_OUTPUT)
+if {$change} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(LEVEL_BUILD)/7_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(LEVEL_BUILD)/7_eco.spef
+  }
+  puts [format "7_eco_shift: extracted hold WNS %.1f ps" [worst_hold]]
+  report_stage 7_eco_shift $report_dir
+}
