@@ -171,6 +171,15 @@ the SRAM clock pins on early branches, and for hold repair after it.
      - 0
      - 0 router faults, sign-off routing, DRC and LVS clean
      - 1,484, 4.57%
+   * - chirp_merger
+     - functional then shift-mode ECO, and final
+     - ab24931, sign-off at ab24931
+     - +25.2 ps final, sign-off +25.2 ps
+     - 0
+     - +2.5 ps final, sign-off func +6.7 ps, shift +5.6 ps
+     - 0
+     - 0 router faults, sign-off routing, DRC and LVS clean
+     - 1,588, 4.87%
 
 .. list-table:: Bench figures, ``signoff run --only bench`` at 7f299c4
    :header-rows: 1

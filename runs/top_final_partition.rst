@@ -3,8 +3,10 @@ Top rebuilt on the signed-off partition
 
 The top was built from synthesis to GDS on the signed-off partition's hand-off
 views (partition layout from 35432ba), with the flow at aa08d19 up to detailed
-routing and the routed ECO at f0e8ade. The whole sign-off then ran on it at
-f0e8ade (``signoff run signoff/chirp_merger.toml --record --out
+routing. The routed ECO ran twice on that routed layout. At f0e8ade its
+shift-mode session ran first, and the whole sign-off at f0e8ade missed shift
+hold. At ab24931 the functional session runs first, and the whole sign-off
+ran again at ab24931 (``signoff run signoff/chirp_merger.toml --record --out
 build/signoff/top_full``).
 
 .. image:: chirp_merger_routed.png
@@ -30,12 +32,21 @@ Clock leaves
 Shift-mode ECO
    The top's ECO had repaired the functional mode only. A session of its own
    now reads the shift constraints, repairs hold to 8 ps between registers,
-   removal and port hold to 25 ps, and delays scan outputs. It inserted 91
-   hold buffers, 84 input delay buffers over eight rounds, one buffer ahead
-   of a scan output and one ahead of the cfg_clk reset synchronizer's reset
-   pins. The functional session then
-   padded the branches, repaired with a 10% slew margin, and routed the
-   changes of both in detail.
+   removal and port hold to 25 ps, and delays scan outputs. Its constraints
+   cannot be read over the functional ones in one session, since the
+   functional mode's false hold paths would stay.
+
+ECO order
+   At f0e8ade the shift session came first (91 hold buffers, 84 input delay
+   buffers, one output and one reset delay buffer). The functional session
+   then padded clk_core's logic branch by two more buffers, which moved the
+   register port's paths into the core side about 22 ps later and left shift
+   hold 14.5 ps short at FF. At ab24931 the functional session pads the
+   branches (7 buffers), repairs with a 10% slew margin (4 buffers, 13 hold
+   buffers, 72 input delay buffers) and routes globally. The shift session
+   then repairs hold on the padded tree (461 hold buffers, 73 input, 10
+   output and 4 reset delay buffers) and routes both sets of changes in
+   detail, in 67 minutes with no violation left.
 
 .. list-table:: Flow figures, SS setup and FF hold over the stage's own corners
    :header-rows: 1
@@ -60,19 +71,54 @@ Shift-mode ECO
      - -12.2 ps
      - 1,114, 3.49%
      - 0, 66 minutes
-   * - both ECO sessions
+   * - both ECO sessions, f0e8ade
      - +25.2 ps
      - +5.6 ps
      - 1,484, 4.57%
      - 0, 68 minutes
-   * - final
+   * - final, f0e8ade
      - +25.2 ps
      - +2.5 ps
      - 1,484, 4.57%
      - 0
+   * - final, ab24931
+     - +25.2 ps
+     - +2.5 ps
+     - 1,588, 4.87%
+     - 0, 67 minutes of detailed routing
 
-Whole sign-off run
-------------------
+Whole sign-off run at ab24931
+-----------------------------
+
+The verdict is SIGNOFF OPEN, with 27 checks passed and two open on their
+pending rows. Setup, hold, removal and output hold pass in both modes at
+every corner, and so do routing, DRC, LVS, clocks, crossings, equivalence,
+gate simulation, coverage, mutants and the partition's level.
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Setup, func SS
+     - +45.4 ps between registers, +25.2 ps at the scan outputs
+   * - Hold, func
+     - +20.5 ps SS, +12.4 ps TT, +6.7 ps FF
+   * - Hold, shift
+     - +20.5 ps SS, +12.4 ps TT, +5.6 ps FF (m_axis_tready)
+   * - Removal, shift
+     - +54.7 ps at FF
+   * - Output hold, shift
+     - +20.9 ps at SS, +22.6 ps at FF
+   * - Static drop
+     - VDD 1.62%, VSS 2.56% (open)
+   * - Slew at SS
+     - 2 pins over 0.32 ns, worst 0.333 ns (open)
+   * - Power
+     - 198.0 mW at TT on the workload
+
+Whole sign-off run at f0e8ade
+-----------------------------
 
 The verdict is SIGNOFF FAIL, with 23 checks passed. Routing, LVS, DRC,
 power, equivalence, gate simulation, coverage, mutants and crossings pass.
@@ -150,6 +196,10 @@ synthesis again.
 Own measurements on the final layouts
 -------------------------------------
 
+The measurements ran on the layout of ab24931. On that of f0e8ade they gave
+the same results within 4 ps, with 1,484 hold buffers (4.57%) and flat
+func SS setup -37.1 ps.
+
 .. list-table::
    :header-rows: 1
 
@@ -157,14 +207,14 @@ Own measurements on the final layouts
      - Result
      - Command
    * - clk_core across the hierarchy
-     - skew 158.3 ps at SS (limit 100), 126.8 ps at TT, 108.7 ps at FF,
-       insertion 558.2 ps at SS (limit 600)
+     - skew 157.6 ps at SS (limit 100), 126.2 ps at TT, 108.2 ps at FF,
+       insertion 557.5 ps at SS (limit 600)
      - ``make clock-report``
    * - rx_clk in each partition
      - 34.0 ps skew, 209.5 ps insertion at SS
      - ``make clock-report``
    * - Hold buffers
-     - 5.35% partition, 4.57% top, at every corner
+     - 5.35% partition, 4.87% top (1,588 cells), at every corner
      - ``make hold-buffers``
    * - SLVT share
      - 13.4% partition, 4.8% top
@@ -186,27 +236,27 @@ which the plan puts about 40 ps early, and the latest lies in u_lane3.
      - Setup WNS
      - Hold WNS
    * - func SS
-     - -37.1 ps
-     - +9.5 ps
+     - -38.6 ps
+     - +9.6 ps
    * - func TT
-     - +99.6 ps
+     - +101.1 ps
      - +8.0 ps
    * - func FF
-     - +187.5 ps
-     - -4.9 ps
+     - +187.4 ps
+     - -1.3 ps
    * - shift SS, TT, FF
      - over +5.5 ns
-     - -220.4, -185.9, -165.6 ps
+     - -219.7, -185.3, -165.1 ps
 
 The script now counts the top's port budgets from the top's own registers,
 as sign-off does, and gives each of the top's -ignore_clock_latency bounds
 into a partition the partition's inner clock insertion, which its Liberty
-view counts. The script at f0e8ade read -222.4 ps setup at SS on the same
-layouts. The functional setup miss is scan_in[94] into a partition's FIFO,
+view counts. The script at f0e8ade read -222.4 ps setup at SS on the layouts
+of f0e8ade. The functional setup miss is scan_in[94] into a partition's FIFO,
 whose bound grew from 888.9 ps by the partition's 169.7 ps of inner
 insertion. The FF hold miss lies at
-u_frame_relay.number_seen[3], where the partition's view gives one
-clock-to-output per corner and sign-off reads +5.6 ps. The shift hold misses
+u_frame_relay.number_seen[11], fed from a partition output, where the
+partition's view gives one clock-to-output per corner. The shift hold misses
 lie at the partitions' write-pointer synchronizers, whose D pins the
 partition's shift constraints time with one clock on both of its clock pins
 while at the top clk_core reaches the partition's pin about 240 ps after
