@@ -142,7 +142,7 @@ lane_final_key := $(call key,$(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_FLOW)/final.
 LANE_FINAL := $(LANE_STAMPS)/final.$(lane_final_key)
 lane_gds_key := $(call key,flow/common/check_gds.py,$(lane_final_key))
 LANE_GDS := $(LANE_STAMPS)/gds.$(lane_gds_key)
-lane_views_key := $(call key,$(LANE_FUNC_SDC) flow/common/write_views.tcl flow/common/clock_tree.tcl,$(lane_final_key))
+lane_views_key := $(call key,$(LANE_FUNC_SDC) flow/common/write_views.tcl flow/common/clock_tree.tcl flow/common/split_supply_pins.tcl,$(lane_final_key))
 LANE_VIEWS := $(LANE_STAMPS)/views.$(lane_views_key)
 
 .PHONY: lane lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-check lane-image lane-check-cases

@@ -63,7 +63,7 @@ MERGER_ENV := PROJECT_ROOT=$(PROJECT_ROOT) THREADS=$(THREADS) \
 ifeq ($(MERGER_VIEWS_FROM),routed)
 merger_views_key := $(call key,$(MERGER_LANE_ROUTED))
 else ifeq ($(MERGER_VIEWS_FROM),placed)
-merger_views_key := $(call key,$(MERGER_LANE_ODB) $(MERGER_LANE_SDC) $(MERGER_FLOW)/lane_views.tcl)
+merger_views_key := $(call key,$(MERGER_LANE_ODB) $(MERGER_LANE_SDC) $(MERGER_FLOW)/lane_views.tcl flow/common/split_supply_pins.tcl)
 else
 merger_views_key := $(call key,$(MERGER_LANE_PORTS_RTL) $(MERGER_FLOW)/lane_budget_views.py)
 endif

@@ -79,12 +79,17 @@ if {!$change} {
   global_route -start_incremental
   pad_branches slow $pad_tolerance $pad_buffer {}
 
-  # The first sign-off run found five pins up to 9% over the slew limit
-  # after this repair, on long nets into the partitions, so slew and
-  # capacitance keep a margin of 10%
-  repair_design -slew_margin 10 -cap_margin 10
+  # The resizer judges a net's buffering by its own wire estimate, which
+  # on long nets into all four partitions read under the extraction: at a
+  # slew margin of 10% two such drivers stayed 2 to 4% over the limit at
+  # sign-off, and at 25% they are sized up
+  repair_design -slew_margin 25 -cap_margin 10
   repair_timing -setup -setup_margin 2
-  repair_timing -hold -hold_margin 2 -setup_margin 2
+
+  # Flat timing across the partitions read hold at the top's registers
+  # behind partition outputs up to 8 ps worse than the partitions' views,
+  # which give each output one clock-to-output, so hold keeps 10 ps
+  repair_timing -hold -hold_margin 10 -setup_margin 2
 
   # Leave to sign-off any input that the rounds cannot bring to the margin,
   # since one input's hold did not move with its added buffers

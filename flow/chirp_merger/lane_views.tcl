@@ -8,6 +8,7 @@
 set corner $::env(VIEW_CORNER)
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source $::env(PROJECT_ROOT)/flow/common/split_supply_pins.tcl
 
 # Read the kit's views at this corner only
 set process [dict get {slow SS typical TT fast FF} $corner]
@@ -42,6 +43,7 @@ estimate_parasitics -placement
 # Write the views
 if {$corner eq "slow"} {
   write_abstract_lef $::env(VIEW_DIR)/chirp_lane.lef
+  split_supply_pins $::env(VIEW_DIR)/chirp_lane.lef 2.7
 }
 write_timing_model -library_name chirp_lane_$corner -cell_name chirp_lane \
   $::env(VIEW_DIR)/chirp_lane_$corner.lib

@@ -12,6 +12,7 @@ set process [dict get {slow SS typical TT fast FF} $corner]
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(PROJECT_ROOT)/flow/common/clock_tree.tcl
+source $::env(PROJECT_ROOT)/flow/common/split_supply_pins.tcl
 
 # Read the kit's views and the macro's at this corner only
 define_corners $corner
@@ -48,5 +49,11 @@ report_clock_trees $stage $::env(VIEW_REPORTS)/$stage.clocks.txt [list $corner] 
 set name [[ord::get_db_block] getName]
 if {[info exists ::env(WRITE_LEF)] && $::env(WRITE_LEF)} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+
+  # Cut the supply pins into pieces of half the 5.4 um supply pitch that
+  # the partition and the top share. With the partition on the top's
+  # 5.4 um grid, each top M7 strap then lands on a piece of its own and
+  # the cuts fall 0.54 um clear of the straps.
+  split_supply_pins $::env(VIEW_DIR)/$name.lef 2.7
 }
 write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEW_DIR)/${name}_$corner.lib
