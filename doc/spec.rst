@@ -685,7 +685,10 @@ length, and the M5 straps stand at half the M6 pitch, so that a row that ends
 at a slot RAM's halo lies within 2.7 um of a strap. The top's M7 straps drop
 onto the partitions' M6 pins through vias placed at
 a 78 nm cut pitch, and the RAMs' M4 pins are joined from the M5 straps that
-cross them. The M8 and M9 straps are 1.8 um wide, close to the 2 um that the
+cross them. The partition's abstract gives each M6 supply pin in 2.7 um
+pieces rather than as one shape across its width, since the top's drop
+analysis feeds each pin shape's current in at one point at its centre. Each
+top M7 strap then lands on a piece of its own. The M8 and M9 straps are 1.8 um wide, close to the 2 um that the
 kit's rules allow. Each rail has a 16 um bump every 50 um in both directions,
 over a crossing of its own M8 and M9 straps, with the VSS bumps midway between
 the VDD bumps. A bump feeds its M9 strap at three points 6 um apart. The
