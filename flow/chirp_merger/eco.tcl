@@ -103,11 +103,14 @@ if {!$change} {
     }
   }
 
-  # Legalize the new cells with the others held where they are. The
-  # legalizer fails on LOCKED cells here, so they are held FIRM.
+  # Legalize the new and resized cells with the others held where they
+  # are. The legalizer fails on LOCKED cells here, so they are held FIRM.
+  # A resized cell stays free, since held it overlapped its neighbours.
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus FIRM
       lappend held $inst
     }
@@ -116,6 +119,7 @@ if {!$change} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
 
   # Find the nets of new, resized and moved cells
   foreach inst [$block getInsts] {

@@ -134,11 +134,14 @@ if {!$change} {
   }
   puts [format "7_eco_shift: hold WNS %.1f ps after repair, before extraction" [worst_hold]]
 
-  # Legalize the new cells with the others held where they are. The
-  # legalizer fails on LOCKED cells here, so they are held FIRM.
+  # Legalize the new and resized cells with the others held where they
+  # are. The legalizer fails on LOCKED cells here, so they are held FIRM.
+  # A resized cell stays free, since held it overlapped its neighbours.
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus FIRM
       lappend held $inst
     }
