@@ -153,6 +153,11 @@ module chirp_merger_tb;
   longint last_ack_ps = 0;
   real watchdog_ns = 400000.0;
 
+  // Chirp interval of the run's frames. Runs whose cases are not timed against the
+  // 2,250-cycle default send their chirps 1,950 cycles apart, which still leaves about
+  // 80 idle cycles between a long packet's end and the next Line Start on each link.
+  int chirp_interval = 2250;
+
   // Draw from the bench's own generator
   function automatic longint unsigned next_random();
     random_state = random_state ^ (random_state << 13);
@@ -277,7 +282,7 @@ module chirp_merger_tb;
     frame_done[id] = 1'b0;
     frame_chirps_out[id] = 0;
     frame_start_ps[id] = 0;
-    frame_interval[id] = 2250;
+    frame_interval[id] = chirp_interval;
     for (int p = 0; p < LINKS; p++) begin
       frame_lag_ps[id][p] = 0;
       frame_start_offset_ps[id][p] = 0;
@@ -1390,6 +1395,12 @@ module chirp_merger_tb;
   task automatic configure(input int cpf);
     register_write(ADDRESS_CHIRPS, cpf);
     register_expect(ADDRESS_CHIRPS, cpf, "configure");
+
+    // Set the run's chirp interval, which a core reset returns to its default
+    if (chirp_interval != 2250) begin
+      register_write(ADDRESS_INTERVAL, chirp_interval);
+      register_expect(ADDRESS_INTERVAL, chirp_interval, "configure");
+    end
     register_expect(ADDRESS_CONTROL, 32'h1, "configure");
   endtask
 
@@ -1567,7 +1578,7 @@ module chirp_merger_tb;
 
     // Write the next frame's length while this one runs
     wait_until_ps(chirp_time_ps(frame_a, 0, 3));
-    register_write(ADDRESS_CHIRPS, 32'd10);
+    register_write(ADDRESS_CHIRPS, 32'd7);
     register_write(ADDRESS_TIMEOUT, 32'd2600);
 
     // Read counters while they count
@@ -1587,15 +1598,15 @@ module chirp_merger_tb;
 
     // Next frame takes the new length, with back-pressure
     $display("[%t] registers: new frame length, random and long back-pressure", $realtime);
-    frame_b = new_frame(10, SOURCE_FUNCTION);
+    frame_b = new_frame(7, SOURCE_FUNCTION);
     frame_start_ps[frame_b] = now_ps() + SETUP_PS;
-    set_status(frame_b, 1, 4, SENT_CRC);
-    set_status(frame_b, 2, 7, SENT_NOTHING);
-    set_status(frame_b, 0, 9, SENT_CRC);
+    set_status(frame_b, 1, 3, SENT_CRC);
+    set_status(frame_b, 2, 5, SENT_NOTHING);
+    set_status(frame_b, 0, 6, SENT_CRC);
     queue_frame(frame_b);
     ready_mode = READY_RANDOM;
     ready_percent = 50;
-    wait_until_ps(chirp_time_ps(frame_b, 0, 5));
+    wait_until_ps(chirp_time_ps(frame_b, 0, 4));
 
     // Stop the readout in the middle of a chirp for 3,000 cycles
     while (out_beat < 100) @(posedge clk_core);
@@ -1605,7 +1616,7 @@ module chirp_merger_tb;
     register_write(ADDRESS_TIMEOUT, 32'd2500);
 
     // Disable the lanes before the next frame opens
-    wait_until_ps(chirp_time_ps(frame_b, 0, 9));
+    wait_until_ps(chirp_time_ps(frame_b, 0, 6));
     register_write(ADDRESS_CONTROL, 32'h0);
     register_write(ADDRESS_CHIRPS, 32'd4);
     wait_frame_done(frame_b, 20000000);
@@ -1799,19 +1810,19 @@ module chirp_merger_tb;
         release_ps = now_ps();
       end
     join
-    configure(6);
     register_expect(ADDRESS_INTERVAL, 32'd2250, "after the core reset");
     register_expect(ADDRESS_TIMEOUT, 32'd2500, "after the core reset");
+    configure(4);
     expect_count(2, COUNT_DROPPED, 0, 1);
     wait_links_idle();
     check_counters("after the core reset");
 
     // cfg resets stepped through a read and a write, in mid-traffic
     $display("[%t] resets: rst_cfg_n stepped through each cycle of a read and a write", $realtime);
-    frame_b = new_frame(6, SOURCE_FUNCTION);
+    frame_b = new_frame(4, SOURCE_FUNCTION);
     frame_start_ps[frame_b] = now_ps() + SETUP_PS;
     set_status(frame_b, 0, 3, SENT_CRC);
-    set_status(frame_b, 2, 4, SENT_NOTHING);
+    set_status(frame_b, 2, 2, SENT_NOTHING);
     queue_frame(frame_b);
     timeout_value = 32'd2500;
     for (int step = 0; step < 20; step++) begin
@@ -1838,7 +1849,7 @@ module chirp_merger_tb;
                        step, value, timeout_value, 32'd2510 + step));
       end
       timeout_value = value;
-      register_expect(ADDRESS_CHIRPS, 32'd6, "after a cfg reset");
+      register_expect(ADDRESS_CHIRPS, 32'd4, "after a cfg reset");
     end
     register_write(ADDRESS_TIMEOUT, 32'd2500);
     wait_frame_done(frame_b, frame_end_ps(frame_b) - now_ps() + 20000000);
@@ -1870,9 +1881,9 @@ module chirp_merger_tb;
     $display("[%t] resets: all resets together for 30 ns in mid-traffic", $realtime);
     frame_c = new_frame(8, SOURCE_FUNCTION);
     frame_start_ps[frame_c] = now_ps() + SETUP_PS;
-    manual_send[frame_c][1][5] = 1'b1;
+    manual_send[frame_c][1][3] = 1'b1;
     queue_frame(frame_c);
-    wait_long_start(frame_c, 3, 4);
+    wait_long_start(frame_c, 3, 2);
     #300ns;
     flush_links();
     rst_core_n = 1'b0;
@@ -1887,7 +1898,7 @@ module chirp_merger_tb;
         register_access(1'b0, ADDRESS_CONTROL, '0, value, acknowledged);
         if (!acknowledged || value !== 32'h1) fail("read in the first cycle after all resets in mid-traffic");
       end
-      release_core_with_packet(1, frame_c, 5, 1'b0);
+      release_core_with_packet(1, frame_c, 3, 1'b0);
     join
     configure(4);
     expect_count(1, COUNT_DROPPED, 0, 1);
@@ -1907,6 +1918,7 @@ module chirp_merger_tb;
     rst_core_n = 1'b0;
     note_core_reset();
     frame_e = new_frame(128, SOURCE_FUNCTION);
+    frame_interval[frame_e] = 2250;
     #30ns;
     release_core_with_packet(0, frame_e, 0, 1'b1);
     start = now_ps() + 450000;
@@ -1932,70 +1944,95 @@ module chirp_merger_tb;
     check_counters("after the Frame Start test");
   endtask
 
+  // Reset step c's link a number of words into its long packet, and the next link across
+  // its Line Start or packet end, in the given chirp
+  task automatic rx_reset_step(input int frame_id, input int c, input int chirp, input int words);
+    int link;
+    longint extra;
+    real length_ns;
+    int edge_link;
+    int edge_words;
+    longint edge_extra;
+    link = c % 4;
+    extra = (c % 8) * 800;
+    expect_kind[frame_id][link][chirp] = (words <= 255) ? EXPECT_REBUILD : EXPECT_EITHER;
+    length_ns = (c % 3 == 0) ? 50.0 : 3.0 * rx_period_ps(link) / 1000.0;
+    edge_link = (c + 1) % 4;
+    if (c <= 3) begin
+      edge_words = c - 4;
+      edge_extra = 2000;
+      expect_kind[frame_id][edge_link][chirp] = EXPECT_REBUILD;
+    end else if (c == 4) begin
+      edge_words = 255;
+      edge_extra = 5000;
+      expect_kind[frame_id][edge_link][chirp] = EXPECT_REBUILD;
+    end else begin
+      edge_words = 256;
+      edge_extra = 100 + (c - 5) * 1300;
+      expect_kind[frame_id][edge_link][chirp] = EXPECT_EITHER;
+    end
+    fork
+      rx_reset_in_packet(frame_id, link, chirp, words, extra, length_ns);
+      rx_reset_in_packet(frame_id, edge_link, chirp, edge_words, edge_extra,
+                         3.0 * rx_period_ps(edge_link) / 1000.0);
+    join
+  endtask
+
   // Receiver and core resets placed across a packet and its FIFO writes
   task automatic run_reset_steps();
     int frame_a;
     int frame_x;
     int frame_y;
     int link;
-    int words;
-    longint extra;
-    real length_ns;
-    int edge_link;
-    int edge_words;
-    longint edge_extra;
     int words_a [14] = '{2, 4, 6, 8, 10, 12, 14, 3, 5, 7, 100, 200, 255, 257};
     int words_core [4] = '{2, 6, 77, 253};
     int chirps_core [4] = '{0, 0, 2, 2};
-    start_up(16, 40.0);
+
+    // Steps c and c + 2 reset four different links, so they share a chirp
+    int step_chirp [14] = '{1, 2, 1, 2, 3, 4, 3, 4, 5, 6, 5, 6, 7, 8};
+    start_up(10, 40.0);
 
     // rx resets at many points of a long packet on one link, and across the Line Start and
     // the packet end on the next link, in the same chirp
     $display("[%t] reset_steps: rst_rx_n at word offsets through a long packet, and across the Line Start and the packet end",
              $realtime);
-    frame_a = new_frame(16, SOURCE_FUNCTION);
+    frame_a = new_frame(10, SOURCE_FUNCTION);
     frame_start_ps[frame_a] = now_ps() + SETUP_PS;
 
     // Give each reset chirp a corrected Line Start header, so that a FIFO that replays stale
     // entries after the reset counts that header twice. The reset may also empty the FIFO
     // before the header entry is read, so one fewer count is allowed.
-    for (int c = 1; c < 15; c++) set_status(frame_a, c % 4, c, SENT_LINE_CORRECTED);
+    for (int c = 1; c < 15; c++) set_status(frame_a, c % 4, step_chirp[c - 1], SENT_LINE_CORRECTED);
     count_headers(frame_a);
     for (int c = 1; c < 15; c++) expect_count(c % 4, COUNT_CORRECTED, -1, 0);
     queue_frame(frame_a);
-    for (int c = 1; c < 15; c++) begin
-      link = c % 4;
-      words = words_a[c - 1];
-      extra = (c % 8) * 800;
-      expect_kind[frame_a][link][c] = (words <= 255) ? EXPECT_REBUILD : EXPECT_EITHER;
-      length_ns = (c % 3 == 0) ? 50.0 : 3.0 * rx_period_ps(link) / 1000.0;
-      edge_link = (c + 1) % 4;
-      if (c <= 3) begin
-        edge_words = c - 4;
-        edge_extra = 2000;
-        expect_kind[frame_a][edge_link][c] = EXPECT_REBUILD;
-      end else if (c == 4) begin
-        edge_words = 255;
-        edge_extra = 5000;
-        expect_kind[frame_a][edge_link][c] = EXPECT_REBUILD;
-      end else begin
-        edge_words = 256;
-        edge_extra = 100 + (c - 5) * 1300;
-        expect_kind[frame_a][edge_link][c] = EXPECT_EITHER;
+    for (int chirp = 1; chirp <= 8; chirp++) begin
+      int first;
+      int second;
+
+      // Find the one or two steps of this chirp
+      first = 0;
+      second = 0;
+      for (int c = 14; c >= 1; c--) begin
+        if (step_chirp[c - 1] == chirp) begin
+          second = first;
+          first = c;
+        end
       end
       fork
-        rx_reset_in_packet(frame_a, link, c, words, extra, length_ns);
-        rx_reset_in_packet(frame_a, edge_link, c, edge_words, edge_extra,
-                           3.0 * rx_period_ps(edge_link) / 1000.0);
+        rx_reset_step(frame_a, first, chirp, words_a[first - 1]);
+        if (second != 0) rx_reset_step(frame_a, second, chirp, words_a[second - 1]);
       join
     end
     wait_frame_done(frame_a, frame_end_ps(frame_a) - now_ps() + 20000000);
 
     // Check that the resets fell where they were placed
     for (int c = 1; c < 15; c++) begin
-      if (long_start_ps[frame_a][c % 4][c] != predicted_long_start(frame_a, c % 4, c)) begin
-        fail($sformatf("bench timing: chirp %0d started at %0d ps, predicted %0d ps", c,
-                       long_start_ps[frame_a][c % 4][c], predicted_long_start(frame_a, c % 4, c)));
+      if (long_start_ps[frame_a][c % 4][step_chirp[c - 1]] !=
+          predicted_long_start(frame_a, c % 4, step_chirp[c - 1])) begin
+        fail($sformatf("bench timing: step %0d started at %0d ps, predicted %0d ps", c,
+                       long_start_ps[frame_a][c % 4][step_chirp[c - 1]],
+                       predicted_long_start(frame_a, c % 4, step_chirp[c - 1])));
       end
     end
     wait_core_cycles(100);
@@ -2041,13 +2078,13 @@ module chirp_merger_tb;
     int frame_one;
     int frame_two;
     int frame_three;
-    start_up(8, 40.0);
+    start_up(5, 40.0);
 
     // A single CRC error: only that chirp is rebuilt
     $display("[%t] review_latency: one CRC error at the 2,250-cycle interval", $realtime);
-    frame_one = new_frame(8, SOURCE_FUNCTION);
+    frame_one = new_frame(5, SOURCE_FUNCTION);
     frame_start_ps[frame_one] = now_ps() + SETUP_PS;
-    set_status(frame_one, 2, 5, SENT_CRC);
+    set_status(frame_one, 2, 2, SENT_CRC);
     queue_frame(frame_one);
 
     // Lengthen the frames that follow
@@ -2189,36 +2226,30 @@ module chirp_merger_tb;
 
   // Directed cases from the Python model: rotating targets, blanked and tiny samples
   task automatic run_review_directed();
-    int frames [2];
+    int frame_directed;
     int status;
     int rebuilt_chirps;
     start_up(8, 40.0);
     if (directed_user[0][20] !== 1'b1) fail("directed cases not loaded from tests/cases/bench");
-    for (int k = 0; k < 2; k++) begin
-      frames[k] = new_frame(8, SOURCE_DIRECTED);
-      frame_start_ps[frames[k]] = (k == 0) ? now_ps() + SETUP_PS :
-                                  frame_start_ps[frames[0]] + frame_length_ps(frames[0]);
-      for (int p = 0; p < LINKS; p++) begin
-        for (int c = 0; c < 8; c++) begin
-          status = int'(directed_status[p * 8 + c]);
-          set_status(frames[k], p, c, status);
-        end
+    frame_directed = new_frame(8, SOURCE_DIRECTED);
+    frame_start_ps[frame_directed] = now_ps() + SETUP_PS;
+    for (int p = 0; p < LINKS; p++) begin
+      for (int c = 0; c < 8; c++) begin
+        status = int'(directed_status[p * 8 + c]);
+        set_status(frame_directed, p, c, status);
       end
-      if (k == 1) begin
-        frame_lag_ps[frames[k]][0] = 100 * core_period_ps();
-        frame_lag_ps[frames[k]][2] = 300 * core_period_ps();
-      end
-      queue_frame(frames[k]);
     end
-    $display("[%t] review_directed: two frames of the directed case, the second with lagging links",
-             $realtime);
-    for (int k = 0; k < 2; k++) begin
-      wait_frame_done(frames[k], frame_end_ps(frames[k]) - now_ps() + 20000000);
-    end
+
+    // Lagging links must not change a rebuilt word or a flag
+    frame_lag_ps[frame_directed][0] = 100 * core_period_ps();
+    frame_lag_ps[frame_directed][2] = 300 * core_period_ps();
+    queue_frame(frame_directed);
+    $display("[%t] review_directed: the directed case, with links 0 and 2 lagging", $realtime);
+    wait_frame_done(frame_directed, frame_end_ps(frame_directed) - now_ps() + 20000000);
     wait_core_cycles(100);
     check_counters("directed");
     rebuilt_chirps = 0;
-    for (int p = 0; p < LINKS; p++) rebuilt_chirps += lane_rebuilt_count(frames[0], p);
+    for (int p = 0; p < LINKS; p++) rebuilt_chirps += lane_rebuilt_count(frame_directed, p);
     $display("[%t] review_directed: %0d rebuilt chirps a frame held to the Python model, %0d disagreements",
              $realtime, rebuilt_chirps, directed_disagreements);
   endtask
@@ -2534,14 +2565,17 @@ module chirp_merger_tb;
         run_workload();
       end
       "registers": begin
+        chirp_interval = 1950;
         watchdog_ns = 150000.0;
         run_registers();
       end
       "resets": begin
+        chirp_interval = 1950;
         watchdog_ns = 150000.0;
         run_resets();
       end
       "reset_steps": begin
+        chirp_interval = 1950;
         watchdog_ns = 200000.0;
         run_reset_steps();
       end
@@ -2550,18 +2584,22 @@ module chirp_merger_tb;
         run_review_latency();
       end
       "review_backpressure": begin
+        chirp_interval = 1950;
         watchdog_ns = 160000.0;
         run_review_backpressure();
       end
       "review_directed": begin
-        watchdog_ns = 80000.0;
+        chirp_interval = 1950;
+        watchdog_ns = 40000.0;
         run_review_directed();
       end
       "review_silent": begin
+        chirp_interval = 1950;
         watchdog_ns = 160000.0;
         run_review_silent();
       end
       "review_frames": begin
+        chirp_interval = 1950;
         watchdog_ns = 120000.0;
         run_review_frames();
       end
