@@ -180,6 +180,15 @@ the SRAM clock pins on early branches, and for hold repair after it.
      - 0
      - 0 router faults, sign-off routing, DRC and LVS clean
      - 1,588, 4.87%
+   * - chirp_merger
+     - split partition supply pins, synthesis to final, ECO margins of 25% slew and 10 ps hold
+     - flow at d4accc6, sign-off at beaee0d
+     - +48.9 ps final, sign-off +44.6 ps
+     - 0
+     - +2.9 ps final, sign-off func +6.3 ps, shift +6.3 ps
+     - 0
+     - 0 router faults, sign-off routing, DRC and LVS clean
+     - 1,763, 5.38%
 
 .. list-table:: Bench figures, ``signoff run --only bench`` at 7f299c4
    :header-rows: 1
@@ -213,3 +222,4 @@ Records
 * ``runs/top_signoff.rst``: the top's routed ECO and its first whole sign-off run on the final partition.
 * ``runs/lane_grid.rst``: the partition's static drop and V1.S.3 faults, and its new grid.
 * ``runs/top_final_partition.rst``: the top rebuilt on the signed-off partition, with shift-mode repair in its ECO.
+* ``runs/top_signed_off.rst``: the partition's split supply pins, the wider ECO margins and the top's SIGNOFF PASS.
