@@ -223,3 +223,4 @@ Records
 * ``runs/lane_grid.rst``: the partition's static drop and V1.S.3 faults, and its new grid.
 * ``runs/top_final_partition.rst``: the top rebuilt on the signed-off partition, with shift-mode repair in its ECO.
 * ``runs/top_signed_off.rst``: the partition's split supply pins, the wider ECO margins and the top's SIGNOFF PASS.
+* ``runs/hierarchy_clock.rst``: the clk_core skew and flat timing misses across the hierarchy, broken down.

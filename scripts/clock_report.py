@@ -22,8 +22,11 @@
 #
 # With --lane-only the partition stands alone: rx_clk is judged from its
 # port, and clk_core's figures inside the partition are printed as notes,
-# since its target needs the top. The last lines give PASS or FAIL for each
-# target and corner, and the exit status is 1 on any FAIL.
+# since its target needs the top. Each corner's sinks of clk_core are listed
+# with their latency in REPORTS/CORNER_clk_core_sinks.txt, and the notes give
+# their range in each level, registers and memories apart. The last lines
+# give PASS or FAIL for each target and corner, and the exit status is 1 on
+# any FAIL.
 
 import argparse
 import concurrent.futures
@@ -118,6 +121,24 @@ def judge_clock(target, figures, limits):
              f"{target} insertion: {insertion:.1f} ps, limit {insertion_limit:g} ps ({detail})")]
 
 
+def group_notes(args, corner, clock, partitions):
+    """Return notes of a clock's latency range in each level and kind of sink, from its sink list."""
+    path = os.path.join(args.reports, f"{corner}_{clock}_sinks.txt")
+    groups = {}
+    try:
+        with open(path) as sinks:
+            for line in sinks:
+                latency, kind, pin = line.split()
+                scope = pin.split("/")[0]
+                level = scope if scope in partitions else "top"
+                groups.setdefault((level, kind), []).append(float(latency))
+    except (OSError, ValueError, KeyError) as error:
+        raise RuntimeError(f"sink list {path}: {error}")
+    plural = {"register": "registers", "memory": "memories"}
+    return [f"{clock} {corner} {level} {plural[kind]}: {min(values):.1f} to {max(values):.1f} ps over {len(values)}"
+            for (level, kind), values in sorted(groups.items())]
+
+
 def judge(args, corner, facts):
     """Return the corner's result lines and notes."""
     lines = []
@@ -148,6 +169,7 @@ def judge(args, corner, facts):
                              f"{figures['latest'][0]:.1f} ps over {figures['sinks']} sinks")
         else:
             lines += judge_clock(f"{clock} {corner}", figures, limits)
+            notes += group_notes(args, corner, clock, facts["partitions"])
 
     # Judge each partition's clocks from its pins, and note the others
     for scope in scopes:

@@ -95,6 +95,12 @@ proc report_clock {label clock_name scope origin} {
   set skipped 0
   set earliest {}
   set latest {}
+
+  # List every sink's latency over the whole design
+  set sinks ""
+  if {$scope eq ""} {
+    set sinks [open $::env(MEASURE_REPORTS)_${clock_name}_sinks.txt w]
+  }
   foreach pin [all_registers -clock_pins] {
     if {$scope ne "" && ![string match $scope/* [get_full_name $pin]]} {
       continue
@@ -112,12 +118,20 @@ proc report_clock {label clock_name scope origin} {
     }
     set latency [expr {$latency - $origin}]
     incr count
+    if {$sinks ne ""} {
+      set cell [$pin instance]
+      set kind [expr {[get_property [$cell liberty_cell] is_memory] ? "memory" : "register"}]
+      puts $sinks [format "%.3f %s %s" $latency $kind [get_full_name $pin]]
+    }
     if {$earliest eq "" || $latency < [lindex $earliest 0]} {
       set earliest [list $latency [get_full_name $pin]]
     }
     if {$latest eq "" || $latency > [lindex $latest 0]} {
       set latest [list $latency [get_full_name $pin]]
     }
+  }
+  if {$sinks ne ""} {
+    close $sinks
   }
   if {$count == 0} {
     puts "DATA clock $label $clock_name 0"

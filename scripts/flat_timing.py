@@ -30,7 +30,7 @@
 # openroad writes its netlist and parasitics estimated from placement, the
 # same at every corner. Each corner and mode ends in a PASS or FAIL line
 # for setup and for hold, and the exit status is 1 on any FAIL. The worst
-# paths go to the reports folder.
+# paths and a list of every endpoint that misses go to the reports folder.
 
 import argparse
 import collections
@@ -382,7 +382,8 @@ def main():
             for verdict, line in results[corner, mode][0]:
                 print(f"{verdict} {line}")
                 verdicts.append(verdict)
-    print(f"flat_timing: worst paths in {args.reports}/CORNER_MODE_setup.rpt and _hold.rpt")
+    print(f"flat_timing: worst paths in {args.reports}/CORNER_MODE_setup.rpt and _hold.rpt, "
+          "every missed endpoint in CORNER_MODE_missed.txt")
     return 1 if "FAIL" in verdicts else 0
 
 

@@ -538,6 +538,16 @@ foreach {check side} {setup max hold min} {
     [expr {[sta::worst_slack_cmd $side] * 1e12}] [expr {[sta::total_negative_slack_cmd $side] * 1e12}]]
 }
 
+# List every endpoint that misses, with its slack in ps
+set missed [open ${prefix}_missed.txt w]
+foreach {check side} {setup max hold min} {
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max 0 -sort_by_slack] {
+    puts $missed [format "%s %.1f %s" $check [expr {[$path_end slack] * 1e12}] [get_full_name [$path_end pin]]]
+  }
+}
+close $missed
+
 # Write the worst paths of each group, and name the worst endpoint of each check
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > ${prefix}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > ${prefix}_hold.rpt
