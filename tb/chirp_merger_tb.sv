@@ -2325,6 +2325,8 @@ module chirp_merger_tb;
   // Back-to-back frames, lagging links, copies of Frame Start and a long gap
   task automatic run_review_frames();
     int frames [6];
+    int quick [3];
+    logic [31:0] corrected_before;
     longint start;
     start_up(4, 40.0);
     $display("[%t] review_frames: back-to-back frames, link 2 lagging by 400 cycles", $realtime);
@@ -2354,6 +2356,31 @@ module chirp_merger_tb;
     end
     wait_core_cycles(100);
     check_counters("back-to-back frames");
+
+    // Send three Frame Starts 50 cycles apart on link 0, then a Line Start and a Frame End
+    // with a corrected header. The lanes open the first frame and hold the second pending,
+    // so the relay must hold the third. The Line Start, whose frame is then unknown, waits
+    // at most 63 cycles and is dropped, and the corrected header behind it is counted. A
+    // relay that passed the third frame to lanes that hold one pending would stall the entry
+    // behind that Line Start. A core reset then ends the frames.
+    $display("[%t] review_frames: three Frame Starts 50 cycles apart, a Line Start behind them",
+             $realtime);
+    register_read(counter_address(0, COUNT_CORRECTED), corrected_before);
+    start = now_ps() + SETUP_PS;
+    for (int f = 0; f < 3; f++) begin
+      quick[f] = new_frame(4, SOURCE_FUNCTION);
+      queue_packet(0, start + f * 50 * core_period_ps(), PACKET_FRAME_START,
+                   frame_number[quick[f]], quick[f], 0, FAULT_NONE, 0);
+    end
+    queue_packet(0, start + 250 * core_period_ps(), PACKET_LINE_START, 0, quick[2], 0, FAULT_NONE, 0);
+    queue_packet(0, start + 260 * core_period_ps(), PACKET_FRAME_END, frame_number[quick[2]],
+                 quick[2], 0, FAULT_ECC_DATA, 9);
+    wait_until_ps(start + 400 * core_period_ps());
+    register_expect(counter_address(0, COUNT_CORRECTED), corrected_before + 32'd1,
+                    "corrected header behind a Line Start of an unrelayed frame");
+    flush_links();
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
   endtask
 
   // Deadlines against the references, lost Frame Starts and a timeout written mid-frame

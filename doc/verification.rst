@@ -1,0 +1,223 @@
+Bench and mutants
+=================
+
+The bench drives the top, ``chirp_merger``, through its ports only. It sends
+CSI-2 packets on the four links, reads and writes the register port, and takes
+the AXI4-Stream output with or without back-pressure. A reference model in the
+bench predicts every sample of every chirp that leaves, whether streamed or
+rebuilt, and the bench compares them all. It also checks the chirp order, the
+``m_axis_tuser`` flags, ``m_axis_tlast``, that a beat holds while
+``m_axis_tready`` is low, that the output is idle in a core reset, and the six
+counters of each lane through the register port. A watchdog ends a run that
+hangs.
+
+The partition has no bench of its own. Its sign-off runs the top's bench with
+the partition as ``dut.u_lane0`` to ``dut.u_lane3``, so a change to the
+partition acts in all four lanes and shows only through the top's ports.
+
+Running the bench
+-----------------
+
+You run the bench through the sign-off command from the project's root. Each
+level takes about 15 minutes with its mutants.
+
+.. code-block:: sh
+
+   signoff run signoff/chirp_merger.toml --only bench,coverage,mutants --out build/signoff/NAME_merger
+   signoff run signoff/chirp_lane.toml --only bench,coverage,mutants --out build/signoff/NAME_lane
+
+The ten runs are listed in ``design.json`` and ``designs/chirp_lane.json``.
+Each run's log and the command that repeats it are in the ``bench`` folder of
+the output. A run passes when its last line is ``BENCH PASS``. The workload run
+prints the ``FIGURE`` lines. The directed cases in ``tests/cases/bench`` come
+from ``model/generate_bench_cases.py``, which writes them from the Python model.
+
+The ten runs take about 35 s together on a quiet machine against a budget of
+40 s, since gate simulation and the mutants repeat them many times. Keep any new
+step short and inside an existing run.
+
+Runs
+----
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - What it shows
+   * - ``test=workload``
+     - Three frames of eight chirps on four links at 10 Gb/s with the 2,250-cycle
+       interval, links lagging each other, random CRC errors, losses and
+       header faults, and random back-pressure in the last frame. It prints the
+       latency figures.
+   * - ``test=registers``
+     - Reset values, field widths, ignored address bits, read-only counters and
+       unmapped addresses. Every packet fault with its counter, counters read
+       while they count, a new frame length, a stop of 3,000 cycles and a frame
+       sent while the lanes are disabled.
+   * - ``test=resets``
+     - All resets from a random start state, an rx reset in mid-packet, a core
+       reset in mid-traffic with a register request inside it, cfg and core
+       resets stepped through register accesses, and a Frame Start in the first
+       link cycle after a core reset (review findings R9 and M2).
+   * - ``test=reset_steps``
+     - rx resets at word offsets through a long packet and across a Line Start
+       and a packet end, and core resets across a Frame Start and in
+       mid-packet (R9).
+   * - ``test=review_latency``
+     - One CRC error at the 2,250-cycle interval, and two or three lanes
+       rebuilding on different phases, with the merge latency held to 600
+       cycles (R1 and R2).
+   * - ``test=review_backpressure``
+     - The n + 2 rule with the readout stopped, stops of 4,000 cycles inside
+       rebuilds and one of 12,000 cycles, with the rebuild latency held to 24
+       cycles (R4 and S1).
+   * - ``test=review_directed``
+     - The directed case from the Python model, with two links lagging (R6
+       and R7).
+   * - ``test=review_silent``
+     - An rx reset held after a Line Start, seven chirps lost, a link silent for
+       a frame and a link silent since a core reset under back-pressure (R8
+       and S2).
+   * - ``test=review_frames``
+     - Back-to-back frames with one link lagging, last chirps lost, copies of a
+       Frame Start and a frame gap (R10, S2 and S3). Then three Frame Starts
+       50 cycles apart with a Line Start and a corrected header behind them.
+       The relay must hold the third frame while the lanes hold the second
+       pending, so the corrected header is counted within 400 cycles.
+   * - ``test=review_deadlines``
+     - Deadlines against the references. Chirps 2,400 cycles apart against the
+       configured 2,250, lost Frame Starts, a late chirp after a pending frame,
+       ``TIMEOUT_CYCLES`` written while the window waits, and a link that
+       announces chirp 33 early.
+
+The findings R1 to R10, S1 to S3 and M1 to M3 are those of the design review.
+
+Mutant survivors
+----------------
+
+The mutants check draws 30 mutants over all modules and 20 in control logic at
+each level. A mutant that no run catches gets a better test, or the reason why
+no short legal run can catch it. Numbers change with the draw, so the table
+names each survivor by its module, line and change. The lines are those that
+the check reports.
+
+.. list-table:: Survivors of the draw on the frozen RTL
+   :header-rows: 1
+   :widths: 10 20 25 45
+
+   * - Level
+     - Module and line
+     - Change
+     - Outcome
+   * - top
+     - frame_relay.sv, line 78
+     - ``&taken`` stuck at 1, so each new frame number is relayed at once
+     - Caught by ``test=review_frames``. Lanes that hold a pending frame take
+       the third relay as a change request and stop reading link entries, so
+       the corrected header behind the Line Start is never counted.
+       ``tests/cases/bench/frame_relay_no_wait.patch`` makes the same change.
+   * - top
+     - chirp_tracker.sv, line 343, lane 0
+     - Bit 7 of ``high_pending_count`` stuck at 0
+     - Not reachable in a short run. The bit is set only when the pending
+       frame's running count plus the highest Line Start index on the link
+       reaches 128. That takes 128 chirps after a core reset, at least 32,768
+       readout cycles (29 us) at 256 beats a chirp, or a link that skips that
+       many indices of a pending frame. Even then the same Line Start is the
+       pending frame's reference, and a chirp more than 32 behind it has a
+       deadline that has passed, so the chirp settles within the deadline's 7
+       cycles instead of at once. Its rebuild still waits for n + 1.
+   * - top
+     - slot_arbiter.sv, line 67, lane 3
+     - ``below_read`` compare stuck at 1
+     - Equivalent in legal use. The compare counts only while the writer's next
+       word is for the slot of n - 2 and n is neither good nor sent. The Line
+       Start of n + 2 settles n on the same link, so n is settled when the
+       LONG_START of n + 2 is read. If n is flagged and its rebuild has not
+       started, the n + 2 rule drops the packet. A stored packet therefore
+       follows a rebuild start, whose reads move one address in two cycles
+       against one link word in 7.2, and the writer's address is always below
+       ``read_count``.
+   * - top
+     - chirp_tracker.sv, line 409, lane 2
+     - ``relay_request_age != 8'hFF`` inverted, so the age stays at 1
+     - Not caught. The top relays a frame only to lanes that hold none
+       pending, so a lane grants the relay three cycles after it arrives, or a
+       few more while a Line Start, an announcement or another window change is
+       in progress. The reference of a relayed Frame Start is then 2 or a few
+       more cycles too young, and the deadlines of chirps 0 to 2 fall that much
+       later. A port differs only if a long packet ends inside those
+       cycles. The bench cannot place a packet end to the cycle at the tracker,
+       since link words cross two synchronizer flops whose phase to clk_core
+       changes with the seed.
+   * - top
+     - chirp_tracker.sv, line 475, lane 0
+     - Reset term stuck at 1 in the load condition of ``open_base``, so it may
+       load during a core reset
+     - Equivalent in legal use. ``open_base`` is read only while ``open_valid``
+       is high, and ``open_valid`` rises only at an open grant with ``enable``
+       high, which loads ``open_base`` in the same cycle.
+   * - top
+     - slot_arbiter.sv, line 129, lane 1
+     - Load condition of ``buffer_slot`` inverted
+     - Equivalent in legal use. Every entry that is not being written loads
+       ``store_slot`` each cycle, so the entry written keeps the value from the
+       cycle before. ``store_slot`` changes only at a LONG_START, two cycles or
+       more before its first payload word, and the buffer is empty then, since
+       LONG_END waits for it and a LONG_START while storing flushes it.
+   * - partition
+     - deadline_timer.sv, line 305
+     - ``armed[s] && at_zero[s]`` stuck at 0 in the logic of ``armed``, so a
+       slot stays armed after its deadline fires
+     - Equivalent in legal use. ``expired`` still fires and settles the chirp,
+       and any later deadline of that slot concerns a chirp already settled.
+       The slot clears when the chirp leaves the window. A second firing after
+       the countdown wraps, 2^21 cycles later, also meets a settled chirp.
+   * - partition
+     - lane_out.sv, line 58
+     - Bit 2 of ``skid_word`` stuck at 1
+     - Not reachable through the top. The skid entry is read only when
+       ``mrg_ready`` is low while ``mrg_valid`` is high. The top's link slice
+       holds ``mrg_ready`` high in every cycle out of reset, since the slice
+       behind it is always ready. At the top, the mutants check proves a
+       mutant of ``skid_valid`` in lane_out equivalent for this reason. The
+       interface also forbids
+       ``mrg_ready`` low within a chirp.
+   * - partition
+     - chirp_tracker.sv, line 410
+     - Bit 0 of the constant in ``relay_request_age + 8'd1`` inverted, so the
+       age stays at 1
+     - Not caught, for the reason given for line 409, here in all four lanes.
+   * - partition
+     - chirp_tracker.sv, line 450
+     - Bit 0 of the constant in ``hold <= 2'd3`` inverted, so the hold after a
+       restart is 2 cycles
+     - Not caught. The comparisons that the hold protects (``link_is_open``
+       and its kin, ``line_index_valid``, ``relay_copy``) settle two cycles after
+       a restart, so a Line Start classified a cycle sooner still reads settled
+       values. The change moves a Line Start, a LONG_START, a window change or
+       a chirp start one cycle earlier and changes no value. The bench checks
+       values, order and latency bounds, which the specification gives, and
+       not the cycle of each start.
+   * - partition
+     - slot_arbiter.sv, line 53
+     - ``write_pointer[1:0] == read_pointer[1:0]`` stuck at 1 in
+       ``writer_full``, so the buffer reads full whenever the wrap bits differ
+     - Equivalent at the ports in legal use. A payload word waits in rx_fifo for
+       a cycle or two more. The link brings one word in 7.2 cycles, so rx_fifo
+       never fills, and LONG_END arrives at least 28 cycles after the last
+       word and waits for the buffer to empty, so no settle moves.
+   * - partition
+     - chirp_tracker.sv, line 638
+     - ``line_above_high`` stuck at 0, so a higher index in the same frame no
+       longer raises the highest Line Start
+     - Not caught. A chirp at or below that index that enters the window later
+       waits for its deadline instead of settling at once. The deadline comes
+       from the same Line Start, announced even when dropped, so the bench sees
+       a later rebuild of the same words. The outcome changes only if the late
+       settle holds the rebuild of n past the LONG_START of n + 2. That needs
+       the window stopped for two chirp intervals and released just before
+       n + 2, about 6,000 cycles of new traffic. The budget for added
+       simulated time is 1% of the ten runs' 558 us, about 6,300 cycles, and
+       the frame relay step already takes about 770.
