@@ -194,9 +194,9 @@ the check reports.
      - Bit 0 of the constant in ``hold <= 2'd3`` inverted, so the hold after a
        restart is 2 cycles
      - Not caught. The comparisons that the hold protects (``link_is_open``
-       and its kin, ``line_index_valid``, ``relay_copy``) settle two cycles after
-       a restart, so a Line Start classified a cycle sooner still reads settled
-       values. The change moves a Line Start, a LONG_START, a window change or
+       and its kin, ``line_index_valid``, ``relay_copy``) are valid three cycles
+       after a restart. With a hold of 2 a Line Start is classified four cycles
+       after it, so it still reads settled values. The change moves a Line Start, a LONG_START, a window change or
        a chirp start one cycle earlier and changes no value. The bench checks
        values, order and latency bounds, which the specification gives, and
        not the cycle of each start.
@@ -206,8 +206,8 @@ the check reports.
        ``writer_full``, so the buffer reads full whenever the wrap bits differ
      - Equivalent at the ports in legal use. A payload word waits in rx_fifo for
        a cycle or two more. The link brings one word in 7.2 cycles, so rx_fifo
-       never fills, and LONG_END arrives at least 28 cycles after the last
-       word and waits for the buffer to empty, so no settle moves.
+       never fills, and LONG_END follows the last word by a link cycle or more
+       and waits for the buffer to empty, so no settle moves.
    * - partition
      - chirp_tracker.sv, line 638
      - ``line_above_high`` stuck at 0, so a higher index in the same frame no
