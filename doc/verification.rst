@@ -19,7 +19,7 @@ Running the bench
 -----------------
 
 You run the bench through the sign-off command from the project's root. Each
-level takes about 15 minutes with its mutants.
+level takes about 12 minutes with its coverage and mutants.
 
 .. code-block:: sh
 
@@ -116,7 +116,8 @@ the check reports.
      - Caught by ``test=review_frames``. Lanes that hold a pending frame take
        the third relay as a change request and stop reading link entries, so
        the corrected header behind the Line Start is never counted.
-       ``tests/cases/bench/frame_relay_no_wait.patch`` makes the same change.
+       ``tests/cases/bench/frame_relay_no_wait.patch`` makes the same change in
+       a copy of the RTL, and the run fails on it in the same way.
    * - top
      - chirp_tracker.sv, line 343, lane 0
      - Bit 7 of ``high_pending_count`` stuck at 0
@@ -183,7 +184,8 @@ the check reports.
        behind it is always ready. At the top, the mutants check proves a
        mutant of ``skid_valid`` in lane_out equivalent for this reason. The
        interface also forbids
-       ``mrg_ready`` low within a chirp.
+       ``mrg_ready`` low within a chirp. Coverage confirms that no run reaches
+       the branch that fills the skid entry.
    * - partition
      - chirp_tracker.sv, line 410
      - Bit 0 of the constant in ``relay_request_age + 8'd1`` inverted, so the
