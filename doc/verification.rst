@@ -183,8 +183,7 @@ the check reports.
        holds ``mrg_ready`` high in every cycle out of reset, since the slice
        behind it is always ready. At the top, the mutants check proves a
        mutant of ``skid_valid`` in lane_out equivalent for this reason. The
-       interface also forbids
-       ``mrg_ready`` low within a chirp. Coverage confirms that no run reaches
+       interface also forbids ``mrg_ready`` low within a chirp. Coverage confirms that no run reaches
        the branch that fills the skid entry.
    * - partition
      - chirp_tracker.sv, line 410
@@ -198,8 +197,9 @@ the check reports.
      - Not caught. The comparisons that the hold protects (``link_is_open``
        and its kin, ``line_index_valid``, ``relay_copy``) are valid three cycles
        after a restart. With a hold of 2 a Line Start is classified four cycles
-       after it, so it still reads settled values. The change moves a Line Start, a LONG_START, a window change or
-       a chirp start one cycle earlier and changes no value. The bench checks
+       after it, so it still reads settled values. The change moves a Line
+       Start, a LONG_START, a window change or a chirp start one cycle
+       earlier and changes no value. The bench checks
        values, order and latency bounds, which the specification gives, and
        not the cycle of each start.
    * - partition
@@ -220,6 +220,5 @@ the check reports.
        a later rebuild of the same words. The outcome changes only if the late
        settle holds the rebuild of n past the LONG_START of n + 2. That needs
        the window stopped for two chirp intervals and released just before
-       n + 2, about 6,000 cycles of new traffic. The budget for added
-       simulated time is 1% of the ten runs' 558 us, about 6,300 cycles, and
-       the frame relay step already takes about 770.
+       n + 2, about 6,000 cycles of new traffic, which the ten runs have no
+       room for within their 40 s budget.
