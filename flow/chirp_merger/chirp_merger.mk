@@ -97,6 +97,7 @@ merger_final_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW
   $(MERGER_FLOW)/clock_branches.tcl flow/common/clock_tree.tcl flow/common/hold_buffers.tcl \
   flow/common/report.tcl flow/common/physical_cells.tcl flow/common/connect_supplies.tcl,$(merger_eco_key))
 merger_gds_key := $(call key,$(wildcard $(MERGER_LANE_GDS)),$(merger_final_key))
+merger_handoff_key := $(call key,$(MERGER_FUNC_SDC) $(MERGER_SHIFT_SDC) $(MERGER_FLOW)/handoff_views.tcl,$(merger_gds_key))
 
 MERGER_VIEWS_DONE := $(MERGER_STAMPS)/views.$(merger_views_key)
 MERGER_SYNTH := $(MERGER_STAMPS)/synth.$(merger_synth_key)
@@ -111,9 +112,10 @@ MERGER_ROUTE := $(MERGER_STAMPS)/route.$(merger_route_key)
 MERGER_ECO := $(MERGER_STAMPS)/eco.$(merger_eco_key)
 MERGER_FINAL := $(MERGER_STAMPS)/final.$(merger_final_key)
 MERGER_GDS := $(MERGER_STAMPS)/gds.$(merger_gds_key)
+MERGER_HANDOFF := $(MERGER_STAMPS)/handoff.$(merger_handoff_key)
 
 .PHONY: merger merger-views merger-synth merger-floorplan merger-pdn merger-scan merger-place merger-image merger-final-image
-.PHONY: merger-cts merger-global-route merger-route merger-eco merger-final merger-gds merger-complete
+.PHONY: merger-cts merger-global-route merger-route merger-eco merger-final merger-gds merger-handoff merger-complete
 merger: merger-place merger-image
 merger-views: $(MERGER_VIEWS_DONE)
 merger-synth: $(MERGER_SYNTH)
@@ -127,7 +129,7 @@ merger-route: $(MERGER_ROUTE)
 merger-eco: $(MERGER_ECO)
 merger-final: $(MERGER_FINAL)
 merger-gds: $(MERGER_GDS)
-merger-complete: merger-gds
+merger-complete: merger-gds merger-handoff
 
 # Take the partition's views: the routed partition's hand-off views, or
 # views from the placed partition, one session for each corner, or views
@@ -272,3 +274,25 @@ merger-gds-cases: | $(MERGER_GDS)
 	  echo "A GDS without the partition's layout passed"; exit 1; fi
 	grep -q "LEF Cell 'chirp_lane' has no matching GDS" $(MERGER_GDS_CASES)/no_partition.log
 	@echo "The stream check failed without the partition's layout, on the partition's cell"
+
+# Write the hand-off set for chip integration: the GDS, the abstract, a
+# Liberty view of each corner, the netlist, the parasitics, both modes'
+# constraints and the bumps' feed points. Each view is written in a session of its own corner from the
+# functional constraints without set_driving_cell, as the partition's are.
+MERGER_HANDOFF_DIR := $(MERGER_BUILD)/handoff
+merger-handoff: $(MERGER_HANDOFF)
+$(MERGER_HANDOFF): | $(MERGER_GDS)
+	mkdir -p $(MERGER_HANDOFF_DIR)
+	grep -v '^ *set_driving_cell' $(MERGER_FUNC_SDC) > $(MERGER_HANDOFF_DIR)/chirp_merger_views.sdc
+	for corner in slow typical fast; do \
+	  env $(MERGER_ENV) VIEW_CORNER=$$corner VIEW_ODB=$(MERGER_BUILD)/8_final.odb \
+	    VIEW_SPEF=$(MERGER_BUILD)/8_final_$$corner.spef VIEW_SDC=$(MERGER_HANDOFF_DIR)/chirp_merger_views.sdc \
+	    VIEW_DIR=$(MERGER_HANDOFF_DIR) VIEW_LANE_DIR=$(MERGER_VIEWS) \
+	    $(OPENROAD) $(MERGER_FLOW)/handoff_views.tcl 2>&1 | tee $(MERGER_BUILD)/logs/handoff_$$corner.log; \
+	  cp $(MERGER_BUILD)/8_final_$$corner.spef $(MERGER_HANDOFF_DIR)/chirp_merger_$$corner.spef; \
+	done
+	cp $(MERGER_BUILD)/8_final.gds $(MERGER_HANDOFF_DIR)/chirp_merger.gds
+	cp $(MERGER_BUILD)/8_final.v $(MERGER_HANDOFF_DIR)/chirp_merger.v
+	cp $(MERGER_FUNC_SDC) $(MERGER_SHIFT_SDC) $(MERGER_HANDOFF_DIR)
+	cp $(MERGER_BUILD)/bumps.toml $(MERGER_HANDOFF_DIR)/chirp_merger_bumps.toml
+	$(call restamp,$@)
