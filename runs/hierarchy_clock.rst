@@ -43,8 +43,10 @@ Skew is 154.0 ps at SS, 123.1 ps at TT and 105.5 ps at FF. Insertion is
 * The top's registers alone spread over 92 ps. The west leg's logic stays
   within 483 to 525 ps, but the bank field (x from 300 to 500 um) holds
   registers from 438 to 531 ps, with whole 50 um areas near 470 ps beside
-  others near 500 ps. The top's tree report reads 89.7 ps of register
-  skew at the tree stage already, so routing adds little.
+  others near 500 ps. The widest groups are the readout's 1,024 staging
+  registers, behind their clock gate (456 to 531 ps), and the bank writers'
+  write data (464 to 507 ps). The top's tree report reads 89.7 ps of
+  register skew at the tree stage already, so routing adds little.
 * The banks hang 23 to 90 ps ahead of the mean of the top's registers at
   SS. The flow aims them 40 ps ahead at FF, and the distance grows at SS.
 * Each partition spreads its own registers over 62 ps, and its slot RAMs sit
