@@ -44,7 +44,7 @@ Skew is 154.0 ps at SS, 123.1 ps at TT and 105.5 ps at FF. Insertion is
   within 483 to 525 ps, but the bank field (x from 300 to 500 um) holds
   registers from 438 to 531 ps, with whole 50 um areas near 470 ps beside
   others near 500 ps. The widest groups are the readout's 1,024 staging
-  registers, behind their clock gate (456 to 531 ps), and the bank writers'
+  registers, behind their 16 clock gates (456 to 531 ps), and the bank writers'
   write data (464 to 507 ps). The top's tree report reads 89.7 ps of
   register skew at the tree stage already, so routing adds little.
 * The banks hang 23 to 90 ps ahead of the mean of the top's registers at
