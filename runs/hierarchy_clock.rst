@@ -56,20 +56,41 @@ Skew is 154.0 ps at SS, 123.1 ps at TT and 105.5 ps at FF. Insertion is
 * The top's branches reach the four partitions' clk_core pins up to 19 ps
   apart at SS.
 
-A trial of the partition's tree stage alone, on its placed database, aimed
-the slot RAMs 15 ps ahead of their registers at FF instead of 40. At SS
-they then landed between 20.8 ps ahead of and 19.5 ps behind the mean, all
-inside the registers' spread, which stayed at 46.5 ps. The tree builder's
-``-balance_levels`` changed nothing, and sink clusters of at most 16 sinks
-within 30 um raised the registers' spread to 83.2 ps. The trial stopped
-before timing repair and went no further, since the RAMs' inputs would
-then need hold buffers.
+Two trials of the tree stages, on the placed databases of the final
+layouts, show what moves the skew. Each stopped before timing repair and
+went no further.
 
-To meet the target, the top's tree has to pad its early leaves in the bank
-field, the banks and slot RAMs have to come close to their registers at SS
-rather than FF, and the partition's late sender leaves have to move
-earlier. Each of these changes a level's layout, so both levels go through
-layout and sign-off again.
+Partition, slot RAMs later
+   The slot RAMs were aimed 15 ps ahead of their registers at FF instead of
+   40. At SS they then landed between 20.8 ps ahead of and 19.5 ps behind
+   the mean, all inside the registers' spread, which stayed at 46.5 ps. The
+   tree builder's ``-balance_levels`` changed nothing, and sink clusters of
+   at most 16 sinks within 30 um raised the registers' spread to 83.2 ps.
+
+Top, leaves padded
+   After the branch padding, every leaf net whose registers' mean arrival at
+   SS lay more than 15 ps before the latest leaf's got a BUFx4 in front of
+   its registers, in rounds until none did. Three rounds placed 431 buffers.
+   The top's register skew at the tree stage fell from 91.7 to 43.3 ps at
+   SS and from 62.6 to 35.4 ps at FF, with the mean insertion at 525.5 ps.
+   The banks were aimed 15 ps ahead as well. Padding a leaf's driver
+   instead of its registers delayed the leaves below a padded clock gate
+   twice, and the skew rose to 105.9 ps.
+
+``scripts/clock_report.py`` with both trials' databases (``--lane-odb``,
+``--top-odb``) reads clk_core skew across the hierarchy of 106.3 ps at SS,
+112.1 ps at TT and 116.1 ps at FF. The same measure on the tree-stage
+databases of the final layouts reads 154.0, 145.5 and 139.7 ps. It
+estimates clock wires at the platform's resistance, higher than the
+extraction's, so only the difference between the two counts. In it the
+partitions' pins still arrive up to 38 ps apart, and each partition's
+registers spread over 64 ps.
+
+To meet the target, the top pads its early leaves as in the trial, the
+banks and slot RAMs sit close to their registers at SS, the branches bring
+the four partitions' pins to one arrival, and each partition pads its own
+early leaves the same way. Each of these changes a level's layout, so both
+levels go through layout and sign-off again.
 
 Flat timing
 -----------
