@@ -56,7 +56,7 @@ Skew is 154.0 ps at SS, 123.1 ps at TT and 105.5 ps at FF. Insertion is
 * The top's branches reach the four partitions' clk_core pins up to 19 ps
   apart at SS.
 
-Two trials of the tree stages, on the placed databases of the final
+Three trials of the tree stages, on the placed databases of the final
 layouts, show what moves the skew. Each stopped before timing repair and
 went no further.
 
@@ -77,7 +77,15 @@ Top, leaves padded
    instead of its registers delayed the leaves below a padded clock gate
    twice, and the skew rose to 105.9 ps.
 
-``scripts/clock_report.py`` with both trials' databases (``--lane-odb``,
+Partition, leaves padded
+   The same padding in the partition, with the slot RAMs aimed 15 ps
+   ahead, placed 285 buffers. Its register skew stayed at 47.2 ps at SS and
+   fell from 33.6 to 27.7 ps at FF, so the partition's spread lies mostly
+   inside its leaves. With the top balanced to the partition's old views,
+   its pins then arrived too late, and the clock report read 119.2 ps
+   across the hierarchy at SS.
+
+``scripts/clock_report.py`` with the first two trials' databases (``--lane-odb``,
 ``--top-odb``) reads clk_core skew across the hierarchy of 106.3 ps at SS,
 112.1 ps at TT and 116.1 ps at FF. The same measure on the tree-stage
 databases of the final layouts reads 154.0, 145.5 and 139.7 ps. It
@@ -88,8 +96,8 @@ registers spread over 64 ps.
 
 To meet the target, the top pads its early leaves as in the trial, the
 banks and slot RAMs sit close to their registers at SS, the branches bring
-the four partitions' pins to one arrival, and each partition pads its own
-early leaves the same way. Each of these changes a level's layout, so both
+the four partitions' pins to one arrival on the partition's new views, and
+each partition's leaves are made tighter inside. Each of these changes a level's layout, so both
 levels go through layout and sign-off again.
 
 Flat timing
