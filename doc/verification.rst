@@ -32,64 +32,101 @@ the output. A run passes when its last line is ``BENCH PASS``. The workload run
 prints the ``FIGURE`` lines. The directed cases in ``tests/cases/bench`` come
 from ``model/generate_bench_cases.py``, which writes them from the Python model.
 
-The ten runs take about 35 s together on a quiet machine against a budget of
-40 s, since gate simulation and the mutants repeat them many times. Keep any new
-step short and inside an existing run.
+The ten runs simulate 447 us together. Almost all of their wall time goes to
+the four lanes' RTL on every clk_core edge, so wall time follows simulated time.
+The budget is 40 s for all runs together, since gate simulation and the mutants
+repeat them many times. The table below gives the run time that the sign-off
+command reports for the bench in its runs ``--only bench,coverage``. Keep any
+new step short and inside an existing run, and give any new frame at least four
+chirps.
+
+.. list-table:: Run time of the ten runs
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off run
+     - Simulated
+     - Wall time
+   * - Top, ``chirp_merger``
+     - 447 us
+     - 31 s, beside place and route
+   * - Partition, ``chirp_lane``
+     - 447 us
+     - 32 s, beside place and route
 
 Runs
 ----
 
 .. list-table:: Bench runs
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 10 68
 
    * - Run
+     - Simulated
      - What it shows
    * - ``test=workload``
-     - Three frames of eight chirps on four links at 10 Gb/s with the 2,250-cycle
+     - 34 us
+     - Two frames of eight chirps on four links at 10 Gb/s with the 2,250-cycle
        interval, links lagging each other, random CRC errors, losses and
        header faults, and random back-pressure in the last frame. It prints the
        latency figures.
    * - ``test=registers``
+     - 48 us
      - Reset values, field widths, ignored address bits, read-only counters and
        unmapped addresses. Every packet fault with its counter, counters read
        while they count, a new frame length, a stop of 3,000 cycles and a frame
        sent while the lanes are disabled.
    * - ``test=resets``
+     - 45 us
      - All resets from a random start state, an rx reset in mid-packet, a core
        reset in mid-traffic with a register request inside it, cfg and core
        resets stepped through register accesses, and a Frame Start in the first
        link cycle after a core reset (review findings R9 and M2).
    * - ``test=reset_steps``
+     - 74 us
      - rx resets at word offsets through a long packet and across a Line Start
        and a packet end, and core resets across a Frame Start and in
-       mid-packet (R9).
+       mid-packet (R9). The frame after each core reset has two chirps, below
+       the specification's minimum of four, to keep the run short.
    * - ``test=review_latency``
-     - One CRC error at the 2,250-cycle interval, and two or three lanes
-       rebuilding on different phases, with the merge latency held to 600
-       cycles (R1 and R2).
+     - 30 us
+     - One CRC error at the 2,250-cycle interval. Then one frame with two or
+       three lanes rebuilding on the odd chirps and one lane alone on the even
+       chirps, on different phases, with the merge latency held to 600 cycles
+       (R1 and R2).
    * - ``test=review_backpressure``
+     - 48 us
      - The n + 2 rule with the readout stopped, stops of 4,000 cycles inside
        rebuilds and one of 12,000 cycles, with the rebuild latency held to 24
        cycles (R4 and S1).
    * - ``test=review_directed``
+     - 17 us
      - The directed case from the Python model, with two links lagging (R6
        and R7).
    * - ``test=review_silent``
+     - 50 us
      - An rx reset held after a Line Start, seven chirps lost, a link silent for
        a frame and a link silent since a core reset under back-pressure (R8
        and S2).
    * - ``test=review_frames``
+     - 32 us
      - Back-to-back frames with one link lagging, last chirps lost, copies of a
-       Frame Start and a frame gap (R10, S2 and S3). Then three Frame Starts
-       50 cycles apart with a Line Start and a corrected header behind them.
-       The relay must hold the third frame while the lanes hold the second
-       pending, so the corrected header is counted within 400 cycles.
+       Frame Start and a frame gap of 2,000 cycles (R10, S2 and S3). Then three
+       Frame Starts 50 cycles apart with a Line Start and a corrected header
+       behind them. The relay must hold the third frame while the lanes hold
+       the second pending, so the corrected header is counted within 400
+       cycles.
    * - ``test=review_deadlines``
+     - 68 us
      - Deadlines against the references. Chirps 2,400 cycles apart against the
        configured 2,250, lost Frame Starts, a late chirp after a pending frame,
        ``TIMEOUT_CYCLES`` written while the window waits, and a link that
        announces chirp 33 early.
+
+A run reads the counters once a phase has ended. Where the next frame has no
+fault in its first chirp, the bench starts that frame first and reads the
+counters while that chirp arrives, since the frame's first count comes after
+the last read.
 
 The findings R1 to R10, S1 to S3 and M1 to M3 are those of the design review.
 

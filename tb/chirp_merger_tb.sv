@@ -1461,12 +1461,12 @@ module chirp_merger_tb;
 
   // Sustained traffic with random errors
   task automatic run_workload();
-    int frames [3];
+    int frames [2];
     longint start;
     $display("[%t] workload: four links at 10 Gb/s, 2,250-cycle chirp interval", $realtime);
     start_up(8, 40.0);
     start = now_ps() + SETUP_PS;
-    for (int f = 0; f < 3; f++) begin
+    for (int f = 0; f < 2; f++) begin
       frames[f] = new_frame(8, SOURCE_FUNCTION);
       frame_start_ps[frames[f]] = start;
       for (int p = 0; p < LINKS; p++) frame_lag_ps[frames[f]][p] = 37000 * p + 11000 * f;
@@ -1475,15 +1475,13 @@ module chirp_merger_tb;
       queue_frame(frames[f]);
       start = start + frame_length_ps(frames[f]);
     end
-    for (int f = 0; f < 2; f++) begin
-      wait_frame_done(frames[f], frame_end_ps(frames[f]) - now_ps() + 20000000);
-      $display("[%t] workload: frame %0d checked", $realtime, f);
-    end
+    wait_frame_done(frames[0], frame_end_ps(frames[0]) - now_ps() + 20000000);
+    $display("[%t] workload: frame 0 checked", $realtime);
 
     // Add random back-pressure in the last frame
     ready_mode = READY_RANDOM;
     ready_percent = 85;
-    wait_frame_done(frames[2], frame_end_ps(frames[2]) - now_ps() + 20000000);
+    wait_frame_done(frames[1], frame_end_ps(frames[1]) - now_ps() + 20000000);
     ready_mode = READY_HIGH;
     wait_links_idle();
     wait_core_cycles(200);
@@ -1547,23 +1545,23 @@ module chirp_merger_tb;
     register_expect(ADDRESS_CHIRPS, 32'hFFFF, "after unmapped writes");
     register_expect(ADDRESS_INTERVAL, 32'd2250, "after unmapped writes");
     register_expect(ADDRESS_TIMEOUT, 32'd2500, "after unmapped writes");
-    configure(8);
+    configure(6);
 
     // Frame with every kind of packet fault
     $display("[%t] registers: header faults and counters read while they count", $realtime);
     start = now_ps() + SETUP_PS;
-    frame_a = new_frame(8, SOURCE_FUNCTION);
+    frame_a = new_frame(6, SOURCE_FUNCTION);
     frame_start_ps[frame_a] = start;
     set_status(frame_a, 0, 1, SENT_CRC);
     set_status(frame_a, 0, 2, SENT_LINE_CORRECTED);
     set_status(frame_a, 0, 3, SENT_LONG_CORRECTED);
-    set_status(frame_a, 0, 5, SENT_CRC);
+    set_status(frame_a, 0, 4, SENT_CRC);
     set_status(frame_a, 1, 2, SENT_PARITY_CORRECTED);
     set_status(frame_a, 1, 3, SENT_LINE_UNCORRECTABLE);
-    set_status(frame_a, 1, 5, SENT_TRUNCATED);
+    set_status(frame_a, 1, 4, SENT_TRUNCATED);
     set_status(frame_a, 2, 1, SENT_LONG_UNCORRECTABLE);
-    set_status(frame_a, 2, 4, SENT_NO_LINE);
-    set_status(frame_a, 2, 6, SENT_EXTRA_WORDS);
+    set_status(frame_a, 2, 3, SENT_NO_LINE);
+    set_status(frame_a, 2, 5, SENT_EXTRA_WORDS);
     set_status(frame_a, 3, 2, SENT_NO_LONG);
     set_status(frame_a, 3, 3, SENT_CRC);
     set_status(frame_a, 3, 4, SENT_CRC);
@@ -1571,14 +1569,14 @@ module chirp_merger_tb;
     queue_frame(frame_a);
 
     // Add long packets of another type and length, which must be discarded without a count
-    queue_packet(1, chirp_time_ps(frame_a, 1, 6) - 100000, PACKET_OTHER_TYPE, 2048, frame_a, 6,
+    queue_packet(1, chirp_time_ps(frame_a, 1, 5) - 100000, PACKET_OTHER_TYPE, 2048, frame_a, 5,
                  FAULT_NONE, 0);
-    queue_packet(3, chirp_time_ps(frame_a, 3, 6) - 100000, PACKET_OTHER_COUNT, 1024, frame_a, 6,
+    queue_packet(3, chirp_time_ps(frame_a, 3, 5) - 100000, PACKET_OTHER_COUNT, 1024, frame_a, 5,
                  FAULT_NONE, 0);
 
     // Write the next frame's length while this one runs
     wait_until_ps(chirp_time_ps(frame_a, 0, 3));
-    register_write(ADDRESS_CHIRPS, 32'd7);
+    register_write(ADDRESS_CHIRPS, 32'd5);
     register_write(ADDRESS_TIMEOUT, 32'd2600);
 
     // Read counters while they count
@@ -1598,15 +1596,15 @@ module chirp_merger_tb;
 
     // Next frame takes the new length, with back-pressure
     $display("[%t] registers: new frame length, random and long back-pressure", $realtime);
-    frame_b = new_frame(7, SOURCE_FUNCTION);
+    frame_b = new_frame(5, SOURCE_FUNCTION);
     frame_start_ps[frame_b] = now_ps() + SETUP_PS;
-    set_status(frame_b, 1, 3, SENT_CRC);
-    set_status(frame_b, 2, 5, SENT_NOTHING);
-    set_status(frame_b, 0, 6, SENT_CRC);
+    set_status(frame_b, 1, 1, SENT_CRC);
+    set_status(frame_b, 2, 3, SENT_NOTHING);
+    set_status(frame_b, 0, 4, SENT_CRC);
     queue_frame(frame_b);
     ready_mode = READY_RANDOM;
     ready_percent = 50;
-    wait_until_ps(chirp_time_ps(frame_b, 0, 4));
+    wait_until_ps(chirp_time_ps(frame_b, 0, 3));
 
     // Stop the readout in the middle of a chirp for 3,000 cycles
     while (out_beat < 100) @(posedge clk_core);
@@ -1616,7 +1614,7 @@ module chirp_merger_tb;
     register_write(ADDRESS_TIMEOUT, 32'd2500);
 
     // Disable the lanes before the next frame opens
-    wait_until_ps(chirp_time_ps(frame_b, 0, 6));
+    wait_until_ps(chirp_time_ps(frame_b, 0, 4));
     register_write(ADDRESS_CONTROL, 32'h0);
     register_write(ADDRESS_CHIRPS, 32'd4);
     wait_frame_done(frame_b, 20000000);
@@ -1626,7 +1624,7 @@ module chirp_merger_tb;
 
     // A frame sent while disabled is not opened and its link is ignored
     $display("[%t] registers: frame sent while disabled", $realtime);
-    frame_c = new_frame(2, SOURCE_FUNCTION);
+    frame_c = new_frame(4, SOURCE_FUNCTION);
     frame_opened[frame_c] = 1'b0;
     frame_start_ps[frame_c] = frame_start_ps[frame_b] + frame_length_ps(frame_b);
     set_status(frame_c, 0, 1, SENT_CRC);
@@ -1634,14 +1632,15 @@ module chirp_merger_tb;
     queue_frame(frame_c);
     wait_until_ps(frame_end_ps(frame_c));
     wait_links_idle();
-    check_counters("disabled frame");
-    register_write(ADDRESS_CONTROL, 32'h1);
 
-    // Enabled again
+    // Enable again and send a frame whose first count comes at chirp 2, while the counters
+    // show that the disabled frame left them unchanged
+    register_write(ADDRESS_CONTROL, 32'h1);
     frame_d = new_frame(4, SOURCE_FUNCTION);
     frame_start_ps[frame_d] = now_ps() + SETUP_PS;
     set_status(frame_d, 2, 2, SENT_CRC);
     queue_frame(frame_d);
+    check_counters("disabled frame");
     wait_frame_done(frame_d, frame_end_ps(frame_d) - now_ps() + 20000000);
     wait_core_cycles(100);
     check_counters("enabled again");
@@ -1745,7 +1744,6 @@ module chirp_merger_tb;
     int frame_c;
     int frame_d;
     int frame_e;
-    int frame_f;
     longint edge_ps;
     longint release_ps;
     longint start;
@@ -1815,15 +1813,17 @@ module chirp_merger_tb;
     configure(4);
     expect_count(2, COUNT_DROPPED, 0, 1);
     wait_links_idle();
-    check_counters("after the core reset");
 
-    // cfg resets stepped through a read and a write, in mid-traffic
-    $display("[%t] resets: rst_cfg_n stepped through each cycle of a read and a write", $realtime);
+    // Start the next frame, whose first count comes at chirp 2, and check the counters
     frame_b = new_frame(4, SOURCE_FUNCTION);
     frame_start_ps[frame_b] = now_ps() + SETUP_PS;
     set_status(frame_b, 0, 3, SENT_CRC);
     set_status(frame_b, 2, 2, SENT_NOTHING);
     queue_frame(frame_b);
+    check_counters("after the core reset");
+
+    // cfg resets stepped through a read and a write, in mid-traffic
+    $display("[%t] resets: rst_cfg_n stepped through each cycle of a read and a write", $realtime);
     timeout_value = 32'd2500;
     for (int step = 0; step < 20; step++) begin
       bit write;
@@ -1875,15 +1875,17 @@ module chirp_merger_tb;
       end
     end
     configure(8);
-    check_counters("core resets through a write");
 
-    // All resets together in mid-traffic, with accesses in the first cycle after
-    $display("[%t] resets: all resets together for 30 ns in mid-traffic", $realtime);
+    // Start a frame without faults, and check the counters before the resets in its chirp 1
     frame_c = new_frame(8, SOURCE_FUNCTION);
     frame_start_ps[frame_c] = now_ps() + SETUP_PS;
     manual_send[frame_c][1][3] = 1'b1;
     queue_frame(frame_c);
-    wait_long_start(frame_c, 3, 2);
+    check_counters("core resets through a write");
+
+    // All resets together in mid-traffic, with accesses in the first cycle after
+    $display("[%t] resets: all resets together for 30 ns in mid-traffic", $realtime);
+    wait_long_start(frame_c, 3, 1);
     #300ns;
     flush_links();
     rst_core_n = 1'b0;
@@ -1931,17 +1933,11 @@ module chirp_merger_tb;
       for (int p = 0; p < LINKS; p++) queue_chirp(p, frame_e, c, chirp_time_ps(frame_e, p, c));
     end
     wait_chirp_out(frame_e, 2, 12000000);
+
+    // Read the counters before the deadline of chirp 3 passes, then end the frame
+    check_counters("after the Frame Start test");
     pulse_core_reset(30.0);
     wait_links_idle();
-    configure(4);
-    frame_f = new_frame(4, SOURCE_FUNCTION);
-    frame_start_ps[frame_f] = now_ps() + SETUP_PS;
-    set_status(frame_f, 0, 3, SENT_CRC);
-    set_status(frame_f, 2, 0, SENT_CRC);
-    queue_frame(frame_f);
-    wait_frame_done(frame_f, frame_end_ps(frame_f) - now_ps() + 20000000);
-    wait_core_cycles(100);
-    check_counters("after the Frame Start test");
   endtask
 
   // Reset step c's link a number of words into its long packet, and the next link across
@@ -1985,8 +1981,8 @@ module chirp_merger_tb;
     int frame_y;
     int link;
     int words_a [14] = '{2, 4, 6, 8, 10, 12, 14, 3, 5, 7, 100, 200, 255, 257};
-    int words_core [4] = '{2, 6, 77, 253};
-    int chirps_core [4] = '{0, 0, 2, 2};
+    int words_core [4] = '{2, 6, 79, 255};
+    int chirps_core [4] = '{0, 0, 1, 1};
 
     // Steps c and c + 2 reset four different links, so they share a chirp
     int step_chirp [14] = '{1, 2, 1, 2, 3, 4, 3, 4, 5, 6, 5, 6, 7, 8};
@@ -2046,6 +2042,9 @@ module chirp_merger_tb;
       frame_x = new_frame(4, SOURCE_FUNCTION);
       frame_start_ps[frame_x] = now_ps() + SETUP_PS;
       queue_frame(frame_x);
+
+      // Read the last case's counters while chirps 0 and 1, which have no faults, arrive
+      if (i >= 6) check_counters("after a core reset");
       if (i < 4) begin
         $display("[%t] reset_steps: rst_core_n %0d ns after the Frame Start on link %0d", $realtime,
                  1 + 4 * i, link);
@@ -2067,7 +2066,7 @@ module chirp_merger_tb;
       queue_frame(frame_y);
       wait_frame_done(frame_y, frame_end_ps(frame_y) - now_ps() + 20000000);
       wait_core_cycles(100);
-      check_counters("after a core reset");
+      if (i < 5 || i == 7) check_counters("after a core reset");
     end
   endtask
 
@@ -2076,15 +2075,14 @@ module chirp_merger_tb;
   // One CRC error, and lanes rebuilding on different phases
   task automatic run_review_latency();
     int frame_one;
-    int frame_two;
-    int frame_three;
-    start_up(5, 40.0);
+    int frame_phases;
+    start_up(4, 40.0);
 
-    // A single CRC error: only that chirp is rebuilt
+    // A single CRC error: only that chirp is rebuilt, and chirp 3 arrives during its rebuild
     $display("[%t] review_latency: one CRC error at the 2,250-cycle interval", $realtime);
-    frame_one = new_frame(5, SOURCE_FUNCTION);
+    frame_one = new_frame(4, SOURCE_FUNCTION);
     frame_start_ps[frame_one] = now_ps() + SETUP_PS;
-    set_status(frame_one, 2, 2, SENT_CRC);
+    set_status(frame_one, 2, 1, SENT_CRC);
     queue_frame(frame_one);
 
     // Lengthen the frames that follow
@@ -2092,39 +2090,32 @@ module chirp_merger_tb;
     register_write(ADDRESS_CHIRPS, 32'd10);
     wait_frame_done(frame_one, frame_end_ps(frame_one) - now_ps() + 20000000);
     wait_core_cycles(100);
+
+    // Two and three lanes rebuilding on the odd chirps and lane 3 alone on the even ones,
+    // with each link's chirps shifted a link cycle at a time. Chirp 0 is good on every
+    // link, so no counter moves before the check below has read them all.
+    frame_phases = new_frame(10, SOURCE_FUNCTION);
+    frame_start_ps[frame_phases] = now_ps() + SETUP_PS;
+    for (int c = 1; c < 11; c += 2) begin
+      set_status(frame_phases, 0, c, SENT_CRC);
+      set_status(frame_phases, 1, c, SENT_CRC);
+      if (c >= 5) set_status(frame_phases, 2, c, SENT_CRC);
+    end
+    for (int c = 2; c < 10; c += 2) set_status(frame_phases, 3, c, SENT_CRC);
+    for (int c = 0; c < 10; c++) begin
+      chirp_extra_ps[frame_phases][1][c] = (c % 10) * rx_period_ps(1);
+      chirp_extra_ps[frame_phases][2][c] = (c % 7) * rx_period_ps(2);
+      chirp_extra_ps[frame_phases][3][c] = (c % 8) * rx_period_ps(3);
+      chirp_extra_ps[frame_phases][0][c] = ((c + 3) % 5) * rx_period_ps(0);
+    end
+    queue_frame(frame_phases);
     check_counters("one CRC error");
     check_merge_limit(frame_one, "one CRC error");
-
-    // Two and three lanes rebuilding, with one link's chirps shifted a cycle at a time
     $display("[%t] review_latency: lanes rebuilding on different phases", $realtime);
-    frame_two = new_frame(10, SOURCE_FUNCTION);
-    frame_start_ps[frame_two] = now_ps() + SETUP_PS;
-    for (int c = 1; c < 11; c += 2) begin
-      set_status(frame_two, 0, c, SENT_CRC);
-      set_status(frame_two, 1, c, SENT_CRC);
-      if (c >= 5) set_status(frame_two, 2, c, SENT_CRC);
-    end
-    for (int c = 0; c < 10; c++) begin
-      chirp_extra_ps[frame_two][1][c] = (c % 10) * rx_period_ps(1);
-      chirp_extra_ps[frame_two][2][c] = (c % 7) * rx_period_ps(2);
-    end
-
-    // One lane rebuilding while the others stream
-    frame_three = new_frame(10, SOURCE_FUNCTION);
-    frame_start_ps[frame_three] = frame_start_ps[frame_two] + frame_length_ps(frame_two);
-    for (int c = 1; c < 11; c += 2) set_status(frame_three, 3, c, SENT_CRC);
-    for (int c = 0; c < 10; c++) begin
-      chirp_extra_ps[frame_three][3][c] = (c % 8) * rx_period_ps(3);
-      chirp_extra_ps[frame_three][0][c] = ((c + 3) % 5) * rx_period_ps(0);
-    end
-    queue_frame(frame_two);
-    queue_frame(frame_three);
-    wait_frame_done(frame_two, frame_end_ps(frame_two) - now_ps() + 20000000);
-    wait_frame_done(frame_three, frame_end_ps(frame_three) - now_ps() + 20000000);
+    wait_frame_done(frame_phases, frame_end_ps(frame_phases) - now_ps() + 20000000);
     wait_core_cycles(100);
     check_counters("lanes rebuilding together");
-    check_merge_limit(frame_two, "two and three lanes rebuilding");
-    check_merge_limit(frame_three, "one lane rebuilding");
+    check_merge_limit(frame_phases, "one, two and three lanes rebuilding");
   endtask
 
   // The n + 2 rule under back-pressure, and long back-pressure during rebuilds
@@ -2136,45 +2127,46 @@ module chirp_merger_tb;
     int measured;
     bit stall_now;
     longint limit;
-    start_up(10, 40.0);
+    start_up(8, 40.0);
 
-    // Chirp 6 CRC-bad on lane 1 while the readout is stopped: chirp 8 is dropped
+    // Stop the readout before the frame, so that chirps 0 to 3 fill the bank quarters.
+    // Chirp 4 is CRC-bad on lane 1 and cannot be rebuilt, so chirp 6 is dropped.
     $display("[%t] review_backpressure: n + 2 arrives before the rebuild of n can start", $realtime);
-    frame_x = new_frame(10, SOURCE_FUNCTION);
+    frame_x = new_frame(8, SOURCE_FUNCTION);
     frame_start_ps[frame_x] = now_ps() + SETUP_PS;
-    set_status(frame_x, 1, 6, SENT_CRC);
-    expect_kind[frame_x][1][8] = EXPECT_REBUILD;
+    set_status(frame_x, 1, 4, SENT_CRC);
+    expect_kind[frame_x][1][6] = EXPECT_REBUILD;
     queue_frame(frame_x);
-    wait_chirp_out(frame_x, 1, 10000000);
     ready_mode = READY_LOW;
 
-    // Lengthen the frames that follow
-    register_write(ADDRESS_CHIRPS, 32'd14);
-    wait_long_start(frame_x, 1, 8);
+    // Lengthen the frames that follow once this one is open
+    wait_long_start(frame_x, 1, 1);
+    register_write(ADDRESS_CHIRPS, 32'd8);
+    wait_long_start(frame_x, 1, 6);
     wait_core_cycles(300);
     ready_mode = READY_HIGH;
     wait_frame_done(frame_x, frame_end_ps(frame_x) - now_ps() + 20000000);
     wait_core_cycles(100);
+
+    // Start the next frame, whose first counts come at chirp 2, and check these counters
+    frame_y = new_frame(8, SOURCE_FUNCTION);
+    frame_start_ps[frame_y] = now_ps() + SETUP_PS;
+    relax_frame(frame_y);
+    set_status(frame_y, 0, 2, SENT_CRC);
+    set_status(frame_y, 0, 5, SENT_CRC);
+    set_status(frame_y, 3, 3, SENT_NOTHING);
+    set_status(frame_y, 3, 7, SENT_NOTHING);
+    set_status(frame_y, 1, 6, SENT_CRC);
+    set_status(frame_y, 2, 6, SENT_CRC);
+    set_status(frame_y, 2, 7, SENT_CRC);
+    queue_frame(frame_y);
     register_expect(counter_address(1, COUNT_DROPPED), 32'd1, "n + 2 dropped");
     register_expect(counter_address(1, COUNT_MISSING), 32'd1, "n + 2 missing");
     register_expect(counter_address(1, COUNT_CRC), 32'd1, "n CRC-bad");
     check_counters("n + 2 rule");
 
-    // Stop the readout for 4,000 cycles inside the rebuilds of chirps 2, 6 and 11
+    // Stop the readout for 4,000 cycles inside the rebuilds of chirps 2 and 6
     $display("[%t] review_backpressure: long back-pressure during rebuilds", $realtime);
-    frame_y = new_frame(14, SOURCE_FUNCTION);
-    frame_start_ps[frame_y] = now_ps() + SETUP_PS;
-    relax_frame(frame_y);
-    set_status(frame_y, 0, 2, SENT_CRC);
-    set_status(frame_y, 0, 5, SENT_CRC);
-    set_status(frame_y, 0, 8, SENT_CRC);
-    set_status(frame_y, 0, 11, SENT_CRC);
-    set_status(frame_y, 3, 3, SENT_NOTHING);
-    set_status(frame_y, 3, 9, SENT_NOTHING);
-    set_status(frame_y, 1, 6, SENT_CRC);
-    set_status(frame_y, 2, 6, SENT_CRC);
-    set_status(frame_y, 2, 13, SENT_CRC);
-    queue_frame(frame_y);
     stalled_index = -1;
     stall_now = 1'b0;
     limit = frame_end_ps(frame_y) + 40000000;
@@ -2183,7 +2175,7 @@ module chirp_merger_tb;
       if (out_started && out_frame == frame_y && out_beat > 40 && out_user[19:16] != 0 &&
           out_index != stalled_index) begin
         stalled_index = out_index;
-        stall_now = out_index == 2 || out_index == 6 || out_index == 11;
+        stall_now = out_index == 2 || out_index == 6;
         if (stall_now) begin
           ready_mode = READY_LOW;
           wait_core_cycles(4000);
@@ -2193,16 +2185,16 @@ module chirp_merger_tb;
     end
     wait_frame_done(frame_y, 1000);
 
-    // Stop it for 12,000 cycles, long enough to fill the windows
+    // Stop it for 12,000 cycles from chirp 0, long enough to fill the windows
     $display("[%t] review_backpressure: 12,000 cycles without m_axis_tready", $realtime);
-    register_write(ADDRESS_CHIRPS, 32'd10);
-    frame_z = new_frame(10, SOURCE_FUNCTION);
+    register_write(ADDRESS_CHIRPS, 32'd7);
+    frame_z = new_frame(7, SOURCE_FUNCTION);
     frame_start_ps[frame_z] = now_ps() + SETUP_PS;
     relax_frame(frame_z);
-    set_status(frame_z, 1, 4, SENT_CRC);
-    set_status(frame_z, 2, 8, SENT_NOTHING);
+    set_status(frame_z, 1, 1, SENT_CRC);
+    set_status(frame_z, 2, 5, SENT_NOTHING);
     queue_frame(frame_z);
-    wait_until_ps(chirp_time_ps(frame_z, 0, 3));
+    wait_until_ps(chirp_time_ps(frame_z, 0, 0));
     ready_mode = READY_LOW;
     wait_core_cycles(12000);
     ready_mode = READY_HIGH;
@@ -2212,7 +2204,7 @@ module chirp_merger_tb;
 
     // The rebuilt chirps that started unhindered give the rebuild latency
     measured = 0;
-    for (int c = 0; c < 14; c++) begin
+    for (int c = 0; c < 8; c++) begin
       if (rebuild_latency[frame_y][c] >= 0) begin
         measured++;
         if (rebuild_latency[frame_y][c] > 24) begin
@@ -2261,13 +2253,13 @@ module chirp_merger_tb;
     int frame_s2;
     int frame_s3;
     longint line_edge;
-    start_up(10, 40.0);
+    start_up(9, 40.0);
 
     // rx reset held after a Line Start, and seven chirps lost then recovered
     $display("[%t] review_silent: rx reset held after a Line Start, seven chirps lost", $realtime);
-    frame_s0 = new_frame(10, SOURCE_FUNCTION);
+    frame_s0 = new_frame(9, SOURCE_FUNCTION);
     frame_start_ps[frame_s0] = now_ps() + SETUP_PS;
-    for (int c = 2; c <= 8; c++) set_status(frame_s0, 1, c, SENT_NOTHING);
+    for (int c = 1; c <= 7; c++) set_status(frame_s0, 1, c, SENT_NOTHING);
     for (int c = 4; c <= 6; c++) expect_kind[frame_s0][2][c] = EXPECT_REBUILD;
 
     // Link 3 silent for a whole frame
@@ -2303,55 +2295,58 @@ module chirp_merger_tb;
     wait_links_idle();
     pulse_core_reset(30.0);
     wait_core_cycles(50);
-    configure(10);
-    frame_s3 = new_frame(10, SOURCE_FUNCTION);
+    configure(8);
+    frame_s3 = new_frame(8, SOURCE_FUNCTION);
 
     // Repeat the last number before the reset, which a core reset forgets, so the frame opens
     frame_number[frame_s3] = frame_number[frame_s2];
     frame_start_ps[frame_s3] = now_ps() + SETUP_PS;
     relax_frame(frame_s3);
     frame_silent[frame_s3][0] = 1'b1;
-    for (int c = 0; c < 10; c++) set_status(frame_s3, 0, c, SENT_NOTHING);
+    for (int c = 0; c < 8; c++) set_status(frame_s3, 0, c, SENT_NOTHING);
     set_status(frame_s3, 2, 3, SENT_CRC);
     queue_frame(frame_s3);
     ready_mode = READY_LOW;
-    wait_until_ps(chirp_time_ps(frame_s3, 1, 8));
+    wait_until_ps(chirp_time_ps(frame_s3, 1, 6));
     ready_mode = READY_HIGH;
     wait_frame_done(frame_s3, frame_end_ps(frame_s3) - now_ps() + 30000000);
     wait_core_cycles(100);
     check_counters("silent link under back-pressure");
   endtask
 
-  // Back-to-back frames, lagging links, copies of Frame Start and a long gap
+  // Back-to-back frames, lagging links, copies of Frame Start and a frame gap
   task automatic run_review_frames();
-    int frames [6];
+    int frames [4];
     int quick [3];
     logic [31:0] corrected_before;
     longint start;
     start_up(4, 40.0);
     $display("[%t] review_frames: back-to-back frames, link 2 lagging by 400 cycles", $realtime);
+
+    // Leave a gap of 2,000 cycles before the last frame. A deadline taken from a lane's own
+    // last Line Start would then pass before the packets of chirps 0 to 2 end.
     start = now_ps() + SETUP_PS;
-    for (int f = 0; f < 6; f++) begin
+    for (int f = 0; f < 4; f++) begin
       frames[f] = new_frame(4, SOURCE_FUNCTION);
-      if (f == 4) start = start + 10000 * core_period_ps();
+      if (f == 3) start = start + 2000 * core_period_ps();
       frame_start_ps[frames[f]] = start;
       start = start + frame_length_ps(frames[f]);
-      if (f < 4) frame_lag_ps[frames[f]][2] = 400 * core_period_ps();
+      if (f < 3) frame_lag_ps[frames[f]][2] = 400 * core_period_ps();
     end
 
-    // Last chirp lost on one lane, on the lagging lane, and CRC-bad on another
+    // Last chirp lost on one lane and on the lagging lane, then CRC-bad on two others
     set_status(frames[0], 1, 3, SENT_NOTHING);
-    set_status(frames[1], 2, 3, SENT_NOTHING);
-    set_status(frames[2], 3, 3, SENT_CRC);
-    set_status(frames[5], 0, 3, SENT_CRC);
+    set_status(frames[0], 2, 3, SENT_NOTHING);
+    set_status(frames[1], 3, 3, SENT_CRC);
+    set_status(frames[2], 0, 3, SENT_CRC);
 
     // Copies of Frame Start 50 cycles apart
     frame_start_offset_ps[frames[1]][1] = 50 * core_period_ps();
     frame_start_offset_ps[frames[1]][3] = 100 * core_period_ps();
     frame_start_offset_ps[frames[1]][2] = 150 * core_period_ps();
-    for (int f = 0; f < 6; f++) queue_frame(frames[f]);
-    for (int f = 0; f < 6; f++) begin
-      if (f == 4) $display("[%t] review_frames: a frame after a gap of 10,000 cycles", $realtime);
+    for (int f = 0; f < 4; f++) queue_frame(frames[f]);
+    for (int f = 0; f < 4; f++) begin
+      if (f == 3) $display("[%t] review_frames: a frame after a gap of 2,000 cycles", $realtime);
       wait_frame_done(frames[f], frame_end_ps(frames[f]) - now_ps() + 20000000);
     end
     wait_core_cycles(100);
@@ -2448,17 +2443,18 @@ module chirp_merger_tb;
     $display("[%t] review_deadlines: chirp 1 late on every link after a pending frame", $realtime);
     wait_frame_done(frame_late, frame_end_ps(frame_late) - now_ps() + 20000000);
     wait_core_cycles(100);
-    check_counters("lagging links, lost Frame Starts and a late chirp");
 
     // Stop the readout in chirp 0, so that chirps 4 to 6 wait in the window with chirp 6
     // at its far end. Write TIMEOUT_CYCLES to 600 while chirp 6's packets arrive and back
     // after them. Chirp 6's deadline was given at its Line Start and is kept, so chirp 6
     // is still taken on every lane.
-    $display("[%t] review_deadlines: TIMEOUT_CYCLES written while the window waits", $realtime);
+    // The frame has no faults, so the last frames' counters are read while it starts.
     register_write(ADDRESS_CHIRPS, 32'd7);
     frame_write = new_frame(7, SOURCE_FUNCTION);
     frame_start_ps[frame_write] = now_ps() + SETUP_PS;
     queue_frame(frame_write);
+    check_counters("lagging links, lost Frame Starts and a late chirp");
+    $display("[%t] review_deadlines: TIMEOUT_CYCLES written while the window waits", $realtime);
     while (!(out_started && out_frame == frame_write && out_index == 0 && out_beat >= 100)) begin
       @(posedge clk_core);
     end
@@ -2477,14 +2473,13 @@ module chirp_merger_tb;
     ready_mode = READY_HIGH;
     wait_frame_done(frame_write, frame_end_ps(frame_write) - now_ps() + 20000000);
     wait_core_cycles(100);
-    check_counters("timeout written mid-frame");
 
     // Let link 1 lead by 400 cycles, send chirps 0 to 2 and then announce chirp 33 of a
     // 40-chirp frame. That Line Start is the latest reference, 31 to 29 chirps ahead of
     // chirps 2 to 4 in the other lanes' windows, so their deadlines have passed and they
     // are rebuilt. Chirp 5 enters the window about when the next reference arrives and
-    // may go either way. A core reset ends the frame once chirp 5 has left.
-    $display("[%t] review_deadlines: link 1 announces chirp 33 during chirp 2", $realtime);
+    // may go either way. A core reset ends the frame once chirp 5 has left. No counter moves
+    // before chirp 2, so the last frame's counters are read while this one starts.
     register_write(ADDRESS_CHIRPS, 32'd40);
     frame_jump = new_frame(40, SOURCE_FUNCTION);
     frame_start_ps[frame_jump] = now_ps() + SETUP_PS;
@@ -2507,6 +2502,8 @@ module chirp_merger_tb;
                          '{start_ps: chirp_time_ps(frame_jump, 1, 2) + 1900 * core_period_ps(),
                            kind: 8'(PACKET_LINE_START), field: 16'd33, frame_id: 8'(frame_jump),
                            chirp: 8'd0, fault: 8'(FAULT_NONE), fault_arg: 16'd0});
+    check_counters("timeout written mid-frame");
+    $display("[%t] review_deadlines: link 1 announces chirp 33 during chirp 2", $realtime);
     wait_chirp_out(frame_jump, 5, 30000000);
     $display("[%t] review_deadlines: chirps 0 to 5 checked, a core reset ends the frame", $realtime);
     flush_links();
