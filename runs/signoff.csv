@@ -10,7 +10,7 @@ chirp_lane,exceptions,16
 chirp_lane,hold_slack_ns,0.004389
 chirp_lane,max_delays_ns,0.888889
 chirp_lane,period_ns,0.888889
-chirp_lane,power_mw,27.3971
+chirp_lane,power_mw,27.5393
 chirp_lane,setup_slack_ns,0.020899
 chirp_lane,synth_cells,33689
 chirp_lane,timed_endpoints,24332
@@ -26,7 +26,7 @@ chirp_merger,exceptions,18
 chirp_merger,hold_slack_ns,0.006282
 chirp_merger,max_delays_ns,0.888889
 chirp_merger,period_ns,0.888889
-chirp_merger,power_mw,197.99
+chirp_merger,power_mw,197.967
 chirp_merger,setup_slack_ns,0.044589
 chirp_merger,synth_cells,11116
 chirp_merger,timed_endpoints,18698
