@@ -32,13 +32,15 @@ the output. A run passes when its last line is ``BENCH PASS``. The workload run
 prints the ``FIGURE`` lines. The directed cases in ``tests/cases/bench`` come
 from ``model/generate_bench_cases.py``, which writes them from the Python model.
 
-The ten runs simulate 447 us together. Almost all of their wall time goes to
+The ten runs simulate 463 us together. Almost all of their wall time goes to
 the four lanes' RTL on every clk_core edge, so wall time follows simulated time.
 The budget is 40 s for all runs together, since gate simulation and the mutants
 repeat them many times. The table below gives the run time that the sign-off
-command reports for the bench in its runs ``--only bench,coverage``. Keep any
-new step short and inside an existing run, and give any new frame at least four
-chirps.
+command reports for the bench in the runs named. The figure follows the
+machine's load. In the top's run below, the nine runs that did not change took
+about 11 s more than in the run before, and the step added to
+``test=review_backpressure`` took under 1 s of the rise. Keep any new step
+short and inside an existing run, and give any new frame at least four chirps.
 
 .. list-table:: Run time of the ten runs
    :header-rows: 1
@@ -48,11 +50,11 @@ chirps.
      - Simulated
      - Wall time
    * - Top, ``chirp_merger``
-     - 447 us
-     - 31 s, beside place and route
+     - 463 us
+     - 42 s, ``--only bench,coverage,mutants`` under heavy load
    * - Partition, ``chirp_lane``
-     - 447 us
-     - 32 s, beside place and route
+     - 463 us
+     - 34 s, ``--only bench,mutants`` under heavy load
 
 Runs
 ----
@@ -95,10 +97,13 @@ Runs
        chirps, on different phases, with the merge latency held to 600 cycles
        (R1 and R2).
    * - ``test=review_backpressure``
-     - 48 us
+     - 64 us
      - The n + 2 rule with the readout stopped, stops of 4,000 cycles inside
        rebuilds and one of 12,000 cycles, with the rebuild latency held to 24
-       cycles (R4 and S1).
+       cycles (R4 and S1). Then a frame of eight chirps behind a stopped
+       readout, in which link 2 announces chirp 7 early, beyond its full window,
+       and sends it again on time once the window has moved. Lane 2 must rebuild
+       chirp 7 and drop the second packet.
    * - ``test=review_directed``
      - 17 us
      - The directed case from the Python model, with two links lagging (R6
@@ -251,11 +256,17 @@ the check reports.
      - chirp_tracker.sv, line 638
      - ``line_above_high`` stuck at 0, so a higher index in the same frame no
        longer raises the highest Line Start
-     - Not caught. A chirp at or below that index that enters the window later
-       waits for its deadline instead of settling at once. The deadline comes
-       from the same Line Start, announced even when dropped, so the bench sees
-       a later rebuild of the same words. The outcome changes only if the late
-       settle holds the rebuild of n past the LONG_START of n + 2. That needs
-       the window stopped for two chirp intervals and released just before
-       n + 2, about 6,000 cycles of new traffic, which the ten runs have no
-       room for within their 40 s budget.
+     - Caught by ``test=review_backpressure``. A chirp at or below that index
+       that enters the window later is no longer missing at once. With Line
+       Starts in order this moves only a rebuild start. The next Line Start on
+       the link settles the chirp, and the rebuild that waited for it starts
+       four cycles later, about nine cycles before the LONG_START behind that
+       Line Start reaches the tracker, so the n + 2 rule drops nothing. The
+       run's last step therefore announces chirp 7 early on link 2, beyond the
+       full window, and sends it again on time once chirp 7 has entered. With
+       the change, lane 2 takes the on-time packet and streams chirp 7, so the
+       run fails with ``lane 2 frame 3 chirp 7: streamed, but it must be
+       rebuilt``, and lane 2's MISSING and DROPPED counters read one less than
+       expected. ``tests/cases/bench/line_above_high_stuck.patch`` makes the
+       same change in a copy of the RTL, and the run fails on it in the same
+       way.

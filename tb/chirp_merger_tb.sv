@@ -2123,10 +2123,14 @@ module chirp_merger_tb;
     int frame_x;
     int frame_y;
     int frame_z;
+    int frame_w;
     int stalled_index;
     int measured;
     bit stall_now;
     longint limit;
+    longint early_ps;
+    logic [31:0] missing_before;
+    logic [31:0] dropped_before;
     start_up(8, 40.0);
 
     // Stop the readout before the frame, so that chirps 0 to 3 fill the bank quarters.
@@ -2214,6 +2218,46 @@ module chirp_merger_tb;
       end
     end
     if (measured == 0) fail("no rebuild latency measured in the back-pressure frame");
+
+    // Stop the readout before an eight-chirp frame, so that chirps 0 to 3 fill the bank
+    // quarters and chirps 4 to 6 the windows. Link 2 loses chirp 6 and announces chirp 7
+    // 350 cycles early, beyond lane 2's window, then sends chirp 7 on time. The readout
+    // restarts 675 cycles before chirp 7, and chirp 7 enters the windows about 520 cycles
+    // later, between its two Line Starts on link 2. Chirp 7 is then at the highest index
+    // seen on link 2, so lane 2 settles it missing at once and drops the packet that
+    // follows. The other lanes take chirp 7, whose deadline from the early Line Start falls
+    // about 250 cycles after its packet ends.
+    $display("[%t] review_backpressure: link 2 announces chirp 7 early while the windows are full",
+             $realtime);
+    register_write(ADDRESS_CHIRPS, 32'd8);
+    register_read(counter_address(2, COUNT_MISSING), missing_before);
+    register_read(counter_address(2, COUNT_DROPPED), dropped_before);
+    frame_w = new_frame(8, SOURCE_FUNCTION);
+    frame_start_ps[frame_w] = now_ps() + SETUP_PS;
+    set_status(frame_w, 2, 6, SENT_NOTHING);
+    expect_kind[frame_w][2][7] = EXPECT_REBUILD;
+    queue_frame(frame_w);
+    ready_mode = READY_LOW;
+
+    // Put the early Line Start of chirp 7 ahead of its Line Start, long packet and Frame End
+    early_ps = chirp_time_ps(frame_w, 2, 7) - 350 * core_period_ps();
+    link_queue[2].insert(link_queue[2].size() - 3,
+                         '{start_ps: early_ps, kind: 8'(PACKET_LINE_START), field: 16'd7,
+                           frame_id: 8'(frame_w), chirp: 8'd7, fault: 8'(FAULT_NONE),
+                           fault_arg: 16'd0});
+
+    // Restart the readout between the two Line Starts
+    wait_until_ps(chirp_time_ps(frame_w, 2, 7) - 675 * core_period_ps());
+    ready_mode = READY_HIGH;
+    wait_frame_done(frame_w, frame_end_ps(frame_w) - now_ps() + 20000000);
+    wait_core_cycles(100);
+
+    // Check lane 2's missing and dropped counts
+    register_expect(counter_address(2, COUNT_MISSING), missing_before + 32'd2,
+                    "chirps 6 and 7 missing on lane 2");
+    register_expect(counter_address(2, COUNT_DROPPED), dropped_before + 32'd1,
+                    "chirp 7 dropped on lane 2");
+    check_counters("early Line Start");
   endtask
 
   // Directed cases from the Python model: rotating targets, blanked and tiny samples
