@@ -26,7 +26,7 @@ chirp_merger,exceptions,18
 chirp_merger,hold_slack_ns,0.006282
 chirp_merger,max_delays_ns,0.888889
 chirp_merger,period_ns,0.888889
-chirp_merger,power_mw,197.967
+chirp_merger,power_mw,198.535
 chirp_merger,setup_slack_ns,0.044589
 chirp_merger,synth_cells,11116
 chirp_merger,timed_endpoints,18698
