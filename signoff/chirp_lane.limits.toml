@@ -30,3 +30,8 @@ name = "rx_clk"
 modes = ["func"]
 period_ns = 6.4
 uncertainty_ns = [0.010, 0.192]
+
+# Die outline, fixed at RTL freeze: 208.71 by 66.42 um
+[[goal]]
+figure = "die_area_um2"
+max = 13862.52

@@ -73,8 +73,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan stage swaps the flops for scan flops, stitches the chains from scan_in to scan_out and joins the clock gates' test enables to scan_en; scan_out is tied low in the RTL"
-
-# The die outline, fixed at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 13862.52

@@ -79,3 +79,8 @@ max = 600
 [[goal]]
 figure = "bench_max_rebuild_cycles"
 max = 512
+
+# Die outline, fixed at RTL freeze: bounding box 503.28 by 315.36 um of the L
+[[goal]]
+figure = "die_area_um2"
+max = 158714.39
