@@ -47,7 +47,7 @@ flags. Sample i of a bus is in bits 32i + 31 to 32i.
    * - in_prev_ok
      - in
      - 1
-     - x[n-1] lies in the frame
+     - x[n-1] lies in the frame and holds a chirp
    * - in_phase_ok
      - in
      - 1
@@ -175,6 +175,10 @@ Special cases
 
 When ``phase_ok`` is 0, ``in_prev2`` is ignored and u = 1. Since u = (1024, 0)
 returns a x u exactly as a, a chirp 0 rebuilt from chirp 1 alone equals chirp 1.
+
+``prev_ok`` is 0 when x[n-1] was rebuilt from neither neighbour, so the chirp
+after it is rebuilt from x[n+1] alone. With chirps 0 and 1 of a frame lost and
+chirp 2 at 1000 + 0j in every sample, chirp 1 is rebuilt as 1000 + 0j.
 
 Small samples can round to a zero product. For example, x[n-2] = (12000, 0)
 gives s = 3, which reduces x[n-1] = (2, -1) to (0, 0), so u = 1.

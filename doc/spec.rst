@@ -443,11 +443,18 @@ the earlier neighbour of n + 1.
    * - Flag
      - Set when
    * - prev_ok
-     - n - 1 lies in the frame of n (n is not chirp 0)
+     - n - 1 lies in the frame of n (n is not chirp 0) and holds a chirp
    * - phase_ok
      - n - 1 and n - 2 both lie in the frame of n
    * - next_ok
      - n + 1 lies in the frame of n and was received good
+
+A slot holds a chirp when its chirp was received good or was rebuilt from at
+least one neighbour. A chirp rebuilt from neither neighbour holds zeros, and the
+chirp after it is rebuilt from its later neighbour alone. For example, when
+chirps 0 and 1 of a frame are lost, chirp 1 is rebuilt from chirp 2 alone and
+not as the mean of zeros and chirp 2. phase_ok needs no such test, because
+zeros in the slot of n - 1 or n - 2 give a zero product and so u = 1.
 
 The n + 2 rule
 ~~~~~~~~~~~~~~

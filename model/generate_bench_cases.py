@@ -98,13 +98,16 @@ def check_against_concealment(frame, output):
         return 0
     differences = 0
     slots = [[[0] * model.SAMPLES, [0] * model.SAMPLES] for _ in range(model.LANES)]
+    holds = [False] * model.LANES
     for chirp in output:
         for lane in range(model.LANES):
+            chirp_holds = True
             if chirp.user >> (16 + lane) & 1:
                 index = chirp.index
                 following = frame.links[lane][index + 1] if index + 1 < CHIRPS else None
                 next_ok = following is not None and following.status == model.GOOD
-                flags = (index != 0, index >= 2, next_ok)
+                flags = model.flags(index, CHIRPS, holds[lane], next_ok)
+                chirp_holds = flags[0] or flags[2]
                 for s in range(model.SAMPLES):
                     prev, prev2 = slots[lane][0][s], slots[lane][1][s]
                     nxt = following.words[s] if next_ok else 0
@@ -116,6 +119,7 @@ def check_against_concealment(frame, output):
                     if mine != theirs:
                         differences += 1
             slots[lane] = [chirp.lanes[lane], slots[lane][0]]
+            holds[lane] = chirp_holds
     print(f"arithmetic cross-checked against concealment.{other}: {differences} differences")
     return differences
 

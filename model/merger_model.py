@@ -118,11 +118,22 @@ def rebuild_sample(prev, prev2, next_sample, prev_ok, phase_ok, next_ok):
     return own_rebuild_sample(prev, prev2, next_sample, prev_ok, phase_ok, next_ok)
 
 
-def rebuild_chirp(prev, prev2, next_words, index, chirps_per_frame, next_good):
-    """Rebuild chirp `index` of a frame from the lane's slots and its next neighbour."""
-    prev_ok = index != 0
+def flags(index, chirps_per_frame, prev_holds, next_good):
+    """Return prev_ok, phase_ok and next_ok for rebuilding chirp `index`.
+
+    prev_holds tells whether chirp index - 1 holds a chirp, that is, whether it
+    was received good or rebuilt from at least one neighbour. A chirp rebuilt
+    from neither holds zeros, which give u = 1, so phase_ok needs no such test.
+    """
+    prev_ok = index != 0 and prev_holds
     phase_ok = index >= 2
     next_ok = index + 1 < chirps_per_frame and next_good
+    return prev_ok, phase_ok, next_ok
+
+
+def rebuild_chirp(prev, prev2, next_words, index, chirps_per_frame, next_good, prev_holds=True):
+    """Rebuild chirp `index` of a frame from the lane's slots and its next neighbour."""
+    prev_ok, phase_ok, next_ok = flags(index, chirps_per_frame, prev_holds, next_good)
     words = []
     for s in range(SAMPLES):
         following = split(next_words[s]) if next_ok else (0, 0)
@@ -134,6 +145,7 @@ def merge(frames):
     """Return the output chirps of a run of frames, in order, as an ideal merger sends them."""
     output = []
     slots = [[[0] * SAMPLES, [0] * SAMPLES] for _ in range(LANES)]
+    holds = [False] * LANES
     for frame in frames:
         cpf = frame.chirps_per_frame
         for index in range(cpf):
@@ -143,15 +155,19 @@ def merge(frames):
                 chirp = frame.links[lane][index]
                 if chirp.status == GOOD:
                     words = list(chirp.words)
+                    chirp_holds = True
                 else:
                     rebuilt |= 1 << lane
                     following = frame.links[lane][index + 1] if index + 1 < cpf else None
                     next_good = following is not None and following.status == GOOD
                     next_words = following.words if next_good else None
-                    words = rebuild_chirp(slots[lane][0], slots[lane][1], next_words, index, cpf, next_good)
+                    words = rebuild_chirp(slots[lane][0], slots[lane][1], next_words, index, cpf, next_good, holds[lane])
+                    prev_ok, _, next_ok = flags(index, cpf, holds[lane], next_good)
+                    chirp_holds = prev_ok or next_ok
 
                 # Keep the words as the lane's slot history
                 slots[lane] = [words, slots[lane][0]]
+                holds[lane] = chirp_holds
                 lanes.append(words)
             user = index | (rebuilt << 16) | ((1 << 20) if index == 0 else 0)
             output.append(OutputChirp(index, user, lanes))

@@ -254,6 +254,8 @@ module chirp_tracker #(
   logic        prev_ok;
   logic        phase_ok;
   logic        next_ok;
+  logic        sent_holds;
+  logic        previous_holds;
 
   // Turn a position vector into a slot vector
   function automatic logic [3:0] to_slots(input logic [2:0] positions, input logic [1:0] head);
@@ -814,8 +816,24 @@ module chirp_tracker #(
   assign start_stream = start_allowed & good[head_slot];
   assign start_rebuild = start_allowed & ~good[head_slot] & (head_last | settled[2'(head_slot + 2'd1)]);
 
+  // Note whether the chirp being sent holds a chirp, that is, whether it was
+  // received good or rebuilt from at least one neighbour
+  always_ff @(posedge clk) begin
+    if (start_stream || start_rebuild) begin
+      sent_holds <= start_stream | prev_ok | next_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      previous_holds <= 1'b0;
+    end else if (advance_grant) begin
+      previous_holds <= sent_holds;
+    end
+  end
+
   // Set the predictor flags
-  assign prev_ok = head_index != 16'd0;
+  assign prev_ok = (head_index != 16'd0) & previous_holds;
   assign phase_ok = head_index[15:1] != 15'd0;
   assign next_ok = ~head_last & settled[2'(head_slot + 2'd1)] & good[2'(head_slot + 2'd1)];
 

@@ -36,3 +36,22 @@ reset, and the simulation passes on both levels (``make reset-x-netlist``).
 No report from the clock tree, routing or sign-off runs of either level has
 called for an RTL change. The die outline is fixed with the freeze, as the
 specification's "Die outline" section gives it.
+
+Changes after the freeze
+------------------------
+
+Each change below names the finding that called for it and the check that now
+covers it.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Change
+     - Finding
+     - Check
+   * - ``prev_ok`` needs n - 1 to hold a chirp, received good or rebuilt from
+       at least one neighbour (``rtl/chirp_tracker.sv``)
+     - With chirps 0 and 1 of a frame lost, chirp 1 was rebuilt as the mean of
+       chirp 0's zeros and chirp 2, half the value of chirp 2
+     - Lane case ``empty_rebuild``, and the model check "chirp after one
+       rebuilt from neither" in ``tests/predictor/run.py``

@@ -153,6 +153,11 @@ CASES = {
         "space_hold": (2, 1, 7600),
         "dropped": {(0, 4)},
     },
+    "empty_rebuild": {
+        "about": "chirps 0 and 1 lost, so chirp 1 is rebuilt from chirp 2 alone",
+        "frames": [(19, 6)],
+        "fates": {(0, 0): "missing", (0, 1): "missing"},
+    },
     "deadline": {
         "about": "a silent link after chirp 3, settled by deadlines alone",
         "frames": [(17, 6)],
@@ -250,15 +255,18 @@ def expected(name):
     counters = {"crc": 0, "corrected": 0, "uncorrectable": 0, "missing": 0, "rebuilt": 0, "dropped": 0}
     for f, (number, chirps) in enumerate(case["frames"]):
         delivered = []
+        holds = []
         for c in range(chirps):
             fate = case["fates"].get((f, c), "good")
             if fate == "header":
                 counters["corrected"] += 1
             if not flagged(f, c):
                 delivered.append(received[(f, c)])
+                holds.append(True)
                 chirps_out.append({"frame": f, "chirp": c, "rebuilt": False, "words": received[(f, c)]})
                 continue
-            prev_ok = c >= 1
+            # Use n - 1 only when it holds a chirp, received or rebuilt from a neighbour
+            prev_ok = c >= 1 and holds[c - 1]
             phase_ok = c >= 2
             next_ok = c + 1 < chirps and not flagged(f, c + 1)
             words = conceal(
@@ -267,6 +275,7 @@ def expected(name):
                 received[(f, c + 1)] if next_ok else None,
                 prev_ok, phase_ok, next_ok)
             delivered.append(words)
+            holds.append(prev_ok or next_ok)
             chirps_out.append({"frame": f, "chirp": c, "rebuilt": True, "words": words})
             counters["rebuilt"] += 1
             if fate == "crc":

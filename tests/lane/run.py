@@ -18,7 +18,7 @@ from lane_cases import CASES, CHIRP_INTERVAL, ROOT, TIMEOUT, expected, stimulus
 
 BUILD = os.path.join(ROOT, "build", "lane")
 CASE_FOLDER = os.path.join(ROOT, "tests", "cases", "lane")
-THREADS = 4
+THREADS = 3
 
 # Cycles that the deadline case allows after the exact deadline: the expiry
 # and the settling are registered

@@ -9,6 +9,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 import concealment as model
+import merger_model
 
 # Allow 4 sample LSBs plus 6 LSBs of u (Q2.10) of the amplitude.
 # Bins of 2048 and above must also keep amplitude and rotation within 6 LSBs of u.
@@ -81,10 +82,30 @@ def check_first_chirp():
     return rebuilt == chirp1, "chirp 0 from chirp 1 alone"
 
 
+def check_after_empty_rebuild(old_rule=False):
+    # Lose chirps 0 and 1 and send chirp 2 as 1000 + 0j in every sample.
+    # Chirp 0 is rebuilt from neither neighbour, so chirp 1 must come from
+    # chirp 2 alone. The old rule took chirp 0 as the earlier neighbour.
+    good = model.join_sample(1000, 0)
+    link = [merger_model.LinkChirp(merger_model.MISSING), merger_model.LinkChirp(merger_model.MISSING)]
+    link += [merger_model.LinkChirp(merger_model.GOOD, [good] * merger_model.SAMPLES) for _ in range(2)]
+    frame = merger_model.Frame(4, [link] * merger_model.LANES)
+    if old_rule:
+        zeros = [0] * merger_model.SAMPLES
+        chirp1 = merger_model.rebuild_chirp(zeros, zeros, link[2].words, 1, 4, True, prev_holds=True)
+    else:
+        chirp1 = merger_model.merge([frame])[1].lanes[0]
+    values = sorted(set(model.split_sample(word) for word in chirp1))
+    return values == [(1000, 0)], f"chirp 1 rebuilt as {values}"
+
+
 def checks():
     """Yield (name, passed, detail) for each model check."""
     yield ("zero product gives u = 1",) + check_zero_product()
     yield ("first chirp copies its neighbour",) + check_first_chirp()
+    yield ("chirp after one rebuilt from neither",) + check_after_empty_rebuild()
+    failed, detail = check_after_empty_rebuild(old_rule=True)
+    yield ("empty rebuild check rejects the index-only prev_ok", not failed, detail)
     for degrees in (60, 90):
         for lost in (2, 3):
             yield (f"rotating target {degrees}/{lost}",) + check_rotating(degrees, lost)

@@ -153,7 +153,7 @@ def main():
         print(f"building the harness at LANES = {lanes}", flush=True)
         objects = BUILD / f"lanes{lanes}"
         log = BUILD / f"build_lanes{lanes}.log"
-        code = run(["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal",
+        code = run(["verilator", "--binary", "--timing", "-j", "3", "-Wno-fatal",
                     f"-GLANES={lanes}", f"-GLATENCY={LATENCY}", "--top-module", "predictor_tb",
                     "-Mdir", str(objects), str(RTL), str(BENCH)], log)
         binary = objects / "Vpredictor_tb"
