@@ -83,6 +83,8 @@ module chirp_tracker #(
   logic [5:0]  link_frame_age;
   logic        expect_long;
   logic [1:0]  expect_slot;
+  logic        follow_line;
+  logic        link_known;
   logic        storing;
   logic [1:0]  store_slot;
   logic [8:0]  word_count;
@@ -140,6 +142,7 @@ module chirp_tracker #(
   logic        advance_entered;
   logic [2:0]  pending_entered;
   logic [1:0]  hold;
+  logic        hold_ending;
   logic [2:0]  rule_hold;
   logic        rule_restart;
   logic        control_free;
@@ -182,6 +185,10 @@ module chirp_tracker #(
   logic [3:0]  at_once;
 
   // Line Start stages
+  logic [15:0] orphan_index;
+  logic        orphan_long;
+  logic        orphan_act;
+  logic [15:0] line_index;
   logic        line_classify;
   logic        line_act;
   logic        line_busy;
@@ -446,6 +453,7 @@ module chirp_tracker #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       hold <= 2'd3;
+      hold_ending <= 1'b0;
       rule_hold <= 3'd7;
     end else begin
       if (rule_restart) begin
@@ -453,6 +461,7 @@ module chirp_tracker #(
       end else if (hold != 2'd0) begin
         hold <= hold - 2'd1;
       end
+      hold_ending <= (hold == 2'd1) & ~rule_restart;
       if (rule_restart) begin
         rule_hold <= 3'd7;
       end else if (rule_hold != 3'd0) begin
@@ -588,14 +597,29 @@ module chirp_tracker #(
   // Start only with the window and comparisons steady
   assign control_free = (hold == 2'd0) & ~change_request & ~line_busy;
   assign line_busy = line_classify | line_act;
-  assign line_start_go = is_line_start & control_free;
+  assign line_start_go = (is_line_start | orphan_long) & control_free;
+
+  // Find the chirp after the highest Line Start in the link's frame
+  always_ff @(posedge clk) begin
+    if (high_valid && link_valid && (high_frame == link_frame)) begin
+      orphan_index <= high_index + {15'd0, high_index != 16'hFFFF};
+    end else begin
+      orphan_index <= 16'd0;
+    end
+  end
+
+  // Take a long packet that follows no good Line Start as a Line Start of
+  // that chirp, since links deliver in order. After an rx reset the packet may
+  // belong to the Line Start before it, so the rule waits for a new header.
+  assign orphan_long = is_long_start & ~follow_line & link_known;
+  assign line_index = is_long_start ? orphan_index : entry_data[15:0];
 
   // Compare the index with the window and the highest Line Start
   always_ff @(posedge clk) begin
-    line_open_offset <= entry_data[15:0] - head_index;
-    line_pending_offset <= entry_data[15:0] + remaining;
-    line_index_valid <= entry_data[15:0] < open_chirps;
-    line_above_high <= entry_data[15:0] > high_index;
+    line_open_offset <= line_index - head_index;
+    line_pending_offset <= line_index + remaining;
+    line_index_valid <= line_index < open_chirps;
+    line_above_high <= line_index > high_index;
   end
 
   // Classify the Line Start against the window
@@ -659,9 +683,10 @@ module chirp_tracker #(
     end
   end
 
-  // Act on the Line Start
-  assign line_settle_slot = line_act & listening ? line_settle_slots : 4'd0;
-  assign line_announce_slot = line_act & listening ? line_target_slots & ~settled : 4'd0;
+  // Act on the Line Start, settling the chirp of a long packet without one
+  assign orphan_act = line_act & is_long_start;
+  assign line_settle_slot = line_act & listening ? line_settle_slots | (orphan_act ? line_target_slots : 4'd0) : 4'd0;
+  assign line_announce_slot = line_act & listening & ~orphan_act ? line_target_slots & ~settled : 4'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -669,7 +694,7 @@ module chirp_tracker #(
     end else if (line_act && listening && line_raise_high) begin
       high_valid <= 1'b1;
       high_frame <= link_frame;
-      high_index <= entry_data[15:0];
+      high_index <= line_index;
     end
   end
 
@@ -678,7 +703,7 @@ module chirp_tracker #(
     if (!reset_n) begin
       announce_out_valid <= 1'b0;
     end else begin
-      announce_out_valid <= line_act & listening;
+      announce_out_valid <= line_act & listening & ~orphan_act;
     end
     if (line_act) begin
       announce_out_chirp <= entry_data[15:0];
@@ -689,7 +714,9 @@ module chirp_tracker #(
   // Long packets
 
   // Check the target of a long packet
-  assign long_start_go = is_long_start & control_free;
+  // Take a LONG_START no earlier than a cycle after the hold, so that a rebuild
+  // of n waiting only for the hold has started when the n + 2 rule looks
+  assign long_start_go = is_long_start & ~orphan_long & control_free & ~hold_ending;
   assign long_position = expect_slot - head_slot;
   assign long_target_ok = expect_long & slot_active[expect_slot] & ~settled[expect_slot] & announced[expect_slot];
   assign long_conflict = (long_position == 2'd2) & head_flagged & ~sender_rebuilding & ~head_sent;
@@ -737,8 +764,12 @@ module chirp_tracker #(
       link_frame <= 16'd0;
       link_frame_age <= RELAY_WAIT;
       expect_long <= 1'b0;
+      follow_line <= 1'b0;
+      link_known <= 1'b0;
     end else if (!rx_reset_n) begin
       expect_long <= 1'b0;
+      follow_line <= 1'b0;
+      link_known <= 1'b0;
     end else begin
       if (is_frame_start) begin
         link_valid <= 1'b1;
@@ -748,10 +779,18 @@ module chirp_tracker #(
         link_frame_age <= link_frame_age + 6'd1;
       end
       if (line_act) begin
-        expect_long <= listening & (line_target_slots != 4'd0) & ((line_target_slots & settled) == 4'd0);
+        expect_long <= listening & ~orphan_act & (line_target_slots != 4'd0) & ((line_target_slots & settled) == 4'd0);
         expect_slot <= {line_target_slots[3] | line_target_slots[2], line_target_slots[3] | line_target_slots[1]};
       end else if (is_frame_start || is_header_error || long_start_go) begin
         expect_long <= 1'b0;
+      end
+      if (line_act) begin
+        follow_line <= 1'b1;
+      end else if (is_frame_start || is_header_error || long_start_go) begin
+        follow_line <= 1'b0;
+      end
+      if (is_frame_start || (line_act && !orphan_act)) begin
+        link_known <= 1'b1;
       end
     end
   end

@@ -55,3 +55,15 @@ covers it.
        chirp 0's zeros and chirp 2, half the value of chirp 2
      - Lane case ``empty_rebuild``, and the model check "chirp after one
        rebuilt from neither" in ``tests/predictor/run.py``
+   * - A long packet that follows no good Line Start settles the chirp after
+       the highest Line Start index seen on its link (``rtl/chirp_tracker.sv``)
+     - When the Line Start of n + 1 was uncorrectable, n + 1 settled only at
+       the Line Start of n + 2 or its deadline, and the merge of a rebuilt n
+       ended 947 cycles after n + 1's long packet against 600
+     - Lane case ``line_lost``, which fails on the earlier RTL
+   * - A LONG_START waits one cycle after the window's hold
+       (``rtl/chirp_tracker.sv``)
+     - A Line Start held up behind a late relay settled n + 1, and the rebuild
+       of n and the LONG_START of n + 2 then went in the same cycle, so the
+       n + 2 rule dropped n + 2 although the rebuild started at once
+     - Lane case ``relay_late``, which fails on the earlier RTL

@@ -206,6 +206,31 @@ module lane_tb #(
     end
   end
 
+  // Log each packet end on the link with its length in words
+  int unsigned packet_words = 0;
+
+  always @(posedge rx_clk) begin
+    if (rx_valid) begin
+      packet_words <= packet_words + 1;
+    end else if (packet_words != 0) begin
+      $fdisplay(log_file, "K %0d %0d", cycle, packet_words);
+      packet_words <= 0;
+    end
+  end
+
+  // Log the last word of each chirp, each rebuild start and each LONG_START taken
+  always @(posedge clk_core) begin
+    if (mrg_valid && mrg_ready && mrg_last) begin
+      $fdisplay(log_file, "L %0d %0d", cycle, mrg_chirp);
+    end
+    if (u_lane.u_tracker.start_rebuild) begin
+      $fdisplay(log_file, "T %0d", cycle);
+    end
+    if (u_lane.u_tracker.long_start_go) begin
+      $fdisplay(log_file, "O %0d", cycle);
+    end
+  end
+
   // Drive the link from the stimulus file
   initial begin
     string stimulus_path;
@@ -270,6 +295,9 @@ module lane_tb #(
       end else if (line.substr(0, 0) == "S") begin
         void'($sscanf(line, "S %d %d %d", quarter, chirp, count));
         hold_timer[quarter] = count;
+      end else if (line.substr(0, 0) == "Q") begin
+        void'($sscanf(line, "Q %d", count));
+        relay_quiet = count;
       end else if (line.substr(0, 0) == "E") begin
         break;
       end

@@ -14,7 +14,7 @@ import subprocess
 import sys
 import time
 
-from lane_cases import CASES, CHIRP_INTERVAL, ROOT, TIMEOUT, expected, stimulus
+from lane_cases import CASES, CHIRP_INTERVAL, ROOT, TIMEOUT, expected, long_packets, stimulus
 
 BUILD = os.path.join(ROOT, "build", "lane")
 CASE_FOLDER = os.path.join(ROOT, "tests", "cases", "lane")
@@ -23,6 +23,14 @@ THREADS = 3
 # Cycles that the deadline case allows after the exact deadline: the expiry
 # and the settling are registered
 DEADLINE_SLACK = 2
+
+# Cycles allowed from the end of n + 1's long packet to the last word of a
+# rebuilt n on the partition link: the 600 of the merge budget less the top's
+# two link slices, bank write issue, last bank read, beats and output slice
+LANE_MERGE_BOUND = 600 - 2 - 1 - 7
+
+# Shortest long packet on the link in words, cut packets included
+LONG_PACKET_WORDS = 100
 
 SOURCES = [
     "rtl/chirp_pkg.sv",
@@ -92,6 +100,7 @@ def parse_log(path):
     counters = None
     writes = None
     settles = []
+    events = {"K": [], "L": [], "T": [], "O": []}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -109,10 +118,43 @@ def parse_log(path):
                 writes = [int(value) for value in fields[1:]]
             elif fields[0] == "M":
                 settles.append((int(fields[1]), int(fields[2])))
-    return chirps, announcements, counters, writes, settles
+            elif fields[0] in events:
+                events[fields[0]].append([int(value) for value in fields[1:]])
+    return chirps, announcements, counters, writes, settles, events
 
 
-def check_case(name, lanes, chirps, announcements, counters, writes, settles):
+def check_timing(name, chirps, events):
+    # Time the merge of a rebuilt n from the end of n + 1's long packet, and
+    # the rebuild start of n against the LONG_START of n + 2
+    errors = []
+    case = CASES[name]
+    packets = long_packets(name)
+    rebuilt = [c["chirp"] for c in chirps if c["rebuilt"]]
+    if "merge_check" in case:
+        frame, chirp = case["merge_check"]
+        ends = [cycle for cycle, words in events["K"] if words >= LONG_PACKET_WORDS]
+        lasts = [cycle for cycle, index in events["L"] if index == chirp]
+        if len(ends) != len(packets) or (frame, chirp + 1) not in packets or not lasts:
+            return [f"merge check: {len(ends)} long packet ends against {len(packets)} sent, or chirp {chirp} not sent"]
+        merge = lasts[0] - ends[packets.index((frame, chirp + 1))]
+        print(f"    last word of chirp {chirp} left {merge} cycles after chirp {chirp + 1}'s long packet ended, allowed {LANE_MERGE_BOUND}")
+        if merge > LANE_MERGE_BOUND:
+            errors.append(f"merge check: chirp {chirp} took {merge} cycles, allowed {LANE_MERGE_BOUND}")
+    if "start_check" in case:
+        frame, chirp = case["start_check"]
+        taken = [p for p in packets if case["fates"].get(p) != "packet_error"]
+        starts = [cycle for (cycle,) in events["T"]]
+        reads = [cycle for (cycle,) in events["O"]]
+        if chirp not in rebuilt or (frame, chirp + 2) not in taken or len(reads) != len(taken) or len(starts) != len(rebuilt):
+            return ["start check: rebuild starts or LONG_START reads do not match the case"]
+        lead = reads[taken.index((frame, chirp + 2))] - starts[rebuilt.index(chirp)]
+        print(f"    rebuild of chirp {chirp} started {lead} cycles before the LONG_START of chirp {chirp + 2} was taken")
+        if lead <= 0:
+            errors.append(f"start check: rebuild of chirp {chirp} started {-lead} cycles after the LONG_START of chirp {chirp + 2}")
+    return errors
+
+
+def check_case(name, lanes, chirps, announcements, counters, writes, settles, events):
     # Compare the link output with the expected chirps and counters
     errors = []
     want_chirps, want_counters = expected(name)
@@ -174,7 +216,7 @@ def check_case(name, lanes, chirps, announcements, counters, writes, settles):
             print(f"    chirp {chirp} settled {late} cycles after its deadline")
             if late < 0 or late > DEADLINE_SLACK:
                 errors.append(f"deadline case: chirp {chirp} settled {late} cycles from its deadline, allowed 0 to {DEADLINE_SLACK}")
-    return errors
+    return errors + check_timing(name, chirps, events)
 
 
 def main():
