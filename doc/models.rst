@@ -23,7 +23,7 @@ The command exits non-zero when a model reports an error, misses one of its
 cover points, does not finish within 300 s, or cannot be built. Logs and
 verifiers go to ``build/murphi/``.
 
-.. list-table:: Results with four threads
+.. list-table:: Results with three threads (``THREADS=3 make model``)
    :header-rows: 1
 
    * - Model
@@ -31,13 +31,13 @@ verifiers go to ``build/murphi/``.
      - Rules fired
      - Time
    * - slot_window
-     - 3,456,345
-     - 20,252,111
+     - 5,780,408
+     - 34,548,744
      - 31 s
    * - bank_ring
      - 179,408
      - 1,103,880
-     - 9 s
+     - 8 s
 
 Slot window model
 -----------------
@@ -60,9 +60,9 @@ which it cannot take in its present state stops the check with an error.
        at or above the next, so whole chirps may be absent. Line Start with an
        uncorrectable header, followed by its long packet. Long packet good,
        CRC-bad or ended early at any word. Long packet header uncorrectable.
-       rx reset before or inside a long packet, resuming either at the next
-       packet or at the next chirp's long packet when its Line Start fell in
-       the reset
+       rx reset before or inside a long packet, resuming at the same chirp's
+       long packet, at the next packet, or at the next chirp's long packet
+       when its Line Start fell in the reset
    * - Frame relay
      - Frame 1 at any time, frame 2 at any time after the lane opened frame 1
    * - Deadlines
@@ -96,6 +96,10 @@ writer can interleave with both.
    * - Order
      - A checker at the top expects chirps in running-count order and each
        once
+   * - Long packet without a Line Start
+     - The chirp that such a packet settles must not come after the packet's
+       own chirp on the link, so no chirp is settled before its packet can
+       arrive
    * - Every chirp sent
      - Every rule asserts that it raises a bounded progress measure, so every
        run ends. Only an idle rule, enabled once every chirp has been sent,
@@ -105,8 +109,9 @@ writer can interleave with both.
      - Cover points for the n + 2 drop, the n + 2 writer during a rebuild, the
        read address passing a waiting writer, the last chirp rebuilt while the
        next frame is pending, the first chirp of a frame rebuilt, Line Starts
-       behind and beyond the window and the other special cases. A cover point
-       never reached fails the run
+       behind and beyond the window, a long packet without a Line Start that
+       settles its chirp, one right after an rx reset, and the other special
+       cases. A cover point never reached fails the run
 
 The model leaves out the timing of the design. It does not model rx_fifo
 depth, the link writer's four-word buffer or the word rates, so it cannot show
@@ -154,8 +159,10 @@ of the link slices and of the ``mrg_space`` bits, and the AXI output slice.
 What the models found
 ---------------------
 
-Each finding below is a rule of the specification as written that breaks a
-check. ``tests/cases/murphi/`` holds a patch per finding that puts the rule
+Each finding below is a rule that breaks a check. The first three are rules of
+the specification as it was written before the models. The last is a simpler
+form of the rule for a long packet without a Line Start, without its rx reset
+condition. ``tests/cases/murphi/`` holds a patch per finding that puts the rule
 back into a copy of the model, and the trace that it gives. Rebuild the traces
 with ``make -C model/murphi traces``, which fails if a patched model passes.
 The committed model holds the rule in the last column.
@@ -195,6 +202,15 @@ The committed model holds the rule in the last column.
        between links to stay below ``chirps_per_frame`` x
        ``chirp_interval_cycles``. The model holds this as a condition on the
        link
+   * - orphan_after_reset
+     - The Line Start of chirp 0 is read. An rx reset ends its claim, and the
+       link resumes at chirp 0's long packet. A rule that takes every long
+       packet without a Line Start as the packet of the chirp after the
+       highest index settles chirp 1 as missing, although chirp 1 is still to
+       come
+     - A long packet without a Line Start settles the chirp after the highest
+       index only when the tracker has read a Frame Start or a Line Start
+       since the last rx reset
 
 The model also shows that chirp n is always settled when the LONG_START of
 n + 2 is read, so the n + 2 rule never meets an unsettled n.
@@ -203,12 +219,15 @@ Two weaknesses came up while writing the models that they do not check. First,
 at ``LANES`` = 2 the predictor reads the three neighbour slots every cycle, so
 the n + 2 writer gets no port cycle on the slot of n - 2 for the whole rebuild,
 while about 36 link words arrive against its four-word buffer. The argument in
-"The n + 2 rule" holds at ``LANES`` = 1 only. Second, when chirp n fails its CRC
-and chirp n + 1 loses its Line Start or its long packet, n + 1 is settled by the
-Line Start of n + 2 before its deadline at the default settings, and the
-LONG_START of n + 2 is the next entry. The rebuild of n cannot
-have started by then, so n + 2 is dropped as well and three chirps in a row are
-rebuilt.
+"The n + 2 rule" holds at ``LANES`` = 1 only. Second, the model has no timing,
+so it lets the LONG_START of n + 2 come before a rebuild of n that could
+already start. In the design that order does not occur. When chirp n fails its
+CRC and chirp n + 1 loses its long packet, the Line Start of n + 2 settles
+n + 1, and the rebuild of n starts 8 cycles before the LONG_START of n + 2 is
+read (lane cases ``packet_lost`` and ``packet_absent``). When both entries
+wait in rx_fifo behind a held-up tracker, the LONG_START is read one cycle
+after the rebuild starts (lane case ``relay_late``). When n + 1 loses its Line
+Start instead, its own long packet settles it, as "Settling a chirp" gives.
 
 Decisions the models forced
 ---------------------------
@@ -239,6 +258,8 @@ and the RTL should match them or the models should change.
    * - A Line Start of a frame neither open nor pending
      - Dropped with its packet, but it still settles earlier chirps of the
        window and raises the highest index seen
+   * - A long packet after a dropped Line Start
+     - Follows a good Line Start, so it is dropped and settles nothing
    * - The highest index seen on the link
      - Kept for the link's current frame and cleared at its Frame Start.
        Chirps are compared in frame and index order, so a chirp of a frame

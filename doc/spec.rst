@@ -374,6 +374,8 @@ A chirp in the window is settled when one of these happens:
 * its deadline passes, and a long packet in progress for it is then discarded;
 * a Line Start with a later index in its frame, or any Line Start of a later
   frame, arrives on its own link;
+* a long packet that follows no good Line Start arrives on its own link and
+  takes the chirp's index, as below;
 * its long packet is dropped under the n + 2 rule below.
 
 A settled chirp that is not good is flagged and will be rebuilt. A chirp is
@@ -390,6 +392,21 @@ an earlier Line Start. A Line Start of a chirp
 beyond the window settles every unsettled chirp of the window as missing, and
 its own packet is dropped. Each chirp later entering the window at or below the
 highest index seen on the link is missing at once.
+
+Links deliver packets in order, so a long packet that follows no good Line
+Start belongs to a chirp after the highest index seen on its link in the link's
+frame. This happens when the chirp's Line Start has an uncorrectable header.
+The packet's LONG_START counts as a Line Start of the next index after the
+highest (index 0 when none was seen in that frame). It settles the earlier
+chirps as a Line Start does, settles that chirp itself as missing, and raises
+the highest index to it. The packet is dropped and counted. The chirp so
+settled either owns the packet or was never sent, so the rule never settles a
+chirp whose packet is still to come, provided that the link sends nothing
+between a Line Start and its long packet. An uncorrectable header of another
+packet there would make the rule take the next chirp as lost, and that chirp
+would be rebuilt. After an rx reset the rule waits for the
+next Frame Start or Line Start, since a packet right after the reset may belong
+to the Line Start before it.
 
 Deadlines
 ~~~~~~~~~
@@ -469,6 +486,16 @@ LONG_START of n + 2 is read, the whole long packet of n + 2 is dropped and
 counted, n + 2 is missing, and the slot keeps n - 2. Without this rule the
 writer would either wait while rx_fifo overflowed or destroy n - 2 before the
 predictor read it.
+
+The Line Start of n + 2 settles n + 1, and the rebuild of n may start four
+cycles later. The tracker reads a LONG_START no earlier than the cycle after
+that, so a rebuild that waits for nothing else has started when the rule looks.
+n + 2 is therefore dropped only when the rebuild of n cannot start at once,
+because the quarter of n is not free or ``mrg_ready`` is low. With one idle
+link cycle between the Line Start and the long packet, the rebuild starts 8
+cycles before the LONG_START of n + 2 is read. When the tracker was held up,
+for example by a Line Start that waits for its frame's relay, both entries
+wait in rx_fifo and the one-cycle spacing applies.
 
 Slot port arbitration
 ~~~~~~~~~~~~~~~~~~~~~
@@ -552,6 +579,17 @@ These are in clk_core cycles at ``LANES`` = 1.
      - 7
    * - Total, against 600
      - 576
+
+The interval starts at the end of the long packet of n + 1 on the slowest
+link, and n + 1 is settled no later than the LONG_END of that packet. A packet
+that is stored settles n + 1 at its LONG_END. A packet that is dropped,
+including one that follows no good Line Start, settles it at its LONG_START,
+before the packet ends. When the Line Start of n + 1 is lost, the last word of
+n therefore leaves the partition 1,287 cycles before the packet of n + 1 ends
+at ``LANES`` = 1 (lane case ``line_lost``). A chirp n + 1 that sends no long
+packet is settled by the Line Start of n + 2, about 400 cycles after its
+packet would have ended at the default chirp interval, or by its deadline, and
+the bound does not cover it.
 
 The testbench cannot see a slot read or a bank write, so it reports
 ``rebuild_latency_cycles`` from the ports as an upper bound. For a rebuilt chirp

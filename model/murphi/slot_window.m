@@ -46,6 +46,8 @@ var
   own_frame: frame_t;
   own_seen: boolean;
   own_high: index_t;
+  own_known: boolean;
+  own_follow: boolean;
   open_frame: frame_t;
   pending_frame: frame_t;
 
@@ -240,6 +242,7 @@ end;
 procedure receive_header_error();
 begin
   next_header();
+  own_follow := false;
 end;
 
 -- Take the rx reset, synchronized as for rx_fifo
@@ -247,6 +250,8 @@ procedure receive_link_reset();
 begin
   cover "link reset in a stored packet" receive = STORING;
   end_packet();
+  own_known := false;
+  own_follow := false;
 end;
 
 procedure receive_frame_start(frame: frame_t);
@@ -255,6 +260,8 @@ begin
   own_frame := frame;
   own_seen := false;
   undefine own_high;
+  own_known := true;
+  own_follow := false;
 end;
 
 procedure receive_line_start(index: index_t);
@@ -262,6 +269,8 @@ var
   chirp: 0 .. CHIRPS + FRAME_CHIRPS;
 begin
   next_header();
+  own_known := true;
+  own_follow := true;
 
   -- Drop a Line Start before any Frame Start
   if own_frame = 0 then
@@ -304,6 +313,35 @@ begin
   end;
 end;
 
+-- Take a long packet without a Line Start as a Line Start of the chirp
+-- after the highest index, settling that chirp too
+procedure settle_after_high();
+var
+  next: next_t;
+  chirp: 0 .. CHIRPS + FRAME_CHIRPS;
+begin
+  if own_seen then
+    next := own_high + 1;
+  else
+    next := 0;
+  end;
+  if next = FRAME_CHIRPS then
+    cover "long packet without a line start after the last index" true;
+    return;
+  end;
+  chirp := (own_frame - 1) * FRAME_CHIRPS + next;
+  assert chirp <= link_chirp "long packet without a line start settles a chirp still to come";
+  cover "long packet without a line start settles its chirp" in_window(chirp) & status[chirp] = UNSETTLED;
+  for earlier: chirp_t do
+    if in_window(earlier) & status[earlier] = UNSETTLED
+       & (before(earlier, own_frame, next) | earlier = chirp) then
+      status[earlier] := FLAGGED;
+    end;
+  end;
+  own_high := next;
+  own_seen := true;
+end;
+
 procedure receive_long_start();
 begin
   switch receive
@@ -326,11 +364,18 @@ begin
       receive_words := 0;
     end;
   case IDLE:
-    cover "long packet without a line start" true;
+    if own_follow then
+      cover "long packet of a dropped line start" true;
+    elsif own_known & own_frame != 0 then
+      settle_after_high();
+    else
+      cover "long packet after a link reset" true;
+    end;
     receive := DROPPING;
   case STORING, DROPPING:
     error "long packet start inside a long packet";
   end;
+  own_follow := false;
 end;
 
 -- Test that the link writer may store its next word
@@ -420,6 +465,8 @@ begin
   own_frame := 0;
   own_seen := false;
   undefine own_high;
+  own_known := false;
+  own_follow := false;
   open_frame := 0;
   pending_frame := 0;
 
@@ -551,6 +598,20 @@ ruleset across: boolean do
     link_resume(across);
     assert measure() > start "rule without progress";
   end;
+end;
+
+-- Resume after a link reset at the same chirp's long packet
+rule "link reset before its own long packet"
+  link_phase = ANNOUNCED
+==>
+var start: measure_t;
+begin
+  start := measure();
+  link_phase := IN_PACKET;
+  link_words := 0;
+  receive_link_reset();
+  receive_long_start();
+  assert measure() > start "rule without progress";
 end;
 
 rule "link payload word"
