@@ -280,12 +280,13 @@ output register. The transpose holds the last four slot words of a packet until
 its last word has arrived, so LONG_END reaches the FIFO about five rx_clk
 cycles after the end of the packet.
 
-A long packet with a corrected header, followed by one idle cycle, gives 259
-entries in 258 cycles. csi_rx keeps a four-entry output queue, and when it is
-full it drops the HEADER_CORRECTED entry, never a data entry. The
-HEADER_CORRECTED counter can therefore miss a count when four or more packets
-with corrected headers follow chirp packets with single idle cycles between
-them. A packet cut short gives the slot words completed so far and then a
+csi_rx marks a corrected header in bit 16 of its packet's FRAME_START,
+LINE_START or LONG_START entry, so such a header costs no entry of its own.
+Only a packet of another data type or word count, which gives no other entry,
+gets a HEADER_CORRECTED entry. That entry can meet the previous packet's
+LONG_END in one cycle, but the cycle after its own packet's last word is free.
+csi_rx's two-entry output queue therefore never overflows, and every corrected
+header is counted, also on chirps sent back to back. A packet cut short gives the slot words completed so far and then a
 LONG_END with bit 0 clear. The tracker reads at most one entry a cycle, which is
 more than seven times the link's rate, and always drains the FIFO, so the FIFO
 never overflows.
@@ -298,13 +299,14 @@ never overflows.
      - Data
    * - 1
      - FRAME_START
-     - Frame number in bits 15:0
+     - Frame number in bits 15:0, bit 16 set when the header was corrected
    * - 2
      - LINE_START
-     - Chirp index in bits 15:0
+     - Chirp index in bits 15:0, bit 16 set when the header was corrected
    * - 3
      - LONG_START
-     - None. A long packet of type 0x30 and 2,048 bytes begins
+     - Bit 16 set when the header was corrected. A long packet of type 0x30
+       and 2,048 bytes begins
    * - 4
      - PAYLOAD
      - One slot word, in slot order, 256 per long packet
@@ -316,7 +318,8 @@ never overflows.
      - None. An uncorrectable header, whose packet was discarded
    * - 7
      - HEADER_CORRECTED
-     - None. Written ahead of the entries of a packet whose header was corrected
+     - None. A packet of another data type or word count had a corrected
+       header
 
 Frame state
 ~~~~~~~~~~~

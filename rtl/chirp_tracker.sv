@@ -965,7 +965,7 @@ module chirp_tracker #(
       count_dropped <= 1'b0;
     end else begin
       count_crc_error <= long_end_settle & ~long_end_good;
-      count_header_corrected <= is_header_corrected & listening;
+      count_header_corrected <= listening & entry_done & (is_header_corrected | ((is_frame_start | is_line_start | is_long_start) & entry_data[16]));
       count_header_uncorrectable <= is_header_error & listening;
       count_missing <= missing_now;
       count_rebuilt <= start_rebuild;

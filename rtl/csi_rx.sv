@@ -46,8 +46,8 @@ module csi_rx (
   localparam logic [5:0] TYPE_CHIRP = 6'h30;
   localparam logic [15:0] CHIRP_BYTES = 16'd2048;
 
-  // Output queue depth
-  localparam int QUEUE_DEPTH = 4;
+  // Output queue depth, enough for a header entry that meets a body entry
+  localparam int QUEUE_DEPTH = 2;
 
   // Advance the CRC by one word, byte 0 and bit 0 first
   function automatic logic [15:0] crc_update(input logic [15:0] crc_in, input logic [63:0] word);
@@ -85,6 +85,7 @@ module csi_rx (
   logic [2:0]  header_kind;
   logic [15:0] header_number;
   logic        start_valid;
+  logic        start_corrected;
   logic [2:0]  start_kind;
   logic [15:0] start_number;
 
@@ -203,6 +204,7 @@ module csi_rx (
     end else begin
       start_valid <= header_valid && (header_kind != 3'd0);
     end
+    start_corrected <= header_corrected;
     start_kind <= header_kind;
     start_number <= header_number;
   end
@@ -322,15 +324,16 @@ module csi_rx (
     end
   end
 
-  // Drop a corrected-header entry when the queue is full.
-  // Only this entry can meet a body entry of the previous packet, so a run of
-  // corrected packets with one idle cycle between them makes more entries than cycles.
-  assign corrected_entry = header_valid && header_corrected && !queue_valid[QUEUE_DEPTH-1];
+  // Mark a corrected header in its packet's start entry, bit 16, and give a
+  // corrected-header entry only to a packet without one. That entry can meet
+  // the previous packet's LONG_END, but the cycle after the packet's last word
+  // is free, so the queue never holds more than two.
+  assign corrected_entry = header_valid && header_corrected && (header_kind == 3'd0);
 
   // Select the header's entry
   assign notice_valid = start_valid | corrected_entry;
   assign notice_kind = start_valid ? start_kind : chirp_pkg::KIND_HEADER_CORRECTED;
-  assign notice_data = start_valid ? {48'd0, start_number} : 64'd0;
+  assign notice_data = start_valid ? {47'd0, start_corrected, start_number} : 64'd0;
 
   // Order the pushes, body first
   assign first_valid = body_valid | notice_valid;

@@ -67,3 +67,10 @@ covers it.
        of n and the LONG_START of n + 2 then went in the same cycle, so the
        n + 2 rule dropped n + 2 although the rebuild started at once
      - Lane case ``relay_late``, which fails on the earlier RTL
+   * - A corrected header is marked in its packet's start entry, and only a
+       packet without one gets a HEADER_CORRECTED entry. The receiver's output
+       queue is two entries deep (``rtl/csi_rx.sv``, ``rtl/chirp_tracker.sv``)
+     - The receiver dropped HEADER_CORRECTED entries when chirps came back to
+       back, and the counter read 11 for 16 corrected headers
+     - Lane cases ``corrected_run``, which fails on the earlier RTL,
+       ``corrected_other`` and ``short_other``

@@ -14,6 +14,11 @@ RX_PER_CHIRP = 312.5
 LEAD_IN = 60
 FRAME_START_LEAD = 4
 
+# Link cycles of a chirp packed as tightly as the link allows: Line Start, idle,
+# long packet, idle, and for the fate other a short packet of another type, idle
+TIGHT_CHIRP = 260
+TYPE_OTHER = 0x12
+
 # Register values used by every case
 CHIRP_INTERVAL = 2250
 TIMEOUT = 2500
@@ -116,7 +121,10 @@ def conceal(prev, prev2, following, prev_ok, phase_ok, next_ok):
 # long packet), header (corrected single-bit error in the Line Start header), silent
 # (nothing on the link from this chirp to the end), line_error (uncorrectable Line Start
 # header), packet_error (uncorrectable long packet header), packet_absent (Line Start
-# without a long packet).
+# without a long packet), corrected (corrected headers on the Line Start and the long
+# packet), other (as corrected, then a short packet of another type with a corrected header),
+# short (long packet ended early after 121 words, then a short packet of another type with a
+# corrected header).
 UNCORRECTABLE = (3, 4)
 CASES = {
     "clean": {
@@ -186,6 +194,23 @@ CASES = {
         "fates": {(0, 4): "crc", (0, 5): "packet_error"},
         "relay_delay": (1, 95),
     },
+    "corrected_run": {
+        "about": "eight chirps back to back, each with two corrected headers",
+        "frames": [(31, 8)],
+        "fates": {(0, c): "corrected" for c in range(8)},
+        "tight": TIGHT_CHIRP,
+    },
+    "corrected_other": {
+        "about": "eight chirps back to back, each followed by a packet of another type, all headers corrected",
+        "frames": [(33, 8)],
+        "fates": {(0, c): "other" for c in range(8)},
+        "tight": TIGHT_CHIRP + 2,
+    },
+    "short_other": {
+        "about": "a long packet ended early, with a corrected packet of another type one idle cycle later",
+        "frames": [(35, 6)],
+        "fates": {(0, 2): "short"},
+    },
     "deadline": {
         "about": "a silent link after chirp 3, settled by deadlines alone",
         "frames": [(17, 6)],
@@ -220,7 +245,8 @@ def schedule(name):
     chirp_number = 0
     for f, (number, chirps) in enumerate(case["frames"]):
         for c in range(chirps):
-            start = LEAD_IN + int(round(RX_PER_CHIRP * chirp_number))
+            spacing = case.get("tight", RX_PER_CHIRP)
+            start = LEAD_IN + int(round(spacing * chirp_number))
             chirp_number += 1
             fate = case["fates"].get((f, c), "good")
             if c == 0:
@@ -248,7 +274,7 @@ def schedule(name):
             continue
 
         # Announce the chirp
-        flip = {"header": (3,), "line_error": UNCORRECTABLE}.get(fate, ())
+        flip = {"header": (3,), "corrected": (3,), "other": (3,), "line_error": UNCORRECTABLE}.get(fate, ())
         word = int.from_bytes(header_bytes(TYPE_LINE_START, c, flip), "little")
         lines.append(f"W {word:016x}")
         lines.append("I 1")
@@ -268,9 +294,17 @@ def schedule(name):
             payload = bytearray(payload)
             payload[100] ^= 0x10
             payload = bytes(payload)
-        flip = UNCORRECTABLE if fate == "packet_error" else ()
+        flip = {"packet_error": UNCORRECTABLE, "corrected": (5,), "other": (5,)}.get(fate, ())
         packet = header_bytes(TYPE_CHIRP, 2048, flip) + payload + crc.to_bytes(2, "little")
         words = to_words(packet)
+        if fate == "short":
+            for word in words[:121]:
+                lines.append(f"W {word:016x}")
+            word = int.from_bytes(header_bytes(TYPE_OTHER, c, (7,)), "little")
+            lines.append("I 1")
+            lines.append(f"W {word:016x}")
+            cycle += 123
+            continue
         if fate == "cut":
             for word in words[:120]:
                 lines.append(f"W {word:016x}")
@@ -280,6 +314,13 @@ def schedule(name):
         for word in words:
             lines.append(f"W {word:016x}")
         cycle += len(words)
+
+        # Follow with a short packet of another type
+        if fate == "other":
+            word = int.from_bytes(header_bytes(TYPE_OTHER, c, (7,)), "little")
+            lines.append("I 1")
+            lines.append(f"W {word:016x}")
+            cycle += 2
 
     lines.append("I 400")
     lines.append("E")
@@ -297,7 +338,7 @@ def expected(name):
     # Chirps without a good stored packet are rebuilt
     def flagged(f, c):
         fate = case["fates"].get((f, c), "good")
-        lost = ("crc", "missing", "cut", "silent", "line_error", "packet_error", "packet_absent")
+        lost = ("crc", "short", "missing", "cut", "silent", "line_error", "packet_error", "packet_absent")
         return fate in lost or (f, c) in case.get("dropped", set())
 
     chirps_out = []
@@ -308,6 +349,12 @@ def expected(name):
         for c in range(chirps):
             fate = case["fates"].get((f, c), "good")
             if fate == "header":
+                counters["corrected"] += 1
+            if fate == "corrected":
+                counters["corrected"] += 2
+            if fate == "other":
+                counters["corrected"] += 3
+            if fate == "short":
                 counters["corrected"] += 1
             if fate in ("line_error", "packet_error"):
                 counters["uncorrectable"] += 1
@@ -331,7 +378,7 @@ def expected(name):
             holds.append(prev_ok or next_ok)
             chirps_out.append({"frame": f, "chirp": c, "rebuilt": True, "words": words})
             counters["rebuilt"] += 1
-            if fate == "crc":
+            if fate in ("crc", "short"):
                 counters["crc"] += 1
             else:
                 counters["missing"] += 1
