@@ -351,7 +351,9 @@ Where requests meet
      - The predictor's read wins the port, and the writer writes only addresses
        below the predictor's read address. If the rebuild of n has not started
        when n + 2's long packet begins, n + 2 is dropped and counted, and is
-       rebuilt later.
+       rebuilt later. A rebuild that can start at once always starts first, so
+       this happens only while the quarter of n is not free or ``mrg_ready`` is
+       low.
    * - Two lanes' Line Starts in the same cycle
      - The top relays them one a cycle in lane order, so each lane sees every
        announcement, up to three cycles late.

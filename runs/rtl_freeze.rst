@@ -74,3 +74,10 @@ covers it.
        back, and the counter read 11 for 16 corrected headers
      - Lane cases ``corrected_run``, which fails on the earlier RTL,
        ``corrected_other`` and ``short_other``
+
+With these changes the lane tests pass (``python3 tests/lane/run.py``, 32 of 32
+at ``LANES`` = 1 and 2), the predictor tests pass (``python3
+tests/predictor/run.py``, 33 of 33), ``make model`` passes, and the bench
+passes its ten runs (``signoff run signoff/chirp_merger.toml --only
+design,bench``, 134 s with 38 s of simulation) with a merge latency of at most
+571 cycles and a rebuild latency of at most 21.
