@@ -27,13 +27,23 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Hang each RAM's clock pin on a buffer of its own, about 40 ps (at FF)
-# before the registers that feed it, so that the clock skew covers most of
-# the RAM's 50 ps hold time
-set macro_clock_early 40
+# Pad the early clk_core leaves at SS. The tree builder balances the
+# leaves only to about 60 ps here, and the hierarchy's 100 ps of skew
+# leaves the partition 45. A BUFx4 pad adds about 30 ps at SS, so only
+# leaves more than 28 ps early are padded: none then lands after the
+# latest leaf, and the insertion does not grow.
+set leaf_tolerance 28
+set leaf_rounds 3
+pad_leaves clk_core slow $leaf_tolerance BUFx4_ASAP7_75t_L $leaf_rounds
+
+# Hang each RAM's clock pin on a buffer of its own, 15 ps (at SS) before
+# the registers that feed it, inside their spread. Hold at the RAM inputs
+# is then met by data-path repair, not by clock skew.
+set macro_clock_early 15
 set macro_clock_reach 120
-attach_macro_clocks $detached clk clk_core clk_core $clock_buffer $macro_clock_early $macro_clock_reach \
-  slot_ram_clock
+set macro_pad_limit 6
+attach_macro_clocks $detached clk clk_core clk_core slow $clock_buffer $macro_clock_early $macro_clock_reach \
+  slot_ram_clock BUFx2_ASAP7_75t_L $macro_pad_limit
 
 # Legalize the tree
 detailed_placement

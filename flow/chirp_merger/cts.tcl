@@ -3,10 +3,11 @@
 # clk_core is built from its pin at the inner corner of the L as a trunk
 # of six branches: one to each partition's clk_core pin, one to the bank
 # field and one to the west leg's logic. The tree builder grows the two
-# local branches from their taps, and every branch is then padded at its
-# head to the latest. A partition's branch counts with the partition's own
-# insertion, as its Liberty view gives it. The banks' clock pins join the
-# tree afterwards, about 40 ps ahead of their registers. cfg_clk gets a
+# local branches from their taps, their early leaves are padded, and every
+# branch is then padded at its head to the latest. A partition's branch
+# counts with the partition's own insertion, as its Liberty view gives it.
+# The banks' clock pins join the tree afterwards, 15 ps ahead of their
+# registers at SS. cfg_clk gets a
 # tree of its own, and each rx_clk a buffer at its port and a wire to its
 # partition's pin.
 
@@ -280,6 +281,14 @@ estimate_parasitics -placement
 read_clock_branches $heads
 report_branches 6_cts_unpadded $report_dir/6_cts_unpadded.branches.txt
 
+# Pad the early leaves of the local trees to within 15 ps of the latest at
+# SS, before the branches are balanced. The readout's staging registers
+# behind their clock gates and the bank writers otherwise spread over
+# 90 ps.
+set leaf_tolerance 15
+set leaf_rounds 3
+pad_leaves clk_core slow $leaf_tolerance BUFx4_ASAP7_75t_L $leaf_rounds
+
 # Pad the earlier branches at their heads to the latest at the slow corner
 set pad_tolerance 6.0
 set pad_buffer BUFx2_ASAP7_75t_L
@@ -310,13 +319,14 @@ puts [format "Padded cfg_clk with %d buffers: registers at %.1f ps, clk_core's a
   $config_pads [register_mean cfg_clk slow] $target]
 report_branches 6_cts_padded $report_dir/6_cts_padded.branches.txt
 
-# Hang each bank's clock pin on a buffer of its own, about 40 ps (at FF)
-# before the registers that feed it, so that the clock skew covers most of
-# the bank's 50 ps hold time
-set macro_clock_early 40
+# Hang each bank's clock pin on a buffer of its own, 15 ps (at SS) before
+# the registers that feed it, inside their spread. Hold at the bank inputs
+# is then met by data-path repair, not by clock skew.
+set macro_clock_early 15
 set macro_clock_reach 120
-attach_macro_clocks $detached clk clk_core clk_core $clock_buffer $macro_clock_early $macro_clock_reach \
-  bank_clock
+set macro_pad_limit 6
+attach_macro_clocks $detached clk clk_core clk_core slow $clock_buffer $macro_clock_early $macro_clock_reach \
+  bank_clock BUFx2_ASAP7_75t_L $macro_pad_limit
 
 # Legalize the tree
 detailed_placement

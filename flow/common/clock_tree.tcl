@@ -111,15 +111,17 @@ proc ungated_clock_nets {port} {
 }
 
 # Give each detached macro clock pin a buffer of its own beside the pin,
-# fed from the ungated tree net whose arrival at the fast corner brings the
-# pin nearest to EARLY ps before the mean arrival at the registers that
-# feed the macro. The nearest few candidates by estimate are timed. The
-# buffers and their nets are named PREFIX_buffer_N and PREFIX_N, numbered
-# in the order of the detached pins.
-proc attach_macro_clocks {detached pin port clock buffer early max_distance prefix} {
+# fed from the ungated tree net whose arrival at CORNER brings the pin
+# nearest to EARLY ps before the mean arrival at the registers that feed
+# the macro. The nearest few candidates by estimate are timed. A pin that
+# still comes more than PAD_LIMIT ps too early gets pad buffers in front of
+# its own buffer. The buffers and their nets are named PREFIX_buffer_N and
+# PREFIX_N, numbered in the order of the detached pins.
+proc attach_macro_clocks {detached pin port clock corner buffer early max_distance prefix pad_buffer pad_limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $buffer]
+  set pad_master [[ord::get_db] findMaster $pad_buffer]
 
   # Time the ungated tree nets at their drivers
   sta::worst_slack_cmd max
@@ -127,7 +129,7 @@ proc attach_macro_clocks {detached pin port clock buffer early max_distance pref
   foreach net [ungated_clock_nets $port] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    set arrival [clock_arrival [sta_pin $driver] $clock fast]
+    set arrival [clock_arrival [sta_pin $driver] $clock $corner]
     lassign [[$driver getInst] getLocation] x y
     lappend taps [list $net $arrival $x $y]
   }
@@ -142,7 +144,7 @@ proc attach_macro_clocks {detached pin port clock buffer early max_distance pref
     # Aim at the mean arrival of the registers that feed the macro
     set arrivals {}
     foreach clock_pin [macro_source_clock_pins $inst $pin] {
-      set time [clock_arrival $clock_pin $clock fast]
+      set time [clock_arrival $clock_pin $clock $corner]
       if {$time ne ""} {
         lappend arrivals $time
       }
@@ -180,7 +182,7 @@ proc attach_macro_clocks {detached pin port clock buffer early max_distance pref
     $input connect [lindex $nearest 0]
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set offset [expr {[clock_arrival [sta_pin $iterm] $clock fast] - [lindex $nearest 1]}]
+    set offset [expr {[clock_arrival [sta_pin $iterm] $clock $corner] - [lindex $nearest 1]}]
     $input disconnect
     set ranked [lsort -real -index 0 [lmap entry $ranked {
       list [expr {abs([lindex $entry 1] + $offset - $target)}] {*}$entry
@@ -188,12 +190,12 @@ proc attach_macro_clocks {detached pin port clock buffer early max_distance pref
 
     # Time the best few and keep the nearest to the target
     set best ""
-    foreach candidate [lrange $ranked 0 3] {
+    foreach candidate [lrange $ranked 0 5] {
       lassign $candidate - tap_net arrival distance
       $input connect $tap_net
       estimate_parasitics -placement
       sta::worst_slack_cmd max
-      set time [clock_arrival [sta_pin $iterm] $clock fast]
+      set time [clock_arrival [sta_pin $iterm] $clock $corner]
       set miss [expr {abs($time - $target)}]
       if {$best eq "" || $miss < [lindex $best 0]} {
         set best [list $miss $tap_net $time $distance]
@@ -202,11 +204,92 @@ proc attach_macro_clocks {detached pin port clock buffer early max_distance pref
     }
     lassign $best miss tap_net time distance
     $input connect $tap_net
-    puts [format "Hung %s/%s on %s, %.1f um away: %.1f ps at the fast corner, %.1f ps before the mean %.1f ps of its %d registers" \
-      $name $pin [$tap_net getName] $distance $time [expr {$mean - $time}] $mean [llength $arrivals]]
+
+    # Pad a pin that no tap brings late enough
+    set pads 0
+    while {$target - $time > $pad_limit && $pads < 4} {
+      set pad [odb::dbInst_create $block $pad_master ${prefix}_pad_${index}_$pads]
+      $pad setLocation [expr {int($bx)}] [expr {int($by + ($pads + 1) * [$pad_master getHeight])}]
+      $pad setPlacementStatus PLACED
+      set pad_net [odb::dbNet_create $block ${prefix}_pad_${index}_$pads]
+      $pad_net setSigType CLOCK
+      $input disconnect
+      [$pad findITerm Y] connect $pad_net
+      $input connect $pad_net
+      [$pad findITerm A] connect $tap_net
+      set input [$pad findITerm A]
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set time [clock_arrival [sta_pin $iterm] $clock $corner]
+      incr pads
+    }
+    puts [format "Hung %s/%s on %s, %.1f um away, %d pads: %.1f ps at the %s corner, %.1f ps before the mean %.1f ps of its %d registers" \
+      $name $pin [$tap_net getName] $distance $pads $time $corner [expr {$mean - $time}] $mean [llength $arrivals]]
     incr index
   }
   estimate_parasitics -placement
+}
+
+# Return the registers' clock pins of a clock grouped by their leaf net,
+# as {net {{pin arrival} ...}} at one corner
+proc leaf_groups {clock corner} {
+  sta::worst_slack_cmd max
+  set groups [dict create]
+  foreach pin [register_clock_pins $clock] {
+    set time [clock_arrival $pin $clock $corner]
+    if {$time eq ""} continue
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] [list $pin $time]
+  }
+  return $groups
+}
+
+# Delay the early leaves of a clock. Each leaf net whose registers' mean
+# arrival at CORNER lies more than TOLERANCE ps before the latest leaf's
+# gets a buffer in front of its registers, placed at their centre, in
+# rounds until none is early or ROUNDS have run. A buffer in front of the
+# leaf's driver would delay every leaf below a clock gate twice.
+proc pad_leaves {clock corner tolerance buffer rounds} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set pads 0
+  set target ""
+  for {set round 0} {$round < $rounds} {incr round} {
+    set groups [leaf_groups $clock $corner]
+    set means [dict create]
+    dict for {net entries} $groups {
+      set times [lmap entry $entries {lindex $entry 1}]
+      dict set means $net [lindex [spread $times] 0]
+    }
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[dict values $means]]
+    }
+
+    # Pad each early leaf at its registers' centre
+    set padded 0
+    dict for {net mean} $means {
+      if {$target - $mean <= $tolerance} continue
+      set pins [lmap entry [dict get $groups $net] {lindex $entry 0}]
+      set xs {}
+      set ys {}
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set x [expr {[lindex [spread $xs] 0] / $units}]
+      set y [expr {[lindex [spread $ys] 0] / $units}]
+      insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
+        -buffer_name ${clock}_leaf_pad -net_name ${clock}_leaf_pad
+      incr pads
+      incr padded
+    }
+    puts [format "Leaf round %d: target %.1f ps at the %s corner, padded %d leaf nets" \
+      $round $target $corner $padded]
+    estimate_parasitics -placement
+    if {!$padded} break
+  }
+  puts "Padded the $clock leaves with $pads buffers"
+  return $pads
 }
 
 # Write each clock's insertion and skew at each corner, over the
