@@ -121,7 +121,7 @@ lane_cts_tree_key := $(call key,$(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_FLOW)/cts
   flow/common/clock_tree.tcl flow/common/hold_buffers.tcl flow/common/port_buffers.tcl \
   flow/common/report.tcl flow/common/connect_supplies.tcl,$(lane_place_key))
 LANE_CTS_TREE := $(LANE_STAMPS)/cts_tree.$(lane_cts_tree_key)
-lane_cts_key := $(call key,$(LANE_COMMON) $(LANE_SHIFT_SDC) $(LANE_FLOW)/cts_shift.tcl \
+lane_cts_key := $(call key,$(LANE_COMMON) $(LANE_SHIFT_SDC) $(LANE_FLOW)/cts_shift.tcl flow/common/eco.tcl \
   flow/common/hold_buffers.tcl flow/common/report.tcl flow/common/connect_supplies.tcl,$(lane_cts_tree_key))
 LANE_CTS := $(LANE_STAMPS)/cts.$(lane_cts_key)
 lane_global_route_key := $(call key,$(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_FLOW)/global_route.tcl \
@@ -473,6 +473,13 @@ slvt-share:
 flat-timing:
 	python3 scripts/flat_timing.py $(MEASURE_LEVELS) --reports $(MEASURE_BUILD)/flat_timing
 
+# Prove the partition's shift hold exceptions on its final netlist
+SHIFT_PROOF := python3 scripts/shift_exceptions.py --netlist $(MEASURE_LANE_NETLIST) \
+  $(foreach vt,$(ASAP7_USE_VT),--liberty $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+.PHONY: shift-exceptions
+shift-exceptions:
+	$(SHIFT_PROOF) --sdc constraints/chirp_lane_shift.sdc
+
 # Show that each measurement fails on its bad input, on the item meant
 MEASURE_CASES := $(MEASURE_BUILD)/cases
 
@@ -562,6 +569,15 @@ measure-cases:
 	test "$$(grep -c '^FAIL flat func [A-Z]*: a bound .* has 8 paths or more at u_part[0-3]/capture/D' \
 	  $(MEASURE_CASES)/flat_timing_path_limit.log)" = 3
 	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/flat_timing_path_limit.log)" = 3
+	if $(SHIFT_PROOF) --sdc tests/cases/shift_exceptions/reset_synchronizers.sdc \
+	  > $(MEASURE_CASES)/shift_reset_synchronizers.log; then echo "A shift exception at a reset synchronizer passed"; exit 1; fi
+	grep "^FAIL" $(MEASURE_CASES)/shift_reset_synchronizers.log
+	grep -q '^FAIL u_reset_core/first_stage.*/D: DFFASRHQN.* stores D while SE is 1' $(MEASURE_CASES)/shift_reset_synchronizers.log
+	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/shift_reset_synchronizers.log)" = 2
+	if $(SHIFT_PROOF) --sdc tests/cases/shift_exceptions/scan_enable_low.sdc \
+	  > $(MEASURE_CASES)/shift_scan_enable_low.log; then echo "A shift exception with scan_en low passed"; exit 1; fi
+	grep "^FAIL" $(MEASURE_CASES)/shift_scan_enable_low.log
+	grep -q '^FAIL the constraints do not hold scan_en at 1' $(MEASURE_CASES)/shift_scan_enable_low.log
 	@echo "Each measurement failed on its bad input, on the item meant"
 
 # ==============================================================================
@@ -575,4 +591,4 @@ signoff: lane-signoff
 	$(MAKE) --no-print-directory merger-signoff
 	$(MAKE) --no-print-directory reset-x-netlist
 	$(MAKE) --no-print-directory scan-shift SCAN_LANE_ODB=$(LANE_BUILD)/8_final.odb SCAN_MERGER_ODB=$(MERGER_BUILD)/8_final.odb
-	$(MAKE) --no-print-directory clock-report hold-buffers slvt-share flat-timing
+	$(MAKE) --no-print-directory clock-report hold-buffers slvt-share flat-timing shift-exceptions

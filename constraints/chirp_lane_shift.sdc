@@ -4,6 +4,16 @@
 
 # One tester clock, 100 MHz, drives both clock ports
 create_clock -name scan_clk -period 10000 [get_ports {clk_core rx_clk}]
+
+# Arrive at each clock pin as the top's tree delivers the tester clock.
+# The top brings clk_core through its trunk and rx_clk from the pad beside
+# the partition, so clk_core comes 150 to 255 ps later, 280 ps with OCV.
+# One value per pin gives paths from rx_clk into clk_core the largest
+# offset, and early and late values would skew every path inside one
+# domain, since OpenSTA keeps their difference. Paths the other way end at
+# the exceptions below, reset synchronizers and lockup latches.
+set_clock_latency -source 300 [get_ports clk_core]
+set_clock_latency -source 20 [get_ports rx_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
@@ -46,3 +56,11 @@ set_input_delay {*}$tester -min 20 $inputs
 # Every output, to the tester through the top
 set_output_delay {*}$tester -max 3500 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
+
+# Capture through the scan input where data crosses between the clocks.
+# The FIFO's read register and both pointers' first synchronizer stages
+# are scan flops whose scan enable is scan_en, so with scan_en at 1 they
+# take SI, and the value that the other clock launches at D is never
+# stored. scripts/shift_exceptions.py proves this for every pin below.
+set_false_path -hold -to [get_pins {u_rx_fifo/read_data*/D u_rx_fifo/read_kind*/D
+  u_rx_fifo/g_write_sync*/first_stage*/D u_rx_fifo/g_read_sync*/first_stage*/D}]

@@ -72,6 +72,7 @@ proc earliest_arrival {pin} {
 }
 
 # Sum the standard cells' area, without taps, fillers, decaps and macros
+set hold_name {(^|/)(hold[0-9]+|[a-z_]+_(delay|hold)_[0-9]+_[0-9]+)$}
 set cell_area 0.0
 set hold_buffers {}
 foreach inst [$block getInsts] {
@@ -82,8 +83,10 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
 
-  # Keep repair_timing's hold buffers, named hold<number> in their module
-  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+  # Keep the hold buffers: repair_timing's, named hold<number> in their
+  # module, and the flow's removal, port and output hold repairs, named
+  # NAME_delay_R_I and NAME_hold_R_I
+  if {[regexp $hold_name [$inst getName]]} {
     lappend hold_buffers $inst $area
   }
 }
@@ -107,7 +110,7 @@ foreach {inst area} $hold_buffers {
   set slack [get_property $output_pin slack_min]
   set driver -
   foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {(^|/)hold[0-9]+$} [[$iterm getInst] getName]]} {
+    if {[$iterm isOutputSignal] && [regexp $hold_name [[$iterm getInst] getName]]} {
       set driver [[$iterm getInst] getName]
     }
   }

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/common/stage.tcl
 source $::env(PROJECT_ROOT)/flow/common/report.tcl
 source $::env(PROJECT_ROOT)/flow/common/hold_buffers.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set report_dir $::env(LEVEL_BUILD)/reports
 
@@ -19,9 +20,16 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_stage 6_2_shift_before $report_dir
 
-# Repair hold with the margin of the functional repair
-set hold_margin 10
+# Repair hold, removal and the ports' hold with the routed ECO's margins,
+# so that the ECO after routing has little or nothing left to repair. The
+# clock pins arrive as the top delivers them, clk_core up to 260 ps after
+# rx_clk, which the shift constraints give.
+set hold_margin 8
+set removal_margin 25
+set port_hold_margin 20
 repair_timing -hold -hold_margin $hold_margin
+repair_removal BUFx2_ASAP7_75t_L $removal_margin 4 shift_removal
+repair_port_hold BUFx2_ASAP7_75t_L $port_hold_margin 4 -inf shift_port
 
 # Legalize and save
 detailed_placement

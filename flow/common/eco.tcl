@@ -68,8 +68,8 @@ proc removal_misses {margin} {
 }
 
 # Delay the asynchronous pins that miss their removal margin by buffers
-# ahead of them, a round at a time
-proc repair_removal {buffer margin rounds} {
+# ahead of them, a round at a time. The buffers' names begin with prefix.
+proc repair_removal {buffer margin rounds {prefix removal}} {
   for {set round 0} {$round < $rounds} {incr round} {
     set misses [removal_misses $margin]
     if {![dict size $misses]} {
@@ -79,7 +79,7 @@ proc repair_removal {buffer margin rounds} {
     set index 0
     dict for {net pins} $misses {
       insert_buffer -buffer_cell $buffer -load_pins $pins \
-        -buffer_name removal_delay_${round}_$index -net_name removal_delayed_${round}_$index
+        -buffer_name ${prefix}_delay_${round}_$index -net_name ${prefix}_delayed_${round}_$index
       incr index
     }
     puts "Round $round: delayed [llength [concat {*}[dict values $misses]]] pins on $index nets"
@@ -93,8 +93,9 @@ proc repair_removal {buffer margin rounds} {
 # by a buffer behind the port's own buffer, a round at a time. Port paths
 # count from a reference register that a session with one corner picks
 # apart from one with several, so their hold needs a margin of its own.
-# An input whose setup slack is under setup_margin (ps) is left alone.
-proc repair_port_hold {buffer margin rounds {setup_margin -inf}} {
+# An input whose setup slack is under setup_margin (ps) is left alone. The
+# buffers' names begin with prefix.
+proc repair_port_hold {buffer margin rounds {setup_margin -inf} {prefix port}} {
   set block [ord::get_db_block]
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -123,7 +124,7 @@ proc repair_port_hold {buffer margin rounds {setup_margin -inf}} {
       }
       set net [[[lindex $loads 0] getInst] findITerm Y]
       insert_buffer -net [[$net getNet] getName] -buffer_cell $buffer \
-        -buffer_name port_hold_${round}_$index -net_name port_held_${round}_$index
+        -buffer_name ${prefix}_hold_${round}_$index -net_name ${prefix}_held_${round}_$index
       incr index
     }
     if {!$index && [llength $short_of_setup]} {

@@ -2,7 +2,12 @@
 
 # Print and write the hold buffers' count and their share of the
 # standard-cell area (macros, taps and fill left out). The resizer names
-# the buffers that hold repair adds hold*.
+# the buffers that hold repair adds hold<number> in their module, and the
+# flow's own removal, port and output hold repairs NAME_delay_R_I and
+# NAME_hold_R_I.
+proc is_hold_buffer {name} {
+  return [regexp {(^|/)(hold[0-9]+|[a-z_]+_(delay|hold)_[0-9]+_[0-9]+)$} $name]
+}
 proc report_hold_buffers {stage report_file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -14,7 +19,7 @@ proc report_hold_buffers {stage report_file} {
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]]} {
+    if {[is_hold_buffer [$inst getName]]} {
       incr count
       set hold_area [expr {$hold_area + $area}]
     }
