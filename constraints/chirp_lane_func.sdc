@@ -43,16 +43,30 @@ set core [at_mean_arrival clk_core]
 
 # Core-domain inputs, launched by the top's flops near the east edge
 set core_inputs [get_ports {mrg_ready mrg_space[*] frm_start_in frm_number_in[*]
-  ann_valid_in ann_chirp_in[*] ann_frame_in[*] ctl_* scan_in[*]}]
+  ann_valid_in ann_chirp_in[*] ann_frame_in[*] ctl_*}]
 set_input_delay {*}$core -max 350 $core_inputs
 set_input_delay {*}$core -min 20 $core_inputs
 
 # Core-domain outputs, captured by the top's flops near the east edge
 set core_outputs [get_ports {mrg_data[*] mrg_valid mrg_last mrg_chirp[*] mrg_rebuilt
   frm_start_out frm_number_out[*] frm_pending_out ann_valid_out ann_chirp_out[*]
-  ann_frame_out[*] cnt_* scan_out[*]}]
+  ann_frame_out[*] cnt_*}]
 set_output_delay {*}$core -max 350 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+
+# Scan ports, which carry data only in shift mode but are timed here too,
+# since the kit's scan flop times SI whatever scan_en holds. Of the one
+# period that bounds a path from the top's scan port to a chain's end, the
+# top takes 400 ps: its tree's 255 ps to this partition's clk_core pin,
+# which the bounds below count since they ignore clock latency, its port
+# delay of 50 ps and 95 ps of wire. The partition keeps the rest for the
+# wire from its pin to the chain's first or last flop.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max 400 $scan_inputs
+set_input_delay {*}$core -min 20 $scan_inputs
+set_output_delay {*}$core -max 400 $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
 
 # Link from the transceiver, timed from rx_clk at the pin
 set link_inputs [get_ports {rx_data[*] rx_valid}]

@@ -72,7 +72,12 @@ set_input_delay {*}$config -min 0 $register_inputs
 set_output_delay {*}$config -max 5000 $register_outputs
 set_output_delay {*}$config -min 0 $register_outputs
 
-# Scan ports, on clk_core like the partitions' chains that they reach
+# Scan ports, on clk_core like the partitions' chains that they reach. A
+# scan path into or out of a partition splits its one-period bound at the
+# partition's pin. The top takes 400 ps: its tree's 255 ps to the
+# partition's clk_core pin, this port delay of 50 ps and 95 ps of wire to
+# the pin. The partition's constraints keep the rest for its own wire to
+# the chain's end.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core -max 50 $scan_inputs
