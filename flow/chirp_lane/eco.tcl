@@ -43,9 +43,14 @@ set locked [lock_cells $before]
 detailed_placement
 unlock_cells $locked
 check_placement -verbose
-puts "Unrouted [unroute_changed_nets $before] changed nets"
+set changed [unroute_changed_nets $before]
+puts "Unrouted $changed changed nets"
 global_route -end_incremental -congestion_report_file $report_dir/7_4_eco_congestion.rpt
-route_in_detail $report_dir/7_4_eco_drc.rpt 3
+if {$changed} {
+  route_in_detail $report_dir/7_4_eco_drc.rpt 3
+} else {
+  file delete -force $report_dir/7_4_eco_drc.rpt
+}
 
 # Fill the rows again and join the supplies
 set fill_cells {}
