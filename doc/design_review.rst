@@ -60,8 +60,10 @@ First review
        buffers for each of the top's 1,184 bank inputs took 9.5% of the top's
        cell area against the 10% cap on hold buffers.
      - moderate
-     - SRAM clock pins sit on branches about 40 ps early, and each lane's four
-       banks share one write-data register.
+     - Each lane's four banks share one write-data register. SRAM clock pins
+       first sat on branches about 40 ps early. That spread the clock over
+       154 ps across the hierarchy, so they now sit 15 ps early at SS, inside
+       their registers' spread, and hold buffers cover the rest (see C6).
      - Hold-buffer share script (``make hold-buffers``), after the clock tree:
        3.77% of the partition's cell area, and the partition's final stage
        report, 4.71%. The clock tree stage reports where each RAM's clock
@@ -151,6 +153,97 @@ the RTL was written. Each fix is in the specification.
        once, after every lane has taken the previous one, and announcements
        carry the frame number too.
      - Bench ``test=review_frames``, copies of a Frame Start 50 cycles apart and a last chirp rebuilt across back-to-back frames.
+
+Review of the clock budget
+--------------------------
+
+The clock skew budget across the hierarchy, the shift-mode clock arrivals at
+the partition's pins with their hold exceptions, and the split of the scan
+ports' period changed the plan. A reviewer who had no part in the change read
+the requirements and the changed sections of the specification, and found the
+cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - In a capture cycle (``scan_en`` low, ``test_mode`` high) the FIFO's read
+       register and the first synchronizer stages take D. rx_clk reaches the
+       partition about 255 ps before clk_core, so such a flop can catch the
+       word launched on the same tester edge, and the pattern fails.
+     - serious
+     - Capture is not a timed mode. A pattern pulses the clocks of one domain
+       per capture, or masks the flops that capture across domains
+       (specification, "Modes").
+     - No run. The project generates no capture patterns.
+   * - C2
+     - With 5% OCV the top's 270 ps to clk_core against 15 ps to rx_clk is
+       269 ps apart, over the 260 ps that the shift constraints gave.
+     - moderate
+     - The top must deliver clk_core 150 to 255 ps after rx_clk before
+       derating, and the constraints give 280 ps. One value per pin is kept,
+       because OpenSTA would skew every path inside one domain by the
+       difference of a pin's early and late latency. Paths from clk_core into
+       rx_clk end at proved exceptions, reset synchronizers and lockup
+       latches.
+     - ``make flat-timing`` in shift mode at SS, TT and FF, and
+       ``make shift-exceptions``.
+   * - C3
+     - Functional port budgets count from the mean arrival at the registers,
+       which moves with the corner, so a minimum written at SS credits the
+       fast corner with margin it may not have.
+     - moderate
+     - None in the plan. The budgets are those of the signed-off partition.
+     - ``make flat-timing``, which times both levels together with the real
+       arrivals at each corner.
+   * - C4
+     - rx_data's 250 ps minimum counts against rx_clk at the partition's pin,
+       which the top reaches 15 to 40 ps after its pad, so up to 40 ps of
+       hold margin is credited that the data may not have.
+     - moderate
+     - None in the plan. The top's feed-through buffers the data from the
+       pad beside the partition, as it does rx_clk.
+     - ``make flat-timing``, functional hold at FF.
+   * - C5
+     - The insertion budget of 270 + 320 ps left 10 ps against 600 ps, and 5%
+       late derating alone would spend it.
+     - moderate
+     - The budget is 255 + 315 = 570 ps. Insertion is measured as built,
+       without derating.
+     - ``make clock-report``
+   * - C6
+     - Banks aimed 15 ps ahead instead of 40 ps leave their inputs' hold to
+       buffers, about 416 nets at 50 ps each, which may not fit the top's 10%
+       cap.
+     - moderate
+     - Measured at the top's tree stage and after routing. At 40 ps the top
+       used 5.38%.
+     - ``make hold-buffers``
+   * - C7
+     - The scan ports' split is a functional budget, where ``scan_en`` at 0
+       would block the scan path.
+     - minor
+     - The kit's scan flop times SI whatever ``scan_en`` holds, so the
+       functional bound applies. The specification now says so.
+     - ``make flat-timing``, functional setup
+   * - C8
+     - The skew sum assumed each level's mean in the middle of its spread. A
+       mean at one end would give 110 ps.
+     - minor
+     - The budget gives each level's excursion on either side of its mean.
+     - ``make clock-report``
+   * - C9
+     - The floorplan said the bank field lies west of the inner corner. Most
+       of it lies east.
+     - minor
+     - The sentence is corrected.
+     - Floorplan script
 
 Model findings
 --------------

@@ -229,6 +229,13 @@ Modes
      - 1
      - Every clock port at 100 MHz from one tester clock
 
+A capture cycle (``scan_en`` = 0, ``test_mode`` = 1) is not a timed mode. In
+it, a flop that takes its D input from another clock domain can catch the
+launching edge, because the top delivers clk_core up to 255 ps after rx_clk.
+A test pattern must therefore pulse the clocks of one domain per capture, or
+mask the flops that capture across domains: the FIFO's read register and the
+first stages of both pointer synchronizers.
+
 The SDC files are ``constraints/chirp_merger_func.sdc``,
 ``constraints/chirp_merger_shift.sdc``, ``constraints/chirp_lane_func.sdc`` and
 ``constraints/chirp_lane_shift.sdc``, in ps and fF.
@@ -677,8 +684,8 @@ cells (1,677 um2), the banks (11,236 um2) and the four placed partitions
 five sixths of its box, so H = 314.0 um and W = 502.4 um, snapped to a die of
 503.28 by 315.36 um with the inner corner at (334.80, 157.68). The partitions
 stand along the west edge at a pitch of 77.76 um with 11.34 um channels. The
-bank field runs from x = 324.86 to 498.94 um and y = 21.60 to 114.24 um, west of
-the inner corner as the review asked.
+bank field runs from x = 324.86 to 498.94 um and y = 21.60 to 114.24 um in the
+short leg, reaching 10 um west of the inner corner as the review asked.
 
 Die outline
 -----------
@@ -750,23 +757,117 @@ Clock trees
 ``clk_core`` enters the top at a pin near the inner corner of the L. Its tree
 has one branch to each partition's ``clk_core`` pin, one to the bank field and
 one to the top's logic in the west leg. Each partition builds its own
-``clk_core`` tree with about 200 ps of insertion, and the top pads its local
-branches to match, so that the registers on both sides of every partition link
-see the same edge. Across the hierarchy, measured flat, insertion must stay
-within 600 ps and skew within 100 ps.
+``clk_core`` tree from its pin, and the top pads its branches so that the mean
+arrival at the partitions' registers matches the mean at its own. Across the
+hierarchy, measured flat over every ``clk_core`` sink with the RAM clock pins
+included, insertion must stay within 600 ps and skew within 100 ps.
 
-SRAM clock pins hang on branches about 40 ps earlier than the registers
-around them. Every RAM input has a short path from a register and needs about
-50 ps of hold at FF, which the early clock covers without buffers. The write
-paths have the setup slack to pay for it, and each lane's four banks share one
-write-data register.
+The tree builder balances the leaves of a level only to about 60 ps at SS, and
+the readout's staging registers behind their clock gates spread wider still.
+Both levels therefore pad their early leaves after the tree is built. Every
+leaf net whose registers' mean arrival at SS lies more than 15 ps before the
+latest leaf's gets a BUFx4 in front of its registers. Every level of the tree
+is built from BUFx12 on M5, so that the spread scales alike from FF to SS.
+
+.. list-table:: clk_core skew budget across the hierarchy
+   :header-rows: 1
+
+   * - Part
+     - SS
+     - TT
+     - FF
+   * - Top's registers, either side of their mean
+     - 22.5 ps
+     - 20 ps
+     - 17.5 ps
+   * - Partition's registers, either side of their mean
+     - 22.5 ps
+     - 20 ps
+     - 17.5 ps
+   * - Banks and slot RAMs
+     - inside their registers' spread
+     - inside
+     - inside
+   * - Partitions' clk_core pins, spread of arrivals
+     - 10 ps
+     - 8 ps
+     - 6 ps
+   * - Mean of the partitions' registers against the top's
+     - 10 ps
+     - 8 ps
+     - 6 ps
+   * - Skew across the hierarchy, at most
+     - 65 ps
+     - 56 ps
+     - 47 ps
+   * - Margin against 100 ps
+     - 35 ps
+     - 44 ps
+     - 53 ps
+
+The skew at most is the sum of the four rows above the banks' row, since the
+latest register of one level and the earliest of the other each lie within
+their excursion of their level's mean. Insertion is budgeted at SS, where it
+is largest, and measured without derating, as the clock report measures it.
+
+.. list-table:: clk_core insertion budget at SS
+   :header-rows: 1
+
+   * - Part
+     - Budget
+   * - Top, from the clk_core port to each partition's pin
+     - 255 ps
+   * - Partition, from its pin to its latest register
+     - 315 ps
+   * - Top's registers
+     - 570 ps
+   * - Hierarchy, against 600 ps
+     - 570 ps
+
+SRAM clock pins hang on buffers of their own, aimed 15 ps before the mean
+arrival of the registers that feed them at SS, so that they lie inside their
+registers' spread and add nothing to the skew. A pin that no tap brings late
+enough gets BUFx2 pads in front of its buffer. Every RAM input has a short path
+from a register and needs about 50 ps of hold at FF, which hold buffers on the
+data paths provide, within the hold-buffer budgets of both levels. The write
+paths have the setup slack to pay for them, and each lane's four banks share
+one write-data register.
+
+In shift mode the tester clock drives every clock port. The top brings it to
+each partition's ``rx_clk`` pin from the pad beside the partition and to its
+``clk_core`` pin through the trunk, so the two pins of a partition see
+different arrivals. The top's tree must deliver ``clk_core`` 150 to 255 ps
+after ``rx_clk`` at each partition, at every corner and before derating. The
+partition's shift constraints give each pin one arrival, 280 ps apart, which
+covers 255 ps with 5% of OCV on both trees. One value per pin is used because
+OpenSTA does not remove the difference of a pin's early and late source
+latency from paths inside one domain, and would skew every such path by it.
+The offset of 280 ps is the worst case for paths from rx_clk into clk_core.
+Paths the other way end at the first stages of the read pointer's
+synchronizers, whose hold check is removed like that of the write pointer's
+(see "Partition port budgets"), at reset synchronizers fed from the ports, and
+at lockup latches, which hold their data for half a period. Flat timing of
+both levels in shift mode, at every corner, checks the real offsets.
+
+.. list-table:: Clock arrival at the partition's pins in shift mode
+   :header-rows: 1
+
+   * - Pin
+     - Arrival in the partition's constraints
+     - Top's tree at SS, TT and FF
+   * - rx_clk
+     - 20 ps
+     - 15 to 40 ps
+   * - clk_core
+     - 300 ps
+     - 150 to 255 ps after rx_clk
 
 Each ``rx_clk`` tree stays inside its partition, with at most 350 ps of
-insertion and 80 ps of skew. ``cfg_clk`` has a small tree at the top. Clock
-gates are ICG cells whose test enable is ``scan_en``. They sit on the predictor,
-the slot capture registers, the read staging and the AXI slice. Clock wires are
-estimated on M5, whose resistance per micron is a third of the kit's default
-estimate.
+insertion and 80 ps of skew. ``cfg_clk`` has a small tree at the top, padded at
+its port to ``clk_core``'s mean arrival. Clock gates are ICG cells whose test
+enable is ``scan_en``. They sit on the predictor, the slot capture registers,
+the read staging and the AXI slice. Clock wires are estimated on M5, whose
+resistance per micron is a third of the kit's default estimate.
 
 Scan
 ----
@@ -814,7 +915,20 @@ budgets follow from one core period split between the levels.
    * - rx_data and rx_valid
      - 2,450 ps at most and 250 ps at least against rx_clk at the pin, the
        top's 2,300 and 250 ps plus the short feed-through
+   * - scan_in and scan_out
+     - 400 ps at most in and out, 20 ps and 0 at least. Of the one period
+       that bounds a scan path from the top's port to a chain's end, the top
+       keeps 400 ps for its tree's 255 ps to the partition's pin, its port
+       delay of 50 ps and 95 ps of wire, and the partition the rest for the
+       wire to the chain's end. The kit's scan flop times SI whatever
+       ``scan_en`` holds, so these paths are timed in func mode too.
    * - Drivers and loads
      - BUFx4_ASAP7_75t_L, 5 fF
 
-In shift mode every port has 3,500 ps in and out against the tester clock.
+In shift mode every port has 3,500 ps in and out against the tester clock,
+with each clock pin at its arrival in "Clock trees". The D pins of the FIFO's
+read register and of both pointers' first synchronizer stages have no hold
+check in shift mode. They are scan flops whose scan enable is ``scan_en``, so
+they take SI while shifting, and the word that the other clock launches at D
+is never stored. ``make shift-exceptions``
+proves this for each pin on the final netlist.
