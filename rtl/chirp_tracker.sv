@@ -75,6 +75,7 @@ module chirp_tracker #(
   logic        is_payload;
   logic        is_long_end;
   logic        is_header_error;
+  logic        is_long_error;
   logic        is_header_corrected;
 
   // Link state
@@ -223,6 +224,7 @@ module chirp_tracker #(
   logic [3:0]  line_announce_slot;
   logic [3:0]  long_drop_slot;
   logic [3:0]  long_end_slot;
+  logic [3:0]  long_error_slot;
   logic [3:0]  missing_now;
   logic        drop_now;
 
@@ -309,6 +311,9 @@ module chirp_tracker #(
   assign is_long_end = entry_valid & (entry_kind == KIND_LONG_END);
   assign is_header_error = entry_valid & (entry_kind == KIND_HEADER_ERROR);
   assign is_header_corrected = entry_valid & (entry_kind == KIND_HEADER_CORRECTED);
+
+  // Tell a long packet's header error from a short packet's
+  assign is_long_error = is_header_error & entry_data[0];
 
   // Window positions
 
@@ -781,12 +786,12 @@ module chirp_tracker #(
       if (line_act) begin
         expect_long <= listening & ~orphan_act & (line_target_slots != 4'd0) & ((line_target_slots & settled) == 4'd0);
         expect_slot <= {line_target_slots[3] | line_target_slots[2], line_target_slots[3] | line_target_slots[1]};
-      end else if (is_frame_start || is_header_error || long_start_go) begin
+      end else if (is_frame_start || is_long_error || long_start_go) begin
         expect_long <= 1'b0;
       end
       if (line_act) begin
         follow_line <= 1'b1;
-      end else if (is_frame_start || is_header_error || long_start_go) begin
+      end else if (is_frame_start || is_long_error || long_start_go) begin
         follow_line <= 1'b0;
       end
       if (is_frame_start || (line_act && !orphan_act)) begin
@@ -825,8 +830,12 @@ module chirp_tracker #(
 
   // Slot states
 
+  // Settle the chirp of a waiting Line Start when a long packet's header is
+  // uncorrectable. A short packet's header error leaves the Line Start waiting.
+  assign long_error_slot = (is_long_error && listening && expect_long) ? (4'd1 << expect_slot) : 4'd0;
+
   // Settle chirps and note those missing
-  assign missing_now = slot_active & ~settled & (line_settle_slot | long_drop_slot | expired | at_once);
+  assign missing_now = slot_active & ~settled & (line_settle_slot | long_drop_slot | long_error_slot | expired | at_once);
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin

@@ -197,7 +197,9 @@ module csi_rx (
     header_number <= header_number_next;
   end
 
-  // Delay the start entry behind a corrected-header entry
+  // Delay the start entry behind a corrected-header entry.
+  // A header error takes in bit 0 whether its packet went on past the header
+  // word, that is, whether it was a long packet.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       start_valid <= 1'b0;
@@ -206,7 +208,11 @@ module csi_rx (
     end
     start_corrected <= header_corrected;
     start_kind <= header_kind;
-    start_number <= header_number;
+    if (header_kind == chirp_pkg::KIND_HEADER_ERROR) begin
+      start_number <= {15'd0, link_valid};
+    end else begin
+      start_number <= header_number;
+    end
   end
 
   // Track the words of a chirp packet

@@ -74,6 +74,17 @@ covers it.
        back, and the counter read 11 for 16 corrected headers
      - Lane cases ``corrected_run``, which fails on the earlier RTL,
        ``corrected_other`` and ``short_other``
+   * - A header error entry tells a long packet from a short one. A long
+       packet's header error settles the chirp of a waiting Line Start as
+       missing, and a short packet's header error leaves the Line Start
+       waiting (``rtl/csi_rx.sv``, ``rtl/chirp_tracker.sv``)
+     - A chirp whose long packet header was uncorrectable settled only at the
+       next Line Start, and the merge of a rebuilt n ended 947 cycles after
+       n + 1's long packet against 600. A short packet with an uncorrectable
+       header between a Line Start and its long packet made that packet an
+       orphan, and two good chirps were rebuilt
+     - Lane cases ``packet_error_merge`` and ``short_error``, which fail on the
+       earlier RTL
 
 With these changes the lane tests pass (``python3 tests/lane/run.py``, 32 of 32
 at ``LANES`` = 1 and 2), the predictor tests pass (``python3

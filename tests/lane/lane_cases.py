@@ -124,7 +124,8 @@ def conceal(prev, prev2, following, prev_ok, phase_ok, next_ok):
 # without a long packet), corrected (corrected headers on the Line Start and the long
 # packet), other (as corrected, then a short packet of another type with a corrected header),
 # short (long packet ended early after 121 words, then a short packet of another type with a
-# corrected header).
+# corrected header), short_error (a short packet of another type with an uncorrectable header
+# between the Line Start and the long packet).
 UNCORRECTABLE = (3, 4)
 CASES = {
     "clean": {
@@ -211,6 +212,17 @@ CASES = {
         "frames": [(35, 6)],
         "fates": {(0, 2): "short"},
     },
+    "packet_error_merge": {
+        "about": "a CRC-bad chirp whose next chirp loses its long packet header, timed to the merge",
+        "frames": [(37, 7)],
+        "fates": {(0, 2): "crc", (0, 3): "packet_error"},
+        "merge_check": (0, 2),
+    },
+    "short_error": {
+        "about": "a short packet with an uncorrectable header between a Line Start and its long packet",
+        "frames": [(39, 6)],
+        "fates": {(0, 2): "short_error"},
+    },
     "deadline": {
         "about": "a silent link after chirp 3, settled by deadlines alone",
         "frames": [(17, 6)],
@@ -286,6 +298,13 @@ def schedule(name):
         if fate == "packet_absent":
             continue
 
+        # Put a short packet with an uncorrectable header before the long packet
+        if fate == "short_error":
+            word = int.from_bytes(header_bytes(TYPE_OTHER, c, UNCORRECTABLE), "little")
+            lines.append(f"W {word:016x}")
+            lines.append("I 1")
+            cycle += 2
+
         # Send the long packet
         packets.append((f, c))
         payload = payload_bytes(chirp_samples(len(name), f, c))
@@ -356,7 +375,7 @@ def expected(name):
                 counters["corrected"] += 3
             if fate == "short":
                 counters["corrected"] += 1
-            if fate in ("line_error", "packet_error"):
+            if fate in ("line_error", "packet_error", "short_error"):
                 counters["uncorrectable"] += 1
             if fate == "line_error":
                 counters["dropped"] += 1

@@ -15,8 +15,7 @@ module csi_rx_tb;
 
   // Expectation modes
   localparam int EXACT = 0;
-  localparam int OPTIONAL = 1;
-  localparam int PREFIX = 2;
+  localparam int PREFIX = 1;
 
   // Cycles from the last word on the port to its LONG_END at the monitor
   localparam int END_LATENCY = 5;
@@ -45,8 +44,11 @@ module csi_rx_tb;
   int          next_id = 1;
   int          entries_seen = 0;
   int          corrected_seen = 0;
+  int          corrected_sent = 0;
   int          latency_worst = 0;
   int          end_slack = 0;
+  int          queue_fill = 0;
+  int          queue_worst = 0;
 
   csi_rx dut (
     .clk(clk),
@@ -141,9 +143,7 @@ module csi_rx_tb;
         void'(expected.pop_front());
         return;
       end
-      if (expected[0].mode == OPTIONAL) begin
-        void'(expected.pop_front());
-      end else if (expected[0].mode == PREFIX) begin
+      if (expected[0].mode == PREFIX) begin
         group = expected[0].group;
         while ((expected.size() != 0) && (expected[0].mode == PREFIX) && (expected[0].group == group)) begin
           void'(expected.pop_front());
@@ -155,12 +155,20 @@ module csi_rx_tb;
     end
   endfunction
 
+  // Note the fullest output queue
+  always @(posedge clk) begin
+    queue_fill = $countones(dut.queue_valid);
+    if (queue_fill > queue_worst) begin
+      queue_worst = queue_fill;
+    end
+  end
+
   // Monitor the entries
   always @(posedge clk) begin
     if (entry_valid) begin
       check_entry(entry_kind, entry_data);
       entries_seen++;
-      if (entry_kind == HEADER_CORRECTED) begin
+      if ((entry_kind == HEADER_CORRECTED) || ((entry_kind <= LONG_START) && entry_data[16])) begin
         corrected_seen++;
       end
     end
@@ -199,35 +207,46 @@ module csi_rx_tb;
     end
   endtask
 
-  // Expect the header outcome and tell whether the packet is used
-  function automatic logic expect_header(input logic [31:0] flips, input int corrected_mode);
+  // Expect the header outcome and tell whether the packet is used. A header
+  // error gives bit 0 set for a packet of more than one word. A corrected
+  // header sets bit 16 of the packet's start entry, or gives a corrected-header
+  // entry to a packet without one.
+  function automatic logic expect_header(input logic [31:0] flips, input int run_words, input logic has_start,
+                                         output logic [63:0] mark);
     int count;
     count = bit_count(flips);
+    mark = 64'd0;
     if ((count >= 2) || (flips[31:30] != 2'b00)) begin
-      expect_entry(HEADER_ERROR, 64'd0, EXACT, 0);
+      expect_entry(HEADER_ERROR, {63'd0, run_words > 1}, EXACT, 0);
       return 1'b0;
     end
     if (count == 1) begin
-      expect_entry(HEADER_CORRECTED, 64'd0, corrected_mode, 0);
+      corrected_sent++;
+      if (has_start) begin
+        mark = 64'h1_0000;
+      end else begin
+        expect_entry(HEADER_CORRECTED, 64'd0, EXACT, 0);
+      end
     end
     return 1'b1;
   endfunction
 
   // Send a short packet
   task automatic send_short(input logic [5:0] data_type, input logic [15:0] field, input logic [31:0] flips,
-                            input int run_words, input int gap, input int corrected_mode);
+                            input int run_words, input int gap);
     logic [63:0] words[$];
     logic [7:0]  identifier;
+    logic [63:0] mark;
     identifier = {2'($urandom), data_type};
     words.push_back({$urandom, header_word(identifier, field) ^ flips});
     for (int n = 1; n < run_words; n++) begin
       words.push_back({$urandom, $urandom});
     end
-    if (expect_header(flips, corrected_mode)) begin
+    if (expect_header(flips, run_words, (data_type == 6'h00) || (data_type == 6'h02), mark)) begin
       if (data_type == 6'h00) begin
-        expect_entry(FRAME_START, {48'd0, field}, EXACT, 0);
+        expect_entry(FRAME_START, mark | {48'd0, field}, EXACT, 0);
       end else if (data_type == 6'h02) begin
-        expect_entry(LINE_START, {48'd0, field}, EXACT, 0);
+        expect_entry(LINE_START, mark | {48'd0, field}, EXACT, 0);
       end
     end
     drive(words, gap, 0);
@@ -235,8 +254,7 @@ module csi_rx_tb;
 
   // Send a long packet of random samples; a negative flip index means no flip
   task automatic send_long(input logic [5:0] data_type, input logic [15:0] word_count, input logic [31:0] flips,
-                           input int payload_flip, input int crc_flip, input int run_words, input int gap,
-                           input int corrected_mode);
+                           input int payload_flip, input int crc_flip, input int run_words, input int gap);
     byte unsigned bytes[];
     logic [63:0]  words[$];
     logic [63:0]  word;
@@ -248,6 +266,7 @@ module csi_rx_tb;
     int           group;
     int           end_id;
     logic         chirp;
+    logic [63:0]  mark;
 
     // Fill header, payload, CRC and padding
     total_words = (4 + int'(word_count) + 2 + 7) / 8;
@@ -279,8 +298,8 @@ module csi_rx_tb;
     // Expect LONG_START, the slot words and LONG_END
     end_id = 0;
     chirp = (data_type == 6'h30) && (word_count == 16'd2048);
-    if (expect_header(flips, corrected_mode) && chirp) begin
-      expect_entry(LONG_START, 64'd0, EXACT, 0);
+    if (expect_header(flips, run_words, chirp, mark) && chirp) begin
+      expect_entry(LONG_START, mark, EXACT, 0);
       group = next_group;
       next_group++;
       for (int k = 0; k < 64; k++) begin
@@ -312,6 +331,13 @@ module csi_rx_tb;
     expected.delete();
   endtask
 
+  // Check that every corrected header sent so far was counted
+  task automatic check_corrected();
+    if (corrected_seen != corrected_sent) begin
+      $fatal(1, "FAIL %0d corrected headers counted, %0d sent", corrected_seen, corrected_sent);
+    end
+  endtask
+
   // Pick a header fault: none, one bit or two bits
   function automatic logic [31:0] random_flips(input int single_percent, input int double_percent);
     int draw;
@@ -329,23 +355,17 @@ module csi_rx_tb;
     return 32'd0;
   endfunction
 
-  // Send a random packet; with spacing set, a corrected header never directly follows a chirp packet
-  task automatic send_random(inout logic [31:0] flips, input int single_percent, input int double_percent,
-                             input logic spacing);
-    logic [31:0] this_flips;
+  // Send a random packet with one idle cycle after it
+  task automatic send_random(input int single_percent, input int double_percent);
+    logic [31:0] flips;
     int          kind;
     int          run;
-    int          gap;
-    logic        corrected_next;
-    logic        chirp_used;
 
-    // Draw this packet and the next one's header fault
-    this_flips = flips;
+    // Draw the packet and its header fault
     flips = random_flips(single_percent, double_percent);
     if (double_percent == 0) begin
       flips = flips & 32'h3FFF_FFFF;
     end
-    corrected_next = (bit_count(flips) == 1) && (flips[31:30] == 2'b00);
     kind = $urandom_range(9);
     run = 257;
     if (kind == 9) begin
@@ -353,24 +373,19 @@ module csi_rx_tb;
     end else if (kind == 8) begin
       run = 258 + $urandom_range(3);
     end
-    chirp_used = (kind >= 5) && ((bit_count(this_flips) == 0) || ((bit_count(this_flips) == 1) && (this_flips[31:30] == 2'b00)));
-    gap = (spacing && chirp_used && corrected_next) ? 2 : 1;
 
-    // Send it, with corrected-header entries optional when they may meet a queue that is full
+    // Send it
     if (kind < 4) begin
-      send_short(6'(kind), 16'($urandom), this_flips, 1 + $urandom_range(1), gap, spacing ? EXACT : OPTIONAL);
+      send_short(6'(kind), 16'($urandom), flips, 1 + $urandom_range(1), 1);
     end else if (kind == 4) begin
-      send_long(6'h24, 16'd2048, this_flips, -1, -1, 257, gap, spacing ? EXACT : OPTIONAL);
+      send_long(6'h24, 16'd2048, flips, -1, -1, 257, 1);
     end else begin
-      send_long(6'h30, 16'd2048, this_flips, (kind == 6) ? $urandom_range(16383) : -1, -1, run, gap,
-                spacing ? EXACT : OPTIONAL);
+      send_long(6'h30, 16'd2048, flips, (kind == 6) ? $urandom_range(16383) : -1, -1, run, 1);
     end
   endtask
 
   initial begin
     byte unsigned check_bytes[];
-    logic [31:0]  next_flips;
-    int           corrected_before;
 
     // Check the test's CRC against the standard check value
     check_bytes = new[9];
@@ -395,7 +410,7 @@ module csi_rx_tb;
     // Short packets of every short data type
     for (int t = 0; t < 16; t++) begin
       for (int n = 0; n < 4; n++) begin
-        send_short(6'(t), 16'($urandom), 32'd0, 1 + $urandom_range(2), 1 + $urandom_range(3), EXACT);
+        send_short(6'(t), 16'($urandom), 32'd0, 1 + $urandom_range(2), 1 + $urandom_range(3));
       end
     end
     settle();
@@ -403,33 +418,33 @@ module csi_rx_tb;
 
     // Good chirp packets
     for (int n = 0; n < 8; n++) begin
-      send_long(6'h30, 16'd2048, 32'd0, -1, -1, 257, 1 + $urandom_range(4), EXACT);
+      send_long(6'h30, 16'd2048, 32'd0, -1, -1, 257, 1 + $urandom_range(4));
     end
     settle();
     $display("csi_rx: 8 good chirp packets pass");
 
     // CRC-bad chirp packets
-    send_long(6'h30, 16'd2048, 32'd0, 0, -1, 257, 2, EXACT);
-    send_long(6'h30, 16'd2048, 32'd0, 16383, -1, 257, 2, EXACT);
+    send_long(6'h30, 16'd2048, 32'd0, 0, -1, 257, 2);
+    send_long(6'h30, 16'd2048, 32'd0, 16383, -1, 257, 2);
     for (int n = 0; n < 6; n++) begin
-      send_long(6'h30, 16'd2048, 32'd0, $urandom_range(16383), -1, 257, 2, EXACT);
+      send_long(6'h30, 16'd2048, 32'd0, $urandom_range(16383), -1, 257, 2);
     end
     for (int b = 0; b < 16; b++) begin
-      send_long(6'h30, 16'd2048, 32'd0, -1, b, 257, 2, EXACT);
+      send_long(6'h30, 16'd2048, 32'd0, -1, b, 257, 2);
     end
     settle();
     $display("csi_rx: 8 payload-error and 16 CRC-error chirp packets pass");
 
     // Chirp packets cut short at every length
     for (int length = 1; length < 257; length++) begin
-      send_long(6'h30, 16'd2048, 32'd0, -1, -1, length, 1 + $urandom_range(2), EXACT);
+      send_long(6'h30, 16'd2048, 32'd0, -1, -1, length, 1 + $urandom_range(2));
     end
     settle();
     $display("csi_rx: chirp packets cut after 1 to 256 words pass");
 
     // Chirp packets with words beyond the 257th
     for (int extra = 1; extra < 6; extra++) begin
-      send_long(6'h30, 16'd2048, 32'd0, -1, -1, 257 + extra * 3, 1, EXACT);
+      send_long(6'h30, 16'd2048, 32'd0, -1, -1, 257 + extra * 3, 1);
     end
     settle();
     $display("csi_rx: over-long chirp packets pass");
@@ -437,26 +452,26 @@ module csi_rx_tb;
     // Long packets of other types or word counts
     for (int t = 16; t < 56; t++) begin
       if (t != 48) begin
-        send_long(6'(t), 16'd2048, 32'd0, -1, -1, 257, 1, EXACT);
+        send_long(6'(t), 16'd2048, 32'd0, -1, -1, 257, 1);
       end
     end
-    send_long(6'h30, 16'd0, 32'd0, -1, -1, 1, 1, EXACT);
-    send_long(6'h30, 16'd8, 32'd0, -1, -1, 2, 1, EXACT);
-    send_long(6'h30, 16'd2040, 32'd0, -1, -1, 256, 1, EXACT);
-    send_long(6'h30, 16'd2046, 32'd0, -1, -1, 257, 1, EXACT);
-    send_long(6'h30, 16'd2049, 32'd0, -1, -1, 257, 1, EXACT);
-    send_long(6'h30, 16'd4096, 32'd0, -1, -1, 513, 1, EXACT);
-    send_long(6'h31, 16'd2048, 32'd1 << 3, -1, -1, 257, 2, EXACT);
-    send_long(6'h30, 16'd2050, 32'd1 << 20, -1, -1, 257, 2, EXACT);
+    send_long(6'h30, 16'd0, 32'd0, -1, -1, 1, 1);
+    send_long(6'h30, 16'd8, 32'd0, -1, -1, 2, 1);
+    send_long(6'h30, 16'd2040, 32'd0, -1, -1, 256, 1);
+    send_long(6'h30, 16'd2046, 32'd0, -1, -1, 257, 1);
+    send_long(6'h30, 16'd2049, 32'd0, -1, -1, 257, 1);
+    send_long(6'h30, 16'd4096, 32'd0, -1, -1, 513, 1);
+    send_long(6'h31, 16'd2048, 32'd1 << 3, -1, -1, 257, 2);
+    send_long(6'h30, 16'd2050, 32'd1 << 20, -1, -1, 257, 2);
     settle();
     $display("csi_rx: other long packets are dropped");
 
     // Single-bit header errors in each bit
     for (int b = 0; b < 32; b++) begin
-      send_short(6'h00, 16'($urandom), 32'd1 << b, 1, 1, EXACT);
-      send_short(6'h02, 16'($urandom), 32'd1 << b, 1, 1, EXACT);
-      send_short(6'h01, 16'($urandom), 32'd1 << b, 1, 1, EXACT);
-      send_long(6'h30, 16'd2048, 32'd1 << b, -1, -1, 257, 2, EXACT);
+      send_short(6'h00, 16'($urandom), 32'd1 << b, 1, 1);
+      send_short(6'h02, 16'($urandom), 32'd1 << b, 1, 1);
+      send_short(6'h01, 16'($urandom), 32'd1 << b, 1, 1);
+      send_long(6'h30, 16'd2048, 32'd1 << b, -1, -1, 257, 2);
     end
     settle();
     $display("csi_rx: single-bit header errors in all 32 bits pass");
@@ -464,54 +479,60 @@ module csi_rx_tb;
     // Double-bit header errors in every pair of bits
     for (int first = 0; first < 32; first++) begin
       for (int second = first + 1; second < 32; second++) begin
-        send_short(6'((first + second) % 4), 16'($urandom), (32'd1 << first) | (32'd1 << second), 1, 1, EXACT);
+        send_short(6'((first + second) % 4), 16'($urandom), (32'd1 << first) | (32'd1 << second), 1, 1);
       end
-      send_long(6'h30, 16'd2048, (32'd1 << first) | (32'd1 << ((first + 7) % 32)), -1, -1, 257, 1, EXACT);
+      send_long(6'h30, 16'd2048, (32'd1 << first) | (32'd1 << ((first + 7) % 32)), -1, -1, 257, 1);
     end
     settle();
     $display("csi_rx: double-bit header errors in all 496 bit pairs pass");
 
     // Random packets back to back with one idle cycle
     end_slack = 4;
-    next_flips = random_flips(20, 5);
     for (int n = 0; n < 400; n++) begin
-      send_random(next_flips, 20, 5, 1);
+      send_random(20, 5);
     end
     settle();
     $display("csi_rx: 400 random packets back to back pass");
 
-    // Corrected chirp packets back to back, which outrun the output queue
-    corrected_before = corrected_seen;
+    // Corrected chirp packets back to back
     for (int n = 0; n < 12; n++) begin
-      send_long(6'h30, 16'd2048, 32'd1 << (n % 30), -1, -1, 257, 1, OPTIONAL);
+      send_long(6'h30, 16'd2048, 32'd1 << (n % 30), -1, -1, 257, 1);
     end
     settle();
-    if (corrected_seen - corrected_before < 4) begin
-      $fatal(1, "FAIL only %0d corrected-header entries in a run of 12", corrected_seen - corrected_before);
+    check_corrected();
+    $display("csi_rx: 12 corrected chirp packets back to back pass");
+
+    // Chirp packets each followed by a corrected Line End and a corrected Line
+    // Start one idle cycle apart, the fullest case for the output queue
+    for (int n = 0; n < 8; n++) begin
+      send_long(6'h30, 16'd2048, 32'd1 << (n + 8), -1, -1, 257, 1);
+      send_short(6'h03, 16'(n), 32'd1 << n, 1, 1);
+      send_short(6'h02, 16'(n + 1), 32'd1 << (n + 16), 1, 1);
     end
-    $display("csi_rx: 12 corrected chirp packets back to back pass, %0d corrected-header entries kept",
-             corrected_seen - corrected_before);
+    settle();
+    check_corrected();
+    $display("csi_rx: 8 chirp packets each with a corrected Line End and Line Start pass, output queue fill up to %0d",
+             queue_worst);
 
     // Random packets back to back, every header corrected
-    corrected_before = corrected_seen;
-    next_flips = random_flips(100, 0) & 32'h3FFF_FFFF;
     for (int n = 0; n < 300; n++) begin
-      send_random(next_flips, 100, 0, 0);
+      send_random(100, 0);
     end
     settle();
-    $display("csi_rx: 300 random corrected packets back to back pass, %0d corrected-header entries kept",
-             corrected_seen - corrected_before);
+    check_corrected();
+    $display("csi_rx: 300 random corrected packets back to back pass, %0d corrected headers counted of %0d sent",
+             corrected_seen, corrected_sent);
     end_slack = 0;
 
     // Reset in the middle of a chirp packet, with the link running through the release
     reset_pulse_at = cycle + 100;
-    send_long(6'h30, 16'd2048, 32'd1 << 5, -1, -1, 257, 3, PREFIX);
+    send_long(6'h30, 16'd2048, 32'd1 << 5, -1, -1, 257, 3);
     for (int n = 0; n < expected.size(); n++) begin
       expected[n].mode = PREFIX;
       expected[n].group = next_group;
     end
     next_group++;
-    send_long(6'h30, 16'd2048, 32'd0, -1, -1, 257, 2, EXACT);
+    send_long(6'h30, 16'd2048, 32'd0, -1, -1, 257, 2);
     settle();
     $display("csi_rx: reset in mid-packet drops the rest of the packet");
 
@@ -548,11 +569,12 @@ module csi_rx_tb;
     end
     #0.1;
     rx_valid = 1'b0;
-    send_short(6'h00, 16'h0043, 32'd0, 1, 2, EXACT);
+    send_short(6'h00, 16'h0043, 32'd0, 1, 2);
     settle();
     $display("csi_rx: the first word after a reset is taken only when it starts a packet");
 
-    $display("csi_rx: %0d entries checked, worst LONG_END latency %0d cycles", entries_seen, latency_worst);
+    $display("csi_rx: %0d entries checked, worst LONG_END latency %0d cycles, output queue fill up to %0d",
+             entries_seen, latency_worst, queue_worst);
     $display("csi_rx test PASS");
     $finish;
   end

@@ -13,7 +13,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 TESTS = ROOT / "tests" / "receive"
 BUILD = ROOT / "build" / "receive"
-THREADS = "4"
+THREADS = "3"
 
 # Runs of the FIFO test: clock periods and rates
 FIFO_RUNS = [
