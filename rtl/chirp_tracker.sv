@@ -225,6 +225,7 @@ module chirp_tracker #(
   logic [3:0]  long_drop_slot;
   logic [3:0]  long_end_slot;
   logic [3:0]  long_error_slot;
+  logic [3:0]  reset_slot;
   logic [3:0]  missing_now;
   logic        drop_now;
 
@@ -834,8 +835,12 @@ module chirp_tracker #(
   // uncorrectable. A short packet's header error leaves the Line Start waiting.
   assign long_error_slot = (is_long_error && listening && expect_long) ? (4'd1 << expect_slot) : 4'd0;
 
+  // Settle the chirp of a waiting Line Start or a packet in progress when an
+  // rx reset ends them, since no later packet is taken for that chirp
+  assign reset_slot = rx_reset_n ? 4'd0 : announced;
+
   // Settle chirps and note those missing
-  assign missing_now = slot_active & ~settled & (line_settle_slot | long_drop_slot | long_error_slot | expired | at_once);
+  assign missing_now = slot_active & ~settled & (line_settle_slot | long_drop_slot | long_error_slot | reset_slot | expired | at_once);
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin

@@ -85,6 +85,13 @@ covers it.
        orphan, and two good chirps were rebuilt
      - Lane cases ``packet_error_merge`` and ``short_error``, which fail on the
        earlier RTL
+   * - An rx reset settles as missing the chirp of a Line Start that waits
+       for its long packet or whose packet is in progress
+       (``rtl/chirp_tracker.sv``)
+     - After an rx reset between the Line Start of n and its long packet, n
+       settled only at the Line Start of n + 1, and the merge of a rebuilt
+       n - 1 ended 803 cycles after n's long packet against 600
+     - Lane case ``reset_wait``, which fails on the earlier RTL
 
 With these changes the lane tests pass (``python3 tests/lane/run.py``, 32 of 32
 at ``LANES`` = 1 and 2), the predictor tests pass (``python3

@@ -19,6 +19,10 @@ FRAME_START_LEAD = 4
 TIGHT_CHIRP = 260
 TYPE_OTHER = 0x12
 
+# Link cycles from a Line Start's idle cycle to an rx reset, enough for the
+# Line Start to reach the tracker before the reset empties rx_fifo
+RESET_LEAD = 12
+
 # Register values used by every case
 CHIRP_INTERVAL = 2250
 TIMEOUT = 2500
@@ -125,7 +129,8 @@ def conceal(prev, prev2, following, prev_ok, phase_ok, next_ok):
 # packet), other (as corrected, then a short packet of another type with a corrected header),
 # short (long packet ended early after 121 words, then a short packet of another type with a
 # corrected header), short_error (a short packet of another type with an uncorrectable header
-# between the Line Start and the long packet).
+# between the Line Start and the long packet), reset_wait (rx reset between the Line Start and
+# the long packet, the Line Start already read by the tracker).
 UNCORRECTABLE = (3, 4)
 CASES = {
     "clean": {
@@ -223,6 +228,12 @@ CASES = {
         "frames": [(39, 6)],
         "fates": {(0, 2): "short_error"},
     },
+    "reset_wait": {
+        "about": "a CRC-bad chirp whose next chirp has an rx reset between its Line Start and long packet",
+        "frames": [(41, 7)],
+        "fates": {(0, 2): "crc", (0, 3): "reset_wait"},
+        "merge_check": (0, 2),
+    },
     "deadline": {
         "about": "a silent link after chirp 3, settled by deadlines alone",
         "frames": [(17, 6)],
@@ -298,12 +309,17 @@ def schedule(name):
         if fate == "packet_absent":
             continue
 
-        # Put a short packet with an uncorrectable header before the long packet
+        # Put a short packet with an uncorrectable header, or an rx reset, before the long packet
         if fate == "short_error":
             word = int.from_bytes(header_bytes(TYPE_OTHER, c, UNCORRECTABLE), "little")
             lines.append(f"W {word:016x}")
             lines.append("I 1")
             cycle += 2
+        if fate == "reset_wait":
+            lines.append(f"I {RESET_LEAD}")
+            lines.append("R 4")
+            lines.append("I 3")
+            cycle += RESET_LEAD + 8
 
         # Send the long packet
         packets.append((f, c))
@@ -357,7 +373,7 @@ def expected(name):
     # Chirps without a good stored packet are rebuilt
     def flagged(f, c):
         fate = case["fates"].get((f, c), "good")
-        lost = ("crc", "short", "missing", "cut", "silent", "line_error", "packet_error", "packet_absent")
+        lost = ("crc", "short", "missing", "cut", "silent", "line_error", "packet_error", "packet_absent", "reset_wait")
         return fate in lost or (f, c) in case.get("dropped", set())
 
     chirps_out = []
@@ -377,7 +393,7 @@ def expected(name):
                 counters["corrected"] += 1
             if fate in ("line_error", "packet_error", "short_error"):
                 counters["uncorrectable"] += 1
-            if fate == "line_error":
+            if fate in ("line_error", "reset_wait"):
                 counters["dropped"] += 1
             if not flagged(f, c):
                 delivered.append(received[(f, c)])
