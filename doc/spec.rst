@@ -283,13 +283,72 @@ cycles after the end of the packet.
 csi_rx marks a corrected header in bit 16 of its packet's FRAME_START,
 LINE_START or LONG_START entry, so such a header costs no entry of its own.
 Only a packet of another data type or word count, which gives no other entry,
-gets a HEADER_CORRECTED entry. That entry can meet the previous packet's
-LONG_END in one cycle, but the cycle after its own packet's last word is free.
-csi_rx's two-entry output queue therefore never overflows, and every corrected
-header is counted, also on chirps sent back to back. A packet cut short gives the slot words completed so far and then a
-LONG_END with bit 0 clear. The tracker reads at most one entry a cycle, which is
-more than seven times the link's rate, and always drains the FIFO, so the FIFO
-never overflows.
+gets a HEADER_CORRECTED entry. After an uncorrectable header, csi_rx discards
+words until ``rx_valid`` falls and takes the next rise as the next packet. Its
+HEADER_ERROR entry tells whether the packet went on past its header word,
+which the tracker takes as the sign of a long packet.
+
+csi_rx's output queue has two entries and passes one entry a cycle to rx_fifo.
+A packet's slot words and LONG_END come one a cycle. A header gives its
+HEADER_CORRECTED entry two rx_clk cycles after its word, and any other entry
+three cycles after it. The idle cycle between packets therefore lets only one
+header entry meet a body entry, the HEADER_CORRECTED of a short packet right
+after a chirp packet. The fullest case is a chirp packet followed, one idle
+cycle apart each, by a packet of another type with a corrected header, here a
+Line End, by the next Line Start and by its long packet. The table counts
+rx_clk cycles from the chirp packet's last word E on the link.
+
+.. list-table:: Fullest output queue
+   :header-rows: 1
+
+   * - Cycle
+     - Link
+     - Entries pushed
+     - Entries held after the push
+   * - E
+     - Last word of the chirp packet
+     - Slot word 252
+     - 1
+   * - E + 1
+     - Idle
+     - Slot word 253
+     - 1
+   * - E + 2
+     - Line End header, corrected
+     - Slot word 254
+     - 1
+   * - E + 3
+     - Idle
+     - Slot word 255
+     - 1
+   * - E + 4
+     - Line Start header
+     - LONG_END and the Line End's HEADER_CORRECTED
+     - 2
+   * - E + 5
+     - Idle
+     - None
+     - 1
+   * - E + 6
+     - Long packet header
+     - None
+     - 0
+   * - E + 7
+     - Payload
+     - LINE_START
+     - 1
+   * - E + 9
+     - Payload
+     - LONG_START
+     - 1
+
+The receiver test measures the queue full to two entries in this case and in
+its random runs with one idle cycle between packets, and an assertion in
+csi_rx fires if a push finds the queue full. Every corrected header is
+therefore counted, also on chirps sent back to back. A packet cut short gives
+the slot words completed so far and then a LONG_END with bit 0 clear. The
+tracker reads at most one entry a cycle, which is more than seven times the
+link's rate, and always drains the FIFO, so the FIFO never overflows.
 
 .. list-table:: FIFO entry kinds
    :header-rows: 1
@@ -315,7 +374,8 @@ never overflows.
      - Bit 0 set when the CRC is good
    * - 6
      - HEADER_ERROR
-     - None. An uncorrectable header, whose packet was discarded
+     - Bit 0 set when the packet had more than one word. An uncorrectable
+       header, whose packet was discarded
    * - 7
      - HEADER_CORRECTED
      - None. A packet of another data type or word count had a corrected
@@ -379,19 +439,34 @@ A chirp in the window is settled when one of these happens:
   frame, arrives on its own link;
 * a long packet that follows no good Line Start arrives on its own link and
   takes the chirp's index, as below;
+* its Line Start waits for its long packet, and a packet of more than one word
+  with an uncorrectable header arrives on its own link;
+* an rx reset of its own link comes while its Line Start waits for its long
+  packet or while that packet is in progress;
 * its long packet is dropped under the n + 2 rule below.
 
 A settled chirp that is not good is flagged and will be rebuilt. A chirp is
 missing when it is flagged without a complete long packet.
 
 A long packet is stored only when it follows a good Line Start of a chirp in the
-window directly (HEADER_CORRECTED entries aside) and that chirp is still
-unsettled when its LONG_START is read. Otherwise it is dropped and counted. A
-Line Start of a chirp behind the window, or of a chirp already settled, is
-dropped with its packet. An rx reset of the link, as the tracker sees it through
-its synchronizer, ends any Line Start that is waiting for its long packet and
-any packet in progress, so a later packet can never be taken for the chirp of
-an earlier Line Start. A Line Start of a chirp
+window directly and that chirp is still unsettled when its LONG_START is read.
+Packets between them that give no entry or a HEADER_CORRECTED entry, and
+one-word packets with an uncorrectable header, do not count. Otherwise the long
+packet is dropped and counted. A Line Start of a chirp behind the window, or of
+a chirp already settled, is dropped with its packet.
+
+A packet of more than one word with an uncorrectable header is taken as the long
+packet of a waiting Line Start, whose chirp is then settled as missing. A
+one-word packet with an uncorrectable header leaves the Line Start waiting,
+because it can only be a short packet. An rx reset of the link, as the tracker
+sees it through its synchronizer, ends any Line Start that is waiting for its
+long packet and any packet in progress, and settles their chirp as missing, so
+a later packet can never be taken for the chirp of an earlier Line Start. A
+Line Start that the tracker has not yet read when the reset comes is lost with
+rx_fifo's contents, and its chirp waits for the next Line Start or its
+deadline.
+
+A Line Start of a chirp
 beyond the window settles every unsettled chirp of the window as missing, and
 its own packet is dropped. Each chirp later entering the window at or below the
 highest index seen on the link is missing at once.
@@ -404,10 +479,14 @@ highest (index 0 when none was seen in that frame). It settles the earlier
 chirps as a Line Start does, settles that chirp itself as missing, and raises
 the highest index to it. The packet is dropped and counted. The chirp so
 settled either owns the packet or was never sent, so the rule never settles a
-chirp whose packet is still to come, provided that the link sends nothing
-between a Line Start and its long packet. An uncorrectable header of another
-packet there would make the rule take the next chirp as lost, and that chirp
-would be rebuilt. After an rx reset the rule waits for the
+chirp whose packet is still to come, provided that the link sends no long
+packet of another type between a Line Start and its long packet. Such a packet
+with an uncorrectable header would settle the waiting chirp, and the rule would
+then take the next chirp as lost too. Short packets there are harmless. Two
+faults in a row can mislead the tracker. When a Line Start's long packet never
+comes and the next Line Start has an uncorrectable header, the first Line Start
+still waits, and the next chirp's long packet is stored as its chirp. After an
+rx reset the rule waits for the
 next Frame Start or Line Start, since a packet right after the reset may belong
 to the Line Start before it.
 
@@ -587,12 +666,30 @@ The interval starts at the end of the long packet of n + 1 on the slowest
 link, and n + 1 is settled no later than the LONG_END of that packet. A packet
 that is stored settles n + 1 at its LONG_END. A packet that is dropped,
 including one that follows no good Line Start, settles it at its LONG_START,
-before the packet ends. When the Line Start of n + 1 is lost, the last word of
-n therefore leaves the partition 1,287 cycles before the packet of n + 1 ends
-at ``LANES`` = 1 (lane case ``line_lost``). A chirp n + 1 that sends no long
-packet is settled by the Line Start of n + 2, about 400 cycles after its
-packet would have ended at the default chirp interval, or by its deadline, and
-the bound does not cover it.
+before the packet ends. A packet whose header is uncorrectable settles it at
+its HEADER_ERROR entry, and an rx reset settles it at once. The last word of n
+therefore leaves the partition well before the packet of n + 1 ends, at
+``LANES`` = 1 as the table shows.
+
+.. list-table:: Merge of a rebuilt n when n + 1's packet is not stored
+   :header-rows: 1
+
+   * - Fault of n + 1
+     - Lane case
+     - Cycles from the last word of n to the end of n + 1's packet
+   * - Line Start header uncorrectable
+     - ``line_lost``
+     - 1,287
+   * - Long packet header uncorrectable
+     - ``packet_error_merge``
+     - 1,292
+   * - rx reset between the Line Start and the long packet
+     - ``reset_wait``
+     - 1,390
+
+A chirp n + 1 that sends no long packet is settled by the Line Start of n + 2,
+about 400 cycles after its packet would have ended at the default chirp
+interval, or by its deadline, and the bound does not cover it.
 
 The testbench cannot see a slot read or a bank write, so it reports
 ``rebuild_latency_cycles`` from the ports as an upper bound. For a rebuilt chirp

@@ -92,6 +92,16 @@ covers it.
        settled only at the Line Start of n + 1, and the merge of a rebuilt
        n - 1 ended 803 cycles after n's long packet against 600
      - Lane case ``reset_wait``, which fails on the earlier RTL
+   * - No change. The receiver's output queue stays two entries deep, and
+       the specification's "Receiver and FIFO entries" section gives its
+       fullest case
+     - A review expected three entries in the queue after a chirp packet
+       followed by a corrected Line End, a Line Start and a long packet. With
+       the idle cycle between packets, only the Line End's HEADER_CORRECTED
+       meets a body entry, the LONG_END, and the queue holds two
+     - Receiver test step with eight such runs (``python3
+       tests/receive/run.py``), queue full to two and the overflow assertion
+       silent. Lane case ``corrected_other`` runs the same order
 
 With these changes the lane tests pass (``python3 tests/lane/run.py``, 32 of 32
 at ``LANES`` = 1 and 2), the predictor tests pass (``python3
