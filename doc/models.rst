@@ -23,7 +23,7 @@ The command exits non-zero when a model reports an error, misses one of its
 cover points, does not finish within 300 s, or cannot be built. Logs and
 verifiers go to ``build/murphi/``.
 
-.. list-table:: Results with three threads (``THREADS=3 make model``)
+.. list-table:: Results with three threads (``make model THREADS=3``)
    :header-rows: 1
 
    * - Model
@@ -31,13 +31,16 @@ verifiers go to ``build/murphi/``.
      - Rules fired
      - Time
    * - slot_window
-     - 5,780,408
-     - 34,548,744
-     - 31 s
+     - 4,890,588
+     - 28,791,849
+     - 69 s
    * - bank_ring
      - 179,408
      - 1,103,880
-     - 8 s
+     - 11 s
+
+The top-level make sets ``THREADS`` for the flows, so give the thread count on
+its command line as above. Set in the environment, it is overridden.
 
 Slot window model
 -----------------
@@ -59,7 +62,8 @@ which it cannot take in its present state stops the check with an error.
      - Frame Start, sent or with an uncorrectable header. Line Start of any index
        at or above the next, so whole chirps may be absent. Line Start with an
        uncorrectable header, followed by its long packet. Long packet good,
-       CRC-bad or ended early at any word. Long packet header uncorrectable.
+       CRC-bad or ended early at any word. Long packet header uncorrectable,
+       in place of its chirp's long packet.
        rx reset before or inside a long packet, resuming at the same chirp's
        long packet, at the next packet, or at the next chirp's long packet
        when its Line Start fell in the reset
@@ -110,8 +114,9 @@ writer can interleave with both.
        read address passing a waiting writer, the last chirp rebuilt while the
        next frame is pending, the first chirp of a frame rebuilt, Line Starts
        behind and beyond the window, a long packet without a Line Start that
-       settles its chirp, one right after an rx reset, and the other special
-       cases. A cover point never reached fails the run
+       settles its chirp, one right after an rx reset, a long packet's header
+       error and an rx reset that settle a waiting Line Start's chirp, and the
+       other special cases. A cover point never reached fails the run
 
 The model leaves out the timing of the design. It does not model rx_fifo
 depth, the link writer's four-word buffer or the word rates, so it cannot show
@@ -119,7 +124,11 @@ that the buffer never overflows. The writer simply waits until its address is
 below the read address. It leaves out ``enable``, a change of
 ``chirps_per_frame``, HEADER_CORRECTED entries, counters, the predictor's
 arithmetic and LANES. It has one lane, so other lanes appear only through the
-relay's timing.
+relay's timing. A short packet's header error changes no tracker state, so the
+model sends none between a Line Start and its long packet. The link never
+leaves out the long packet of a good Line Start, so the model cannot show the
+two-fault case of "Settling a chirp", in which the next chirp's packet is
+stored for a Line Start that still waits.
 
 Bank ring model
 ---------------
@@ -250,6 +259,12 @@ and the RTL should match them or the models should change.
        while the last chirp of a frame is rebuilt at once
    * - A deadline between a Line Start and its long packet
      - The chirp is settled and its long packet is dropped when it starts
+   * - A header error between a Line Start and its long packet
+     - A long packet's header error settles the chirp as missing and ends the
+       Line Start's claim. A short packet's changes nothing
+   * - An rx reset between a Line Start and its long packet, or inside it
+     - The chirp is settled as missing, and the packet that follows the reset
+       is dropped
    * - A packet header inside a long packet
      - Cannot happen once the tracker takes rx resets. The model reports it as
        an error

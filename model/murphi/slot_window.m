@@ -239,8 +239,25 @@ end;
 
 -- Tracker entry handlers
 
-procedure receive_header_error();
+-- Settle the chirp of a waiting Line Start or of a stored packet as missing
+procedure settle_claim();
 begin
+  switch receive
+  case AFTER_LINE_START, STORING:
+    if status[receive_chirp] = UNSETTLED then
+      status[receive_chirp] := FLAGGED;
+    end;
+  else
+  end;
+end;
+
+-- Take a long packet's uncorrectable header as the packet of a waiting Line
+-- Start. A short packet's header error changes nothing, so it has no handler.
+procedure receive_long_error();
+begin
+  cover "long packet header error settles its chirp"
+    receive = AFTER_LINE_START & status[receive_chirp] = UNSETTLED;
+  settle_claim();
   next_header();
   own_follow := false;
 end;
@@ -249,6 +266,9 @@ end;
 procedure receive_link_reset();
 begin
   cover "link reset in a stored packet" receive = STORING;
+  cover "link reset settles a waiting line start"
+    receive = AFTER_LINE_START & status[receive_chirp] = UNSETTLED;
+  settle_claim();
   end_packet();
   own_known := false;
   own_follow := false;
@@ -500,9 +520,7 @@ ruleset lost: boolean do
     link_next := 0;
 
     -- Send it, or lose its header
-    if lost then
-      receive_header_error();
-    else
+    if !lost then
       receive_frame_start(link_frame);
     end;
     assert measure() > start "rule without progress";
@@ -544,7 +562,6 @@ begin
   link_chirp := (link_frame - 1) * FRAME_CHIRPS + link_next;
   link_next := link_next + 1;
   link_phase := ANNOUNCED;
-  receive_header_error();
   assert measure() > start "rule without progress";
 end;
 
@@ -568,7 +585,7 @@ begin
   start := measure();
   link_phase := BETWEEN;
   undefine link_chirp;
-  receive_header_error();
+  receive_long_error();
   assert measure() > start "rule without progress";
 end;
 
