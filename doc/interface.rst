@@ -339,6 +339,19 @@ Where requests meet
      - Ignored while the receiver is in reset. The first word after the release
        is taken only if it starts a packet, that is, if ``rx_valid`` was low in
        the cycle before.
+   * - An rx reset after a Line Start has reached the tracker and before its
+       long packet ends
+     - The chirp is counted in ``cnt_missing`` at once and rebuilt. A long
+       packet that follows the reset is dropped and counted in
+       ``cnt_dropped``. A Line Start still inside the receiver or rx_fifo is
+       lost with the reset, and its chirp waits for the next Line Start or its
+       deadline.
+   * - A packet with an uncorrectable header between a Line Start and its long
+       packet
+     - A one-word packet is counted in ``cnt_header_uncorrectable`` and
+       changes nothing else, so the long packet after it is stored. A longer
+       packet is taken as the chirp's own long packet. The chirp is counted in
+       ``cnt_missing`` at once and rebuilt.
    * - rx_valid in the first cycles after a core reset
      - The receiver runs, but rx_fifo stays in reset until the core reset has
        been synchronized out on both sides, and the tracker then discards

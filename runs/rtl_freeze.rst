@@ -103,9 +103,11 @@ covers it.
        tests/receive/run.py``), queue full to two and the overflow assertion
        silent. Lane case ``corrected_other`` runs the same order
 
-With these changes the lane tests pass (``python3 tests/lane/run.py``, 32 of 32
-at ``LANES`` = 1 and 2), the predictor tests pass (``python3
-tests/predictor/run.py``, 33 of 33), ``make model`` passes, and the bench
-passes its ten runs (``signoff run signoff/chirp_merger.toml --only
-design,bench``, 134 s with 38 s of simulation) with a merge latency of at most
-571 cycles and a rebuild latency of at most 21.
+With these changes the lane tests pass (``python3 tests/lane/run.py``, 38 of 38
+at ``LANES`` = 1 and 2), the receiver tests pass (``python3
+tests/receive/run.py --synth``, csi_rx with 5,104 ps of slack on rx_clk), the
+predictor tests pass (``python3 tests/predictor/run.py``, 33 of 33), ``make
+model THREADS=3`` passes, and the bench passes its ten runs (``signoff run
+signoff/chirp_merger.toml --only design,bench``, 152 s with 40 s of
+simulation) with a merge latency of at most 571 cycles and a rebuild latency of
+at most 21.
