@@ -618,14 +618,25 @@ module chirp_tracker #(
   // that chirp, since links deliver in order. After an rx reset the packet may
   // belong to the Line Start before it, so the rule waits for a new header.
   assign orphan_long = is_long_start & ~follow_line & link_known;
-  assign line_index = is_long_start ? orphan_index : entry_data[15:0];
 
-  // Compare the index with the window and the highest Line Start
+  // Select the index by kind bit 0 alone, which tells LONG_START from
+  // LINE_START, the only kinds that use it
+  assign line_index = entry_kind[0] ? orphan_index : entry_data[15:0];
+
+  // Compare both indexes with the window and the highest Line Start, and
+  // select after the adders, which keeps the entry's kind off the carry chains
   always_ff @(posedge clk) begin
-    line_open_offset <= line_index - head_index;
-    line_pending_offset <= line_index + remaining;
-    line_index_valid <= line_index < open_chirps;
-    line_above_high <= line_index > high_index;
+    if (entry_kind[0]) begin
+      line_open_offset <= orphan_index - head_index;
+      line_pending_offset <= orphan_index + remaining;
+      line_index_valid <= orphan_index < open_chirps;
+      line_above_high <= orphan_index > high_index;
+    end else begin
+      line_open_offset <= entry_data[15:0] - head_index;
+      line_pending_offset <= entry_data[15:0] + remaining;
+      line_index_valid <= entry_data[15:0] < open_chirps;
+      line_above_high <= entry_data[15:0] > high_index;
+    end
   end
 
   // Classify the Line Start against the window

@@ -102,12 +102,21 @@ covers it.
      - Receiver test step with eight such runs (``python3
        tests/receive/run.py``), queue full to two and the overflow assertion
        silent. Lane case ``corrected_other`` runs the same order
+   * - The Line Start stage compares both the entry's index and the index
+       after the highest Line Start with the window, and selects after the
+       adders (``rtl/chirp_tracker.sv``)
+     - A quick synthesis of chirp_tracker for ASAP7 at clk_core, without
+       placement, gave -89 ps on the path from the entry's kind through the
+       index select and a 16-bit adder, which the rule for a long packet
+       without a Line Start had added
+     - The same quick synthesis gives +5.6 ps on the tracker's worst path,
+       the running count of the open frame's end. Lane tests pass
 
 With these changes the lane tests pass (``python3 tests/lane/run.py``, 38 of 38
 at ``LANES`` = 1 and 2), the receiver tests pass (``python3
 tests/receive/run.py --synth``, csi_rx with 5,104 ps of slack on rx_clk), the
 predictor tests pass (``python3 tests/predictor/run.py``, 33 of 33), ``make
 model THREADS=3`` passes, and the bench passes its ten runs (``signoff run
-signoff/chirp_merger.toml --only design,bench``, 152 s with 40 s of
+signoff/chirp_merger.toml --only design,bench``, 134 s with 31 s of
 simulation) with a merge latency of at most 571 cycles and a rebuild latency of
 at most 21.
