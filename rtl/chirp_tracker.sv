@@ -75,6 +75,7 @@ module chirp_tracker #(
   logic        is_payload;
   logic        is_long_end;
   logic        is_header_error;
+  logic        is_long_error;
   logic        is_header_corrected;
 
   // Link state
@@ -223,6 +224,8 @@ module chirp_tracker #(
   logic [3:0]  line_announce_slot;
   logic [3:0]  long_drop_slot;
   logic [3:0]  long_end_slot;
+  logic [3:0]  long_error_slot;
+  logic [3:0]  reset_slot;
   logic [3:0]  missing_now;
   logic        drop_now;
 
@@ -309,6 +312,9 @@ module chirp_tracker #(
   assign is_long_end = entry_valid & (entry_kind == KIND_LONG_END);
   assign is_header_error = entry_valid & (entry_kind == KIND_HEADER_ERROR);
   assign is_header_corrected = entry_valid & (entry_kind == KIND_HEADER_CORRECTED);
+
+  // Tell a long packet's header error from a short packet's
+  assign is_long_error = is_header_error & entry_data[0];
 
   // Window positions
 
@@ -612,14 +618,25 @@ module chirp_tracker #(
   // that chirp, since links deliver in order. After an rx reset the packet may
   // belong to the Line Start before it, so the rule waits for a new header.
   assign orphan_long = is_long_start & ~follow_line & link_known;
-  assign line_index = is_long_start ? orphan_index : entry_data[15:0];
 
-  // Compare the index with the window and the highest Line Start
+  // Select the index by kind bit 0 alone, which tells LONG_START from
+  // LINE_START, the only kinds that use it
+  assign line_index = entry_kind[0] ? orphan_index : entry_data[15:0];
+
+  // Compare both indexes with the window and the highest Line Start, and
+  // select after the adders, which keeps the entry's kind off the carry chains
   always_ff @(posedge clk) begin
-    line_open_offset <= line_index - head_index;
-    line_pending_offset <= line_index + remaining;
-    line_index_valid <= line_index < open_chirps;
-    line_above_high <= line_index > high_index;
+    if (entry_kind[0]) begin
+      line_open_offset <= orphan_index - head_index;
+      line_pending_offset <= orphan_index + remaining;
+      line_index_valid <= orphan_index < open_chirps;
+      line_above_high <= orphan_index > high_index;
+    end else begin
+      line_open_offset <= entry_data[15:0] - head_index;
+      line_pending_offset <= entry_data[15:0] + remaining;
+      line_index_valid <= entry_data[15:0] < open_chirps;
+      line_above_high <= entry_data[15:0] > high_index;
+    end
   end
 
   // Classify the Line Start against the window
@@ -781,12 +798,12 @@ module chirp_tracker #(
       if (line_act) begin
         expect_long <= listening & ~orphan_act & (line_target_slots != 4'd0) & ((line_target_slots & settled) == 4'd0);
         expect_slot <= {line_target_slots[3] | line_target_slots[2], line_target_slots[3] | line_target_slots[1]};
-      end else if (is_frame_start || is_header_error || long_start_go) begin
+      end else if (is_frame_start || is_long_error || long_start_go) begin
         expect_long <= 1'b0;
       end
       if (line_act) begin
         follow_line <= 1'b1;
-      end else if (is_frame_start || is_header_error || long_start_go) begin
+      end else if (is_frame_start || is_long_error || long_start_go) begin
         follow_line <= 1'b0;
       end
       if (is_frame_start || (line_act && !orphan_act)) begin
@@ -825,8 +842,16 @@ module chirp_tracker #(
 
   // Slot states
 
+  // Settle the chirp of a waiting Line Start when a long packet's header is
+  // uncorrectable. A short packet's header error leaves the Line Start waiting.
+  assign long_error_slot = (is_long_error && listening && expect_long) ? (4'd1 << expect_slot) : 4'd0;
+
+  // Settle the chirp of a waiting Line Start or a packet in progress when an
+  // rx reset ends them, since no later packet is taken for that chirp
+  assign reset_slot = rx_reset_n ? 4'd0 : announced;
+
   // Settle chirps and note those missing
-  assign missing_now = slot_active & ~settled & (line_settle_slot | long_drop_slot | expired | at_once);
+  assign missing_now = slot_active & ~settled & (line_settle_slot | long_drop_slot | long_error_slot | reset_slot | expired | at_once);
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin

@@ -74,10 +74,49 @@ covers it.
        back, and the counter read 11 for 16 corrected headers
      - Lane cases ``corrected_run``, which fails on the earlier RTL,
        ``corrected_other`` and ``short_other``
+   * - A header error entry tells a long packet from a short one. A long
+       packet's header error settles the chirp of a waiting Line Start as
+       missing, and a short packet's header error leaves the Line Start
+       waiting (``rtl/csi_rx.sv``, ``rtl/chirp_tracker.sv``)
+     - A chirp whose long packet header was uncorrectable settled only at the
+       next Line Start, and the merge of a rebuilt n ended 947 cycles after
+       n + 1's long packet against 600. A short packet with an uncorrectable
+       header between a Line Start and its long packet made that packet an
+       orphan, and two good chirps were rebuilt
+     - Lane cases ``packet_error_merge`` and ``short_error``, which fail on the
+       earlier RTL
+   * - An rx reset settles as missing the chirp of a Line Start that waits
+       for its long packet or whose packet is in progress
+       (``rtl/chirp_tracker.sv``)
+     - After an rx reset between the Line Start of n and its long packet, n
+       settled only at the Line Start of n + 1, and the merge of a rebuilt
+       n - 1 ended 803 cycles after n's long packet against 600
+     - Lane case ``reset_wait``, which fails on the earlier RTL
+   * - No change. The receiver's output queue stays two entries deep, and
+       the specification's "Receiver and FIFO entries" section gives its
+       fullest case
+     - A review expected three entries in the queue after a chirp packet
+       followed by a corrected Line End, a Line Start and a long packet. With
+       the idle cycle between packets, only the Line End's HEADER_CORRECTED
+       meets a body entry, the LONG_END, and the queue holds two
+     - Receiver test step with eight such runs (``python3
+       tests/receive/run.py``), queue full to two and the overflow assertion
+       silent. Lane case ``corrected_other`` runs the same order
+   * - The Line Start stage compares both the entry's index and the index
+       after the highest Line Start with the window, and selects after the
+       adders (``rtl/chirp_tracker.sv``)
+     - A quick synthesis of chirp_tracker for ASAP7 at clk_core, without
+       placement, gave -89 ps on the path from the entry's kind through the
+       index select and a 16-bit adder, which the rule for a long packet
+       without a Line Start had added
+     - The same quick synthesis gives +5.6 ps on the tracker's worst path,
+       the running count of the open frame's end. Lane tests pass
 
-With these changes the lane tests pass (``python3 tests/lane/run.py``, 32 of 32
-at ``LANES`` = 1 and 2), the predictor tests pass (``python3
-tests/predictor/run.py``, 33 of 33), ``make model`` passes, and the bench
-passes its ten runs (``signoff run signoff/chirp_merger.toml --only
-design,bench``, 134 s with 38 s of simulation) with a merge latency of at most
-571 cycles and a rebuild latency of at most 21.
+With these changes the lane tests pass (``python3 tests/lane/run.py``, 38 of 38
+at ``LANES`` = 1 and 2), the receiver tests pass (``python3
+tests/receive/run.py --synth``, csi_rx with 5,104 ps of slack on rx_clk), the
+predictor tests pass (``python3 tests/predictor/run.py``, 33 of 33), ``make
+model THREADS=3`` passes, and the bench passes its ten runs (``signoff run
+signoff/chirp_merger.toml --only design,bench``, 134 s with 31 s of
+simulation) with a merge latency of at most 571 cycles and a rebuild latency of
+at most 21.
