@@ -7,7 +7,7 @@ create_clock -name scan_clk -period 10000 [get_ports {clk_core rx_clk}]
 
 # Arrive at each clock pin as the top's tree delivers the tester clock.
 # The top brings clk_core through its trunk and rx_clk from the pad beside
-# the partition, so clk_core comes 150 to 255 ps later, 280 ps with OCV.
+# the partition, so clk_core comes 100 to 255 ps later, 280 ps with OCV.
 # One value per pin gives paths from rx_clk into clk_core the largest
 # offset, and early and late values would skew every path inside one
 # domain, since OpenSTA keeps their difference. Paths the other way end at

@@ -186,7 +186,7 @@ cases below.
      - With 5% OCV the top's 270 ps to clk_core against 15 ps to rx_clk is
        269 ps apart, over the 260 ps that the shift constraints gave.
      - moderate
-     - The top must deliver clk_core 150 to 255 ps after rx_clk before
+     - The top must deliver clk_core 100 to 255 ps after rx_clk before
        derating, and the constraints give 280 ps. One value per pin is kept,
        because OpenSTA would skew every path inside one domain by the
        difference of a pin's early and late latency. Paths from clk_core into

@@ -933,7 +933,7 @@ one write-data register.
 In shift mode the tester clock drives every clock port. The top brings it to
 each partition's ``rx_clk`` pin from the pad beside the partition and to its
 ``clk_core`` pin through the trunk, so the two pins of a partition see
-different arrivals. The top's tree must deliver ``clk_core`` 150 to 255 ps
+different arrivals. The top's tree must deliver ``clk_core`` 100 to 255 ps
 after ``rx_clk`` at each partition, at every corner and before derating. The
 partition's shift constraints give each pin one arrival, 280 ps apart, which
 covers 255 ps with 5% of OCV on both trees. One value per pin is used because
@@ -957,7 +957,7 @@ both levels in shift mode, at every corner, checks the real offsets.
      - 15 to 40 ps
    * - clk_core
      - 300 ps
-     - 150 to 255 ps after rx_clk
+     - 100 to 255 ps after rx_clk
 
 Each ``rx_clk`` tree stays inside its partition, with at most 350 ps of
 insertion and 80 ps of skew. ``cfg_clk`` has a small tree at the top, padded at
