@@ -64,6 +64,11 @@ module chirp_tracker #(
   // Age of a relayed announcement when it becomes the reference
   localparam logic [7:0] ANNOUNCE_AGE = 8'd3;
 
+  // Cycles that a Line Start waits for its long packet with no entry held.
+  // This is 16 rx_clk cycles, twice the longest gap that the link may leave
+  // between a Line Start and its long packet.
+  localparam logic [6:0] LONG_WAIT = 7'd115;
+
   // FIFO entry
   logic        entry_valid;
   logic [2:0]  entry_kind;
@@ -88,6 +93,9 @@ module chirp_tracker #(
   logic        link_known;
   logic        storing;
   logic [1:0]  store_slot;
+  logic [6:0]  wait_count;
+  logic        wait_over;
+  logic        wait_end;
   logic [8:0]  word_count;
 
   // Frame state
@@ -226,6 +234,7 @@ module chirp_tracker #(
   logic [3:0]  long_end_slot;
   logic [3:0]  long_error_slot;
   logic [3:0]  reset_slot;
+  logic [3:0]  wait_slot;
   logic [3:0]  missing_now;
   logic        drop_now;
 
@@ -774,6 +783,23 @@ module chirp_tracker #(
   // Flush the writer when a stored packet is given up
   assign writer_flush = ~rx_reset_n | store_abort | (long_start_go & storing);
 
+  // Count the cycles that a Line Start waits for its long packet. Only cycles
+  // without an entry held count, so a tracker held up never ends the wait.
+  always_ff @(posedge clk) begin
+    if (!reset_n || !expect_long || line_act) begin
+      wait_count <= 7'd0;
+      wait_over <= 1'b0;
+    end else begin
+      if (!entry_valid && (wait_count != LONG_WAIT)) begin
+        wait_count <= wait_count + 7'd1;
+      end
+      wait_over <= wait_count == LONG_WAIT;
+    end
+  end
+
+  // End the wait between entries, so that a later long packet is an orphan
+  assign wait_end = wait_over & expect_long & ~entry_valid;
+
   // Follow the link's frame and the Line Start that a long packet needs
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -798,12 +824,12 @@ module chirp_tracker #(
       if (line_act) begin
         expect_long <= listening & ~orphan_act & (line_target_slots != 4'd0) & ((line_target_slots & settled) == 4'd0);
         expect_slot <= {line_target_slots[3] | line_target_slots[2], line_target_slots[3] | line_target_slots[1]};
-      end else if (is_frame_start || is_long_error || long_start_go) begin
+      end else if (is_frame_start || is_long_error || long_start_go || wait_end) begin
         expect_long <= 1'b0;
       end
       if (line_act) begin
         follow_line <= 1'b1;
-      end else if (is_frame_start || is_long_error || long_start_go) begin
+      end else if (is_frame_start || is_long_error || long_start_go || wait_end) begin
         follow_line <= 1'b0;
       end
       if (is_frame_start || (line_act && !orphan_act)) begin
@@ -850,8 +876,11 @@ module chirp_tracker #(
   // rx reset ends them, since no later packet is taken for that chirp
   assign reset_slot = rx_reset_n ? 4'd0 : announced;
 
+  // Settle the chirp of a Line Start whose long packet has not come in time
+  assign wait_slot = wait_end ? (4'd1 << expect_slot) : 4'd0;
+
   // Settle chirps and note those missing
-  assign missing_now = slot_active & ~settled & (line_settle_slot | long_drop_slot | long_error_slot | reset_slot | expired | at_once);
+  assign missing_now = slot_active & ~settled & (line_settle_slot | long_drop_slot | long_error_slot | reset_slot | wait_slot | expired | at_once);
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin

@@ -23,7 +23,11 @@ TYPE_OTHER = 0x12
 # Line Start to reach the tracker before the reset empties rx_fifo
 RESET_LEAD = 12
 
-# Register values used by every case
+# Link cycles from a Line Start's header to its long packet's header at most,
+# which the fate gap uses in full
+LONG_GAP = 8
+
+# Register values used by every case, the timeout unless the case gives its own
 CHIRP_INTERVAL = 2250
 TIMEOUT = 2500
 
@@ -130,7 +134,9 @@ def conceal(prev, prev2, following, prev_ok, phase_ok, next_ok):
 # short (long packet ended early after 121 words, then a short packet of another type with a
 # corrected header), short_error (a short packet of another type with an uncorrectable header
 # between the Line Start and the long packet), reset_wait (rx reset between the Line Start and
-# the long packet, the Line Start already read by the tracker).
+# the long packet, the Line Start already read by the tracker), gap (a short packet of another
+# type with a corrected header between the Line Start and the long packet, which starts LONG_GAP
+# link cycles after the Line Start).
 UNCORRECTABLE = (3, 4)
 CASES = {
     "clean": {
@@ -234,6 +240,19 @@ CASES = {
         "fates": {(0, 2): "crc", (0, 3): "reset_wait"},
         "merge_check": (0, 2),
     },
+    "absent_line_lost": {
+        "about": "a chirp without its long packet, whose next chirp loses its Line Start",
+        "frames": [(43, 7)],
+        "fates": {(0, 2): "packet_absent", (0, 3): "line_error"},
+        "merge_check": (0, 2),
+        "timeout": 4800,
+    },
+    "packet_gap": {
+        "about": "long packets at the longest gap after their Line Starts, a short packet between",
+        "frames": [(45, 6)],
+        "fates": {(0, c): "gap" for c in range(6)},
+        "gap_check": True,
+    },
     "deadline": {
         "about": "a silent link after chirp 3, settled by deadlines alone",
         "frames": [(17, 6)],
@@ -315,6 +334,11 @@ def schedule(name):
             lines.append(f"W {word:016x}")
             lines.append("I 1")
             cycle += 2
+        if fate == "gap":
+            word = int.from_bytes(header_bytes(TYPE_OTHER, c, (7,)), "little")
+            lines.append(f"W {word:016x}")
+            lines.append(f"I {LONG_GAP - 3}")
+            cycle += LONG_GAP - 2
         if fate == "reset_wait":
             lines.append(f"I {RESET_LEAD}")
             lines.append("R 4")
@@ -389,7 +413,7 @@ def expected(name):
                 counters["corrected"] += 2
             if fate == "other":
                 counters["corrected"] += 3
-            if fate == "short":
+            if fate in ("short", "gap"):
                 counters["corrected"] += 1
             if fate in ("line_error", "packet_error", "short_error"):
                 counters["uncorrectable"] += 1

@@ -43,6 +43,7 @@ module lane_tb #(
   logic [15:0] ann_chirp_in;
   logic [15:0] ann_frame_in;
   logic [15:0] chirps_per_frame;
+  logic [15:0] timeout;
   logic [15:0] cnt_crc_errors;
   logic [15:0] cnt_header_corrected;
   logic [15:0] cnt_header_uncorrectable;
@@ -88,7 +89,7 @@ module lane_tb #(
     .ctl_enable(1'b1),
     .ctl_chirps_per_frame(chirps_per_frame),
     .ctl_chirp_interval(16'd2250),
-    .ctl_timeout(16'd2500),
+    .ctl_timeout(timeout),
     .cnt_crc_errors(cnt_crc_errors),
     .cnt_header_corrected(cnt_header_corrected),
     .cnt_header_uncorrectable(cnt_header_uncorrectable),
@@ -218,7 +219,8 @@ module lane_tb #(
     end
   end
 
-  // Log the last word of each chirp, each rebuild start and each LONG_START taken
+  // Log the last word of each chirp, each rebuild start, each LONG_START taken,
+  // and the wait of each LONG_START that follows a waiting Line Start
   always @(posedge clk_core) begin
     if (mrg_valid && mrg_ready && mrg_last) begin
       $fdisplay(log_file, "L %0d %0d", cycle, mrg_chirp);
@@ -228,6 +230,9 @@ module lane_tb #(
     end
     if (u_lane.u_tracker.long_start_go) begin
       $fdisplay(log_file, "O %0d", cycle);
+    end
+    if (u_lane.u_tracker.long_start_go && u_lane.u_tracker.expect_long) begin
+      $fdisplay(log_file, "G %0d %0d", cycle, u_lane.u_tracker.wait_count);
     end
   end
 
@@ -251,6 +256,9 @@ module lane_tb #(
     end
     if (!$value$plusargs("chirps=%d", chirps_per_frame)) begin
       chirps_per_frame = 16'd6;
+    end
+    if (!$value$plusargs("timeout=%d", timeout)) begin
+      timeout = 16'd2500;
     end
     stimulus_file = $fopen(stimulus_path, "r");
     log_file = $fopen(log_path, "w");

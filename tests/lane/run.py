@@ -32,6 +32,10 @@ LANE_MERGE_BOUND = 600 - 2 - 1 - 7
 # Shortest long packet on the link in words, cut packets included
 LONG_PACKET_WORDS = 100
 
+# Cycles without an entry after which a Line Start stops waiting for its
+# long packet, as in rtl/chirp_tracker.sv
+LONG_WAIT = 115
+
 SOURCES = [
     "rtl/chirp_pkg.sv",
     "rtl/chirp_lane.sv",
@@ -100,7 +104,7 @@ def parse_log(path):
     counters = None
     writes = None
     settles = []
-    events = {"K": [], "L": [], "T": [], "O": []}
+    events = {"K": [], "L": [], "T": [], "O": [], "G": []}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -140,6 +144,13 @@ def check_timing(name, chirps, events):
         print(f"    last word of chirp {chirp} left {merge} cycles after chirp {chirp + 1}'s long packet ended, allowed {LANE_MERGE_BOUND}")
         if merge > LANE_MERGE_BOUND:
             errors.append(f"merge check: chirp {chirp} took {merge} cycles, allowed {LANE_MERGE_BOUND}")
+    if case.get("gap_check"):
+        waits = [count for cycle, count in events["G"]]
+        if len(waits) != len(packets):
+            return errors + [f"gap check: {len(waits)} long packets taken after a waiting Line Start, {len(packets)} sent"]
+        print(f"    longest wait for a long packet: {max(waits)} of {LONG_WAIT} cycles")
+        if max(waits) >= LONG_WAIT:
+            errors.append(f"gap check: a Line Start waited {max(waits)} cycles, limit {LONG_WAIT}")
     if "start_check" in case:
         frame, chirp = case["start_check"]
         taken = [p for p in packets if case["fates"].get(p) != "packet_error"]
@@ -257,6 +268,7 @@ def main():
                 f"+stimulus={os.path.join(os.path.abspath(arguments.stimulus_folder), name + '.stim')}",
                 f"+log={log_path}",
                 f"+chirps={chirps}",
+                f"+timeout={CASES[name].get('timeout', TIMEOUT)}",
             ]
             start = time.time()
             with open(run_path, "w") as log:
