@@ -352,6 +352,14 @@ Where requests meet
        changes nothing else, so the long packet after it is stored. A longer
        packet is taken as the chirp's own long packet. The chirp is counted in
        ``cnt_missing`` at once and rebuilt.
+   * - A Line Start whose long packet starts more than 8 rx_clk cycles after
+       it, or never
+     - The Line Start waits 115 clk_core cycles in which the tracker holds no
+       entry. The chirp is then counted in ``cnt_missing`` and rebuilt. A long
+       packet that comes later is dropped and counted in ``cnt_dropped``, and
+       the chirp after the highest Line Start index seen is counted in
+       ``cnt_missing`` and rebuilt, as for a long packet without a good Line
+       Start. A link that keeps to 8 rx_clk cycles never meets this.
    * - rx_valid in the first cycles after a core reset
      - The receiver runs, but rx_fifo stays in reset until the core reset has
        been synchronized out on both sides, and the tracker then discards

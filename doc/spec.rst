@@ -450,6 +450,8 @@ A chirp in the window is settled when one of these happens:
   with an uncorrectable header arrives on its own link;
 * an rx reset of its own link comes while its Line Start waits for its long
   packet or while that packet is in progress;
+* its Line Start has waited for its long packet longer than the wait bound
+  below;
 * its long packet is dropped under the n + 2 rule below.
 
 A settled chirp that is not good is flagged and will be rebuilt. A chirp is
@@ -473,6 +475,37 @@ Line Start that the tracker has not yet read when the reset comes is lost with
 rx_fifo's contents, and its chirp waits for the next Line Start or its
 deadline.
 
+A link must start a Line Start's long packet no more than 8 rx_clk cycles
+after the Line Start's header word. That leaves room for the idle cycle, a
+short packet and further idle cycles between them. A Line Start that has
+waited 115 clk_core cycles without its long packet ends, and its chirp is
+settled as missing. The tracker counts only cycles in which it holds no entry,
+so a tracker held up, for example by a Line Start that waits for its frame's
+relay, never ends a wait early. A long packet that comes after the bound
+follows no good Line Start and is taken under the rule below.
+
+.. list-table:: Wait bound, in clk_core cycles (7.2 to an rx_clk cycle)
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - Longest gap from a Line Start's header to its long packet's header, 8 rx_clk cycles
+     - 57.6
+   * - Output queue delay of the LONG_START against the LINE_START, up to 2 rx_clk cycles
+     - 14.4
+   * - Difference in rx_fifo synchronizer delay between the two entries
+     - 1
+   * - Longest wait, before the tracker's own reading delay is taken off
+     - 73
+   * - Bound, 16 rx_clk cycles
+     - 115
+
+The lane case ``packet_gap`` sends every long packet 8 rx_clk cycles after its
+Line Start with a short packet between, and measures a longest counted wait of
+54 cycles. A link's next Line Start comes at least a long packet, 257 rx_clk
+cycles, after the previous one, even when the PHY loses that packet, so the
+bound always passes before the next chirp's long packet can arrive.
+
 A Line Start of a chirp
 beyond the window settles every unsettled chirp of the window as missing, and
 its own packet is dropped. Each chirp later entering the window at or below the
@@ -487,15 +520,16 @@ chirps as a Line Start does, settles that chirp itself as missing, and raises
 the highest index to it. The packet is dropped and counted. The chirp so
 settled either owns the packet or was never sent, so the rule never settles a
 chirp whose packet is still to come, provided that the link sends no long
-packet of another type between a Line Start and its long packet. Such a packet
-with an uncorrectable header would settle the waiting chirp, and the rule would
-then take the next chirp as lost too. Short packets there are harmless. Two
-faults in a row can mislead the tracker. When a Line Start's long packet never
-comes and the next Line Start has an uncorrectable header, the first Line Start
-still waits, and the next chirp's long packet is stored as its chirp. After an
-rx reset the rule waits for the
-next Frame Start or Line Start, since a packet right after the reset may belong
-to the Line Start before it.
+packet of another type between a Line Start and its long packet and keeps to
+the wait bound. A packet of another type with an uncorrectable header there, or
+a long packet later than the bound, would settle the waiting chirp, and the
+rule would then take the next chirp as lost too. Short packets there are
+harmless. When a Line Start's long packet never comes and the next Line Start
+has an uncorrectable header, the wait bound settles the first chirp, and the
+next chirp's long packet settles that chirp under this rule, so both are
+rebuilt (lane case ``absent_line_lost``). After an rx reset the rule waits for
+the next Frame Start or Line Start, since a packet right after the reset may
+belong to the Line Start before it.
 
 Deadlines
 ~~~~~~~~~
@@ -674,7 +708,9 @@ link, and n + 1 is settled no later than the LONG_END of that packet. A packet
 that is stored settles n + 1 at its LONG_END. A packet that is dropped,
 including one that follows no good Line Start, settles it at its LONG_START,
 before the packet ends. A packet whose header is uncorrectable settles it at
-its HEADER_ERROR entry, and an rx reset settles it at once. The last word of n
+its HEADER_ERROR entry, and an rx reset settles it at once. A packet that never
+comes settles it at the wait bound, 115 cycles after its Line Start. The last
+word of n
 therefore leaves the partition well before the packet of n + 1 ends, at
 ``LANES`` = 1 as the table shows.
 
@@ -693,10 +729,14 @@ therefore leaves the partition well before the packet of n + 1 ends, at
    * - rx reset between the Line Start and the long packet
      - ``reset_wait``
      - 1,390
+   * - Line Start header uncorrectable, after the long packet of n never came
+     - ``absent_line_lost``
+     - 1,287
 
-A chirp n + 1 that sends no long packet is settled by the Line Start of n + 2,
-about 400 cycles after its packet would have ended at the default chirp
-interval, or by its deadline, and the bound does not cover it.
+A chirp n + 1 that sends no long packet is settled at the wait bound, about
+1,750 cycles before its packet would have ended, so its n is merged well
+within the budget. In lane case ``packet_absent`` the rebuild of n starts
+2,143 cycles before the LONG_START of n + 2 is read.
 
 The testbench cannot see a slot read or a bank write, so it reports
 ``rebuild_latency_cycles`` from the ports as an upper bound. For a rebuilt chirp
