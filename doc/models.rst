@@ -31,13 +31,13 @@ verifiers go to ``build/murphi/``.
      - Rules fired
      - Time
    * - slot_window
-     - 4,890,588
-     - 28,791,849
-     - 69 s
+     - 6,323,868
+     - 35,413,959
+     - 99 s
    * - bank_ring
      - 179,408
      - 1,103,880
-     - 11 s
+     - 12 s
 
 The top-level make sets ``THREADS`` for the flows, so give the thread count on
 its command line as above. Set in the environment, it is overridden.
@@ -63,7 +63,8 @@ which it cannot take in its present state stops the check with an error.
        at or above the next, so whole chirps may be absent. Line Start with an
        uncorrectable header, followed by its long packet. Long packet good,
        CRC-bad or ended early at any word. Long packet header uncorrectable,
-       in place of its chirp's long packet.
+       in place of its chirp's long packet. Long packet lost, after which the
+       link sends no header until the tracker's wait bound has passed.
        rx reset before or inside a long packet, resuming at the same chirp's
        long packet, at the next packet, or at the next chirp's long packet
        when its Line Start fell in the reset
@@ -115,8 +116,8 @@ writer can interleave with both.
        next frame is pending, the first chirp of a frame rebuilt, Line Starts
        behind and beyond the window, a long packet without a Line Start that
        settles its chirp, one right after an rx reset, a long packet's header
-       error and an rx reset that settle a waiting Line Start's chirp, and the
-       other special cases. A cover point never reached fails the run
+       error, an rx reset and the wait bound that settle a waiting Line
+       Start's chirp, and the other special cases. A cover point never reached fails the run
 
 The model leaves out the timing of the design. It does not model rx_fifo
 depth, the link writer's four-word buffer or the word rates, so it cannot show
@@ -125,10 +126,10 @@ below the read address. It leaves out ``enable``, a change of
 ``chirps_per_frame``, HEADER_CORRECTED entries, counters, the predictor's
 arithmetic and LANES. It has one lane, so other lanes appear only through the
 relay's timing. A short packet's header error changes no tracker state, so the
-model sends none between a Line Start and its long packet. The link never
-leaves out the long packet of a good Line Start, so the model cannot show the
-two-fault case of "Settling a chirp", in which the next chirp's packet is
-stored for a Line Start that still waits.
+model sends none between a Line Start and its long packet. The wait bound is a
+step of its own after a lost long packet. The model holds the link's gap rule
+as the bound passing before the link's next header, so it cannot show a long
+packet that comes later than the bound.
 
 Bank ring model
 ---------------
@@ -169,9 +170,9 @@ What the models found
 ---------------------
 
 Each finding below is a rule that breaks a check. The first three are rules of
-the specification as it was written before the models. The last is a simpler
-form of the rule for a long packet without a Line Start, without its rx reset
-condition. ``tests/cases/murphi/`` holds a patch per finding that puts the rule
+the specification as it was written before the models, and the fourth is the
+specification before the wait bound. The last is a simpler form of the rule
+for a long packet without a Line Start, without its rx reset condition. ``tests/cases/murphi/`` holds a patch per finding that puts the rule
 back into a copy of the model, and the trace that it gives. Rebuild the traces
 with ``make -C model/murphi traces``, which fails if a patched model passes.
 The committed model holds the rule in the last column.
@@ -211,6 +212,12 @@ The committed model holds the rule in the last column.
        between links to stay below ``chirps_per_frame`` x
        ``chirp_interval_cycles``. The model holds this as a condition on the
        link
+   * - absent_packet_stored
+     - The Line Start of chirp 0 is read and its long packet is lost. Chirp
+       1's Line Start has an uncorrectable header, so the Line Start of chirp 0
+       still waits, and chirp 1's long packet is stored and sent as chirp 0
+     - A Line Start that has waited for its long packet past the wait bound
+       ends, and its chirp is settled as missing
    * - orphan_after_reset
      - The Line Start of chirp 0 is read. An rx reset ends its claim, and the
        link resumes at chirp 0's long packet. A rule that takes every long
@@ -231,9 +238,10 @@ while about 36 link words arrive against its four-word buffer. The argument in
 "The n + 2 rule" holds at ``LANES`` = 1 only. Second, the model has no timing,
 so it lets the LONG_START of n + 2 come before a rebuild of n that could
 already start. In the design that order does not occur. When chirp n fails its
-CRC and chirp n + 1 loses its long packet, the Line Start of n + 2 settles
-n + 1, and the rebuild of n starts 8 cycles before the LONG_START of n + 2 is
-read (lane cases ``packet_lost`` and ``packet_absent``). When both entries
+CRC and chirp n + 1 loses its long packet, the packet's header error or the
+wait bound settles n + 1, and the rebuild of n starts 2,247 and 2,143 cycles
+before the LONG_START of n + 2 is read (lane cases ``packet_lost`` and
+``packet_absent``). When both entries
 wait in rx_fifo behind a held-up tracker, the LONG_START is read one cycle
 after the rebuild starts (lane case ``relay_late``). When n + 1 loses its Line
 Start instead, its own long packet settles it, as "Settling a chirp" gives.
@@ -262,6 +270,9 @@ and the RTL should match them or the models should change.
    * - A header error between a Line Start and its long packet
      - A long packet's header error settles the chirp as missing and ends the
        Line Start's claim. A short packet's changes nothing
+   * - A Line Start whose long packet is lost
+     - The wait bound settles the chirp as missing and ends the Line Start's
+       claim, before the link's next header
    * - An rx reset between a Line Start and its long packet, or inside it
      - The chirp is settled as missing, and the packet that follows the reset
        is dropped

@@ -37,6 +37,7 @@ var
   link_phase: link_phase_t;
   link_words: words_t;
   link_chirp: chirp_t;
+  link_lost: boolean;
 
   -- Frame relay and readout
   relayed: frame_t;
@@ -262,6 +263,18 @@ begin
   own_follow := false;
 end;
 
+-- End a Line Start's wait for its long packet after the bound, settling its
+-- chirp as missing, so that a later long packet is taken as an orphan
+procedure receive_wait_end();
+begin
+  if receive = AFTER_LINE_START then
+    cover "wait bound settles a waiting line start" status[receive_chirp] = UNSETTLED;
+    settle_claim();
+    end_packet();
+    own_follow := false;
+  end;
+end;
+
 -- Take the rx reset, synchronized as for rx_fifo
 procedure receive_link_reset();
 begin
@@ -459,6 +472,9 @@ begin
   case BETWEEN:
     total := total + 9;
   end;
+  if !link_lost then
+    total := total + 1;
+  end;
   for chirp: chirp_t do
     if status[chirp] = GOOD | status[chirp] = FLAGGED then
       total := total + 1;
@@ -478,6 +494,7 @@ begin
   link_phase := BETWEEN;
   undefine link_words;
   undefine link_chirp;
+  link_lost := false;
 
   relayed := 0;
   read_out := 0;
@@ -511,7 +528,7 @@ end;
 
 ruleset lost: boolean do
   rule "link frame start"
-    link_phase = BETWEEN & link_frame < FRAMES
+    link_phase = BETWEEN & !link_lost & link_frame < FRAMES
   ==>
   var start: measure_t;
   begin
@@ -539,7 +556,7 @@ end;
 
 ruleset index: index_t do
   rule "link line start"
-    link_phase = BETWEEN & link_frame != 0 & index >= link_next
+    link_phase = BETWEEN & !link_lost & link_frame != 0 & index >= link_next
     & previous_frame_settled(index)
   ==>
   var start: measure_t;
@@ -554,7 +571,7 @@ ruleset index: index_t do
 end;
 
 rule "link line start header uncorrectable"
-  link_phase = BETWEEN & link_frame != 0 & link_next < FRAME_CHIRPS
+  link_phase = BETWEEN & !link_lost & link_frame != 0 & link_next < FRAME_CHIRPS
 ==>
 var start: measure_t;
 begin
@@ -586,6 +603,32 @@ begin
   link_phase := BETWEEN;
   undefine link_chirp;
   receive_long_error();
+  assert measure() > start "rule without progress";
+end;
+
+-- Lose the long packet on the link, so that the tracker sees nothing of it
+rule "link long packet lost"
+  link_phase = ANNOUNCED
+==>
+var start: measure_t;
+begin
+  start := measure();
+  link_phase := BETWEEN;
+  undefine link_chirp;
+  link_lost := true;
+  assert measure() > start "rule without progress";
+end;
+
+-- End the wait of a Line Start whose long packet was lost. The bound is far
+-- shorter than a long packet, so it passes before the link's next header.
+rule "line start wait bound"
+  link_lost
+==>
+var start: measure_t;
+begin
+  start := measure();
+  link_lost := false;
+  receive_wait_end();
   assert measure() > start "rule without progress";
 end;
 
