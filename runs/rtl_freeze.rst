@@ -112,11 +112,29 @@ covers it.
      - The same quick synthesis gives +5.6 ps on the tracker's worst path,
        the running count of the open frame's end. Lane tests pass
 
-With these changes the lane tests pass (``python3 tests/lane/run.py``, 38 of 38
+   * - A Line Start that has waited 115 clk_core cycles without an entry
+       for its long packet ends, and its chirp is settled as missing. A
+       later long packet is taken as one without a good Line Start
+       (``rtl/chirp_tracker.sv``)
+     - When chirp n's long packet never came and chirp n + 1's Line Start
+       was uncorrectable, Line Start n still waited, and n + 1's good long
+       packet was stored and sent as chirp n whenever the deadline had not
+       passed before that packet ended
+     - Lane case ``absent_line_lost``, which fails on the earlier RTL at a
+       timeout of 4,800 cycles with chirp 2 sent holding chirp 3's data.
+       Lane case ``packet_gap`` measures the longest counted wait at the
+       link's longest gap, 54 of 115 cycles, and fails with the bound at 40
+       (``tests/cases/lane/wait_bound_short.patch``). The slot window
+       model's finding ``absent_packet_stored``
+
+With these changes the lane tests pass (``python3 tests/lane/run.py``, 42 of 42
 at ``LANES`` = 1 and 2), the receiver tests pass (``python3
 tests/receive/run.py --synth``, csi_rx with 5,104 ps of slack on rx_clk), the
 predictor tests pass (``python3 tests/predictor/run.py``, 33 of 33), ``make
 model THREADS=3`` passes, and the bench passes its ten runs (``signoff run
-signoff/chirp_merger.toml --only design,bench``, 134 s with 31 s of
-simulation) with a merge latency of at most 571 cycles and a rebuild latency of
-at most 21.
+signoff/chirp_merger.toml --only design,bench``, 139 s with 30 s of
+simulation) with a merge latency of at most 570 cycles and a rebuild latency of
+at most 21. A quick synthesis of chirp_tracker for ASAP7 at clk_core, without
+placement, gives 398 ps of slack into the wait counter and 494 ps from its
+compare, and +3.0 ps on the tracker's worst path, the running count of the
+window against the highest Line Start, which the change does not touch.
