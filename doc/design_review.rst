@@ -245,6 +245,70 @@ cases below.
      - The sentence is corrected.
      - Floorplan script
 
+Review of the lane's new rules
+------------------------------
+
+The fixes for cases S5 and S6 and for the corrected-header count changed the
+lane's rules. Two readings by reviewers who had no part in the change, each
+with the requirements and the changed sections only, found the cases below.
+Each fix is in the specification and the RTL, and runs/rtl_freeze.rst lists
+the RTL changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 25 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The Line Start of n + 1 is good but its long packet's header is
+       uncorrectable. The receiver writes no LONG_START, so n + 1 settles
+       only at the Line Start of n + 2, and a flagged n merges about 976
+       cycles after n + 1's packet ends.
+     - moderate
+     - The header-error entry tells a one-word packet from a longer one. A
+       longer one settles the waiting Line Start's chirp as missing at once.
+     - Lane case ``packet_error_merge``, which fails on the earlier RTL
+   * - L2
+     - A short packet of another type with an uncorrectable header between
+       the Line Start of n and its long packet made n's good packet an
+       orphan, so n and n + 1 were both rebuilt.
+     - moderate
+     - A one-word header error keeps the Line Start waiting.
+     - Lane case ``short_error``, which fails on the earlier RTL
+   * - L3
+     - An rx reset between the Line Start of n and its packet ended the
+       waiting Line Start, and n stayed unsettled until the Line Start of
+       n + 1, about 920 cycles over the merge bound.
+     - minor
+     - An rx reset settles the chirp of a waiting Line Start, or of a packet
+       in progress, as missing at once.
+     - Lane case ``reset_wait``, which fails on the earlier RTL
+   * - L4
+     - A Line End with a corrected header right after a long packet, with the
+       next Line Start and LONG_START close behind, would put three entries
+       in the receiver's two-entry output queue.
+     - moderate
+     - None. Packets need an idle cycle between them, so at most one header
+       entry meets the LONG_END, and the queue peaks at two. The
+       specification gives the worst case, and an assertion fires on
+       overflow.
+     - Lane case ``corrected_other`` and the receiver test
+   * - L5
+     - With L2's fix, chirp n's long packet lost and n + 1's Line Start header
+       uncorrectable left the Line Start of n waiting, and n + 1's good
+       packet, about 2,250 cycles later, was stored as chirp n with a good
+       CRC.
+     - serious
+     - A Line Start waits for its long packet at most 115 core cycles (16
+       rx_clk cycles). The link must start a long packet within 8 rx_clk
+       cycles of its Line Start.
+     - Lane cases ``absent_line_lost``, which fails on the earlier RTL, and
+       ``packet_gap``, and the Murphi patch absent_packet_stored
+
 Model findings
 --------------
 
