@@ -483,6 +483,9 @@ shift-exceptions:
 # Show that each measurement fails on its bad input, on the item meant
 MEASURE_CASES := $(MEASURE_BUILD)/cases
 
+# Clock report's small top and partitions
+CLOCK_CASES := tests/cases/clock_report
+
 # Flat timing of the small top and partition, whose inputs each case gives
 FLAT_CASES := tests/cases/flat_timing
 FLAT_CASE := python3 scripts/flat_timing.py --top top --partition part --vts LVT \
@@ -507,6 +510,16 @@ measure-cases:
 	grep "^FAIL" $(MEASURE_CASES)/clock_report.log
 	test "$$(grep -c '^FAIL rx_clk [A-Z]* skew' $(MEASURE_CASES)/clock_report.log)" = 3
 	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/clock_report.log)" = 3
+	if python3 scripts/clock_report.py --top top --partition part --vts LVT \
+	  --lane-netlist $(CLOCK_CASES)/late_core_pin_part.v --lane-spef $(CLOCK_CASES)/late_core_pin_part.spef \
+	  --top-netlist $(CLOCK_CASES)/late_core_pin_top.v --top-spef $(CLOCK_CASES)/late_core_pin_top.spef \
+	  --top-sdc $(CLOCK_CASES)/late_core_pin.sdc --reports $(MEASURE_CASES)/clock_report_pins \
+	  > $(MEASURE_CASES)/clock_report_pins.log; then echo "A clk_core pin late on its rx_clk pin passed"; exit 1; fi
+	grep "^FAIL" $(MEASURE_CASES)/clock_report_pins.log
+	test "$$(grep -c '^FAIL u_part2 [A-Z]* clk_core after rx_clk at the pins: ' $(MEASURE_CASES)/clock_report_pins.log)" = 3
+	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/clock_report_pins.log)" = 3
+	test "$$(grep -c '^PASS u_part[013] [A-Z]* clk_core after rx_clk at the pins: ' \
+	  $(MEASURE_CASES)/clock_report_pins.log)" = 9
 	if $(FLAT_CASE) --top-netlist $(FLAT_CASES)/late_capture_top.v --top-spef $(FLAT_CASES)/late_capture_top.spef \
 	  --mode func=$(FLAT_CASES)/late_capture.sdc --reports $(MEASURE_CASES)/flat_timing \
 	  > $(MEASURE_CASES)/flat_timing.log; then echo "A hold miss across the partition's edge passed"; exit 1; fi

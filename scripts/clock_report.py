@@ -6,6 +6,8 @@
 #              the top's port through its tree into each partition's tree
 #   rx_clk     skew 80 ps and insertion 350 ps inside each partition, from
 #              its rx_clk pin
+#   pins       clk_core 150 to 255 ps after rx_clk at each partition's pins,
+#              the offset that the partition's shift constraints assume
 #
 # Insertion is the largest latency at a sink and skew the largest less the
 # smallest. A sink is the clock pin of a flop, a latch or a RAM. Clock gates
@@ -27,6 +29,16 @@
 # their range in each level, registers and memories apart. The last lines
 # give PASS or FAIL for each target and corner, and the exit status is 1 on
 # any FAIL.
+#
+# A pin's arrival is that of the rising edge at the driver of the top's net
+# to the pin. In the functional constraints every clock port has its edge at
+# 0 and no source latency, as the tester clock has at every port in shift
+# mode, so the offset between a partition's pins is that of shift mode. The
+# notes also give each part of the clk_core skew budget across the
+# hierarchy beside its budget: each level's registers either side of their
+# mean (a partition's about its own mean), where the RAMs lie against their
+# level's registers, the spread of the partitions' clk_core pins, and the
+# partitions' register mean against the top's.
 
 import argparse
 import concurrent.futures
@@ -47,6 +59,14 @@ PARTITION_CLOCKS = {"rx_clk": (80.0, 350.0)}
 
 # Clock pins of the partition whose trees are printed from each instance's pin
 PARTITION_PINS = ("clk_core", "rx_clk")
+
+# Arrival at the partition's clk_core pin after that at its rx_clk pin, in ps
+PIN_OFFSET = ("clk_core", "rx_clk", 150.0, 255.0)
+
+# Skew budget of clk_core by corner, in ps: each level's registers either
+# side of their mean, the partitions' pin spread, and their register mean
+# against the top's
+SKEW_BUDGET = {"SS": (22.5, 10.0, 10.0), "TT": (20.0, 8.0, 8.0), "FF": (17.5, 6.0, 6.0)}
 
 
 def run_corner(args, levels, corner):
@@ -74,7 +94,7 @@ def run_corner(args, levels, corner):
         raise RuntimeError(f"sta exited with {run.returncode}, see {log_path}")
 
     # Read the DATA lines, and fail the corner on any that does not parse
-    facts = {"clocks": {}, "pin_clocks": {}}
+    facts = {"clocks": {}, "pin_clocks": {}, "pin_arrivals": {}}
     for line in run.stdout.splitlines():
         words = line.split()
         if line.startswith("Error"):
@@ -94,6 +114,8 @@ def run_corner(args, levels, corner):
                                              "latest": (float(words[8]), words[9])}
             elif words[1] == "pin_clocks" and len(words) == 4:
                 facts["pin_clocks"][words[2]] = int(words[3])
+            elif words[1] == "pin_arrival" and len(words) == 5:
+                facts["pin_arrivals"][words[2]] = (words[3], None if words[4] == "none" else float(words[4]))
             elif words[1] == "loops" and len(words) == 3:
                 facts["loops"] = int(words[2])
             elif words[1] == "done" and len(words) == 2:
@@ -121,22 +143,131 @@ def judge_clock(target, figures, limits):
              f"{target} insertion: {insertion:.1f} ps, limit {insertion_limit:g} ps ({detail})")]
 
 
-def group_notes(args, corner, clock, partitions):
-    """Return notes of a clock's latency range in each level and kind of sink, from its sink list."""
+def read_sinks(args, corner, clock, partitions):
+    """Return a clock's sink latencies by level and kind, each a list of (latency, pin), from its sink list."""
     path = os.path.join(args.reports, f"{corner}_{clock}_sinks.txt")
     groups = {}
     try:
         with open(path) as sinks:
             for line in sinks:
                 latency, kind, pin = line.split()
+                if kind not in ("register", "memory"):
+                    raise ValueError(f"unknown kind of sink {kind}")
                 scope = pin.split("/")[0]
                 level = scope if scope in partitions else "top"
-                groups.setdefault((level, kind), []).append(float(latency))
-    except (OSError, ValueError, KeyError) as error:
+                groups.setdefault((level, kind), []).append((float(latency), pin))
+    except (OSError, ValueError) as error:
         raise RuntimeError(f"sink list {path}: {error}")
+    return groups
+
+
+def group_notes(corner, clock, groups):
+    """Return notes of a clock's latency range in each level and kind of sink."""
     plural = {"register": "registers", "memory": "memories"}
-    return [f"{clock} {corner} {level} {plural[kind]}: {min(values):.1f} to {max(values):.1f} ps over {len(values)}"
-            for (level, kind), values in sorted(groups.items())]
+    notes = []
+    for (level, kind), sinks in sorted(groups.items()):
+        values = [latency for latency, _ in sinks]
+        notes.append(f"{clock} {corner} {level} {plural[kind]}: {min(values):.1f} to {max(values):.1f} ps "
+                     f"over {len(values)}")
+    return notes
+
+
+def judge_pin_offsets(corner, facts):
+    """Return a result line for each partition: its clk_core pin's arrival after its rx_clk pin's."""
+    late_pin, early_pin, least, most = PIN_OFFSET
+    lines = []
+    for scope in facts["partitions"]:
+        label = f"{scope} {corner} {late_pin} after {early_pin} at the pins"
+        arrivals = {}
+        for pin in (late_pin, early_pin):
+            clock, arrival = facts["pin_arrivals"].get(f"{scope}/{pin}", (None, None))
+            if arrival is None:
+                lines.append(("FAIL", f"{label}: no arrival at {scope}/{pin}, which needs one clock and one driver"))
+                break
+            if (clock == late_pin) != (pin == late_pin):
+                lines.append(("FAIL", f"{label}: {clock} reaches {scope}/{pin}"))
+                break
+            arrivals[pin] = (clock, arrival)
+        else:
+            offset = arrivals[late_pin][1] - arrivals[early_pin][1]
+            verdict = "PASS" if least <= offset <= most else "FAIL"
+            lines.append((verdict, f"{label}: {offset:.1f} ps, limits {least:g} to {most:g} ps "
+                          f"({arrivals[late_pin][0]} at {arrivals[late_pin][1]:.1f} ps, "
+                          f"{arrivals[early_pin][0]} at {arrivals[early_pin][1]:.1f} ps)"))
+    return lines
+
+
+def mean(values):
+    """Return the mean of a list of numbers."""
+    return sum(values) / len(values)
+
+
+def budget_notes(corner, clock, facts, groups):
+    """Return notes of the parts of a clock's skew budget across the hierarchy."""
+    excursion_budget, spread_budget, offset_budget = SKEW_BUDGET[corner]
+    notes = []
+    prefix = f"{clock} {corner} budget"
+
+    # Note the spread of the partitions' pin arrivals
+    arrivals = sorted((facts["pin_arrivals"][f"{scope}/{clock}"][1], scope) for scope in facts["partitions"]
+                      if facts["pin_arrivals"].get(f"{scope}/{clock}", (None, None))[1] is not None)
+    if len(arrivals) == len(facts["partitions"]) and arrivals:
+        notes.append(f"{prefix}, partitions' pins: spread {arrivals[-1][0] - arrivals[0][0]:.1f} ps, from "
+                     f"{arrivals[0][0]:.1f} ps at {arrivals[0][1]} to {arrivals[-1][0]:.1f} ps at {arrivals[-1][1]} "
+                     f"(budget {spread_budget:g} ps)")
+    else:
+        notes.append(f"{prefix}, partitions' pins: no spread, {len(arrivals)} of "
+                     f"{len(facts['partitions'])} pins have an arrival")
+
+    # Note each level's registers either side of their mean, each partition about its own
+    means = {}
+    for level in ["top"] + facts["partitions"]:
+        values = [latency for latency, _ in groups.get((level, "register"), [])]
+        if values:
+            means[level] = (mean(values), min(values), max(values))
+    if "top" in means:
+        center, earliest, latest = means["top"]
+        notes.append(f"{prefix}, top registers: {center - earliest:.1f} ps before and {latest - center:.1f} ps after "
+                     f"their mean of {center:.1f} ps (budget {excursion_budget:g} ps either side)")
+    else:
+        notes.append(f"{prefix}, top registers: none")
+    inner = [level for level in facts["partitions"] if level in means]
+    if inner:
+        before = max(inner, key=lambda level: means[level][0] - means[level][1])
+        after = max(inner, key=lambda level: means[level][2] - means[level][0])
+        notes.append(f"{prefix}, partition registers: up to {means[before][0] - means[before][1]:.1f} ps before "
+                     f"their instance's mean at {before} and {means[after][2] - means[after][0]:.1f} ps after "
+                     f"at {after} (budget {excursion_budget:g} ps either side)")
+    else:
+        notes.append(f"{prefix}, partition registers: none")
+
+    # Note where the memories lie against their level's registers
+    for level in ["top"] + facts["partitions"]:
+        memories = groups.get((level, "memory"), [])
+        if not memories:
+            continue
+        if level not in means:
+            notes.append(f"{prefix}, {level} memories: {len(memories)} with no registers to lie against")
+            continue
+        _, earliest, latest = means[level]
+        early = [(earliest - latency, pin) for latency, pin in memories if latency < earliest]
+        late = [(latency - latest, pin) for latency, pin in memories if latency > latest]
+        spread = f"their registers' spread of {earliest:.1f} to {latest:.1f} ps"
+        if not early and not late:
+            notes.append(f"{prefix}, {level} memories: all {len(memories)} inside {spread}")
+            continue
+        outside = [f"{len(side)} {word} by up to {max(side)[0]:.1f} ps at {max(side)[1]}"
+                   for side, word in ((early, "before"), (late, "after")) if side]
+        notes.append(f"{prefix}, {level} memories: {len(early) + len(late)} of {len(memories)} outside {spread}, "
+                     f"{' and '.join(outside)}")
+
+    # Note the partitions' register mean against the top's
+    inner_values = [latency for level in facts["partitions"] for latency, _ in groups.get((level, "register"), [])]
+    if "top" in means and inner_values:
+        offset = mean(inner_values) - means["top"][0]
+        notes.append(f"{prefix}, partitions' register mean against the top's: {offset:+.1f} ps, "
+                     f"{mean(inner_values):.1f} against {means['top'][0]:.1f} ps (budget {offset_budget:g} ps)")
+    return notes
 
 
 def judge(args, corner, facts):
@@ -169,7 +300,13 @@ def judge(args, corner, facts):
                              f"{figures['latest'][0]:.1f} ps over {figures['sinks']} sinks")
         else:
             lines += judge_clock(f"{clock} {corner}", figures, limits)
-            notes += group_notes(args, corner, clock, facts["partitions"])
+            groups = read_sinks(args, corner, clock, facts["partitions"])
+            notes += group_notes(corner, clock, groups)
+            notes += budget_notes(corner, clock, facts, groups)
+
+    # Judge the offset between each partition's clock pins
+    if not args.lane_only:
+        lines += judge_pin_offsets(corner, facts)
 
     # Judge each partition's clocks from its pins, and note the others
     for scope in scopes:

@@ -1,7 +1,8 @@
 # Clock tree latency at one corner
 
 # Links the netlists, reads the parasitics and the functional constraints,
-# and prints each measured clock's latency at its sinks as "DATA" lines for
+# and prints each measured clock's latency at its sinks, and its arrival at
+# each of the partition's clock pins, as "DATA" lines for
 # scripts/clock_report.py. Run by sta.
 #
 # MEASURE_CORNER      SS, TT or FF
@@ -75,10 +76,9 @@ proc active_edge {pin} {
   return [expr {$active in {rise ^} ? "rise" : "fall"}]
 }
 
-# Return the latest arrival of a clock's active edge at a sink, less the
-# time of the source edge, in ps; or "none" when another clock arrives
-proc sink_latency {pin clock_name} {
-  set edge [active_edge $pin]
+# Return the latest arrival of a clock's edge at a pin, less the time of
+# the source edge, in ps; or "none" when another clock arrives
+proc pin_latency {pin edge clock_name} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge max]
   if {$path eq "NULL" || ![regexp { (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] -> name mark]
       || $name ne $clock_name} {
@@ -86,6 +86,11 @@ proc sink_latency {pin clock_name} {
   }
   set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
   return [expr {([$path arrival] - [[sta::find_clock $clock_name] time $source_edge]) * 1e12}]
+}
+
+# Return the latency of a clock's active edge at a sink
+proc sink_latency {pin clock_name} {
+  return [pin_latency $pin [active_edge $pin] $clock_name]
 }
 
 # Print one clock's latency at its sinks under a scope, less the arrival at
@@ -143,8 +148,10 @@ proc report_clock {label clock_name scope origin} {
 
 # Return the clocks and the arrival, in ps, at a clock pin of the partition.
 # A hierarchical pin has neither, so read the leaf pins on its nets outside
-# and inside, where the net takes the port's name. The arrival is that at
-# the outside net's driver, or 0 at a port.
+# and inside, where the net takes the port's name. The arrival is the rising
+# edge's latency at the outside net's driver, a cell or the top's port, 0 at
+# a port of the partition alone, or "none" when the pin has no single driver
+# or another clock arrives there.
 proc pin_clock {name} {
   set nets {}
   set net [sta::find_net $name]
@@ -152,11 +159,14 @@ proc pin_clock {name} {
     lappend nets $net
   }
   set pin [sta::find_pin $name]
-  if {$pin ne "NULL" && ![$pin is_top_level_port]} {
+  set origin none
+  if {$pin ne "NULL" && [$pin is_top_level_port]} {
+    set origin 0.0
+  } elseif {$pin ne "NULL"} {
     lappend nets {*}[get_nets -quiet -of_objects $pin]
   }
   set clocks {}
-  set origin 0.0
+  set drivers {}
   foreach leaf [get_pins -quiet -of_objects $nets -filter "is_hierarchical == 0"] {
     foreach clock [get_property $leaf clocks] {
       if {[get_full_name $clock] ni $clocks} {
@@ -164,11 +174,16 @@ proc pin_clock {name} {
       }
     }
     if {[get_property $leaf direction] eq "output"} {
-      set path [sta::vertex_worst_arrival_path_rf [lindex [$leaf vertices] 0] rise max]
-      if {$path ne "NULL"} {
-        set origin [expr {[$path arrival] * 1e12}]
-      }
+      lappend drivers $leaf
     }
+  }
+  foreach port [get_ports -quiet -of_objects $nets] {
+    if {[get_property $port direction] eq "input"} {
+      lappend drivers [sta::find_pin [get_full_name $port]]
+    }
+  }
+  if {$origin eq "none" && [llength $clocks] == 1 && [llength $drivers] == 1} {
+    set origin [pin_latency [lindex $drivers 0] rise [lindex $clocks 0]]
   }
   return [list $clocks $origin]
 }
@@ -201,6 +216,11 @@ foreach instance $scopes {
       puts "DATA pin_clocks $name [llength $clocks]"
       continue
     }
+    if {$origin eq "none"} {
+      puts "DATA pin_arrival $name [lindex $clocks 0] none"
+      continue
+    }
+    puts [format "DATA pin_arrival %s %s %.3f" $name [lindex $clocks 0] $origin]
     report_clock $name [lindex $clocks 0] $instance $origin
   }
 }

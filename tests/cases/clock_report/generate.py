@@ -1,8 +1,21 @@
 # Bad input for the clock report
 
-# Writes a small partition whose rx_clk reaches one flop straight and
-# another through a chain of twelve buffers, so that its rx_clk skew is
-# over 80 ps at every corner, which scripts/clock_report.py must fail on.
+# Writes two cases that scripts/clock_report.py must fail on.
+#
+# A small partition whose rx_clk reaches one flop straight and another
+# through a chain of twelve buffers, so that its rx_clk skew is over 80 ps
+# at every corner.
+#
+# A small top with four instances of a small partition, each with one flop
+# on its clk_core pin and one on its rx_clk pin. A trunk of twelve buffers
+# brings clk_core to every partition and to the top's own flop, and a chain
+# of eleven brings each rx_clk port to its partition, so that clk_core
+# arrives 150 to 255 ps after rx_clk. The trunk's nets have 10 kohm each,
+# whose delay is the same at every corner, so that the offset stays inside
+# its limits from FF to SS. Partition 2 takes rx_clk straight from its
+# port, so that its clk_core pin arrives over 255 ps after its rx_clk pin
+# at every corner, while every other figure passes.
+#
 # Run from the project's root:
 #
 #   python3 tests/cases/clock_report/generate.py
@@ -15,14 +28,24 @@ BUFFER = "BUFx2_ASAP7_75t_L"
 FLOP = "DFFHQNx1_ASAP7_75t_L"
 CLOCK_BUFFERS = 12
 
+# Top with a late clk_core pin: buffers on the trunk and on each rx_clk
+# chain, the resistance of each trunk net in kohm, and the partition whose
+# rx_clk comes straight from its port
+PARTITIONS = 4
+TRUNK_BUFFERS = 12
+LINK_BUFFERS = 11
+TRUNK_RESISTANCE = 10.0
+LATE_PARTITION = 2
 
-def spef(design, ports, nets):
-    """Return a SPEF of lumped nets: each load 0.01 kohm and 0.5 fF from its driver."""
-    lines = [f"// Bad parasitics, {HEADER}", f'*SPEF "IEEE 1481-1998"', f'*DESIGN "{design}"', '*DATE ""', '*VENDOR ""', '*PROGRAM ""',
-             '*VERSION ""', '*DESIGN_FLOW ""', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER [ ]",
+
+def spef(design, ports, nets, title="Bad parasitics"):
+    """Return a SPEF of lumped nets: each load 0.5 fF from its driver through 0.01 kohm, or the net's own resistance."""
+    lines = [f"// {title}, {HEADER}", f'*SPEF "IEEE 1481-1998"', f'*DESIGN "{design}"', '*DATE ""', '*VENDOR ""',
+             '*PROGRAM ""', '*VERSION ""', '*DESIGN_FLOW ""', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER [ ]",
              "*T_UNIT 1 PS", "*C_UNIT 1 FF", "*R_UNIT 1 KOHM", "*L_UNIT 1 UH", "", "*PORTS"]
     lines += [f"{name} {direction}" for name, direction in ports]
-    for net, driver, loads in nets:
+    for net, driver, loads, *resistance in nets:
+        resistance = resistance[0] if resistance else 0.01
         lines += ["", f"*D_NET {net} {0.5 * len(loads):.1f}", "*CONN"]
         for (name, cell), direction in [(driver, "O")] + [(load, "I") for load in loads]:
             if cell is None:
@@ -32,12 +55,25 @@ def spef(design, ports, nets):
         lines.append("*CAP")
         lines += [f"{index} {load[0]} 0.5" for index, load in enumerate(loads, 1)]
         lines.append("*RES")
-        lines += [f"{index} {driver[0]} {load[0]} 0.01" for index, load in enumerate(loads, 1)]
+        lines += [f"{index} {driver[0]} {load[0]} {resistance:g}" for index, load in enumerate(loads, 1)]
         lines.append("*END")
     return "\n".join(lines) + "\n"
 
 
-# One flop on each clock straight, and one on rx_clk through the chain
+def chain(prefix, source, count, load):
+    """Return the instances and nets of count buffers from a source net and its driver to a load."""
+    instances = []
+    nets = []
+    for index in range(1, count + 1):
+        output = f"{prefix}_clock{index}"
+        instances.append(f"  {BUFFER} {prefix}_buffer{index} (.A({source[0]}), .Y({output}));")
+        nets.append((source[0], source[1], [(f"{prefix}_buffer{index}:A", BUFFER)]))
+        source = (output, (f"{prefix}_buffer{index}:Y", BUFFER))
+    nets.append((source[0], source[1], [load]))
+    return instances, [f"  wire {prefix}_clock{index};" for index in range(1, count + 1)], nets, source[0]
+
+
+# Skewed rx_clk tree: one flop on each clock straight, and one on rx_clk through the chain
 design = [f"// Bad partition, {HEADER}",
           "module skewed_rx_tree (clk_core, rx_clk, d, q_core, q_early, q_late);",
           "  input clk_core;", "  input rx_clk;", "  input d;",
@@ -55,18 +91,71 @@ for index in range(1, CLOCK_BUFFERS + 1):
 design += [f"  {FLOP} late (.CLK(link_clock{CLOCK_BUFFERS}), .D(d), .QN(q_late));", "endmodule"]
 nets += [("d", ("d", None), [("core:D", FLOP), ("early:D", FLOP), ("late:D", FLOP)])]
 nets += [(f"q_{name}", (f"{name}:QN", FLOP), [(f"q_{name}", None)]) for name in ("core", "early", "late")]
-
-# Write the netlist, parasitics and constraints
 ports = [("clk_core", "I"), ("rx_clk", "I"), ("d", "I"), ("q_core", "O"), ("q_early", "O"), ("q_late", "O")]
+
+# Late pin's partition: one flop on each clock pin
+part = [f"// Partition of the top with a late clk_core pin, {HEADER}",
+        "module part (clk_core, rx_clk, d, q_core, q_link);", "  input clk_core;", "  input rx_clk;", "  input d;",
+        "  output q_core;", "  output q_link;",
+        f"  {FLOP} core (.CLK(clk_core), .D(d), .QN(q_core));",
+        f"  {FLOP} link (.CLK(rx_clk), .D(d), .QN(q_link));", "endmodule"]
+part_ports = [("clk_core", "I"), ("rx_clk", "I"), ("d", "I"), ("q_core", "O"), ("q_link", "O")]
+part_nets = [("clk_core", ("clk_core", None), [("core:CLK", FLOP)]),
+             ("rx_clk", ("rx_clk", None), [("link:CLK", FLOP)]),
+             ("d", ("d", None), [("core:D", FLOP), ("link:D", FLOP)]),
+             ("q_core", ("core:QN", FLOP), [("q_core", None)]),
+             ("q_link", ("link:QN", FLOP), [("q_link", None)])]
+
+# Late pin's top: the clk_core trunk, then a branch buffer to each partition and to the top's flop
+links = [f"rx_clk{index}" for index in range(PARTITIONS)]
+outputs = ["q_top"] + [f"q_{kind}{index}" for index in range(PARTITIONS) for kind in ("core", "link")]
+top = [f"// Top with a late clk_core pin, {HEADER}",
+       f"module top (clk_core, {', '.join(links)}, d, {', '.join(outputs)});", "  input clk_core;"]
+top += [f"  input {name};" for name in links] + ["  input d;"] + [f"  output {name};" for name in outputs]
+instances, wires, top_nets, trunk = chain("trunk", ("clk_core", ("clk_core", None)), TRUNK_BUFFERS, None)
+top_nets[-1] = (top_nets[-1][0], top_nets[-1][1], [(f"branch_buffer{index}:A", BUFFER) for index in range(PARTITIONS + 1)])
+top_nets = [net + (TRUNK_RESISTANCE,) for net in top_nets]
+top += wires + [f"  wire core_clock{index};" for index in range(PARTITIONS + 1)] + instances
+for index in range(PARTITIONS + 1):
+    top.append(f"  {BUFFER} branch_buffer{index} (.A({trunk}), .Y(core_clock{index}));")
+    load = ("launch:CLK", FLOP) if index == PARTITIONS else (f"u_part{index}:clk_core", "part")
+    top_nets.append((f"core_clock{index}", (f"branch_buffer{index}:Y", BUFFER), [load]))
+top.append(f"  {FLOP} launch (.CLK(core_clock{PARTITIONS}), .D(d), .QN(q_top));")
+top_nets.append(("q_top", ("launch:QN", FLOP), [("q_top", None)]))
+
+# Late pin's top: each rx_clk port through its chain, or straight, to its partition
+for index in range(PARTITIONS):
+    count = 0 if index == LATE_PARTITION else LINK_BUFFERS
+    instances, wires, link_nets, link = chain(f"link{index}", (links[index], (links[index], None)), count,
+                                              (f"u_part{index}:rx_clk", "part"))
+    top += wires + instances
+    top_nets += link_nets
+    top.append(f"  part u_part{index} (.clk_core(core_clock{index}), .rx_clk({link}), .d(d), "
+               f".q_core(q_core{index}), .q_link(q_link{index}));")
+    top_nets += [(f"q_{kind}{index}", (f"u_part{index}:q_{kind}", "part"), [(f"q_{kind}{index}", None)])
+                 for kind in ("core", "link")]
+top.append("endmodule")
+top_nets.append(("d", ("d", None), [("launch:D", FLOP)] + [(f"u_part{index}:d", "part") for index in range(PARTITIONS)]))
+top_ports = [("clk_core", "I")] + [(name, "I") for name in links] + [("d", "I")] + [(name, "O") for name in outputs]
+
+# Clocks of both cases
+PROPAGATE = ["if {[info exists ::clock_tree_built] && $::clock_tree_built} {", "  set_propagated_clock [all_clocks]", "}"]
+CORE_CLOCK = "create_clock -name clk_core -period 888.889 [get_ports clk_core]"
+
+# Write the netlists, parasitics and constraints
 files = {
     "skewed_rx_tree.v": "\n".join(design) + "\n",
     "skewed_rx_tree.spef": spef("skewed_rx_tree", ports, nets),
     "skewed_rx_tree.sdc": "\n".join([
-        f"# Bad partition's constraints, {HEADER}", "", "# Times in ps",
-        "create_clock -name clk_core -period 888.889 [get_ports clk_core]",
-        "create_clock -name rx_clk -period 6400 [get_ports rx_clk]",
-        "if {[info exists ::clock_tree_built] && $::clock_tree_built} {",
-        "  set_propagated_clock [all_clocks]", "}", ""]),
+        f"# Bad partition's constraints, {HEADER}", "", "# Times in ps", CORE_CLOCK,
+        "create_clock -name rx_clk -period 6400 [get_ports rx_clk]"] + PROPAGATE + [""]),
+    "late_core_pin_part.v": "\n".join(part) + "\n",
+    "late_core_pin_part.spef": spef("part", part_ports, part_nets, "Parasitics of the partition"),
+    "late_core_pin_top.v": "\n".join(top) + "\n",
+    "late_core_pin_top.spef": spef("top", top_ports, top_nets, "Parasitics of the top with a late clk_core pin"),
+    "late_core_pin.sdc": "\n".join([
+        f"# Constraints of the top with a late clk_core pin, {HEADER}", "", "# Times in ps", CORE_CLOCK]
+        + [f"create_clock -name {name} -period 6400 [get_ports {name}]" for name in links] + PROPAGATE + [""]),
 }
 for name, text in files.items():
     with open(os.path.join(HERE, name), "w") as output:
