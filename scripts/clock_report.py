@@ -6,7 +6,7 @@
 #              the top's port through its tree into each partition's tree
 #   rx_clk     skew 80 ps and insertion 350 ps inside each partition, from
 #              its rx_clk pin
-#   pins       clk_core 150 to 255 ps after rx_clk at each partition's pins,
+#   pins       clk_core 100 to 255 ps after rx_clk at each partition's pins,
 #              the offset that the partition's shift constraints assume
 #
 # Insertion is the largest latency at a sink and skew the largest less the
@@ -61,7 +61,7 @@ PARTITION_CLOCKS = {"rx_clk": (80.0, 350.0)}
 PARTITION_PINS = ("clk_core", "rx_clk")
 
 # Arrival at the partition's clk_core pin after that at its rx_clk pin, in ps
-PIN_OFFSET = ("clk_core", "rx_clk", 150.0, 255.0)
+PIN_OFFSET = ("clk_core", "rx_clk", 100.0, 255.0)
 
 # Skew budget of clk_core by corner, in ps: each level's registers either
 # side of their mean, the partitions' pin spread, and their register mean
