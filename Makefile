@@ -32,11 +32,14 @@ define restamp
 	touch $(1)
 endef
 
-# Run the checks that CI holds the project to. The bench runs and the
-# partition's flow go side by side; the flow's openroad takes THREADS cores.
+# Run the checks that CI holds the project to. The units' tests, each
+# level's bench, coverage and mutants, and the partition's flow go side by
+# side; the flow's openroad takes THREADS cores.
+CI_SIGNOFF := ci-signoff-merger-bench ci-signoff-merger-coverage ci-signoff-merger-mutants \
+  ci-signoff-lane-bench ci-signoff-lane-coverage ci-signoff-lane-mutants
 .PHONY: ci ci-lane-flow
-ci: ci-units
-	$(MAKE) --no-print-directory -j3 ci-signoff-merger ci-signoff-lane ci-lane-flow
+ci:
+	$(MAKE) --no-print-directory -j8 --output-sync=target ci-units $(CI_SIGNOFF) ci-lane-flow
 	$(MAKE) --no-print-directory merger-early MERGER_LANE_ODB=$(LANE_BUILD)/5_place.odb
 ci-lane-flow:
 	$(MAKE) --no-print-directory -j1 lane-gate lane-check lane-check-cases lane-early
@@ -51,11 +54,19 @@ ci-units:
 	python3 tests/latency/run.py
 
 # Run the bench, its coverage and its mutants at each level, each into a folder of its own
-.PHONY: ci-signoff-merger ci-signoff-lane
-ci-signoff-merger:
-	signoff run signoff/chirp_merger.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_merger
-ci-signoff-lane:
-	signoff run signoff/chirp_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane
+.PHONY: $(CI_SIGNOFF)
+ci-signoff-merger-bench:
+	signoff run signoff/chirp_merger.toml --only lock,design,bench --out build/signoff/ci_merger_bench
+ci-signoff-merger-coverage:
+	signoff run signoff/chirp_merger.toml --only coverage --out build/signoff/ci_merger_coverage
+ci-signoff-merger-mutants:
+	signoff run signoff/chirp_merger.toml --only mutants --out build/signoff/ci_merger_mutants
+ci-signoff-lane-bench:
+	signoff run signoff/chirp_lane.toml --only lock,design,bench --out build/signoff/ci_lane_bench
+ci-signoff-lane-coverage:
+	signoff run signoff/chirp_lane.toml --only coverage --out build/signoff/ci_lane_coverage
+ci-signoff-lane-mutants:
+	signoff run signoff/chirp_lane.toml --only mutants --out build/signoff/ci_lane_mutants
 
 # Run the Murphi models, outside CI
 .PHONY: model
