@@ -26,6 +26,7 @@ module chirp_merger_tb;
   localparam int SENT_LONG_CORRECTED = 9;
   localparam int SENT_PARITY_CORRECTED = 10;
   localparam int SENT_EXTRA_WORDS = 11;
+  localparam int SENT_BOTH_CORRECTED = 12;
 
   // What the output must show for a chirp on one lane
   localparam int EXPECT_STREAM = 0;
@@ -250,9 +251,15 @@ module chirp_merger_tb;
   longint chirp_extra_ps [MAX_FRAMES][LINKS][MAX_CHIRPS];
   longint long_end_cycle [MAX_FRAMES][LINKS][MAX_CHIRPS];
   longint long_start_ps [MAX_FRAMES][LINKS][MAX_CHIRPS];
+  longint line_start_cycle [MAX_FRAMES][LINKS][MAX_CHIRPS];
+  bit constant_payload [MAX_FRAMES][LINKS][MAX_CHIRPS];
   int merge_latency [MAX_FRAMES][MAX_CHIRPS];
+  bit merge_measured [MAX_FRAMES][MAX_CHIRPS];
   bit observed_rebuilt [MAX_FRAMES][LINKS][MAX_CHIRPS];
   int rebuild_latency [MAX_FRAMES][MAX_CHIRPS];
+  longint first_beat_cycle [MAX_FRAMES][MAX_CHIRPS];
+  longint last_beat_cycle [MAX_FRAMES][MAX_CHIRPS];
+  logic [31:0] first_sample [MAX_FRAMES][LINKS][MAX_CHIRPS];
 
   // Directed cases from the Python model
   logic [31:0] directed_input [LINKS * 8 * SAMPLES];
@@ -295,11 +302,16 @@ module chirp_merger_tb;
         chirp_extra_ps[id][p][c] = 0;
         long_end_cycle[id][p][c] = -1;
         long_start_ps[id][p][c] = -1;
+        line_start_cycle[id][p][c] = -1;
+        constant_payload[id][p][c] = 1'b0;
       end
     end
     for (int c = 0; c < MAX_CHIRPS; c++) begin
       merge_latency[id][c] = -1;
+      merge_measured[id][c] = 1'b0;
       rebuild_latency[id][c] = -1;
+      first_beat_cycle[id][c] = -1;
+      last_beat_cycle[id][c] = -1;
     end
     return id;
   endfunction
@@ -309,7 +321,7 @@ module chirp_merger_tb;
     sent_status[frame_id][link][chirp] = byte'(status);
     case (status)
       SENT_GOOD, SENT_LINE_CORRECTED, SENT_LONG_CORRECTED, SENT_PARITY_CORRECTED,
-      SENT_EXTRA_WORDS: expect_kind[frame_id][link][chirp] = EXPECT_STREAM;
+      SENT_EXTRA_WORDS, SENT_BOTH_CORRECTED: expect_kind[frame_id][link][chirp] = EXPECT_STREAM;
       default: expect_kind[frame_id][link][chirp] = EXPECT_REBUILD;
     endcase
   endfunction
@@ -317,7 +329,7 @@ module chirp_merger_tb;
   function automatic bit status_good(int status);
     return status == SENT_GOOD || status == SENT_LINE_CORRECTED ||
            status == SENT_LONG_CORRECTED || status == SENT_PARITY_CORRECTED ||
-           status == SENT_EXTRA_WORDS;
+           status == SENT_EXTRA_WORDS || status == SENT_BOTH_CORRECTED;
   endfunction
 
   // Hash a few integers into 32 bits
@@ -389,6 +401,7 @@ module chirp_merger_tb;
 
   // Sample s (bin s / 4, receiver s mod 4) of a chirp as sent on a link
   function automatic logic [31:0] chirp_sample(int link, int frame_id, int chirp, int s);
+    if (constant_payload[frame_id][link][chirp]) return join_sample(1000, 0);
     if (frame_source[frame_id] == SOURCE_DIRECTED && chirp < 8) begin
       return directed_input[(link * 8 + chirp) * SAMPLES + s];
     end
@@ -576,6 +589,9 @@ module chirp_merger_tb;
             @(posedge rx_clk[p]);
 
             // Note when the receiver takes the first and last words
+            if (int'(packet.kind) == PACKET_LINE_START && i == 0) begin
+              line_start_cycle[packet.frame_id][p][packet.chirp] = core_cycle;
+            end
             if (chirp_packet && i == 0) begin
               long_start_ps[packet.frame_id][p][packet.chirp] = now_ps();
             end
@@ -616,6 +632,10 @@ module chirp_merger_tb;
       SENT_LONG_UNCORRECTABLE: long_fault = (random_below(2) == 0) ? FAULT_ECC_DOUBLE : FAULT_ECC_HIGH;
       SENT_LINE_CORRECTED: line_fault = FAULT_ECC_DATA;
       SENT_LONG_CORRECTED: long_fault = FAULT_ECC_DATA;
+      SENT_BOTH_CORRECTED: begin
+        line_fault = FAULT_ECC_DATA;
+        long_fault = FAULT_ECC_DATA;
+      end
       SENT_PARITY_CORRECTED: begin
         long_fault = FAULT_ECC_PARITY;
         long_arg = random_below(6);
@@ -745,6 +765,7 @@ module chirp_merger_tb;
         case (int'(sent_status[frame_id][p][c]))
           SENT_LINE_CORRECTED, SENT_LONG_CORRECTED, SENT_PARITY_CORRECTED:
             expect_count(p, COUNT_CORRECTED, 1, 1);
+          SENT_BOTH_CORRECTED: expect_count(p, COUNT_CORRECTED, 2, 2);
           SENT_LINE_UNCORRECTABLE, SENT_LONG_UNCORRECTABLE:
             expect_count(p, COUNT_UNCORRECTABLE, 1, 1);
           default: ;
@@ -771,6 +792,7 @@ module chirp_merger_tb;
   logic [31:0] observed [LINKS][SAMPLES];
   logic [31:0] model_prev [LINKS][SAMPLES];
   logic [31:0] model_prev2 [LINKS][SAMPLES];
+  bit model_prev_holds [LINKS];
   bit deferred [LINKS];
   int deferred_frame [LINKS];
   int deferred_chirp [LINKS];
@@ -810,22 +832,25 @@ module chirp_merger_tb;
     end
   endfunction
 
-  // Push a lane's chirp into the model's slot history
-  function automatic void push_slots(int link, logic [31:0] values [SAMPLES]);
+  // Push a lane's chirp into the model's slot history. A slot holds a chirp when its
+  // chirp was received good or rebuilt from at least one neighbour.
+  function automatic void push_slots(int link, logic [31:0] values [SAMPLES], bit holds);
     for (int s = 0; s < SAMPLES; s++) begin
       model_prev2[link][s] = model_prev[link][s];
       model_prev[link][s] = values[s];
     end
+    model_prev_holds[link] = holds;
   endfunction
 
   // Work out a rebuilt chirp from the lane's slots and its next neighbour
   function automatic void model_rebuild(int link, int frame_id, int chirp, bit next_ok,
-                                        output logic [31:0] values [SAMPLES]);
+                                        output logic [31:0] values [SAMPLES], output bit holds);
     bit prev_ok;
     bit phase_ok;
     logic [31:0] next;
-    prev_ok = chirp != 0;
+    prev_ok = chirp != 0 && model_prev_holds[link];
     phase_ok = chirp >= 2;
+    holds = prev_ok || next_ok;
     for (int s = 0; s < SAMPLES; s++) begin
       next = next_ok ? chirp_sample(link, frame_id, chirp + 1, s) : 32'h0;
       values[s] = rebuild_sample(model_prev[link][s], model_prev2[link][s], next, prev_ok,
@@ -840,11 +865,12 @@ module chirp_merger_tb;
     int frame_id;
     int chirp;
     int differ;
+    bit holds;
     frame_id = deferred_frame[link];
     chirp = deferred_chirp[link];
     deferred[link] = 1'b0;
     for (int s = 0; s < SAMPLES; s++) seen[s] = deferred_observed[link][s];
-    model_rebuild(link, frame_id, chirp, next_ok, want);
+    model_rebuild(link, frame_id, chirp, next_ok, want, holds);
     compare_chirp(link, frame_id, chirp, 1'b1, seen, want);
 
     // Hold the SV reference to the Python model's expected words
@@ -859,7 +885,7 @@ module chirp_merger_tb;
                        link, chirp, differ));
       end
     end
-    push_slots(link, want);
+    push_slots(link, want, holds);
   endfunction
 
   // Check a deferred rebuilt chirp whose neighbour was lost to a core reset
@@ -868,9 +894,10 @@ module chirp_merger_tb;
     logic [31:0] with_next [SAMPLES];
     bit match_without;
     bit match_with;
+    bit holds;
     deferred[link] = 1'b0;
-    model_rebuild(link, deferred_frame[link], deferred_chirp[link], 1'b0, without_next);
-    model_rebuild(link, deferred_frame[link], deferred_chirp[link], 1'b1, with_next);
+    model_rebuild(link, deferred_frame[link], deferred_chirp[link], 1'b0, without_next, holds);
+    model_rebuild(link, deferred_frame[link], deferred_chirp[link], 1'b1, with_next, holds);
     match_without = 1'b1;
     match_with = 1'b1;
     for (int s = 0; s < SAMPLES; s++) begin
@@ -949,7 +976,8 @@ module chirp_merger_tb;
     status = sent_status[frame_id][link][chirp];
     if (long_end_cycle[frame_id][link][chirp] < 0) return 1'b0;
     return (status_good(status) && !rebuilt) ||
-           (status == SENT_CRC && expect_kind[frame_id][link][chirp] == EXPECT_REBUILD);
+           ((status == SENT_CRC || status == SENT_LINE_UNCORRECTABLE || status == SENT_NO_LINE) &&
+            expect_kind[frame_id][link][chirp] == EXPECT_REBUILD);
   endfunction
 
   // Measure the latency figures of chirp n once chirp n + 1 starts on the output
@@ -963,17 +991,17 @@ module chirp_merger_tb;
     chirp = pending_chirp;
     pending_valid = 1'b0;
 
-    // Merge latency from the slowest end of chirp n + 1
+    // Merge latency from the slowest end of chirp n + 1, negative when chirp n left first
     complete = 1'b1;
     reference = 0;
     for (int p = 0; p < LINKS; p++) begin
       if (!packet_reached(frame_id, p, chirp + 1, next_rebuilt[p])) complete = 1'b0;
       else if (long_end_cycle[frame_id][p][chirp + 1] > reference) reference = long_end_cycle[frame_id][p][chirp + 1];
     end
-    if (complete && reference <= pending_last_cycle && pending_ready_low_cycle < reference &&
-        last_core_reset_cycle < reference) begin
+    if (complete && pending_ready_low_cycle < reference && last_core_reset_cycle < reference) begin
       value = pending_last_cycle - reference;
       merge_latency[frame_id][chirp] = int'(value);
+      merge_measured[frame_id][chirp] = 1'b1;
       if (value > figure_merge) figure_merge = int'(value);
     end
 
@@ -1047,7 +1075,7 @@ module chirp_merger_tb;
       if (!rebuilt[p]) begin
         for (int s = 0; s < SAMPLES; s++) want[s] = chirp_sample(p, frame_id, chirp, s);
         compare_chirp(p, frame_id, chirp, 1'b0, seen, want);
-        push_slots(p, want);
+        push_slots(p, want, 1'b1);
       end else begin
         rebuilt_seen[p]++;
         for (int s = 0; s < SAMPLES; s++) deferred_observed[p][s] = observed[p][s];
@@ -1058,12 +1086,15 @@ module chirp_merger_tb;
       end
       count_outcome(p, status, kind, rebuilt[p]);
       observed_rebuilt[frame_id][p][chirp] = rebuilt[p];
+      first_sample[frame_id][p][chirp] = observed[p][0];
     end
     if (frame_source[frame_id] == SOURCE_DIRECTED && chirp < 8 &&
         out_user !== directed_user[chirp][20:0]) begin
       fail($sformatf("directed chirp %0d: tuser %06h, the Python model gives %06h", chirp,
                      out_user, directed_user[chirp][20:0]));
     end
+    first_beat_cycle[frame_id][chirp] = out_first_cycle;
+    last_beat_cycle[frame_id][chirp] = out_last_cycle;
     measure_chirp(frame_id, chirp, rebuilt);
     previous_last_cycle = out_last_cycle;
     chirps_out++;
@@ -1509,42 +1540,6 @@ module chirp_merger_tb;
     register_expect(ADDRESS_CHIRPS, 32'd128, "defaults");
     register_expect(ADDRESS_INTERVAL, 32'd2250, "defaults");
     register_expect(ADDRESS_TIMEOUT, 32'd2500, "defaults");
-    check_counters("defaults");
-
-    // Check field widths and ignored address bits
-    $display("[%t] registers: fields, read-only and unmapped addresses", $realtime);
-    register_write(ADDRESS_CONTROL, 32'hFFFF_FFFF);
-    register_expect(ADDRESS_CONTROL, 32'h1, "control field");
-    register_write(ADDRESS_CHIRPS, 32'hFFFF_FFFF);
-    register_expect(ADDRESS_CHIRPS, 32'hFFFF, "chirps field");
-    register_write(ADDRESS_INTERVAL, 32'hABCD_1234);
-    register_expect(ADDRESS_INTERVAL, 32'h1234, "interval field");
-    register_write(ADDRESS_TIMEOUT, 32'h5A5A_9876);
-    register_expect(ADDRESS_TIMEOUT, 32'h9876, "timeout field");
-    register_expect(8'h05, 32'hFFFF, "address bits 1:0");
-    register_expect(8'h0B, 32'h1234, "address bits 1:0");
-    register_expect(8'h0E, 32'h9876, "address bits 1:0");
-    register_write(8'h0A, 32'd2250);
-    register_expect(ADDRESS_INTERVAL, 32'd2250, "write with address bits 1:0 set");
-    register_write(8'h0F, 32'd2500);
-    register_expect(ADDRESS_TIMEOUT, 32'd2500, "write with address bits 1:0 set");
-    register_write(ADDRESS_CONTROL, 32'h0);
-    register_expect(ADDRESS_CONTROL, 32'h0, "control cleared");
-    register_write(ADDRESS_CONTROL, 32'h1);
-
-    // Check that counters ignore writes and that unmapped addresses read zero
-    for (int p = 0; p < LINKS; p++) begin
-      for (int k = 0; k < 6; k++) register_write(counter_address(p, k), 32'hFFFF_FFFF);
-    end
-    for (int i = 0; i < 12; i++) begin
-      register_write(unmapped[i], 32'hFFFF_FFFF);
-      register_expect(unmapped[i], 32'h0, "unmapped address");
-    end
-    check_counters("after writes to counters");
-    register_expect(ADDRESS_CONTROL, 32'h1, "after unmapped writes");
-    register_expect(ADDRESS_CHIRPS, 32'hFFFF, "after unmapped writes");
-    register_expect(ADDRESS_INTERVAL, 32'd2250, "after unmapped writes");
-    register_expect(ADDRESS_TIMEOUT, 32'd2500, "after unmapped writes");
     configure(6);
 
     // Frame with every kind of packet fault
@@ -1565,8 +1560,12 @@ module chirp_merger_tb;
     set_status(frame_a, 3, 2, SENT_NO_LONG);
     set_status(frame_a, 3, 3, SENT_CRC);
     set_status(frame_a, 3, 4, SENT_CRC);
-    count_headers(frame_a);
     queue_frame(frame_a);
+
+    // Read the reset values of the counters while chirp 0 arrives, since the first count
+    // comes with the header of chirp 1
+    check_counters("defaults");
+    count_headers(frame_a);
 
     // Add long packets of another type and length, which must be discarded without a count
     queue_packet(1, chirp_time_ps(frame_a, 1, 5) - 100000, PACKET_OTHER_TYPE, 2048, frame_a, 5,
@@ -1592,6 +1591,9 @@ module chirp_merger_tb;
     end
     wait_frame_done(frame_a, 20000000);
     wait_core_cycles(100);
+
+    // Read the counters while the long packets of another type and length pass behind the
+    // Frame End, so that the next frame starts on an idle link
     check_counters("header faults");
 
     // Next frame takes the new length, with back-pressure
@@ -1616,34 +1618,74 @@ module chirp_merger_tb;
     // Disable the lanes before the next frame opens
     wait_until_ps(chirp_time_ps(frame_b, 0, 4));
     register_write(ADDRESS_CONTROL, 32'h0);
-    register_write(ADDRESS_CHIRPS, 32'd4);
     wait_frame_done(frame_b, 20000000);
     ready_mode = READY_HIGH;
     wait_core_cycles(100);
-    check_counters("back-pressure");
 
-    // A frame sent while disabled is not opened and its link is ignored
-    $display("[%t] registers: frame sent while disabled", $realtime);
+    // Send a frame to the disabled lanes, and read the counters while it passes
     frame_c = new_frame(4, SOURCE_FUNCTION);
     frame_opened[frame_c] = 1'b0;
-    frame_start_ps[frame_c] = frame_start_ps[frame_b] + frame_length_ps(frame_b);
+    frame_start_ps[frame_c] = now_ps() + SETUP_PS;
     set_status(frame_c, 0, 1, SENT_CRC);
     set_status(frame_c, 3, 0, SENT_NOTHING);
     queue_frame(frame_c);
+    check_counters("back-pressure");
+
+    // Check field widths, ignored address bits, read-only counters and unmapped addresses
+    // while the disabled lanes ignore their links. A lane samples CHIRPS_PER_FRAME only
+    // when it opens a frame, and these lanes open none.
+    $display("[%t] registers: fields, read-only and unmapped addresses during a frame sent while disabled",
+             $realtime);
+    register_write(ADDRESS_CHIRPS, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_CHIRPS, 32'hFFFF, "chirps field");
+    register_write(ADDRESS_INTERVAL, 32'hABCD_1234);
+    register_expect(ADDRESS_INTERVAL, 32'h1234, "interval field");
+    register_write(ADDRESS_TIMEOUT, 32'h5A5A_9876);
+    register_expect(ADDRESS_TIMEOUT, 32'h9876, "timeout field");
+    register_expect(8'h05, 32'hFFFF, "address bits 1:0");
+    register_expect(8'h0B, 32'h1234, "address bits 1:0");
+    register_expect(8'h0E, 32'h9876, "address bits 1:0");
+    register_write(8'h0A, 32'd2250);
+    register_expect(ADDRESS_INTERVAL, 32'd2250, "write with address bits 1:0 set");
+    register_write(8'h0F, 32'd2500);
+    register_expect(ADDRESS_TIMEOUT, 32'd2500, "write with address bits 1:0 set");
+
+    // Check that counters ignore writes and that unmapped addresses read zero
+    for (int p = 0; p < LINKS; p++) begin
+      for (int k = 0; k < 6; k++) register_write(counter_address(p, k), 32'hFFFF_FFFF);
+    end
+    for (int i = 0; i < 12; i++) begin
+      register_write(unmapped[i], 32'hFFFF_FFFF);
+      register_expect(unmapped[i], 32'h0, "unmapped address");
+    end
+    check_counters("after writes to counters");
+    register_expect(ADDRESS_CONTROL, 32'h0, "after unmapped writes");
+    register_expect(ADDRESS_CHIRPS, 32'hFFFF, "after unmapped writes");
+    register_expect(ADDRESS_INTERVAL, 32'd2250, "after unmapped writes");
+    register_expect(ADDRESS_TIMEOUT, 32'd2500, "after unmapped writes");
     wait_until_ps(frame_end_ps(frame_c));
     wait_links_idle();
 
-    // Enable again and send a frame whose first count comes at chirp 2, while the counters
-    // show that the disabled frame left them unchanged
+    // Check the control field once the disabled frame has passed, and enable again
+    register_write(ADDRESS_CONTROL, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_CONTROL, 32'h1, "control field");
+    register_write(ADDRESS_CONTROL, 32'h0);
+    register_expect(ADDRESS_CONTROL, 32'h0, "control cleared");
     register_write(ADDRESS_CONTROL, 32'h1);
+    configure(4);
+
+    // Send a frame whose first count comes at the end of chirp 1, while the counters show
+    // that the disabled frame left them unchanged
     frame_d = new_frame(4, SOURCE_FUNCTION);
     frame_start_ps[frame_d] = now_ps() + SETUP_PS;
-    set_status(frame_d, 2, 2, SENT_CRC);
+    set_status(frame_d, 2, 1, SENT_CRC);
     queue_frame(frame_d);
     check_counters("disabled frame");
-    wait_frame_done(frame_d, frame_end_ps(frame_d) - now_ps() + 20000000);
-    wait_core_cycles(100);
+
+    // Read the counters once chirp 1 has left, while the fault-free chirps 2 and 3 arrive
+    wait_chirp_out(frame_d, 1, frame_end_ps(frame_d) - now_ps() + 20000000);
     check_counters("enabled again");
+    wait_frame_done(frame_d, frame_end_ps(frame_d) - now_ps() + 20000000);
   endtask
 
   // Timing helpers for resets placed against link words
@@ -1724,7 +1766,7 @@ module chirp_merger_tb;
         if (!status_good(sent_status[frame_id][p][c])) rebuilt_any = 1'b1;
       end
       if (!rebuilt_any) continue;
-      if (merge_latency[frame_id][c] < 0) begin
+      if (!merge_measured[frame_id][c]) begin
         fail($sformatf("%s: merge latency of chirp %0d not measured", where, c));
       end else if (merge_latency[frame_id][c] > 600) begin
         fail($sformatf("%s: merge latency of chirp %0d is %0d cycles, limit 600", where, c,
@@ -1760,7 +1802,6 @@ module chirp_merger_tb;
     register_expect(ADDRESS_CHIRPS, 32'd128, "after all resets");
     register_expect(ADDRESS_INTERVAL, 32'd2250, "after all resets");
     register_expect(ADDRESS_TIMEOUT, 32'd2500, "after all resets");
-    check_counters("after all resets");
     configure(8);
 
     // rx reset alone in mid-packet, then a packet start in the first cycle after it
@@ -1773,6 +1814,10 @@ module chirp_merger_tb;
     expect_kind[frame_a][1][2] = EXPECT_REBUILD;
     expect_kind[frame_a][1][3] = EXPECT_EITHER;
     queue_frame(frame_a);
+
+    // Read the counters' reset values while chirp 0 arrives, since the first count comes at
+    // the end of chirp 1
+    check_counters("after all resets");
     wait_long_start(frame_a, 1, 2);
     repeat (100) @(posedge rx_clk[1]);
     edge_ps = now_ps();
@@ -1905,15 +1950,16 @@ module chirp_merger_tb;
     configure(4);
     expect_count(1, COUNT_DROPPED, 0, 1);
 
-    // Leave link 1 the time to finish the chirp it sent at the release
+    // Leave link 1 the time to finish the chirp it sent at the release. Read the counters
+    // once chirp 1 has left, while the fault-free chirps 2 and 3 arrive.
     frame_d = new_frame(4, SOURCE_FUNCTION);
     frame_start_ps[frame_d] = now_ps() + 1000000;
-    set_status(frame_d, 1, 2, SENT_CRC);
+    set_status(frame_d, 1, 1, SENT_CRC);
     set_status(frame_d, 3, 1, SENT_NOTHING);
     queue_frame(frame_d);
-    wait_frame_done(frame_d, frame_end_ps(frame_d) - now_ps() + 20000000);
-    wait_core_cycles(100);
+    wait_chirp_out(frame_d, 1, frame_end_ps(frame_d) - now_ps() + 20000000);
     check_counters("all resets in mid-traffic");
+    wait_frame_done(frame_d, frame_end_ps(frame_d) - now_ps() + 20000000);
 
     // Frame Start in the first cycle after a core reset, with the default frame length
     $display("[%t] resets: Frame Start in the first link cycle after a core reset", $realtime);
@@ -1976,75 +2022,33 @@ module chirp_merger_tb;
 
   // Receiver and core resets placed across a packet and its FIFO writes
   task automatic run_reset_steps();
-    int frame_a;
     int frame_x;
     int frame_y;
     int link;
+    int first;
+    int second;
+    longint next_start;
     int words_a [14] = '{2, 4, 6, 8, 10, 12, 14, 3, 5, 7, 100, 200, 255, 257};
     int words_core [4] = '{2, 6, 79, 255};
     int chirps_core [4] = '{0, 0, 1, 1};
 
-    // Steps c and c + 2 reset four different links, so they share a chirp
-    int step_chirp [14] = '{1, 2, 1, 2, 3, 4, 3, 4, 5, 6, 5, 6, 7, 8};
-    start_up(10, 40.0);
+    // Steps c and c + 2 reset four different links, so they share a chirp. Steps 13 and 14
+    // share link 2 and take one frame each.
+    int first_step [8] = '{1, 2, 5, 6, 9, 10, 13, 14};
+    int second_step [8] = '{3, 4, 7, 8, 11, 12, 0, 0};
+    start_up(4, 40.0);
+    next_start = now_ps() + SETUP_PS;
 
-    // rx resets at many points of a long packet on one link, and across the Line Start and
-    // the packet end on the next link, in the same chirp
-    $display("[%t] reset_steps: rst_rx_n at word offsets through a long packet, and across the Line Start and the packet end",
-             $realtime);
-    frame_a = new_frame(10, SOURCE_FUNCTION);
-    frame_start_ps[frame_a] = now_ps() + SETUP_PS;
-
-    // Give each reset chirp a corrected Line Start header, so that a FIFO that replays stale
-    // entries after the reset counts that header twice. The reset may also empty the FIFO
-    // before the header entry is read, so one fewer count is allowed.
-    for (int c = 1; c < 15; c++) set_status(frame_a, c % 4, step_chirp[c - 1], SENT_LINE_CORRECTED);
-    count_headers(frame_a);
-    for (int c = 1; c < 15; c++) expect_count(c % 4, COUNT_CORRECTED, -1, 0);
-    queue_frame(frame_a);
-    for (int chirp = 1; chirp <= 8; chirp++) begin
-      int first;
-      int second;
-
-      // Find the one or two steps of this chirp
-      first = 0;
-      second = 0;
-      for (int c = 14; c >= 1; c--) begin
-        if (step_chirp[c - 1] == chirp) begin
-          second = first;
-          first = c;
-        end
-      end
-      fork
-        rx_reset_step(frame_a, first, chirp, words_a[first - 1]);
-        if (second != 0) rx_reset_step(frame_a, second, chirp, words_a[second - 1]);
-      join
-    end
-    wait_frame_done(frame_a, frame_end_ps(frame_a) - now_ps() + 20000000);
-
-    // Check that the resets fell where they were placed
-    for (int c = 1; c < 15; c++) begin
-      if (long_start_ps[frame_a][c % 4][step_chirp[c - 1]] !=
-          predicted_long_start(frame_a, c % 4, step_chirp[c - 1])) begin
-        fail($sformatf("bench timing: step %0d started at %0d ps, predicted %0d ps", c,
-                       long_start_ps[frame_a][c % 4][step_chirp[c - 1]],
-                       predicted_long_start(frame_a, c % 4, step_chirp[c - 1])));
-      end
-    end
-    wait_core_cycles(100);
-    check_counters("rx reset steps");
-
-    // Core resets stepped across the Frame Start's FIFO write, then in mid-packet at several
-    // pointer values. A FIFO that replays stale entries after the reset would reopen the frame.
+    // Place each core reset across a Frame Start's FIFO write or in mid-packet at several
+    // pointer values, in a frame of its own. A FIFO that replays stale entries after the
+    // reset would reopen that frame. The frame after each reset takes the receiver resets
+    // of one or two steps in its chirp 1, at word offsets through a long packet on one link
+    // and across the Line Start or the packet end on the next.
     for (int i = 0; i < 8; i++) begin
       link = i % 4;
-      configure(4);
       frame_x = new_frame(4, SOURCE_FUNCTION);
-      frame_start_ps[frame_x] = now_ps() + SETUP_PS;
+      frame_start_ps[frame_x] = next_start;
       queue_frame(frame_x);
-
-      // Read the last case's counters while chirps 0 and 1, which have no faults, arrive
-      if (i >= 6) check_counters("after a core reset");
       if (i < 4) begin
         $display("[%t] reset_steps: rst_core_n %0d ns after the Frame Start on link %0d", $realtime,
                  1 + 4 * i, link);
@@ -2059,14 +2063,47 @@ module chirp_merger_tb;
       flush_links();
       pulse_core_reset(30.0);
       wait_core_cycles(50);
-      configure(2);
-      frame_y = new_frame(2, SOURCE_FUNCTION);
+      configure(4);
+
+      // Give each reset chirp a corrected Line Start header, so that a FIFO that replays stale
+      // entries after the reset counts that header twice. The reset may also empty the FIFO
+      // before the header entry is read, so one fewer count is allowed.
+      first = first_step[i];
+      second = second_step[i];
+      $display("[%t] reset_steps: rst_rx_n steps %0d and %0d in the frame after the core reset",
+               $realtime, first, second);
+      frame_y = new_frame(4, SOURCE_FUNCTION);
       frame_start_ps[frame_y] = now_ps() + SETUP_PS;
-      set_status(frame_y, (i + 1) % 4, 1, SENT_CRC);
+      set_status(frame_y, first % 4, 1, SENT_LINE_CORRECTED);
+      if (second != 0) set_status(frame_y, second % 4, 1, SENT_LINE_CORRECTED);
+      count_headers(frame_y);
+      expect_count(first % 4, COUNT_CORRECTED, -1, 0);
+      if (second != 0) expect_count(second % 4, COUNT_CORRECTED, -1, 0);
       queue_frame(frame_y);
+      fork
+        rx_reset_step(frame_y, first, 1, words_a[first - 1]);
+        if (second != 0) rx_reset_step(frame_y, second, 1, words_a[second - 1]);
+      join
+
+      // Check that the resets fell where they were placed
+      if (long_start_ps[frame_y][first % 4][1] != predicted_long_start(frame_y, first % 4, 1)) begin
+        fail($sformatf("bench timing: step %0d started at %0d ps, predicted %0d ps", first,
+                       long_start_ps[frame_y][first % 4][1], predicted_long_start(frame_y, first % 4, 1)));
+      end
+      if (second != 0 &&
+          long_start_ps[frame_y][second % 4][1] != predicted_long_start(frame_y, second % 4, 1)) begin
+        fail($sformatf("bench timing: step %0d started at %0d ps, predicted %0d ps", second,
+                       long_start_ps[frame_y][second % 4][1], predicted_long_start(frame_y, second % 4, 1)));
+      end
+
+      // Read the counters once chirp 1 has left, while the fault-free chirps 2 and 3 arrive
+      wait_chirp_out(frame_y, 1, frame_end_ps(frame_y) - now_ps() + 20000000);
+      check_counters("after a core reset and rx reset steps");
       wait_frame_done(frame_y, frame_end_ps(frame_y) - now_ps() + 20000000);
-      wait_core_cycles(100);
-      if (i < 5 || i == 7) check_counters("after a core reset");
+
+      // Leave the next Frame Start until chirp 3 has left
+      next_start = frame_start_ps[frame_y] + frame_length_ps(frame_y) + 400 * core_period_ps();
+      if (next_start < now_ps() + SETUP_PS) next_start = now_ps() + SETUP_PS;
     end
   endtask
 
@@ -2074,26 +2111,15 @@ module chirp_merger_tb;
 
   // One CRC error, and lanes rebuilding on different phases
   task automatic run_review_latency();
-    int frame_one;
     int frame_phases;
-    start_up(4, 40.0);
+    start_up(10, 40.0);
 
-    // A single CRC error: only that chirp is rebuilt, and chirp 3 arrives during its rebuild
-    $display("[%t] review_latency: one CRC error at the 2,250-cycle interval", $realtime);
-    frame_one = new_frame(4, SOURCE_FUNCTION);
-    frame_start_ps[frame_one] = now_ps() + SETUP_PS;
-    set_status(frame_one, 2, 1, SENT_CRC);
-    queue_frame(frame_one);
-
-    // Lengthen the frames that follow
-    wait_until_ps(chirp_time_ps(frame_one, 0, 2));
-    register_write(ADDRESS_CHIRPS, 32'd10);
-    wait_frame_done(frame_one, frame_end_ps(frame_one) - now_ps() + 20000000);
-    wait_core_cycles(100);
-
-    // Two and three lanes rebuilding on the odd chirps and lane 3 alone on the even ones,
-    // with each link's chirps shifted a link cycle at a time. Chirp 0 is good on every
-    // link, so no counter moves before the check below has read them all.
+    // Two and three lanes rebuilding on the odd chirps and lane 3 alone on chirps 2, 4 and
+    // 6, with each link's chirps shifted a link cycle at a time. Chirp 6 is lane 3's single
+    // CRC error, with chirps 7 and 8 good, so chirp 8 arrives during its rebuild and must
+    // be stored and streamed.
+    $display("[%t] review_latency: lanes rebuilding on different phases at the 2,250-cycle interval",
+             $realtime);
     frame_phases = new_frame(10, SOURCE_FUNCTION);
     frame_start_ps[frame_phases] = now_ps() + SETUP_PS;
     for (int c = 1; c < 11; c += 2) begin
@@ -2101,7 +2127,23 @@ module chirp_merger_tb;
       set_status(frame_phases, 1, c, SENT_CRC);
       if (c >= 5) set_status(frame_phases, 2, c, SENT_CRC);
     end
-    for (int c = 2; c < 10; c += 2) set_status(frame_phases, 3, c, SENT_CRC);
+    for (int c = 2; c < 8; c += 2) set_status(frame_phases, 3, c, SENT_CRC);
+
+    // Lose chirps 0 and 1 on lane 2 and send chirp 2 as 1000 + 0j. Chirp 0 is rebuilt from
+    // neither neighbour, so chirp 1 must be rebuilt from chirp 2 alone.
+    $display("[%t] review_latency: lane 2 loses chirps 0 and 1, and sends chirp 2 as 1000 + 0j",
+             $realtime);
+    set_status(frame_phases, 2, 0, SENT_CRC);
+    set_status(frame_phases, 2, 1, SENT_CRC);
+    constant_payload[frame_phases][2][2] = 1'b1;
+
+    // Make the Line Start of chirp 5 uncorrectable on lane 3, after chirp 4 failed its CRC.
+    // The long packet of chirp 5 follows no good Line Start, so it is dropped and settles
+    // chirp 5 as missing, and chirp 4 is rebuilt from chirp 3 alone within the merge bound.
+    $display("[%t] review_latency: lane 3 fails the CRC of chirp 4 and sends chirp 5 with an uncorrectable Line Start",
+             $realtime);
+    set_status(frame_phases, 3, 5, SENT_LINE_UNCORRECTABLE);
+    count_headers(frame_phases);
     for (int c = 0; c < 10; c++) begin
       chirp_extra_ps[frame_phases][1][c] = (c % 10) * rx_period_ps(1);
       chirp_extra_ps[frame_phases][2][c] = (c % 7) * rx_period_ps(2);
@@ -2109,20 +2151,47 @@ module chirp_merger_tb;
       chirp_extra_ps[frame_phases][0][c] = ((c + 3) % 5) * rx_period_ps(0);
     end
     queue_frame(frame_phases);
-    check_counters("one CRC error");
-    check_merge_limit(frame_one, "one CRC error");
-    $display("[%t] review_latency: lanes rebuilding on different phases", $realtime);
     wait_frame_done(frame_phases, frame_end_ps(frame_phases) - now_ps() + 20000000);
     wait_core_cycles(100);
     check_counters("lanes rebuilding together");
     check_merge_limit(frame_phases, "one, two and three lanes rebuilding");
+
+    // Report the chirp rebuilt after one rebuilt from neither neighbour
+    $display("[%t] review_latency: lane 2 chirp 1, rebuilt after chirp 0 was rebuilt from neither neighbour, starts with I %0d Q %0d",
+             $realtime, sample_i(first_sample[frame_phases][2][1]),
+             sample_q(first_sample[frame_phases][2][1]));
+    if (first_sample[frame_phases][2][1] !== join_sample(1000, 0)) begin
+      fail($sformatf("lane 2 chirp 1 must be rebuilt from chirp 2 alone as 1000 + 0j, but reads %0d + %0dj",
+                     sample_i(first_sample[frame_phases][2][1]),
+                     sample_q(first_sample[frame_phases][2][1])));
+    end
+
+    // Report the merge of chirp 4 against the slowest end of chirp 5
+    if (merge_measured[frame_phases][4] && merge_latency[frame_phases][4] >= 0) begin
+      $display("[%t] review_latency: merged chirp 4 left %0d cycles after the slowest end of chirp 5, limit 600",
+               $realtime, merge_latency[frame_phases][4]);
+    end else if (merge_measured[frame_phases][4]) begin
+      $display("[%t] review_latency: merged chirp 4 left %0d cycles before the slowest end of chirp 5, limit 600 after it",
+               $realtime, -merge_latency[frame_phases][4]);
+    end
+  endtask
+
+  // Stop the readout for a number of cycles once a frame's chirp has reached a beat
+  task automatic hold_readout(input int frame_id, input int chirp, input int beat,
+                              input int cycles);
+    while (frame_chirps_out[frame_id] < chirp ||
+           (frame_chirps_out[frame_id] == chirp && out_beat < beat)) begin
+      @(posedge clk_core);
+    end
+    ready_mode = READY_LOW;
+    wait_core_cycles(cycles);
+    ready_mode = READY_HIGH;
   endtask
 
   // The n + 2 rule under back-pressure, and long back-pressure during rebuilds
   task automatic run_review_backpressure();
     int frame_x;
     int frame_y;
-    int frame_z;
     int frame_w;
     int stalled_index;
     int measured;
@@ -2148,7 +2217,17 @@ module chirp_merger_tb;
     register_write(ADDRESS_CHIRPS, 32'd8);
     wait_long_start(frame_x, 1, 6);
     wait_core_cycles(300);
+
+    // Release the readout with every quarter full, and hold it again inside chirps 0, 1 and
+    // 2 while the lanes have their next chirp ready for the quarter being read. A lane that
+    // started into a quarter before its last beat had left would overwrite the groups not
+    // yet read, and the samples of that chirp would differ at the output.
+    $display("[%t] review_backpressure: readout held in chirps 0, 1 and 2 while the lanes wait for their quarters",
+             $realtime);
     ready_mode = READY_HIGH;
+    hold_readout(frame_x, 0, 200, 300);
+    hold_readout(frame_x, 1, 0, 600);
+    hold_readout(frame_x, 2, 100, 300);
     wait_frame_done(frame_x, frame_end_ps(frame_x) - now_ps() + 20000000);
     wait_core_cycles(100);
 
@@ -2189,23 +2268,6 @@ module chirp_merger_tb;
     end
     wait_frame_done(frame_y, 1000);
 
-    // Stop it for 12,000 cycles from chirp 0, long enough to fill the windows
-    $display("[%t] review_backpressure: 12,000 cycles without m_axis_tready", $realtime);
-    register_write(ADDRESS_CHIRPS, 32'd7);
-    frame_z = new_frame(7, SOURCE_FUNCTION);
-    frame_start_ps[frame_z] = now_ps() + SETUP_PS;
-    relax_frame(frame_z);
-    set_status(frame_z, 1, 1, SENT_CRC);
-    set_status(frame_z, 2, 5, SENT_NOTHING);
-    queue_frame(frame_z);
-    wait_until_ps(chirp_time_ps(frame_z, 0, 0));
-    ready_mode = READY_LOW;
-    wait_core_cycles(12000);
-    ready_mode = READY_HIGH;
-    wait_frame_done(frame_z, frame_end_ps(frame_z) - now_ps() + 30000000);
-    wait_core_cycles(100);
-    check_counters("long back-pressure");
-
     // The rebuilt chirps that started unhindered give the rebuild latency
     measured = 0;
     for (int c = 0; c < 8; c++) begin
@@ -2219,22 +2281,23 @@ module chirp_merger_tb;
     end
     if (measured == 0) fail("no rebuild latency measured in the back-pressure frame");
 
-    // Stop the readout before an eight-chirp frame, so that chirps 0 to 3 fill the bank
-    // quarters and chirps 4 to 6 the windows. Link 2 loses chirp 6 and announces chirp 7
+    // Stop the readout for about 13,000 cycles from before an eight-chirp frame, so that
+    // chirps 0 to 3 fill the bank quarters and chirps 4 to 6 the windows. Lane 1 rebuilds
+    // chirp 1 into its quarter while the readout is stopped, and lane 3 loses chirp 6.
+    // Link 2 loses chirp 6 and announces chirp 7
     // 350 cycles early, beyond lane 2's window, then sends chirp 7 on time. The readout
     // restarts 675 cycles before chirp 7, and chirp 7 enters the windows about 520 cycles
     // later, between its two Line Starts on link 2. Chirp 7 is then at the highest index
     // seen on link 2, so lane 2 settles it missing at once and drops the packet that
     // follows. The other lanes take chirp 7, whose deadline from the early Line Start falls
     // about 250 cycles after its packet ends.
-    $display("[%t] review_backpressure: link 2 announces chirp 7 early while the windows are full",
+    $display("[%t] review_backpressure: about 13,000 cycles without m_axis_tready, link 2 announcing chirp 7 early while the windows are full",
              $realtime);
-    register_write(ADDRESS_CHIRPS, 32'd8);
-    register_read(counter_address(2, COUNT_MISSING), missing_before);
-    register_read(counter_address(2, COUNT_DROPPED), dropped_before);
     frame_w = new_frame(8, SOURCE_FUNCTION);
     frame_start_ps[frame_w] = now_ps() + SETUP_PS;
+    set_status(frame_w, 1, 1, SENT_CRC);
     set_status(frame_w, 2, 6, SENT_NOTHING);
+    set_status(frame_w, 3, 6, SENT_NOTHING);
     expect_kind[frame_w][2][7] = EXPECT_REBUILD;
     queue_frame(frame_w);
     ready_mode = READY_LOW;
@@ -2245,6 +2308,12 @@ module chirp_merger_tb;
                          '{start_ps: early_ps, kind: 8'(PACKET_LINE_START), field: 16'd7,
                            frame_id: 8'(frame_w), chirp: 8'd7, fault: 8'(FAULT_NONE),
                            fault_arg: 16'd0});
+
+    // Check the last frames' counters while chirp 0 arrives, since the first count comes at
+    // the end of chirp 1
+    check_counters("long back-pressure");
+    register_read(counter_address(2, COUNT_MISSING), missing_before);
+    register_read(counter_address(2, COUNT_DROPPED), dropped_before);
 
     // Restart the readout between the two Line Starts
     wait_until_ps(chirp_time_ps(frame_w, 2, 7) - 675 * core_period_ps());
@@ -2297,14 +2366,27 @@ module chirp_merger_tb;
     int frame_s2;
     int frame_s3;
     longint line_edge;
+    logic [31:0] value;
     start_up(9, 40.0);
 
     // rx reset held after a Line Start, and seven chirps lost then recovered
-    $display("[%t] review_silent: rx reset held after a Line Start, seven chirps lost", $realtime);
+    $display("[%t] review_silent: rx reset held after a Line Start, seven chirps lost, a burst of corrected headers",
+             $realtime);
     frame_s0 = new_frame(9, SOURCE_FUNCTION);
     frame_start_ps[frame_s0] = now_ps() + SETUP_PS;
     for (int c = 1; c <= 7; c++) set_status(frame_s0, 1, c, SENT_NOTHING);
     for (int c = 4; c <= 6; c++) expect_kind[frame_s0][2][c] = EXPECT_REBUILD;
+
+    // Send chirps 1 to 5 on link 0 back to back, each Line Start and long packet with a
+    // corrected header, so that its receiver writes one FIFO entry more than it has cycles
+    // for each chirp. Every one of the ten corrected headers must be counted. The burst
+    // brings link 0's chirp 5 about 310 cycles early, which moves the frame's reference and
+    // leaves the other links' chirps about 320 cycles inside their deadlines.
+    for (int c = 1; c <= 5; c++) begin
+      set_status(frame_s0, 0, c, SENT_BOTH_CORRECTED);
+      chirp_extra_ps[frame_s0][0][c] = -(c - 1) * 200 * core_period_ps();
+    end
+    count_headers(frame_s0);
 
     // Link 3 silent for a whole frame
     frame_s1 = new_frame(4, SOURCE_FUNCTION);
@@ -2314,7 +2396,7 @@ module chirp_merger_tb;
     set_status(frame_s1, 0, 3, SENT_CRC);
     frame_s2 = new_frame(4, SOURCE_FUNCTION);
     frame_start_ps[frame_s2] = frame_start_ps[frame_s1] + frame_length_ps(frame_s1);
-    set_status(frame_s2, 3, 2, SENT_CRC);
+    set_status(frame_s2, 3, 1, SENT_CRC);
     queue_frame(frame_s0);
     queue_frame(frame_s1);
     queue_frame(frame_s2);
@@ -2330,9 +2412,19 @@ module chirp_merger_tb;
     wait_frame_done(frame_s0, frame_end_ps(frame_s0) - now_ps() + 20000000);
     $display("[%t] review_silent: link 3 silent for a frame", $realtime);
     wait_frame_done(frame_s1, frame_end_ps(frame_s1) - now_ps() + 20000000);
-    wait_frame_done(frame_s2, frame_end_ps(frame_s2) - now_ps() + 20000000);
-    wait_core_cycles(100);
+
+    // Read the counters once chirp 1 of the last frame has left, while the fault-free
+    // chirps 2 and 3 arrive
+    wait_chirp_out(frame_s2, 1, frame_end_ps(frame_s2) - now_ps() + 20000000);
+    register_read(counter_address(0, COUNT_CORRECTED), value);
+    $display("[%t] review_silent: HEADER_CORRECTED_0 reads %0d after the burst of 10 corrected headers",
+             $realtime, value);
+    if (value != 32'd10) begin
+      fail($sformatf("HEADER_CORRECTED_0 reads %0d after a burst of 10 corrected headers on link 0",
+                     value));
+    end
     check_counters("silent links");
+    wait_frame_done(frame_s2, frame_end_ps(frame_s2) - now_ps() + 20000000);
 
     // Link 0 silent since a core reset while back-pressure holds
     $display("[%t] review_silent: link 0 silent since a core reset, readout stopped", $realtime);
@@ -2360,8 +2452,9 @@ module chirp_merger_tb;
 
   // Back-to-back frames, lagging links, copies of Frame Start and a frame gap
   task automatic run_review_frames();
-    int frames [4];
+    int frames [3];
     int quick [3];
+    int lead;
     logic [31:0] corrected_before;
     longint start;
     start_up(4, 40.0);
@@ -2370,31 +2463,53 @@ module chirp_merger_tb;
     // Leave a gap of 2,000 cycles before the last frame. A deadline taken from a lane's own
     // last Line Start would then pass before the packets of chirps 0 to 2 end.
     start = now_ps() + SETUP_PS;
-    for (int f = 0; f < 4; f++) begin
+    for (int f = 0; f < 3; f++) begin
       frames[f] = new_frame(4, SOURCE_FUNCTION);
-      if (f == 3) start = start + 2000 * core_period_ps();
+      if (f == 2) start = start + 2000 * core_period_ps();
       frame_start_ps[frames[f]] = start;
       start = start + frame_length_ps(frames[f]);
-      if (f < 3) frame_lag_ps[frames[f]][2] = 400 * core_period_ps();
+      if (f < 2) frame_lag_ps[frames[f]][2] = 400 * core_period_ps();
     end
 
-    // Last chirp lost on one lane and on the lagging lane, then CRC-bad on two others
+    // Last chirp lost on one lane and on the lagging lane, and CRC-bad on another, across
+    // the boundary of back-to-back frames. Then CRC-bad on lane 0 before the gap.
     set_status(frames[0], 1, 3, SENT_NOTHING);
     set_status(frames[0], 2, 3, SENT_NOTHING);
-    set_status(frames[1], 3, 3, SENT_CRC);
-    set_status(frames[2], 0, 3, SENT_CRC);
+    set_status(frames[0], 3, 3, SENT_CRC);
+    set_status(frames[1], 0, 3, SENT_CRC);
 
     // Copies of Frame Start 50 cycles apart
     frame_start_offset_ps[frames[1]][1] = 50 * core_period_ps();
     frame_start_offset_ps[frames[1]][3] = 100 * core_period_ps();
     frame_start_offset_ps[frames[1]][2] = 150 * core_period_ps();
-    for (int f = 0; f < 4; f++) queue_frame(frames[f]);
-    for (int f = 0; f < 4; f++) begin
-      if (f == 3) $display("[%t] review_frames: a frame after a gap of 2,000 cycles", $realtime);
-      wait_frame_done(frames[f], frame_end_ps(frames[f]) - now_ps() + 20000000);
+
+    // Lose two chirps in a row after a CRC error on lanes 1 and 2. Chirp 2 sends no Line
+    // Start on link 1 and nothing at all on link 2, so the Line Start of chirp 3 settles it.
+    // Chirp 3 must still be stored and streamed, not dropped under the n + 2 rule.
+    set_status(frames[1], 1, 1, SENT_CRC);
+    set_status(frames[1], 1, 2, SENT_NO_LINE);
+    set_status(frames[1], 2, 1, SENT_CRC);
+    set_status(frames[1], 2, 2, SENT_NOTHING);
+    for (int f = 0; f < 3; f++) queue_frame(frames[f]);
+    for (int f = 0; f < 2; f++) wait_frame_done(frames[f], frame_end_ps(frames[f]) - now_ps() + 20000000);
+
+    // Report the rebuild start of chirp 1 on the lagging lane 2, which sets chirp 1's first
+    // beat. The rebuild issues the reads of group 0 in 6 cycles, and each word then takes
+    // at least 18 cycles to its bank and 2 more to the first beat.
+    lead = int'(first_beat_cycle[frames[1]][1] - line_start_cycle[frames[1]][2][3]);
+    $display("[%t] review_frames: chirp 1's first beat leaves %0d cycles after chirp 3's Line Start on link 2, so the rebuild of chirp 1 starts at most %0d cycles after it",
+             $realtime, lead, lead - 26);
+    for (int p = 1; p <= 2; p++) begin
+      if (observed_rebuilt[frames[1]][p][3]) begin
+        fail($sformatf("lane %0d chirp 3, sent good after two chirps lost, was dropped and rebuilt", p));
+      end
     end
+
+    // Read the counters during the gap, since the last frame has no fault
     wait_core_cycles(100);
     check_counters("back-to-back frames");
+    $display("[%t] review_frames: a frame after a gap of 2,000 cycles", $realtime);
+    wait_frame_done(frames[2], frame_end_ps(frames[2]) - now_ps() + 20000000);
 
     // Send three Frame Starts 50 cycles apart on link 0, then a Line Start and a Frame End
     // with a corrected header. The lanes open the first frame and hold the second pending,
@@ -2606,6 +2721,7 @@ module chirp_merger_tb;
       rx_valid[p] = 1'b0;
       rx_data[p] = '0;
       deferred[p] = 1'b0;
+      model_prev_holds[p] = 1'b0;
       link_abort[p] = 1'b0;
     end
     clear_expected_counts();
