@@ -32,15 +32,13 @@ the output. A run passes when its last line is ``BENCH PASS``. The workload run
 prints the ``FIGURE`` lines. The directed cases in ``tests/cases/bench`` come
 from ``model/generate_bench_cases.py``, which writes them from the Python model.
 
-The ten runs simulate 463 us together. Almost all of their wall time goes to
+The ten runs simulate 412 us together. Almost all of their wall time goes to
 the four lanes' RTL on every clk_core edge, so wall time follows simulated time.
 The budget is 40 s for all runs together, since gate simulation and the mutants
 repeat them many times. The table below gives the run time that the sign-off
 command reports for the bench in the runs named. The figure follows the
-machine's load. In the top's run below, the nine runs that did not change took
-about 11 s more than in the run before, and the step added to
-``test=review_backpressure`` took under 1 s of the rise. Keep any new step
-short and inside an existing run, and give any new frame at least four chirps.
+machine's load. Keep any new step short and inside an existing run, and give
+any new frame at least four chirps.
 
 .. list-table:: Run time of the ten runs
    :header-rows: 1
@@ -50,11 +48,11 @@ short and inside an existing run, and give any new frame at least four chirps.
      - Simulated
      - Wall time
    * - Top, ``chirp_merger``
-     - 463 us
-     - 42 s, ``--only bench,coverage,mutants`` under heavy load
+     - 412 us
+     - 28 s, ``--only design,bench,coverage``
    * - Partition, ``chirp_lane``
-     - 463 us
-     - 34 s, ``--only bench,mutants`` under heavy load
+     - 412 us
+     - 34 s, ``--only design,bench`` under heavy load
 
 Runs
 ----
@@ -73,53 +71,61 @@ Runs
        header faults, and random back-pressure in the last frame. It prints the
        latency figures.
    * - ``test=registers``
-     - 48 us
-     - Reset values, field widths, ignored address bits, read-only counters and
-       unmapped addresses. Every packet fault with its counter, counters read
-       while they count, a new frame length, a stop of 3,000 cycles and a frame
-       sent while the lanes are disabled.
+     - 39 us
+     - Reset values, then every packet fault with its counter, counters read
+       while they count, a new frame length and a stop of 3,000 cycles. Field
+       widths, ignored address bits, read-only counters and unmapped addresses
+       while a frame passes the disabled lanes, and a frame after the lanes
+       are enabled again.
    * - ``test=resets``
-     - 45 us
+     - 42 us
      - All resets from a random start state, an rx reset in mid-packet, a core
        reset in mid-traffic with a register request inside it, cfg and core
        resets stepped through register accesses, and a Frame Start in the first
        link cycle after a core reset (review findings R9 and M2).
    * - ``test=reset_steps``
-     - 74 us
-     - rx resets at word offsets through a long packet and across a Line Start
-       and a packet end, and core resets across a Frame Start and in
-       mid-packet (R9). The frame after each core reset has two chirps, below
-       the specification's minimum of four, to keep the run short.
+     - 69 us
+     - Core resets across a Frame Start on each link and in mid-packet at four
+       word offsets (R9). Each is followed by a frame of four chirps whose
+       chirp 1 takes the rx resets of one or two steps, at word offsets through
+       a long packet on one link and across the Line Start or the packet end
+       on the next.
    * - ``test=review_latency``
-     - 30 us
-     - One CRC error at the 2,250-cycle interval. Then one frame with two or
-       three lanes rebuilding on the odd chirps and one lane alone on the even
-       chirps, on different phases, with the merge latency held to 600 cycles
-       (R1 and R2).
+     - 22 us
+     - One frame of ten chirps at the 2,250-cycle interval, with two or three
+       lanes rebuilding on the odd chirps and lane 3 alone on chirps 2, 4 and
+       6, on different phases, with the merge latency held to 600 cycles (R1
+       and R2). Chirp 6 is lane 3's single CRC error, and chirp 8 arrives
+       during its rebuild. The frame also carries the uncorrectable Line Start
+       and the chirp after a chirp rebuilt from neither neighbour, below.
    * - ``test=review_backpressure``
-     - 64 us
-     - The n + 2 rule with the readout stopped, stops of 4,000 cycles inside
-       rebuilds and one of 12,000 cycles, with the rebuild latency held to 24
-       cycles (R4 and S1). Then a frame of eight chirps behind a stopped
-       readout, in which link 2 announces chirp 7 early, beyond its full window,
-       and sends it again on time once the window has moved. Lane 2 must rebuild
-       chirp 7 and drop the second packet.
+     - 49 us
+     - The n + 2 rule with the readout stopped, then the release with every
+       quarter full, below. Stops of 4,000 cycles inside rebuilds, with the
+       rebuild latency held to 24 cycles (R4 and S1). Then a frame of eight
+       chirps behind a readout stopped for about 13,000 cycles, in which lane 1
+       rebuilds chirp 1 into its quarter, lanes 2 and 3 lose chirp 6, and link
+       2 announces chirp 7 early, beyond its full window, and sends it again on
+       time once the window has moved. Lane 2 must rebuild chirp 7 and drop the
+       second packet.
    * - ``test=review_directed``
      - 17 us
      - The directed case from the Python model, with two links lagging (R6
        and R7).
    * - ``test=review_silent``
-     - 50 us
+     - 48 us
      - An rx reset held after a Line Start, seven chirps lost, a link silent for
        a frame and a link silent since a core reset under back-pressure (R8
-       and S2).
+       and S2). The first frame also carries the burst of corrected headers,
+       below.
    * - ``test=review_frames``
-     - 32 us
-     - Back-to-back frames with one link lagging, last chirps lost, copies of a
-       Frame Start and a frame gap of 2,000 cycles (R10, S2 and S3). Then three
-       Frame Starts 50 cycles apart with a Line Start and a corrected header
-       behind them. The relay must hold the third frame while the lanes hold
-       the second pending, so the corrected header is counted within 400
+     - 24 us
+     - Back-to-back frames with one link lagging, last chirps lost or CRC-bad
+       across the frame boundary, copies of a Frame Start and a frame gap of
+       2,000 cycles (R10, S2 and S3), and two adjacent losses, below. Then
+       three Frame Starts 50 cycles apart with a Line Start and a corrected
+       header behind them. The relay must hold the third frame while the lanes
+       hold the second pending, so the corrected header is counted within 400
        cycles.
    * - ``test=review_deadlines``
      - 68 us
@@ -128,12 +134,76 @@ Runs
        ``TIMEOUT_CYCLES`` written while the window waits, and a link that
        announces chirp 33 early.
 
-A run reads the counters once a phase has ended. Where the next frame has no
-fault in its first chirp, the bench starts that frame first and reads the
-counters while that chirp arrives, since the frame's first count comes after
-the last read.
+A run reads the counters once the last count of a phase has come. Where the
+next frame's first count comes late enough, the bench starts that frame first
+and reads the counters while its first chirp arrives. Where the last chirps of
+a frame have no fault, it reads them while those chirps arrive.
 
 The findings R1 to R10, S1 to S3 and M1 to M3 are those of the design review.
+
+Steps for further cases
+-----------------------
+
+Five steps check cases beyond the design review's findings. Each prints what
+it checks as it runs, and each fails its run with the message in the table when
+the design does not behave as the specification says.
+
+.. list-table:: Further case steps
+   :header-rows: 1
+   :widths: 20 16 40 24
+
+   * - Case
+     - Run
+     - What the step does
+     - Failure message
+   * - A lane starts a chirp into a bank quarter whose chirp has not been
+       read out
+     - ``test=review_backpressure``, first frame
+     - Releases the readout with every quarter full and each lane's next chirp
+       ready, and holds it again inside chirps 0, 1 and 2 while the lanes wait
+       for those quarters. A lane that started early would overwrite the
+       groups not yet read. Every sample and flag of every chirp is compared
+       at the output.
+     - ``tuser changes within chirp 0`` or ``samples differ`` for the chirp
+       overwritten
+   * - The Line Start of chirp n + 1 is uncorrectable after chirp n failed
+       its CRC
+     - ``test=review_latency``, lane 3, chirps 4 and 5
+     - The long packet of chirp 5 follows no good Line Start. It must be
+       dropped and counted, chirp 5 must be rebuilt, chirp 4 must be rebuilt
+       from chirp 3 alone, and the merged chirp 4 must leave within 600
+       cycles after the slowest link's chirp 5 ends. The step prints that
+       figure.
+     - ``merge latency of chirp 4 is N cycles, limit 600``
+   * - A chirp rebuilt after one rebuilt from neither neighbour
+     - ``test=review_latency``, lane 2, chirps 0 to 2
+     - Chirps 0 and 1 fail their CRC and chirp 2 is 1000 + 0j in every
+       sample. Chirp 0 is rebuilt as zeros, and chirp 1 must be rebuilt from
+       chirp 2 alone as 1000 + 0j. The bench's model takes n - 1 as the
+       earlier neighbour only when its slot holds a chirp.
+     - ``lane 2 chirp 1 must be rebuilt from chirp 2 alone as 1000 + 0j``
+   * - Corrected headers back to back
+     - ``test=review_silent``, link 0, chirps 1 to 5
+     - Sends the five chirps back to back at the link's rate, every Line Start
+       and long packet with a corrected header. Each chirp then gives its
+       receiver one FIFO entry more than it has cycles, and all ten headers
+       must be counted.
+     - ``HEADER_CORRECTED_0 reads N after a burst of 10 corrected headers``
+   * - Two adjacent losses, chirp n CRC-bad and chirp n + 1 missing
+     - ``test=review_frames``, lanes 1 and 2, chirps 1 to 3 of the second
+       frame
+     - Chirp 2 has no Line Start on link 1 and nothing at all on link 2, so
+       the Line Start of chirp 3 settles it. Chirp 3 must be stored and
+       streamed. The step prints the cycles from chirp 3's Line Start on the
+       lagging link 2 to chirp 1's first beat, less the 26 cycles that follow
+       the rebuild's first read at the least.
+     - ``lane 2 chirp 3, sent good after two chirps lost, was dropped and
+       rebuilt``
+
+``tests/cases/bench/quarter_freed_early.patch`` frees a bank quarter halfway
+through its chirp, and ``tests/cases/bench/rebuild_start_ignored.patch`` drops
+chirp n + 2 while the rebuild of n runs. Each makes the change in a copy of
+the RTL, and the step's run fails on it with the message in the table.
 
 Mutant survivors
 ----------------

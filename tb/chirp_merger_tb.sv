@@ -258,7 +258,6 @@ module chirp_merger_tb;
   bit observed_rebuilt [MAX_FRAMES][LINKS][MAX_CHIRPS];
   int rebuild_latency [MAX_FRAMES][MAX_CHIRPS];
   longint first_beat_cycle [MAX_FRAMES][MAX_CHIRPS];
-  longint last_beat_cycle [MAX_FRAMES][MAX_CHIRPS];
   logic [31:0] first_sample [MAX_FRAMES][LINKS][MAX_CHIRPS];
 
   // Directed cases from the Python model
@@ -311,7 +310,6 @@ module chirp_merger_tb;
       merge_measured[id][c] = 1'b0;
       rebuild_latency[id][c] = -1;
       first_beat_cycle[id][c] = -1;
-      last_beat_cycle[id][c] = -1;
     end
     return id;
   endfunction
@@ -1094,7 +1092,6 @@ module chirp_merger_tb;
                      out_user, directed_user[chirp][20:0]));
     end
     first_beat_cycle[frame_id][chirp] = out_first_cycle;
-    last_beat_cycle[frame_id][chirp] = out_last_cycle;
     measure_chirp(frame_id, chirp, rebuilt);
     previous_last_cycle = out_last_cycle;
     chirps_out++;
