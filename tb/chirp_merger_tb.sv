@@ -2067,8 +2067,13 @@ module chirp_merger_tb;
       // before the header entry is read, so one fewer count is allowed.
       first = first_step[i];
       second = second_step[i];
-      $display("[%t] reset_steps: rst_rx_n steps %0d and %0d in the frame after the core reset",
-               $realtime, first, second);
+      if (second != 0) begin
+        $display("[%t] reset_steps: rst_rx_n steps %0d and %0d in the frame after the core reset",
+                 $realtime, first, second);
+      end else begin
+        $display("[%t] reset_steps: rst_rx_n step %0d in the frame after the core reset", $realtime,
+                 first);
+      end
       frame_y = new_frame(4, SOURCE_FUNCTION);
       frame_start_ps[frame_y] = now_ps() + SETUP_PS;
       set_status(frame_y, first % 4, 1, SENT_LINE_CORRECTED);
