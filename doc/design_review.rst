@@ -112,7 +112,9 @@ Second review
 -------------
 
 A second reading of the plan and the requirements found the cases below before
-the RTL was written. Each fix is in the specification.
+the RTL was written. Each fix is in the specification. S4 to S6 were entered
+after the freeze, and the fixes for S5 and S6 changed the RTL
+(runs/rtl_freeze.rst).
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +155,39 @@ the RTL was written. Each fix is in the specification.
        once, after every lane has taken the previous one, and announcements
        carry the frame number too.
      - Bench ``test=review_frames``, copies of a Frame Start 50 cycles apart and a last chirp rebuilt across back-to-back frames.
+   * - S4
+     - A lane's ``mrg_space`` bit could stay high from an earlier chirp in the
+       same quarter, so that a lane starts a chirp into a quarter whose chirp
+       has not been read out and overwrites it.
+     - serious
+     - None needed. ``mrg_space`` has one bit per quarter, which falls at the
+       lane's first word into the quarter and rises only when the readout has
+       sent the last beat of the chirp in it.
+     - Bench ``test=review_backpressure``: the readout released with every
+       quarter full and held again inside chirps 0 to 2, every chirp compared
+       at the output. ``tests/cases/bench/quarter_freed_early.patch`` frees a
+       quarter early and the run fails on it.
+   * - S5
+     - Chirp n is flagged and the Line Start of n + 1 is uncorrectable. The
+       long packet of n + 1 was dropped, so n + 1 settled only at the Line
+       Start of n + 2 or its deadline, and the merge of n ended about 964
+       cycles after n + 1's packet, against 600.
+     - serious
+     - A long packet that follows no good Line Start settles the chirp after
+       the highest Line Start index on its link, and is dropped. The review of
+       the new rules (L1 to L5) added the header-error and wait rules around
+       it.
+     - Bench ``test=review_latency``, lane 3: chirp 4 leaves 1,278 cycles
+       before chirp 5's packet ends. Lane case ``line_lost``.
+   * - S6
+     - With chirps 0 and 1 lost and chirp 2 good (1000 + 0j), chirp 0 was
+       rebuilt from neither neighbour as zeros, and chirp 1 as the mean of
+       those zeros and chirp 2, 500 + 0j.
+     - moderate
+     - ``prev_ok`` needs n - 1 in the frame of n and holding a chirp, received
+       good or rebuilt from at least one neighbour. Chirp 1 is then 1000 + 0j.
+     - Bench ``test=review_latency``, lane 2, and the model. Lane case
+       ``empty_rebuild``.
 
 Review of the clock budget
 --------------------------
