@@ -29,10 +29,10 @@ estimate_parasitics -placement
 
 # Pad the early clk_core leaves at SS. The tree builder balances the
 # leaves only to about 60 ps here, and the hierarchy's 100 ps of skew
-# leaves the partition 45. A BUFx4 pad adds about 30 ps at SS, so a leaf
-# padded at 15 ps early lands up to 15 ps after the target, which lies
-# 5% of the registers below the latest.
-set leaf_tolerance 15
+# leaves the partition 45. A BUFx4 pad adds about 30 ps at SS, so only
+# leaves more than 28 ps early are padded: none then lands after the
+# latest leaf, and the insertion does not grow.
+set leaf_tolerance 28
 set leaf_rounds 3
 pad_leaves clk_core slow $leaf_tolerance BUFx4_ASAP7_75t_L $leaf_rounds
 

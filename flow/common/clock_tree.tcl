@@ -243,13 +243,11 @@ proc leaf_groups {clock corner} {
   return $groups
 }
 
-# Delay the early leaves of a clock. The target is the arrival that 95% of
-# the registers reach at CORNER, so that a few late registers do not pull
-# every leaf after them. Each leaf net whose registers' mean arrival lies
-# more than TOLERANCE ps before the target gets a buffer in front of its
-# registers, placed at their centre, in rounds until none is early or
-# ROUNDS have run. A buffer in front of the leaf's driver would delay every
-# leaf below a clock gate twice.
+# Delay the early leaves of a clock. Each leaf net whose registers' mean
+# arrival at CORNER lies more than TOLERANCE ps before the latest leaf's
+# gets a buffer in front of its registers, placed at their centre, in
+# rounds until none is early or ROUNDS have run. A buffer in front of the
+# leaf's driver would delay every leaf below a clock gate twice.
 proc pad_leaves {clock corner tolerance buffer rounds} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -263,10 +261,7 @@ proc pad_leaves {clock corner tolerance buffer rounds} {
       dict set means $net [lindex [spread $times] 0]
     }
     if {$target eq ""} {
-      set times [lsort -real [concat {*}[lmap entries [dict values $groups] {
-        lmap entry $entries {lindex $entry 1}
-      }]]]
-      set target [lindex $times [expr {int(0.95 * ([llength $times] - 1))}]]
+      set target [tcl::mathfunc::max {*}[dict values $means]]
     }
 
     # Pad each early leaf at its registers' centre
