@@ -345,6 +345,7 @@ lane-check-cases: | $(LANE_PLACE)
 # ==============================================================================
 
 include flow/chirp_merger/chirp_merger.mk
+include flow/common/handoff.mk
 
 # Fail on an unconstrained endpoint, an unmatched constraint, an illegal macro or a floating supply
 MERGER_GATE_BUILD := $(MERGER_BUILD)

@@ -65,8 +65,13 @@ foreach side {max min} {
   }
 }
 
-# Report the worst slack of the paths through each port
+# Report the worst slack of the paths through each port that reaches a cell
+set block [ord::get_db_block]
 foreach port [get_ports *] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  if {$net eq "NULL" || ![llength [$net getITerms]]} {
+    continue
+  }
   foreach side {max min} {
     puts [format "port %s %s %s" $side [get_full_name $port] [get_property $port slack_$side]]
   }

@@ -130,6 +130,31 @@ proc resolve_delay {command budget rest} {
   return [join [concat $words [lsearch -all -inline -not -exact [list $before $after] ""]]]
 }
 
+# Return a command's words with the word after an option replaced, or the option added
+proc replace_option {text option value} {
+  if {![regexp -indices "(^|\\s)$option\\s+" $text match]} {
+    return "$text $option $value"
+  }
+  set start [expr {[lindex $match 1] + 1}]
+  set depth 0
+  set end [string length $text]
+  for {set i $start} {$i < [string length $text]} {incr i} {
+    set char [string index $text $i]
+    if {$char eq "\[" || $char eq "\{"} {
+      incr depth
+    } elseif {$char eq "\]" || $char eq "\}"} {
+      incr depth -1
+    } elseif {$depth == 0 && [string is space $char]} {
+      set end $i
+      break
+    }
+  }
+  if {![info complete [string range $text $start [expr {$end - 1}]]]} {
+    error "cannot find the word after $option in: $text"
+  }
+  return "[string range $text 0 [expr {$start - 1}]]$value[string range $text $end end]"
+}
+
 # Read the constraints, keeping the title apart
 set file [open $constraints]
 set lines [split [read -nonewline $file] "\n"]
@@ -154,12 +179,25 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 lappend output "" {*}[comment "The clocks reach the pins after their edges as the
   constraints set them: [join $parts {, }]."]
 
-# Find the outputs whose delays count from a mean arrival
+# Find the outputs whose delays count from a mean arrival, and the words
+# that name them
+set arrival_clocks {}
 set budget_outputs {}
+set output_words {}
 foreach line $lines {
+  if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\S+)\]\s*$} $line -> variable clock]} {
+    dict set arrival_clocks $variable $clock
+  }
   if {[regexp {^\s*set_output_delay\s+\{\*\}\$(\w+)\s+(.*)$} $line -> variable rest]} {
-    foreach port [ports_in $rest] {
+    set objects [string trim [regsub {(^|\s)-(max|min)\s+\S+} $rest " "]]
+    if {[string index $objects 0] eq "-" || ![info complete $objects] || [llength [ports_in $objects]] == 0} {
+      error "no outputs alone after the delay in $constraints: $line"
+    }
+    foreach port [ports_in $objects] {
       dict set budget_outputs $port $variable
+    }
+    if {![dict exists $output_words $variable] || $objects ni [dict get $output_words $variable]} {
+      dict lappend output_words $variable $objects
     }
   }
 }
@@ -224,45 +262,70 @@ for {set index 1} {$index < [llength $lines]} {incr index} {
     continue
   }
 
-  # Take the late or early arrival off a bound that ignores clock latency
-  # to such outputs. Counted from the register, OpenSTA leaves the arrival
-  # out of the bound, and the resolved delays now hold it.
+  # Take the arrival off a bound that ignores clock latency at such
+  # outputs. Counted from the register, OpenSTA leaves the arrival out of
+  # the bound, and the resolved delays now hold it. A bound to a clock or
+  # to every end gets a bound to those outputs after it, which OpenSTA
+  # prefers, since it names ports.
   if {[regexp {^(\s*)(set_max_delay|set_min_delay)\s+(\S+)\s+(.*)$} $line -> indent command bound rest]
       && [regexp {(^|\s)-ignore_clock_latency(\s|$)} $rest]} {
-    set words [uplevel #0 "list $rest"]
-    set ends {}
-    foreach option {-to -rise_to -fall_to} {
-      set at [lsearch -exact $words $option]
-      if {$at >= 0} {
-        lappend ends {*}[lindex $words [expr {$at + 1}]]
-      }
+    if {[regexp {(^|\s)-(rise_to|fall_to)(\s|$)} $rest] || ![string is double -strict $bound]} {
+      error "a bound that the resolution cannot read in $constraints, line [expr {$index + 1}]: $line"
     }
+    set words [uplevel #0 "list $rest"]
+    set at [lsearch -exact $words -to]
+    set ends [expr {$at >= 0 ? [lindex $words [expr {$at + 1}]] : {}}]
     set variables {}
+    set clocks {}
+    set others 0
     foreach end $ends {
       if {[string match *_p_Port $end] && [dict exists $budget_outputs [get_full_name $end]]} {
         dict set variables [dict get $budget_outputs [get_full_name $end]] 1
+      } elseif {[string match *_p_Clock $end]} {
+        lappend clocks [get_name $end]
+      } else {
+        incr others
       }
     }
+    set side [expr {$command eq "set_max_delay" ? "max" : "min"}]
+    set kind [expr {$side eq "max" ? "late" : "early"}]
+
+    # Change a bound to such outputs alone
     if {[dict size $variables]} {
       set variable [lindex [dict keys $variables] 0]
-      if {![dict exists $budgets $variable] || ![string is double -strict $bound]} {
-        error "a bound to outputs that count from \$$variable comes before it or has no number in $constraints, line [expr {$index + 1}]"
+      if {[dict size $variables] > 1 || $others || [llength $clocks]} {
+        error "a bound mixes outputs that count from a mean arrival with other ends in $constraints, line [expr {$index + 1}]"
       }
-      foreach end $ends {
-        if {![string match *_p_Port $end] || ![dict exists $budget_outputs [get_full_name $end]]
-            || [dict get $budget_outputs [get_full_name $end]] ne $variable} {
-          error "a bound mixes outputs that count from \$$variable with other ends in $constraints, line [expr {$index + 1}]"
-        }
+      if {![dict exists $budgets $variable]} {
+        error "a bound to outputs that count from \$$variable comes before it in $constraints, line [expr {$index + 1}]"
       }
-      set side [expr {$command eq "set_max_delay" ? "max" : "min"}]
       set arrival [dict get $budgets $variable $side]
-      set kind [expr {$side eq "max" ? "late" : "early"}]
       lappend output {*}[comment [format "The bound below is %s ps less the %s
         arrival of %.1f ps that the outputs' delays above now hold." $bound $kind $arrival]]
       lappend output "$indent$command [format %.1f [expr {$bound - $arrival}]] $rest"
       incr bounds
       continue
     }
+
+    # Follow a bound to clocks or to every end with one to the outputs of each such clock
+    lappend output $line
+    foreach variable [dict keys $output_words] {
+      set clock [dict get $arrival_clocks $variable]
+      if {$at >= 0 && $clock ni $clocks} {
+        continue
+      }
+      if {![dict exists $budgets $variable]} {
+        error "a bound that reaches outputs counting from \$$variable comes before it in $constraints, line [expr {$index + 1}]"
+      }
+      set arrival [dict get $budgets $variable $side]
+      set outputs "\[concat [join [dict get $output_words $variable]]\]"
+      set text [format "At the outputs whose delays count from %s, the bound is %s ps less
+        the %s arrival of %.1f ps that their delays now hold." $clock $bound $kind $arrival]
+      lappend output {*}[comment $text]
+      lappend output "$indent$command [format %.1f [expr {$bound - $arrival}]] [replace_option $rest -to $outputs]"
+      incr bounds
+    }
+    continue
   }
 
   # Refuse any other use of the helper or of a resolved arrival
