@@ -164,6 +164,21 @@ if {![regexp {^# \S} $title]} {
   error "$constraints does not begin with a title"
 }
 
+# Join the lines of each command, as {line text}, the title left out
+set commands {}
+for {set index 1} {$index < [llength $lines]} {incr index} {
+  set first $index
+  set text [lindex $lines $index]
+  while {![info complete "$text\n"] || [regexp {\\$} $text]} {
+    incr index
+    if {$index >= [llength $lines]} {
+      error "$constraints ends inside the command on line [expr {$first + 1}]"
+    }
+    append text "\n" [lindex $lines $index]
+  }
+  lappend commands [list [expr {$first + 1}] $text]
+}
+
 # Start with the title, where the file came from and each clock's arrival at its pins
 set output [list "$title, $corner corner" ""]
 lappend output {*}[comment "Written by flow/common/handoff_sdc.tcl from $constraints
@@ -184,7 +199,8 @@ lappend output "" {*}[comment "The clocks reach the pins after their edges as th
 set arrival_clocks {}
 set budget_outputs {}
 set output_words {}
-foreach line $lines {
+foreach command $commands {
+  set line [lindex $command 1]
   if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\S+)\]\s*$} $line -> variable clock]} {
     dict set arrival_clocks $variable $clock
   }
@@ -208,8 +224,8 @@ set sourced 0
 set propagated 0
 set resolved 0
 set bounds 0
-for {set index 1} {$index < [llength $lines]} {incr index} {
-  set line [lindex $lines $index]
+for {set index 0} {$index < [llength $commands]} {incr index} {
+  lassign [lindex $commands $index] number line
 
   # Drop the helper's source line
   if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
@@ -218,14 +234,11 @@ for {set index 1} {$index < [llength $lines]} {incr index} {
   }
 
   # Propagate the clocks without the flow's flag
-  if {[regexp {^\s*if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\s*$} $line]} {
-    set body [string trim [lindex $lines [expr {$index + 1}]]]
-    set close [string trim [lindex $lines [expr {$index + 2}]]]
-    if {$body ne {set_propagated_clock [all_clocks]} || $close ne "\}"} {
-      error "unexpected lines after the tree's flag in $constraints, line [expr {$index + 1}]"
+  if {[regexp {^\s*if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{} $line]} {
+    if {![regexp {^\s*if \{[^\n]*\} \{\n\s*set_propagated_clock \[all_clocks\]\n\s*\}$} $line]} {
+      error "unexpected lines under the tree's flag in $constraints, line $number"
     }
     lappend output {set_propagated_clock [all_clocks]}
-    incr index 2
     incr propagated
     continue
   }
@@ -255,7 +268,7 @@ for {set index 1} {$index < [llength $lines]} {incr index} {
   # Replace a delay that counts from a mean arrival
   if {[regexp {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(.*)$} $line -> indent command variable rest]} {
     if {![dict exists $budgets $variable]} {
-      error "\$$variable is no mean arrival in $constraints, line [expr {$index + 1}]"
+      error "\$$variable is no mean arrival in $constraints, line $number"
     }
     lappend output "$indent$command [resolve_delay $command [dict get $budgets $variable] $rest]"
     incr resolved
@@ -270,7 +283,7 @@ for {set index 1} {$index < [llength $lines]} {incr index} {
   if {[regexp {^(\s*)(set_max_delay|set_min_delay)\s+(\S+)\s+(.*)$} $line -> indent command bound rest]
       && [regexp {(^|\s)-ignore_clock_latency(\s|$)} $rest]} {
     if {[regexp {(^|\s)-(rise_to|fall_to)(\s|$)} $rest] || ![string is double -strict $bound]} {
-      error "a bound that the resolution cannot read in $constraints, line [expr {$index + 1}]: $line"
+      error "a bound that the resolution cannot read in $constraints, line $number: $line"
     }
     set words [uplevel #0 "list $rest"]
     set at [lsearch -exact $words -to]
@@ -294,10 +307,10 @@ for {set index 1} {$index < [llength $lines]} {incr index} {
     if {[dict size $variables]} {
       set variable [lindex [dict keys $variables] 0]
       if {[dict size $variables] > 1 || $others || [llength $clocks]} {
-        error "a bound mixes outputs that count from a mean arrival with other ends in $constraints, line [expr {$index + 1}]"
+        error "a bound mixes outputs that count from a mean arrival with other ends in $constraints, line $number"
       }
       if {![dict exists $budgets $variable]} {
-        error "a bound to outputs that count from \$$variable comes before it in $constraints, line [expr {$index + 1}]"
+        error "a bound to outputs that count from \$$variable comes before it in $constraints, line $number"
       }
       set arrival [dict get $budgets $variable $side]
       lappend output {*}[comment [format "The bound below is %s ps less the %s
@@ -315,7 +328,7 @@ for {set index 1} {$index < [llength $lines]} {incr index} {
         continue
       }
       if {![dict exists $budgets $variable]} {
-        error "a bound that reaches outputs counting from \$$variable comes before it in $constraints, line [expr {$index + 1}]"
+        error "a bound that reaches outputs counting from \$$variable comes before it in $constraints, line $number"
       }
       set arrival [dict get $budgets $variable $side]
       set outputs "\[concat [join [dict get $output_words $variable]]\]"
@@ -331,11 +344,11 @@ for {set index 1} {$index < [llength $lines]} {incr index} {
   # Refuse any other use of the helper or of a resolved arrival
   if {![regexp {^\s*#} $line]} {
     if {[regexp {at_mean_arrival|mean_clock_arrival|clock_arrival::|/opt/signoff} $line]} {
-      error "unresolved use of the mean arrival in $constraints, line [expr {$index + 1}]: $line"
+      error "unresolved use of the mean arrival in $constraints, line $number: $line"
     }
     foreach variable [dict keys $budgets] {
       if {[regexp "\\\$$variable\\M" $line]} {
-        error "\$$variable used outside a port delay in $constraints, line [expr {$index + 1}]: $line"
+        error "\$$variable used outside a port delay in $constraints, line $number: $line"
       }
     }
   }
