@@ -227,7 +227,7 @@ set bounds 0
 for {set index 0} {$index < [llength $commands]} {incr index} {
   lassign [lindex $commands $index] number line
 
-  # Drop the helper's source line
+  # Drop the line that sources the sign-off tool's procedures
   if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
     incr sourced
     continue
@@ -341,7 +341,7 @@ for {set index 0} {$index < [llength $commands]} {incr index} {
     continue
   }
 
-  # Refuse any other use of the helper or of a resolved arrival
+  # Refuse any other use of those procedures or of a resolved arrival
   if {![regexp {^\s*#} $line]} {
     if {[regexp {at_mean_arrival|mean_clock_arrival|clock_arrival::|/opt/signoff} $line]} {
       error "unresolved use of the mean arrival in $constraints, line $number: $line"
@@ -357,7 +357,7 @@ for {set index 0} {$index < [llength $commands]} {incr index} {
 
 # Refuse constraints that the reading above did not recognize
 if {[dict size $budgets] && !$sourced} {
-  error "$constraints resolves mean arrivals without sourcing the helper"
+  error "$constraints resolves mean arrivals without sourcing the sign-off tool's procedures"
 }
 if {$propagated != 1} {
   error "$constraints propagates its clocks $propagated times under the tree's flag, not once"
