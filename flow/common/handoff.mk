@@ -78,14 +78,16 @@ handoff-check: | $(HANDOFF_LANE) $(HANDOFF_MERGER)
 	exit $$status
 
 # Show that the check fails on a top SDC without the link input delays, on
-# the link clocks' groups and the link ports only
+# the link clocks' groups and the link ports only, and on the fast corner's
+# SDC timed at the slow corner, on the WNS and on the ports whose delays
+# count from a mean arrival and their clocks' pins
 HANDOFF_CASES := $(HANDOFF_BUILD)/cases
 handoff-check-cases: | $(HANDOFF_LANE) $(HANDOFF_MERGER)
 	mkdir -p $(HANDOFF_CASES)
 	python3 tests/cases/handoff/drop_link_inputs.py $(HANDOFF_MERGER_DIR)/chirp_merger_func_slow.sdc \
 	  $(HANDOFF_CASES)/no_link_inputs.sdc
 	if $(HANDOFF_CHECK_MERGER) --mode func=$(MERGER_FUNC_SDC) --corners slow --sdc func=$(HANDOFF_CASES)/no_link_inputs.sdc \
-	  --logs $(HANDOFF_CASES)/logs > $(HANDOFF_CASES)/no_link_inputs.log; then \
+	  --logs $(HANDOFF_CASES)/no_link_inputs > $(HANDOFF_CASES)/no_link_inputs.log; then \
 	  echo "A hand-off SDC without the link input delays passed"; exit 1; fi
 	grep "^FAIL" $(HANDOFF_CASES)/no_link_inputs.log
 	test "$$(grep -c '^FAIL chirp_merger func slow \(setup\|hold\) rx_clk[0-3]: no paths in the hand-off' \
@@ -94,4 +96,12 @@ handoff-check-cases: | $(HANDOFF_LANE) $(HANDOFF_MERGER)
 	  $(HANDOFF_CASES)/no_link_inputs.log)" = 16
 	test "$$(grep -c '^FAIL' $(HANDOFF_CASES)/no_link_inputs.log)" = 25
 	grep -q '^PASS chirp_merger func slow setup WNS' $(HANDOFF_CASES)/no_link_inputs.log
-	@echo "The hand-off check failed on the SDC without link input delays, on the link clocks and ports only"
+	if $(HANDOFF_CHECK_MERGER) --mode func=$(MERGER_FUNC_SDC) --corners slow \
+	  --sdc func=$(HANDOFF_MERGER_DIR)/chirp_merger_func_fast.sdc --logs $(HANDOFF_CASES)/fast_at_slow \
+	  > $(HANDOFF_CASES)/fast_at_slow.log; then echo "The fast corner's SDC passed at the slow corner"; exit 1; fi
+	grep "^FAIL" $(HANDOFF_CASES)/fast_at_slow.log
+	grep -q '^FAIL chirp_merger func slow setup WNS' $(HANDOFF_CASES)/fast_at_slow.log
+	grep -q '^FAIL chirp_merger func slow setup port m_axis_tdata\[\*\]' $(HANDOFF_CASES)/fast_at_slow.log
+	! grep '^FAIL chirp_merger func slow [a-z]* port' $(HANDOFF_CASES)/fast_at_slow.log \
+	  | grep -v ' port \(m_axis_\|scan_\|reg_\|clk_core:\|cfg_clk:\)'
+	@echo "The hand-off check failed on both bad SDCs, on the items meant"
