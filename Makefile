@@ -580,6 +580,8 @@ measure-cases:
 	grep -q '^FAIL the constraints do not hold scan_en at 1' $(MEASURE_CASES)/shift_scan_enable_low.log
 	@echo "Each measurement failed on its bad input, on the item meant"
 
+include flow/common/hold.mk
+
 # ==============================================================================
 # Whole sign-off of both levels, outside CI
 # ==============================================================================

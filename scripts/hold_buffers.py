@@ -30,9 +30,12 @@
 # The top needs its partition's Liberty view at each corner (--lib SS=FILE).
 # Without --spef the parasitics are estimated from placement. The last lines
 # give PASS or FAIL for each corner, and the exit status is 1 on any FAIL.
+# --json writes each corner's figures and its worst hold slack in each mode,
+# which scripts/hold_tables.py puts in a table.
 
 import argparse
 import concurrent.futures
+import json
 import os
 import subprocess
 import sys
@@ -63,7 +66,7 @@ def parse_number(text):
 
 
 def time_corner(args, corner, sdc, libs):
-    """Run openroad at one corner and mode and return (buffers, cell area, parasitics), or raise."""
+    """Run openroad at one corner and mode and return (buffers, cell area, parasitics, worst hold), or raise."""
     environment = dict(os.environ, PLATFORM_DIR=kit_dir(), MEASURE_INPUT=args.database,
                        MEASURE_LEFS=" ".join(kit_lefs()), MEASURE_CORNER=corner, MEASURE_VTS=args.vts,
                        MEASURE_LIBS=" ".join(libs), MEASURE_SDC=sdc, MEASURE_SPEF=args.spef.get(corner, ""))
@@ -84,6 +87,7 @@ def time_corner(args, corner, sdc, libs):
     buffers = {}
     cell_area = None
     parasitics = None
+    worst_hold = None
     done = False
     for line in run.stdout.splitlines():
         words = line.split()
@@ -93,7 +97,7 @@ def time_corner(args, corner, sdc, libs):
             if words[1] == "cell_area" and len(words) == 3:
                 cell_area = float(words[2])
             elif words[1] == "worst_hold_slack" and len(words) == 3:
-                float(words[2])
+                worst_hold = float(words[2]) * 1e12
             elif words[1] == "parasitics" and len(words) == 3:
                 parasitics = words[2]
             elif words[1] == "hold" and len(words) == 8:
@@ -106,9 +110,14 @@ def time_corner(args, corner, sdc, libs):
                 raise ValueError
         except (ValueError, IndexError):
             raise RuntimeError(f"unparsed line at {corner} with {mode}: {line}")
-    if not done or cell_area is None or parasitics is None:
+    if not done or cell_area is None or parasitics is None or worst_hold is None:
         raise RuntimeError(f"openroad's report ended early at {corner} with {mode}, see {log_path}")
-    return buffers, cell_area, parasitics
+    return buffers, cell_area, parasitics, worst_hold
+
+
+def mode_name(sdc):
+    """Return a mode's name from its constraints' file name, such as func for chirp_lane_func.sdc."""
+    return os.path.splitext(os.path.basename(sdc))[0].rsplit("_", 1)[-1]
 
 
 def needed_buffers(buffers):
@@ -159,6 +168,7 @@ def main():
                         help="parasitics at one corner, or one FILE for all; give all three or none")
     parser.add_argument("--logs", default="build/measure/hold_buffers", help="folder for openroad's logs")
     parser.add_argument("--jobs", type=int, default=2, help="openroad sessions at a time, one thread each")
+    parser.add_argument("--json", help="file for each corner's figures")
     args = parser.parse_args()
     print(f"hold_buffers: {args.level} from {args.database}", flush=True)
 
@@ -197,21 +207,23 @@ def main():
             corner, sdc = futures[future]
             try:
                 runs[corner, sdc] = future.result()
-                buffers, cell_area, parasitics = runs[corner, sdc]
+                buffers, cell_area, parasitics, worst_hold = runs[corner, sdc]
                 print(f"hold_buffers: {args.level} {corner} {os.path.basename(sdc)}: {len(buffers)} hold buffers, "
-                      f"{cell_area:.1f} um2 of cells, parasitics from {parasitics}", flush=True)
+                      f"{cell_area:.1f} um2 of cells, worst hold {worst_hold:.1f} ps, parasitics from {parasitics}",
+                      flush=True)
             except RuntimeError as error:
                 runs[corner, sdc] = error
                 print(f"hold_buffers: {args.level} {corner} {os.path.basename(sdc)}: {error}", flush=True)
 
     # Judge each corner on the inserted share, and give the needed share beside it
     results = []
+    figures = {"level": args.level, "database": args.database, "limit": args.limit, "corners": {}}
     for corner in CORNERS:
         errors = [runs[corner, sdc] for sdc in args.sdc if isinstance(runs[corner, sdc], RuntimeError)]
         if errors:
             results.append(("FAIL", corner, "; ".join(str(error) for error in errors)))
             continue
-        buffers, cell_area, _ = runs[corner, args.sdc[0]]
+        buffers, cell_area, _, _ = runs[corner, args.sdc[0]]
         if any(set(runs[corner, sdc][0]) != set(buffers) for sdc in args.sdc):
             results.append(("FAIL", corner, "the modes found different hold buffers"))
             continue
@@ -226,6 +238,10 @@ def main():
         inserted_share = 100 * inserted_area / cell_area
         needed_share = 100 * needed_area / cell_area
         verdict = "PASS" if inserted_share <= args.limit else "FAIL"
+        figures["corners"][corner] = {
+            "inserted": len(buffers), "inserted_share": inserted_share, "cell_area": cell_area,
+            "needed": len(needed), "needed_share": needed_share,
+            "worst_hold_ps": {mode_name(sdc): runs[corner, sdc][3] for sdc in args.sdc}}
         results.append((verdict, corner,
                         f"inserted {inserted_share:.2f}% ({len(buffers)} cells, {inserted_area:.1f} of "
                         f"{cell_area:.1f} um2), needed at {corner} {needed_share:.2f}% ({len(needed)} cells), "
@@ -234,7 +250,10 @@ def main():
             print(f"hold_buffers: {args.level} {corner}: no cell named hold<number>; "
                   "is the database from before hold repair?")
 
-    # Print one line for each corner
+    # Write the figures and print one line for each corner
+    if args.json:
+        with open(args.json, "w") as output:
+            json.dump(figures, output, indent=1)
     for verdict, corner, detail in results:
         print(f"{verdict} hold buffers {args.level} {corner}: {detail}")
     return 1 if any(verdict == "FAIL" for verdict, _, _ in results) else 0
