@@ -81,10 +81,24 @@ def recreate_tree(args, environment):
     lines = run_openroad(stage_environment, args.threads, log_path)
     if ["DATA", "tree_saved"] not in lines:
         raise RuntimeError(f"the tree stage saved no database, see {log_path}")
+    stage = None
     for words in lines:
-        if words[1] == "tree_hold_buffers":
-            print(f"hold_corners: {args.level}: {words[2]} hold buffers before the tree stage's repair", flush=True)
-    return tree_db, settings
+        try:
+            if words[1] == "tree_hold_buffers" and len(words) == 3:
+                print(f"hold_corners: {args.level}: {words[2]} hold buffers before the tree stage's repair", flush=True)
+            elif words[1] == "tree_repaired" and len(words) == 7:
+                stage = {"added": int(words[2]), "added_area": float(words[3]), "cell_area": float(words[4]),
+                         "hold_after_ps": float(words[5]), "setup_after_ps": float(words[6]), "log": log_path}
+                stage["share"] = 100 * stage["added_area"] / stage["cell_area"]
+            elif words[1] != "tree_saved":
+                raise ValueError
+        except ValueError:
+            raise RuntimeError(f"unparsed line: {' '.join(words)}")
+    if stage is None:
+        raise RuntimeError(f"the tree stage's own hold repair reported nothing, see {log_path}")
+    print(f"hold_corners: {args.level}: {stage['added']} hold buffers from the stage's own repair in its session",
+          flush=True)
+    return tree_db, settings, stage
 
 
 def repair_at(args, environment, corners, tree_db, settings):
@@ -206,6 +220,7 @@ def main():
         environment["SHIFT_SDC"] = os.path.abspath(args.shift_sdc)
 
     # Take the database before hold repair
+    stage = None
     try:
         if args.tree_db:
             tree_db = os.path.abspath(args.tree_db)
@@ -213,7 +228,7 @@ def main():
             with open(settings, "w") as output:
                 output.write(f"repair_timing {args.repair}\n")
         else:
-            tree_db, settings = recreate_tree(args, environment)
+            tree_db, settings, stage = recreate_tree(args, environment)
     except RuntimeError as error:
         print(f"FAIL hold corners {args.level}: {error}")
         return 1
@@ -257,6 +272,8 @@ def main():
     # Write the figures, with the flow's own count beside them
     summary = {"level": args.level, "limit": args.limit, "flow_root": args.flow_root,
                "database": args.place_db or args.tree_db, "sessions": {}}
+    if stage:
+        summary["stage_session"] = stage
     if args.flow_report:
         summary["flow_count"] = flow_count(args.flow_report)
         print(f"hold_corners: {args.level}: the tree stage placed {summary['flow_count']} hold buffers "

@@ -6,7 +6,9 @@
 #         with the stage's own settings in the environment, and stops it
 #         at its hold repair. Saves the database as it stands there
 #         (HOLD_TREE_DB), and writes the repair's arguments and the clock
-#         wire settings of the session to HOLD_SETTINGS.
+#         wire settings of the session to HOLD_SETTINGS. Then runs the
+#         stage's hold repair in the stage's own session and counts what
+#         it inserted, and stops there.
 # repair  Reads that database with the Liberty of the corners in
 #         HOLD_CORNERS only (SS, TT or FF, or several), replays the
 #         settings, runs the stage's hold repair and prints what it
@@ -64,10 +66,24 @@ if {$::env(HOLD_ACTION) eq "tree"} {
     }
     puts $::settings [list repair_timing {*}$args]
     close $::settings
-    lassign [hold_census] names cell_area
-    puts "DATA tree_hold_buffers [dict size $names]"
+    lassign [hold_census] before cell_area
+    puts "DATA tree_hold_buffers [dict size $before]"
     write_db $::env(HOLD_TREE_DB)
     puts "DATA tree_saved"
+
+    # Repair as the stage does, and count
+    ::stage_repair_timing {*}$args
+    lassign [hold_census] after cell_area
+    set added 0
+    set added_area 0.0
+    dict for {name area} $after {
+      if {![dict exists $before $name]} {
+        incr added
+        set added_area [expr {$added_area + $area}]
+      }
+    }
+    puts [format "DATA tree_repaired %d %.4f %.4f %.3f %.3f" $added $added_area $cell_area \
+      [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
     exit 0
   }
   source $::env(HOLD_STAGE)

@@ -95,10 +95,11 @@ def time_corner(args, corner, mode, groups, libs):
                 found[words[2]]["selected"][words[3]] = int(words[4])
             elif words[1] == "ends" and len(words) == 5:
                 found[words[2]]["ends"][words[3]] = int(words[4])
-            elif words[1] == "end" and len(words) == 10:
-                group, check, slack, count, delay, endpoint, start, buffers = words[2:]
+            elif words[1] == "end" and len(words) == 11:
+                group, check, slack, count, delay, skew, endpoint, start, buffers = words[2:]
                 found[group][check][endpoint] = {"slack": float(slack), "buffers": int(count),
-                                                 "delay": float(delay), "start": start,
+                                                 "delay": float(delay), "skew": None if skew == "none" else float(skew),
+                                                 "start": start,
                                                  "names": [] if buffers == "-" else buffers.split(",")}
             elif words[1] == "done" and len(words) == 2:
                 done = True
@@ -120,7 +121,8 @@ def summarize(group, mode, hold_paths, setup_paths):
         repaired = [end for end, path in hold_paths.items() if path["buffers"]]
         summary.update(hold_ps=hold_paths[worst]["slack"], hold_endpoint=worst,
                        hold_start=hold_paths[worst]["start"], hold_buffers=hold_paths[worst]["buffers"],
-                       hold_delay_ps=hold_paths[worst]["delay"], repaired_endpoints=len(repaired),
+                       hold_delay_ps=hold_paths[worst]["delay"], hold_skew_ps=hold_paths[worst]["skew"],
+                       repaired_endpoints=len(repaired),
                        distinct_buffers=len({name for end in repaired for name in hold_paths[end]["names"]}))
         if worst in setup_paths:
             summary["setup_at_hold_endpoint_ps"] = setup_paths[worst]["slack"]

@@ -2,7 +2,8 @@
 
 # Reads one level at one corner and mode and prints, for each path group
 # of the hold risks, the worst hold and setup path to each endpoint with
-# the hold buffers on it, as "DATA" lines for scripts/hold_risks.py.
+# the hold buffers on it and its clock skew, as "DATA" lines for
+# scripts/hold_risks.py.
 #
 # MEASURE_INPUT     database, or DEF read on the LEFs in MEASURE_LEFS
 # MEASURE_CORNER    SS, TT or FF
@@ -57,7 +58,7 @@ sta::worst_slack_cmd min
 proc domain_registers {port} {
   set registers {}
   set seen {}
-  set queue [get_nets -of_objects [get_ports $port]]
+  set queue [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -120,13 +121,13 @@ proc earliest_arrival {pin} {
   return $earliest
 }
 
-# Return the hold buffers on a path and the delay that they add, in ps
+# Return the hold buffers among a path's pins and the delay that they add, in ps
 set hold_name {(^|/)(hold[0-9]+|[a-z_]+_(delay|hold)_[0-9]+_[0-9]+)$}
-proc path_hold_buffers {path} {
+proc path_hold_buffers {pins} {
   global hold_name
   set names {}
   set delay 0.0
-  foreach pin [$path pins] {
+  foreach pin $pins {
     if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
     set cell [$pin instance]
     if {![regexp $hold_name [get_full_name $cell]]} continue
@@ -139,6 +140,36 @@ proc path_hold_buffers {path} {
     }
   }
   return [list $names $delay]
+}
+
+# Return how much later the capture clock reaches its register than the
+# launch clock reaches its own, in ps, or "none" where either end is a
+# port. For hold the capture clock's latest arrival counts against the
+# launch clock's earliest, for setup the other way round.
+proc register_clock_arrival {instance side} {
+  foreach pin [get_pins -of_objects $instance] {
+    if {[get_property $pin is_register_clock]} {
+      return [get_property $pin arrival_${side}_rise]
+    }
+  }
+  return none
+}
+proc path_skew {end pins side} {
+  set launch none
+  foreach pin $pins {
+    if {![$pin is_top_level_port] && [get_property $pin is_register_clock]} {
+      set launch [get_property $pin arrival_${side}_rise]
+      break
+    }
+  }
+  if {$launch eq "none" || [$end is_top_level_port]} {
+    return none
+  }
+  set capture [register_clock_arrival [$end instance] [expr {$side eq "min" ? "max" : "min"}]]
+  if {$capture eq "none"} {
+    return none
+  }
+  return [format %.3f [expr {$capture - $launch}]]
 }
 
 # Print each group's worst path to each endpoint, hold then setup
@@ -158,13 +189,18 @@ foreach line [split $::env(MEASURE_GROUPS) \n] {
   }
   if {![llength $filters]} continue
   foreach {check side} {hold min setup max} {
+    # Read the paths' pins first, since a later query clears the paths found
+    set found {}
     set ends [find_timing_paths -path_delay $side {*}$filters -group_path_count 100000 -endpoint_path_count 1]
     puts "DATA ends $group $check [llength $ends]"
     foreach path_end $ends {
       set path [$path_end path]
-      lassign [path_hold_buffers $path] buffers delay
-      puts [format "DATA end %s %s %.3f %d %.3f %s %s %s" $group $check [expr {[$path_end slack] * 1e12}] \
-        [llength $buffers] $delay [get_full_name [$path_end pin]] [get_full_name [[$path start_path] pin]] \
+      lappend found [expr {[$path_end slack] * 1e12}] [$path_end pin] [[$path start_path] pin] [$path pins]
+    }
+    foreach {slack end start pins} $found {
+      lassign [path_hold_buffers $pins] buffers delay
+      puts [format "DATA end %s %s %.3f %d %.3f %s %s %s %s" $group $check $slack [llength $buffers] $delay \
+        [path_skew $end $pins $side] [get_full_name $end] [get_full_name $start] \
         [expr {[llength $buffers] ? [join $buffers ,] : "-"}]]
     }
   }
