@@ -28,7 +28,6 @@ import argparse
 import concurrent.futures
 import json
 import os
-import re
 import shutil
 import subprocess
 import sys
@@ -134,13 +133,15 @@ def repair_at(args, environment, corners, tree_db, settings):
     return figures
 
 
-def flow_count(path):
-    """Return the hold buffer count from a flow stage's hold buffer report."""
-    with open(path) as report:
-        match = re.search(r": (\d+) hold buffers", report.read())
-    if not match:
-        raise RuntimeError(f"{path} gives no hold buffer count")
-    return int(match.group(1))
+def flow_count(args, environment):
+    """Return the hold buffers in the flow's own database after the tree stage, or raise."""
+    log_path = os.path.join(args.work, "flow_count.log")
+    lines = run_openroad(dict(environment, HOLD_ACTION="count", HOLD_FLOW_DB=os.path.abspath(args.flow_db)),
+                         1, log_path)
+    counts = [int(words[2]) for words in lines if len(words) == 3 and words[1] == "flow_hold_buffers"]
+    if len(counts) != 1:
+        raise RuntimeError(f"no hold buffer count from {args.flow_db}, see {log_path}")
+    return counts[0]
 
 
 def main():
@@ -159,7 +160,7 @@ def main():
     parser.add_argument("--block-lib", action="append", default=[], metavar="CORNER=FILE",
                         help="a hardened block's Liberty at one corner; give all three or none")
     parser.add_argument("--limit", type=float, required=True, help="largest share of cell area, in percent")
-    parser.add_argument("--flow-report", help="the tree stage's hold buffer report, to compare with")
+    parser.add_argument("--flow-db", help="the flow's own database after the tree stage, to compare with")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--json", help="file for the figures")
     parser.add_argument("--threads", type=int, default=4, help="openroad threads of the tree stage")
@@ -182,8 +183,8 @@ def main():
     paths = [args.sdc, args.place_db or args.tree_db] + list(block_libs.values())
     if args.shift_sdc:
         paths.append(args.shift_sdc)
-    if args.flow_report:
-        paths.append(args.flow_report)
+    if args.flow_db:
+        paths.append(args.flow_db)
     if args.place_db:
         paths.append(os.path.join(args.flow_root, args.level_flow, "cts.tcl"))
     paths.append(os.path.join(args.flow_root, args.level_flow, "layout.tcl"))
@@ -274,10 +275,13 @@ def main():
                "database": args.place_db or args.tree_db, "sessions": {}}
     if stage:
         summary["stage_session"] = stage
-    if args.flow_report:
-        summary["flow_count"] = flow_count(args.flow_report)
-        print(f"hold_corners: {args.level}: the tree stage placed {summary['flow_count']} hold buffers "
-              f"({args.flow_report})")
+    if args.flow_db:
+        try:
+            summary["flow_count"] = flow_count(args, environment)
+            print(f"hold_corners: {args.level}: the flow's {args.flow_db} holds {summary['flow_count']} "
+                  "hold buffers", flush=True)
+        except RuntimeError as error:
+            verdicts.append(("FAIL", "flow count", str(error)))
     for corners in variants:
         if not isinstance(results[corners], RuntimeError):
             summary["sessions"][corners] = results[corners]

@@ -9,6 +9,8 @@
 #         wire settings of the session to HOLD_SETTINGS. Then runs the
 #         stage's hold repair in the stage's own session and counts what
 #         it inserted, and stops there.
+# count   Counts the hold buffers in the database HOLD_FLOW_DB, such as the
+#         flow's own output of the tree stage.
 # repair  Reads that database with the Liberty of the corners in
 #         HOLD_CORNERS only (SS, TT or FF, or several), replays the
 #         settings, runs the stage's hold repair and prints what it
@@ -90,8 +92,15 @@ if {$::env(HOLD_ACTION) eq "tree"} {
   error "the stage $::env(HOLD_STAGE) ended without a hold repair"
 }
 
+if {$::env(HOLD_ACTION) eq "count"} {
+  read_db $::env(HOLD_FLOW_DB)
+  lassign [hold_census] names cell_area
+  puts "DATA flow_hold_buffers [dict size $names]"
+  exit 0
+}
+
 if {$::env(HOLD_ACTION) ne "repair"} {
-  error "HOLD_ACTION is $::env(HOLD_ACTION), not tree or repair"
+  error "HOLD_ACTION is $::env(HOLD_ACTION), not tree, count or repair"
 }
 
 # Read the Liberty of the chosen corners only

@@ -68,8 +68,8 @@ def corner_tables(args):
               "that corner's Liberty loaded, on the database as it stood before that repair.",
               "The row SS and FF loads both together, as the tree stage does, in the same",
               "kind of scratch session. The last row is the tree stage's own repair in its",
-              "own session, which ran again up to that point, beside the count that the",
-              "flow's report of that stage gives.", ""]
+              "own session, which ran again from the placed database, beside the hold",
+              "buffers in the flow's own database after that stage where it is given.", ""]
     for buffers_path, corners_path in zip(args.buffers, args.corners):
         buffers = load(buffers_path)
         corners = load(corners_path)
@@ -93,11 +93,11 @@ def corner_tables(args):
         stage = corners.get("stage_session")
         if replayed is None or stage is None:
             raise RuntimeError(f"{level} lacks the repair with SS and FF together")
-        flow = corners.get("flow_count")
         rows.append(["SS and FF", "", "", "", "", "", f"{replayed['added']:,} ({replayed['share']:.2f}%)"])
+        flow = corners.get("flow_count")
         rows.append(["SS and FF, the stage's session", "", "", "", "", "",
                      f"{stage['added']:,} ({stage['share']:.2f}%)"
-                     + (f", the flow placed {flow:,}" if flow is not None else "")])
+                     + (f", the flow's database holds {flow:,}" if flow is not None else "")])
         lines.append(level)
         lines.append("-" * len(level))
         lines.append("")

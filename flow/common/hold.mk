@@ -62,14 +62,14 @@ hold-corners:
 	python3 scripts/hold_corners.py chirp_lane --place-db $(HOLD_LANE_DIR)/5_place.odb \
 	  --flow-root $(HOLD_LANE_ROOT) --level-flow $(LANE_FLOW) --sdc $(HOLD_LANE_SDC) \
 	  --vts "$(ASAP7_USE_VT)" --dont-use "$(DONT_USE_CELLS)" --limit 8 \
-	  $(addprefix --flow-report ,$(wildcard $(HOLD_LANE_DIR)/reports/6_1_cts.hold_buffers.txt)) \
+	  $(addprefix --flow-db ,$(wildcard $(HOLD_LANE_DIR)/6_1_cts.odb)) \
 	  --threads $(HOLD_THREADS) --jobs $(HOLD_JOBS) --work $(HOLD_BUILD)/corners/chirp_lane \
 	  --json $(HOLD_BUILD)/corners_chirp_lane.json || status=1; \
 	python3 scripts/hold_corners.py chirp_merger --place-db $(HOLD_TOP_DIR)/5_place.odb \
 	  --flow-root $(HOLD_TOP_ROOT) --level-flow $(MERGER_FLOW) --sdc $(HOLD_TOP_SDC) \
 	  --shift-sdc $(HOLD_TOP_SHIFT_SDC) --vts "$(MERGER_VT)" --dont-use "$(DONT_USE_CELLS)" --limit 10 \
 	  $(addprefix --block-lib ,$(HOLD_VIEW_LIBS)) \
-	  $(addprefix --flow-report ,$(wildcard $(HOLD_TOP_DIR)/reports/6_cts.hold_buffers.txt)) \
+	  $(addprefix --flow-db ,$(wildcard $(HOLD_TOP_DIR)/6_cts.odb)) \
 	  --threads $(HOLD_THREADS) --jobs $(HOLD_JOBS) --work $(HOLD_BUILD)/corners/chirp_merger \
 	  --json $(HOLD_BUILD)/corners_chirp_merger.json || status=1; \
 	exit $$status
