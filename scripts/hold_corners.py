@@ -112,15 +112,15 @@ def repair_at(args, environment, corners, tree_db, settings):
         try:
             if words[1] == "before" and len(words) == 5:
                 figures["before"] = int(words[2])
-                figures["cell_area"] = float(words[3])
                 figures["hold_before_ps"] = float(words[4])
             elif words[1] == "repair":
                 figures["repair"] = " ".join(words[2:])
-            elif words[1] == "after" and len(words) == 6:
+            elif words[1] == "after" and len(words) == 7:
                 figures["added"] = int(words[2])
                 figures["added_area"] = float(words[3])
-                figures["hold_after_ps"] = float(words[4])
-                figures["setup_after_ps"] = float(words[5])
+                figures["cell_area"] = float(words[4])
+                figures["hold_after_ps"] = float(words[5])
+                figures["setup_after_ps"] = float(words[6])
             elif words[1] == "done" and len(words) == 2:
                 done = True
             else:

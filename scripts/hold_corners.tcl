@@ -188,6 +188,6 @@ dict for {name area} $after {
     set added_area [expr {$added_area + $area}]
   }
 }
-puts [format "DATA after %d %.4f %.3f %.3f" $added $added_area [expr {[sta::worst_slack_cmd min] * 1e12}] \
-  [expr {[sta::worst_slack_cmd max] * 1e12}]]
+puts [format "DATA after %d %.4f %.4f %.3f %.3f" $added $added_area $cell_area \
+  [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
 puts "DATA done"

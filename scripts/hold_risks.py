@@ -165,6 +165,8 @@ def main():
     args.sdc = modes
     libs = {corner: [os.path.join(kit_dir(), "lib", "NLDM", "fakeram_256x64.lib")] for corner in CORNERS}
     spef = {}
+
+    # Take a view at TT as hold_buffers.py does, though only SS and FF are timed
     for option, target in (("lib", libs), ("spef", spef)):
         for item in getattr(args, option):
             corner, equals, path = item.partition("=")
