@@ -185,7 +185,7 @@ def main():
     args.spef = spef
     paths = [args.database, args.groups] + list(modes.values()) + list(spef.values())
     paths += [path for corner in CORNERS for path in libs[corner]]
-    failures += [f"{path} is missing" for path in paths if not os.path.isfile(path)]
+    failures += [f"{path} is missing" for path in dict.fromkeys(paths) if not os.path.isfile(path)]
     groups = []
     if os.path.isfile(args.groups):
         try:

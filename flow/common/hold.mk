@@ -51,7 +51,9 @@ HOLD_TOP_SHIFT_SDC := $(HOLD_TOP_ROOT)/constraints/chirp_merger_shift.sdc
 
 # Repair hold at each corner alone on each level's tree stage, both levels
 # run before either fails. The tree stage runs again from the placed
-# database up to its hold repair, on HOLD_THREADS threads.
+# database up to its hold repair, on HOLD_THREADS threads, with the level's
+# stage settings in its environment and the script's own in their place
+# where they differ.
 .PHONY: hold-corners hold-table hold-risks hold-cases
 hold-corners:
 	mkdir -p $(HOLD_BUILD)
@@ -59,13 +61,13 @@ hold-corners:
 	$(call hold_copy_flow,$(HOLD_LANE_COMMIT))
 	$(call hold_copy_flow,$(HOLD_TOP_COMMIT))
 	status=0; \
-	python3 scripts/hold_corners.py chirp_lane --place-db $(HOLD_LANE_DIR)/5_place.odb \
+	env $(LANE_ENV) python3 scripts/hold_corners.py chirp_lane --place-db $(HOLD_LANE_DIR)/5_place.odb \
 	  --flow-root $(HOLD_LANE_ROOT) --level-flow $(LANE_FLOW) --sdc $(HOLD_LANE_SDC) \
 	  --vts "$(ASAP7_USE_VT)" --dont-use "$(DONT_USE_CELLS)" --limit 8 \
 	  $(addprefix --flow-db ,$(wildcard $(HOLD_LANE_DIR)/6_1_cts.odb)) \
 	  --threads $(HOLD_THREADS) --jobs $(HOLD_JOBS) --work $(HOLD_BUILD)/corners/chirp_lane \
 	  --json $(HOLD_BUILD)/corners_chirp_lane.json || status=1; \
-	python3 scripts/hold_corners.py chirp_merger --place-db $(HOLD_TOP_DIR)/5_place.odb \
+	env $(MERGER_ENV) python3 scripts/hold_corners.py chirp_merger --place-db $(HOLD_TOP_DIR)/5_place.odb \
 	  --flow-root $(HOLD_TOP_ROOT) --level-flow $(MERGER_FLOW) --sdc $(HOLD_TOP_SDC) \
 	  --shift-sdc $(HOLD_TOP_SHIFT_SDC) --vts "$(MERGER_VT)" --dont-use "$(DONT_USE_CELLS)" --limit 10 \
 	  $(addprefix --block-lib ,$(HOLD_VIEW_LIBS)) \
