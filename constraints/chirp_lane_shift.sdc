@@ -2,20 +2,23 @@
 
 # Times in ps, capacitances in fF
 
-# One tester clock, 100 MHz, drives both clock ports
-create_clock -name scan_clk -period 10000 [get_ports {clk_core rx_clk}]
+# One tester clock, 100 MHz, drives both clock ports. It is written as
+# one clock a port, with the same edges, so that each can carry the
+# arrival that the top's tree gives its pin.
+create_clock -name scan_core -period 10000 [get_ports clk_core]
+create_clock -name scan_rx -period 10000 [get_ports rx_clk]
 
 # Arrive at each clock pin as the top's tree delivers the tester clock.
 # The top brings clk_core through its trunk and rx_clk from the pad beside
 # the partition, so clk_core comes 100 to 255 ps later, 280 ps with OCV.
-# One value per pin gives paths from rx_clk into clk_core the largest
+# One value a clock gives paths from rx_clk into clk_core the largest
 # offset, and early and late values would skew every path inside one
 # domain, since OpenSTA keeps their difference. Paths the other way end at
 # the exceptions below, reset synchronizers and lockup latches.
-set_clock_latency -source 300 [get_ports clk_core]
-set_clock_latency -source 20 [get_ports rx_clk]
-set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+set_clock_latency -source 300 [get_clocks scan_core]
+set_clock_latency -source 20 [get_clocks scan_rx]
+set_clock_uncertainty -setup 300 [get_clocks {scan_core scan_rx}]
+set_clock_uncertainty -hold 10 [get_clocks {scan_core scan_rx}]
 
 # Propagate clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -42,9 +45,10 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Count port budgets from the mean clock arrival at the registers
+# Count port budgets from the mean clock arrival at the core's registers,
+# as the top's tester clock does
 source /opt/signoff/sdc.tcl
-set tester [at_mean_arrival scan_clk]
+set tester [at_mean_arrival scan_core]
 
 # Every input but the clocks, from the tester through the top
 set inputs [get_ports {rst_core_n rst_rx_n rx_data[*] rx_valid mrg_ready mrg_space[*]
