@@ -73,7 +73,8 @@
       "+test=review_directed +seed=7",
       "+test=review_silent +seed=8",
       "+test=review_frames +seed=9",
-      "+test=review_deadlines +seed=10"
+      "+test=review_deadlines +seed=10",
+      "+test=mutant_steps +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2555,6 +2555,139 @@ module chirp_merger_tb;
     wait_core_cycles(50);
   endtask
 
+  // Mutant steps
+
+  // The deadline step starts at a fixed time, after the start-up's register writes,
+  // since its packet ends are placed to the cycle against the link clocks of seed 11.
+  localparam longint DEADLINE_STEP_PS = 800000;
+
+  // Chirp 0 of frame two leaves links 2 and 3 at this time after the step's start.
+  // Its LONG_END then reaches lane 3's tracker 3,555 cycles after the relayed Frame
+  // Start reaches the lanes, and lane 2's one cycle later.
+  localparam longint DEADLINE_CHIRP_PS = 1516000;
+  localparam int DEADLINE_TIMEOUT = 3555;
+
+  // Cycles, counted from the run's start, at which the bench hands the last word of
+  // that chirp to the receivers of links 2 and 3
+  localparam longint DEADLINE_END_CYCLE [2] = '{4479, 4477};
+
+  // Chirp 1 of frame two in the high index step leaves link 0 at this time after the
+  // step's start, while lane 0 rebuilds the last chirp of frame one
+  localparam longint HIGH_CHIRP_PS = 2100000;
+
+  // Race the deadline that a relayed Frame Start gives chirp 0 against its packet end
+  task automatic step_relay_deadline();
+    int frame_one;
+    int frame_two;
+    int links [3] = '{0, 2, 3};
+    longint start;
+    longint chirp_ps;
+    $display("[%t] mutant_steps: chirp 0 ends on its deadline from a relayed Frame Start", $realtime);
+    register_write(ADDRESS_TIMEOUT, DEADLINE_TIMEOUT);
+    frame_one = new_frame(4, SOURCE_FUNCTION);
+    frame_two = new_frame(4, SOURCE_FUNCTION);
+    if (now_ps() > DEADLINE_STEP_PS) fail("bench timing: the deadline step starts late");
+    start = DEADLINE_STEP_PS;
+
+    // Open frame one from link 3. Link 1 sends the Frame Start of frame two a link
+    // cycle later, so the relay holds it until every lane has opened frame one.
+    queue_packet(3, start, PACKET_FRAME_START, frame_number[frame_one], frame_one, 0, FAULT_NONE, 0);
+    queue_packet(1, start + 4000, PACKET_FRAME_START, frame_number[frame_two], frame_two, 0,
+                 FAULT_NONE, 0);
+    for (int c = 0; c < 4; c++) set_status(frame_one, 1, c, SENT_NOTHING);
+
+    // Announce the chirps of frame one without their packets on the other links
+    foreach (links[i]) begin
+      if (links[i] != 3) begin
+        queue_packet(links[i], start + 40000, PACKET_FRAME_START, frame_number[frame_one],
+                     frame_one, 0, FAULT_NONE, 0);
+      end
+      for (int c = 0; c < 4; c++) begin
+        queue_packet(links[i], start, PACKET_LINE_START, c, frame_one, c, FAULT_NONE, 0);
+        set_status(frame_one, links[i], c, SENT_NO_LONG);
+      end
+      queue_packet(links[i], start, PACKET_FRAME_START, frame_number[frame_two], frame_two, 0,
+                   FAULT_NONE, 0);
+    end
+
+    // Send chirp 0 of frame two on links 2 and 3 once it is in their windows
+    for (int p = 2; p < LINKS; p++) begin
+      chirp_ps = next_rx_edge_ps(p, start + DEADLINE_CHIRP_PS) - 1000;
+      queue_packet(p, chirp_ps, PACKET_LINE_START, 0, frame_two, 0, FAULT_NONE, 0);
+      queue_packet(p, chirp_ps, PACKET_CHIRP, 2048, frame_two, 0, FAULT_NONE, 0);
+    end
+    wait_long_start(frame_two, 2, 0);
+    wait_long_start(frame_two, 3, 0);
+    wait_until_ps(long_start_ps[frame_two][3][0] + 262 * rx_period_ps(3));
+
+    // Check that the packets ended where the step places them
+    for (int p = 2; p < LINKS; p++) begin
+      if (long_end_cycle[frame_two][p][0] != DEADLINE_END_CYCLE[p - 2]) begin
+        fail($sformatf("bench timing: link %0d ended chirp 0 in cycle %0d, planned %0d", p,
+                       long_end_cycle[frame_two][p][0], DEADLINE_END_CYCLE[p - 2]));
+      end
+    end
+
+    // Lane 3's packet ends on the deadline and is taken. Lane 2's ends a cycle late and
+    // is dropped. A reference taken at the relay's grant would take both, and a relay
+    // that did not wait for the open grants' holds would drop both.
+    register_expect(counter_address(2, COUNT_DROPPED), 32'd1,
+                    "chirp 0 ending a cycle after its deadline on lane 2");
+    register_expect(counter_address(3, COUNT_DROPPED), 32'd0,
+                    "chirp 0 ending on its deadline on lane 3");
+    flush_links();
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+  endtask
+
+  // Announce chirp 128 of a pending frame, then send a chirp that enters the window below it
+  task automatic step_high_index();
+    int frame_one;
+    int frame_two;
+    longint start;
+    $display("[%t] mutant_steps: a Line Start 128 chirps ahead in the pending frame", $realtime);
+    configure(5);
+    frame_one = new_frame(5, SOURCE_FUNCTION);
+    frame_two = new_frame(200, SOURCE_FUNCTION);
+    start = now_ps() + SETUP_PS;
+
+    // Announce the chirps of frame one without their packets, on link 0 up to chirp 2
+    for (int p = 0; p < LINKS; p++) begin
+      queue_packet(p, start, PACKET_FRAME_START, frame_number[frame_one], frame_one, 0, FAULT_NONE, 0);
+      for (int c = 0; c < 5; c++) begin
+        set_status(frame_one, p, c, SENT_NOTHING);
+        if (p == 0 && c > 2) continue;
+        queue_packet(p, start, PACKET_LINE_START, c, frame_one, c, FAULT_NONE, 0);
+        set_status(frame_one, p, c, SENT_NO_LONG);
+      end
+    end
+
+    // Link 0 then announces chirp 128 of frame two, and chirp 0 to move the reference back
+    queue_packet(0, start, PACKET_FRAME_START, frame_number[frame_two], frame_two, 0, FAULT_NONE, 0);
+    queue_packet(0, start, PACKET_LINE_START, 128, frame_two, 0, FAULT_NONE, 0);
+    queue_packet(0, start, PACKET_LINE_START, 0, frame_two, 0, FAULT_NONE, 0);
+    wait_until_ps(start + 100000);
+    register_write(ADDRESS_CHIRPS, 32'd200);
+
+    // Send chirp 1 of frame two while lane 0 rebuilds chirp 4 of frame one
+    queue_packet(0, start + HIGH_CHIRP_PS, PACKET_LINE_START, 1, frame_two, 1, FAULT_NONE, 0);
+    queue_packet(0, 0, PACKET_CHIRP, 2048, frame_two, 1, FAULT_NONE, 0);
+    wait_long_start(frame_two, 0, 1);
+    wait_core_cycles(100);
+    register_expect(counter_address(0, COUNT_DROPPED), 32'd1,
+                    "chirp 1 of a frame whose link announced chirp 128");
+    flush_links();
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+  endtask
+
+  // Steps for mutants that the other runs leave alive
+  task automatic run_mutant_steps();
+    start_up(4, 40.0);
+    step_relay_deadline();
+    step_high_index();
+  endtask
+
   // Start and finish
 
   // Print the figures measured in this run
@@ -2674,6 +2807,10 @@ module chirp_merger_tb;
       "review_deadlines": begin
         watchdog_ns = 150000.0;
         run_review_deadlines();
+      end
+      "mutant_steps": begin
+        watchdog_ns = 40000.0;
+        run_mutant_steps();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
