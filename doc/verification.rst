@@ -139,10 +139,54 @@ Mutant survivors
 ----------------
 
 The mutants check draws 30 mutants over all modules and 20 in control logic at
-each level. A mutant that no run catches gets a better test, or the reason why
-no short legal run can catch it. Numbers change with the draw, so the table
-names each survivor by its module, line and change. The lines are those that
-the check reports.
+each level. A mutant that no run catches gets a better test, or a proof that no
+legal input tells it apart at the ports. Numbers change with the draw, so the
+table names each survivor by its module, line and change. The lines are those
+that the check reports.
+
+The run ``test=mutant_steps`` holds the directed steps for survivors. It
+simulates 7 us, and each step reads a lane's DROPPED counter at a point where a
+surviving change moves it.
+
+.. list-table:: Steps of ``test=mutant_steps``
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Step
+     - Simulated
+     - What it shows
+   * - Deadline race
+     - 3.9 us
+     - Link 3 opens a frame of four chirps and link 1 sends the next frame's
+       Frame Start a link cycle later, so the relay holds that frame until every
+       lane has opened the first. A lane opens a frame when the hold after its
+       relay grant ends. The other links announce the first frame's chirps
+       without packets, and the lanes rebuild them. Chirp 0 of the second frame
+       then takes its deadline from the relayed Frame Start. With
+       ``TIMEOUT_CYCLES`` at 3,555, the deadline falls in the cycle in which
+       lane 3's LONG_END of that chirp reaches the tracker, and a cycle before
+       lane 2's. Lane 3 takes its packet and lane 2 drops its own.
+   * - High index
+     - 2.7 us
+     - All links announce the chirps of a five-chirp frame without packets,
+       link 0 only up to chirp 2. Link 0 then sends the Frame Start of the next
+       frame, which the lanes hold pending, a Line Start of its chirp 128 and
+       one of its chirp 0. ``CHIRPS_PER_FRAME`` is 200 for that frame. The
+       Line Start of chirp 0 moves the frame's reference back, so that chirp 1
+       keeps a deadline far ahead. Chirp 1 enters lane 0's window while the
+       frame is pending, at running count 6, below the highest Line Start at
+       5 + 128 = 133, and is missing at once. Link 0 sends chirp 1 while lane 0
+       rebuilds the first frame's last chirp, and lane 0 drops it.
+
+The deadline race is placed to the cycle against the link clocks of seed 11 and
+starts at a fixed time. The bench checks that the start-up ends before that time
+and that the two packets end in the planned cycles, so a change to the bench's
+timing fails the run with ``bench timing`` rather than weakening the step.
+
+Each patch in ``tests/cases/bench`` makes a caught change in a copy of the RTL.
+You apply it with ``patch -p1`` in a folder that holds a copy of ``rtl/``, build
+the bench on that copy, and run the test that the table names. The run must
+fail as the patch's first lines say.
 
 .. list-table:: Survivors of the draw on the frozen RTL
    :header-rows: 1
@@ -163,95 +207,109 @@ the check reports.
    * - top
      - chirp_tracker.sv, line 343, lane 0
      - Bit 7 of ``high_pending_count`` stuck at 0
-     - Not reachable in a short run. The bit is set only when the pending
-       frame's running count plus the highest Line Start index on the link
-       reaches 128. That takes 128 chirps after a core reset, at least 32,768
-       readout cycles (29 us) at 256 beats a chirp, or a link that skips that
-       many indices of a pending frame. Even then the same Line Start is the
-       pending frame's reference, and a chirp more than 32 behind it has a
-       deadline that has passed, so the chirp settles within the deadline's 7
-       cycles instead of at once. Its rebuild still waits for n + 1.
+     - Caught by the high index step. The highest Line Start of the pending
+       frame falls from running count 133 to 5, chirp 1 at 6 lies above it and
+       stays open, and lane 0 stores its packet. DROPPED_0 reads 0 where 1 is
+       expected. ``tests/cases/bench/high_pending_bit7_stuck.patch``.
    * - top
      - slot_arbiter.sv, line 67, lane 3
      - ``below_read`` compare stuck at 1
-     - Equivalent in legal use. The compare counts only while the writer's next
-       word is for the slot of n - 2 and n is neither good nor sent. The Line
-       Start of n + 2 settles n on the same link, so n is settled when the
-       LONG_START of n + 2 is read. If n is flagged and its rebuild has not
-       started, the n + 2 rule drops the packet. A stored packet therefore
-       follows a rebuild start, whose reads move one address in two cycles
-       against one link word in 7.2, and the writer's address is always below
-       ``read_count``.
+     - Equivalent in legal use. The compare counts only for a buffered word
+       whose slot is that of n + 2 while n is neither good nor sent. A word
+       goes to that slot only from a packet whose Line Start was taken with
+       n + 2 in position 2, and that Line Start settled n. The n + 2 rule
+       drops the packet unless the rebuild of n had started when its
+       LONG_START was read, one cycle or more before. The rebuild issues a
+       read every other cycle and never stalls, and the tracker takes at most
+       one entry in two cycles, with a free cycle after the LONG_START. Word k
+       is therefore pushed no earlier than 2k + 3 cycles after the rebuild
+       starts, when ``read_count`` is already k + 1, so the true compare is 1
+       whenever the mutant's is. The cycle after a push clears the entry in
+       both.
    * - top
      - chirp_tracker.sv, line 409, lane 2
      - ``relay_request_age != 8'hFF`` inverted, so the age stays at 1
-     - Not caught. The top relays a frame only to lanes that hold none
-       pending, so a lane grants the relay three cycles after it arrives, or a
-       few more while a Line Start, an announcement or another window change is
-       in progress. The reference of a relayed Frame Start is then 2 or a few
-       more cycles too young, and the deadlines of chirps 0 to 2 fall that much
-       later. A port differs only if a long packet ends inside those
-       cycles. The bench cannot place a packet end to the cycle at the tracker,
-       since link words cross two synchronizer flops whose phase to clk_core
-       changes with the seed.
+     - Caught by the deadline race. Lane 2 takes the reference of the relayed
+       Frame Start from the cycle before its grant, 2 cycles late, so its
+       deadline falls after its LONG_END and it stores the packet. DROPPED_2
+       reads 0 where 1 is expected.
+       ``tests/cases/bench/relay_age_compare_inverted.patch``.
    * - top
      - chirp_tracker.sv, line 475, lane 0
      - Reset term stuck at 1 in the load condition of ``open_base``, so it may
        load during a core reset
-     - Equivalent in legal use. ``open_base`` is read only while ``open_valid``
-       is high, and ``open_valid`` rises only at an open grant with ``enable``
-       high, which loads ``open_base`` in the same cycle.
+     - Equivalent. ``open_base`` can differ only until the first open grant
+       with ``enable`` high after the reset, which loads it in both. Until
+       then ``open_valid`` and ``listening`` are low, since both rise only at
+       that grant. ``open_base`` is read through ``announce_open_count``,
+       used only with ``open_valid``, and through ``high_open_count``, used
+       only with a highest Line Start, which a Line Start sets only while
+       ``listening`` is high. The first Line Start after the grant acts 6
+       cycles later, after the three registers behind ``high_open_count``
+       hold the loaded value.
    * - top
      - slot_arbiter.sv, line 129, lane 1
      - Load condition of ``buffer_slot`` inverted
-     - Equivalent in legal use. Every entry that is not being written loads
-       ``store_slot`` each cycle, so the entry written keeps the value from the
-       cycle before. ``store_slot`` changes only at a LONG_START, two cycles or
-       more before its first payload word, and the buffer is empty then, since
-       LONG_END waits for it and a LONG_START while storing flushes it.
+     - Equivalent. Every entry that is not being written loads
+       ``store_slot`` each cycle, so the entry written keeps the value from
+       the last cycle in which it was not. ``store_slot`` changes only at a
+       LONG_START. The buffer is empty then, since LONG_END waits for it and
+       a LONG_START while storing flushes it. The cycle of the LONG_START and
+       the free cycle after it carry no payload entry, so every entry loads
+       the new ``store_slot`` before the packet's first word. ``buffer_slot``
+       is read only for a buffered word.
    * - partition
      - deadline_timer.sv, line 305
      - ``armed[s] && at_zero[s]`` stuck at 0 in the logic of ``armed``, so a
        slot stays armed after its deadline fires
-     - Equivalent in legal use. ``expired`` still fires and settles the chirp,
-       and any later deadline of that slot concerns a chirp already settled.
-       The slot clears when the chirp leaves the window. A second firing after
-       the countdown wraps, 2^21 cycles later, also meets a settled chirp.
+     - Equivalent. Up to the slot's first firing both designs are the same.
+       That firing settles the slot's chirp, since a slot is given deadlines
+       only in the window and is cleared when its chirp leaves. After it the
+       mutant differs only in later firings of the same slot, and
+       ``expired`` acts only on a slot that is not settled. The slot is
+       cleared before it holds another chirp.
    * - partition
      - lane_out.sv, line 58
      - Bit 2 of ``skid_word`` stuck at 1
-     - Not reachable through the top. The skid entry is read only when
-       ``mrg_ready`` is low while ``mrg_valid`` is high. The top's link slice
-       holds ``mrg_ready`` high in every cycle out of reset, since the slice
-       behind it is always ready. At the top, the mutants check proves a
-       mutant of ``skid_valid`` in lane_out equivalent for this reason. The
-       interface also forbids ``mrg_ready`` low within a chirp. Coverage confirms that no run reaches
-       the branch that fills the skid entry.
+     - Equivalent in legal use. ``skid_word`` is read only while
+       ``skid_valid`` is high, which needs ``mrg_valid`` high with
+       ``mrg_ready`` low. ``mrg_valid`` is high only within a chirp, and the
+       interface forbids ``mrg_ready`` low within a chirp. The top's link
+       slice holds ``mrg_ready`` high in every cycle out of reset, and
+       coverage confirms that no run fills the skid entry.
    * - partition
      - chirp_tracker.sv, line 410
      - Bit 0 of the constant in ``relay_request_age + 8'd1`` inverted, so the
        age stays at 1
-     - Not caught, for the reason given for line 409, here in all four lanes.
+     - Caught by the deadline race, as for line 409, here in all four lanes.
+       ``tests/cases/bench/relay_age_step_zero.patch``.
    * - partition
      - chirp_tracker.sv, line 450
      - Bit 0 of the constant in ``hold <= 2'd3`` inverted, so the hold after a
        restart is 2 cycles
-     - Not caught. The comparisons that the hold protects (``link_is_open``
-       and its kin, ``line_index_valid``, ``relay_copy``) are valid three cycles
-       after a restart. With a hold of 2 a Line Start is classified four cycles
-       after it, so it still reads settled values. The change moves a Line
-       Start, a LONG_START, a window change or a chirp start one cycle
-       earlier and changes no value. The bench checks
-       values, order and latency bounds, which the specification gives, and
-       not the cycle of each start.
+     - Caught by the deadline race. Each lane opens the first frame one cycle
+       sooner after its relay grant, so the relay passes the second frame and
+       its reference a cycle sooner. The deadline falls a cycle before lane
+       3's LONG_END, and lane 3 drops its packet. DROPPED_3 reads 1 where 0
+       is expected. ``tests/cases/bench/restart_hold_short.patch``.
    * - partition
      - slot_arbiter.sv, line 53
      - ``write_pointer[1:0] == read_pointer[1:0]`` stuck at 1 in
        ``writer_full``, so the buffer reads full whenever the wrap bits differ
-     - Equivalent at the ports in legal use. A payload word waits in rx_fifo for
-       a cycle or two more. The link brings one word in 7.2 cycles, so rx_fifo
-       never fills, and LONG_END follows the last word by a link cycle or more
-       and waits for the buffer to empty, so no settle moves.
+     - Not caught, and not equivalent in every legal input. The change holds
+       a payload word in the tracker until the buffer is empty, where the
+       buffer holds one to three words across a wrap. A word waits in the
+       buffer only if the predictor's read of the slot of n - 2 took the port
+       in the cycle after its push, and a second push meets it only if
+       payload entries wait back to back in rx_fifo. Entries wait so for more
+       than a few cycles only behind a Line Start held for its frame's relay,
+       for up to 49 cycles.
+       The change then moves a LONG_END by one cycle only if the packet behind
+       that Line Start is n + 2 stored during the rebuild of n, is cut short
+       after two slot words with the write pointer at 2 or 6, and meets its
+       deadline in that cycle. That needs a lane three chirps behind across a
+       frame start, and a packet cut short, placed to the cycle. Only the
+       counts of that chirp then differ.
    * - partition
      - chirp_tracker.sv, line 638
      - ``line_above_high`` stuck at 0, so a higher index in the same frame no
