@@ -2567,8 +2567,9 @@ module chirp_merger_tb;
   localparam longint DEADLINE_CHIRP_PS = 1516000;
   localparam int DEADLINE_TIMEOUT = 3555;
 
-  // Cycles, counted from the run's start, at which the bench hands the last word of
-  // that chirp to the receivers of links 2 and 3
+  // Times at which the receivers of links 2 and 3 take the first word of that chirp's
+  // packet, and the cycles, counted from the run's start, at which they take its last
+  localparam longint DEADLINE_START_PS [2] = '{2338869, 2336665};
   localparam longint DEADLINE_END_CYCLE [2] = '{4479, 4477};
 
   // Chirp 1 of frame two in the high index step leaves link 0 at this time after the
@@ -2622,9 +2623,11 @@ module chirp_merger_tb;
 
     // Check that the packets ended where the step places them
     for (int p = 2; p < LINKS; p++) begin
-      if (long_end_cycle[frame_two][p][0] != DEADLINE_END_CYCLE[p - 2]) begin
-        fail($sformatf("bench timing: link %0d ended chirp 0 in cycle %0d, planned %0d", p,
-                       long_end_cycle[frame_two][p][0], DEADLINE_END_CYCLE[p - 2]));
+      if (long_start_ps[frame_two][p][0] != DEADLINE_START_PS[p - 2] ||
+          long_end_cycle[frame_two][p][0] != DEADLINE_END_CYCLE[p - 2]) begin
+        fail($sformatf("bench timing: link %0d sent chirp 0 from %0d ps to cycle %0d, planned %0d ps to cycle %0d",
+                       p, long_start_ps[frame_two][p][0], long_end_cycle[frame_two][p][0],
+                       DEADLINE_START_PS[p - 2], DEADLINE_END_CYCLE[p - 2]));
       end
     end
 
