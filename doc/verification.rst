@@ -180,8 +180,9 @@ surviving change moves it.
 
 The deadline race is placed to the cycle against the link clocks of seed 11 and
 starts at a fixed time. The bench checks that the start-up ends before that time
-and that the two packets end in the planned cycles, so a change to the bench's
-timing fails the run with ``bench timing`` rather than weakening the step.
+and that the two packets start at the planned times and end in the planned
+cycles, so a change to the bench's timing fails the run with ``bench timing``
+rather than weakening the step. With ``+seed=12`` the check fails.
 
 Each patch in ``tests/cases/bench`` makes a caught change in a copy of the RTL.
 You apply it with ``patch -p1`` in a folder that holds a copy of ``rtl/``, build
