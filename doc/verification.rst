@@ -26,13 +26,13 @@ level takes about 12 minutes with its coverage and mutants.
    signoff run signoff/chirp_merger.toml --only bench,coverage,mutants --out build/signoff/NAME_merger
    signoff run signoff/chirp_lane.toml --only bench,coverage,mutants --out build/signoff/NAME_lane
 
-The ten runs are listed in ``design.json`` and ``designs/chirp_lane.json``.
+The eleven runs are listed in ``design.json`` and ``designs/chirp_lane.json``.
 Each run's log and the command that repeats it are in the ``bench`` folder of
 the output. A run passes when its last line is ``BENCH PASS``. The workload run
 prints the ``FIGURE`` lines. The directed cases in ``tests/cases/bench`` come
 from ``model/generate_bench_cases.py``, which writes them from the Python model.
 
-The ten runs simulate 412 us together. Almost all of their wall time goes to
+The eleven runs simulate 419 us together. Almost all of their wall time goes to
 the four lanes' RTL on every clk_core edge, so wall time follows simulated time.
 The budget is 40 s for all runs together, since gate simulation and the mutants
 repeat them many times. The table below gives the run time that the sign-off
@@ -40,7 +40,7 @@ command reports for the bench in the runs named. The figure follows the
 machine's load. Keep any new step short and inside an existing run, and give
 any new frame at least four chirps.
 
-.. list-table:: Run time of the ten runs
+.. list-table:: Run time of the eleven runs
    :header-rows: 1
    :widths: 40 30 30
 
@@ -48,11 +48,11 @@ any new frame at least four chirps.
      - Simulated
      - Wall time
    * - Top, ``chirp_merger``
-     - 412 us
-     - 28 s, ``--only design,bench,coverage``
+     - 419 us
+     - 28.8 s, ``--only design,bench,mutants`` on a busy machine
    * - Partition, ``chirp_lane``
-     - 412 us
-     - 34 s, ``--only design,bench`` under heavy load
+     - 419 us
+     - 31.0 s, ``--only design,bench,mutants`` on a busy machine
 
 Runs
 ----
@@ -133,6 +133,11 @@ Runs
        configured 2,250, lost Frame Starts, a late chirp after a pending frame,
        ``TIMEOUT_CYCLES`` written while the window waits, and a link that
        announces chirp 33 early.
+   * - ``test=mutant_steps``
+     - 7 us
+     - A packet end placed to the cycle against a deadline taken from a relayed
+       Frame Start, and a link that announces chirp 128 of a pending frame.
+       "Mutant survivors" gives what each catches.
 
 A run reads the counters once the last count of a phase has come. Where the
 next frame's first count comes late enough, the bench starts that frame first
@@ -204,6 +209,18 @@ the design does not behave as the specification says.
 through its chirp, and ``tests/cases/bench/rebuild_start_ignored.patch`` drops
 chirp n + 2 while the rebuild of n runs. Each makes the change in a copy of
 the RTL, and the step's run fails on it with the message in the table.
+
+Listed misses
+-------------
+
+``tests/cases/bench/control_off_mid_frame.patch`` changes ``test=registers`` to
+write ``CONTROL`` = 0 inside a frame and send the next frame right behind it.
+The lanes then store chirps of a pending frame that they never open, and the
+run stops on the tracker's assertion against a payload word into an inactive
+slot (``rtl/chirp_tracker.sv``). The specification does not say what the lanes
+do with a pending frame once disabled, so the run keeps the disabled frame
+after the previous one ends until it does. This is an open fault, not a bench
+error.
 
 Mutant survivors
 ----------------
