@@ -231,6 +231,43 @@ legal input tells it apart at the ports. Numbers change with the draw, so the
 table names each survivor by its module, line and change. The lines are those
 that the check reports.
 
+The steps and proofs below answer the draw on the RTL before the review-case
+changes. On the current RTL, CI's mutants runs at f8fd849 catch 27 of 30 and
+16 of 20 at the top and 28 of 30 and 17 of 20 in the partition, above the
+bars, and new changes survive that no step answers yet. Most sit on the new
+rules for a long packet without a Line Start and for an rx reset:
+
+.. list-table:: Survivors on the current RTL without a step or a proof
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Level
+     - Module and line
+     - Change
+   * - top
+     - chirp_tracker.sv, line 619, lane 2
+     - ``high_frame == link_frame`` stuck at 0 in the logic of ``orphan_index``
+   * - top
+     - chirp_tracker.sv, line 732, lane 0
+     - ``~orphan_act`` stuck at 1 in ``announce_out_valid``
+   * - top
+     - chirp_tracker.sv, line 812, lane 0
+     - ``rx_reset_n`` stuck at 1 in the logic of ``expect_slot``
+   * - top
+     - chirp_tracker.sv, line 835, lane 1
+     - ``line_act`` stuck at 1 in the logic of ``link_known``
+   * - partition
+     - chirp_tracker.sv, line 812
+     - ``rx_reset_n`` stuck at 1 in the logic of ``link_frame``
+   * - partition
+     - chirp_tracker.sv, line 789
+     - ``!expect_long`` stuck at 1 in the logic of ``wait_count``
+
+The top's survivors at slot_arbiter.sv lines 67 and 129 and at
+chirp_tracker.sv line 501 (``open_base``), and the partition's at
+deadline_timer.sv line 305, lane_out.sv line 58 and slot_arbiter.sv line 53,
+are those of the table further below.
+
 The run ``test=mutant_steps`` holds the directed steps for survivors. It
 simulates 7 us, and each step reads a lane's DROPPED counter at a point where a
 surviving change moves it.
