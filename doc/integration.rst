@@ -11,34 +11,44 @@ left free for the SoC's lockstep safety controller.
 Hand-off set
 ------------
 
-``make merger-complete`` builds both levels to GDS and writes the hand-off
-set into ``build/chirp_merger/handoff``.
+``make handoff`` builds both levels to GDS and writes the hand-off set of each
+level into ``build/handoff/chirp_merger`` and ``build/handoff/chirp_lane``.
+``make handoff-check`` then reads the top's set into a fresh OpenROAD session
+with the kit and nothing else from the project, and times it against the
+flow's final database at SS, TT and FF in both modes. It fails if a setup or
+hold WNS, a path group's worst slack or a port's slack differs by 1 ps or
+more.
 
-.. list-table:: Hand-off files
+.. list-table:: Hand-off files of each level
    :header-rows: 1
 
    * - File
      - Content
-   * - ``chirp_merger.gds``
-     - The layout, with the four partitions' layouts merged in
-   * - ``chirp_merger.lef``
-     - The abstract, with obstructions over the L on every layer and the
-       supply pins on M8 and M9
-   * - ``chirp_merger_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - ``LEVEL.gds``
+     - The layout. The top's has the four partitions' layouts merged in.
+   * - ``LEVEL.lef``
+     - The abstract. The top's has obstructions over the L on every layer
+       and the supply pins on M8 and M9.
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Timing views at SS, TT and FF, each written in a session of its own
        corner from the functional constraints
-   * - ``chirp_merger.v``
-     - The final netlist, the partitions as ``chirp_lane`` instances
-   * - ``chirp_merger_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - The extracted parasitics of the top. ASAP7 has one extraction rule
-       set, so the three files hold the same extraction.
-   * - ``chirp_merger_func.sdc``, ``chirp_merger_shift.sdc``
-     - The constraints of both modes, in ps and fF
+   * - ``LEVEL.v``
+     - The final netlist. The top's holds the partitions as ``chirp_lane``
+       instances.
+   * - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - The extracted parasitics. ASAP7 has one extraction rule set, so the
+       three files hold the same extraction.
+   * - ``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``
+     - The constraints of both modes at each corner, in ps and fF. They
+       stand alone: the port budgets that the project's constraints count
+       from the registers' mean clock arrival carry that arrival as a number,
+       with a comment that names where it came from. The mean arrival moves
+       by about 200 ps from SS to FF, so each corner has its own file.
    * - ``chirp_merger_bumps.toml``
      - The bumps' feed points on M9 for each supply
 
-The partition's own views (``build/chirp_lane/views``) are needed only if you
-time the block flat with the partitions' netlists.
+The partition's set is needed only if you time the block flat with the
+partitions' netlists.
 
 The kit ships no layout for fakeram_256x64, so the 32 RAM instances (16 cube
 banks at the top and four slot RAMs in each partition) are empty cells in the
@@ -110,10 +120,17 @@ Clocks and resets
      - 100 MHz
      - The control fabric
 
-The three kinds of clock are asynchronous to each other. clk_core reaches its
-latest register 558.0 ps after the pin at SS, and the timing views carry the
-block's own insertion in their arcs, so you balance your tree to the views.
-The four rx_clk trees stay inside the partitions.
+The three kinds of clock are asynchronous to each other. clk_core reached its
+latest register 558.0 ps after the pin at SS in the signed-off layout, and
+the timing views carry the block's own insertion in their arcs, so you
+balance your tree to the views. The four rx_clk trees stay inside the
+partitions.
+
+Inside the block, the top's tree delivers clk_core to each partition's pin
+100 to 255 ps after that partition's rx_clk, at every corner, and the
+partition's shift constraints assume so (clk_core at 300 ps, rx_clk at 20 ps
+in ``chirp_lane_shift``). ``make clock-report`` holds the top to this. You
+need it only if you time the block flat or rebuild the top.
 
 Every reset is active low, asserts asynchronously and releases through the
 block's own synchronizers, so you can drive it from any clock. Hold
@@ -152,18 +169,44 @@ reset pin drives its domain directly. The kit's scan flop has only an
 inverted output, so each chain inverts at every flop, and your patterns must
 allow for the parity of each chain's length.
 
-With one tester clock on every pin, clk_core reaches each partition about
-240 ps after its rx_clk. A capture pulse then races the link side's write
-pointer into the first stages of its synchronizers into clk_core, 20 flops
-in all. Mask those flops in capture patterns. The run record "clk_core and
-flat timing across the hierarchy" lists them.
+With one tester clock on every pin, clk_core reaches each partition up to
+255 ps after its rx_clk. A capture cycle is not timed, and a flop that takes
+its D input from the other clock can catch the launching edge. Pulse the
+clocks of one domain per capture, or mask the flops that capture across
+domains: in each partition, the FIFO's read register and the first stages of
+both pointer synchronizers. Shift is timed, and those D pins have no hold
+check in it because the flops take SI while ``scan_en`` is 1
+(``make shift-exceptions`` proves it on the final netlist).
+
+Timing the block flat
+---------------------
+
+``make flat-timing`` links the top's and the partitions' final netlists,
+reads each partition's parasitics at each of its instances, and times the
+block at SS, TT and FF in both modes with the top's constraints. It lists every
+endpoint that misses in ``build/measure/flat_timing``. Use it, or the same
+set-up, if you time the block inside the chip, since the partitions' views
+alone cannot show a path that crosses a partition's edge at both ends.
+
+What was not checked
+--------------------
+
+* Capture patterns and fault coverage. The project shifts a pattern through
+  every chain (``make scan-shift``) but generates no test patterns.
+* The RAMs' own timing, power and layout. Every figure at a RAM's pins rests
+  on a typical-only view derated by 10% at every corner, and each RAM is
+  taken at 2.0 mW, so those figures are estimates.
+* Signal integrity, electromigration and dynamic drop.
 
 Open items
 ----------
 
-* clk_core skew across the hierarchy is 154.0 ps at SS against the
-  specification's 100 ps.
-* Flat timing misses setup at SS by 39.3 ps on ``scan_in[94]`` in functional
-  mode, a path that carries data only in shift mode.
+* The current RTL and flow have not been taken through layout and sign-off
+  at both levels yet. The figures above come from the signed-off layouts
+  before the review-case changes.
+* On those layouts clk_core skew across the hierarchy is 154.0 ps at SS
+  against the specification's 100 ps, and flat timing misses setup at SS by
+  39.3 ps on ``scan_in[94]`` in functional mode and shift hold by up to
+  220.2 ps. The new trees and constraints address both.
 * Timing at the RAMs' pins rests on a typical-only view derated by 10% at
   every corner, so those figures are estimates.
