@@ -189,6 +189,33 @@ the SRAM clock pins on early branches, and for hold repair after it.
      - 0
      - 0 router faults, sign-off routing, DRC and LVS clean
      - 1,763, 5.38%
+   * - chirp_lane
+     - tree stage, review-case RTL, leaf pads at 28 ps and RAMs 15 ps early at SS
+     - 3cd2349
+     - +12.0 ps after repair
+     - 0
+     - +10.6 ps / +8.5 ps func, +30.5 ps / +10.1 ps shift
+     - not run
+     - not run
+     - 4,450 hold buffers, 5.82%
+   * - chirp_lane
+     - global route, same run
+     - 3cd2349
+     - +19.4 ps
+     - 0
+     - +11.3 ps / +10.0 ps
+     - 0 after the extra iterations
+     - not run
+     - 4,601 hold buffers, 6.01%
+   * - chirp_merger
+     - tree stage on the signed-off partition's views, leaf pads at 15 ps and banks 15 ps early at SS
+     - 416cfb2
+     - +19.2 ps
+     - 0
+     - +7.5 ps / +3.2 ps
+     - not run
+     - not run
+     - 1,036 hold buffers, 3.18%
 
 .. list-table:: Bench figures, ``signoff run --only bench`` at 7f299c4
    :header-rows: 1
@@ -224,3 +251,5 @@ Records
 * ``runs/top_final_partition.rst``: the top rebuilt on the signed-off partition, with shift-mode repair in its ECO.
 * ``runs/top_signed_off.rst``: the partition's split supply pins, the wider ECO margins and the top's SIGNOFF PASS.
 * ``runs/hierarchy_clock.rst``: the clk_core skew and flat timing misses across the hierarchy, broken down.
+* ``runs/lane_clock_tree.rst``: the partition's tree-stage runs that chose the leaf padding and the RAMs' aim.
+* ``runs/top_clock_tree_trial.rst``: the top's tree stage with padded leaves and banks aimed at SS, on the old partition views.
