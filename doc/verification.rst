@@ -234,34 +234,60 @@ that the check reports.
 The steps and proofs below answer the draw on the RTL before the review-case
 changes. On the current RTL, CI's mutants runs at f8fd849 catch 27 of 30 and
 16 of 20 at the top and 28 of 30 and 17 of 20 in the partition, above the
-bars, and new changes survive that no step answers yet. Most sit on the new
-rules for a long packet without a Line Start and for an rx reset:
+bars. Most of the new survivors sit on the rules for a long packet without a
+Line Start and for an rx reset. The last two steps of ``test=mutant_steps``
+answer them:
 
-.. list-table:: Survivors on the current RTL without a step or a proof
+.. list-table:: Survivors on the current RTL
    :header-rows: 1
-   :widths: 10 30 60
+   :widths: 10 20 25 45
 
    * - Level
      - Module and line
      - Change
+     - Outcome
    * - top
      - chirp_tracker.sv, line 619, lane 2
      - ``high_frame == link_frame`` stuck at 0 in the logic of ``orphan_index``
+     - Caught by the orphan step. The packet after the uncorrectable Line
+       Start of chirp 2 takes index 0, a chirp behind the window, so lane 2
+       settles chirp 2 only on its deadline and the merged chirp leaves late.
+       ``tests/cases/bench/orphan_index_frame_stuck.patch``.
    * - top
      - chirp_tracker.sv, line 732, lane 0
      - ``~orphan_act`` stuck at 1 in ``announce_out_valid``
+     - Caught by the silent step. Lane 0 announces its orphan packet as chirp
+       0, which moves the other lanes' reference a chirp interval later. Chirp
+       3 enters their windows after it and takes a later deadline, so lane 1
+       stores its late packet. ``tests/cases/bench/orphan_announced.patch``.
    * - top
      - chirp_tracker.sv, line 812, lane 0
      - ``rx_reset_n`` stuck at 1 in the logic of ``expect_slot``
+     - Equivalent. ``expect_slot`` then also loads in the first cycle of an rx
+       reset, when ``line_act`` may still be high. The reset clears
+       ``expect_long``, and every read of ``expect_slot`` is gated by
+       ``expect_long`` or by ``storing``, which rises only under
+       ``expect_long``. ``expect_long`` rises again only at a later
+       ``line_act``, which loads ``expect_slot`` in both designs.
    * - top
      - chirp_tracker.sv, line 835, lane 1
      - ``line_act`` stuck at 1 in the logic of ``link_known``
+     - Caught by the orphan step. The link is known again right after the rx
+       reset, so the packet after it settles chirp 1 as the chirp after the
+       highest, and lane 1 drops chirp 1's own packet.
+       ``tests/cases/bench/link_known_after_rx_reset.patch``.
    * - partition
      - chirp_tracker.sv, line 812
      - ``rx_reset_n`` stuck at 1 in the logic of ``link_frame``
+     - Not caught. The change differs only when the tracker holds a Frame
+       Start entry in the first cycle of its synchronized rx reset, a single
+       cycle, and the specification does not say whether that Frame Start
+       counts. No step places a reset on that cycle.
    * - partition
      - chirp_tracker.sv, line 789
      - ``!expect_long`` stuck at 1 in the logic of ``wait_count``
+     - Caught by the orphan step. The wait never ends, so lane 3 stores the
+       packet that comes after the bound and streams chirp 0.
 
 The top's survivors at slot_arbiter.sv lines 67 and 129 and at
 chirp_tracker.sv line 501 (``open_base``), and the partition's at
@@ -269,7 +295,7 @@ deadline_timer.sv line 305, lane_out.sv line 58 and slot_arbiter.sv line 53,
 are those of the table further below.
 
 The run ``test=mutant_steps`` holds the directed steps for survivors. It
-simulates 7 us, and each step reads a lane's DROPPED counter at a point where a
+simulates 19.6 us, and each step reads a lane's DROPPED counter at a point where a
 surviving change moves it.
 
 .. list-table:: Steps of ``test=mutant_steps``
@@ -301,6 +327,24 @@ surviving change moves it.
        frame is pending, at running count 6, below the highest Line Start at
        5 + 128 = 133, and is missing at once. Link 0 sends chirp 1 while lane 0
        rebuilds the first frame's last chirp, and lane 0 drops it.
+   * - Orphan packets
+     - 7.1 us
+     - A frame of three chirps with ``TIMEOUT_CYCLES`` at 4,500. Link 1's
+       receiver is reset while the Line Start of chirp 0 waits, and the long
+       packet comes after the reset. Lane 1 must drop it and still store chirp
+       1. Link 3 sends the long packet of chirp 0 200 ns after its Line Start,
+       past the wait bound, so lane 3 takes it as chirp 1 and drops chirp 1's
+       own packet. Link 2 sends chirp 2 with an uncorrectable Line Start, and
+       the merged chirp 2 must leave within 1,200 cycles of its slowest packet
+       end, far ahead of its deadline. The step prints that figure.
+   * - Silent lanes
+     - 5.7 us
+     - A frame of four chirps at an interval of 700 cycles. All links announce
+       chirps 0 and 1 without packets, except link 0, which sends chirp 1 with
+       an uncorrectable Line Start and its packet. Link 1 then sends chirp 3
+       3,150 cycles after chirp 0. Its deadline comes from the announcement of
+       chirp 1, so the packet ends about 390 cycles late, and lane 1 must drop
+       it.
 
 The deadline race is placed to the cycle against the link clocks of seed 11 and
 starts at a fixed time. The bench checks that the start-up ends before that time

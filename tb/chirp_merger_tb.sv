@@ -2801,11 +2801,140 @@ module chirp_merger_tb;
     wait_core_cycles(50);
   endtask
 
+  // Chirp 2 of the orphan step leaves within this many cycles of its slowest packet end
+  localparam int ORPHAN_LAST_LIMIT = 1200;
+
+  // Timeout of the orphan step, which puts a deadline well behind every packet end
+  localparam int ORPHAN_TIMEOUT = 4500;
+
+  // Send long packets that follow no good Line Start on three links of one frame
+  task automatic step_orphan_packets();
+    int frame_id;
+    longint base;
+    longint latest;
+    int lead;
+    $display("[%t] mutant_steps: long packets after an rx reset, after the wait bound and after an uncorrectable Line Start",
+             $realtime);
+    configure(3);
+    register_write(ADDRESS_TIMEOUT, ORPHAN_TIMEOUT);
+    frame_id = new_frame(3, SOURCE_FUNCTION);
+    frame_start_ps[frame_id] = now_ps() + SETUP_PS;
+    base = frame_start_ps[frame_id];
+
+    // Queue the Frame Start of links 1 and 3 ahead of their own chirp 0
+    for (int p = 1; p < LINKS; p += 2) begin
+      frame_start_lost[frame_id][p] = 1'b1;
+      queue_packet(p, base - FRAME_START_LEAD_PS, PACKET_FRAME_START, frame_number[frame_id],
+                   frame_id, 0, FAULT_NONE, 0);
+    end
+
+    // Reset receiver 1 while the Line Start of chirp 0 waits, and send the long packet
+    // after the reset. The packet may belong to that Line Start, so it must not settle
+    // chirp 1, which is stored.
+    manual_send[frame_id][1][0] = 1'b1;
+    set_status(frame_id, 1, 0, SENT_NO_LONG);
+    queue_packet(1, base, PACKET_LINE_START, 0, frame_id, 0, FAULT_NONE, 0);
+    queue_packet(1, base + 200000, PACKET_CHIRP, 2048, frame_id, 0, FAULT_NONE, 0);
+
+    // Send the long packet of chirp 0 on link 3 after the wait bound. It then follows
+    // no good Line Start and settles chirp 1, whose own packet is dropped.
+    manual_send[frame_id][3][0] = 1'b1;
+    set_status(frame_id, 3, 0, SENT_NO_LONG);
+    expect_kind[frame_id][3][1] = EXPECT_REBUILD;
+    queue_packet(3, base, PACKET_LINE_START, 0, frame_id, 0, FAULT_NONE, 0);
+    queue_packet(3, base + 200000, PACKET_CHIRP, 2048, frame_id, 0, FAULT_NONE, 0);
+
+    // Make the Line Start of the last chirp uncorrectable on link 2. Its packet then
+    // settles chirp 2 at once, as highest + 1, well before the deadline.
+    set_status(frame_id, 2, 2, SENT_LINE_UNCORRECTABLE);
+    queue_frame(frame_id);
+    wait_until_ps(base + 70000);
+    pulse_rx_reset(1, 30.0);
+    wait_frame_done(frame_id, frame_end_ps(frame_id) - now_ps() + 8000000);
+
+    // Report the last chirp against its slowest packet end
+    latest = 0;
+    for (int p = 0; p < LINKS; p++) begin
+      if (long_end_cycle[frame_id][p][2] > latest) latest = long_end_cycle[frame_id][p][2];
+    end
+    lead = int'(first_beat_cycle[frame_id][2] - latest);
+    $display("[%t] mutant_steps: chirp 2 left %0d cycles after its slowest packet end, limit %0d",
+             $realtime, lead, ORPHAN_LAST_LIMIT);
+    if (lead > ORPHAN_LAST_LIMIT) begin
+      fail($sformatf("chirp 2 after an uncorrectable Line Start on link 2 left %0d cycles after its packets, limit %0d",
+                     lead, ORPHAN_LAST_LIMIT));
+    end
+    register_expect(counter_address(1, COUNT_DROPPED), 32'd1,
+                    "a long packet after an rx reset of link 1");
+    register_expect(counter_address(2, COUNT_DROPPED), 32'd1,
+                    "a long packet after an uncorrectable Line Start on link 2");
+    register_expect(counter_address(3, COUNT_DROPPED), 32'd2,
+                    "a long packet after the wait bound on link 3");
+    flush_links();
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+  endtask
+
+  // Chirp interval of the announcement step, short since few packets are sent
+  localparam int SILENT_INTERVAL = 700;
+
+  // Link 1 starts chirp 3 of the announcement step this many cycles after chirp 0.
+  // Its packet then ends about 390 cycles after the chirp's deadline, and about 380
+  // cycles before the deadline that an announcement of the orphan would give.
+  localparam int SILENT_LATE_CYCLES = 3150;
+
+  // Send an orphan packet on link 0 while the other links are silent
+  task automatic step_orphan_silent();
+    int frame_id;
+    longint base;
+    longint interval_ps;
+    $display("[%t] mutant_steps: an orphan packet on link 0 leaves the other lanes' deadlines alone",
+             $realtime);
+    configure(4);
+    register_write(ADDRESS_INTERVAL, SILENT_INTERVAL);
+    frame_id = new_frame(4, SOURCE_FUNCTION);
+    frame_interval[frame_id] = SILENT_INTERVAL;
+    frame_start_ps[frame_id] = now_ps() + SETUP_PS;
+    base = frame_start_ps[frame_id];
+    interval_ps = longint'(SILENT_INTERVAL) * core_period_ps();
+
+    // Announce chirps 0 and 1 without packets, except link 0's chirp 1, whose Line
+    // Start is uncorrectable and whose packet is then an orphan
+    for (int p = 0; p < LINKS; p++) begin
+      queue_packet(p, base - FRAME_START_LEAD_PS, PACKET_FRAME_START, frame_number[frame_id],
+                   frame_id, 0, FAULT_NONE, 0);
+      for (int c = 0; c < 4; c++) set_status(frame_id, p, c, SENT_NOTHING);
+      for (int c = 0; c < 2; c++) begin
+        if (p == 0 && c == 1) continue;
+        queue_packet(p, base + c * interval_ps, PACKET_LINE_START, c, frame_id, c, FAULT_NONE, 0);
+        set_status(frame_id, p, c, SENT_NO_LONG);
+      end
+    end
+    set_status(frame_id, 0, 1, SENT_LINE_UNCORRECTABLE);
+    queue_chirp(0, frame_id, 1, base + interval_ps + 60000);
+
+    // Send chirp 3 late on link 1. Its deadline comes from the announcement of chirp 1,
+    // so the packet is dropped and the chirp rebuilt.
+    set_status(frame_id, 1, 3, SENT_GOOD);
+    expect_kind[frame_id][1][3] = EXPECT_REBUILD;
+    queue_chirp(1, frame_id, 3, base + longint'(SILENT_LATE_CYCLES) * core_period_ps());
+    wait_frame_done(frame_id, 8000000);
+    register_expect(counter_address(1, COUNT_DROPPED), 32'd1,
+                    "chirp 3 ending after its deadline on link 1");
+    register_expect(counter_address(0, COUNT_DROPPED), 32'd1,
+                    "an orphan packet on link 0");
+    flush_links();
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+  endtask
+
   // Steps for mutants that the other runs leave alive
   task automatic run_mutant_steps();
     start_up(4, 40.0);
     step_relay_deadline();
     step_high_index();
+    step_orphan_packets();
+    step_orphan_silent();
   endtask
 
   // Start and finish
