@@ -288,6 +288,7 @@ answer them:
      - ``!expect_long`` stuck at 1 in the logic of ``wait_count``
      - Caught by the orphan step. The wait never ends, so lane 3 stores the
        packet that comes after the bound and streams chirp 0.
+       ``tests/cases/bench/wait_bound_never.patch``.
 
 The top's survivors at slot_arbiter.sv lines 67 and 129 and at
 chirp_tracker.sv line 501 (``open_base``), and the partition's at
