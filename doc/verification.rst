@@ -32,7 +32,7 @@ the output. A run passes when its last line is ``BENCH PASS``. The workload run
 prints the ``FIGURE`` lines. The directed cases in ``tests/cases/bench`` come
 from ``model/generate_bench_cases.py``, which writes them from the Python model.
 
-The eleven runs simulate 419 us together. Almost all of their wall time goes to
+The eleven runs simulate 432 us together. Almost all of their wall time goes to
 the four lanes' RTL on every clk_core edge, so wall time follows simulated time.
 The budget is 40 s for all runs together, since gate simulation and the mutants
 repeat them many times. The table below gives the run time that the sign-off
@@ -48,11 +48,11 @@ any new frame at least four chirps.
      - Simulated
      - Wall time
    * - Top, ``chirp_merger``
-     - 419 us
-     - 28.8 s, ``--only design,bench,mutants`` on a busy machine
+     - 432 us
+     - 36.6 s in CI at 476be7c, beside a partition's detailed routing
    * - Partition, ``chirp_lane``
-     - 419 us
-     - 31.0 s, ``--only design,bench,mutants`` on a busy machine
+     - 432 us
+     - 35.7 s in CI at 476be7c, beside a partition's detailed routing
 
 Runs
 ----
