@@ -37,21 +37,19 @@ endef
 # side; the flow's openroad takes THREADS cores.
 CI_SIGNOFF := ci-signoff-merger-bench ci-signoff-merger-coverage ci-signoff-merger-mutants \
   ci-signoff-lane-bench ci-signoff-lane-coverage ci-signoff-lane-mutants
+CI_UNITS := ci-unit-latency ci-unit-top ci-unit-lane ci-unit-receive ci-unit-predictor
 .PHONY: ci ci-lane-flow
 ci:
-	$(MAKE) --no-print-directory -j8 --output-sync=target ci-units $(CI_SIGNOFF) ci-lane-flow
+	$(MAKE) --no-print-directory -j8 --output-sync=target ci-lane-flow $(CI_SIGNOFF) $(CI_UNITS)
 	$(MAKE) --no-print-directory merger-early MERGER_LANE_ODB=$(LANE_BUILD)/5_place.odb
 ci-lane-flow:
 	$(MAKE) --no-print-directory -j1 lane-gate lane-check lane-check-cases lane-early
 
-# Run the units' own tests and the latency probe
-.PHONY: ci-units
-ci-units:
-	python3 tests/predictor/run.py
-	python3 tests/receive/run.py
-	python3 tests/lane/run.py
-	python3 tests/top/run.py
-	python3 tests/latency/run.py
+# Run the units' own tests and the latency probe, each on its own
+.PHONY: ci-units $(CI_UNITS)
+ci-units: $(CI_UNITS)
+$(CI_UNITS): ci-unit-%:
+	python3 tests/$*/run.py
 
 # Run the bench, its coverage and its mutants at each level, each into a folder of its own
 .PHONY: $(CI_SIGNOFF)
