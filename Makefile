@@ -307,9 +307,11 @@ $(LANE_VIEWS): | $(LANE_FINAL)
 # Take the partition to its GDS and views
 lane-complete: lane-gds lane-views lane-gds-cases
 
-# Run the whole sign-off on the partition
+# Run the whole sign-off on the partition. SIGNOFF_ARGS passes options to
+# both levels' runs, such as --record to write the figures to runs/.
+SIGNOFF_ARGS ?=
 lane-signoff: lane-complete
-	signoff run signoff/chirp_lane.toml --out build/signoff/lane_full
+	signoff run signoff/chirp_lane.toml $(SIGNOFF_ARGS) --out build/signoff/lane_full
 
 # Fail on an unconstrained endpoint, an unmatched constraint, an illegal macro or a floating supply.
 # The timer prints some findings outside the log that the gate reads, so its whole output is searched too.
@@ -380,7 +382,7 @@ merger-sources: | $(MERGER_PDN)
 # Run the whole sign-off on the top, from its GDS and the partition's hand-off views
 .PHONY: merger-signoff
 merger-signoff: merger-complete
-	signoff run signoff/chirp_merger.toml --out build/signoff/top_full
+	signoff run signoff/chirp_merger.toml $(SIGNOFF_ARGS) --out build/signoff/top_full
 
 # ==============================================================================
 # Netlist simulations: four-state reset and scan shift
@@ -610,10 +612,12 @@ include flow/common/hold.mk
 # ==============================================================================
 
 # Rebuild both levels to their GDS, run the whole sign-off at each, then the
-# project's own simulations and measurements on the final databases
+# project's own simulations and measurements on the final databases, and
+# build the hand-off set with its check
 .PHONY: signoff
 signoff: lane-signoff
 	$(MAKE) --no-print-directory merger-signoff
 	$(MAKE) --no-print-directory reset-x-netlist
 	$(MAKE) --no-print-directory scan-shift SCAN_LANE_ODB=$(LANE_BUILD)/8_final.odb SCAN_MERGER_ODB=$(MERGER_BUILD)/8_final.odb
 	$(MAKE) --no-print-directory clock-report hold-buffers slvt-share flat-timing shift-exceptions
+	$(MAKE) --no-print-directory handoff handoff-check measure-cases
