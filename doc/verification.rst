@@ -479,7 +479,10 @@ fail as the patch's first lines say.
        after two slot words with the write pointer at 2 or 6, and meets its
        deadline in that cycle. That needs a lane three chirps behind across a
        frame start, and a packet cut short, placed to the cycle. Only the
-       counts of that chirp then differ.
+       counts of that chirp then differ. In none of the bench's eleven runs
+       does a push meet a word held across the wrap, so the change never acts
+       there. The bench reads only the ports, so a count of the buffer's
+       pushes and pops cannot be checked inside it.
    * - partition
      - chirp_tracker.sv, line 638
      - ``line_above_high`` stuck at 0, so a higher index in the same frame no
