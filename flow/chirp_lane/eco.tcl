@@ -38,21 +38,32 @@ repair_timing -hold -hold_margin $hold_margin
 repair_removal BUFx2_ASAP7_75t_L $removal_margin 4
 repair_port_hold BUFx2_ASAP7_75t_L $port_hold_margin 4
 
-# Legalize the new cells only, and route what changed
+# Legalize the new cells only, a site clear of their neighbours. A new
+# buffer that abutted a flop left the flop's scan enable without an access
+# point (DRT-1231) when the layout was routed again.
 set locked [lock_cells $before]
+set changed_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed_cells $inst
+  }
+}
+foreach inst $changed_cells {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $changed_cells {
+  dpl::set_padding_inst $inst 0 0
+}
 unlock_cells $locked
 check_placement -verbose
 set changed [unroute_changed_nets $before]
 puts "Unrouted $changed changed nets"
 global_route -end_incremental -congestion_report_file $report_dir/7_4_eco_congestion.rpt
-if {$changed} {
-  route_in_detail $report_dir/7_4_eco_drc.rpt 3
-} else {
-  file delete -force $report_dir/7_4_eco_drc.rpt
-}
 
-# Fill the rows again and join the supplies
+# Fill the rows again and join the supplies ahead of detailed routing, so
+# that the router sees the decap cells' metal, as in the routing stage
 set fill_cells {}
 foreach vt $::env(ASAP7_USE_VT) {
   set tag [string map {VT ""} $vt]
@@ -63,6 +74,13 @@ foreach vt $::env(ASAP7_USE_VT) {
 filler_placement $fill_cells
 check_placement -verbose
 source $::env(PROJECT_ROOT)/flow/common/connect_supplies.tcl
+
+# Route what changed
+if {$changed} {
+  route_in_detail $report_dir/7_4_eco_drc.rpt 3
+} else {
+  file delete -force $report_dir/7_4_eco_drc.rpt
+}
 
 # Report and save
 set drc_count 0
