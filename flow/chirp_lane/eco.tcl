@@ -60,6 +60,23 @@ unlock_cells $locked
 check_placement -verbose
 set changed [unroute_changed_nets $before]
 puts "Unrouted $changed changed nets"
+
+# Route the scan enable nets anew too. Beside the repair, the router
+# ripped up untouched scan enable nets and stopped on flops' SE pins that
+# had no access point (DRT-1231), twice in a row.
+set scan_enable_nets [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL"} continue
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    dict set scan_enable_nets [$net getName] $net
+  }
+}
+dict for {name net} $scan_enable_nets {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "Unrouted [dict size $scan_enable_nets] scan enable nets"
 global_route -end_incremental -congestion_report_file $report_dir/7_4_eco_congestion.rpt
 
 # Fill the rows again and join the supplies ahead of detailed routing, so
