@@ -2928,6 +2928,65 @@ module chirp_merger_tb;
     wait_core_cycles(50);
   endtask
 
+  // The rx reset step sends frame two's Frame Start on link 0 at this fixed time, about
+  // 300 ns after frame one has left, since the reset is placed to the core cycle against it
+  localparam longint FRAME_RESET_PS = 22200000;
+
+  // Receiver 0's reset falls this long after the link edge that drives that Frame Start.
+  // With the link clocks of seed 11 that is the one core cycle in which lane 0's tracker
+  // holds the entry. A core cycle later the tracker takes the entry and the step fails.
+  // A core cycle earlier the entry is lost and the step passes without testing the rule.
+  localparam longint FRAME_RESET_DELAY_PS = 28681;
+
+  // Reset receiver 0 in the first cycle in which its tracker holds a Frame Start
+  task automatic step_frame_start_reset();
+    int frame_one;
+    int frame_two;
+    longint start;
+    longint edge_ps;
+    $display("[%t] mutant_steps: an rx reset meets the Frame Start that the tracker holds", $realtime);
+    configure(4);
+    frame_one = new_frame(4, SOURCE_FUNCTION);
+    frame_two = new_frame(4, SOURCE_FUNCTION);
+    start = now_ps() + SETUP_PS;
+
+    // Announce the chirps of frame one without their packets on every link
+    for (int p = 0; p < LINKS; p++) begin
+      queue_packet(p, start, PACKET_FRAME_START, frame_number[frame_one], frame_one, 0, FAULT_NONE, 0);
+      for (int c = 0; c < 4; c++) begin
+        queue_packet(p, start, PACKET_LINE_START, c, frame_one, c, FAULT_NONE, 0);
+        set_status(frame_one, p, c, SENT_NO_LONG);
+        set_status(frame_two, p, c, SENT_NOTHING);
+      end
+      if (p != 0) frame_start_lost[frame_two][p] = 1'b1;
+    end
+
+    // Send frame two's Frame Start on link 0 alone, once frame one has left, and reset
+    // its receiver while the tracker holds it
+    wait_frame_done(frame_one, 4000000);
+    if (now_ps() > FRAME_RESET_PS - 200000) fail("bench timing: frame one of the rx reset step ends late");
+    edge_ps = next_rx_edge_ps(0, FRAME_RESET_PS);
+    queue_packet(0, edge_ps - 1000, PACKET_FRAME_START, frame_number[frame_two], frame_two, 0,
+                 FAULT_NONE, 0);
+    wait_until_ps(edge_ps - 100000);
+    if (link_queue[0].size() != 1 || link_busy[0]) fail("bench timing: link 0 is busy before the Frame Start");
+    wait_until_exact(edge_ps + FRAME_RESET_DELAY_PS);
+    pulse_rx_reset(0, 30.0);
+
+    // Send chirp 0 of frame two on link 0 once its receiver has left reset. The reset
+    // kept frame one as the link's frame, so lane 0 drops the packet. A reset a core
+    // cycle late lets lane 0 take the Frame Start and store the packet.
+    queue_packet(0, now_ps() + 100000, PACKET_LINE_START, 0, frame_two, 0, FAULT_NONE, 0);
+    queue_packet(0, 0, PACKET_CHIRP, 2048, frame_two, 0, FAULT_NONE, 0);
+    wait_long_start(frame_two, 0, 0);
+    wait_core_cycles(100);
+    register_expect(counter_address(0, COUNT_DROPPED), 32'd1,
+                    "chirp 0 after an rx reset that met its frame's Frame Start on link 0");
+    flush_links();
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+  endtask
+
   // Steps for mutants that the other runs leave alive
   task automatic run_mutant_steps();
     start_up(4, 40.0);
@@ -2935,6 +2994,7 @@ module chirp_merger_tb;
     step_high_index();
     step_orphan_packets();
     step_orphan_silent();
+    step_frame_start_reset();
   endtask
 
   // Start and finish
