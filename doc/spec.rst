@@ -473,7 +473,9 @@ long packet and any packet in progress, and settles their chirp as missing, so
 a later packet can never be taken for the chirp of an earlier Line Start. A
 Line Start that the tracker has not yet read when the reset comes is lost with
 rx_fifo's contents, and its chirp waits for the next Line Start or its
-deadline.
+deadline. A Frame Start that the tracker holds in the first cycle of the reset
+leaves the link's frame as it was, so the link's chirps up to its next Frame
+Start are taken as chirps of its earlier frame.
 
 A link must start a Line Start's long packet no more than 8 rx_clk cycles
 after the Line Start's header word. That leaves room for the idle cycle, a
