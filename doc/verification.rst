@@ -279,10 +279,12 @@ answer them:
    * - partition
      - chirp_tracker.sv, line 812
      - ``rx_reset_n`` stuck at 1 in the logic of ``link_frame``
-     - Not caught. The change differs only when the tracker holds a Frame
-       Start entry in the first cycle of its synchronized rx reset, a single
-       cycle, and the specification does not say whether that Frame Start
-       counts. No step places a reset on that cycle.
+     - Caught by the rx reset step. The change differs only when the tracker
+       holds a Frame Start entry in the first cycle of its synchronized rx
+       reset. The step places the reset on that cycle, and lane 0 then takes
+       the new frame as its link's frame and stores chirp 0, which it should
+       drop. DROPPED_0 reads 0 where 1 is expected.
+       ``tests/cases/bench/link_frame_in_rx_reset.patch``.
    * - partition
      - chirp_tracker.sv, line 789
      - ``!expect_long`` stuck at 1 in the logic of ``wait_count``
@@ -296,7 +298,7 @@ deadline_timer.sv line 305, lane_out.sv line 58 and slot_arbiter.sv line 53,
 are those of the table further below.
 
 The run ``test=mutant_steps`` holds the directed steps for survivors. It
-simulates 19.6 us, and each step reads a lane's DROPPED counter at a point where a
+simulates 22.6 us, and each step reads a lane's DROPPED counter at a point where a
 surviving change moves it.
 
 .. list-table:: Steps of ``test=mutant_steps``
@@ -346,12 +348,27 @@ surviving change moves it.
        3,150 cycles after chirp 0. Its deadline comes from the announcement of
        chirp 1, so the packet ends about 390 cycles late, and lane 1 must drop
        it.
+   * - rx reset on a Frame Start
+     - 3.0 us
+     - All links announce the chirps of a four-chirp frame without packets.
+       Once it has left, link 0 alone sends the next frame's Frame Start at
+       22.2 us, and receiver 0 is reset in the one core cycle in which lane 0's
+       tracker holds that entry. Lane 0 keeps the earlier frame as its link's
+       frame. Link 0 then sends chirp 0 of the new frame, and lane 0 must drop
+       it.
 
 The deadline race is placed to the cycle against the link clocks of seed 11 and
 starts at a fixed time. The bench checks that the start-up ends before that time
 and that the two packets start at the planned times and end in the planned
 cycles, so a change to the bench's timing fails the run with ``bench timing``
 rather than weakening the step. With ``+seed=12`` the check fails.
+
+The rx reset step is placed to the core cycle in the same way, against the link
+clocks of seed 11, and fails with ``bench timing`` when its first frame ends
+later than planned. A reset a core cycle later lets lane 0 take the Frame Start,
+and the step fails as on the change. A reset a core cycle earlier loses the
+Frame Start with rx_fifo's contents, and the step passes without testing the
+rule, since no port tells the two apart within the step.
 
 Each patch in ``tests/cases/bench`` makes a caught change in a copy of the RTL.
 You apply it with ``patch -p1`` in a folder that holds a copy of ``rtl/``, build
