@@ -32,7 +32,7 @@ the output. A run passes when its last line is ``BENCH PASS``. The workload run
 prints the ``FIGURE`` lines. The directed cases in ``tests/cases/bench`` come
 from ``model/generate_bench_cases.py``, which writes them from the Python model.
 
-The eleven runs simulate 432 us together. Almost all of their wall time goes to
+The eleven runs simulate 435 us together. Almost all of their wall time goes to
 the four lanes' RTL on every clk_core edge, so wall time follows simulated time.
 The budget is 40 s for all runs together, since gate simulation and the mutants
 repeat them many times. The table below gives the run time that the sign-off
@@ -48,11 +48,11 @@ any new frame at least four chirps.
      - Simulated
      - Wall time
    * - Top, ``chirp_merger``
-     - 432 us
-     - 36.6 s in CI at 476be7c, beside a partition's detailed routing
+     - 435 us
+     - 32.7 s in ``--only design,bench`` at d7ed1a1, beside a partition's ECO
    * - Partition, ``chirp_lane``
-     - 432 us
-     - 35.7 s in CI at 476be7c, beside a partition's detailed routing
+     - 435 us
+     - 33.3 s in ``--only design,bench`` at d7ed1a1, beside a partition's ECO
 
 Runs
 ----
@@ -134,9 +134,11 @@ Runs
        ``TIMEOUT_CYCLES`` written while the window waits, and a link that
        announces chirp 33 early.
    * - ``test=mutant_steps``
-     - 7 us
+     - 23 us
      - A packet end placed to the cycle against a deadline taken from a relayed
-       Frame Start, and a link that announces chirp 128 of a pending frame.
+       Frame Start, a link that announces chirp 128 of a pending frame, the
+       rules for a long packet without a Line Start, and an rx reset placed on
+       the cycle of a Frame Start.
        "Mutant survivors" gives what each catches.
 
 A run reads the counters once the last count of a phase has come. Where the
