@@ -19,11 +19,12 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 # Hash the named files' names (from the project's root) and contents, and an earlier key
 key = $(shell { echo '$(2) $(patsubst $(PROJECT_ROOT)/%,%,$(1))'; cat $(1); } | sha1sum | cut -c1-12)
 
-# Run one openroad stage: script, input database, output database, log name
+# Run one openroad stage: script, input database, output database, and the
+# level's prefix, whose LEVEL_OPENROAD may set another thread count
 define run_stage
 	mkdir -p $(dir $(3)) $($(4)_BUILD)/logs
 	env $($(4)_ENV) STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) \
-	  $(OPENROAD) $(1) 2>&1 | tee $($(4)_BUILD)/logs/$(notdir $(basename $(3))).log
+	  $(or $($(4)_OPENROAD),$(OPENROAD)) $(1) 2>&1 | tee $($(4)_BUILD)/logs/$(notdir $(basename $(3))).log
 endef
 
 # Keep only the stamp of the current key
@@ -361,6 +362,7 @@ include flow/common/handoff.mk
 # Fail on an unconstrained endpoint, an unmatched constraint, an illegal macro or a floating supply
 MERGER_GATE_BUILD := $(MERGER_BUILD)
 MERGER_GATE_ENV := $(MERGER_ENV) STAGE_SETUP=$(PROJECT_ROOT)/$(MERGER_FLOW)/top_stage.tcl
+MERGER_GATE_OPENROAD := $(MERGER_OPENROAD)
 .PHONY: merger-gate
 merger-gate: | $(MERGER_PLACE)
 	$(call run_stage,flow/common/gate.tcl,$(MERGER_BUILD)/5_place.odb,$(MERGER_BUILD)/reports/gate.txt,MERGER_GATE)

@@ -42,15 +42,20 @@ endif
 # Elaborate only the partition's ports for its port list, its modules black boxes
 MERGER_LANE_MODULES := $(filter-out chirp_lane,$(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(LANE_RTL)))
 
+# Run the top's stages on more cores than the partition's, since they run
+# after them, pinned as THREADS is
+MERGER_THREADS := 12
+MERGER_OPENROAD := openroad -no_init -no_splash -exit -threads $(MERGER_THREADS)
+
 # Call ORFS for synthesis, with the flow's own list of cells kept out
 MERGER_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/$(MERGER_FLOW)/config.mk \
   WORK_HOME=$(PROJECT_ROOT)/$(MERGER_BUILD)/orfs \
-  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  NUM_CORES=$(MERGER_THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   ASAP7_USE_VT="$(MERGER_VT)" MERGER_SYNTH_RTL="$(MERGER_SYNTH_RTL)"
 
 # Pass the settings to the openroad stages
-MERGER_ENV := PROJECT_ROOT=$(PROJECT_ROOT) THREADS=$(THREADS) \
+MERGER_ENV := PROJECT_ROOT=$(PROJECT_ROOT) THREADS=$(MERGER_THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT="$(MERGER_VT)" \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" FAKERAM_LIB=$(FAKERAM_LIB) \
   LEVEL_FLOW=$(MERGER_FLOW) LEVEL_BUILD=$(MERGER_BUILD) \
@@ -150,7 +155,7 @@ else
 	for corner in slow typical fast; do \
 	  env $(MERGER_ENV) ASAP7_USE_VT="$(ASAP7_USE_VT)" VIEW_CORNER=$$corner \
 	    LANE_ODB=$(MERGER_LANE_ODB) VIEW_SDC=$(MERGER_VIEWS)/chirp_lane_views.sdc VIEW_DIR=$(MERGER_VIEWS) \
-	    $(OPENROAD) $(MERGER_FLOW)/lane_views.tcl 2>&1 | tee $(MERGER_BUILD)/logs/lane_views_$$corner.log; \
+	    $(MERGER_OPENROAD) $(MERGER_FLOW)/lane_views.tcl 2>&1 | tee $(MERGER_BUILD)/logs/lane_views_$$corner.log; \
 	done
 endif
 	$(call restamp,$@)
@@ -221,6 +226,7 @@ $(MERGER_ROUTE): | $(MERGER_GLOBAL_ROUTE)
 # mode first, then the shift mode in a session with its own constraints,
 # which routes the changes of both in detail
 MERGER_SHIFT_ENV := $(MERGER_ENV) FUNC_SDC=$(MERGER_SHIFT_SDC)
+MERGER_SHIFT_OPENROAD := $(MERGER_OPENROAD)
 MERGER_SHIFT_BUILD := $(MERGER_BUILD)
 $(MERGER_ECO): | $(MERGER_ROUTE)
 	$(call run_stage,$(MERGER_FLOW)/eco.tcl,$(MERGER_BUILD)/7_route.odb,$(MERGER_BUILD)/7_eco_func.odb,MERGER)
@@ -288,7 +294,7 @@ $(MERGER_HANDOFF): | $(MERGER_GDS)
 	  env $(MERGER_ENV) VIEW_CORNER=$$corner VIEW_ODB=$(MERGER_BUILD)/8_final.odb \
 	    VIEW_SPEF=$(MERGER_BUILD)/8_final_$$corner.spef VIEW_SDC=$(MERGER_HANDOFF_DIR)/chirp_merger_views.sdc \
 	    VIEW_DIR=$(MERGER_HANDOFF_DIR) VIEW_LANE_DIR=$(MERGER_VIEWS) \
-	    $(OPENROAD) $(MERGER_FLOW)/handoff_views.tcl 2>&1 | tee $(MERGER_BUILD)/logs/handoff_$$corner.log; \
+	    $(MERGER_OPENROAD) $(MERGER_FLOW)/handoff_views.tcl 2>&1 | tee $(MERGER_BUILD)/logs/handoff_$$corner.log; \
 	  cp $(MERGER_BUILD)/8_final_$$corner.spef $(MERGER_HANDOFF_DIR)/chirp_merger_$$corner.spef; \
 	done
 	cp $(MERGER_BUILD)/8_final.gds $(MERGER_HANDOFF_DIR)/chirp_merger.gds
