@@ -57,9 +57,16 @@ set inputs [get_ports {rst_core_n rst_rx_n rx_data[*] rx_valid mrg_ready mrg_spa
 set_input_delay {*}$tester -max 3500 $inputs
 set_input_delay {*}$tester -min 20 $inputs
 
-# Every output, to the tester through the top
+# Every output, to the tester through the top. Hold counts from rx_clk's
+# mean arrival, the earlier of the two. The top's tester strobes against
+# the mean arrival at the top's own registers, which comes before this
+# partition's clk_core registers by about the partition's core insertion.
+# Counted from those registers, a link-domain chain's end would need some
+# 300 ps of delay that the top does not ask for, and in func mode that
+# delay broke the end's one-period bound by 266 ps at SS.
+set link_tester [at_mean_arrival scan_rx]
 set_output_delay {*}$tester -max 3500 [all_outputs]
-set_output_delay {*}$tester -min 0 [all_outputs]
+set_output_delay {*}$link_tester -min 0 -add_delay [all_outputs]
 
 # Capture through the scan input where data crosses between the clocks.
 # The FIFO's read register and both pointers' first synchronizer stages
