@@ -1091,7 +1091,11 @@ budgets follow from one core period split between the levels.
      - BUFx4_ASAP7_75t_L, 5 fF
 
 In shift mode every port has 3,500 ps in and out against the tester clock,
-with each clock pin at its arrival in "Clock trees". The D pins of the FIFO's
+with each clock pin at its arrival in "Clock trees". An output's hold counts
+from rx_clk's mean arrival at the partition's registers, since the top's
+tester strobes against the mean arrival at the top's own registers, which
+comes before the partition's clk_core registers. The top delays a link-domain
+chain's end to its port as far as its own shift constraints ask. The D pins of the FIFO's
 read register and of both pointers' first synchronizer stages have no hold
 check in shift mode. They are scan flops whose scan enable is ``scan_en``, so
 they take SI while shifting, and the word that the other clock launches at D
