@@ -1,0 +1,107 @@
+Partition layout on the reviewed RTL
+====================================
+
+The partition went through layout again on the RTL after the review cases,
+with the leaf padding and RAM aim of ``runs/lane_clock_tree.rst`` and the
+shift constraints that give each clock pin its own arrival. Each run used
+``make lane-complete`` with 8 threads. The figures are the stage reports'
+lines, from the flow at 3cd2349 up to detailed routing and from the commits
+named below for the ECO and after.
+
+Stages to detailed routing
+--------------------------
+
+.. list-table:: Stage figures, functional mode unless named
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS SS
+     - Hold WNS SS and FF
+     - clk_core skew SS and FF
+     - Hold buffers
+   * - Synthesis
+     - not timed
+     - not timed
+     - no tree
+     - 33,622 cells
+   * - Tree, before repair (6_cts_tree)
+     - -21.2 ps
+     - -27.6 and -26.9 ps
+     - 48.2 and 34.8 ps
+     - none
+   * - Tree, after repair (6_1_cts)
+     - +12.0 ps
+     - +10.6 and +8.1 ps
+     - 48.3 and 34.8 ps
+     - 4,277 cells, 5.61%
+   * - Shift repair (6_2_shift)
+     - shift mode
+     - -168.1 and -206.4 ps before, +30.5 and +10.1 ps after
+     - as above
+     - 53 more
+   * - Global route
+     - +19.4 ps
+     - +11.3 and +10.0 ps
+     - 55.5 and 37.0 ps
+     - 4,601 cells, 6.01%
+   * - Detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 0 router violations after 93 minutes
+
+ECO on the routed layout
+------------------------
+
+The ECO reads the shift constraints on the extracted routing. Before repair it
+read shift hold -213.1 ps at SS and -241.6 ps at FF at ``scan_out[21]``, the
+end of a link-domain chain whose last flops are FIFO entries behind clock
+gates. The tree stage's shift repair, with ``scan_en`` held at 1, cannot time
+those, since OpenSTA passes no edge through a clock gate whose SE pin is held
+at 1. Each ECO run below inserted the same 155 hold buffers on 428 nets and
+differed only in how it routed them.
+
+.. list-table:: ECO runs
+   :header-rows: 1
+
+   * - Flow
+     - What it changed
+     - Outcome
+   * - 3cd2349
+     - Rows emptied, changed nets rerouted, at most three runs of the router
+     - The router stopped with DRT-1231 on
+       ``u_predictor/g_lane[0].s3_product_real[0][40]/SE``, then on
+       ``u_rx_fifo/memory_data[12][27]/SE``, both on nets that the repair
+       had not touched. The third run kept 890 violations (Metal Spacing 569,
+       Short 185, eolKeepOut 121, EOL 11, CutSpcTbl 4), the first of them clock
+       nets against the rails, through its last iterations without change. It
+       then began to reroute all 38,818 nets and was stopped.
+   * - 5c773dc
+     - New cells legalized a site clear of their neighbours, rows filled
+       before routing
+     - DRT-1231 again on the same SE pin in the first run. Stopped.
+   * - 50ad79f
+     - The 206 scan enable nets routed anew with the changed nets
+     - 0 router violations after 56 minutes (2,299, 477, 428, 7, then 0
+       violations after each pass). Hold buffers 4,874 cells, 6.34%.
+
+The final database of the last run read functional setup -266.3 ps at SS
+(TNS -1,665.6 ps) at ``scan_out[18]`` and its neighbours. The repair had
+put 25 hold buffers on each link-domain chain's end, 755.2 ps from the last
+flop at SS against the 488.9 ps that the one-period bound leaves the
+partition. Its clock figures were clk_core skew 47.0 ps at SS and 27.2 ps at
+FF, the slot RAMs 1.2 to 21.2 ps after their registers' mean at SS, and rx_clk
+skew 32.3 ps at SS.
+
+Shift output hold from rx_clk
+-----------------------------
+
+Shift hold at FF needs about 260 ps at those ends, which buffers give as about
+470 ps at SS, so no repair in the partition meets both modes. The shift
+constraints counted output hold from the partition's clk_core registers,
+which the top's tester does not strobe against. At 2f1980c they count it from
+rx_clk's mean arrival, and the top delays the chain ends as its own shift
+constraints ask. Timed in a scratch session on the routed database before the ECO,
+at FF with the new constraints, the worst shift hold was +1.2 ps (a slot RAM's write data)
+and the worst at a scan output +193.9 ps. The partition is being built again
+from its shift repair on this change.
