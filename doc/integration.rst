@@ -178,6 +178,13 @@ both pointer synchronizers. Shift is timed, and those D pins have no hold
 check in it because the flops take SI while ``scan_en`` is 1
 (``make shift-exceptions`` proves it on the final netlist).
 
+A partition's link-domain chains leave its ``scan_out`` pins about 280 ps
+before its clk_core registers take their edge. The partition holds those
+outputs only against rx_clk's arrival, and the top delays them to its ports
+against the tester. If you join the partitions' chains in a chip of your
+own, delay the link-domain chains' ends there, since the partition's
+functional bound on those pins leaves no room for the delay inside it.
+
 Timing the block flat
 ---------------------
 
