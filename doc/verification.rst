@@ -367,7 +367,9 @@ rather than weakening the step. With ``+seed=12`` the check fails.
 
 The rx reset step is placed to the core cycle in the same way, against the link
 clocks of seed 11, and fails with ``bench timing`` when its first frame ends
-later than planned. A reset a core cycle later lets lane 0 take the Frame Start,
+less than 50 ns before the Frame Start. The first frame ends about 320 ns
+before it in the bench and about 105 ns before it in the mutants check, whose
+reading of the RTL runs the earlier steps some 200 ns longer. A reset a core cycle later lets lane 0 take the Frame Start,
 and the step fails as on the change. A reset a core cycle earlier loses the
 Frame Start with rx_fifo's contents, and the step passes without testing the
 rule, since no port tells the two apart within the step.

@@ -2928,9 +2928,12 @@ module chirp_merger_tb;
     wait_core_cycles(50);
   endtask
 
-  // The rx reset step sends frame two's Frame Start on link 0 at this fixed time, about
-  // 300 ns after frame one has left, since the reset is placed to the core cycle against it
+  // The rx reset step sends frame two's Frame Start on link 0 at this fixed time, since
+  // the reset is placed to the core cycle against it. Frame one leaves about 300 ns
+  // before it in the bench and about 100 ns before it in the mutants check, whose
+  // reading of the RTL runs the earlier steps some 200 ns longer.
   localparam longint FRAME_RESET_PS = 22200000;
+  localparam longint FRAME_RESET_MARGIN_PS = 50000;
 
   // Receiver 0's reset falls this long after the link edge that drives that Frame Start.
   // With the link clocks of seed 11 that is the one core cycle in which lane 0's tracker
@@ -2964,7 +2967,7 @@ module chirp_merger_tb;
     // Send frame two's Frame Start on link 0 alone, once frame one has left, and reset
     // its receiver while the tracker holds it
     wait_frame_done(frame_one, 4000000);
-    if (now_ps() > FRAME_RESET_PS - 200000) fail("bench timing: frame one of the rx reset step ends late");
+    if (now_ps() > FRAME_RESET_PS - FRAME_RESET_MARGIN_PS) fail("bench timing: frame one of the rx reset step ends late");
     edge_ps = next_rx_edge_ps(0, FRAME_RESET_PS);
     queue_packet(0, edge_ps - 1000, PACKET_FRAME_START, frame_number[frame_two], frame_two, 0,
                  FAULT_NONE, 0);
