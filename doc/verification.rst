@@ -234,8 +234,8 @@ table names each survivor by its module, line and change. The lines are those
 that the check reports.
 
 The steps and proofs below answer the draw on the RTL before the review-case
-changes. On the current RTL, CI's mutants runs at f8fd849 catch 27 of 30 and
-16 of 20 at the top and 28 of 30 and 17 of 20 in the partition, above the
+changes. On the current RTL, CI's mutants runs at ac7d35f catch 29 of 30 and
+17 of 20 at the top and 28 of 30 and 19 of 20 in the partition, above the
 bars. Most of the new survivors sit on the rules for a long packet without a
 Line Start and for an rx reset. The last two steps of ``test=mutant_steps``
 answer them:
