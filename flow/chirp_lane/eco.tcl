@@ -4,14 +4,13 @@
 # few ps where the tree stage's estimates did not: the Gray pointers and
 # FIFO entries into the core domain, the scan inputs, and the core reset
 # into its synchronizers. This stage reads the shift constraints, repairs
-# those, and reroutes only the nets that changed.
+# those, and routes the layout again.
 
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/common/stage.tcl
 source $::env(PROJECT_ROOT)/flow/common/report.tcl
 source $::env(PROJECT_ROOT)/flow/common/hold_buffers.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
-source $::env(PROJECT_ROOT)/flow/common/detail_route.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
 set report_dir $::env(LEVEL_BUILD)/reports
 
@@ -60,23 +59,6 @@ unlock_cells $locked
 check_placement -verbose
 set changed [unroute_changed_nets $before]
 puts "Unrouted $changed changed nets"
-
-# Route the scan enable nets anew too. Beside the repair, the router
-# ripped up untouched scan enable nets and stopped on flops' SE pins that
-# had no access point (DRT-1231), twice in a row.
-set scan_enable_nets [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  set iterm [$inst findITerm SE]
-  if {$iterm eq "NULL"} continue
-  set net [$iterm getNet]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    dict set scan_enable_nets [$net getName] $net
-  }
-}
-dict for {name net} $scan_enable_nets {
-  odb::dbWire_destroy [$net getWire]
-}
-puts "Unrouted [dict size $scan_enable_nets] scan enable nets"
 global_route -end_incremental -congestion_report_file $report_dir/7_4_eco_congestion.rpt
 
 # Fill the rows again and join the supplies ahead of detailed routing, so
@@ -92,9 +74,19 @@ filler_placement $fill_cells
 check_placement -verbose
 source $::env(PROJECT_ROOT)/flow/common/connect_supplies.tcl
 
-# Route what changed
+# Route every net again from its guides, as the routing stage does. Of
+# seven router runs on this layout that routed only the changed nets, five
+# stopped with DRT-1231 at a pin that no repair had touched, 10 to 40
+# minutes in, each retry at another such pin, and one kept 890 violations.
 if {$changed} {
-  route_in_detail $report_dir/7_4_eco_drc.rpt 3
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  puts "Unrouted all $count signal nets"
+  detailed_route -output_drc $report_dir/7_4_eco_drc.rpt -verbose 1
 } else {
   file delete -force $report_dir/7_4_eco_drc.rpt
 }
