@@ -103,5 +103,36 @@ which the top's tester does not strobe against. At 2f1980c they count it from
 rx_clk's mean arrival, and the top delays the chain ends as its own shift
 constraints ask. Timed in a scratch session on the routed database before the ECO,
 at FF with the new constraints, the worst shift hold was +1.2 ps (a slot RAM's write data)
-and the worst at a scan output +193.9 ps. The partition is being built again
-from its shift repair on this change.
+and the worst at a scan output +193.9 ps.
+
+Rebuild from the shift repair
+-----------------------------
+
+The partition was built again from its shift repair on that change, with the
+flow at 2f1980c. Its tree stage stands as above.
+
+.. list-table:: Stage figures of the rebuild
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Shift repair (6_2_shift)
+     - shift hold -27.9 ps at SS and -16.4 ps at FF before, 3 hold buffers,
+       +30.5 and +10.1 ps after (53 buffers on the earlier constraints)
+   * - Global route
+     - setup +15.7 ps at SS, hold +11.3 and +10.0 ps, clk_core skew 55.6 ps
+       at SS, hold buffers 4,573 cells, 5.97%, no overflow
+   * - Detailed route
+     - 0 router violations after 87 minutes
+   * - ECO, before repair
+     - shift hold -0.3 ps at SS and -12.0 ps at FF, 30 hold buffers on 195
+       nets
+
+The ECO's reroute of the changed nets and the scan enable nets stopped with
+DRT-1231 twice more, at ``u_tracker/u_deadlines/open_age_a[5]/D`` and at
+``u_csi_rx/slot_word3[1]/D``, both untouched by the repair, and was stopped.
+Of seven router runs on this layout that routed only the changed nets, five
+stopped so and one kept 890 violations. At d68402a the ECO routes every net
+again from its guides, as the routing stage does, which took 87 to 93
+minutes and ended clean each time. The ECO, the final stage, the views and
+the partition's whole sign-off have not been run on the rebuild yet.
