@@ -216,6 +216,33 @@ the SRAM clock pins on early branches, and for hold repair after it.
      - not run
      - not run
      - 1,036 hold buffers, 3.18%
+   * - chirp_lane
+     - ECO on the routed layout, changed and scan enable nets rerouted
+     - 50ad79f
+     - -266.3 ps func at the link-domain chains' ends
+     - -1,665.6 ps
+     - +3.2 ps
+     - not run
+     - 0 router violations
+     - 4,874 hold buffers, 6.34%
+   * - chirp_merger
+     - tree stage and global route on the new partition's views
+     - 2b0f280
+     - -380.1 ps, stale partition views at the scan outputs
+     - -7,459.7 ps
+     - +1.9 ps
+     - 0
+     - not run
+     - 1,437 and 1,609 hold buffers, 4.40% and 4.89%
+   * - chirp_lane
+     - global route, rebuild from the shift repair on the rx_clk output hold
+     - 2f1980c
+     - +15.7 ps
+     - 0
+     - +11.3 ps / +10.0 ps
+     - 0
+     - 0 router violations after detailed routing
+     - 4,573 hold buffers, 5.97%
 
 .. list-table:: Bench figures, ``signoff run --only bench`` at 7f299c4
    :header-rows: 1
@@ -252,4 +279,5 @@ Records
 * ``runs/top_signed_off.rst``: the partition's split supply pins, the wider ECO margins and the top's SIGNOFF PASS.
 * ``runs/hierarchy_clock.rst``: the clk_core skew and flat timing misses across the hierarchy, broken down.
 * ``runs/lane_clock_tree.rst``: the partition's tree-stage runs that chose the leaf padding and the RAMs' aim.
-* ``runs/top_clock_tree_trial.rst``: the top's tree stage with padded leaves and banks aimed at SS, on the old partition views.
+* ``runs/top_clock_tree_trial.rst``: the top's tree stage with padded leaves and banks aimed at SS, on the old partition views and on the new partition's views.
+* ``runs/lane_rebuild.rst``: the partition's layout on the reviewed RTL, its ECO runs and the shift output hold that moved to rx_clk.
