@@ -37,24 +37,9 @@ repair_timing -hold -hold_margin $hold_margin
 repair_removal BUFx2_ASAP7_75t_L $removal_margin 4
 repair_port_hold BUFx2_ASAP7_75t_L $port_hold_margin 4
 
-# Legalize the new cells only, a site clear of their neighbours. A new
-# buffer that abutted a flop left the flop's scan enable without an access
-# point (DRT-1231) when the layout was routed again.
+# Legalize the new cells only
 set locked [lock_cells $before]
-set changed_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed_cells $inst
-  }
-}
-foreach inst $changed_cells {
-  dpl::set_padding_inst $inst 1 1
-}
 detailed_placement
-foreach inst $changed_cells {
-  dpl::set_padding_inst $inst 0 0
-}
 unlock_cells $locked
 check_placement -verbose
 set changed [unroute_changed_nets $before]
