@@ -133,6 +133,6 @@ DRT-1231 twice more, at ``u_tracker/u_deadlines/open_age_a[5]/D`` and at
 ``u_csi_rx/slot_word3[1]/D``, both untouched by the repair, and was stopped.
 Of seven router runs on this layout that routed only the changed nets, five
 stopped so and one kept 890 violations. At d68402a the ECO routes every net
-again from its guides, as the routing stage does, which took 87 to 93
-minutes and ended clean each time. The ECO, the final stage, the views and
+again from its guides, as the routing stage does. The routing stage took 93
+and 87 minutes on this layout and ended clean both times. The ECO, the final stage, the views and
 the partition's whole sign-off have not been run on the rebuild yet.
