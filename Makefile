@@ -33,18 +33,21 @@ define restamp
 	touch $(1)
 endef
 
-# Run the checks that CI holds the project to. The units' tests, each
-# level's bench, coverage and mutants, and the partition's flow go side by
-# side; the flow's openroad takes THREADS cores.
-CI_SIGNOFF := ci-signoff-merger-bench ci-signoff-merger-coverage ci-signoff-merger-mutants \
-  ci-signoff-lane-bench ci-signoff-lane-coverage ci-signoff-lane-mutants
+# Run the checks that CI holds the project to. The mutants runs, the
+# longest, start first. The units' tests, each level's bench, coverage and
+# mutants, and the flow go side by side; the flow takes the partition
+# through placement and its checks, then runs the top's early check on the
+# placed partition's views, and its openroad takes THREADS cores.
+CI_MUTANTS := ci-signoff-merger-mutants ci-signoff-lane-mutants
+CI_SIGNOFF := ci-signoff-merger-bench ci-signoff-merger-coverage \
+  ci-signoff-lane-bench ci-signoff-lane-coverage
 CI_UNITS := ci-unit-latency ci-unit-top ci-unit-lane ci-unit-receive ci-unit-predictor
-.PHONY: ci ci-lane-flow
+.PHONY: ci ci-flow $(CI_MUTANTS)
 ci:
-	$(MAKE) --no-print-directory -j8 --output-sync=target ci-lane-flow $(CI_SIGNOFF) $(CI_UNITS)
-	$(MAKE) --no-print-directory merger-early MERGER_LANE_ODB=$(LANE_BUILD)/5_place.odb
-ci-lane-flow:
+	$(MAKE) --no-print-directory -j8 --output-sync=target $(CI_MUTANTS) ci-flow $(CI_SIGNOFF) $(CI_UNITS)
+ci-flow:
 	$(MAKE) --no-print-directory -j1 lane-gate lane-check lane-check-cases lane-early
+	$(MAKE) --no-print-directory merger-early MERGER_LANE_ODB=$(LANE_BUILD)/5_place.odb
 
 # Run the units' own tests and the latency probe, each on its own
 .PHONY: ci-units $(CI_UNITS)
