@@ -10,9 +10,11 @@ source $::env(PROJECT_ROOT)/flow/common/port_nets.tcl
 set report_dir $::env(LEVEL_BUILD)/reports
 set final [file rootname $::env(STAGE_OUTPUT)]
 
-# Join every cell to the supplies, and name the ports' nets after them
+# Join every cell to the supplies, name the ports' nets after them, and
+# the leaf pads' nets apart from their buffers
 source $::env(PROJECT_ROOT)/flow/common/connect_supplies.tcl
 name_port_nets
+name_nets_apart_from_cells
 
 # Write the database and the DEF ahead of extraction, which drops the
 # router's patches

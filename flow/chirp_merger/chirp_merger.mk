@@ -100,7 +100,8 @@ merger_eco_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_SHIFT_
   flow/common/connect_supplies.tcl,$(merger_route_key))
 merger_final_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/final.tcl $(MERGER_FLOW)/figures.tcl \
   $(MERGER_FLOW)/clock_branches.tcl flow/common/clock_tree.tcl flow/common/hold_buffers.tcl \
-  flow/common/report.tcl flow/common/physical_cells.tcl flow/common/connect_supplies.tcl,$(merger_eco_key))
+  flow/common/report.tcl flow/common/physical_cells.tcl flow/common/port_nets.tcl \
+  flow/common/connect_supplies.tcl,$(merger_eco_key))
 merger_gds_key := $(call key,$(wildcard $(MERGER_LANE_GDS)),$(merger_final_key))
 merger_handoff_key := $(call key,$(MERGER_FUNC_SDC) $(MERGER_SHIFT_SDC) $(MERGER_FLOW)/handoff_views.tcl,$(merger_gds_key))
 

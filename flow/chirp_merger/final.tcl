@@ -8,11 +8,14 @@ source $::env(PROJECT_ROOT)/flow/common/clock_tree.tcl
 source $::env(PROJECT_ROOT)/flow/common/hold_buffers.tcl
 source $::env(PROJECT_ROOT)/flow/chirp_merger/clock_branches.tcl
 source $::env(PROJECT_ROOT)/flow/common/physical_cells.tcl
+source $::env(PROJECT_ROOT)/flow/common/port_nets.tcl
 set report_dir $::env(LEVEL_BUILD)/reports
 set final [file rootname $::env(STAGE_OUTPUT)]
 
-# Join every cell to the supplies
+# Join every cell to the supplies, and name the leaf pads' nets apart
+# from their buffers
 source $::env(PROJECT_ROOT)/flow/common/connect_supplies.tcl
+name_nets_apart_from_cells
 
 # Write the database and the DEF ahead of extraction, which drops the
 # router's patches

@@ -22,3 +22,22 @@ proc name_port_nets {} {
   }
   puts "Named $count port nets after their ports"
 }
+
+# Give each net that shares its name with a cell a name of its own. The
+# leaf pads' buffers and nets come out of insert_buffer with one name, which
+# a netlist cannot hold, and a timer that reads the netlist then finds no
+# parasitics for those nets. The net becomes NAME_net.
+proc name_nets_apart_from_cells {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    if {[$block findNet ${name}_net] ne "NULL"} {
+      error "Net $name shares its name with a cell, and ${name}_net is taken"
+    }
+    $net rename ${name}_net
+    incr count
+  }
+  puts "Renamed $count nets that shared their names with cells"
+}
