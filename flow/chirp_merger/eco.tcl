@@ -79,6 +79,22 @@ if {!$change} {
   global_route -start_incremental
   pad_branches slow $pad_tolerance $pad_buffer {}
 
+  # Swap each clock gate whose enable keeps under the margin (ps) of setup
+  # slack to its SLVT twin, of the same footprint. On the padded tree the
+  # readout's gates take the clock about 260 ps ahead of their registers,
+  # and behind m_axis_tready's 450 ps input delay one of them missed setup
+  # by 29.6 ps at global routing. The resizer leaves the gates alone, since
+  # they are kept from it.
+  set gate_setup_margin 20
+  foreach gate [get_cells -filter "ref_name == ICGx1_ASAP7_75t_R"] {
+    set slack [get_property [get_pins [get_full_name $gate]/ENA] slack_max]
+    if {$slack < $gate_setup_margin} {
+      replace_cell $gate ICGx1_ASAP7_75t_SL
+      puts [format "7_eco: clock gate %s to SLVT at %.1f ps of enable setup slack" \
+        [get_full_name $gate] $slack]
+    }
+  }
+
   # The resizer judges a net's buffering by its own wire estimate, which
   # on long nets into all four partitions read under the extraction: at a
   # slew margin of 10% two such drivers stayed 2 to 4% over the limit at
