@@ -143,26 +143,37 @@ one round, unrouted the 195 changed nets, filled the rows, and then routed all
 after 20 passes and 76 minutes on 8 threads (10,858, 1,675, 1,054, 79, then
 45 to 37 for nine passes, then 12, 1, 8, 1 and 0). No DRT-1231 stop occurred.
 
-.. list-table:: Final stage of the rebuild, 8fbc468
+.. list-table:: Final stage of the rebuild, at ace7a62
    :header-rows: 1
 
    * - Item
      - Figure
    * - Setup, func
-     - +39.3 ps at SS, +204.8 ps at FF
+     - +37.6 ps at SS, +203.7 ps at FF
    * - Hold, func
-     - +18.4 ps at SS, +3.5 ps at FF
+     - +13.7 ps at SS, +3.1 ps at FF
    * - Hold buffers
      - 4,673 cells, 340.7 um2, 6.09% of standard-cell area
    * - clk_core registers
-     - skew 46.2 ps at SS and 27.0 ps at FF, insertion mean 279.1 ps at SS
+     - skew 52.0 ps at SS and 33.9 ps at FF, insertion mean 283.1 ps at SS
    * - Slot RAM clock pins
-     - 1.6 to 19.7 ps after the registers' mean at SS, 2.0 to 14.0 ps at FF
+     - 2.2 ps before to 15.7 ps after the registers' mean at SS, 0.1 to 11.9
+       ps after at FF
    * - rx_clk registers
      - skew 29.8 ps at SS and 24.3 ps at FF, insertion mean 204.8 ps at SS
 
-``make clock-report MEASURE_LANE_ONLY=1`` on the final database, every sink
-counted, read clk_core skew 46.8 ps at SS, 32.0 ps at TT and 27.5 ps at FF,
-and rx_clk skew 29.5 ps and insertion 229.5 ps at SS, within 80 and 350 ps at
-every corner. ``make shift-exceptions`` proved all 77 pins of the shift hold
-exceptions on the final netlist.
+The final stage at 8fbc468 wrote a netlist in which 384 nets of the leaf pads
+had the names of their buffers, which insert_buffer gives both. A netlist
+cannot hold that, and every reader of the netlist with the extracted
+parasitics left those nets without them. That stage therefore read clk_core
+skew 46.2 ps at SS, the first sign-off run at 8fbc468 failed its parasitics
+check on 380 such nets and its netlist checks at the first of them, and the
+partition's timing views gave its clock pins about 4 ps too little
+insertion. At ace7a62 the final stage names those nets apart, and the stage
+figures above come from it.
+
+``make clock-report MEASURE_LANE_ONLY=1`` on that final database, every sink
+counted, read clk_core skew 51.8 ps at SS, 39.8 ps at TT and 33.3 ps at FF,
+insertion 319.4 ps at SS, and rx_clk skew 29.5 ps and insertion 229.5 ps at
+SS, within 80 and 350 ps at every corner. ``make shift-exceptions`` proved
+all 77 pins of the shift hold exceptions on the final netlist.
