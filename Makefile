@@ -537,6 +537,14 @@ measure-cases:
 	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/clock_report_pins.log)" = 3
 	test "$$(grep -c '^PASS u_part[013] [A-Z]* clk_core after rx_clk at the pins: ' \
 	  $(MEASURE_CASES)/clock_report_pins.log)" = 9
+	if python3 scripts/clock_report.py --lane-only --partition cell_named_net --vts LVT \
+	  --lane-netlist tests/cases/parasitics/cell_named_net.v --lane-spef tests/cases/parasitics/cell_named_net.spef \
+	  --lane-sdc tests/cases/parasitics/cell_named_net.sdc --reports $(MEASURE_CASES)/clock_report_parasitics \
+	  > $(MEASURE_CASES)/clock_report_parasitics.log; then echo "A loaded net without parasitics passed"; exit 1; fi
+	grep "^FAIL" $(MEASURE_CASES)/clock_report_parasitics.log
+	test "$$(grep -c '^FAIL [A-Z]*: 1 net with loads has no or partial parasitics (1 none, 0 partial), first rx_buffer;' \
+	  $(MEASURE_CASES)/clock_report_parasitics.log)" = 3
+	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/clock_report_parasitics.log)" = 3
 	if $(FLAT_CASE) --top-netlist $(FLAT_CASES)/late_capture_top.v --top-spef $(FLAT_CASES)/late_capture_top.spef \
 	  --mode func=$(FLAT_CASES)/late_capture.sdc --reports $(MEASURE_CASES)/flat_timing \
 	  > $(MEASURE_CASES)/flat_timing.log; then echo "A hold miss across the partition's edge passed"; exit 1; fi

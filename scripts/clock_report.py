@@ -28,7 +28,8 @@
 # with their latency in REPORTS/CORNER_clk_core_sinks.txt, and the notes give
 # their range in each level, registers and memories apart. The last lines
 # give PASS or FAIL for each target and corner, and the exit status is 1 on
-# any FAIL.
+# any FAIL. A corner fails without judging its clocks where a net with a
+# driver and a load has no or partial parasitics (scripts/parasitics.tcl).
 #
 # A pin's arrival is that of the rising edge at the driver of the top's net
 # to the pin. In the functional constraints every clock port has its edge at
@@ -48,6 +49,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import flat_timing  # noqa: E402
+import parasitics  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CORNERS = flat_timing.CORNERS
@@ -118,13 +120,15 @@ def run_corner(args, levels, corner):
                 facts["pin_arrivals"][words[2]] = (words[3], None if words[4] == "none" else float(words[4]))
             elif words[1] == "loops" and len(words) == 3:
                 facts["loops"] = int(words[2])
+            elif words[1] == "annotation" and len(words) >= 5:
+                facts["annotation"] = parasitics.parse(words[2:])
             elif words[1] == "done" and len(words) == 2:
                 facts["done"] = True
             else:
                 raise ValueError
         except (ValueError, IndexError):
             raise RuntimeError(f"unparsed line: {line}")
-    if "done" not in facts or "partitions" not in facts or "loops" not in facts:
+    if any(key not in facts for key in ("done", "partitions", "loops", "annotation")):
         raise RuntimeError(f"the report ended early, see {log_path}")
     return facts
 
@@ -281,6 +285,11 @@ def judge(args, corner, facts):
     if not args.lane_only and len(facts["partitions"]) != args.partitions:
         lines.append(("FAIL", f"{corner}: {len(facts['partitions'])} instances of {args.partition}, "
                       f"{args.partitions} expected"))
+
+    # Judge no clock on parasitics that miss a loaded net
+    missed = parasitics.problems(facts["annotation"], os.path.join(args.reports, f"{corner}_annotation.rpt"))
+    if missed:
+        return lines + [("FAIL", f"{corner}: {problem}") for problem in missed], notes
 
     # Note sinks where another clock arrives latest, which are left out
     for name, figures in sorted(facts["clocks"].items()):

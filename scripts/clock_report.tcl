@@ -21,6 +21,7 @@
 
 set corner $::env(MEASURE_CORNER)
 suppress_msg 1212
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # Read the kit's Liberty at this corner, and the RAMs' single view
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
@@ -53,6 +54,9 @@ read_spef $::env(MEASURE_TOP_SPEF)
 foreach partition $partitions {
   read_spef -path $partition $::env(MEASURE_LANE_SPEF)
 }
+
+# Name the loaded nets that the parasitics miss
+puts "DATA annotation [unannotated_nets $::env(MEASURE_REPORTS)_annotation.rpt]"
 
 # Read the constraints with the clocks propagated. Latencies are taken as
 # built, so the derates come off.
