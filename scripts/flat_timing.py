@@ -40,6 +40,8 @@ import re
 import subprocess
 import sys
 
+import parasitics
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 CORNERS = ("SS", "TT", "FF")
 TIMEOUT_SECONDS = 3600
@@ -171,7 +173,7 @@ def prepare_levels(args, log, names=("top", "lane")):
 def read_session(output, log_path):
     """Read a session's DATA lines and the timer's warnings, and return the facts, or raise."""
     facts = {"exceptions": {}, "references": {}, "path_limits": [], "warnings": collections.Counter(), "examples": {},
-             "black_boxes": set(), "unannotated_drivers": [], "unknown": []}
+             "black_boxes": set()}
     for line in output.splitlines():
         words = line.split()
         if not words:
@@ -201,13 +203,8 @@ def read_session(output, log_path):
                 facts["instances"] = int(words[2])
             elif kind == "exceptions" and len(words) == 4:
                 facts["exceptions"][words[2]] = int(words[3])
-            elif kind == "unannotated" and len(words) == 4:
-                facts["unannotated"] = int(words[2])
-                facts["partial"] = int(words[3])
-            elif kind == "unannotated_driver" and len(words) == 3:
-                facts["unannotated_drivers"].append(words[2])
-            elif kind == "unannotated_unknown" and len(words) == 3:
-                facts["unknown"].append(words[2])
+            elif kind == "annotation" and len(words) >= 5:
+                facts["annotation"] = parasitics.parse(words[2:])
             elif kind in ("setup", "hold") and len(words) == 4:
                 facts[kind] = (float(words[2]), float(words[3]))
             elif kind in ("worst_setup", "worst_hold") and len(words) == 4:
@@ -226,7 +223,7 @@ def read_session(output, log_path):
                 raise ValueError
         except (ValueError, IndexError):
             raise RuntimeError(f"unparsed line: {line}")
-    for key in ("partitions", "instances", "pin_exceptions", "pin_bounds", "loops", "unannotated", "setup", "hold",
+    for key in ("partitions", "instances", "pin_exceptions", "pin_bounds", "loops", "annotation", "setup", "hold",
                 "done"):
         if key not in facts:
             raise RuntimeError(f"the report has no '{key}' line, see {log_path}")
@@ -270,9 +267,7 @@ def judge(args, corner, mode, facts):
     if facts["loops"]:
         problems.append(f"{facts['loops']} combinational loops, such as a netlist's assign joining two nets; "
                         "see the check_setup report")
-    if facts["unannotated"] or facts["unknown"]:
-        problems.append(f"{facts['unannotated']} drivers with loads have no parasitics, such as "
-                        + ", ".join((facts["unannotated_drivers"] + facts["unknown"])[:3]))
+    problems += parasitics.problems(facts["annotation"], os.path.join(args.reports, f"{corner}_{mode}_annotation.rpt"))
     unmatched = [number for number, example in facts["examples"].items() if "not found" in example]
     if unmatched:
         problems.append("the constraints name objects that the netlists lack, such as "

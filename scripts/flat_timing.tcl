@@ -23,6 +23,7 @@
 set corner $::env(MEASURE_CORNER)
 set prefix $::env(MEASURE_REPORTS)
 suppress_msg 1212
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # Read the kit's Liberty at this corner, and the RAMs' single view
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
@@ -52,6 +53,9 @@ read_spef $::env(MEASURE_TOP_SPEF)
 foreach partition $partitions {
   read_spef -path $partition $::env(MEASURE_LANE_SPEF)
 }
+
+# Name the loaded nets that the parasitics miss
+puts "DATA annotation [unannotated_nets ${prefix}_annotation.rpt]"
 
 # Return the partition instance that holds a pin or port, or nothing
 proc partition_of {name} {
@@ -495,42 +499,6 @@ while {[gets $report line] >= 0} {
 }
 close $report
 puts "DATA loops $loops"
-
-# Return whether a driver's pin has a wire to any load
-proc has_loads {pin} {
-  set edges [[lindex [$pin vertices] end] out_edge_iterator]
-  set found [$edges has_next]
-  $edges finish
-  return $found
-}
-
-# Count the drivers with loads that no parasitics reached
-report_parasitic_annotation -report_unannotated > ${prefix}_annotation.rpt
-set unannotated 0
-set partial 0
-set report [open ${prefix}_annotation.rpt]
-set section ""
-while {[gets $report line] >= 0} {
-  if {[regexp {^Found [0-9]+ unannotated drivers} $line]} {
-    set section drivers
-  } elseif {[regexp {^Found [0-9]+ partially unannotated drivers} $line]} {
-    set section partial
-  } elseif {$section eq "drivers" && [regexp {^ (\S+)$} $line -> name]} {
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      puts "DATA unannotated_unknown $name"
-    } elseif {[has_loads $pin]} {
-      incr unannotated
-      if {$unannotated <= 5} {
-        puts "DATA unannotated_driver $name"
-      }
-    }
-  } elseif {$section eq "partial" && [regexp {^ \S+$} $line]} {
-    incr partial
-  }
-}
-close $report
-puts "DATA unannotated $unannotated $partial"
 
 # Print setup and hold
 foreach {check side} {setup max hold min} {
