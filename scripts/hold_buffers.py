@@ -28,8 +28,10 @@
 #     --vts "LVT SLVT" --sdc constraints/chirp_lane_func.sdc --sdc constraints/chirp_lane_shift.sdc
 #
 # The top needs its partition's Liberty view at each corner (--lib SS=FILE).
-# Without --spef the parasitics are estimated from placement. The last lines
-# give PASS or FAIL for each corner, and the exit status is 1 on any FAIL.
+# Without --spef the parasitics are estimated from placement. With it, a
+# corner fails where they miss a net with a driver and a load
+# (scripts/parasitics.tcl). The last lines give PASS or FAIL for each
+# corner, and the exit status is 1 on any FAIL.
 # --json writes each corner's figures and its worst hold slack in each mode,
 # which scripts/hold_tables.py puts in a table.
 
@@ -39,6 +41,8 @@ import json
 import os
 import subprocess
 import sys
+
+import parasitics as annotation
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CORNERS = ("SS", "TT", "FF")
@@ -74,6 +78,8 @@ def time_corner(args, corner, sdc, libs):
                os.path.join(HERE, "hold_buffers.tcl")]
     mode = os.path.basename(sdc)
     log_path = os.path.join(args.logs, f"{args.level}_{corner}_{os.path.splitext(mode)[0]}.log")
+    report_path = os.path.splitext(log_path)[0] + "_annotation.rpt"
+    environment["MEASURE_ANNOTATION"] = report_path
     try:
         run = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=TIMEOUT_SECONDS)
     except subprocess.TimeoutExpired:
@@ -88,6 +94,7 @@ def time_corner(args, corner, sdc, libs):
     cell_area = None
     parasitics = None
     worst_hold = None
+    figures = None
     done = False
     for line in run.stdout.splitlines():
         words = line.split()
@@ -100,6 +107,8 @@ def time_corner(args, corner, sdc, libs):
                 worst_hold = float(words[2]) * 1e12
             elif words[1] == "parasitics" and len(words) == 3:
                 parasitics = words[2]
+            elif words[1] == "annotation" and len(words) >= 5:
+                figures = annotation.parse(words[2:])
             elif words[1] == "hold" and len(words) == 8:
                 name, master, area, delay, slack, driver = words[2:]
                 buffers[name] = {"master": master, "area": float(area), "delay": parse_number(delay),
@@ -110,8 +119,14 @@ def time_corner(args, corner, sdc, libs):
                 raise ValueError
         except (ValueError, IndexError):
             raise RuntimeError(f"unparsed line at {corner} with {mode}: {line}")
-    if not done or cell_area is None or parasitics is None or worst_hold is None:
+    if not done or cell_area is None or parasitics is None or worst_hold is None \
+            or (parasitics == "spef") != (figures is not None):
         raise RuntimeError(f"openroad's report ended early at {corner} with {mode}, see {log_path}")
+
+    # Fail where the parasitics read miss a net with loads
+    problems = annotation.problems(figures, report_path) if figures else []
+    if problems:
+        raise RuntimeError(f"at {corner} with {mode}, " + "; ".join(problems))
     return buffers, cell_area, parasitics, worst_hold
 
 

@@ -4,15 +4,17 @@
 # and, for each hold buffer, its area, delay, hold slack and the hold buffer
 # that drives it, as "DATA" lines for scripts/hold_buffers.py.
 #
-# MEASURE_INPUT     database, or DEF read on the LEFs in MEASURE_LEFS
-# MEASURE_CORNER    SS, TT or FF
-# MEASURE_VTS       threshold voltages of the kit's Liberty to read
-# MEASURE_LIBS      further Liberty files of this corner (RAMs, partitions)
-# MEASURE_SDC       the mode's constraints
-# MEASURE_SPEF      parasitics of this corner, or empty to estimate them from placement
+# MEASURE_INPUT       database, or DEF read on the LEFs in MEASURE_LEFS
+# MEASURE_CORNER      SS, TT or FF
+# MEASURE_VTS         threshold voltages of the kit's Liberty to read
+# MEASURE_LIBS        further Liberty files of this corner (RAMs, partitions)
+# MEASURE_SDC         the mode's constraints
+# MEASURE_SPEF        parasitics of this corner, or empty to estimate them from placement
+# MEASURE_ANNOTATION  file for the parasitics annotation report
 
 set corner $::env(MEASURE_CORNER)
 suppress_message STA 1212
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # Read the kit's Liberty at this corner, and the other views
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
@@ -47,6 +49,7 @@ read_sdc $::env(MEASURE_SDC)
 if {$::env(MEASURE_SPEF) ne ""} {
   read_spef $::env(MEASURE_SPEF)
   puts "DATA parasitics spef"
+  puts "DATA annotation [unannotated_nets $::env(MEASURE_ANNOTATION)]"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
