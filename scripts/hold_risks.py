@@ -15,8 +15,9 @@
 # The top needs its partition's Liberty view at each corner (--lib SS=FILE).
 # Each group and mode ends in a line PASS or FAIL. It fails where hold at
 # FF or setup at SS misses, where a selector finds nothing, where a check
-# that the constraints keep finds no path, or where a session fails. The
-# exit status is 1 on any FAIL.
+# that the constraints keep finds no path, or where a session fails, as it
+# does where the parasitics of --spef miss a net with a driver and a load
+# (scripts/parasitics.tcl). The exit status is 1 on any FAIL.
 
 import argparse
 import concurrent.futures
@@ -25,6 +26,8 @@ import os
 import subprocess
 import sys
 import tomllib
+
+import parasitics as annotation
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CORNERS = ("SS", "FF")
@@ -72,6 +75,8 @@ def time_corner(args, corner, mode, groups, libs):
     command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1",
                os.path.join(HERE, "hold_risks.tcl")]
     log_path = os.path.join(args.logs, f"{args.level}_{corner}_{mode}.log")
+    report_path = os.path.join(args.logs, f"{args.level}_{corner}_{mode}_annotation.rpt")
+    environment["MEASURE_ANNOTATION"] = report_path
     try:
         run = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=TIMEOUT_SECONDS)
     except subprocess.TimeoutExpired:
@@ -83,6 +88,8 @@ def time_corner(args, corner, mode, groups, libs):
 
     # Read the DATA lines, and fail the run on any that does not parse
     found = {group["name"]: {"selected": {}, "ends": {}, "hold": {}, "setup": {}} for group in groups}
+    parasitics = None
+    figures = None
     done = False
     for line in run.stdout.splitlines():
         words = line.split()
@@ -90,7 +97,9 @@ def time_corner(args, corner, mode, groups, libs):
             continue
         try:
             if words[1] == "parasitics" and len(words) == 3:
-                pass
+                parasitics = words[2]
+            elif words[1] == "annotation" and len(words) >= 5:
+                figures = annotation.parse(words[2:])
             elif words[1] == "selected" and len(words) == 5:
                 found[words[2]]["selected"][words[3]] = int(words[4])
             elif words[1] == "ends" and len(words) == 5:
@@ -107,8 +116,13 @@ def time_corner(args, corner, mode, groups, libs):
                 raise ValueError
         except (ValueError, KeyError):
             raise RuntimeError(f"unparsed line at {corner} in {mode}: {line}")
-    if not done:
+    if not done or parasitics is None or (parasitics == "spef") != (figures is not None):
         raise RuntimeError(f"openroad's report ended early at {corner} in {mode}, see {log_path}")
+
+    # Fail where the parasitics read miss a net with loads
+    problems = annotation.problems(figures, report_path) if figures else []
+    if problems:
+        raise RuntimeError(f"at {corner} in {mode}, " + "; ".join(problems))
     return found
 
 

@@ -5,18 +5,20 @@
 # the hold buffers on it and its clock skew, as "DATA" lines for
 # scripts/hold_risks.py.
 #
-# MEASURE_INPUT     database, or DEF read on the LEFs in MEASURE_LEFS
-# MEASURE_CORNER    SS, TT or FF
-# MEASURE_VTS       threshold voltages of the kit's Liberty to read
-# MEASURE_LIBS      further Liberty files of this corner (RAMs, partitions)
-# MEASURE_SDC       the mode's constraints
-# MEASURE_SPEF      parasitics of this corner, or empty to estimate them from placement
-# MEASURE_GROUPS    one group a line: name, then the from and to selectors
-#                   as Tcl lists of a kind and patterns, empty for any
+# MEASURE_INPUT       database, or DEF read on the LEFs in MEASURE_LEFS
+# MEASURE_CORNER      SS, TT or FF
+# MEASURE_VTS         threshold voltages of the kit's Liberty to read
+# MEASURE_LIBS        further Liberty files of this corner (RAMs, partitions)
+# MEASURE_SDC         the mode's constraints
+# MEASURE_SPEF        parasitics of this corner, or empty to estimate them from placement
+# MEASURE_ANNOTATION  file for the parasitics annotation report
+# MEASURE_GROUPS      one group a line: name, then the from and to selectors
+#                     as Tcl lists of a kind and patterns, empty for any
 
 set corner $::env(MEASURE_CORNER)
 suppress_message STA 1212
 suppress_message STA 1111
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # Read the kit's Liberty at this corner, and the other views
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
@@ -47,6 +49,7 @@ read_sdc $::env(MEASURE_SDC)
 if {$::env(MEASURE_SPEF) ne ""} {
   read_spef $::env(MEASURE_SPEF)
   puts "DATA parasitics spef"
+  puts "DATA annotation [unannotated_nets $::env(MEASURE_ANNOTATION)]"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
