@@ -16,8 +16,9 @@
 # a port delay that the hand-off SDC lost or resolved wrongly shows even
 # where it holds no worst path. A group or port that only one session
 # times fails, and so does a missing hand-off file, a session that stops
-# early, an unread figure or a warning that the SDC names nothing. Ports
-# that differ are reported by bus.
+# early, an unread figure, a warning that the SDC names nothing or a SPEF
+# that misses a net with a driver and a load (scripts/parasitics.tcl).
+# Ports that differ are reported by bus.
 #
 # Run from the project's root, for example:
 #
@@ -36,6 +37,8 @@ import os
 import re
 import subprocess
 import sys
+
+import parasitics
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CORNERS = ("slow", "typical", "fast")
@@ -69,9 +72,10 @@ def run_session(args, label, environment):
     command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads),
                os.path.join(HERE, "check_handoff.tcl")]
     log_path = os.path.join(args.logs, f"{label}.log")
+    report_path = os.path.join(args.logs, f"{label}_annotation.rpt")
     try:
         run = subprocess.run(command, env=dict(os.environ, PLATFORM_DIR=kit_dir(), THREADS=str(args.threads),
-                                               **environment),
+                                               CHECK_ANNOTATION=report_path, **environment),
                              capture_output=True, text=True, timeout=TIMEOUT_SECONDS)
     except subprocess.TimeoutExpired:
         raise RuntimeError(f"openroad took over {TIMEOUT_SECONDS} s")
@@ -86,6 +90,18 @@ def run_session(args, label, environment):
     failures = [line for line in lines if SDC_FAILURES.search(line)]
     if failures:
         raise RuntimeError(f"{len(failures)} warnings in {log_path}, first: {failures[0]}")
+
+    # Fail where the SPEF misses a net with loads
+    annotations = [line.split()[1:] for line in lines if line.startswith("annotation ")]
+    try:
+        figures = parasitics.parse(annotations[0]) if len(annotations) == 1 else None
+    except ValueError as error:
+        raise RuntimeError(f"{error} in {log_path}")
+    if figures is None:
+        raise RuntimeError(f"{len(annotations)} parasitics annotation lines in {log_path}, one expected")
+    problems = parasitics.problems(figures, report_path)
+    if problems:
+        raise RuntimeError("; ".join(problems))
     groups = {}
     ports = {}
     for line in lines:

@@ -11,6 +11,7 @@ set corner $::env(CHECK_CORNER)
 set process [dict get {slow SS typical TT fast FF} $corner]
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # The kit's RVT libraries differ in a few arcs between corners (STA-1111)
 suppress_message STA 1111
@@ -47,6 +48,7 @@ if {$::env(CHECK_FROM) eq "final"} {
   link_design $::env(CHECK_TOP)
 }
 read_spef $::env(CHECK_SPEF)
+puts "annotation [unannotated_nets $::env(CHECK_ANNOTATION)]"
 read_sdc $::env(CHECK_SDC)
 
 # Report the worst slack of each path group, path delays as one group
