@@ -191,7 +191,10 @@ Timing the block flat
 ``make flat-timing`` links the top's and the partitions' final netlists,
 reads each partition's parasitics at each of its instances, and times the
 block at SS, TT and FF in both modes with the top's constraints. It lists every
-endpoint that misses in ``build/measure/flat_timing``. Use it, or the same
+endpoint that misses in ``build/measure/flat_timing``. It fails where the
+parasitics miss any net that has a driver and a load, as the clock report,
+the hold scripts and the hand-off check do, since such a net times as an
+ideal wire. Use it, or the same
 set-up, if you time the block inside the chip, since the partitions' views
 alone cannot show a path that crosses a partition's edge at both ends.
 
