@@ -92,7 +92,7 @@ merger_global_route_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERG
   $(MERGER_FLOW)/clock_branches.tcl flow/common/clock_tree.tcl flow/common/hold_buffers.tcl \
   flow/common/report.tcl flow/common/connect_supplies.tcl,$(merger_cts_key))
 merger_route_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/route.tcl $(MERGER_FLOW)/figures.tcl \
-  $(MERGER_FLOW)/fill.tcl flow/common/connect_supplies.tcl,$(merger_global_route_key))
+  $(MERGER_FLOW)/fill.tcl flow/common/port_nets.tcl flow/common/connect_supplies.tcl,$(merger_global_route_key))
 merger_eco_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_SHIFT_SDC) $(MERGER_FLOW)/eco_shift.tcl \
   $(MERGER_FLOW)/eco.tcl $(MERGER_FLOW)/figures.tcl \
   $(MERGER_FLOW)/fill.tcl flow/common/detail_route.tcl flow/common/report.tcl flow/common/eco.tcl \

@@ -58,11 +58,26 @@ puts "7_eco: $electrical_misses slew, capacitance and fanout misses"
 # and any hold slack under it calls for a change.
 set port_hold_margin 25
 
+# Raise each leaf pad whose clock pins' slew at the slow corner passes
+# the margin (ps) to BUFx8. The tree stage pads leaves with BUFx4 whatever
+# their load, and pads of 30 registers read up to 84 ps at SS at global
+# routing, where sign-off allows 60 ps at TT. BUFx8 brought every clock
+# pin under 59 ps at SS there.
+set clock_slew_margin 65
+set clock_drivers {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $clock_slew_margin} continue
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  if {[get_property $driver ref_name] eq "BUFx4_ASAP7_75t_L"} {
+    dict set clock_drivers [get_full_name $driver] $driver
+  }
+}
+
 # The input buffers that the first ECO added took m_axis_tready 31 ps past
 # its setup budget, so an input keeps this much setup slack
 set port_setup_margin 40
 set change [expr {$setup < 0 || $hold < $port_hold_margin || $apart > $pad_tolerance
-  || $electrical_misses > 0}]
+  || $electrical_misses > 0 || [dict size $clock_drivers] > 0}]
 set touched {}
 if {!$change} {
   puts "7_eco: nothing to change"
@@ -74,9 +89,14 @@ if {!$change} {
   }
   remove_fillers
 
-  # Pad the branches, then repair on the extracted parasitics with the
-  # stage's small margins, the global router following the changes
+  # Raise the slow leaf pads, pad the branches, then repair on the
+  # extracted parasitics with the stage's small margins, the global router
+  # following the changes
   global_route -start_incremental
+  dict for {name driver} $clock_drivers {
+    replace_cell $driver BUFx8_ASAP7_75t_L
+  }
+  puts "7_eco: [dict size $clock_drivers] leaf pads raised to BUFx8 for clock slew"
   pad_branches slow $pad_tolerance $pad_buffer {}
 
   # Swap each clock gate whose enable keeps under the margin (ps) of setup

@@ -4,8 +4,13 @@ set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/chirp_merger/figures.tcl
 source $::env(PROJECT_ROOT)/flow/chirp_merger/top_stage.tcl
 source $::env(PROJECT_ROOT)/flow/chirp_merger/fill.tcl
+source $::env(PROJECT_ROOT)/flow/common/port_nets.tcl
 set report_dir $::env(LEVEL_BUILD)/reports
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
+
+# Name the leaf pads' nets apart from their buffers, so that the
+# parasitics that this stage extracts reach them
+name_nets_apart_from_cells
 
 # Fill every row ahead of detailed routing, so that the router sees the
 # decap cells' metal
