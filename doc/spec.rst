@@ -933,6 +933,9 @@ Both levels therefore pad their early leaves after the tree is built. Every
 leaf net whose registers' mean arrival at SS lies more than 15 ps before the
 latest leaf's gets a BUFx4 in front of its registers. Every level of the tree
 is built from BUFx12 on M5, so that the spread scales alike from FF to SS.
+A BUFx4 keeps the clock slew within the 60 ps allowed at TT for about a dozen
+registers. The top's functional ECO therefore raises to BUFx8 each pad whose
+clock pins' slew passes 65 ps at SS. The partition's pads stay BUFx4.
 
 .. list-table:: clk_core skew budget across the hierarchy
    :header-rows: 1
@@ -1031,7 +1034,11 @@ Each ``rx_clk`` tree stays inside its partition, with at most 350 ps of
 insertion and 80 ps of skew. ``cfg_clk`` has a small tree at the top, padded at
 its port to ``clk_core``'s mean arrival. Clock gates are ICG cells whose test
 enable is ``scan_en``. They sit on the predictor, the slot capture registers,
-the read staging and the AXI slice. Clock wires are estimated on M5, whose
+the read staging and the AXI slice. The read staging's gates take the clock
+about 260 ps ahead of their registers, so the enable that ``m_axis_tready``
+drives has little time behind its 450 ps input delay. The top's functional
+ECO swaps each gate whose enable keeps under 20 ps of setup slack to its SLVT
+twin, of the same footprint. Clock wires are estimated on M5, whose
 resistance per micron is a third of the kit's default estimate.
 
 Scan
