@@ -2990,6 +2990,99 @@ module chirp_merger_tb;
     wait_core_cycles(50);
   endtask
 
+
+  // The buffer wrap step starts at this fixed time, after the rx reset step, since it
+  // is placed to the cycle against the link clocks of seed 11
+  localparam longint WRAP_STEP_PS = 23200000;
+
+  // Timeout of the buffer wrap step, which keeps every deadline behind the step's packets
+  localparam int WRAP_TIMEOUT = 8000;
+
+  // Link 1 announces chirp 3 of frame one this many cycles after the step's start. Lane 1
+  // then rebuilds chirps 2 and 3 and opens frame two about 1,350 cycles later.
+  localparam longint WRAP_RELEASE_CYCLES = 2400;
+
+  // Link 0 sends frame three's Frame Start, chirp 0's Line Start and its cut packet this
+  // many cycles after the step's start. The Line Start then waits about 40 cycles for the
+  // relay of frame three, and the packet's entries wait behind it in rx_fifo. Both times
+  // hold the step within about 12 cycles either way.
+  localparam longint WRAP_LATE_CYCLES = 3540;
+
+  // Cycle of frame one's last beat. Lane 0 takes the cut packet's LONG_END 28 cycles
+  // later, and receiver 0's reset falls in the cycle after.
+  localparam longint WRAP_LAST_BEAT_CYCLE = 29755;
+  localparam longint WRAP_RESET_CYCLES = 28;
+
+  // Store a cut packet behind a Line Start held for its frame's relay
+  task automatic step_writer_wrap();
+    int frames [3];
+    longint start;
+    longint core_ps;
+    longint target;
+    $display("[%t] mutant_steps: a cut packet stored behind a Line Start held for its relay", $realtime);
+    configure(4);
+    register_write(ADDRESS_TIMEOUT, WRAP_TIMEOUT);
+    for (int f = 0; f < 3; f++) frames[f] = new_frame(4, SOURCE_FUNCTION);
+    if (now_ps() > WRAP_STEP_PS) fail("bench timing: the buffer wrap step starts late");
+    start = WRAP_STEP_PS;
+    core_ps = core_period_ps();
+
+    // Announce frame one without packets, except link 0's chirp 0, cut after one slot
+    // word, which leaves lane 0's buffer pointers at 1. Link 1 holds back chirp 3, and
+    // the other links announce chirps 0 to 2 of frame two.
+    for (int p = 0; p < LINKS; p++) begin
+      queue_packet(p, start, PACKET_FRAME_START, frame_number[frames[0]], frames[0], 0, FAULT_NONE, 0);
+      for (int c = 0; c < 4; c++) begin
+        set_status(frames[0], p, c, SENT_NO_LONG);
+        set_status(frames[1], p, c, SENT_NOTHING);
+        set_status(frames[2], p, c, SENT_NOTHING);
+        if (p == 1 && c == 3) continue;
+        queue_packet(p, start, PACKET_LINE_START, c, frames[0], c, FAULT_NONE, 0);
+        if (p == 0 && c == 0) begin
+          queue_packet(p, start, PACKET_CHIRP, 2048, frames[0], 0, FAULT_TRUNCATE, 4);
+          set_status(frames[0], p, c, SENT_TRUNCATED);
+        end
+      end
+      if (p == 1) continue;
+      queue_packet(p, start, PACKET_FRAME_START, frame_number[frames[1]], frames[1], 0, FAULT_NONE, 0);
+      for (int c = 0; c < 3; c++) begin
+        queue_packet(p, start, PACKET_LINE_START, c, frames[1], c, FAULT_NONE, 0);
+        set_status(frames[1], p, c, SENT_NO_LONG);
+      end
+    end
+    queue_packet(1, start + WRAP_RELEASE_CYCLES * core_ps, PACKET_LINE_START, 3, frames[0], 3,
+                 FAULT_NONE, 0);
+
+    // Send frame three's chirp 0 on link 0, cut after four slot words, while lane 0 waits
+    // to rebuild chirp 2 of frame two and lane 1 still owes chirp 3 of frame one
+    queue_packet(0, start + WRAP_LATE_CYCLES * core_ps, PACKET_FRAME_START, frame_number[frames[2]],
+                 frames[2], 0, FAULT_NONE, 0);
+    queue_packet(0, start + WRAP_LATE_CYCLES * core_ps, PACKET_LINE_START, 0, frames[2], 0, FAULT_NONE, 0);
+    queue_packet(0, start + WRAP_LATE_CYCLES * core_ps, PACKET_CHIRP, 2048, frames[2], 0, FAULT_TRUNCATE, 5);
+    set_status(frames[2], 0, 0, SENT_TRUNCATED);
+
+    // Reset receiver 0 in the cycle after lane 0 takes the cut packet's LONG_END
+    wait_frame_done(frames[0], 5000000);
+    if (out_last_cycle != WRAP_LAST_BEAT_CYCLE) begin
+      fail($sformatf("bench timing: frame one of the buffer wrap step ends in cycle %0d, planned %0d",
+                     out_last_cycle, WRAP_LAST_BEAT_CYCLE));
+    end
+    target = out_last_cycle + WRAP_RESET_CYCLES;
+    while (core_cycle < target) @(negedge clk_core);
+    pulse_rx_reset(0, 30.0);
+    wait_core_cycles(100);
+
+    // The LONG_END settles chirp 0 as CRC-bad. A LONG_END one cycle later is lost to the
+    // reset, and the chirp is missing instead.
+    register_expect(counter_address(0, COUNT_CRC), 32'd2,
+                    "a cut packet ending behind a Line Start held for its relay on link 0");
+    register_expect(counter_address(0, COUNT_MISSING), 32'd7,
+                    "chirps missing on link 0 in the buffer wrap step");
+    flush_links();
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+  endtask
+
   // Steps for mutants that the other runs leave alive
   task automatic run_mutant_steps();
     start_up(4, 40.0);
@@ -2998,6 +3091,7 @@ module chirp_merger_tb;
     step_orphan_packets();
     step_orphan_silent();
     step_frame_start_reset();
+    step_writer_wrap();
   endtask
 
   // Start and finish
