@@ -32,7 +32,7 @@ the output. A run passes when its last line is ``BENCH PASS``. The workload run
 prints the ``FIGURE`` lines. The directed cases in ``tests/cases/bench`` come
 from ``model/generate_bench_cases.py``, which writes them from the Python model.
 
-The eleven runs simulate 435 us together. Almost all of their wall time goes to
+The eleven runs simulate 439 us together. Almost all of their wall time goes to
 the four lanes' RTL on every clk_core edge, so wall time follows simulated time.
 The budget is 40 s for all runs together, since gate simulation and the mutants
 repeat them many times. The table below gives the run time that the sign-off
@@ -48,10 +48,10 @@ any new frame at least four chirps.
      - Simulated
      - Wall time
    * - Top, ``chirp_merger``
-     - 435 us
+     - 439 us
      - 32.7 s in ``--only design,bench`` at d7ed1a1, beside a partition's ECO
    * - Partition, ``chirp_lane``
-     - 435 us
+     - 439 us
      - 33.3 s in ``--only design,bench`` at d7ed1a1, beside a partition's ECO
 
 Runs
@@ -134,11 +134,12 @@ Runs
        ``TIMEOUT_CYCLES`` written while the window waits, and a link that
        announces chirp 33 early.
    * - ``test=mutant_steps``
-     - 23 us
+     - 27 us
      - A packet end placed to the cycle against a deadline taken from a relayed
        Frame Start, a link that announces chirp 128 of a pending frame, the
-       rules for a long packet without a Line Start, and an rx reset placed on
-       the cycle of a Frame Start.
+       rules for a long packet without a Line Start, an rx reset placed on
+       the cycle of a Frame Start, and a cut packet stored behind a Line Start
+       that waits for its frame's relay.
        "Mutant survivors" gives what each catches.
 
 A run reads the counters once the last count of a phase has come. Where the
@@ -300,8 +301,8 @@ deadline_timer.sv line 305, lane_out.sv line 58 and slot_arbiter.sv line 53,
 are those of the table further below.
 
 The run ``test=mutant_steps`` holds the directed steps for survivors. It
-simulates 22.6 us, and each step reads a lane's DROPPED counter at a point where a
-surviving change moves it.
+simulates 26.8 us, and each step reads a lane's counters at a point where a
+surviving change moves them.
 
 .. list-table:: Steps of ``test=mutant_steps``
    :header-rows: 1
@@ -358,12 +359,30 @@ surviving change moves it.
        tracker holds that entry. Lane 0 keeps the earlier frame as its link's
        frame. Link 0 then sends chirp 0 of the new frame, and lane 0 must drop
        it.
+   * - Buffer wrap
+     - 4.2 us
+     - Three frames of four chirps from 23.2 us. The links announce frame one
+       without packets, except link 0's chirp 0, cut after one slot word, and
+       link 1, which holds back chirp 3. Links 0, 2 and 3 announce chirps 0 to
+       2 of frame two, so lane 0 waits to rebuild chirp 2 of frame two while
+       lane 1 still owes chirp 3 of frame one. Link 0 then sends frame three's
+       Frame Start, the Line Start of its chirp 0 and a packet cut after four
+       slot words. The Line Start waits about 40 cycles for the relay, which
+       holds frame three until lane 1 opens frame two. Receiver 0 is reset in
+       the cycle after lane 0 takes the packet's LONG_END, placed from frame
+       one's last beat. CRC_ERRORS_0 must read 2 and MISSING_0 7.
 
 The deadline race is placed to the cycle against the link clocks of seed 11 and
 starts at a fixed time. The bench checks that the start-up ends before that time
 and that the two packets start at the planned times and end in the planned
 cycles, so a change to the bench's timing fails the run with ``bench timing``
 rather than weakening the step. With ``+seed=12`` the check fails.
+
+The buffer wrap step starts at a fixed time and checks that frame one's last
+beat leaves in the planned cycle, and fails with ``bench timing`` otherwise. Its
+link times hold it within about 12 cycles either way. The reset is placed from
+that beat in clk_core cycles, since the relay, the rebuild and the held entries
+are all in clk_core once link 1's chirp 3 and link 0's packets have arrived.
 
 The rx reset step is placed to the core cycle in the same way, against the link
 clocks of seed 11, and fails with ``bench timing`` when its first frame ends
@@ -487,23 +506,18 @@ fail as the patch's first lines say.
      - slot_arbiter.sv, line 53
      - ``write_pointer[1:0] == read_pointer[1:0]`` stuck at 1 in
        ``writer_full``, so the buffer reads full whenever the wrap bits differ
-     - Not caught, and not equivalent in every legal input. The change holds
-       a payload word in the tracker until the buffer is empty, where the
-       buffer holds one to three words across a wrap. A word waits in the
-       buffer only if the predictor's read of the slot of n - 2 took the port
-       in the cycle after its push, and a second push meets it only if
-       payload entries wait back to back in rx_fifo. Entries wait so for more
-       than a few cycles only behind a Line Start held for its frame's relay,
-       for up to 49 cycles.
-       The change then moves a LONG_END by one cycle only if the packet behind
-       that Line Start is n + 2 stored during the rebuild of n, is cut short
-       after two slot words with the write pointer at 2 or 6, and meets its
-       deadline in that cycle. That needs a lane three chirps behind across a
-       frame start, and a packet cut short, placed to the cycle. Only the
-       counts of that chirp then differ. In none of the bench's eleven runs
-       does a push meet a word held across the wrap, so the change never acts
-       there. The bench reads only the ports, so a count of the buffer's
-       pushes and pops cannot be checked inside it.
+     - Caught by the buffer wrap step. While the rebuild of n runs, every word
+       stored for n + 2 waits two cycles in the buffer, since its
+       ``below_read`` entry is registered and cleared in the cycle of its
+       push. Payload entries that wait back to back in rx_fifo come every two
+       cycles, so each push meets the word before it, and the change holds the
+       push that meets a word across the wrap. Entries wait so behind a Line
+       Start held for its frame's relay. In the step, lane 0's pointers stand
+       at 1 after chirp 0 of frame one, so the fourth slot word of the cut
+       packet waits two cycles and its LONG_END comes two cycles later. The
+       reset in between loses it, and chirp 0 of frame three is missing
+       instead of CRC-bad. CRC_ERRORS_0 reads 1 where 2 is expected and
+       MISSING_0 8 where 7 is. ``tests/cases/bench/writer_full_stuck.patch``.
    * - partition
      - chirp_tracker.sv, line 638
      - ``line_above_high`` stuck at 0, so a higher index in the same frame no
