@@ -297,8 +297,11 @@ answer them:
 
 The top's survivors at slot_arbiter.sv lines 67 and 129 and at
 chirp_tracker.sv line 501 (``open_base``), and the partition's at
-deadline_timer.sv line 305, lane_out.sv line 58 and slot_arbiter.sv line 53,
-are those of the table further below.
+deadline_timer.sv line 305 and lane_out.sv line 58, are those of the table
+further below, each equivalent by its argument there. The partition's
+survivor at slot_arbiter.sv line 53 there is caught by the buffer wrap step.
+The mutants checks at bedcd00 caught 29 of 30 and 17 of 20 at the top and
+28 of 30 and 20 of 20 in the partition.
 
 The run ``test=mutant_steps`` holds the directed steps for survivors. It
 simulates 26.8 us, and each step reads a lane's counters at a point where a
