@@ -177,3 +177,9 @@ counted, read clk_core skew 51.8 ps at SS, 39.8 ps at TT and 33.3 ps at FF,
 insertion 319.4 ps at SS, and rx_clk skew 29.5 ps and insertion 229.5 ps at
 SS, within 80 and 350 ps at every corner. ``make shift-exceptions`` proved
 all 77 pins of the shift hold exceptions on the final netlist.
+
+.. image:: chirp_lane_routed.png
+   :width: 600
+
+The picture is the final database of the rebuild, drawn by
+``flow/chirp_merger/image.tcl`` and scaled to 1,031 pixels across.
