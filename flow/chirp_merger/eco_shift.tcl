@@ -181,6 +181,14 @@ if {!$change} {
     $net setNonDefaultRule NULL
   }
   global_route -end_incremental
+
+  # Route every net again from its guides, as the routing stage does.
+  # Routing the changed nets alone stopped twice in one ECO with DRT-1231
+  # at pins that no repair had touched, as it did in the partition.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
   route_in_detail $report_dir/7_eco_drc.rpt 3
 }
 
