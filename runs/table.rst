@@ -244,6 +244,34 @@ the SRAM clock pins on early branches, and for hold repair after it.
      - 0 router violations after detailed routing
      - 4,573 hold buffers, 5.97%
 
+   * - chirp_lane
+     - ECO with every net routed again, final stage with the pads' nets named apart
+     - 8fbc468 and ace7a62
+     - +37.6 ps
+     - 0
+     - +13.7 ps / +3.1 ps
+     - 0
+     - 0 router violations, clean DRC and LVS at sign-off
+     - 4,673 hold buffers, 6.09%
+   * - chirp_merger
+     - tree stage and global route on the rebuilt partition's views
+     - dbca096
+     - +14.6 ps
+     - 0
+     - +3.0 ps / -0.4 ps
+     - 0
+     - 0 router violations after detailed routing
+     - 1,970 hold buffers, 5.92%
+   * - chirp_merger
+     - ECO, changed nets rerouted, stopped
+     - dbca096
+     - +12.7 ps before extraction
+     - not kept
+     - +10.0 ps func, +8.0 ps shift before extraction
+     - not run
+     - DRT-1231 stops in two router runs, the third stopped
+     - not kept
+
 .. list-table:: Bench figures, ``signoff run --only bench`` at 7f299c4
    :header-rows: 1
 
@@ -281,3 +309,4 @@ Records
 * ``runs/lane_clock_tree.rst``: the partition's tree-stage runs that chose the leaf padding and the RAMs' aim.
 * ``runs/top_clock_tree_trial.rst``: the top's tree stage with padded leaves and banks aimed at SS, on the old partition views and on the new partition's views.
 * ``runs/lane_rebuild.rst``: the partition's layout on the reviewed RTL, its ECO runs and the shift output hold that moved to rx_clk.
+* ``runs/top_rebuild.rst``: the top built again on the rebuilt partition's views, its ECO changes and its ECO's router stops.
