@@ -3,8 +3,11 @@ Top rebuild on the partition's rebuilt views
 
 The top was built again from synthesis on the partition's views from its
 rebuilt layout (final stage at ace7a62), with the flow at dbca096 on 12
-threads. Its first run on those views, at 3ab14df, was stopped in detailed
-routing once the partition's views changed with the leaf pads' parasitics.
+threads. An earlier run, started at 8fbc468 on the partition's views from
+before the pads' nets were named apart, was stopped in detailed routing when
+those views changed by about 4 ps at the clock pins. A run at 3ab14df was
+stopped in detailed routing to name the top's own pad nets apart before
+routing.
 
 Changes in this build
 ---------------------
