@@ -76,7 +76,63 @@ at ``g_link[0].u_bank_writer.tag_chirp[54]$_DFFE_PP_/SE`` after two passes
 (3,446 and 557 violations), and again at
 ``u_merge_readout.staging[499]$_DFFE_PP_/SI`` after two passes (3,992 and
 1,088). Neither pin belongs to a repaired cell. The third run read 4,539
-violations after its first pass and was stopped. At 1220aaf the shift-mode
-ECO routes every net again from its guides, as the partition's ECO does
-since its own DRT-1231 stops. That run was started on this layout and its
-result was not judged in this record.
+violations after its first pass and was stopped.
+
+ECO with every net routed again
+-------------------------------
+
+At 1220aaf the shift-mode ECO routes every net again from its guides, as the
+partition's ECO does. Run from the routed database, the functional ECO again
+raised 30 pads and swapped no gate. The router ended with 0 violations after
+seven passes (4,839, 600, 274, 42, 1, 1, 0), with no DRT-1231 stop. The
+reroute moved the wires that the hold repair had been timed on, and hold at
+FF fell back to -12.3 ps after extraction.
+
+.. list-table:: Final top at 1220aaf
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Setup, func
+     - +27.6 ps at SS
+     - final stage
+   * - Hold, func
+     - +19.1 ps at SS, -12.3 ps at FF on one register's net into four cube
+       RAMs' ``wd_in[44]`` (an estimate, the RAM view is typical only)
+     - final stage
+   * - Hold buffers
+     - 3,394 cells, 9.75% of standard-cell area, where FF alone needs 3.89%
+     - ``make hold-buffers``
+   * - clk_core across the hierarchy
+     - skew 90.7 ps at SS, 77.0 ps at TT, 70.2 ps at FF, within 100 ps.
+       Insertion 617.5 ps at SS at ``u_cube_ram7.u_ram/clk``, over 600 ps,
+       470.7 ps at TT and 385.6 ps at FF
+     - ``make clock-report``
+   * - Parts of the skew budget at SS
+     - top registers 34.8 ps before and 35.1 ps after their mean (budget
+       22.5), partition registers 21.5 before and 30.5 after (22.5), pins
+       spread 13.2 ps (10), partitions' mean 12.0 ps before the top's (10),
+       four cube RAMs up to 17.8 ps after the top's registers
+     - ``make clock-report``
+   * - Partial sign-off, ``--only slack,clocks,parasitics,electrical``
+     - clocks and parasitics pass. Setup -4.0 ps at SS from m_axis_tready to
+       ``u_axi_slice.m_axis_tuser[0]`` (3 endpoints), hold -12.3 ps at FF as
+       above, slew 0.3204 ns at ``place3524/Y`` against 0.32
+     - ``signoff run`` into build/signoff/top_timing
+   * - SLVT share
+     - 12.4% in the partition, 4.2% at the top
+     - ``make slvt-share``
+   * - Flat timing
+     - func setup -84.0 ps at SS at ``u_lane3/u_rx_fifo/memory_data[3][5]``'s
+       scan input, func hold -12.3 ps at FF as above, met at TT. The shift
+       mode fails to apply the partition's shift hold exceptions flat, since
+       they name the FIFO's pins without the partition's instance, and reads
+       -300.7 ps at SS
+     - ``make flat-timing``
+
+.. image:: chirp_merger_routed.png
+   :width: 600
+
+The picture is this final database, drawn by ``make merger-final-image``.
+The whole sign-off of this top, and the hand-off check, were not run.
