@@ -205,12 +205,18 @@ foreach command $commands {
     dict set arrival_clocks $variable $clock
   }
   if {[regexp {^\s*set_output_delay\s+\{\*\}\$(\w+)\s+(.*)$} $line -> variable rest]} {
-    set objects [string trim [regsub {(^|\s)-(max|min)\s+\S+} $rest " "]]
+    set objects [string trim [regsub -all {(^|\s)-add_delay(?=\s|$)} [regsub {(^|\s)-(max|min)\s+\S+} $rest " "] " "]]
     if {[string index $objects 0] eq "-" || ![info complete $objects] || [llength [ports_in $objects]] == 0} {
       error "no outputs alone after the delay in $constraints: $line"
     }
+    # An output whose -max and -min count from two mean arrivals is marked,
+    # so that a bound to it stops the resolution
     foreach port [ports_in $objects] {
-      dict set budget_outputs $port $variable
+      if {[dict exists $budget_outputs $port] && [dict get $budget_outputs $port] ne $variable} {
+        dict set budget_outputs $port ""
+      } else {
+        dict set budget_outputs $port $variable
+      }
     }
     if {![dict exists $output_words $variable] || $objects ni [dict get $output_words $variable]} {
       dict lappend output_words $variable $objects
@@ -293,6 +299,9 @@ for {set index 0} {$index < [llength $commands]} {incr index} {
     set others 0
     foreach end $ends {
       if {[string match *_p_Port $end] && [dict exists $budget_outputs [get_full_name $end]]} {
+        if {[dict get $budget_outputs [get_full_name $end]] eq ""} {
+          error "a bound to an output whose delays count from two mean arrivals in $constraints, line $number"
+        }
         dict set variables [dict get $budget_outputs [get_full_name $end]] 1
       } elseif {[string match *_p_Clock $end]} {
         lappend clocks [get_name $end]
