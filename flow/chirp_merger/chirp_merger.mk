@@ -98,10 +98,12 @@ merger_eco_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_SHIFT_
   $(MERGER_FLOW)/fill.tcl flow/common/detail_route.tcl flow/common/report.tcl flow/common/eco.tcl \
   flow/common/clock_tree.tcl $(MERGER_FLOW)/clock_branches.tcl \
   flow/common/connect_supplies.tcl,$(merger_route_key))
+merger_swap_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/eco_swap.tcl \
+  flow/common/report.tcl flow/common/clock_tree.tcl,$(merger_eco_key))
 merger_final_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/final.tcl $(MERGER_FLOW)/figures.tcl \
   $(MERGER_FLOW)/clock_branches.tcl flow/common/clock_tree.tcl flow/common/hold_buffers.tcl \
   flow/common/report.tcl flow/common/physical_cells.tcl flow/common/port_nets.tcl \
-  flow/common/connect_supplies.tcl,$(merger_eco_key))
+  flow/common/connect_supplies.tcl,$(merger_swap_key))
 merger_gds_key := $(call key,$(wildcard $(MERGER_LANE_GDS)),$(merger_final_key))
 merger_handoff_key := $(call key,$(MERGER_FUNC_SDC) $(MERGER_SHIFT_SDC) $(MERGER_FLOW)/handoff_views.tcl,$(merger_gds_key))
 
@@ -116,12 +118,13 @@ MERGER_CTS := $(MERGER_STAMPS)/cts.$(merger_cts_key)
 MERGER_GLOBAL_ROUTE := $(MERGER_STAMPS)/global_route.$(merger_global_route_key)
 MERGER_ROUTE := $(MERGER_STAMPS)/route.$(merger_route_key)
 MERGER_ECO := $(MERGER_STAMPS)/eco.$(merger_eco_key)
+MERGER_SWAP := $(MERGER_STAMPS)/swap.$(merger_swap_key)
 MERGER_FINAL := $(MERGER_STAMPS)/final.$(merger_final_key)
 MERGER_GDS := $(MERGER_STAMPS)/gds.$(merger_gds_key)
 MERGER_HANDOFF := $(MERGER_STAMPS)/handoff.$(merger_handoff_key)
 
 .PHONY: merger merger-views merger-synth merger-floorplan merger-pdn merger-scan merger-place merger-image merger-final-image
-.PHONY: merger-cts merger-global-route merger-route merger-eco merger-final merger-gds merger-handoff merger-complete
+.PHONY: merger-cts merger-global-route merger-route merger-eco merger-swap merger-final merger-gds merger-handoff merger-complete
 merger: merger-place merger-image
 merger-views: $(MERGER_VIEWS_DONE)
 merger-synth: $(MERGER_SYNTH)
@@ -133,6 +136,7 @@ merger-cts: $(MERGER_CTS)
 merger-global-route: $(MERGER_GLOBAL_ROUTE)
 merger-route: $(MERGER_ROUTE)
 merger-eco: $(MERGER_ECO)
+merger-swap: $(MERGER_SWAP)
 merger-final: $(MERGER_FINAL)
 merger-gds: $(MERGER_GDS)
 merger-complete: merger-gds merger-handoff
@@ -234,10 +238,16 @@ $(MERGER_ECO): | $(MERGER_ROUTE)
 	$(call run_stage,$(MERGER_FLOW)/eco_shift.tcl,$(MERGER_BUILD)/7_eco_func.odb,$(MERGER_BUILD)/7_eco.odb,MERGER_SHIFT)
 	$(call restamp,$@)
 
+# Mend the last misses by threshold-voltage swaps, which move no cell and
+# change no wire
+$(MERGER_SWAP): | $(MERGER_ECO)
+	$(call run_stage,$(MERGER_FLOW)/eco_swap.tcl,$(MERGER_BUILD)/7_eco.odb,$(MERGER_BUILD)/7_5_swap.odb,MERGER)
+	$(call restamp,$@)
+
 # Write the final database, DEF, netlist and parasitics. ASAP7 has one
 # extraction rule set, so the corners' SPEF files are the same extraction.
-$(MERGER_FINAL): | $(MERGER_ECO)
-	$(call run_stage,$(MERGER_FLOW)/final.tcl,$(MERGER_BUILD)/7_eco.odb,$(MERGER_BUILD)/8_final.odb,MERGER)
+$(MERGER_FINAL): | $(MERGER_SWAP)
+	$(call run_stage,$(MERGER_FLOW)/final.tcl,$(MERGER_BUILD)/7_5_swap.odb,$(MERGER_BUILD)/8_final.odb,MERGER)
 	for corner in slow typical fast; do cp $(MERGER_BUILD)/8_final.spef $(MERGER_BUILD)/8_final_$$corner.spef; done
 	$(call restamp,$@)
 
