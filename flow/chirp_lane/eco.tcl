@@ -27,6 +27,25 @@ remove_fillers
 global_route -start_incremental
 set before [instance_masters]
 
+# Raise each leaf pad whose clock pins' slew at the slow corner passes the
+# margin (ps) to BUFx8, as the top's ECO does. The tree stage pads leaves
+# with BUFx4 whatever their load, and two pads of 9 and 12 registers gave
+# 77.5 ps at TT on the routed layout, where sign-off allows 60. On the
+# same wires BUFx8 read 57.1 ps there.
+set clock_slew_margin 65
+set clock_drivers {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $clock_slew_margin} continue
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  if {[get_property $driver ref_name] eq "BUFx4_ASAP7_75t_L"} {
+    dict set clock_drivers [get_full_name $driver] $driver
+  }
+}
+dict for {name driver} $clock_drivers {
+  replace_cell $driver BUFx8_ASAP7_75t_L
+  puts "7_4_eco: leaf pad $name raised to BUFx8 for clock slew"
+}
+
 # Repair hold and removal. Sign-off read hold within 1 ps of this session
 # between registers, but the core reset's removal 16 ps and input ports'
 # hold up to 13 ps worse, hence the larger margins at the ports.
