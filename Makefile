@@ -144,10 +144,10 @@ LANE_GLOBAL_ROUTE := $(LANE_STAMPS)/global_route.$(lane_global_route_key)
 lane_detail_route_key := $(call key,$(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_FLOW)/detail_route.tcl \
   flow/common/connect_supplies.tcl,$(lane_global_route_key))
 LANE_DETAIL_ROUTE := $(LANE_STAMPS)/detail_route.$(lane_detail_route_key)
-lane_eco_extract_key := $(call key,$(LANE_FLOW)/eco_extract.tcl,$(lane_detail_route_key))
+lane_eco_extract_key := $(call key,$(LANE_FLOW)/eco_extract.tcl flow/common/port_nets.tcl,$(lane_detail_route_key))
 LANE_ECO_EXTRACT := $(LANE_STAMPS)/eco_extract.$(lane_eco_extract_key)
 lane_eco_key := $(call key,$(LANE_COMMON) $(LANE_SHIFT_SDC) $(LANE_FLOW)/eco.tcl flow/common/eco.tcl \
-  flow/common/hold_buffers.tcl flow/common/report.tcl flow/common/connect_supplies.tcl,$(lane_eco_extract_key))
+  flow/common/port_nets.tcl flow/common/hold_buffers.tcl flow/common/report.tcl flow/common/connect_supplies.tcl,$(lane_eco_extract_key))
 LANE_ECO := $(LANE_STAMPS)/eco.$(lane_eco_key)
 lane_final_key := $(call key,$(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_FLOW)/final.tcl \
   flow/common/clock_tree.tcl flow/common/hold_buffers.tcl flow/common/report.tcl \

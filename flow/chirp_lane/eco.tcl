@@ -11,8 +11,12 @@ source $::env(PROJECT_ROOT)/flow/common/stage.tcl
 source $::env(PROJECT_ROOT)/flow/common/report.tcl
 source $::env(PROJECT_ROOT)/flow/common/hold_buffers.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+source $::env(PROJECT_ROOT)/flow/common/port_nets.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
 set report_dir $::env(LEVEL_BUILD)/reports
+
+# Name the leaf pads' nets apart from their buffers, as the extraction did
+name_nets_apart_from_cells
 
 # Read the extracted routing. scan_en stays free: sign-off's shift mode
 # also checks hold at the flops' data pins, which this timer leaves
