@@ -101,24 +101,60 @@ foreach ram [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == fake
   dict set late_buffers [get_full_name [driver_of $pin]] [driver_of $pin]
 }
 
-# Swap each late RAM's buffer, and the buffer ahead of it where that
-# drives only late RAMs' buffers
-set parents {}
+# Return the worst setup and hold over both corners, timed afresh
+proc worst_slacks {} {
+  sta::delays_invalid
+  set setup inf
+  set hold inf
+  foreach corner {slow fast} {
+    set setup [expr {min($setup, [sta::worst_slack -corner $corner -max])}]
+    set hold [expr {min($hold, [sta::worst_slack -corner $corner -min])}]
+  }
+  return [list $setup $hold]
+}
+
+# Swap each late RAM's buffer. A swap on the clock moves the arrival at
+# the RAM alone, which only eases the RAM's hold.
+foreach buffer [dict values $late_buffers] {
+  try_swap $buffer SL max -inf
+}
+
+# Swap the leaf buffer ahead of late RAMs' buffers where it drives only
+# those and leaf pads of registers, and keep it only where the block's
+# worst setup and hold do not fall under where they stood, or under
+# their margins. That swap takes the pads' registers earlier too.
+set leaf_setup_margin 40.0
+set leaf_hold_margin 5.0
+set leaves {}
 dict for {name buffer} $late_buffers {
-  set parent [driver_of [get_pins -of_objects $buffer -filter "direction == input"]]
-  set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $parent -filter "direction == output"]] -filter "direction == input"]
+  set leaf [driver_of [get_pins -of_objects $buffer -filter "direction == input"]]
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == output"]] -filter "direction == input"]
   set only_late 1
   foreach load $loads {
-    if {![dict exists $late_buffers [get_full_name [get_cells -of_objects $load]]]} {
+    set load_name [get_full_name [get_cells -of_objects $load]]
+    if {![dict exists $late_buffers $load_name] && ![string match clk_core_leaf_pad* $load_name]} {
       set only_late 0
     }
   }
   if {$only_late} {
-    dict set parents [get_full_name $parent] $parent
+    dict set leaves [get_full_name $leaf] $leaf
   }
 }
-foreach buffer [concat [dict values $parents] [dict values $late_buffers]] {
-  try_swap $buffer SL max -inf
+foreach name [lsort [dict keys $leaves]] {
+  set leaf [dict get $leaves $name]
+  lassign [worst_slacks] setup hold
+  set twin [vt_twin $leaf SL]
+  if {$twin eq ""} continue
+  set before [get_property $leaf ref_name]
+  replace_cell $leaf $twin
+  lassign [worst_slacks] new_setup new_hold
+  if {$new_setup < min($setup, $leaf_setup_margin) || $new_hold < min($hold, $leaf_hold_margin)} {
+    replace_cell $leaf $before
+    puts [format "7_5_swap: %s kept at %s, setup %.1f and hold %.1f ps with the swap" $name $before $new_setup $new_hold]
+    continue
+  }
+  incr swaps
+  puts "7_5_swap: $name $before to $twin"
 }
 
 # Slow the worst hold paths, leaving each cell's setup its margin
@@ -149,6 +185,10 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[
 # their reverts (it read -730 ps at SS where a fresh session read +36.6),
 # so the delays are found again first.
 puts "7_5_swap: $swaps cells swapped"
-sta::delays_invalid
+worst_slacks
+foreach ram [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {get_full_name $cell}]] {
+  puts [format "7_5_swap: %s clock now %.1f ps after the registers' mean" $ram \
+    [expr {[clock_arrival [get_pins $ram/clk] clk_core slow] - $mean}]]
+}
 report_stage 7_5_swap $report_dir
 write_db $::env(STAGE_OUTPUT)
