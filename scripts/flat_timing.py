@@ -249,7 +249,9 @@ def run_session(args, levels, corner, mode, sdc, exceptions):
     with open(log_path, "w") as log:
         log.write(run.stdout + run.stderr)
     if run.returncode != 0:
-        raise RuntimeError(f"sta exited with {run.returncode}, see {log_path}")
+        errors = [line for line in (run.stdout + run.stderr).splitlines() if line.startswith("Error")]
+        reason = f": {errors[0]}" if errors else ""
+        raise RuntimeError(f"sta exited with {run.returncode}{reason}, see {log_path}")
     return read_session(run.stdout + run.stderr, log_path)
 
 

@@ -186,43 +186,60 @@ foreach name [lsort [array names ::clock_arrival::chosen]] {
 }
 
 # Stand in for the timer's commands while a partition's constraints run at
-# one of its instances. Its cells and ports become the instance's cells and
-# pins, its clocks the top's clocks at those pins. Only the exceptions are
-# kept, since the top's constraints give clocks, delays, loads, derates and
-# cases. An exception from or to a port runs through the instance's pin,
-# since a hierarchical pin is no start or end point. The constraints' own
-# variables land in partition_scope, so the instance, its clocks and the
-# count of exceptions applied are kept apart in partition_state.
+# one of its instances. Its cells, pins and ports become the instance's
+# cells and pins, its clocks the top's clocks at those pins. Only the
+# exceptions are kept, since the top's constraints give clocks, latencies,
+# delays, loads, derates and cases. An exception from or to a port runs
+# through the instance's pin, since a hierarchical pin is no start or end
+# point. A pattern that matches nothing at the instance stops the run, as
+# does any other command of the timer, which would act on the top's
+# unprefixed names. The constraints' own variables land in partition_scope,
+# so the instance, its clocks and the count of exceptions applied are kept
+# apart in partition_state.
 namespace eval partition_state {
   variable instance ""
   variable clocks {}
   variable applied 0
 }
 namespace eval partition_scope {
-  proc prefixed {patterns} {
+  # Find each pattern's objects at the instance, and stop on one that matches none
+  proc matching {command patterns} {
     upvar #0 partition_state::instance instance
-    set names {}
+    set found {}
     foreach pattern $patterns {
-      lappend names $instance/$pattern
+      set objects [::$command -quiet $instance/$pattern]
+      if {$objects eq ""} {
+        error "$command $pattern: no object at $instance matches the partition's pattern"
+      }
+      lappend found {*}$objects
     }
-    return $names
+    return $found
   }
   proc get_cells {args} {
     if {[llength $args] != 1} {
       error "get_cells $args: only a list of patterns is read in a partition's constraints"
     }
-    return [::get_cells [prefixed [lindex $args 0]]]
+    return [matching get_cells [lindex $args 0]]
+  }
+  proc get_pins {args} {
+    if {[llength $args] != 1} {
+      error "get_pins $args: only a list of patterns is read in a partition's constraints"
+    }
+    return [matching get_pins [lindex $args 0]]
   }
   proc get_ports {args} {
     if {[llength $args] != 1} {
       error "get_ports $args: only a list of patterns is read in a partition's constraints"
     }
-    return [::get_pins [prefixed [lindex $args 0]]]
+    return [matching get_pins [lindex $args 0]]
   }
   proc get_clocks {args} {
     upvar #0 partition_state::clocks clocks
+    if {[llength $args] != 1} {
+      error "get_clocks $args: only a list of names is read in a partition's constraints"
+    }
     set found {}
-    foreach name [lindex $args end] {
+    foreach name [lindex $args 0] {
       if {![dict exists $clocks $name]} {
         error "clock $name of the partition reaches no pin of the instance"
       }
@@ -242,21 +259,21 @@ namespace eval partition_scope {
     # net takes the port's name.
     set top_clocks {}
     foreach pin $pins {
-      set nets [get_nets -quiet -of_objects $pin]
-      set inner [sta::find_net [get_full_name $pin]]
+      set nets [::get_nets -quiet -of_objects $pin]
+      set inner [sta::find_net [::get_full_name $pin]]
       if {$inner ne "NULL"} {
         lappend nets $inner
       }
-      foreach leaf [get_pins -quiet -of_objects $nets -filter "is_hierarchical == 0"] {
-        foreach clock [get_property $leaf clocks] {
-          if {[get_full_name $clock] ni [lmap known $top_clocks {get_full_name $known}]} {
+      foreach leaf [::get_pins -quiet -of_objects $nets -filter "is_hierarchical == 0"] {
+        foreach clock [::get_property $leaf clocks] {
+          if {[::get_full_name $clock] ni [lmap known $top_clocks {::get_full_name $known}]} {
             lappend top_clocks $clock
           }
         }
       }
     }
     if {$top_clocks eq ""} {
-      error "no clock of the top reaches [get_full_name $pins] for the partition's clock $name"
+      error "no clock of the top reaches [::get_full_name $pins] for the partition's clock $name"
     }
     dict set clocks $name $top_clocks
   }
@@ -277,10 +294,27 @@ namespace eval partition_scope {
   proc set_multicycle_path {args} { exception set_multicycle_path $args }
 
   # Leave the rest to the top's constraints
-  foreach command {set_clock_uncertainty set_timing_derate set_case_analysis set_driving_cell
-    set_load set_input_delay set_output_delay set_propagated_clock source all_inputs all_outputs
-    get_lib_cells at_mean_arrival create_generated_clock set_clock_groups set_input_transition} {
+  foreach command {set_clock_uncertainty set_clock_latency set_timing_derate set_case_analysis
+    set_driving_cell set_load set_input_delay set_output_delay set_propagated_clock source
+    all_clocks all_inputs all_outputs get_lib_cells at_mean_arrival create_generated_clock
+    set_clock_groups set_input_transition} {
     proc $command {args} {}
+  }
+
+  # Stop on the timer's other commands, which Tcl would find in the global
+  # namespace. Its objects' commands, named like _1a2b_p_Pin, are left alone.
+  set child [interp create]
+  set builtins [interp eval $child {info commands}]
+  interp delete $child
+  foreach command [info commands ::*] {
+    set name [namespace tail $command]
+    if {$name in $builtins || [regexp {^_[0-9a-f]+_p_} $name]
+        || [info commands [namespace current]::$name] ne ""} {
+      continue
+    }
+    proc $name {args} [string map [list NAME $name] {
+      error "NAME $args: the timer's command is not read in a partition's constraints"
+    }]
   }
 }
 
