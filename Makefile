@@ -607,6 +607,29 @@ measure-cases:
 	test "$$(grep -c '^FAIL flat func [A-Z]*: a bound .* has 8 paths or more at u_part[0-3]/capture/D' \
 	  $(MEASURE_CASES)/flat_timing_path_limit.log)" = 3
 	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/flat_timing_path_limit.log)" = 3
+	if ! $(FLAT_CASE) --top-netlist $(FLAT_CASES)/late_capture_top.v --top-spef $(FLAT_CASES)/late_capture_top.spef \
+	  --mode func=$(FLAT_CASES)/late_capture.sdc,$(FLAT_CASES)/partition_hold_exception.sdc \
+	  --reports $(MEASURE_CASES)/flat_timing_partition_exception > $(MEASURE_CASES)/flat_timing_partition_exception.log; then \
+	  echo "A hold miss that the partition's exception leaves out failed"; exit 1; fi
+	grep "^PASS" $(MEASURE_CASES)/flat_timing_partition_exception.log
+	test "$$(grep -c '^PASS flat func [A-Z]* hold: ' $(MEASURE_CASES)/flat_timing_partition_exception.log)" = 3
+	test "$$(cat $(MEASURE_CASES)/flat_timing_partition_exception/*_func.log | grep -c '^DATA exceptions u_part[0-3] 1$$')" = 12
+	if $(FLAT_CASE) --top-netlist $(FLAT_CASES)/late_capture_top.v --top-spef $(FLAT_CASES)/late_capture_top.spef \
+	  --mode func=$(FLAT_CASES)/late_capture.sdc,$(FLAT_CASES)/missing_pin_exception.sdc \
+	  --reports $(MEASURE_CASES)/flat_timing_missing_pin > $(MEASURE_CASES)/flat_timing_missing_pin.log; then \
+	  echo "A partition's exception to a pin it lacks passed"; exit 1; fi
+	grep "^FAIL" $(MEASURE_CASES)/flat_timing_missing_pin.log
+	test "$$(grep -c '^FAIL flat func [A-Z]*: sta exited with 1: Error: .* get_pins retime/D: no object at u_part0 matches' \
+	  $(MEASURE_CASES)/flat_timing_missing_pin.log)" = 3
+	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/flat_timing_missing_pin.log)" = 3
+	if $(FLAT_CASE) --top-netlist $(FLAT_CASES)/late_capture_top.v --top-spef $(FLAT_CASES)/late_capture_top.spef \
+	  --mode func=$(FLAT_CASES)/late_capture.sdc,$(FLAT_CASES)/unread_command_exception.sdc \
+	  --reports $(MEASURE_CASES)/flat_timing_unread_command > $(MEASURE_CASES)/flat_timing_unread_command.log; then \
+	  echo "A partition's exception through a net query passed"; exit 1; fi
+	grep "^FAIL" $(MEASURE_CASES)/flat_timing_unread_command.log
+	test "$$(grep -c '^FAIL flat func [A-Z]*: sta exited with 1: Error: .* get_nets d: the timer.s command is not read' \
+	  $(MEASURE_CASES)/flat_timing_unread_command.log)" = 3
+	test "$$(grep -c '^FAIL' $(MEASURE_CASES)/flat_timing_unread_command.log)" = 3
 	if $(SHIFT_PROOF) --sdc tests/cases/shift_exceptions/reset_synchronizers.sdc \
 	  > $(MEASURE_CASES)/shift_reset_synchronizers.log; then echo "A shift exception at a reset synchronizer passed"; exit 1; fi
 	grep "^FAIL" $(MEASURE_CASES)/shift_reset_synchronizers.log
