@@ -45,6 +45,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Hold the kit's 320 ps slew limit at the partitions' pins too, which
+# their views leave unlimited. Without it, 92 of them read up to 753 ps at
+# SS, and a scan input's slow wire into u_lane3 missed its flat bound.
+set_max_transition 320 [current_design]
+
 # Count port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
