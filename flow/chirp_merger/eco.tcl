@@ -34,6 +34,36 @@ proc worst_slacks {} {
   }
   return [list $setup $hold]
 }
+
+# Delay the data pins behind the partitions' outputs whose hold slack is
+# under the margin (ps), a buffer at each pin and a round at a time. Pins
+# with under setup_margin (ps) of setup slack are left alone. The path
+# ends are read out first, since a later timing query frees them.
+proc repair_partition_hold {buffer margin rounds setup_margin} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [lmap path_end [find_timing_paths -path_delay min -from [get_cells u_lane*] \
+      -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {$path_end pin}]
+    set pins {}
+    foreach pin $ends {
+      set setup [get_property $pin slack_max]
+      if {$setup ne "INF" && $setup < $setup_margin} continue
+      dict set pins [get_full_name $pin] $pin
+    }
+    if {![dict size $pins]} {
+      puts "Hold behind the partitions meets $margin ps after $round rounds"
+      return
+    }
+    set index 0
+    dict for {name pin} $pins {
+      insert_buffer -buffer_cell $buffer -load_pins $pin \
+        -buffer_name partition_hold_${round}_$index -net_name partition_held_${round}_$index
+      incr index
+    }
+    puts "Round $round: delayed $index pins behind the partitions"
+  }
+  puts "Hold behind the partitions still misses $margin ps after $rounds rounds"
+}
+
 lassign [worst_slacks] setup hold
 puts [format "7_eco: routed setup WNS %.1f ps, hold WNS %.1f ps over both corners" $setup $hold]
 
@@ -126,6 +156,12 @@ if {!$change} {
   # behind partition outputs up to 8 ps worse than the partitions' views,
   # which give each output one clock-to-output, so hold keeps 10 ps
   repair_timing -hold -hold_margin 10 -setup_margin 2
+
+  # Flat timing of the final layout read hold at the top's registers
+  # straight behind partition outputs 11.6 ps worse than the partitions'
+  # views at FF, against the 8 ps that the margin above allows for, so
+  # those pins keep 14 ps
+  repair_partition_hold $pad_buffer 14 4 $port_setup_margin
 
   # Leave to sign-off any input that the rounds cannot bring to the margin,
   # since one input's hold did not move with its added buffers
