@@ -280,12 +280,14 @@ $(LANE_GDS): | $(LANE_FINAL)
 	$(call restamp,$@)
 
 # Show that the GDS check fails on a GDS streamed through a .lyt whose LEF
-# paths count from the project's root, the trap that loses the vias
+# paths count from another folder than the DEF's, the trap that loses the
+# vias. That folder is the file system's root: the project's root served
+# only while the checkout and the build folder stood at unequal depths.
 LANE_GDS_CASES := $(LANE_GDS_DIR)/cases
 .PHONY: lane-gds-cases
 lane-gds-cases: | $(LANE_FINAL)
 	mkdir -p $(LANE_GDS_CASES)
-	$(call lane_stream,$(LANE_GDS_CASES)/lef_from_root.lyt,.,$(LANE_GDS_CASES)/lef_from_root.gds,$(LANE_GDS_CASES)/lef_from_root.log)
+	$(call lane_stream,$(LANE_GDS_CASES)/lef_from_root.lyt,/,$(LANE_GDS_CASES)/lef_from_root.gds,$(LANE_GDS_CASES)/lef_from_root.log)
 	if $(LANE_CHECK_GDS) $(LANE_GDS_CASES)/lef_from_root.gds > $(LANE_GDS_CASES)/lef_from_root_check.log; then \
 	  echo "A GDS with LEF paths from the root passed"; exit 1; fi
 	grep "^FAIL V2" $(LANE_GDS_CASES)/lef_from_root_check.log
