@@ -134,7 +134,9 @@ DRT-1231 twice more, at ``u_tracker/u_deadlines/open_age_a[5]/D`` and at
 Of seven router runs on this layout that routed only the changed nets, five
 stopped so and one kept 890 violations. At d68402a the ECO routes every net
 again from its guides, as the routing stage does. The routing stage took 93
-and 87 minutes on this layout and ended clean both times. ECO with a full reroute
+and 87 minutes on this layout and ended clean both times.
+
+ECO with a full reroute
 -----------------------
 
 The ECO at 8fbc468 repaired shift hold with 30 buffers and input hold with
@@ -183,3 +185,45 @@ all 77 pins of the shift hold exceptions on the final netlist.
 
 The picture is the final database of the rebuild, drawn by
 ``flow/chirp_merger/image.tcl`` and scaled to 1,031 pixels across.
+
+Leaf pads raised in the ECO
+---------------------------
+
+The sign-off at bedcd00 failed clock slew at TT, 77.5 ps against 60, at 15
+pins behind ``clk_core_leaf_pad2121`` and ``clk_core_leaf_pad2122``, two
+BUFx4 pads of 9 and 12 registers with one register of each about 115 um
+from the rest. On the final layout's wires, in a scratch session, the pins
+read 104.1 ps at SS and 77.5 ps at TT as built, 69.5 and 57.1 ps with both
+pads swapped to BUFx8, and 64.2 and 54.6 ps with BUFx8 in SLVT. An SLVT
+BUFx4 had read 92.8 ps at SS.
+
+At 9816e0f the ECO raises each BUFx4 leaf pad whose clock pins pass 65 ps
+at SS to BUFx8, the top's rule. Its first run raised none: the routed
+database still gave the pad nets their buffers' names, so the extraction
+that the ECO reads had no parasitics for them, and the ECO read 24.8 ps at
+those pins. At edd4416 the extraction and the ECO name those 384 nets apart
+first, and the ECO raised both pads.
+
+.. list-table:: ECO and final stage at edd4416
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - ECO, before repair
+     - shift hold -1.8 ps at SS and +3.0 ps at FF, on the pad nets'
+       extracted wires
+   * - Repair
+     - 2 leaf pads raised to BUFx8, 2 reset pins delayed for removal, 12
+       inputs delayed for hold, 128 nets changed
+   * - Routing
+     - all 38,847 signal nets routed again, 0 router violations
+   * - Setup, func
+     - +26.3 ps at SS, +203.1 ps at FF
+   * - Hold, func
+     - +20.0 ps at SS, +2.6 ps at FF
+   * - Hold buffers
+     - 4,636 cells, 338.0 um2, 6.05% of standard-cell area
+   * - clk_core registers
+     - skew 52.3 ps at SS and 34.2 ps at FF, insertion mean 283.0 ps at SS
+   * - rx_clk registers
+     - skew 30.0 ps at SS and 24.2 ps at FF, insertion mean 204.6 ps at SS

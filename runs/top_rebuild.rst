@@ -136,3 +136,95 @@ FF fell back to -12.3 ps after extraction.
 
 The picture is this final database, drawn by ``make merger-final-image``.
 The whole sign-off of this top, and the hand-off check, were not run.
+
+Threshold-voltage ECO and sign-off
+----------------------------------
+
+At 5172c79 a new stage between the routed ECO and the final stage
+(``flow/chirp_merger/eco_swap.tcl``) mends the last misses by swapping cells
+to another threshold voltage of the same footprint, so that no cell moves
+and no wire changes. At a930d6b it also swaps the two leaf buffers ahead of
+the latest cube RAMs. On the routed layout of 1220aaf it made 38 swaps.
+
+.. list-table:: Swaps at a930d6b
+   :header-rows: 1
+
+   * - Rule
+     - Cells
+     - Effect
+   * - Clock buffers of cube RAMs more than 25 ps after the registers' mean
+       at SS, to SLVT
+     - 6 RAM buffers and 2 leaf buffers
+     - ``u_cube_ram7.u_ram/clk`` from 54.7 to 36.2 ps after the mean
+   * - Hold paths under 5 ps at FF, to RVT where setup keeps 40 ps
+     - the register and the buffer ahead of four cube RAMs' ``wd_in[44]``
+     - hold at FF from -12.3 to +6.2 ps
+   * - Setup paths under 40 ps at SS, to SLVT where hold keeps 8 ps
+     - 27 cells on the paths from ``m_axis_tready`` and ``scan_in[115]``
+     - setup at SS from +27.6 to +36.6 ps in the flow's session
+   * - Slew misses, to SLVT
+     - ``place3524``
+     - no slew miss left
+
+The timer's worst-slack tally went stale over the swaps and their reverts,
+reading -730.1 ps at SS where a fresh session read +36.6 ps, so the stage
+times the block afresh before each judgement and its report.
+
+.. list-table:: Final top at a930d6b
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Sign-off verdict
+     - SIGNOFF OPEN, 27 checks passed, open only ``levels``: the partition
+       that this top was built on, the layout of ace7a62, is itself OPEN
+       on its clock slew at TT
+     - ``signoff run signoff/chirp_merger.toml --record -j 4`` at a930d6b
+   * - Setup and hold, sign-off
+     - setup +4.56 ps and hold +6.23 ps at worst over the corners and modes
+     - same run
+   * - Static drop, sign-off
+     - VDD 1.62%, VSS 1.92% against 2.0%, an estimate with each RAM at
+       2.0 mW
+     - same run
+   * - Power at TT, sign-off
+     - 201.3 mW, an estimate with each RAM at 2.0 mW
+     - same run
+   * - Clock slew, sign-off
+     - 45.9 ps at worst
+     - same run
+   * - DRC, LVS and routing
+     - clean, on 327 of the die's 1,632 DRC windows
+     - same run
+   * - Mutants
+     - 96.7% of all and 85.0% of control mutants caught
+     - same run
+   * - clk_core across the hierarchy
+     - skew 71.9 ps at SS, 65.0 ps at TT, 63.5 ps at FF. Insertion 598.7 ps
+       at SS at ``u_cube_ram7.u_ram/clk``, within 600 ps by 1.3 ps. clk_core
+       at ``u_lane2``'s pin 261.0 ps after rx_clk at SS, over the 255 ps that
+       the partition's shift constraints allow
+     - ``make clock-report`` at 05922ab
+   * - Flat timing
+     - func setup -84.5 ps at SS at ``u_lane3/u_rx_fifo/memory_data[3][5]``'s
+       scan input, func hold -4.1 ps at FF at
+       ``g_link[0].u_lane_slice.skid_data[37]``, shift hold -1.5 ps at FF at
+       ``u_lane3/u_reset_rx_core/second_stage``'s reset pin. Shift mode at
+       SS now passes (+26.1 ps), with the partition's pin exceptions applied
+       at each instance
+     - ``make flat-timing`` at 05922ab
+
+The first sign-off run of the swapped layout, ``--only
+slack,clocks,parasitics,electrical`` at 5172c79 with 37 swaps, passed all
+four checks with setup +5.0 ps and hold +6.2 ps.
+
+The flat misses have three causes, each mended in the flow for the next
+build of the top. 92 partition input pins read up to 753 ps of slew at SS,
+since the partition's views set no limit there, and the scan input's wire
+into ``u_lane3`` took 248 ps: both top modes now set the kit's 320 ps limit
+design-wide (008d1d6). Hold at top registers fed straight from a partition
+output reads 11.6 ps worse flat than through the views, against the 8 ps
+that the ECO allowed for: the ECO now buffers those pins to 14 ps
+(5145e59, 70 buffers on this layout in a scratch session). The reset pin's
+removal in shift mode is not yet addressed.
