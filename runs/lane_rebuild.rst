@@ -183,8 +183,9 @@ all 77 pins of the shift hold exceptions on the final netlist.
 .. image:: chirp_lane_routed.png
    :width: 600
 
-The picture is the final database of the rebuild, drawn by
-``flow/chirp_merger/image.tcl`` and scaled to 1,031 pixels across.
+The picture is the final database of edd4416 below, with its leaf pads
+raised, drawn by ``flow/chirp_merger/image.tcl`` and scaled to 1,031 pixels
+across.
 
 Leaf pads raised in the ECO
 ---------------------------
@@ -227,3 +228,48 @@ first, and the ECO raised both pads.
      - skew 52.3 ps at SS and 34.2 ps at FF, insertion mean 283.0 ps at SS
    * - rx_clk registers
      - skew 30.0 ps at SS and 24.2 ps at FF, insertion mean 204.6 ps at SS
+
+The partition's whole sign-off on this layout, ``signoff run
+signoff/chirp_lane.toml --record -j 3`` at 3526d21, ends SIGNOFF PASS with
+27 checks passed. A first run at edd4416 failed only its clocks check,
+because the pending list still held the clock slew row with nothing failing
+under it, and was stopped once that row was dropped.
+
+.. list-table:: Sign-off at 3526d21
+   :header-rows: 1
+
+   * - Item
+     - Before, bedcd00
+     - After, 3526d21
+   * - Verdict
+     - SIGNOFF OPEN, clock slew at TT pending
+     - SIGNOFF PASS, 27 checks passed
+   * - Clock slew at TT
+     - 77.5 ps at 15 pins
+     - 56.8 ps at worst, at ``u_tracker/u_sender/send_slot[0]``
+   * - Setup at SS
+     - +37.6 ps
+     - +26.3 ps
+   * - Hold at FF, both modes
+     - +3.1 ps
+     - +2.6 ps
+   * - Removal in shift mode
+     - +28.8 ps
+     - +37.3 ps at FF, +65.3 ps at SS
+   * - Signal slew
+     - within 0.32 ns
+     - 0.266 ns at worst
+   * - Static drop
+     - 0.21% VDD, 0.19% VSS
+     - 0.21% VDD, 0.19% VSS, an estimate
+   * - Power at TT
+     - 28.14 mW
+     - 28.14 mW, an estimate
+   * - Mutants caught
+     - 28 of 30 and 20 of 20
+     - 28 of 30 and 20 of 20
+
+``make clock-report MEASURE_LANE_ONLY=1`` on this layout reads clk_core skew
+51.4 ps at SS, 40.1 ps at TT and 33.7 ps at FF over all 4,039 sinks,
+insertion 319.2 ps at SS, and rx_clk skew 29.6 ps and insertion 229.3 ps at
+SS. ``make shift-exceptions`` proves all 77 pins. Both ran at 3526d21.
