@@ -198,6 +198,12 @@ ideal wire. Use it, or the same
 set-up, if you time the block inside the chip, since the partitions' views
 alone cannot show a path that crosses a partition's edge at both ends.
 
+The partitions' views set no slew limit at their input pins, so the top's
+constraints set the kit's 320 ps design-wide in both modes. Keep such a
+limit in your own constraints. Flat timing also reads hold at the top's
+registers fed straight from a partition up to 11.6 ps worse at FF than the
+views do, so the top's ECO keeps 14 ps of hold there.
+
 What was not checked
 --------------------
 
@@ -211,12 +217,13 @@ What was not checked
 Open items
 ----------
 
-* The current RTL and flow have not been taken through layout and sign-off
-  at both levels yet. The figures above come from the signed-off layouts
-  before the review-case changes.
-* On those layouts clk_core skew across the hierarchy is 154.0 ps at SS
-  against the specification's 100 ps, and flat timing misses setup at SS by
-  39.3 ps on ``scan_in[94]`` in functional mode and shift hold by up to
-  220.2 ps. The new trees and constraints address both.
+* The partition on the current RTL is signed off (3526d21). The top was
+  signed off on the partition's views from before its last ECO, and must be
+  built again on the current views before both levels pass together.
+* On the current layouts flat timing misses setup at SS by 84.5 ps on a
+  scan input's wire into ``u_lane3``, hold at FF by 4.1 ps at a top register
+  fed from a partition, and shift-mode removal at FF by 1.5 ps at
+  ``u_lane3``'s rx reset synchronizer. The first two are addressed in the
+  top's flow for its next build.
 * Timing at the RAMs' pins rests on a typical-only view derated by 10% at
   every corner, so those figures are estimates.

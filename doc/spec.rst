@@ -934,8 +934,11 @@ leaf net whose registers' mean arrival at SS lies more than 15 ps before the
 latest leaf's gets a BUFx4 in front of its registers. Every level of the tree
 is built from BUFx12 on M5, so that the spread scales alike from FF to SS.
 A BUFx4 keeps the clock slew within the 60 ps allowed at TT for about a dozen
-registers. The top's functional ECO therefore raises to BUFx8 each pad whose
-clock pins' slew passes 65 ps at SS. The partition's pads stay BUFx4.
+registers. Each level's routed ECO therefore raises to BUFx8 each pad whose
+clock pins' slew passes 65 ps at SS. The top's last ECO swaps the clock
+buffers of cube RAMs more than 25 ps after the registers' mean at SS, and
+the leaf buffer ahead of them where it drives only such RAMs and register
+pads, to SLVT. Those swaps change no cell's footprint and no wire.
 
 .. list-table:: clk_core skew budget across the hierarchy
    :header-rows: 1
