@@ -201,8 +201,9 @@ alone cannot show a path that crosses a partition's edge at both ends.
 The partitions' views set no slew limit at their input pins, so the top's
 constraints set the kit's 320 ps design-wide in both modes. Keep such a
 limit in your own constraints. Flat timing also reads hold at the top's
-registers fed straight from a partition up to 11.6 ps worse at FF than the
-views do, so the top's ECO keeps 14 ps of hold there.
+registers fed straight from a partition worse than the views do, 11.6 ps at
+FF on one layout and at least 19.6 ps at SS on the next, so the top's ECO keeps
+14 ps of hold there, which is not enough at SS.
 
 What was not checked
 --------------------
@@ -217,13 +218,10 @@ What was not checked
 Open items
 ----------
 
-* The partition on the current RTL is signed off (3526d21). The top was
-  signed off on the partition's views from before its last ECO, and must be
-  built again on the current views before both levels pass together.
-* On the current layouts flat timing misses setup at SS by 84.5 ps on a
-  scan input's wire into ``u_lane3``, hold at FF by 4.1 ps at a top register
-  fed from a partition, and shift-mode removal at FF by 1.5 ps at
-  ``u_lane3``'s rx reset synchronizer. The first two are addressed in the
-  top's flow for its next build.
+* Both levels are signed off on the current RTL, the partition at 3526d21
+  and the top at 9b54ab2 on the partition's final views.
+* Flat timing misses functional hold by up to 5.6 ps at SS and 1.5 ps at TT
+  at eight ``u_announce_relay`` registers fed straight from ``u_lane3``'s
+  announcement outputs. If you time the block flat, expect those eight.
 * Timing at the RAMs' pins rests on a typical-only view derated by 10% at
   every corner, so those figures are estimates.

@@ -134,8 +134,9 @@ FF fell back to -12.3 ps after extraction.
 .. image:: chirp_merger_routed.png
    :width: 600
 
-The picture is this final database, drawn by ``make merger-final-image``.
-The whole sign-off of this top, and the hand-off check, were not run.
+The picture shows the top rebuilt on the partition's raised-pad views, at
+the end of this record, drawn by ``flow/chirp_merger/image.tcl``. The whole
+sign-off of the top of 1220aaf, and the hand-off check, were not run.
 
 Threshold-voltage ECO and sign-off
 ----------------------------------
@@ -228,3 +229,114 @@ output reads 11.6 ps worse flat than through the views, against the 8 ps
 that the ECO allowed for: the ECO now buffers those pins to 14 ps
 (5145e59, 70 buffers on this layout in a scratch session). The reset pin's
 removal in shift mode is not yet addressed.
+
+Top rebuilt on the partition's raised-pad views
+-----------------------------------------------
+
+The partition's views from edd4416 differ from those of ace7a62 in their
+timing arcs, with the same LEF, so the top was built again on them from
+synthesis with the flow of 5145e59: both top modes limit slew to 320 ps
+design-wide (008d1d6), and the ECO keeps 14 ps of hold at the data pins fed
+straight from a partition output (5145e59). The stages ran on 12 threads
+from 01:28 to 04:06, the ECO's full reroute 43 minutes of that.
+
+.. list-table:: Stages of the rebuilt top
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Global routing
+     - setup +7.5 ps at SS, hold -10.0 ps at FF, no overflow, clk_core
+       across the hierarchy 103.8 ps at SS (estimate)
+   * - Routed, before the ECO
+     - setup +22.5 ps at SS, hold -28.1 ps at FF, branches 48.2 ps apart
+   * - Functional ECO
+     - 30 leaf pads raised to BUFx8, 64 data pins behind partition outputs
+       buffered in two rounds, 2,156 nets changed
+   * - Shift-mode ECO
+     - shift hold -73.2 ps before, +8.0 ps after repair, all nets routed
+       again with 0 router violations
+   * - Threshold-voltage ECO
+     - 9 swaps (RAM 6 and 7's clock buffers, three hold registers to RVT,
+       four setup cells to SLVT), hold at FF from -3.4 to +4.1 ps
+   * - Final
+     - setup +34.4 ps at SS, hold +4.1 ps at FF, 2,908 hold buffers, 8.36% of
+       standard-cell area
+
+``make clock-report`` and ``make flat-timing`` at 9b54ab2 on this top with
+the partition of edd4416:
+
+.. list-table:: Across the hierarchy, before and after
+   :header-rows: 1
+
+   * - Item
+     - Top of a930d6b on the partition of ace7a62
+     - Top rebuilt on the partition of edd4416
+   * - clk_core skew, SS / TT / FF
+     - 71.9 / 65.0 / 63.5 ps
+     - 71.4 / 58.4 / 55.1 ps
+   * - clk_core insertion, SS
+     - 598.7 ps
+     - 561.8 ps
+   * - clk_core after rx_clk at the partitions' pins, SS
+     - up to 261.0 ps at u_lane2, over 255
+     - 221.3 to 232.1 ps
+   * - Partitions' pins spread, SS
+     - 13.2 ps (budget 10)
+     - 10.9 ps (budget 10)
+   * - Cube RAMs against the top's registers, SS
+     - 2 of 16 outside, up to 5.0 ps after
+     - all 16 inside
+   * - Flat func setup, SS
+     - -84.5 ps (a scan input's wire into u_lane3)
+     - +18.2 ps
+   * - Flat func hold, SS / TT / FF
+     - +2.6 / +1.0 / -4.1 ps
+     - -5.6 / -1.5 / +0.1 ps
+   * - Flat shift hold, SS / TT / FF
+     - +26.1 / +13.6 / -1.5 ps
+     - +27.6 / +14.4 / +2.3 ps
+
+Flat functional hold now misses at eight registers of ``u_announce_relay``
+fed straight from ``u_lane3``'s announcement outputs, by up to 5.6 ps at SS
+and 1.5 ps at TT. Through the views those paths keep the ECO's 14 ps. Flat,
+the partition's launching register arrives early and the relay's register
+late, each derated by 5%, which at SS spreads them further than at FF.
+
+The top's whole sign-off, ``signoff run signoff/chirp_merger.toml --record
+-j 12`` at 9b54ab2 on this layout, ends SIGNOFF PASS with 28 checks passed,
+``levels`` among them on the partition's PASS at 3526d21.
+
+.. list-table:: Top sign-off, before and after
+   :header-rows: 1
+
+   * - Item
+     - a930d6b, on the partition of ace7a62
+     - 9b54ab2, rebuilt on the partition of edd4416
+   * - Verdict
+     - SIGNOFF OPEN, 27 passed, ``levels`` open
+     - SIGNOFF PASS, 28 passed
+   * - Setup at SS
+     - +4.56 ps
+     - +18.2 ps, from ``m_axis_tready`` to a read staging clock gate
+   * - Hold
+     - +6.23 ps
+     - +4.1 ps at FF in both modes, removal +47.5 ps
+   * - Static drop, VDD and VSS
+     - 1.62% and 1.92%
+     - 1.63% and 1.25%, an estimate
+   * - Signal slew
+     - within 0.32 ns at every driver
+     - 0.270 ns at worst, at ``u_lane1/scan_in[9]``
+   * - Power at TT
+     - 201.3 mW
+     - 201.5 mW, an estimate
+   * - DRC, LVS and routing
+     - clean
+     - clean, the deck on 327 of 1,632 windows
+   * - Mutants caught
+     - 96.7% of all, 85.0% of control
+     - 96.7% of all, 85.0% of control
+   * - Hold buffers
+     - 3,394, 9.75% of cell area
+     - 2,908, 8.36% of cell area
