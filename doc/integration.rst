@@ -95,9 +95,9 @@ the VSS bumps midway between the VDD bumps. ``chirp_merger_bumps.toml``
 gives the three feed points of each bump on its M9 strap.
 
 The static drop allowed on each rail is 2.5% of the supply, of which the top
-takes 2.0% and each partition 0.5%. Fed from those bumps, the top drops 1.62%
-on VDD and 1.51% on VSS, and a partition 0.18% and 0.20%. Each RAM is taken
-at 2.0 mW, since the kit's RAM views give no power. The block draws 198.0 mW
+takes 2.0% and each partition 0.5%. Fed from those bumps, the top drops 1.63%
+on VDD and 1.25% on VSS, and a partition 0.21% and 0.19%. Each RAM is taken
+at 2.0 mW, since the kit's RAM views give no power. The block draws 201.5 mW
 at TT on the bench's workload. The drop and the power are estimates for that
 reason.
 
@@ -121,7 +121,7 @@ Clocks and resets
      - The control fabric
 
 The three kinds of clock are asynchronous to each other. clk_core reached its
-latest register 558.0 ps after the pin at SS in the signed-off layout, and
+latest register 561.8 ps after the pin at SS in the signed-off layout, and
 the timing views carry the block's own insertion in their arcs, so you
 balance your tree to the views. The four rx_clk trees stay inside the
 partitions.
@@ -155,14 +155,14 @@ Port budgets
    * - Register port
      - 5 ns of cfg_clk in and out
 
-The block's setup slack is +44.6 ps at SS and its hold slack +6.3 ps at FF
+The block's setup slack is +18.2 ps at SS and its hold slack +4.1 ps at FF
 in both modes, in its sign-off with the partitions as views.
 
 Test
 ----
 
 The block has 116 scan chains on ``scan_in[115:0]`` and ``scan_out[115:0]``
-of at most 254 flops each. The partitions' 96 chains take the first 96
+of 46 to 238 flops each, those of the partitions 234 to 238. The partitions' 96 chains take the first 96
 ports. Set ``test_mode`` to 1 for test, and ``scan_en`` to 1 to shift. In
 shift mode every clock pin carries the same tester clock at 100 MHz, and each
 reset pin drives its domain directly. The kit's scan flop has only an

@@ -809,7 +809,7 @@ partition at ``LANES`` = 2.
 
 As placed, the block holds more cells than the requirements' 118,000 (four
 partitions of 26,000 and a top of 14,000). Scan, the clock trees with their
-leaf pads, about 4,100 hold buffers and the timing repairs add about 5,000
+leaf pads, about 4,600 hold buffers and the timing repairs add about 5,300
 cells to each partition after synthesis. Its 5,679 flops and the SLVT and
 LVT mapping that meets 1.125 GHz at SS already put it at 33,689 cells at
 synthesis.
@@ -821,17 +821,18 @@ synthesis.
      - Cells
      - Macros
    * - chirp_lane, each of four
-     - 38,179
+     - 39,005
      - 4 slot RAMs
    * - chirp_merger, partitions aside
-     - 15,319
+     - 17,111
      - 16 cube banks
    * - Block
-     - 168,035 against about 118,000
+     - 173,131 against about 118,000
      - 32 against 32
 
 The counts are those of ``make slvt-share`` on the signed-off layouts of
-both levels, which counts every standard cell but taps, fillers and decaps.
+both levels, the partition's from the flow at edd4416 and the top's from
+5145e59, which counts every standard cell but taps, fillers and decaps.
 
 The partition's core is (4,596.0 + 2,809.0) / 0.54 = 13,713 um2, kept at the
 plan's aspect of 190 to 60. That gives a core of 208.17 by 65.88 um (244 rows)
