@@ -22,19 +22,22 @@ MERGER_SYNTH_RTL := $(CHIRP_PKG) $(MERGER_RTL) $(patsubst %,$(PROJECT_ROOT)/rtl/
 # The partition's ports are declared in its top module, with the package's widths
 MERGER_LANE_PORTS_RTL := $(CHIRP_PKG) $(PROJECT_ROOT)/rtl/chirp_lane.sv
 
-# Partition views: the routed partition's hand-off views once all of them
-# exist, else views written from the placed partition's database when
-# MERGER_LANE_ODB names it, else budget views from its ports
+# Partition views: views written from the partition's database that
+# MERGER_LANE_ODB names, else the routed partition's hand-off views once all
+# of them exist, else budget views from its ports. With MERGER_LANE_ODB set
+# to the partition's tree database, the top is placed, built and routed while
+# the partition routes, and its ECO takes the routed views (below). Give the
+# same MERGER_LANE_ODB to every later make of the top.
 MERGER_LANE_ODB ?=
 MERGER_LANE_SDC := constraints/chirp_lane_func.sdc
 MERGER_VIEWS := $(MERGER_BUILD)/lane
 MERGER_LANE_HANDOFF := $(LANE_BUILD)/views
 MERGER_LANE_ROUTED := $(addprefix $(MERGER_LANE_HANDOFF)/chirp_lane,.lef _slow.lib _typical.lib _fast.lib)
 MERGER_LANE_GDS := $(LANE_BUILD)/8_final.gds
-ifeq ($(wildcard $(MERGER_LANE_ROUTED)),$(MERGER_LANE_ROUTED))
-MERGER_VIEWS_FROM := routed
-else ifneq ($(MERGER_LANE_ODB),)
+ifneq ($(MERGER_LANE_ODB),)
 MERGER_VIEWS_FROM := placed
+else ifeq ($(wildcard $(MERGER_LANE_ROUTED)),$(MERGER_LANE_ROUTED))
+MERGER_VIEWS_FROM := routed
 else
 MERGER_VIEWS_FROM := budget
 endif
@@ -72,6 +75,15 @@ merger_views_key := $(call key,$(MERGER_LANE_ODB) $(MERGER_LANE_SDC) $(MERGER_FL
 else
 merger_views_key := $(call key,$(MERGER_LANE_PORTS_RTL) $(MERGER_FLOW)/lane_budget_views.py)
 endif
+# Key the ECO and what follows by the routed views too, when the top was
+# built on views from an earlier partition database
+ifeq ($(MERGER_VIEWS_FROM),placed)
+merger_closing_key := $(lane_views_key)
+MERGER_CLOSING_VIEWS := $(LANE_VIEWS)
+else
+merger_closing_key :=
+MERGER_CLOSING_VIEWS :=
+endif
 merger_settings := $(shell echo '$(filter-out PROJECT_ROOT=% THREADS=%,$(MERGER_ENV))' | sha1sum | cut -c1-12)
 MERGER_COMMON := flow/common/settings.mk flow/common/stage.tcl $(MERGER_FLOW)/top_stage.tcl $(MERGER_FLOW)/layout.tcl
 merger_synth_key := $(call key,$(MERGER_SYNTH_RTL) flow/common/settings.mk $(MERGER_FUNC_SDC) \
@@ -97,7 +109,7 @@ merger_eco_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_SHIFT_
   $(MERGER_FLOW)/eco.tcl $(MERGER_FLOW)/figures.tcl \
   $(MERGER_FLOW)/fill.tcl flow/common/detail_route.tcl flow/common/report.tcl flow/common/eco.tcl \
   flow/common/clock_tree.tcl $(MERGER_FLOW)/clock_branches.tcl \
-  flow/common/connect_supplies.tcl,$(merger_route_key))
+  flow/common/connect_supplies.tcl,$(merger_route_key) $(merger_closing_key))
 merger_swap_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/eco_swap.tcl \
   flow/common/report.tcl flow/common/clock_tree.tcl,$(merger_eco_key))
 merger_final_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/final.tcl $(MERGER_FLOW)/figures.tcl \
@@ -233,7 +245,11 @@ $(MERGER_ROUTE): | $(MERGER_GLOBAL_ROUTE)
 MERGER_SHIFT_ENV := $(MERGER_ENV) FUNC_SDC=$(MERGER_SHIFT_SDC)
 MERGER_SHIFT_OPENROAD := $(MERGER_OPENROAD)
 MERGER_SHIFT_BUILD := $(MERGER_BUILD)
-$(MERGER_ECO): | $(MERGER_ROUTE)
+$(MERGER_ECO): | $(MERGER_ROUTE) $(MERGER_CLOSING_VIEWS)
+ifeq ($(MERGER_VIEWS_FROM),placed)
+	cmp $(MERGER_VIEWS)/chirp_lane.lef $(MERGER_LANE_HANDOFF)/chirp_lane.lef
+	cp $(MERGER_LANE_ROUTED) $(MERGER_VIEWS)/
+endif
 	$(call run_stage,$(MERGER_FLOW)/eco.tcl,$(MERGER_BUILD)/7_route.odb,$(MERGER_BUILD)/7_eco_func.odb,MERGER)
 	$(call run_stage,$(MERGER_FLOW)/eco_shift.tcl,$(MERGER_BUILD)/7_eco_func.odb,$(MERGER_BUILD)/7_eco.odb,MERGER_SHIFT)
 	$(call restamp,$@)

@@ -40,9 +40,10 @@ if {$tree_built} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# Write the views
+# Write the views. The abstract blocks each occupied layer whole, as the
+# routed partition's does, so that a top built on it keeps the same LEF.
 if {$corner eq "slow"} {
-  write_abstract_lef $::env(VIEW_DIR)/chirp_lane.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/chirp_lane.lef
   split_supply_pins $::env(VIEW_DIR)/chirp_lane.lef 2.7
 }
 write_timing_model -library_name chirp_lane_$corner -cell_name chirp_lane \
