@@ -879,8 +879,9 @@ module chirp_tracker #(
   // Settle the chirp of a Line Start whose long packet has not come in time
   assign wait_slot = wait_end ? (4'd1 << expect_slot) : 4'd0;
 
-  // Settle chirps and note those missing
-  assign missing_now = slot_active & ~settled & (line_settle_slot | long_drop_slot | long_error_slot | reset_slot | wait_slot | expired | at_once);
+  // Settle chirps and note those missing. A LONG_END that settles a chirp
+  // wins over every other cause in its cycle, so the chirp is settled once.
+  assign missing_now = slot_active & ~settled & ~long_end_slot & (line_settle_slot | long_drop_slot | long_error_slot | reset_slot | wait_slot | expired | at_once);
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
@@ -1040,6 +1041,8 @@ module chirp_tracker #(
       if (open_grant) begin
         assert (head_count == pending_base);
       end
+      assert (((missing_now | long_end_slot) & settled) == 4'd0);
+      assert ((missing_now & long_end_slot) == 4'd0);
     end
   end
 
