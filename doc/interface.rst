@@ -189,7 +189,8 @@ partition's port budgets stay simple.
    * - frm_start_out, frm_number_out
      - out
      - 1, 16
-     - Frame Start seen on the own link, with its number (one-cycle pulse)
+     - Frame Start seen on the own link, or a frame found from its Line Start
+       indices, with its number (one-cycle pulse)
    * - frm_pending_out
      - out
      - 1
@@ -381,5 +382,14 @@ Where requests meet
    * - Frame Starts of one frame from several links
      - Only the first is relayed. Later copies carry the same number and are
        ignored.
+   * - A Frame Start lost on a link, to an uncorrectable header or an rx reset
+     - The link's first Line Start below the highest index seen in its frame
+       moves the link to the frame relayed from the other links. When no link
+       delivered the Frame Start, the lane reports the number after the link's
+       last one on ``frm_start_out`` and the top relays it. The frame's chirps
+       are taken as received.
+   * - A deadline in the cycle of the chirp's LONG_END
+     - The LONG_END settles the chirp, which is not counted in
+       ``cnt_missing``. A chirp whose CRC is good is sent as received.
    * - A bank load and a bank write in the same cycle
      - The write wins and the load waits for the bank's next free cycle.

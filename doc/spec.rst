@@ -34,7 +34,7 @@ cycle between packets.
      - Use
    * - Frame Start
      - 0x00
-     - Frame number, nonzero and counting up
+     - Frame number, nonzero and counting up by one
      - Opens a frame
    * - Frame End
      - 0x01
@@ -168,7 +168,8 @@ announcement numbers (``frm_number_out``, ``ann_chirp_out``,
      - The receiver of link p discards the packet in flight and resumes at the
        next packet start. rx_fifo of lane p is emptied. The chirp in flight is
        not settled, so it is declared missing at its deadline or at the next
-       Line Start with a later index, and is rebuilt.
+       Line Start with a later index, and is rebuilt. A Frame Start lost in the
+       reset is found again from the link's Line Start indices (Frame state).
    * - rst_core_n
      - Every tracker, slot state, bank state, the readout, the relays and the
        register file are cleared, and the configuration returns to its
@@ -404,19 +405,36 @@ arriving later, carry the same number and are not relayed again, so every lane
 opens the same frames in the same order. A lane opens a number once and holds
 only a new one.
 
-The transceivers must number frames, nonzero and counting up. A Frame Start
-that repeats the last relayed number is taken as a copy.
+The transceivers must number frames, nonzero and counting up by one (1 follows
+65,535), because a frame found from the Line Start indices alone takes the number
+after the link's last one. A Frame Start that repeats the last relayed number is
+taken as a copy.
 
 Each lane samples ``chirps_per_frame`` and ``enable`` when it opens a frame. A
 lane with ``enable`` low takes relayed Frame Starts without opening them and
 ignores its link. ``chirps_per_frame`` must be at least 4.
 
-Each lane also keeps the number of the last Frame Start on its own link. A
-chirp announced on the link belongs to that frame. The own link's Frame Start
-can reach the tracker ahead of its relayed copy, so a Line Start whose frame is
-neither the open frame nor the pending one waits up to 63 cycles for the relay.
-If its frame is still unknown then, it is dropped, together with its long
-packet.
+Each lane also keeps the frame of its own link, which a Frame Start on the link
+sets to its number. A chirp announced on the link belongs to that frame. The own
+link's Frame Start can reach the tracker ahead of its relayed copy, so a Line
+Start whose frame is neither the open frame nor the pending one waits up to 63
+cycles for the relay. If its frame is still unknown then, it is dropped,
+together with its long packet.
+
+A link whose Frame Start was lost, to an uncorrectable header or an rx reset,
+still shows the new frame by its Line Start indices, which start again from a
+low value. A Line Start whose index is below the highest index seen on the link
+in the link's frame therefore moves the link to its next frame before the Line
+Start is taken. The next frame is the first frame after the link's own that the
+lane holds open or pending, which is the frame relayed from the other links'
+Frame Starts. When the lane holds no such frame, for example because every link
+lost the Frame Start, the next frame is the number after the link's own. The
+lane then passes that number to the top as a Frame Start of its link
+(``frm_start_out``), and the Line Start waits for its relay as above. Copies of
+the number from other lanes, and the other links' own Frame Starts of that
+frame, are ignored as copies. A Line Start of the new frame at or above that
+highest index, before the first one below it, is taken as a Line Start of the
+link's earlier frame.
 
 Running chirp count and slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -455,7 +473,9 @@ A chirp in the window is settled when one of these happens:
 * its long packet is dropped under the n + 2 rule below.
 
 A settled chirp that is not good is flagged and will be rebuilt. A chirp is
-missing when it is flagged without a complete long packet.
+missing when it is flagged without a complete long packet. A chirp is settled
+once. When its long packet ends in the cycle in which another of these settles
+it, for example its deadline, the end of the long packet settles it.
 
 A long packet is stored only when it follows a good Line Start of a chirp in the
 window directly and that chirp is still unsettled when its LONG_START is read.
@@ -474,8 +494,9 @@ a later packet can never be taken for the chirp of an earlier Line Start. A
 Line Start that the tracker has not yet read when the reset comes is lost with
 rx_fifo's contents, and its chirp waits for the next Line Start or its
 deadline. A Frame Start that the tracker holds in the first cycle of the reset
-leaves the link's frame as it was, so the link's chirps up to its next Frame
-Start are taken as chirps of its earlier frame.
+leaves the link's frame as it was, as does one lost with rx_fifo's contents.
+The link's next Line Start below the highest index seen in that frame then
+moves the link to the new frame, as given in Frame state.
 
 A link must start a Line Start's long packet no more than 8 rx_clk cycles
 after the Line Start's header word. That leaves room for the idle cycle, a
@@ -556,9 +577,9 @@ open or pending has no deadline and cannot enter the window.
 packet (about 1,870 cycles at 10 Gb/s) plus the largest lag between links. The
 default of 2,500 allows links up to 600 cycles apart, provided that a Frame Start leads its frame's first Line Start by less than about 200 cycles. Chirps 0 to 2 take their deadlines from the relayed Frame Start until a Line Start arrives, so a longer lead shortens their margin by the same amount. ``timeout_cycles`` plus
 that lag must also stay below ``chirps_per_frame`` x ``chirp_interval_cycles``.
-Otherwise a link whose Frame Start was lost could deliver the next frame's
-chirp 0 before the deadline of the open frame's chirp 0 had passed, and it
-would be taken for it.
+Otherwise a link that sent no Line Start in the open frame and then lost the
+next Frame Start could deliver the next frame's chirp 0 before the deadline of
+the open frame's chirp 0 had passed, and it would be taken for it.
 
 Stream or rebuild
 ~~~~~~~~~~~~~~~~~

@@ -169,6 +169,9 @@ module chirp_tracker #(
   logic        link_after_pending;
   logic        link_is_high;
   logic        link_after_high;
+  logic        link_before_open;
+  logic        link_before_pending;
+  logic [15:0] link_following;
 
   // Highest Line Start seen on the link
   logic        high_valid;
@@ -206,6 +209,10 @@ module chirp_tracker #(
   logic [15:0] line_pending_offset;
   logic        line_index_valid;
   logic        line_above_high;
+  logic        line_below_high;
+  logic        line_restart;
+  logic [15:0] restart_number;
+  logic        restart_report;
   logic [3:0]  line_target_slots;
   logic [3:0]  line_settle_slots;
   logic        line_raise_high;
@@ -213,6 +220,7 @@ module chirp_tracker #(
   logic [2:0]  classify_target;
   logic [2:0]  classify_settle;
   logic        classify_raise;
+  logic        classify_restart;
 
   // Entry actions
   logic        long_start_go;
@@ -352,6 +360,7 @@ module chirp_tracker #(
     link_open_difference <= link_frame - open_number;
     link_pending_difference <= link_frame - pending_number;
     link_high_difference <= link_frame - high_frame;
+    link_following <= link_frame + ((link_frame == 16'hFFFF) ? 16'd2 : 16'd1);
   end
 
   always_ff @(posedge clk) begin
@@ -361,6 +370,8 @@ module chirp_tracker #(
     link_after_pending <= link_valid & pending_valid & is_later(link_pending_difference);
     link_is_high <= link_valid & high_valid & link_high_equal;
     link_after_high <= link_valid & (~high_valid | is_later(link_high_difference));
+    link_before_open <= link_valid & open_valid & link_open_difference[15];
+    link_before_pending <= link_valid & pending_valid & link_pending_difference[15];
   end
 
   // Place the highest Line Start against the window, four cycles behind
@@ -463,7 +474,7 @@ module chirp_tracker #(
   assign relay_grant = relay_apply & ~announce_in_valid;
 
   // Hold entry actions while derived comparisons catch up
-  assign rule_restart = advance_grant | open_grant | relay_grant | is_frame_start | line_act;
+  assign rule_restart = advance_grant | open_grant | relay_grant | is_frame_start | line_act | line_restart;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -611,7 +622,7 @@ module chirp_tracker #(
 
   // Start only with the window and comparisons steady
   assign control_free = (hold == 2'd0) & ~change_request & ~line_busy;
-  assign line_busy = line_classify | line_act;
+  assign line_busy = line_classify | line_act | line_restart;
   assign line_start_go = (is_line_start | orphan_long) & control_free;
 
   // Find the chirp after the highest Line Start in the link's frame
@@ -640,11 +651,13 @@ module chirp_tracker #(
       line_pending_offset <= orphan_index + remaining;
       line_index_valid <= orphan_index < open_chirps;
       line_above_high <= orphan_index > high_index;
+      line_below_high <= 1'b0;
     end else begin
       line_open_offset <= entry_data[15:0] - head_index;
       line_pending_offset <= entry_data[15:0] + remaining;
       line_index_valid <= entry_data[15:0] < open_chirps;
       line_above_high <= entry_data[15:0] > high_index;
+      line_below_high <= entry_data[15:0] < high_index;
     end
   end
 
@@ -664,10 +677,17 @@ module chirp_tracker #(
       pending_hit[k] = (line_pending_offset == 16'(k)) & position_pending[k];
     end
 
+    // Take a Line Start below the highest index in the link's frame as the
+    // first of the link's next frame, and classify it again once the link
+    // has moved on
+    classify_restart = listening & ~entry_kind[0] & link_is_high & line_below_high;
+
     classify_target = 3'd0;
     classify_settle = 3'd0;
     line_wait = 1'b0;
-    if (link_is_open) begin
+    if (classify_restart) begin
+      line_wait = 1'b1;
+    end else if (link_is_open) begin
       classify_target = open_hit;
       classify_settle = (open_hit[2] ? 3'b011 : 3'b000) | (open_hit[1] ? 3'b001 : 3'b000);
       if (open_beyond) begin
@@ -694,9 +714,20 @@ module chirp_tracker #(
     if (!reset_n || !rx_reset_n) begin
       line_classify <= 1'b0;
       line_act <= 1'b0;
+      line_restart <= 1'b0;
     end else begin
       line_classify <= line_start_go;
       line_act <= line_classify & ~line_wait;
+      line_restart <= line_classify & classify_restart;
+    end
+  end
+
+  // Move the link to the lane's first frame after its own, or to the number
+  // after its own when the lane holds none, which is reported for relay
+  always_ff @(posedge clk) begin
+    if (line_classify) begin
+      restart_number <= link_before_open ? open_number : (link_before_pending ? pending_number : link_following);
+      restart_report <= ~link_before_open & ~link_before_pending;
     end
   end
 
@@ -818,6 +849,9 @@ module chirp_tracker #(
         link_valid <= 1'b1;
         link_frame <= entry_data[15:0];
         link_frame_age <= 6'd0;
+      end else if (line_restart) begin
+        link_frame <= restart_number;
+        link_frame_age <= 6'd0;
       end else if (link_frame_age != RELAY_WAIT) begin
         link_frame_age <= link_frame_age + 6'd1;
       end
@@ -854,15 +888,17 @@ module chirp_tracker #(
     end
   end
 
-  // Report the own link's Frame Start
+  // Report the own link's Frame Start, or the frame that a Line Start found
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       frame_start_out <= 1'b0;
     end else begin
-      frame_start_out <= is_frame_start;
+      frame_start_out <= is_frame_start | (line_restart & restart_report & rx_reset_n);
     end
     if (is_frame_start) begin
       frame_number_out <= entry_data[15:0];
+    end else if (line_restart && restart_report) begin
+      frame_number_out <= restart_number;
     end
   end
 
@@ -1043,6 +1079,10 @@ module chirp_tracker #(
       end
       assert (((missing_now | long_end_slot) & settled) == 4'd0);
       assert ((missing_now & long_end_slot) == 4'd0);
+      if (line_restart && rx_reset_n) begin
+        assert (restart_number != link_frame);
+        assert (!line_act && is_line_start && listening);
+      end
     end
   end
 

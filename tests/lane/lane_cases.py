@@ -136,7 +136,9 @@ def conceal(prev, prev2, following, prev_ok, phase_ok, next_ok):
 # between the Line Start and the long packet), reset_wait (rx reset between the Line Start and
 # the long packet, the Line Start already read by the tracker), gap (a short packet of another
 # type with a corrected header between the Line Start and the long packet, which starts LONG_GAP
-# link cycles after the Line Start).
+# link cycles after the Line Start). A frame listed in frame_lost has an uncorrectable Frame
+# Start header on the link, or with "reset" a Frame Start lost to an rx reset right after it.
+# With "relayed" and "reset" the other links' copy is relayed at its time.
 UNCORRECTABLE = (3, 4)
 CASES = {
     "clean": {
@@ -253,6 +255,24 @@ CASES = {
         "fates": {(0, c): "gap" for c in range(6)},
         "gap_check": True,
     },
+    "lost_frame_start": {
+        "about": "a Frame Start lost on the link while the other links' copy is relayed",
+        "frames": [(51, 6), (52, 6), (53, 6)],
+        "fates": {},
+        "frame_lost": {1: "relayed"},
+    },
+    "lost_frame_start_all": {
+        "about": "a Frame Start lost on every link, so the Line Start indices alone give the frame",
+        "frames": [(55, 6), (56, 6), (57, 6)],
+        "fates": {},
+        "frame_lost": {1: "everywhere"},
+    },
+    "lost_frame_start_reset": {
+        "about": "a Frame Start lost to an rx reset while the other links' copy is relayed",
+        "frames": [(59, 6), (60, 6), (61, 6)],
+        "fates": {},
+        "frame_lost": {1: "reset"},
+    },
     "deadline": {
         "about": "a silent link after chirp 3, settled by deadlines alone",
         "frames": [(17, 6)],
@@ -280,6 +300,8 @@ def schedule(name):
     lines.append("# W word: one valid word. I n: n idle rx cycles. R n: rx reset for n rx cycles.")
     lines.append("# S q c n: hold mrg_space bit q low for n core cycles from Line Start c.")
     lines.append("# Q n: hold the next relayed Frame Start for n core cycles.")
+    if "frame_lost" in case:
+        lines.append("# F n: relay Frame Start n from the other links.")
     cycle = 0
     commands = []
 
@@ -308,9 +330,17 @@ def schedule(name):
             delay = case.get("relay_delay")
             if delay and delay[0] == f:
                 lines.append(f"Q {delay[1]}")
-            word = int.from_bytes(header_bytes(TYPE_FRAME_START, number), "little")
+            lost = case.get("frame_lost", {}).get(f)
+            if lost in ("relayed", "reset"):
+                lines.append(f"F {number}")
+            flip = UNCORRECTABLE if lost in ("relayed", "everywhere") else ()
+            word = int.from_bytes(header_bytes(TYPE_FRAME_START, number, flip), "little")
             lines.append(f"W {word:016x}")
             cycle += 1
+            if lost == "reset":
+                lines.append("R 4")
+                lines.append("I 3")
+                cycle += 8
             continue
         if fate == "missing":
             continue
@@ -402,6 +432,7 @@ def expected(name):
 
     chirps_out = []
     counters = {"crc": 0, "corrected": 0, "uncorrectable": 0, "missing": 0, "rebuilt": 0, "dropped": 0}
+    counters["uncorrectable"] += sum(1 for lost in case.get("frame_lost", {}).values() if lost != "reset")
     for f, (number, chirps) in enumerate(case["frames"]):
         delivered = []
         holds = []

@@ -149,6 +149,11 @@ module lane_tb #(
   logic [15:0] relayed_number = '0;
   int          relay_quiet = 0;
 
+  // Frame Starts of the other links, given by number in the stimulus
+  int          other_count = 0;
+  int          other_taken = 0;
+  logic [15:0] other_number = '0;
+
   always @(posedge clk_core) begin
     frm_start_in <= 1'b0;
     if (relay_quiet > 0) begin
@@ -157,6 +162,12 @@ module lane_tb #(
     if (frm_start_out && (frm_number_out != relayed_number)) begin
       relay_held <= 1'b1;
       relay_number <= frm_number_out;
+    end else if (other_taken != other_count) begin
+      other_taken <= other_count;
+      if (other_number != relayed_number) begin
+        relay_held <= 1'b1;
+        relay_number <= other_number;
+      end
     end else if (relay_held && !frm_pending_out && (relay_quiet == 0)) begin
       frm_start_in <= 1'b1;
       frm_number_in <= relay_number;
@@ -306,6 +317,10 @@ module lane_tb #(
       end else if (line.substr(0, 0) == "Q") begin
         void'($sscanf(line, "Q %d", count));
         relay_quiet = count;
+      end else if (line.substr(0, 0) == "F") begin
+        void'($sscanf(line, "F %d", count));
+        other_number = 16'(count);
+        other_count++;
       end else if (line.substr(0, 0) == "E") begin
         break;
       end
