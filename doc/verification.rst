@@ -250,21 +250,21 @@ answer them:
      - Change
      - Outcome
    * - top
-     - chirp_tracker.sv, line 619, lane 2
+     - chirp_tracker.sv, line 630, lane 2
      - ``high_frame == link_frame`` stuck at 0 in the logic of ``orphan_index``
      - Caught by the orphan step. The packet after the uncorrectable Line
        Start of chirp 2 takes index 0, a chirp behind the window, so lane 2
        settles chirp 2 only on its deadline and the merged chirp leaves late.
        ``tests/cases/bench/orphan_index_frame_stuck.patch``.
    * - top
-     - chirp_tracker.sv, line 732, lane 0
+     - chirp_tracker.sv, line 763, lane 0
      - ``~orphan_act`` stuck at 1 in ``announce_out_valid``
      - Caught by the silent step. Lane 0 announces its orphan packet as chirp
        0, which moves the other lanes' reference a chirp interval later. Chirp
        3 enters their windows after it and takes a later deadline, so lane 1
        stores its late packet. ``tests/cases/bench/orphan_announced.patch``.
    * - top
-     - chirp_tracker.sv, line 812, lane 0
+     - chirp_tracker.sv, line 843, lane 0
      - ``rx_reset_n`` stuck at 1 in the logic of ``expect_slot``
      - Equivalent. ``expect_slot`` then also loads in the first cycle of an rx
        reset, when ``line_act`` may still be high. The reset clears
@@ -273,30 +273,30 @@ answer them:
        ``expect_long``. ``expect_long`` rises again only at a later
        ``line_act``, which loads ``expect_slot`` in both designs.
    * - top
-     - chirp_tracker.sv, line 835, lane 1
+     - chirp_tracker.sv, line 869, lane 1
      - ``line_act`` stuck at 1 in the logic of ``link_known``
      - Caught by the orphan step. The link is known again right after the rx
        reset, so the packet after it settles chirp 1 as the chirp after the
        highest, and lane 1 drops chirp 1's own packet.
        ``tests/cases/bench/link_known_after_rx_reset.patch``.
    * - partition
-     - chirp_tracker.sv, line 812
+     - chirp_tracker.sv, line 843
      - ``rx_reset_n`` stuck at 1 in the logic of ``link_frame``
      - Caught by the rx reset step. The change differs only when the tracker
        holds a Frame Start entry in the first cycle of its synchronized rx
        reset. The step places the reset on that cycle, and lane 0 then takes
-       the new frame as its link's frame and stores chirp 0, which it should
-       drop. DROPPED_0 reads 0 where 1 is expected.
+       the new frame as its link's frame. Chirp 3, beyond the window, settles
+       chirps 0 to 2 as missing, and MISSING_0 reads 3 more than before.
        ``tests/cases/bench/link_frame_in_rx_reset.patch``.
    * - partition
-     - chirp_tracker.sv, line 789
+     - chirp_tracker.sv, line 820
      - ``!expect_long`` stuck at 1 in the logic of ``wait_count``
      - Caught by the orphan step. The wait never ends, so lane 3 stores the
        packet that comes after the bound and streams chirp 0.
        ``tests/cases/bench/wait_bound_never.patch``.
 
 The top's survivors at slot_arbiter.sv lines 67 and 129 and at
-chirp_tracker.sv line 501 (``open_base``), and the partition's at
+chirp_tracker.sv line 512 (``open_base``), and the partition's at
 deadline_timer.sv line 305 and lane_out.sv line 58, are those of the table
 further below, each equivalent by its argument there. The partition's
 survivor at slot_arbiter.sv line 53 there is caught by the buffer wrap step.
@@ -360,8 +360,9 @@ surviving change moves them.
        Once it has left, link 0 alone sends the next frame's Frame Start at
        22.2 us, and receiver 0 is reset in the one core cycle in which lane 0's
        tracker holds that entry. Lane 0 keeps the earlier frame as its link's
-       frame. Link 0 then sends chirp 0 of the new frame, and lane 0 must drop
-       it.
+       frame. Link 0 then sends chirp 3 of the new frame, which is not below
+       the earlier frame's highest index, so lane 0 must drop it and leave
+       MISSING_0 as it was.
    * - Buffer wrap
      - 4.2 us
      - Three frames of four chirps from 23.2 us. The links announce frame one

@@ -2568,16 +2568,16 @@ module chirp_merger_tb;
     queue_frame(frame_drift);
 
     // Drop the Frame Starts of the next two frames on link 0, which lags by 400 cycles.
-    // Its Line Starts then name a frame that is neither open nor pending, so lane 0 drops
-    // every chirp of both frames, including chirp 0 of the second while that frame is
-    // still pending behind the rebuild of the first one's last chirps.
+    // Each frame's chirp 0 comes below the highest index of the frame before, so lane 0
+    // moves its link to the frame relayed from the other links and takes every chirp of
+    // both frames, including chirp 0 of the second while that frame is still pending
+    // behind the first one's last chirp.
     start = frame_start_ps[frame_drift] + frame_length_ps(frame_drift) + 500 * core_period_ps();
     for (int k = 0; k < 2; k++) begin
       frame_lost[k] = new_frame(4, SOURCE_FUNCTION);
       frame_start_ps[frame_lost[k]] = start;
       frame_start_lost[frame_lost[k]][0] = 1'b1;
       frame_lag_ps[frame_lost[k]][0] = 400 * core_period_ps();
-      for (int c = 0; c < 4; c++) expect_kind[frame_lost[k]][0][c] = EXPECT_REBUILD;
       start = start + frame_length_ps(frame_lost[k]);
       queue_frame(frame_lost[k]);
     end
@@ -2947,6 +2947,7 @@ module chirp_merger_tb;
     int frame_two;
     longint start;
     longint edge_ps;
+    logic [31:0] missing;
     $display("[%t] mutant_steps: an rx reset meets the Frame Start that the tracker holds", $realtime);
     configure(4);
     frame_one = new_frame(4, SOURCE_FUNCTION);
@@ -2976,15 +2977,20 @@ module chirp_merger_tb;
     wait_until_exact(edge_ps + FRAME_RESET_DELAY_PS);
     pulse_rx_reset(0, 30.0);
 
-    // Send chirp 0 of frame two on link 0 once its receiver has left reset. The reset
-    // kept frame one as the link's frame, so lane 0 drops the packet. A reset a core
-    // cycle late lets lane 0 take the Frame Start and store the packet.
-    queue_packet(0, now_ps() + 100000, PACKET_LINE_START, 0, frame_two, 0, FAULT_NONE, 0);
-    queue_packet(0, 0, PACKET_CHIRP, 2048, frame_two, 0, FAULT_NONE, 0);
-    wait_long_start(frame_two, 0, 0);
+    // Send chirp 3 of frame two on link 0 once its receiver has left reset. The reset
+    // kept frame one as the link's frame, and chirp 3 is not below frame one's highest
+    // index, so lane 0 drops the packet and settles nothing. A reset a core cycle late
+    // lets lane 0 take the Frame Start, and chirp 3, beyond the window, then settles
+    // chirps 0 to 2 of frame two as missing.
+    register_read(counter_address(0, COUNT_MISSING), missing);
+    queue_packet(0, now_ps() + 100000, PACKET_LINE_START, 3, frame_two, 3, FAULT_NONE, 0);
+    queue_packet(0, 0, PACKET_CHIRP, 2048, frame_two, 3, FAULT_NONE, 0);
+    wait_long_start(frame_two, 0, 3);
     wait_core_cycles(100);
     register_expect(counter_address(0, COUNT_DROPPED), 32'd1,
-                    "chirp 0 after an rx reset that met its frame's Frame Start on link 0");
+                    "chirp 3 after an rx reset that met its frame's Frame Start on link 0");
+    register_expect(counter_address(0, COUNT_MISSING), missing,
+                    "chirp 3 after an rx reset that met its frame's Frame Start on link 0");
     flush_links();
     pulse_core_reset(30.0);
     wait_core_cycles(50);
