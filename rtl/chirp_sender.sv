@@ -107,9 +107,7 @@ module chirp_sender #(
     end
   end
 
-  // Issue rebuild reads at one word every 2 / LANES cycles.
-  // At LANES = 2 a read is skipped after the link writer lost a cycle to one,
-  // so that the writer is not held off for the whole chirp.
+  // Issue rebuild reads at one word every 2 / LANES cycles
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       issuing <= 1'b0;
@@ -121,7 +119,7 @@ module chirp_sender #(
       issuing <= 1'b0;
       read_request <= 1'b0;
     end else if (issuing) begin
-      read_request <= (LANES == 2) ? ~(writer_blocked & read_request) : ~read_request;
+      read_request <= (LANES == 2) | ~read_request;
     end
   end
 

@@ -1,6 +1,8 @@
 // Slot RAM port arbiter and link writer
 
-module slot_arbiter (
+module slot_arbiter #(
+  parameter int LANES = 1
+) (
   input  logic              clk,
   input  logic              reset_n,
   input  logic [1:0]        head_slot,
@@ -29,13 +31,17 @@ module slot_arbiter (
   output logic [3:0][63:0]  slot_write_data
 );
 
-  localparam int DEPTH = 4;
+  // Size the link writer's buffer. At LANES = 2 the predictor holds the port
+  // of n - 2 for all 256 cycles of a rebuild, in which up to 36 link words of
+  // n + 2 arrive, and a tracker held up just before may add a full rx_fifo.
+  localparam int DEPTH = (LANES == 2) ? 64 : 4;
+  localparam int INDEX_BITS = $clog2(DEPTH);
 
   logic [DEPTH-1:0][1:0]  buffer_slot;
   logic [DEPTH-1:0][7:0]  buffer_address;
   logic [DEPTH-1:0][63:0] buffer_data;
-  logic [2:0]             write_pointer;
-  logic [2:0]             read_pointer;
+  logic [INDEX_BITS:0]    write_pointer;
+  logic [INDEX_BITS:0]    read_pointer;
   logic [DEPTH-1:0]       below_read;
   logic                   head_valid;
   logic [1:0]             next_slot;
@@ -50,26 +56,27 @@ module slot_arbiter (
   logic [3:0]             writer_use;
 
   // Report the buffer level from pointers with a wrap bit
-  assign writer_full = (write_pointer[1:0] == read_pointer[1:0]) & (write_pointer[2] != read_pointer[2]);
+  assign writer_full = (write_pointer[INDEX_BITS-1:0] == read_pointer[INDEX_BITS-1:0])
+                     & (write_pointer[INDEX_BITS] != read_pointer[INDEX_BITS]);
   assign writer_empty = write_pointer == read_pointer;
   assign head_valid = ~writer_empty;
 
   // Read the oldest word
-  assign next_slot = buffer_slot[read_pointer[1:0]];
-  assign next_address = buffer_address[read_pointer[1:0]];
-  assign next_data = buffer_data[read_pointer[1:0]];
+  assign next_slot = buffer_slot[read_pointer[INDEX_BITS-1:0]];
+  assign next_address = buffer_address[read_pointer[INDEX_BITS-1:0]];
+  assign next_data = buffer_data[read_pointer[INDEX_BITS-1:0]];
 
   // Keep the writer below the predictor's read address in the slot of n - 2.
   // Each entry's comparison is registered, and cleared for a word written in
   // that cycle, so it can only lag the read address and never lead it.
   always_ff @(posedge clk) begin
     for (int p = 0; p < DEPTH; p++) begin
-      below_read[p] <= ({1'b0, buffer_address[p]} < read_count) & ~(writer_push & (write_pointer[1:0] == 2'(p)));
+      below_read[p] <= ({1'b0, buffer_address[p]} < read_count) & ~(writer_push & (write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(p)));
     end
   end
 
   assign shared_slot = head_slot + 2'd2;
-  assign writer_allowed = (next_slot != shared_slot) | head_good | head_sent | below_read[read_pointer[1:0]];
+  assign writer_allowed = (next_slot != shared_slot) | head_good | head_sent | below_read[read_pointer[INDEX_BITS-1:0]];
 
   // Give each slot port to its highest request
   always_comb begin
@@ -111,14 +118,14 @@ module slot_arbiter (
 
   always_ff @(posedge clk) begin
     if (!reset_n || writer_flush) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
+      write_pointer <= '0;
+      read_pointer <= '0;
     end else begin
       if (writer_push) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer + 1'b1;
       end
     end
   end
@@ -126,7 +133,7 @@ module slot_arbiter (
   // Write each offered word at the write pointer, which moves only on a push
   always_ff @(posedge clk) begin
     for (int p = 0; p < DEPTH; p++) begin
-      if (writer_load && !writer_full && (write_pointer[1:0] == 2'(p))) begin
+      if (writer_load && !writer_full && (write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(p))) begin
         buffer_slot[p] <= writer_slot;
         buffer_address[p] <= writer_address;
         buffer_data[p] <= writer_data;
