@@ -370,11 +370,13 @@ Where requests meet
        quarter is occupied.
    * - The n + 2 writer against the predictor's reads of the same slot
      - The predictor's read wins the port, and the writer writes only addresses
-       below the predictor's read address. If the rebuild of n has not started
-       when n + 2's long packet begins, n + 2 is dropped and counted, and is
-       rebuilt later. A rebuild that can start at once always starts first, so
-       this happens only while the quarter of n is not free or ``mrg_ready`` is
-       low.
+       below the predictor's read address. At ``LANES`` = 2 the writer holds
+       the words of n + 2 in its 64-word buffer until the rebuild's last read,
+       so the rebuilt chirp still takes 256 cycles. If the rebuild of n has
+       not started when n + 2's long packet begins, n + 2 is dropped and
+       counted, and is rebuilt later. A rebuild that can start at once always
+       starts first, so this happens only while the quarter of n is not free
+       or ``mrg_ready`` is low.
    * - Two lanes' Line Starts in the same cycle
      - The top relays them one a cycle in lane order, so each lane sees every
        announcement, up to three cycles late.

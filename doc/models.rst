@@ -120,7 +120,7 @@ writer can interleave with both.
        Start's chirp, and the other special cases. A cover point never reached fails the run
 
 The model leaves out the timing of the design. It does not model rx_fifo
-depth, the link writer's four-word buffer or the word rates, so it cannot show
+depth, the link writer's buffer or the word rates, so it cannot show
 that the buffer never overflows. The writer simply waits until its address is
 below the read address. It leaves out ``enable``, a change of
 ``chirps_per_frame``, HEADER_CORRECTED entries, counters, the predictor's
@@ -231,13 +231,9 @@ The committed model holds the rule in the last column.
 The model also shows that chirp n is always settled when the LONG_START of
 n + 2 is read, so the n + 2 rule never meets an unsettled n.
 
-Two weaknesses came up while writing the models that they do not check. First,
-at ``LANES`` = 2 the predictor reads the three neighbour slots every cycle, so
-the n + 2 writer gets no port cycle on the slot of n - 2 for the whole rebuild,
-while about 36 link words arrive against its four-word buffer. The argument in
-"The n + 2 rule" holds at ``LANES`` = 1 only. Second, the model has no timing,
-so it lets the LONG_START of n + 2 come before a rebuild of n that could
-already start. In the design that order does not occur. When chirp n fails its
+One weakness came up while writing the models that they do not check. The
+model has no timing, so it lets the LONG_START of n + 2 come before a rebuild
+of n that could already start. In the design that order does not occur. When chirp n fails its
 CRC and chirp n + 1 loses its long packet, the packet's header error or the
 wait bound settles n + 1, and the rebuild of n starts 2,247 and 2,143 cycles
 before the LONG_START of n + 2 is read (lane cases ``packet_lost`` and

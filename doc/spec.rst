@@ -573,7 +573,10 @@ since the top never lowers ``mrg_ready`` within a chirp.
 
 The rebuild reads the same address from the slots of n - 2, n - 1 and n + 1 in
 one cycle, one word every two cycles at ``LANES`` = 1 (every cycle at 2), and
-passes its two samples to the predictor. The predictor's arithmetic is given in
+passes its two samples to the predictor. Its reads never pause, so the lane
+sends the rebuilt words one every two cycles at ``LANES`` = 1 and one every
+cycle at 2, 256 cycles for the chirp, even while the words of n + 2 arrive. The
+predictor's arithmetic is given in
 the next section. The product that sets the phase step is taken from the slots
 of n - 1 and n - 2 whether they hold received or rebuilt words. The rebuilt
 words go to the top and are written back into the slot of n, so that n can be
@@ -604,13 +607,15 @@ The n + 2 rule
 Chirp n + 2 is written into the slot of n - 2. While n is good, or once the
 rebuild of n has started, the slot of n - 2 is no longer needed except by that
 rebuild, which reads each address before the writer reaches it. The writer
-writes only below the predictor's read address, which moves one word every two
-cycles against the link's one word in 7.2, so it waits only for port
-arbitration. If chirp n is flagged and its rebuild has not started when the
-LONG_START of n + 2 is read, the whole long packet of n + 2 is dropped and
-counted, n + 2 is missing, and the slot keeps n - 2. Without this rule the
-writer would either wait while rx_fifo overflowed or destroy n - 2 before the
-predictor read it.
+writes only below the predictor's read address. At ``LANES`` = 1 that address
+moves one word every two cycles against the link's one word in 7.2, so the
+writer waits only for port arbitration. At ``LANES`` = 2 the rebuild reads the
+slot of n - 2 in every cycle, so the writer waits in its buffer until the
+rebuild's last read. If chirp n is flagged and its rebuild has not started
+when the LONG_START of n + 2 is read, the whole long packet of n + 2 is
+dropped and counted, n + 2 is missing, and the slot keeps n - 2. Without this
+rule the writer would either wait while rx_fifo overflowed or destroy n - 2
+before the predictor read it.
 
 The Line Start of n + 2 settles n + 1, and the rebuild of n may start four
 cycles later. The tracker reads a LONG_START no earlier than the cycle after
@@ -627,7 +632,26 @@ Slot port arbitration
 
 Each slot RAM has one port. Predictor reads come first, then stream reads, then
 write-back of rebuilt words, then the link writer. The link writer keeps a
-four-word buffer, which covers its waits.
+buffer of link words, which covers its waits.
+
+.. list-table:: Link writer buffer
+   :header-rows: 1
+
+   * - ``LANES``
+     - Words
+     - Covers
+   * - 1
+     - 4
+     - A few cycles of waiting, as the rebuild reads every other cycle
+   * - 2
+     - 64
+     - The words that arrive during the 256 cycles of a rebuild's reads
+
+A link word reaches clk_core every 7.2 cycles, so at most 36 arrive in the 256
+cycles of a rebuild. At ``LANES`` = 2 the buffer holds them, and also a full
+rx_fifo that a tracker held up behind a Line Start passes on at one word a
+cycle. 64 is the next power of two, which the buffer's pointers need. A full
+buffer leaves the next payload word waiting in rx_fifo.
 
 Concealment arithmetic
 ----------------------
