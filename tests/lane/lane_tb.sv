@@ -43,6 +43,7 @@ module lane_tb #(
   logic [15:0] ann_chirp_in;
   logic [15:0] ann_frame_in;
   logic [15:0] chirps_per_frame;
+  logic [15:0] interval;
   logic [15:0] timeout;
   logic [15:0] cnt_crc_errors;
   logic [15:0] cnt_header_corrected;
@@ -56,8 +57,22 @@ module lane_tb #(
   int          log_file;
   logic        stimulus_done = 1'b0;
 
+  // Parts per million by which rx_clk runs slow, from +rx_slow_ppm
+  int unsigned rx_slow_ppm = 0;
+  longint      rx_stretch = 0;
+
   always #(CORE_HALF) clk_core = ~clk_core;
-  always #(RX_HALF) rx_clk = ~rx_clk;
+
+  // Stretch a half period by 1 ps whenever the slow clock has lost 1 ps
+  always begin
+    rx_stretch += longint'(rx_slow_ppm) * RX_HALF;
+    if (rx_stretch >= 1000000) begin
+      rx_stretch -= 1000000;
+      #(RX_HALF + 1) rx_clk = ~rx_clk;
+    end else begin
+      #(RX_HALF) rx_clk = ~rx_clk;
+    end
+  end
 
   chirp_lane #(
     .LANES(LANES)
@@ -88,7 +103,7 @@ module lane_tb #(
     .ann_frame_in(ann_frame_in),
     .ctl_enable(1'b1),
     .ctl_chirps_per_frame(chirps_per_frame),
-    .ctl_chirp_interval(16'd2250),
+    .ctl_chirp_interval(interval),
     .ctl_timeout(timeout),
     .cnt_crc_errors(cnt_crc_errors),
     .cnt_header_corrected(cnt_header_corrected),
@@ -143,20 +158,26 @@ module lane_tb #(
     end
   end
 
-  // Relay Frame Starts once the lane has taken the previous one
+  // Relay Frame Starts once the lane has taken the previous one. A Frame
+  // Start of the other links comes from the stimulus through other_start.
   logic        relay_held = 1'b0;
   logic [15:0] relay_number = '0;
   logic [15:0] relayed_number = '0;
   int          relay_quiet = 0;
+  logic        other_start = 1'b0;
+  logic [15:0] other_number = '0;
 
   always @(posedge clk_core) begin
     frm_start_in <= 1'b0;
     if (relay_quiet > 0) begin
       relay_quiet <= relay_quiet - 1;
     end
-    if (frm_start_out && (frm_number_out != relayed_number)) begin
+    if (frm_start_out && (frm_number_out != relayed_number) && (frm_number_out != relay_number)) begin
       relay_held <= 1'b1;
       relay_number <= frm_number_out;
+    end else if (other_start && (other_number != relayed_number) && (other_number != relay_number)) begin
+      relay_held <= 1'b1;
+      relay_number <= other_number;
     end else if (relay_held && !frm_pending_out && (relay_quiet == 0)) begin
       frm_start_in <= 1'b1;
       frm_number_in <= relay_number;
@@ -167,23 +188,48 @@ module lane_tb #(
     end
   end
 
-  // Loop the lane's announcements back two cycles later
+  // Loop the lane's announcements back two cycles later, and pass the other
+  // links' announcements from the stimulus in the cycles between
   logic [1:0]       loop_valid = '0;
   logic [1:0][15:0] loop_chirp;
   logic [1:0][15:0] loop_frame;
+  logic [31:0]      other_queue [$];
+  logic             other_valid = 1'b0;
+  logic [15:0]      other_chirp;
+  logic [15:0]      other_frame;
 
   always @(posedge clk_core) begin
     loop_valid <= {loop_valid[0], ann_valid_out};
     loop_chirp <= {loop_chirp[0], ann_chirp_out};
     loop_frame <= {loop_frame[0], ann_frame_out};
+    other_valid <= 1'b0;
+    if (!loop_valid[0] && (other_queue.size() != 0)) begin
+      other_valid <= 1'b1;
+      other_chirp <= other_queue[0][15:0];
+      other_frame <= other_queue[0][31:16];
+      void'(other_queue.pop_front());
+    end
     if (loop_valid[1]) begin
       $fdisplay(log_file, "A %0d %0d %0d", cycle, loop_chirp[1], loop_frame[1]);
     end
+    if (other_valid) begin
+      $fdisplay(log_file, "A %0d %0d %0d", cycle, other_chirp, other_frame);
+    end
   end
 
-  assign ann_valid_in = loop_valid[1];
-  assign ann_chirp_in = loop_chirp[1];
-  assign ann_frame_in = loop_frame[1];
+  assign ann_valid_in = loop_valid[1] | other_valid;
+  assign ann_chirp_in = loop_valid[1] ? loop_chirp[1] : other_chirp;
+  assign ann_frame_in = loop_valid[1] ? loop_frame[1] : other_frame;
+
+  // Log each change of the MISSING counter
+  logic [15:0] missing_before = '0;
+
+  always @(posedge clk_core) begin
+    missing_before <= cnt_missing;
+    if (cnt_missing != missing_before) begin
+      $fdisplay(log_file, "U %0d %0d", cycle, cnt_missing);
+    end
+  end
 
   // Count n + 2 writes into the slot of n - 2 during a rebuild, and their waits
   int n2_writes = 0;
@@ -236,6 +282,39 @@ module lane_tb #(
     end
   end
 
+  // Assert rst_rx_n 100 ps ahead of a clk_core edge and split the tracker
+  // there. Its count output keeps the value that it had before the edge, as
+  // if it had not yet seen the reset, for one cycle; the slot states take the
+  // reset at that edge. Where the tracker's rx reset is released and asserted
+  // through clk_core flops, the count output has not seen the reset at that
+  // edge anyway, and the hold changes nothing. The case keeps every other
+  // settling away from the reset.
+`ifndef SPLIT_COUNT_NET
+`define SPLIT_COUNT_NET u_lane.u_tracker.count_missing
+`endif
+  task automatic split_reset(input int length);
+    logic [3:0] held;
+    logic [3:0] taken;
+    @(posedge clk_core);
+    #(2 * CORE_HALF - 100);
+    rst_rx_n = 1'b0;
+    held = `SPLIT_COUNT_NET;
+    @(posedge clk_core);
+    #1;
+    taken = `SPLIT_COUNT_NET;
+    force `SPLIT_COUNT_NET = held;
+    $fdisplay(log_file, "X %0d %0d %0d", cycle, held, taken);
+    #(2 * CORE_HALF - 2);
+    release `SPLIT_COUNT_NET;
+    @(posedge rx_clk);
+    #1;
+    rx_valid = 1'b0;
+    repeat (length) @(posedge rx_clk);
+    #1;
+    rst_rx_n = 1'b1;
+    $fdisplay(log_file, "R %0d", cycle);
+  endtask
+
   // Drive the link from the stimulus file
   initial begin
     string stimulus_path;
@@ -257,8 +336,14 @@ module lane_tb #(
     if (!$value$plusargs("chirps=%d", chirps_per_frame)) begin
       chirps_per_frame = 16'd6;
     end
+    if (!$value$plusargs("interval=%d", interval)) begin
+      interval = DEFAULT_CHIRP_INTERVAL;
+    end
     if (!$value$plusargs("timeout=%d", timeout)) begin
-      timeout = 16'd2500;
+      timeout = DEFAULT_TIMEOUT;
+    end
+    if ($value$plusargs("rx_slow_ppm=%d", rx_slow_ppm)) begin
+      $display("rx_clk runs %0d ppm slow", rx_slow_ppm);
     end
     stimulus_file = $fopen(stimulus_path, "r");
     log_file = $fopen(log_path, "w");
@@ -306,6 +391,32 @@ module lane_tb #(
       end else if (line.substr(0, 0) == "Q") begin
         void'($sscanf(line, "Q %d", count));
         relay_quiet = count;
+      end else if (line.substr(0, 0) == "F") begin
+        void'($sscanf(line, "F %d %d", count, chirp));
+        fork
+          automatic int delay = count;
+          automatic logic [15:0] number = 16'(chirp);
+          begin
+            repeat (delay) @(posedge clk_core);
+            other_number <= number;
+            other_start <= 1'b1;
+            @(posedge clk_core);
+            other_start <= 1'b0;
+          end
+        join_none
+      end else if (line.substr(0, 0) == "N") begin
+        void'($sscanf(line, "N %d %d %d", count, chirp, quarter));
+        fork
+          automatic int delay = count;
+          automatic logic [31:0] announcement = {16'(quarter), 16'(chirp)};
+          begin
+            repeat (delay) @(posedge clk_core);
+            other_queue.push_back(announcement);
+          end
+        join_none
+      end else if (line.substr(0, 0) == "X") begin
+        void'($sscanf(line, "X %d", count));
+        split_reset(count);
       end else if (line.substr(0, 0) == "E") begin
         break;
       end
