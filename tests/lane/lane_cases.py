@@ -31,6 +31,20 @@ LONG_GAP = 8
 CHIRP_INTERVAL = 2250
 TIMEOUT = 2500
 
+# Core cycles per rx_clk cycle in the bench, 6.4 ns against 888 ps
+CORE_PER_RX = 6400 / 888
+
+# Core cycles from a header word on the link to the lane's announcement on
+# ann_valid_in, and to the relayed Frame Start on frm_start_in, less the
+# bench's own delay from an N or F command. The other links' announcements
+# and Frame Starts keep these, so that their lag against the own link is the
+# case's lag.
+ANNOUNCE_DELAY = 52
+FRAME_START_DELAY = 49
+
+# Link cycles from an N or F command to the header word that it precedes
+OTHER_LEAD = 100
+
 # Packet data types
 TYPE_FRAME_START = 0x00
 TYPE_LINE_START = 0x02
@@ -52,11 +66,12 @@ def ecc(header):
     return parity
 
 
-def header_bytes(data_type, field, flip_bits=()):
-    # Build the four header bytes, with data bits flipped after the ECC.
-    # One flip is corrected, and bits 3 and 4 together are uncorrectable.
+def header_bytes(data_type, field, flip_bits=(), ecc_high=0):
+    # Build the four header bytes, with data bits flipped after the ECC and
+    # ECC bits 7:6 set from ecc_high. One flip is corrected, and bits 3 and 4
+    # together, or either ECC bit 7 or 6, are uncorrectable.
     header = (data_type & 0x3F) | ((field & 0xFFFF) << 8)
-    parity = ecc(header)
+    parity = ecc(header) | (ecc_high << 6)
     for bit in flip_bits:
         header ^= 1 << bit
     return bytes([header & 0xFF, (header >> 8) & 0xFF, (header >> 16) & 0xFF, parity])
@@ -136,7 +151,13 @@ def conceal(prev, prev2, following, prev_ok, phase_ok, next_ok):
 # between the Line Start and the long packet), reset_wait (rx reset between the Line Start and
 # the long packet, the Line Start already read by the tracker), gap (a short packet of another
 # type with a corrected header between the Line Start and the long packet, which starts LONG_GAP
-# link cycles after the Line Start).
+# link cycles after the Line Start), late (as good, with the long packet LONG_GAP link cycles after
+# the Line Start and idle cycles between), split_cut (as cut, with the rx reset split at the tracker).
+#
+# Case keys beyond the frames and fates: lost_frame_starts gives frames whose Frame Start header
+# on the own link is uncorrectable, by two data bits (data) or by ECC bit 7 (ecc). other_frame_starts
+# gives frames whose Frame Start the other links relay, other_lines that the other links announce
+# every chirp. Both come lag core cycles (a number, or a function of the frame) ahead of the own link.
 UNCORRECTABLE = (3, 4)
 CASES = {
     "clean": {
@@ -259,7 +280,85 @@ CASES = {
         "fates": {(0, 4): "silent", (0, 5): "silent"},
         "deadline_check": (3, 4),
     },
+    "frame_start_lost": {
+        "about": "frame 1's Frame Start lost on the own link by two flipped data bits, relayed from the other links",
+        "frames": [(61, 4), (62, 4), (63, 4), (64, 4)],
+        "fates": {},
+        "lost_frame_starts": {1: "data"},
+        "other_frame_starts": {1},
+    },
+    "frame_start_ecc_lost": {
+        "about": "frame 1's Frame Start lost on the own link by ECC bit 7, relayed from the other links",
+        "frames": [(65, 4), (66, 4), (67, 4), (68, 4)],
+        "fates": {},
+        "lost_frame_starts": {1: "ecc"},
+        "other_frame_starts": {1},
+    },
+    "frame_start_lost_everywhere": {
+        "about": "frame 1's Frame Start lost on every link, only the Line Start indices starting again",
+        "frames": [(69, 4), (70, 4), (71, 4), (72, 4)],
+        "fates": {},
+        "lost_frame_starts": {1: "data"},
+    },
+    "default_timeout_lag": {
+        "about": "the own link 600 cycles behind the others and long packets 8 link cycles late, at the default timeout",
+        "frames": [(73, 6), (74, 6), (75, 6)],
+        "fates": {(f, c): "late" for f in range(3) for c in range(6)},
+        "timeout": None,
+        "interval": None,
+        "lead_in": 160,
+        "lag": 600,
+        "other_frame_starts": {0, 1, 2},
+        "other_lines": True,
+    },
+    "deadline_at_long_end": {
+        "about": "deadlines drifting across the LONG_END, the own link 564 to 575 cycles behind and its rx_clk 150 ppm slow",
+        "frames": [(80 + f, 4) for f in range(36)],
+        "fates": {(f, c): "late" for f in range(36) for c in range(4)},
+        "lead_in": 160,
+        "lag": lambda f: 564 + 0.3 * f,
+        "other_frame_starts": set(range(36)),
+        "other_lines": True,
+        "rx_slow_ppm": 150,
+        "settle_once": True,
+    },
+    "relay_deadlines": {
+        "about": "a silent link, a frame of 8 chirps opened by the relay alone, every chirp counted missing at its deadline",
+        "frames": [(121, 8)],
+        "fates": {(0, c): "silent" for c in range(8)},
+        "other_frame_starts": {0},
+        "interval": 2100,
+        "timeout": 2700,
+        "missing_offset": True,
+    },
+    "relay_deadlines_short": {
+        "about": "as relay_deadlines, at the shortest interval and timeout",
+        "frames": [(123, 8)],
+        "fates": {(0, c): "silent" for c in range(8)},
+        "other_frame_starts": {0},
+        "interval": 1900,
+        "timeout": 2000,
+        "missing_offset": True,
+    },
+    "rebuild_rate": {
+        "about": "a CRC-bad chirp rebuilt while the next chirp but one arrives, chirps 264 link cycles apart",
+        "frames": [(125, 6)],
+        "fates": {(0, 2): "crc"},
+        "tight": 264,
+        "rate_check": 2,
+    },
+    "reset_split": {
+        "about": "an rx reset in a long packet, split at the tracker so that its count output takes it a cycle late",
+        "frames": [(127, 6)],
+        "fates": {(0, 3): "split_cut"},
+    },
 }
+
+
+def case_lag(case, f):
+    """Return the core cycles by which the other links lead the own link in frame f."""
+    lag = case.get("lag", 0)
+    return lag(f) if callable(lag) else lag
 
 
 def stimulus(name):
@@ -280,20 +379,36 @@ def schedule(name):
     lines.append("# W word: one valid word. I n: n idle rx cycles. R n: rx reset for n rx cycles.")
     lines.append("# S q c n: hold mrg_space bit q low for n core cycles from Line Start c.")
     lines.append("# Q n: hold the next relayed Frame Start for n core cycles.")
+    if case.get("other_frame_starts") or case.get("other_lines"):
+        lines.append("# F d n: relay the other links' Frame Start n after d core cycles.")
+        lines.append("# N d c f: announce the other links' chirp c of frame f after d core cycles.")
+    if "split_cut" in case["fates"].values():
+        lines.append("# X n: rx reset for n rx cycles, split at the tracker.")
     cycle = 0
     commands = []
+    others = []
+    stretch = CORE_PER_RX * (1 + case.get("rx_slow_ppm", 0) * 1e-6)
+
+    def other(start, delay, line):
+        # Place an other link's command OTHER_LEAD link cycles ahead of the header at start
+        core = OTHER_LEAD * stretch + delay - case_lag(case, f)
+        others.append((start - OTHER_LEAD, line.format(int(round(core)))))
 
     # Schedule the chirps on a fixed grid
     chirp_number = 0
     for f, (number, chirps) in enumerate(case["frames"]):
         for c in range(chirps):
             spacing = case.get("tight", RX_PER_CHIRP)
-            start = LEAD_IN + int(round(spacing * chirp_number))
+            start = case.get("lead_in", LEAD_IN) + int(round(spacing * chirp_number))
             chirp_number += 1
             fate = case["fates"].get((f, c), "good")
             if c == 0:
                 commands.append((start - FRAME_START_LEAD, "frame", number, f, c, fate))
+                if f in case.get("other_frame_starts", ()):
+                    other(start - FRAME_START_LEAD, FRAME_START_DELAY, f"F {{}} {number}")
             commands.append((start, "chirp", number, f, c, fate))
+            if case.get("other_lines"):
+                other(start, ANNOUNCE_DELAY, f"N {{}} {c} {number}")
 
     silent = False
     for start, kind, number, f, c, fate in commands:
@@ -308,7 +423,9 @@ def schedule(name):
             delay = case.get("relay_delay")
             if delay and delay[0] == f:
                 lines.append(f"Q {delay[1]}")
-            word = int.from_bytes(header_bytes(TYPE_FRAME_START, number), "little")
+            lost = case.get("lost_frame_starts", {}).get(f)
+            flip = UNCORRECTABLE if lost == "data" else ()
+            word = int.from_bytes(header_bytes(TYPE_FRAME_START, number, flip, 2 if lost == "ecc" else 0), "little")
             lines.append(f"W {word:016x}")
             cycle += 1
             continue
@@ -334,6 +451,9 @@ def schedule(name):
             lines.append(f"W {word:016x}")
             lines.append("I 1")
             cycle += 2
+        if fate == "late":
+            lines.append(f"I {LONG_GAP - 2}")
+            cycle += LONG_GAP - 2
         if fate == "gap":
             word = int.from_bytes(header_bytes(TYPE_OTHER, c, (7,)), "little")
             lines.append(f"W {word:016x}")
@@ -364,10 +484,10 @@ def schedule(name):
             lines.append(f"W {word:016x}")
             cycle += 123
             continue
-        if fate == "cut":
+        if fate in ("cut", "split_cut"):
             for word in words[:120]:
                 lines.append(f"W {word:016x}")
-            lines.append("R 4")
+            lines.append("R 4" if fate == "cut" else "X 4")
             cycle += 124
             continue
         for word in words:
@@ -383,7 +503,35 @@ def schedule(name):
 
     lines.append("I 400")
     lines.append("E")
-    return lines, packets
+    return place(lines, others), packets
+
+
+def place(lines, others):
+    # Insert the other links' commands at their link cycles, splitting idle runs
+    others = sorted(others, key=lambda item: item[0])
+    placed = []
+    cycle = 0
+    for line in lines:
+        kind = line.split()[0]
+        length = {"W": 1, "I": int(line.split()[-1]) if kind == "I" else 0, "R": 1 + int(line.split()[-1]) if kind == "R" else 0}.get(kind, 0)
+        if kind == "X":
+            length = 2 + int(line.split()[-1])
+        while others and others[0][0] < cycle + length and kind == "I":
+            step = max(others[0][0] - cycle, 0)
+            if step:
+                placed.append(f"I {step}")
+            cycle += step
+            length -= step
+            placed.append(others.pop(0)[1])
+        while others and others[0][0] <= cycle:
+            placed.append(others.pop(0)[1])
+        if kind == "I" and length == 0:
+            continue
+        placed.append(f"I {length}" if kind == "I" else line)
+        cycle += length
+    if others:
+        raise ValueError("a command of the other links falls after the stimulus ends")
+    return placed
 
 
 def expected(name):
@@ -397,7 +545,7 @@ def expected(name):
     # Chirps without a good stored packet are rebuilt
     def flagged(f, c):
         fate = case["fates"].get((f, c), "good")
-        lost = ("crc", "short", "missing", "cut", "silent", "line_error", "packet_error", "packet_absent", "reset_wait")
+        lost = ("crc", "short", "missing", "cut", "split_cut", "silent", "line_error", "packet_error", "packet_absent", "reset_wait")
         return fate in lost or (f, c) in case.get("dropped", set())
 
     chirps_out = []
@@ -416,6 +564,8 @@ def expected(name):
             if fate in ("short", "gap"):
                 counters["corrected"] += 1
             if fate in ("line_error", "packet_error", "short_error"):
+                counters["uncorrectable"] += 1
+            if c == 0 and f in case.get("lost_frame_starts", {}):
                 counters["uncorrectable"] += 1
             if fate in ("line_error", "reset_wait"):
                 counters["dropped"] += 1
