@@ -14,7 +14,7 @@ import subprocess
 import sys
 import time
 
-from lane_cases import CASES, CHIRP_INTERVAL, ROOT, TIMEOUT, expected, long_packets, stimulus
+from lane_cases import CASES, CHIRP_INTERVAL, ROOT, TIMEOUT, chirp_samples, expected, long_packets, slot_words, stimulus
 
 BUILD = os.path.join(ROOT, "build", "lane")
 CASE_FOLDER = os.path.join(ROOT, "tests", "cases", "lane")
@@ -104,7 +104,7 @@ def parse_log(path):
     counters = None
     writes = None
     settles = []
-    events = {"K": [], "L": [], "T": [], "O": [], "G": []}
+    events = {"K": [], "L": [], "T": [], "O": [], "G": [], "F": [], "U": [], "X": []}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -112,6 +112,9 @@ def parse_log(path):
                 continue
             if fields[0] == "B":
                 chirps.append({"cycle": int(fields[1]), "chirp": int(fields[2]), "rebuilt": fields[3] == "1", "words": []})
+            elif fields[0] == "L" and chirps:
+                chirps[-1]["last"] = int(fields[1])
+                events["L"].append([int(value) for value in fields[1:]])
             elif fields[0] == "D":
                 chirps[-1]["words"].append((int(fields[1]), fields[2] == "1", fields[3] == "1", int(fields[4], 16)))
             elif fields[0] == "A":
@@ -165,9 +168,87 @@ def check_timing(name, chirps, events):
     return errors
 
 
+def check_settle_once(name, chirps, counters):
+    # Require each chirp sent good with its received data, or rebuilt and
+    # counted once in MISSING, REBUILT and DROPPED, since its long packet came
+    errors = []
+    case = CASES[name]
+    order = [(f, c) for f, (number, count) in enumerate(case["frames"]) for c in range(count)]
+    if len(chirps) != len(order):
+        errors.append(f"sent {len(chirps)} chirps, expected {len(order)}")
+    rebuilt = 0
+    for got, (f, c) in zip(chirps, order):
+        label = f"frame {f} chirp {c}"
+        if len(got["words"]) != 256 or any(word[0] != c for word in got["words"]):
+            errors.append(f"{label}: {len(got['words'])} words tagged {got['chirp']}")
+            continue
+        if got["rebuilt"]:
+            rebuilt += 1
+        elif [word[3] for word in got["words"]] != slot_words(chirp_samples(len(name), f, c)):
+            errors.append(f"{label}: sent good with data other than received")
+    if counters is None:
+        return errors + ["no counters in the log"]
+    crc, corrected, uncorrectable, missing, rebuilt_count, dropped = counters
+    print(f"    chirps sent rebuilt {rebuilt} of {len(order)}, MISSING {missing}, REBUILT {rebuilt_count}, DROPPED {dropped}")
+    if not (missing == rebuilt_count == dropped == rebuilt):
+        errors.append(f"MISSING {missing}, REBUILT {rebuilt_count} and DROPPED {dropped} against {rebuilt} chirps sent rebuilt")
+    if crc or corrected or uncorrectable:
+        errors.append(f"CRC {crc}, corrected {corrected}, uncorrectable {uncorrectable}, expected none")
+    return errors
+
+
+def check_missing_offset(name, events):
+    # Time each MISSING count from the relayed Frame Start, the interval and
+    # the timeout, and require the same offset for every chirp
+    case = CASES[name]
+    starts = [cycle for cycle, number in events["F"]]
+    counts = [cycle for cycle, value in events["U"]]
+    if len(starts) != 1 or len(counts) != case["frames"][0][1]:
+        return [f"missing offset: {len(starts)} relayed Frame Starts and {len(counts)} MISSING counts"]
+    offsets = [cycle - (starts[0] + r * case["interval"] + case["timeout"]) for r, cycle in enumerate(counts)]
+    print(f"    MISSING counts from each chirp's deadline: {' '.join(str(offset) for offset in offsets)}")
+    if len(set(offsets)) != 1:
+        return [f"missing offset: chirps {', '.join(str(r) for r in range(len(offsets)) if offsets[r] != offsets[0])} counted at offsets other than chirp 0's {offsets[0]}"]
+    return []
+
+
+def check_rate(name, lanes, chirps):
+    # Require each rebuilt chirp's 256 words in 256 consecutive cycles
+    errors = []
+    for got in chirps:
+        if not got["rebuilt"]:
+            continue
+        cycles = got["last"] - got["cycle"] + 1
+        print(f"    rebuilt chirp {got['chirp']} left in {cycles} cycles")
+        if cycles != 256:
+            errors.append(f"rate check: rebuilt chirp {got['chirp']} took {cycles} cycles for 256 words at LANES = {lanes}")
+    return errors
+
+
+def check_split(events):
+    # Say whether the tracker's count output had taken the reset at the split edge
+    if len(events["X"]) != 1:
+        return ["split check: no split rx reset in the log"]
+    cycle, held, taken = events["X"][0]
+    if taken != held:
+        print(f"    split at cycle {cycle}: the count output took {taken} at the reset's first edge and was held at {held}")
+    else:
+        print(f"    split at cycle {cycle}: the count output had not taken the reset at its first edge, nothing to split")
+    return []
+
+
 def check_case(name, lanes, chirps, announcements, counters, writes, settles, events):
     # Compare the link output with the expected chirps and counters
+    case = CASES[name]
+    if case.get("settle_once"):
+        return check_settle_once(name, chirps, counters)
     errors = []
+    if case.get("missing_offset"):
+        errors += check_missing_offset(name, events)
+    if case.get("rate_check") == lanes:
+        errors += check_rate(name, lanes, chirps)
+    if "split_cut" in case["fates"].values():
+        errors += check_split(events)
     want_chirps, want_counters = expected(name)
     if len(chirps) != len(want_chirps):
         errors.append(f"sent {len(chirps)} chirps, expected {len(want_chirps)}")
@@ -268,8 +349,13 @@ def main():
                 f"+stimulus={os.path.join(os.path.abspath(arguments.stimulus_folder), name + '.stim')}",
                 f"+log={log_path}",
                 f"+chirps={chirps}",
-                f"+timeout={CASES[name].get('timeout', TIMEOUT)}",
             ]
+            # Leave a register at its default when the case gives None
+            for key, default in (("interval", CHIRP_INTERVAL), ("timeout", TIMEOUT)):
+                if CASES[name].get(key, default) is not None:
+                    command.append(f"+{key}={CASES[name].get(key, default)}")
+            if "rx_slow_ppm" in CASES[name]:
+                command.append(f"+rx_slow_ppm={CASES[name]['rx_slow_ppm']}")
             start = time.time()
             with open(run_path, "w") as log:
                 result = subprocess.run(command, cwd=folder, stdout=log, stderr=subprocess.STDOUT, timeout=600)
