@@ -370,8 +370,12 @@ def main():
             if errors:
                 failed += 1
                 print(f"  FAIL in {time.time() - start:.1f} s")
+                # Give the counters first, then the first chirps that differ
+                errors = [e for e in errors if e.startswith("counter")] + [e for e in errors if not e.startswith("counter")]
                 for error in errors[:12]:
                     print(f"    {error}")
+                if len(errors) > 12:
+                    print(f"    and {len(errors) - 12} more")
             else:
                 passed += 1
                 print(f"  pass in {time.time() - start:.1f} s")
