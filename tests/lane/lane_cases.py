@@ -34,11 +34,11 @@ TIMEOUT = 2500
 # Core cycles per rx_clk cycle in the bench, 6.4 ns against 888 ps
 CORE_PER_RX = 6400 / 888
 
-# Core cycles from a header word on the link to the lane's announcement on
-# ann_valid_in, and to the relayed Frame Start on frm_start_in, less the
-# bench's own delay from an N or F command. The other links' announcements
-# and Frame Starts keep these, so that their lag against the own link is the
-# case's lag.
+# Core cycles that an N or F command adds to its delay, so that an other
+# link's announcement or relayed Frame Start reaches the lane when the own
+# link's would from a header word at the same link cycle. In the case
+# default_timeout_lag the own link's announcements then come 600 cycles
+# after the other links'.
 ANNOUNCE_DELAY = 52
 FRAME_START_DELAY = 49
 

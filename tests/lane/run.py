@@ -4,8 +4,11 @@
 Builds chirp_lane with its testbench in Verilator, runs every case in
 tests/cases/lane/ and checks the chirps sent on the partition link, their
 tags and data against the concealment model, the counters, and for the
-deadline case the time of the first rebuilt chirp. Exits non-zero when a
-case file is stale, the build fails, an assertion fires or a check fails.
+deadline case the time of the first rebuilt chirp. Cases with their own
+checks take each chirp as settled once, time every MISSING count from the
+relayed Frame Start, or time a rebuilt chirp's 256 words at LANES = 2.
+Exits non-zero when a case file is stale, the build fails, an assertion
+fires or a check fails.
 """
 
 import argparse
