@@ -107,7 +107,9 @@ module chirp_sender #(
     end
   end
 
-  // Issue rebuild reads at one word every 2 / LANES cycles
+  // Issue rebuild reads at one word every 2 / LANES cycles.
+  // A read holds the ports of the neighbour slots, so at LANES = 2 the link
+  // writer waits in its buffer until the rebuild's last read.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       issuing <= 1'b0;
@@ -119,7 +121,7 @@ module chirp_sender #(
       issuing <= 1'b0;
       read_request <= 1'b0;
     end else if (issuing) begin
-      read_request <= (LANES == 2) | ~read_request;
+      read_request <= (LANES == 2) ? 1'b1 : ~read_request;
     end
   end
 
