@@ -18,7 +18,6 @@ module chirp_sender #(
   output logic [8:0]          read_count,
   output logic                read_request,
   output logic [3:0]          read_slots,
-  input  logic                writer_blocked,
   output logic                stream_request,
   output logic [7:0]          request_address,
   output logic                writeback_request,

@@ -266,7 +266,6 @@ module chirp_tracker #(
   logic [8:0]  read_count;
   logic        read_request;
   logic [3:0]  read_slots;
-  logic        writer_blocked;
   logic        stream_request;
   logic [7:0]  request_address;
   logic        writeback_request;
@@ -985,7 +984,6 @@ module chirp_tracker #(
     .read_count(read_count),
     .read_request(read_request),
     .read_slots(read_slots),
-    .writer_blocked(writer_blocked),
     .stream_request(stream_request),
     .request_address(request_address),
     .writeback_request(writeback_request),
@@ -1012,7 +1010,9 @@ module chirp_tracker #(
 
   // Slot ports
 
-  slot_arbiter u_arbiter (
+  slot_arbiter #(
+    .LANES(LANES)
+  ) u_arbiter (
     .clk(clk),
     .reset_n(reset_n),
     .head_slot(head_slot),
@@ -1021,7 +1021,6 @@ module chirp_tracker #(
     .read_count(read_count),
     .read_request(read_request),
     .read_slots(read_slots),
-    .writer_blocked(writer_blocked),
     .stream_request(stream_request),
     .request_address(request_address),
     .writeback_request(writeback_request),

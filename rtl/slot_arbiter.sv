@@ -11,7 +11,6 @@ module slot_arbiter #(
   input  logic [8:0]        read_count,
   input  logic              read_request,
   input  logic [3:0]        read_slots,
-  output logic              writer_blocked,
   input  logic              stream_request,
   input  logic [7:0]        request_address,
   input  logic              writeback_request,
@@ -101,15 +100,6 @@ module slot_arbiter #(
         slot_address[s] = next_address;
       end
       slot_write_data[s] = writeback_use[s] ? writeback_data : next_data;
-    end
-  end
-
-  // Note a writer that lost its slot to a predictor read
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      writer_blocked <= 1'b0;
-    end else begin
-      writer_blocked <= head_valid & writer_allowed & predictor_use[next_slot];
     end
   end
 
