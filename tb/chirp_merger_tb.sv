@@ -561,30 +561,40 @@ module chirp_merger_tb;
     return total_words;
   endfunction
 
+  // Least rx_clk cycles from a Line Start's header word to its long packet's first word.
+  // Without a setting a long packet follows its Line Start after one idle cycle, 2 cycles on.
+  int long_gap_cycles [LINKS] = '{0, 0, 0, 0};
+
   for (genvar p = 0; p < LINKS; p++) begin : g_link
     initial begin
       packet_t packet;
       int words;
       bit chirp_packet;
+      int since_line;
       rx_valid[p] = 1'b0;
       rx_data[p] = '0;
       link_busy[p] = 1'b0;
       link_packets[p] = 0;
+      since_line = 0;
       forever begin
         @(posedge rx_clk[p]);
+        since_line++;
         rx_valid[p] <= 1'b0;
         rx_data[p] <= next_random();
         link_busy[p] = 1'b0;
-        if (link_queue[p].size() != 0 && now_ps() >= link_queue[p][0].start_ps) begin
+        if (link_queue[p].size() != 0 && now_ps() >= link_queue[p][0].start_ps &&
+            !(int'(link_queue[p][0].kind) == PACKET_CHIRP && since_line < long_gap_cycles[p])) begin
           packet = link_queue[p].pop_front();
           words = build_packet(p, packet);
           chirp_packet = int'(packet.kind) == PACKET_CHIRP;
           link_busy[p] = 1'b1;
           link_abort[p] = 1'b0;
+          if (int'(packet.kind) == PACKET_LINE_START) since_line = 0;
           for (int i = 0; i < words; i++) begin
             rx_data[p] <= link_words[p][i];
             rx_valid[p] <= 1'b1;
             @(posedge rx_clk[p]);
+            since_line++;
 
             // Note when the receiver takes the first and last words
             if (int'(packet.kind) == PACKET_LINE_START && i == 0) begin
@@ -1152,6 +1162,124 @@ module chirp_merger_tb;
     clear_expected_counts();
   endfunction
 
+  // Alignment checker
+
+  // Runs that change the frame length or the enable inside a frame may leave a frame with
+  // the old or the new length, or skip it, so they judge the cube by alignment alone. Each
+  // lane that streams a cube chirp must carry the chirp of the same frame and the same
+  // index as every other lane that streams it, and that index must be the chirp's tuser
+  // index. The run's last frame must leave whole with all four lanes streamed.
+  bit align_check = 1'b0;
+  int align_chirps = 0;
+  int align_wrong = 0;
+  bit align_whole [MAX_FRAMES][MAX_CHIRPS];
+
+  // Find the frame and chirp whose samples a lane carries, or -1
+  function automatic void identify_chirp(int link, output int frame_id, output int chirp);
+    bit same;
+    frame_id = -1;
+    chirp = -1;
+    for (int f = 0; f < frame_count; f++) begin
+      for (int c = 0; c < frame_cpf[f]; c++) begin
+        same = 1'b1;
+        for (int s = 0; s < SAMPLES && same; s++) begin
+          if (observed[link][s] !== chirp_sample(link, f, c, s)) same = 1'b0;
+        end
+        if (same) begin
+          frame_id = f;
+          chirp = c;
+          return;
+        end
+      end
+    end
+  endfunction
+
+  // Judge one cube chirp by the chirps that its streamed lanes carry
+  function automatic void judge_aligned(logic [20:0] user);
+    int index;
+    int frame_id [LINKS];
+    int chirp [LINKS];
+    int first;
+    string carried;
+    bit wrong;
+    index = int'(user[15:0]);
+    first = -1;
+    wrong = 1'b0;
+    carried = "";
+    for (int p = 0; p < LINKS; p++) begin
+      frame_id[p] = -1;
+      chirp[p] = -1;
+      if (user[16 + p]) begin
+        carried = {carried, $sformatf(" lane %0d rebuilt", p)};
+        continue;
+      end
+      identify_chirp(p, frame_id[p], chirp[p]);
+      if (frame_id[p] < 0) begin
+        carried = {carried, $sformatf(" lane %0d no chirp sent", p)};
+        wrong = 1'b1;
+        continue;
+      end
+      carried = {carried, $sformatf(" lane %0d frame number %0d chirp %0d", p, frame_number[frame_id[p]],
+                                    chirp[p])};
+      if (chirp[p] != index) wrong = 1'b1;
+      if (first < 0) first = p;
+      else if (frame_id[p] != frame_id[first] || chirp[p] != chirp[first]) wrong = 1'b1;
+    end
+    if (user[20] != (index == 0)) wrong = 1'b1;
+    align_chirps++;
+    if (wrong) begin
+      align_wrong++;
+      fail($sformatf("cube chirp %0d (tuser index %0d, first flag %0d) is misaligned:%s", align_chirps - 1,
+                     index, user[20], carried));
+    end else if (first == 0 && user[19:16] == 4'b0000) begin
+      align_whole[frame_id[0]][chirp[0]] = 1'b1;
+    end
+    chirps_out++;
+  endfunction
+
+  // Take one accepted beat for the alignment checker
+  function automatic void accept_aligned(logic [255:0] data, logic [20:0] user, logic last);
+    int bin;
+    int half;
+    int channel;
+    if (out_beat == 0) out_user = user;
+    else if (user !== out_user) begin
+      fail($sformatf("tuser changes within a chirp at beat %0d: %06h then %06h", out_beat, out_user, user));
+    end
+    half = out_beat % 2;
+    bin = out_beat / 2;
+    for (int c = 0; c < 8; c++) begin
+      channel = half * 8 + c;
+      observed[channel / 4][4 * bin + channel % 4] = data[32 * c +: 32];
+    end
+    if (last != (out_beat == BEATS - 1)) begin
+      fail($sformatf("tlast is %0d at beat %0d", last, out_beat));
+    end
+    if (out_beat == BEATS - 1) begin
+      judge_aligned(out_user);
+      out_beat = 0;
+    end else begin
+      out_beat++;
+    end
+  endfunction
+
+  // Close an alignment run: its last frame must have left whole and streamed
+  task automatic finish_aligned(input int last_frame, input string where);
+    int whole;
+    whole = 0;
+    for (int c = 0; c < frame_cpf[last_frame]; c++) begin
+      if (align_whole[last_frame][c]) whole++;
+      else fail($sformatf("%s: chirp %0d of the last frame never left with all four lanes streamed in step",
+                          where, c));
+    end
+    $display("[%t] %s: %0d cube chirps, %0d misaligned, last frame (number %0d) %0d of %0d chirps whole",
+             $realtime, where, align_chirps, align_wrong, frame_number[last_frame], whole, frame_cpf[last_frame]);
+
+    // The frames were judged here, not by the frame checker
+    for (int f = 0; f < frame_count; f++) frame_done[f] = 1'b1;
+    align_check = 1'b0;
+  endtask
+
   // Stream monitor and back-pressure
 
   int ready_mode = 0;
@@ -1206,7 +1334,8 @@ module chirp_merger_tb;
 
     // Take a beat
     if (m_axis_tvalid && m_axis_tready && core_reset_edges == 0) begin
-      accept_beat(m_axis_tdata, m_axis_tuser, m_axis_tlast);
+      if (align_check) accept_aligned(m_axis_tdata, m_axis_tuser, m_axis_tlast);
+      else accept_beat(m_axis_tdata, m_axis_tuser, m_axis_tlast);
     end
 
     // Drive back-pressure
@@ -2672,6 +2801,132 @@ module chirp_merger_tb;
     wait_core_cycles(50);
   endtask
 
+  // Configuration written while the lanes open the next frame
+
+  // Link p lags link 0 by 25 x p rx_clk cycles, up to 540 clk_core cycles
+  localparam longint STEP_LAG_PS = 25 * 6400;
+
+  // Cycles from link 0's Frame Start of frame 2 to the write reaching the register file
+  localparam int OPEN_WRITE_CYCLES = 300;
+
+  // Register write path from the task's call to the register file, about 20 cycles
+  localparam int WRITE_PATH_CYCLES = 20;
+
+  // Queue frames back to back with the links stepped in lag
+  function automatic void queue_stepped(int frames [], longint start);
+    foreach (frames[k]) begin
+      frame_start_ps[frames[k]] = start;
+      for (int p = 0; p < LINKS; p++) frame_lag_ps[frames[k]][p] = STEP_LAG_PS * p;
+      queue_frame(frames[k]);
+      start = start + frame_length_ps(frames[k]);
+    end
+  endfunction
+
+  // Watch the register file take a configuration write
+  longint chirps_write_cycle = -1;
+  longint enable_write_cycle = -1;
+  logic [15:0] chirps_before;
+  logic enable_before;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && dut.ctl_chirps_per_frame != chirps_before) chirps_write_cycle = core_cycle;
+    if (rst_core_n && dut.ctl_enable != enable_before) enable_write_cycle = core_cycle;
+    chirps_before = dut.ctl_chirps_per_frame;
+    enable_before = dut.ctl_enable;
+  end
+
+  // Write a register so that it reaches the register file a number of cycles after a time
+  task automatic write_at(input longint when, input int cycles, input logic [7:0] address,
+                          input logic [31:0] value);
+    wait_until_ps(when + longint'(cycles - WRITE_PATH_CYCLES) * core_period_ps());
+    register_write(address, value);
+  endtask
+
+  // Report where a write reached the register file against link 0's Frame Start
+  function automatic void report_write(string what, longint cycle, longint frame_start);
+    longint start_cycle;
+    start_cycle = core_cycle - (now_ps() - frame_start) / core_period_ps();
+    $display("[%t] %s reaches the register file %0d cycles after link 0's Frame Start of frame number 2",
+             $realtime, what, cycle - start_cycle);
+  endfunction
+
+  // CHIRPS_PER_FRAME written from 6 to 4 while the lanes open frame 2
+  task automatic run_open_length();
+    int frames [4];
+    longint frame_start;
+    start_up(6, 40.0);
+    $display("[%t] open_length: 6 chirps, then 4 from frame 2, links lagging 0, 25, 50 and 75 rx_clk cycles",
+             $realtime);
+    align_check = 1'b1;
+    for (int k = 0; k < 4; k++) frames[k] = new_frame(k == 0 ? 6 : 4, SOURCE_FUNCTION);
+    queue_stepped(frames, now_ps() + SETUP_PS);
+    frame_start = frame_start_ps[frames[1]] - FRAME_START_LEAD_PS;
+    write_at(frame_start, OPEN_WRITE_CYCLES, ADDRESS_CHIRPS, 32'd4);
+    report_write("CHIRPS_PER_FRAME 4", chirps_write_cycle, frame_start);
+    for (int k = 1; k < 4; k++) begin
+      wait_until_ps(frame_end_ps(frames[k]));
+      $display("[%t] open_length: frame number %0d sent, %0d cube chirps out, %0d misaligned", $realtime,
+               frame_number[frames[k]], align_chirps, align_wrong);
+    end
+    wait_links_idle();
+    wait_core_cycles(4000);
+    finish_aligned(frames[3], "open_length");
+  endtask
+
+  // CONTROL.enable written to 0 while the lanes open frame 2, and to 1 again within it
+  task automatic run_open_enable();
+    int frames [4];
+    longint frame_start;
+    start_up(6, 40.0);
+    $display("[%t] open_enable: enable off as the lanes open frame 2, on again within it", $realtime);
+    align_check = 1'b1;
+    for (int k = 0; k < 4; k++) frames[k] = new_frame(6, SOURCE_FUNCTION);
+    queue_stepped(frames, now_ps() + SETUP_PS);
+    frame_start = frame_start_ps[frames[1]] - FRAME_START_LEAD_PS;
+    write_at(frame_start, OPEN_WRITE_CYCLES, ADDRESS_CONTROL, 32'd0);
+    report_write("CONTROL.enable 0", enable_write_cycle, frame_start);
+    wait_until_ps(chirp_time_ps(frames[1], 0, 3));
+    register_write(ADDRESS_CONTROL, 32'd1);
+    $display("[%t] open_enable: CONTROL.enable 1 written in frame 2", $realtime);
+    for (int k = 1; k < 4; k++) begin
+      wait_until_ps(frame_end_ps(frames[k]));
+      $display("[%t] open_enable: frame number %0d sent, %0d cube chirps out, %0d misaligned", $realtime,
+               frame_number[frames[k]], align_chirps, align_wrong);
+    end
+    wait_links_idle();
+    wait_core_cycles(4000);
+    finish_aligned(frames[3], "open_enable");
+  endtask
+
+  // One link 600 cycles behind at the default timeout and interval, each long packet
+  // 8 rx_clk cycles after its Line Start's header word on every link
+  task automatic run_lag_defaults();
+    int frames [3];
+    longint start;
+    start_up(6, 40.0);
+    $display("[%t] lag_defaults: link 3 600 cycles behind, long packets 8 rx_clk cycles after their Line Starts",
+             $realtime);
+    register_expect(ADDRESS_INTERVAL, 32'd2250, "lag_defaults");
+    register_expect(ADDRESS_TIMEOUT, 32'd2500, "lag_defaults");
+    for (int p = 0; p < LINKS; p++) long_gap_cycles[p] = 8;
+    start = now_ps() + SETUP_PS;
+    for (int k = 0; k < 3; k++) begin
+      frames[k] = new_frame(6, SOURCE_FUNCTION);
+      frame_start_ps[frames[k]] = start;
+      frame_lag_ps[frames[k]][3] = 600 * core_period_ps();
+      queue_frame(frames[k]);
+      start = start + frame_length_ps(frames[k]);
+    end
+    for (int k = 0; k < 3; k++) begin
+      wait_frame_done(frames[k], frame_end_ps(frames[k]) - now_ps() + 20000000);
+      $display("[%t] lag_defaults: frame %0d checked, rebuilt per lane %0d %0d %0d %0d", $realtime, k,
+               rebuilt_seen[0], rebuilt_seen[1], rebuilt_seen[2], rebuilt_seen[3]);
+    end
+    wait_links_idle();
+    wait_core_cycles(200);
+    check_counters("lag_defaults");
+  endtask
+
   // Mutant steps
 
   // The deadline step starts at a fixed time, after the start-up's register writes,
@@ -3214,6 +3469,18 @@ module chirp_merger_tb;
       "review_deadlines": begin
         watchdog_ns = 150000.0;
         run_review_deadlines();
+      end
+      "open_length": begin
+        watchdog_ns = 70000.0;
+        run_open_length();
+      end
+      "open_enable": begin
+        watchdog_ns = 80000.0;
+        run_open_enable();
+      end
+      "lag_defaults": begin
+        watchdog_ns = 70000.0;
+        run_lag_defaults();
       end
       "mutant_steps": begin
         watchdog_ns = 40000.0;
