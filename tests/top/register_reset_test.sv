@@ -162,10 +162,10 @@ module register_reset_test;
   // Sides of a split
   localparam int STATE_LATE = 0;
   localparam int ACKNOWLEDGE_LATE = 1;
-  localparam int REG_ACK_LATE = 2;
+  localparam int STATE_FLOPS_LATE = 2;
   localparam int SIDES = 3;
   localparam string SIDE_NAME [SIDES] = '{"state machine late", "acknowledge synchronizer late",
-                                          "reg_ack flop late"};
+                                          "state flops late against reg_ack"};
   int exposed;
   logic ack_held;
 
@@ -180,7 +180,7 @@ module register_reset_test;
     endcase
     rst_core_n = 1'b0;
     #(40ps);
-    if (side == REG_ACK_LATE && `SPLIT_STATE_RESET === 1'b0 && reg_req && !reg_ack) begin
+    if (side == STATE_FLOPS_LATE && `SPLIT_STATE_RESET === 1'b0 && reg_req && !reg_ack) begin
       exposed++;
       ack_held = `SPLIT_ACK_OUTPUT;
       force `SPLIT_STATE_RESET = 1'b1;
