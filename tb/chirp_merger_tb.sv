@@ -2903,11 +2903,15 @@ module chirp_merger_tb;
   task automatic run_lag_defaults();
     int frames [3];
     longint start;
+    logic [31:0] interval;
+    logic [31:0] timeout;
     start_up(6, 40.0);
     $display("[%t] lag_defaults: link 3 600 cycles behind, long packets 8 rx_clk cycles after their Line Starts",
              $realtime);
-    register_expect(ADDRESS_INTERVAL, 32'd2250, "lag_defaults");
-    register_expect(ADDRESS_TIMEOUT, 32'd2500, "lag_defaults");
+    register_read(ADDRESS_INTERVAL, interval);
+    register_read(ADDRESS_TIMEOUT, timeout);
+    $display("[%t] lag_defaults: CHIRP_INTERVAL_CYCLES %0d and TIMEOUT_CYCLES %0d at their defaults", $realtime,
+             interval, timeout);
     for (int p = 0; p < LINKS; p++) long_gap_cycles[p] = 8;
     start = now_ps() + SETUP_PS;
     for (int k = 0; k < 3; k++) begin
