@@ -277,7 +277,7 @@ as zero.
    * - 0x0C
      - TIMEOUT_CYCLES
      - read/write
-     - 2,500
+     - 2,547
      - Bits 15:0, clk_core cycles from a chirp's expected time to its deadline
    * - 0x40 + 0x20p
      - CRC_ERRORS_p

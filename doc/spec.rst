@@ -552,13 +552,23 @@ its reference waits for a nearer reference, and one more than 32 chirps behind
 is taken as 32 behind. A chirp of a frame that is not
 open or pending has no deadline and cannot enter the window.
 
-``timeout_cycles`` must exceed the time from a Line Start to the end of its long
-packet (about 1,870 cycles at 10 Gb/s) plus the largest lag between links. The
-default of 2,500 allows links up to 600 cycles apart, provided that a Frame Start leads its frame's first Line Start by less than about 200 cycles. Chirps 0 to 2 take their deadlines from the relayed Frame Start until a Line Start arrives, so a longer lead shortens their margin by the same amount. ``timeout_cycles`` plus
-that lag must also stay below ``chirps_per_frame`` x ``chirp_interval_cycles``.
-Otherwise a link whose Frame Start was lost could deliver the next frame's
-chirp 0 before the deadline of the open frame's chirp 0 had passed, and it
-would be taken for it.
+``timeout_cycles`` must exceed the time from a Line Start to its long packet's
+LONG_END at the tracker, plus the largest lag between links. A long packet may
+start 8 rx_clk cycles after its Line Start's header word and takes 257 words,
+so it ends up to 265 rx_clk cycles (1,908 cycles) after the Line Start, and its
+LONG_END reaches the tracker up to 39 cycles later. The default of 2,547 is
+that 1,947 cycles plus 600 cycles of lag, so links up to 600 cycles apart lose
+nothing, provided that a Frame Start leads its frame's first Line Start by less
+than about 170 cycles. Chirps 0 to 2 take their deadlines from the relayed
+Frame Start until a Line Start arrives, so a longer lead shortens their margin
+by the same amount.
+
+``timeout_cycles`` plus that lag must also stay below ``chirps_per_frame`` x
+``chirp_interval_cycles``. Otherwise a link whose Frame Start was lost could
+deliver the next frame's chirp 0 before the deadline of the open frame's chirp 0
+had passed, and it would be taken for it. The default and 600 cycles of lag
+make 3,147 cycles, below the 9,000 of the smallest frame (4 chirps) at the
+default interval.
 
 Stream or rebuild
 ~~~~~~~~~~~~~~~~~

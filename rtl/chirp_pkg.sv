@@ -18,6 +18,15 @@ package chirp_pkg;
   // Register defaults
   localparam logic [15:0] DEFAULT_CHIRPS_PER_FRAME = 16'd128;
   localparam logic [15:0] DEFAULT_CHIRP_INTERVAL = 16'd2250;
-  localparam logic [15:0] DEFAULT_TIMEOUT = 16'd2500;
+
+  // Derive the default timeout for a link 600 clk_core cycles behind the
+  // one that sets the reference. Its long packet ends at most 8 + 257 rx_clk
+  // cycles after its Line Start's header word (the gap and the packet's
+  // words), at 7.2 clk_core cycles each, and its LONG_END reaches the
+  // tracker up to 39 cycles later.
+  localparam int TIMEOUT_LINK_CYCLES = ((8 + 257) * 72 + 9) / 10;
+  localparam int TIMEOUT_LONG_END_CYCLES = 39;
+  localparam int TIMEOUT_LAG_CYCLES = 600;
+  localparam logic [15:0] DEFAULT_TIMEOUT = 16'(TIMEOUT_LINK_CYCLES + TIMEOUT_LONG_END_CYCLES + TIMEOUT_LAG_CYCLES);
 
 endpackage

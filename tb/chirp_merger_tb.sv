@@ -1536,7 +1536,7 @@ module chirp_merger_tb;
     register_expect(ADDRESS_CONTROL, 32'h1, "defaults");
     register_expect(ADDRESS_CHIRPS, 32'd128, "defaults");
     register_expect(ADDRESS_INTERVAL, 32'd2250, "defaults");
-    register_expect(ADDRESS_TIMEOUT, 32'd2500, "defaults");
+    register_expect(ADDRESS_TIMEOUT, 32'd2547, "defaults");
     configure(6);
 
     // Frame with every kind of packet fault
@@ -1610,7 +1610,7 @@ module chirp_merger_tb;
     ready_mode = READY_LOW;
     wait_core_cycles(3000);
     ready_mode = READY_RANDOM;
-    register_write(ADDRESS_TIMEOUT, 32'd2500);
+    register_write(ADDRESS_TIMEOUT, 32'd2547);
 
     // Disable the lanes before the next frame opens
     wait_until_ps(chirp_time_ps(frame_b, 0, 4));
@@ -1798,7 +1798,7 @@ module chirp_merger_tb;
     end
     register_expect(ADDRESS_CHIRPS, 32'd128, "after all resets");
     register_expect(ADDRESS_INTERVAL, 32'd2250, "after all resets");
-    register_expect(ADDRESS_TIMEOUT, 32'd2500, "after all resets");
+    register_expect(ADDRESS_TIMEOUT, 32'd2547, "after all resets");
     configure(8);
 
     // rx reset alone in mid-packet, then a packet start in the first cycle after it
@@ -1851,7 +1851,7 @@ module chirp_merger_tb;
       end
     join
     register_expect(ADDRESS_INTERVAL, 32'd2250, "after the core reset");
-    register_expect(ADDRESS_TIMEOUT, 32'd2500, "after the core reset");
+    register_expect(ADDRESS_TIMEOUT, 32'd2547, "after the core reset");
     configure(4);
     expect_count(2, COUNT_DROPPED, 0, 1);
     wait_links_idle();
@@ -1866,7 +1866,7 @@ module chirp_merger_tb;
 
     // cfg resets stepped through a read and a write, in mid-traffic
     $display("[%t] resets: rst_cfg_n stepped through each cycle of a read and a write", $realtime);
-    timeout_value = 32'd2500;
+    timeout_value = 32'd2547;
     for (int step = 0; step < 20; step++) begin
       bit write;
       write = step >= 10;
@@ -1893,7 +1893,7 @@ module chirp_merger_tb;
       timeout_value = value;
       register_expect(ADDRESS_CHIRPS, 32'd4, "after a cfg reset");
     end
-    register_write(ADDRESS_TIMEOUT, 32'd2500);
+    register_write(ADDRESS_TIMEOUT, 32'd2547);
     wait_frame_done(frame_b, frame_end_ps(frame_b) - now_ps() + 20000000);
     wait_core_cycles(100);
     check_counters("cfg resets");
@@ -2553,7 +2553,7 @@ module chirp_merger_tb;
     // Send chirps 2,400 cycles apart against the configured 2,250, with links 0 and 3
     // lagging by 1,000 cycles. Each deadline follows the latest Line Start, so the on-time
     // links' chirps are all taken. The lagging links' packets end after their chirps'
-    // deadlines, 2,500 cycles after the on-time Line Starts, so lanes 0 and 3 rebuild all.
+    // deadlines, 2,547 cycles after the on-time Line Starts, so lanes 0 and 3 rebuild all.
     $display("[%t] review_deadlines: chirps 2,400 cycles apart, links 0 and 3 lagging by 1,000 cycles",
              $realtime);
     frame_drift = new_frame(6, SOURCE_FUNCTION);
@@ -2630,7 +2630,7 @@ module chirp_merger_tb;
     register_write(ADDRESS_TIMEOUT, 32'd600);
     register_expect(ADDRESS_TIMEOUT, 32'd600, "timeout written mid-frame");
     wait_until_ps(last_line_ps + 2000 * core_period_ps());
-    register_write(ADDRESS_TIMEOUT, 32'd2500);
+    register_write(ADDRESS_TIMEOUT, 32'd2547);
     ready_mode = READY_HIGH;
     wait_frame_done(frame_write, frame_end_ps(frame_write) - now_ps() + 20000000);
     wait_core_cycles(100);
