@@ -206,11 +206,12 @@ partition's port budgets stay simple.
      - in
      - 1, 16, 16
      - Relayed Line Start from any link
-   * - ctl_enable
+   * - ctl_enable, ctl_chirps_per_frame
      - in
-     - 1
-     - Register field enable
-   * - ctl_chirps_per_frame, ctl_chirp_interval, ctl_timeout
+     - 1, 16
+     - Register fields enable and chirps_per_frame, sampled by the top with
+       each relayed Frame Start and held until the next
+   * - ctl_chirp_interval, ctl_timeout
      - in
      - 16 each
      - Register fields
@@ -325,8 +326,9 @@ Where requests meet
        either the old or the new value, never a mix. Which one is free.
    * - A configuration write during a frame
      - The write takes effect in the register file at once. ``enable`` and
-       ``chirps_per_frame`` are sampled by each lane when it opens its next
-       frame, so the open frame is not changed. ``chirp_interval_cycles`` and
+       ``chirps_per_frame`` apply to every lane from the first Frame Start that
+       the top relays after the write, so frames already relayed are not
+       changed and all lanes take the same values. ``chirp_interval_cycles`` and
        ``timeout_cycles`` apply to deadlines given from the next cycle on, and
        a deadline already given is kept.
    * - A register access in the first cycle after rst_cfg_n is released

@@ -407,9 +407,14 @@ only a new one.
 The transceivers must number frames, nonzero and counting up. A Frame Start
 that repeats the last relayed number is taken as a copy.
 
-Each lane samples ``chirps_per_frame`` and ``enable`` when it opens a frame. A
-lane with ``enable`` low takes relayed Frame Starts without opening them and
-ignores its link. ``chirps_per_frame`` must be at least 4.
+The frame relay samples ``chirps_per_frame`` and ``enable`` when it relays a
+Frame Start and passes them to every lane with it (``ctl_chirps_per_frame`` and
+``ctl_enable``), and holds them until the next relay. A lane applies them when
+it opens that frame. The next relay waits until every lane has opened the
+frame, so all lanes take the same values for each frame. A write applies from
+the first Frame Start relayed after it reaches the register file. A lane with
+``enable`` low takes relayed Frame Starts without opening them and ignores its
+link. ``chirps_per_frame`` must be at least 4.
 
 Each lane also keeps the number of the last Frame Start on its own link. A
 chirp announced on the link belongs to that frame. The own link's Frame Start

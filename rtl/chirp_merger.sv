@@ -130,6 +130,8 @@ module chirp_merger
   // Configuration and counters
   logic             ctl_enable;
   logic [15:0]      ctl_chirps_per_frame;
+  logic             frame_enable;
+  logic [15:0]      frame_chirps_per_frame;
   logic [15:0]      ctl_chirp_interval;
   logic [15:0]      ctl_timeout;
   logic [3:0][15:0] cnt_crc_errors;
@@ -203,8 +205,8 @@ module chirp_merger
     .ann_valid_in(ann_valid_in),
     .ann_chirp_in(ann_chirp_in),
     .ann_frame_in(ann_frame_in),
-    .ctl_enable(ctl_enable),
-    .ctl_chirps_per_frame(ctl_chirps_per_frame),
+    .ctl_enable(frame_enable),
+    .ctl_chirps_per_frame(frame_chirps_per_frame),
     .ctl_chirp_interval(ctl_chirp_interval),
     .ctl_timeout(ctl_timeout),
     .cnt_crc_errors(cnt_crc_errors[0]),
@@ -245,8 +247,8 @@ module chirp_merger
     .ann_valid_in(ann_valid_in),
     .ann_chirp_in(ann_chirp_in),
     .ann_frame_in(ann_frame_in),
-    .ctl_enable(ctl_enable),
-    .ctl_chirps_per_frame(ctl_chirps_per_frame),
+    .ctl_enable(frame_enable),
+    .ctl_chirps_per_frame(frame_chirps_per_frame),
     .ctl_chirp_interval(ctl_chirp_interval),
     .ctl_timeout(ctl_timeout),
     .cnt_crc_errors(cnt_crc_errors[1]),
@@ -287,8 +289,8 @@ module chirp_merger
     .ann_valid_in(ann_valid_in),
     .ann_chirp_in(ann_chirp_in),
     .ann_frame_in(ann_frame_in),
-    .ctl_enable(ctl_enable),
-    .ctl_chirps_per_frame(ctl_chirps_per_frame),
+    .ctl_enable(frame_enable),
+    .ctl_chirps_per_frame(frame_chirps_per_frame),
     .ctl_chirp_interval(ctl_chirp_interval),
     .ctl_timeout(ctl_timeout),
     .cnt_crc_errors(cnt_crc_errors[2]),
@@ -329,8 +331,8 @@ module chirp_merger
     .ann_valid_in(ann_valid_in),
     .ann_chirp_in(ann_chirp_in),
     .ann_frame_in(ann_frame_in),
-    .ctl_enable(ctl_enable),
-    .ctl_chirps_per_frame(ctl_chirps_per_frame),
+    .ctl_enable(frame_enable),
+    .ctl_chirps_per_frame(frame_chirps_per_frame),
     .ctl_chirp_interval(ctl_chirp_interval),
     .ctl_timeout(ctl_timeout),
     .cnt_crc_errors(cnt_crc_errors[3]),
@@ -587,15 +589,19 @@ module chirp_merger
     .m_axis_tuser(m_axis_tuser)
   );
 
-  // Relay Frame Starts
+  // Relay Frame Starts, each with the enable and frame length of its frame
   frame_relay u_frame_relay (
     .clk(clk_core),
     .reset_n(core_reset_n),
     .lane_start(frm_start_out),
     .lane_number(frm_number_out),
     .lane_pending(frm_pending_out),
+    .enable(ctl_enable),
+    .chirps_per_frame(ctl_chirps_per_frame),
     .relay_start(frm_start_in),
-    .relay_number(frm_number_in)
+    .relay_number(frm_number_in),
+    .relay_enable(frame_enable),
+    .relay_chirps_per_frame(frame_chirps_per_frame)
   );
 
   // Relay Line Start announcements

@@ -9,9 +9,15 @@ module frame_relay (
   input  logic [3:0][15:0] lane_number,
   input  logic [3:0]      lane_pending,
 
-  // Relayed Frame Start to every lane
+  // Configuration from the register file
+  input  logic            enable,
+  input  logic [15:0]     chirps_per_frame,
+
+  // Relayed Frame Start to every lane, with the configuration of its frame
   output logic            relay_start,
-  output logic [15:0]     relay_number
+  output logic [15:0]     relay_number,
+  output logic            relay_enable,
+  output logic [15:0]     relay_chirps_per_frame
 );
 
   // Last relayed number
@@ -111,6 +117,19 @@ module frame_relay (
     if (relay) begin
       last_number <= held_number;
       relay_number <= held_number;
+    end
+  end
+
+  // Sample the configuration with each relay. Every lane has opened the
+  // previous frame before the next relay, and opens this one after its
+  // Frame Start, so all lanes take the same values for each frame.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      relay_enable <= 1'b1;
+      relay_chirps_per_frame <= chirp_pkg::DEFAULT_CHIRPS_PER_FRAME;
+    end else if (relay) begin
+      relay_enable <= enable;
+      relay_chirps_per_frame <= chirps_per_frame;
     end
   end
 
