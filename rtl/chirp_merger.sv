@@ -159,14 +159,20 @@ module chirp_merger
     .reset_out_n(cfg_reset_n)
   );
 
-  reset_sync u_core_reset_cfg (
+  // Assert the other domain's reset through flops too, since the logic
+  // that takes it keeps running
+  reset_sync #(
+    .SYNCHRONOUS_ASSERT(1'b1)
+  ) u_core_reset_cfg (
     .clk(cfg_clk),
     .reset_in_n(rst_core_n),
     .test_mode(test_mode),
     .reset_out_n(core_reset_cfg_n)
   );
 
-  reset_sync u_cfg_reset_core (
+  reset_sync #(
+    .SYNCHRONOUS_ASSERT(1'b1)
+  ) u_cfg_reset_core (
     .clk(clk_core),
     .reset_in_n(rst_cfg_n),
     .test_mode(test_mode),

@@ -133,11 +133,11 @@ module reg_file (
     end
   end
 
-  // Capture the read data after the sample
+  // Capture the read data after the sample. A core reset leaves it alone,
+  // since the cfg side can still take an acknowledge that was crossing when
+  // the reset came.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      read_data <= 32'd0;
-    end else if (state == READ) begin
+    if (state == READ) begin
       read_data <= read_value;
     end
   end

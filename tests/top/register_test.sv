@@ -57,10 +57,10 @@ module register_test;
 
   reset_sync u_core_reset (.clk(clk_core), .reset_in_n(rst_core_n), .test_mode(test_mode), .reset_out_n(core_reset_n));
   reset_sync u_cfg_reset (.clk(cfg_clk), .reset_in_n(rst_cfg_n), .test_mode(test_mode), .reset_out_n(cfg_reset_n));
-  reset_sync u_core_reset_cfg (.clk(cfg_clk), .reset_in_n(rst_core_n), .test_mode(test_mode),
-                               .reset_out_n(core_reset_cfg_n));
-  reset_sync u_cfg_reset_core (.clk(clk_core), .reset_in_n(rst_cfg_n), .test_mode(test_mode),
-                               .reset_out_n(cfg_reset_core_n));
+  reset_sync #(.SYNCHRONOUS_ASSERT(1'b1)) u_core_reset_cfg (.clk(cfg_clk), .reset_in_n(rst_core_n),
+                                                             .test_mode(test_mode), .reset_out_n(core_reset_cfg_n));
+  reset_sync #(.SYNCHRONOUS_ASSERT(1'b1)) u_cfg_reset_core (.clk(clk_core), .reset_in_n(rst_cfg_n),
+                                                             .test_mode(test_mode), .reset_out_n(cfg_reset_core_n));
 
   reg_port u_reg_port (
     .clk(cfg_clk),
@@ -163,9 +163,26 @@ module register_test;
     end
   end
 
+  // Count cfg_clk edges in each core reset. The register port takes the
+  // reset two edges after it falls, so an access that the core side finished
+  // before the reset may still be acknowledged at those edges.
+  int          core_reset_edges;
+  logic [15:0] allowed_before_reset [4][$];
+
+  always @(posedge cfg_clk) begin
+    if (!rst_core_n) begin
+      core_reset_edges++;
+    end
+  end
+
   // Apply a core reset to the model
   always @(negedge rst_core_n) begin
     core_resets++;
+    core_reset_edges = 0;
+    allowed_before_reset = allowed;
+    if (write_pending) begin
+      allowed_before_reset[pending_register].push_back(pending_value);
+    end
     for (int index = 0; index < 4; index++) begin
       allowed[index] = '{DEFAULTS[index]};
     end
@@ -181,18 +198,25 @@ module register_test;
 
   // Apply an acknowledged write when the acknowledge rises
   always @(posedge reg_ack) begin
-    if (!rst_core_n || !rst_cfg_n) begin
+    if (!rst_cfg_n || (!rst_core_n && core_reset_edges > 2)) begin
       report("reg_ack rose during a reset");
     end
     if (!reg_req) begin
       report("reg_ack rose without reg_req");
     end
-    if (write_pending) begin
-      allowed[pending_register] = '{pending_value};
+    if (!rst_core_n) begin
+      // Take an access finished before the core reset, whose write the reset undid
       write_pending = 1'b0;
+      allowed_at_ack = allowed_before_reset;
+      core_resets_at_ack = core_resets - 1;
+    end else begin
+      if (write_pending) begin
+        allowed[pending_register] = '{pending_value};
+        write_pending = 1'b0;
+      end
+      allowed_at_ack = allowed;
+      core_resets_at_ack = core_resets;
     end
-    allowed_at_ack = allowed;
-    core_resets_at_ack = core_resets;
   end
 
   // Check a read value against the model
