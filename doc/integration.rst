@@ -132,11 +132,15 @@ partition's shift constraints assume so (clk_core at 300 ps, rx_clk at 20 ps
 in ``chirp_lane_shift``). ``make clock-report`` holds the top to this. You
 need it only if you time the block flat or rebuild the top.
 
-Every reset is active low, asserts asynchronously and releases through the
-block's own synchronizers, so you can drive it from any clock. Hold
-``rst_core_n`` and ``rst_cfg_n`` low for at least 30 ns and each ``rst_rx_n``
-for at least 19.2 ns, with the clocks running. The Jamesonite-Merger
-specification, section Clocks and resets, says what each reset clears.
+Every reset is active low and may assert asynchronously. The block's own
+synchronizers bring it into each domain, so you can drive it from any clock.
+Hold ``rst_core_n`` and ``rst_cfg_n`` low for at least 30 ns and each
+``rst_rx_n`` for at least 19.2 ns, with the clocks running. Where a reset
+reaches another domain it takes two or three cycles of that domain's clock to
+assert and three to release there. Hold a link's ``rst_rx_n`` low while its
+``rx_clk`` is stopped, and release it once the clock has run for three
+periods. The Jamesonite-Merger specification, section Clocks and resets, says
+what each reset clears.
 
 Port budgets
 ------------

@@ -334,6 +334,12 @@ Where requests meet
    * - A register access in the first cycle after rst_cfg_n is released
      - The request is taken in that cycle if the core side has finished the
        abandoned access, and otherwise once it has.
+   * - rst_core_n asserted during a register access
+     - An access whose acknowledge is already crossing to the cfg side
+       completes with its read data up to two cfg_clk cycles into the reset. A
+       write completed so was performed before the reset, which returns the
+       configuration to its defaults. Any other access waits and is performed
+       after the release.
    * - A register access in the first cycle after rst_core_n is released
      - The request waits while the core domain is in reset and is acknowledged
        after the release, with the default configuration.

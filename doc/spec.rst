@@ -140,16 +140,46 @@ are asynchronous among themselves. Setup uncertainty is 3% of each period and
 hold uncertainty is 10 ps.
 
 Each domain has an active-low reset port: ``rst_core_n``, ``rst_rx_n0`` to
-``rst_rx_n3`` (``rst_rx_n`` on the partition) and ``rst_cfg_n``. Each is
-asserted asynchronously and released through a two-flop synchronizer in every
-level and domain that uses it. Those synchronizers (``reset_sync``) are the only
-flops with an asynchronous reset, because no ASAP7 scan flop has one. All other
-flops reset synchronously. In test mode (``test_mode`` = 1) each synchronizer's
-output follows its reset port directly, so that the tester controls it.
+``rst_rx_n3`` (``rst_rx_n`` on the partition) and ``rst_cfg_n``. Each may be
+asserted asynchronously, and a synchronizer (``reset_sync``) brings it into
+every level and domain that uses it. All flops behind the synchronizers reset
+synchronously.
+
+In the reset's own domain the synchronizer asserts at once and releases through
+two flops, since that whole domain goes into reset together. Logic of another
+domain keeps running while it takes the reset, so there the synchronizer
+asserts through two flops of that domain's clock and releases through three,
+and every flop that uses it sees it change on the same edge.
+
+.. list-table:: Resets taken by another domain
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Taken by
+   * - rst_core_n
+     - cfg_clk
+     - The register port's handshake and acknowledge synchronizer
+   * - rst_core_n
+     - rx_clk p
+     - The write side of lane p's rx_fifo
+   * - rst_cfg_n
+     - clk_core
+     - The register file's request synchronizer
+   * - rst_rx_n of link p
+     - clk_core
+     - The tracker and the read side of rx_fifo in lane p
+
+The synchronizers' flops that clear at once are the only flops with an
+asynchronous reset, because no ASAP7 scan flop has one. Each synchronizer's
+first flop holds a reset that comes while its clock is stopped until the clock
+runs again. In test mode (``test_mode`` = 1) each synchronizer's output
+follows its reset port directly, so that the tester controls it.
 
 While a domain is in reset, the ports behind it accept nothing. A link ignores
 ``rx_valid``, the partition link holds ``mrg_ready`` low, the register port
-gives no ``reg_ack``, and the AXI output holds ``m_axis_tvalid`` low.
+gives no ``reg_ack`` in a cfg reset nor from two cfg_clk cycles into a core
+reset, and the AXI output holds ``m_axis_tvalid`` low.
 
 Every control output is 0 or 1 from the first cycle after its domain's reset.
 That covers the valid, ready and acknowledge signals, ``m_axis_tlast`` and
@@ -166,14 +196,22 @@ announcement numbers (``frm_number_out``, ``ann_chirp_out``,
      - Effect
    * - rst_rx_n of link p
      - The receiver of link p discards the packet in flight and resumes at the
-       next packet start. rx_fifo of lane p is emptied. The chirp in flight is
-       not settled, so it is declared missing at its deadline or at the next
-       Line Start with a later index, and is rebuilt.
+       next packet start. rx_fifo of lane p is emptied. The tracker of lane p
+       enters its rx reset two or three clk_core cycles after rst_rx_n falls,
+       on one edge for all its flops, and leaves it three cycles after the
+       release. The chirp in flight is not settled, so it is declared missing
+       at its deadline or at the next Line Start with a later index, counted
+       once in MISSING, and rebuilt.
    * - rst_core_n
      - Every tracker, slot state, bank state, the readout, the relays and the
        register file are cleared, and the configuration returns to its
-       defaults. Every rx_fifo is emptied. Each lane then discards link traffic
-       until the next Frame Start has been relayed to it.
+       defaults. Every rx_fifo is emptied, its write side two or three rx_clk
+       cycles after rst_core_n falls. Each lane then discards link traffic
+       until the next Frame Start has been relayed to it. The register port
+       takes the core reset two or three cfg_clk cycles after it falls and
+       until three after the release. An access whose acknowledge was already
+       crossing completes with its read data, and any other waits and is
+       performed after the release.
    * - rst_cfg_n
      - A register access in flight is abandoned without disturbing the register
        file. A write that the core side has already performed stays done. The
@@ -182,17 +220,26 @@ announcement numbers (``frm_number_out``, ``ann_chirp_out``,
 
 rx_fifo is reset from both sides. Each side's reset is synchronized into the
 other domain, and both pointers stay in reset until both sides have released.
-A reset of either domain alone therefore empties the FIFO and never leaves a
-stale word or a half-reset Gray pointer.
+The far side enters reset two or three of its own cycles after the near side.
+Both the reset and the near side's pointer jump to 0 cross through two flops of
+the far clock, and the reset starts first, so the far side takes the jump at
+most one cycle before its reset. In that cycle a write side may drop or
+overwrite one entry and a read side may load one stale entry into its read
+register. The reset clears either before it is used, since the tracker takes
+the same reset as its FIFO's read side. A reset of either domain alone
+therefore empties the FIFO and never leaves a stale word or a half-reset Gray
+pointer. This needs both clocks running. Hold a link's rst_rx_n low while its
+rx_clk is stopped, and release it once the clock has run for three periods.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 A reset must last long enough for every domain that it reaches to see it
-through its synchronizer and clear its state. Each synchronizer asserts at once,
-so the length is set by the slowest clock that the reset reaches: three periods
-of that clock, which covers the synchronizer's two flops and one cycle of
-synchronous reset.
+through its synchronizer and clear its state. A synchronizer of another domain
+asserts through two flops, so the length is set by the slowest clock that the
+reset reaches: three periods of that clock, which covers those two flops and
+one cycle of synchronous reset. rx_fifo's far side has then entered reset
+before its near side releases.
 
 .. list-table:: Minimum reset lengths, with every clock running
    :header-rows: 1

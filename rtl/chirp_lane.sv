@@ -116,14 +116,20 @@ module chirp_lane #(
     .reset_out_n(core_reset_n)
   );
 
-  reset_sync u_reset_core_rx (
+  // Assert the other domain's reset through flops too, since the logic
+  // that takes it keeps running
+  reset_sync #(
+    .SYNCHRONOUS_ASSERT(1'b1)
+  ) u_reset_core_rx (
     .clk(rx_clk),
     .reset_in_n(rst_core_n),
     .test_mode(test_mode),
     .reset_out_n(core_reset_rx_n)
   );
 
-  reset_sync u_reset_rx_core (
+  reset_sync #(
+    .SYNCHRONOUS_ASSERT(1'b1)
+  ) u_reset_rx_core (
     .clk(clk_core),
     .reset_in_n(rst_rx_n),
     .test_mode(test_mode),

@@ -54,7 +54,7 @@ reason = "rx_fifo's Gray pointers, one bit changing a step; synthesis merges rea
 scheme = "reset"
 modes = ["func"]
 from = ["rst_rx_n", "rst_core_n"]
-reason = "the link and core resets, each released through a two-flop synchronizer in both domains that it reaches"
+reason = "the link and core resets, each released through a two-flop synchronizer in its own domain, and asserted and released through flops of the other domain that it reaches"
 
 [[crossing]]
 scheme = "other"

@@ -49,9 +49,9 @@ module rx_fifo_tb;
 
   // Synchronize each reset into each domain
   reset_sync u_rx_reset (.clk(rx_clk), .reset_in_n(rst_rx_n), .test_mode(1'b0), .reset_out_n(rx_reset_n));
-  reset_sync u_core_reset_rx (.clk(rx_clk), .reset_in_n(rst_core_n), .test_mode(1'b0), .reset_out_n(core_reset_rx_n));
+  reset_sync #(.SYNCHRONOUS_ASSERT(1'b1)) u_core_reset_rx (.clk(rx_clk), .reset_in_n(rst_core_n), .test_mode(1'b0), .reset_out_n(core_reset_rx_n));
   reset_sync u_core_reset (.clk(clk_core), .reset_in_n(rst_core_n), .test_mode(1'b0), .reset_out_n(core_reset_n));
-  reset_sync u_rx_reset_core (.clk(clk_core), .reset_in_n(rst_rx_n), .test_mode(1'b0), .reset_out_n(rx_reset_core_n));
+  reset_sync #(.SYNCHRONOUS_ASSERT(1'b1)) u_rx_reset_core (.clk(clk_core), .reset_in_n(rst_rx_n), .test_mode(1'b0), .reset_out_n(rx_reset_core_n));
 
   rx_fifo dut (
     .rx_clk(rx_clk),
