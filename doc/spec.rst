@@ -477,8 +477,8 @@ Slots and bank quarters are chosen by a running chirp count that starts at 0
 after a core reset and continues across frames. Chirp c of a frame whose first
 chirp has running count B has running count B + c, and lives in slot
 (B + c) mod 4 and bank quarter (B + c) mod 4. The next frame's B is this frame's
-B plus its ``chirps_per_frame``. All four lanes open the same frames, so their
-running counts agree.
+B plus its ``chirps_per_frame``. All four lanes open the same frames with the
+same ``chirps_per_frame``, so their running counts agree.
 
 The tracker keeps a window of chirps n to n + 2, where n is the oldest chirp
 that the lane has not yet sent to the top. Chirp n + 2 shares its slot with
