@@ -2936,10 +2936,11 @@ module chirp_merger_tb;
   localparam longint FRAME_RESET_MARGIN_PS = 50000;
 
   // Receiver 0's reset falls this long after the link edge that drives that Frame Start.
-  // With the link clocks of seed 11 that is the one core cycle in which lane 0's tracker
-  // holds the entry. A core cycle later the tracker takes the entry and the step fails.
-  // A core cycle earlier the entry is lost and the step passes without testing the rule.
-  localparam longint FRAME_RESET_DELAY_PS = 28681;
+  // Its synchronizer brings it to the tracker two core cycles later, and with the link
+  // clocks of seed 11 that is the one core cycle in which lane 0's tracker holds the
+  // entry. A core cycle later the tracker takes the entry and the step fails. A core
+  // cycle earlier the entry is lost and the step passes without testing the rule.
+  localparam longint FRAME_RESET_DELAY_PS = 26903;
 
   // Reset receiver 0 in the first cycle in which its tracker holds a Frame Start
   task automatic step_frame_start_reset();
