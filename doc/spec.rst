@@ -140,16 +140,46 @@ are asynchronous among themselves. Setup uncertainty is 3% of each period and
 hold uncertainty is 10 ps.
 
 Each domain has an active-low reset port: ``rst_core_n``, ``rst_rx_n0`` to
-``rst_rx_n3`` (``rst_rx_n`` on the partition) and ``rst_cfg_n``. Each is
-asserted asynchronously and released through a two-flop synchronizer in every
-level and domain that uses it. Those synchronizers (``reset_sync``) are the only
-flops with an asynchronous reset, because no ASAP7 scan flop has one. All other
-flops reset synchronously. In test mode (``test_mode`` = 1) each synchronizer's
-output follows its reset port directly, so that the tester controls it.
+``rst_rx_n3`` (``rst_rx_n`` on the partition) and ``rst_cfg_n``. Each may be
+asserted asynchronously, and a synchronizer (``reset_sync``) brings it into
+every level and domain that uses it. All flops behind the synchronizers reset
+synchronously.
+
+In the reset's own domain the synchronizer asserts at once and releases through
+two flops, since that whole domain goes into reset together. Logic of another
+domain keeps running while it takes the reset, so there the synchronizer
+asserts through two flops of that domain's clock and releases through three,
+and every flop that uses it sees it change on the same edge.
+
+.. list-table:: Resets taken by another domain
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Taken by
+   * - rst_core_n
+     - cfg_clk
+     - The register port's handshake and acknowledge synchronizer
+   * - rst_core_n
+     - rx_clk p
+     - The write side of lane p's rx_fifo
+   * - rst_cfg_n
+     - clk_core
+     - The register file's request synchronizer
+   * - rst_rx_n of link p
+     - clk_core
+     - The tracker and the read side of rx_fifo in lane p
+
+The synchronizers' flops that clear at once are the only flops with an
+asynchronous reset, because no ASAP7 scan flop has one. Each synchronizer's
+first flop holds a reset that comes while its clock is stopped until the clock
+runs again. In test mode (``test_mode`` = 1) each synchronizer's output
+follows its reset port directly, so that the tester controls it.
 
 While a domain is in reset, the ports behind it accept nothing. A link ignores
 ``rx_valid``, the partition link holds ``mrg_ready`` low, the register port
-gives no ``reg_ack``, and the AXI output holds ``m_axis_tvalid`` low.
+gives no ``reg_ack`` in a cfg reset nor from two cfg_clk cycles into a core
+reset, and the AXI output holds ``m_axis_tvalid`` low.
 
 Every control output is 0 or 1 from the first cycle after its domain's reset.
 That covers the valid, ready and acknowledge signals, ``m_axis_tlast`` and
@@ -166,15 +196,24 @@ announcement numbers (``frm_number_out``, ``ann_chirp_out``,
      - Effect
    * - rst_rx_n of link p
      - The receiver of link p discards the packet in flight and resumes at the
-       next packet start. rx_fifo of lane p is emptied. The chirp in flight is
-       not settled, so it is declared missing at its deadline or at the next
-       Line Start with a later index, and is rebuilt. A Frame Start lost in the
-       reset is found again from the link's Line Start indices (Frame state).
+       next packet start. rx_fifo of lane p is emptied. The tracker of lane p
+       enters its rx reset two or three clk_core cycles after rst_rx_n falls,
+       on one edge for all its flops, and leaves it three cycles after the
+       release. A chirp whose Line Start the tracker has read is settled as
+       missing at once, counted once in MISSING, and rebuilt. One whose Line
+       Start was still in the receiver or rx_fifo waits for its deadline or the
+       next Line Start with a later index. A Frame Start lost in the reset is
+       found again from the link's Line Start indices (Frame state).
    * - rst_core_n
      - Every tracker, slot state, bank state, the readout, the relays and the
        register file are cleared, and the configuration returns to its
-       defaults. Every rx_fifo is emptied. Each lane then discards link traffic
-       until the next Frame Start has been relayed to it.
+       defaults. Every rx_fifo is emptied, its write side two or three rx_clk
+       cycles after rst_core_n falls. Each lane then discards link traffic
+       until the next Frame Start has been relayed to it. The register port
+       takes the core reset two or three cfg_clk cycles after it falls and
+       until three after the release. An access whose acknowledge was already
+       crossing completes with its read data, and any other waits and is
+       performed after the release.
    * - rst_cfg_n
      - A register access in flight is abandoned without disturbing the register
        file. A write that the core side has already performed stays done. The
@@ -183,17 +222,26 @@ announcement numbers (``frm_number_out``, ``ann_chirp_out``,
 
 rx_fifo is reset from both sides. Each side's reset is synchronized into the
 other domain, and both pointers stay in reset until both sides have released.
-A reset of either domain alone therefore empties the FIFO and never leaves a
-stale word or a half-reset Gray pointer.
+The far side enters reset two or three of its own cycles after the near side.
+Both the reset and the near side's pointer jump to 0 cross through two flops of
+the far clock, and the reset starts first, so the far side takes the jump at
+most one cycle before its reset. In that cycle a write side may drop or
+overwrite one entry and a read side may load one stale entry into its read
+register. The reset clears either before it is used, since the tracker takes
+the same reset as its FIFO's read side. A reset of either domain alone
+therefore empties the FIFO and never leaves a stale word or a half-reset Gray
+pointer. This needs both clocks running. Hold a link's rst_rx_n low while its
+rx_clk is stopped, and release it once the clock has run for three periods.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 A reset must last long enough for every domain that it reaches to see it
-through its synchronizer and clear its state. Each synchronizer asserts at once,
-so the length is set by the slowest clock that the reset reaches: three periods
-of that clock, which covers the synchronizer's two flops and one cycle of
-synchronous reset.
+through its synchronizer and clear its state. A synchronizer of another domain
+asserts through two flops, so the length is set by the slowest clock that the
+reset reaches: three periods of that clock, which covers those two flops and
+one cycle of synchronous reset. rx_fifo's far side has then entered reset
+before its near side releases.
 
 .. list-table:: Minimum reset lengths, with every clock running
    :header-rows: 1
@@ -410,9 +458,14 @@ The transceivers must number frames, nonzero and counting up by one (1 follows
 after the link's last one. A Frame Start that repeats the last relayed number is
 taken as a copy.
 
-Each lane samples ``chirps_per_frame`` and ``enable`` when it opens a frame. A
-lane with ``enable`` low takes relayed Frame Starts without opening them and
-ignores its link. ``chirps_per_frame`` must be at least 4.
+The frame relay samples ``chirps_per_frame`` and ``enable`` when it relays a
+Frame Start and passes them to every lane with it (``ctl_chirps_per_frame`` and
+``ctl_enable``), and holds them until the next relay. A lane applies them when
+it opens that frame. The next relay waits until every lane has opened the
+frame, so all lanes take the same values for each frame. A write applies from
+the first Frame Start relayed after it reaches the register file. A lane with
+``enable`` low takes relayed Frame Starts without opening them and ignores its
+link. ``chirps_per_frame`` must be at least 4.
 
 Each lane also keeps the frame of its own link, which a Frame Start on the link
 sets to its number. A chirp announced on the link belongs to that frame. The own
@@ -443,8 +496,8 @@ Slots and bank quarters are chosen by a running chirp count that starts at 0
 after a core reset and continues across frames. Chirp c of a frame whose first
 chirp has running count B has running count B + c, and lives in slot
 (B + c) mod 4 and bank quarter (B + c) mod 4. The next frame's B is this frame's
-B plus its ``chirps_per_frame``. All four lanes open the same frames, so their
-running counts agree.
+B plus its ``chirps_per_frame``. All four lanes open the same frames with the
+same ``chirps_per_frame``, so their running counts agree.
 
 The tracker keeps a window of chirps n to n + 2, where n is the oldest chirp
 that the lane has not yet sent to the top. Chirp n + 2 shares its slot with
@@ -573,13 +626,23 @@ its reference waits for a nearer reference, and one more than 32 chirps behind
 is taken as 32 behind. A chirp of a frame that is not
 open or pending has no deadline and cannot enter the window.
 
-``timeout_cycles`` must exceed the time from a Line Start to the end of its long
-packet (about 1,870 cycles at 10 Gb/s) plus the largest lag between links. The
-default of 2,500 allows links up to 600 cycles apart, provided that a Frame Start leads its frame's first Line Start by less than about 200 cycles. Chirps 0 to 2 take their deadlines from the relayed Frame Start until a Line Start arrives, so a longer lead shortens their margin by the same amount. ``timeout_cycles`` plus
-that lag must also stay below ``chirps_per_frame`` x ``chirp_interval_cycles``.
-Otherwise a link that sent no Line Start in the open frame and then lost the
-next Frame Start could deliver the next frame's chirp 0 before the deadline of
-the open frame's chirp 0 had passed, and it would be taken for it.
+``timeout_cycles`` must exceed the time from a Line Start to its long packet's
+LONG_END at the tracker, plus the largest lag between links. A long packet may
+start 8 rx_clk cycles after its Line Start's header word and takes 257 words,
+so it ends up to 265 rx_clk cycles (1,908 cycles) after the Line Start, and its
+LONG_END reaches the tracker up to 39 cycles later. The default of 2,547 is
+that 1,947 cycles plus 600 cycles of lag, so links up to 600 cycles apart lose
+nothing, provided that a Frame Start leads its frame's first Line Start by less
+than about 170 cycles. Chirps 0 to 2 take their deadlines from the relayed
+Frame Start until a Line Start arrives, so a longer lead shortens their margin
+by the same amount.
+
+``timeout_cycles`` plus that lag must also stay below ``chirps_per_frame`` x
+``chirp_interval_cycles``. Otherwise a link whose Frame Start was lost could
+deliver the next frame's chirp 0 before the deadline of the open frame's chirp 0
+had passed, and it would be taken for it. The default and 600 cycles of lag
+make 3,147 cycles, below the 9,000 of the smallest frame (4 chirps) at the
+default interval.
 
 Stream or rebuild
 ~~~~~~~~~~~~~~~~~

@@ -130,6 +130,8 @@ module chirp_merger
   // Configuration and counters
   logic             ctl_enable;
   logic [15:0]      ctl_chirps_per_frame;
+  logic             frame_enable;
+  logic [15:0]      frame_chirps_per_frame;
   logic [15:0]      ctl_chirp_interval;
   logic [15:0]      ctl_timeout;
   logic [3:0][15:0] cnt_crc_errors;
@@ -157,14 +159,20 @@ module chirp_merger
     .reset_out_n(cfg_reset_n)
   );
 
-  reset_sync u_core_reset_cfg (
+  // Assert the other domain's reset through flops too, since the logic
+  // that takes it keeps running
+  reset_sync #(
+    .SYNCHRONOUS_ASSERT(1'b1)
+  ) u_core_reset_cfg (
     .clk(cfg_clk),
     .reset_in_n(rst_core_n),
     .test_mode(test_mode),
     .reset_out_n(core_reset_cfg_n)
   );
 
-  reset_sync u_cfg_reset_core (
+  reset_sync #(
+    .SYNCHRONOUS_ASSERT(1'b1)
+  ) u_cfg_reset_core (
     .clk(clk_core),
     .reset_in_n(rst_cfg_n),
     .test_mode(test_mode),
@@ -203,8 +211,8 @@ module chirp_merger
     .ann_valid_in(ann_valid_in),
     .ann_chirp_in(ann_chirp_in),
     .ann_frame_in(ann_frame_in),
-    .ctl_enable(ctl_enable),
-    .ctl_chirps_per_frame(ctl_chirps_per_frame),
+    .ctl_enable(frame_enable),
+    .ctl_chirps_per_frame(frame_chirps_per_frame),
     .ctl_chirp_interval(ctl_chirp_interval),
     .ctl_timeout(ctl_timeout),
     .cnt_crc_errors(cnt_crc_errors[0]),
@@ -245,8 +253,8 @@ module chirp_merger
     .ann_valid_in(ann_valid_in),
     .ann_chirp_in(ann_chirp_in),
     .ann_frame_in(ann_frame_in),
-    .ctl_enable(ctl_enable),
-    .ctl_chirps_per_frame(ctl_chirps_per_frame),
+    .ctl_enable(frame_enable),
+    .ctl_chirps_per_frame(frame_chirps_per_frame),
     .ctl_chirp_interval(ctl_chirp_interval),
     .ctl_timeout(ctl_timeout),
     .cnt_crc_errors(cnt_crc_errors[1]),
@@ -287,8 +295,8 @@ module chirp_merger
     .ann_valid_in(ann_valid_in),
     .ann_chirp_in(ann_chirp_in),
     .ann_frame_in(ann_frame_in),
-    .ctl_enable(ctl_enable),
-    .ctl_chirps_per_frame(ctl_chirps_per_frame),
+    .ctl_enable(frame_enable),
+    .ctl_chirps_per_frame(frame_chirps_per_frame),
     .ctl_chirp_interval(ctl_chirp_interval),
     .ctl_timeout(ctl_timeout),
     .cnt_crc_errors(cnt_crc_errors[2]),
@@ -329,8 +337,8 @@ module chirp_merger
     .ann_valid_in(ann_valid_in),
     .ann_chirp_in(ann_chirp_in),
     .ann_frame_in(ann_frame_in),
-    .ctl_enable(ctl_enable),
-    .ctl_chirps_per_frame(ctl_chirps_per_frame),
+    .ctl_enable(frame_enable),
+    .ctl_chirps_per_frame(frame_chirps_per_frame),
     .ctl_chirp_interval(ctl_chirp_interval),
     .ctl_timeout(ctl_timeout),
     .cnt_crc_errors(cnt_crc_errors[3]),
@@ -587,15 +595,19 @@ module chirp_merger
     .m_axis_tuser(m_axis_tuser)
   );
 
-  // Relay Frame Starts
+  // Relay Frame Starts, each with the enable and frame length of its frame
   frame_relay u_frame_relay (
     .clk(clk_core),
     .reset_n(core_reset_n),
     .lane_start(frm_start_out),
     .lane_number(frm_number_out),
     .lane_pending(frm_pending_out),
+    .enable(ctl_enable),
+    .chirps_per_frame(ctl_chirps_per_frame),
     .relay_start(frm_start_in),
-    .relay_number(frm_number_in)
+    .relay_number(frm_number_in),
+    .relay_enable(frame_enable),
+    .relay_chirps_per_frame(frame_chirps_per_frame)
   );
 
   // Relay Line Start announcements
