@@ -137,9 +137,9 @@ synchronizers bring it into each domain, so you can drive it from any clock.
 Hold ``rst_core_n`` and ``rst_cfg_n`` low for at least 30 ns and each
 ``rst_rx_n`` for at least 19.2 ns, with the clocks running. Where a reset
 reaches another domain it takes two or three cycles of that domain's clock to
-assert and three to release there. Hold a link's ``rst_rx_n`` low while its
-``rx_clk`` is stopped, and release it once the clock has run for three
-periods. The Jamesonite-Merger specification, section Clocks and resets, says
+assert and three to release there. An rx_clk may stop while its link sends
+nothing. Hold that link's rst_rx_n for its minimum length with the clock
+running before the link sends again. The Jamesonite-Merger specification, section Clocks and resets, says
 what each reset clears.
 
 Port budgets

@@ -300,7 +300,8 @@ as zero.
      - MISSING_p
      - read
      - 0
-     - Chirps flagged without a complete long packet
+     - Chirps flagged without a stored long packet. One that ends early counts
+       in CRC_ERRORS only.
    * - 0x50 + 0x20p
      - REBUILT_p
      - read
@@ -313,6 +314,8 @@ as zero.
      - Long packets discarded while enabled
 
 Counters count up to 65,535 and stay there. Only a core reset clears them.
+A lane counts header errors and dropped packets only from the first frame
+that it opens with enable high after a core reset, and not while disabled.
 
 Where requests meet
 -------------------
@@ -354,13 +357,15 @@ Where requests meet
        packet that follows the reset is dropped and counted in
        ``cnt_dropped``. A Line Start still inside the receiver or rx_fifo is
        lost with the reset, and its chirp waits for the next Line Start or its
-       deadline.
+       deadline. The packet that the reset cuts is not counted in
+       ``cnt_dropped``.
    * - A packet with an uncorrectable header between a Line Start and its long
        packet
      - A one-word packet is counted in ``cnt_header_uncorrectable`` and
        changes nothing else, so the long packet after it is stored. A longer
        packet is taken as the chirp's own long packet. The chirp is counted in
-       ``cnt_missing`` at once and rebuilt.
+       ``cnt_missing`` at once and rebuilt. It counts in HEADER_UNCORRECTABLE
+       and MISSING, not in DROPPED.
    * - A Line Start whose long packet starts more than 8 rx_clk cycles after
        it, or never
      - The Line Start waits 115 clk_core cycles in which the tracker holds no

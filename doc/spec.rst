@@ -230,8 +230,8 @@ overwrite one entry and a read side may load one stale entry into its read
 register. The reset clears either before it is used, since the tracker takes
 the same reset as its FIFO's read side. A reset of either domain alone
 therefore empties the FIFO and never leaves a stale word or a half-reset Gray
-pointer. This needs both clocks running. Hold a link's rst_rx_n low while its
-rx_clk is stopped, and release it once the clock has run for three periods.
+pointer. This needs both clocks running, which the integration guide's rule
+for a stopped rx_clk provides.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -464,8 +464,9 @@ Frame Start and passes them to every lane with it (``ctl_chirps_per_frame`` and
 it opens that frame. The next relay waits until every lane has opened the
 frame, so all lanes take the same values for each frame. A write applies from
 the first Frame Start relayed after it reaches the register file. A lane with
-``enable`` low takes relayed Frame Starts without opening them and ignores its
-link. ``chirps_per_frame`` must be at least 4.
+``enable`` low takes relayed Frame Starts without opening them. A lane with
+``enable`` low still reports its link's Frame Starts on ``frm_start_out`` and
+ignores the rest of its link. ``chirps_per_frame`` must be at least 4.
 
 Each lane also keeps the frame of its own link, which a Frame Start on the link
 sets to its number. A chirp announced on the link belongs to that frame. The own
@@ -538,7 +539,8 @@ packet is dropped and counted. A Line Start of a chirp behind the window, or of
 a chirp already settled, is dropped with its packet.
 
 A packet of more than one word with an uncorrectable header is taken as the long
-packet of a waiting Line Start, whose chirp is then settled as missing. A
+packet of a waiting Line Start, whose chirp is then settled as missing. With
+no Line Start waiting, it changes nothing but HEADER_UNCORRECTABLE. A
 one-word packet with an uncorrectable header leaves the Line Start waiting,
 because it can only be a short packet. An rx reset of the link, as the tracker
 sees it through its synchronizer, ends any Line Start that is waiting for its
@@ -620,8 +622,9 @@ the reference. The deadline is ``timeout_cycles`` after the expected time.
 
 A chirp is given its deadline when it enters the window and when its frame's
 reference changes, and keeps the earliest deadline that it has been given.
-A deadline fires exactly when it was given at least 7 cycles before it falls
-due, and otherwise up to 7 cycles late. A chirp more than 15 chirps ahead of
+A deadline fires exactly when the announcement that gives it reaches the
+partition on ``ann_valid_in`` at least 10 cycles before it falls due, and
+otherwise up to 10 cycles late. A chirp more than 15 chirps ahead of
 its reference waits for a nearer reference, and one more than 32 chirps behind
 is taken as 32 behind. A chirp of a frame that is not
 open or pending has no deadline and cannot enter the window.
