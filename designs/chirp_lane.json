@@ -74,7 +74,10 @@
       "+test=review_silent +seed=8",
       "+test=review_frames +seed=9",
       "+test=review_deadlines +seed=10",
-      "+test=mutant_steps +seed=11"
+      "+test=mutant_steps +seed=11",
+      "+test=open_length +seed=12",
+      "+test=open_enable +seed=13",
+      "+test=lag_defaults +seed=14"
     ]
   },
   "spec": "doc/spec.rst",
