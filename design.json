@@ -114,9 +114,7 @@
       "+test=review_frames +seed=9",
       "+test=review_deadlines +seed=10",
       "+test=mutant_steps +seed=11",
-      "+test=open_length +seed=12",
-      "+test=open_enable +seed=13",
-      "+test=lag_defaults +seed=14"
+      "+test=open_frames +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2801,26 +2801,19 @@ module chirp_merger_tb;
     wait_core_cycles(50);
   endtask
 
-  // Configuration written while the lanes open the next frame
+  // Frames opened against lagging links
 
-  // Link p lags link 0 by 25 x p rx_clk cycles, up to 540 clk_core cycles
+  // Links 1 and 2 lag link 0 by 25 and 50 rx_clk cycles, and link 3 by 600 clk_core
+  // cycles, the lag that the default timeout allows for
   localparam longint STEP_LAG_PS = 25 * 6400;
+  localparam int OPEN_LAG_CYCLES = 600;
 
-  // Cycles from link 0's Frame Start of frame 2 to the write reaching the register file
+  // Cycles from link 0's Frame Start to the write reaching the register file, between
+  // lane 0's opening of the frame and lane 3's
   localparam int OPEN_WRITE_CYCLES = 300;
 
   // Register write path from the task's call to the register file, about 20 cycles
   localparam int WRITE_PATH_CYCLES = 20;
-
-  // Queue frames back to back with the links stepped in lag
-  function automatic void queue_stepped(int frames [], longint start);
-    foreach (frames[k]) begin
-      frame_start_ps[frames[k]] = start;
-      for (int p = 0; p < LINKS; p++) frame_lag_ps[frames[k]][p] = STEP_LAG_PS * p;
-      queue_frame(frames[k]);
-      start = start + frame_length_ps(frames[k]);
-    end
-  endfunction
 
   // Watch the register file take a configuration write
   longint chirps_write_cycle = -1;
@@ -2843,92 +2836,87 @@ module chirp_merger_tb;
   endtask
 
   // Report where a write reached the register file against link 0's Frame Start
-  function automatic void report_write(string what, longint cycle, longint frame_start);
+  function automatic void report_write(string what, longint cycle, longint frame_start, int frame_id);
     longint start_cycle;
     start_cycle = core_cycle - (now_ps() - frame_start) / core_period_ps();
-    $display("[%t] %s reaches the register file %0d cycles after link 0's Frame Start of frame number 2",
-             $realtime, what, cycle - start_cycle);
+    $display("[%t] open_frames: %s reaches the register file %0d cycles after link 0's Frame Start of frame number %0d",
+             $realtime, what, cycle - start_cycle, frame_number[frame_id]);
   endfunction
 
-  // CHIRPS_PER_FRAME written from 6 to 4 while the lanes open frame 2
-  task automatic run_open_length();
-    int frames [4];
-    longint frame_start;
-    start_up(6, 40.0);
-    $display("[%t] open_length: 6 chirps, then 4 from frame 2, links lagging 0, 25, 50 and 75 rx_clk cycles",
-             $realtime);
-    align_check = 1'b1;
-    for (int k = 0; k < 4; k++) frames[k] = new_frame(k == 0 ? 6 : 4, SOURCE_FUNCTION);
-    queue_stepped(frames, now_ps() + SETUP_PS);
-    frame_start = frame_start_ps[frames[1]] - FRAME_START_LEAD_PS;
-    write_at(frame_start, OPEN_WRITE_CYCLES, ADDRESS_CHIRPS, 32'd4);
-    report_write("CHIRPS_PER_FRAME 4", chirps_write_cycle, frame_start);
-    for (int k = 1; k < 4; k++) begin
-      wait_until_ps(frame_end_ps(frames[k]));
-      $display("[%t] open_length: frame number %0d sent, %0d cube chirps out, %0d misaligned", $realtime,
-               frame_number[frames[k]], align_chirps, align_wrong);
+  // Wait for the last chirp of an aligned frame to leave whole, up to a limit
+  task automatic wait_aligned_whole(input int frame_id, input int cycles);
+    for (int k = 0; k < cycles && !align_whole[frame_id][frame_cpf[frame_id] - 1]; k++) begin
+      @(posedge clk_core);
     end
-    wait_links_idle();
-    wait_core_cycles(4000);
-    finish_aligned(frames[3], "open_length");
   endtask
 
-  // CONTROL.enable written to 0 while the lanes open frame 2, and to 1 again within it
-  task automatic run_open_enable();
-    int frames [4];
-    longint frame_start;
-    start_up(6, 40.0);
-    $display("[%t] open_enable: enable off as the lanes open frame 2, on again within it", $realtime);
-    align_check = 1'b1;
-    for (int k = 0; k < 4; k++) frames[k] = new_frame(6, SOURCE_FUNCTION);
-    queue_stepped(frames, now_ps() + SETUP_PS);
-    frame_start = frame_start_ps[frames[1]] - FRAME_START_LEAD_PS;
-    write_at(frame_start, OPEN_WRITE_CYCLES, ADDRESS_CONTROL, 32'd0);
-    report_write("CONTROL.enable 0", enable_write_cycle, frame_start);
-    wait_until_ps(chirp_time_ps(frames[1], 0, 3));
-    register_write(ADDRESS_CONTROL, 32'd1);
-    $display("[%t] open_enable: CONTROL.enable 1 written in frame 2", $realtime);
-    for (int k = 1; k < 4; k++) begin
-      wait_until_ps(frame_end_ps(frames[k]));
-      $display("[%t] open_enable: frame number %0d sent, %0d cube chirps out, %0d misaligned", $realtime,
-               frame_number[frames[k]], align_chirps, align_wrong);
-    end
-    wait_links_idle();
-    wait_core_cycles(4000);
-    finish_aligned(frames[3], "open_enable");
-  endtask
-
-  // One link 600 cycles behind at the default timeout and interval, each long packet
-  // 8 rx_clk cycles after its Line Start's header word on every link
-  task automatic run_lag_defaults();
+  // Three frames against lagging links at the default interval and timeout. The first
+  // checks that link 3, 600 cycles behind, loses nothing. CONTROL.enable is written to 0
+  // while the lanes open the second and to 1 within it, and CHIRPS_PER_FRAME from 5 to 4
+  // while they open the third. Every lane must take each frame's enable and length.
+  task automatic run_open_frames();
     int frames [3];
     longint start;
+    longint frame_start;
     logic [31:0] interval;
     logic [31:0] timeout;
-    start_up(6, 40.0);
-    $display("[%t] lag_defaults: link 3 600 cycles behind, long packets 8 rx_clk cycles after their Line Starts",
-             $realtime);
+    start_up(4, 40.0);
     register_read(ADDRESS_INTERVAL, interval);
     register_read(ADDRESS_TIMEOUT, timeout);
-    $display("[%t] lag_defaults: CHIRP_INTERVAL_CYCLES %0d and TIMEOUT_CYCLES %0d at their defaults", $realtime,
+    $display("[%t] open_frames: CHIRP_INTERVAL_CYCLES %0d and TIMEOUT_CYCLES %0d at their defaults", $realtime,
              interval, timeout);
+
+    // Queue the frames with every long packet 8 rx_clk cycles after its Line Start
+    $display("[%t] open_frames: links lagging 0, 25 and 50 rx_clk cycles and 600 clk_core cycles", $realtime);
     for (int p = 0; p < LINKS; p++) long_gap_cycles[p] = 8;
     start = now_ps() + SETUP_PS;
-    for (int k = 0; k < 3; k++) begin
-      frames[k] = new_frame(6, SOURCE_FUNCTION);
+    foreach (frames[k]) begin
+      frames[k] = new_frame(k == 2 ? 5 : 4, SOURCE_FUNCTION);
       frame_start_ps[frames[k]] = start;
-      frame_lag_ps[frames[k]][3] = 600 * core_period_ps();
+      for (int p = 0; p < 3; p++) frame_lag_ps[frames[k]][p] = STEP_LAG_PS * p;
+      frame_lag_ps[frames[k]][3] = OPEN_LAG_CYCLES * core_period_ps();
       queue_frame(frames[k]);
       start = start + frame_length_ps(frames[k]);
     end
-    for (int k = 0; k < 3; k++) begin
-      wait_frame_done(frames[k], frame_end_ps(frames[k]) - now_ps() + 20000000);
-      $display("[%t] lag_defaults: frame %0d checked, rebuilt per lane %0d %0d %0d %0d", $realtime, k,
-               rebuilt_seen[0], rebuilt_seen[1], rebuilt_seen[2], rebuilt_seen[3]);
+
+    fork
+      // Check the first frame chirp by chirp, then judge the cube by alignment
+      begin
+        wait_frame_done(frames[0], frame_end_ps(frames[0]) - now_ps() + 20000000);
+        $display("[%t] open_frames: frame number %0d checked, rebuilt per lane %0d %0d %0d %0d", $realtime,
+                 frame_number[frames[0]], rebuilt_seen[0], rebuilt_seen[1], rebuilt_seen[2], rebuilt_seen[3]);
+        align_check = 1'b1;
+      end
+
+      // Write the configuration while the first frame is still checked
+      begin
+        // Disable the lanes as they open the second frame, and enable them again within it
+        frame_start = frame_start_ps[frames[1]] - FRAME_START_LEAD_PS;
+        write_at(frame_start, OPEN_WRITE_CYCLES, ADDRESS_CONTROL, 32'd0);
+        report_write("CONTROL.enable 0", enable_write_cycle, frame_start, frames[1]);
+        wait_until_ps(chirp_time_ps(frames[1], 0, 2));
+        register_write(ADDRESS_CONTROL, 32'd1);
+        $display("[%t] open_frames: CONTROL.enable 1 written in frame number %0d", $realtime,
+                 frame_number[frames[1]]);
+
+        // Lengthen the third frame once every lane has opened the second
+        register_write(ADDRESS_CHIRPS, 32'd5);
+
+        // Shorten the frame length as the lanes open the third frame, which keeps 5 chirps
+        frame_start = frame_start_ps[frames[2]] - FRAME_START_LEAD_PS;
+        write_at(frame_start, OPEN_WRITE_CYCLES, ADDRESS_CHIRPS, 32'd4);
+        report_write("CHIRPS_PER_FRAME 4", chirps_write_cycle, frame_start, frames[2]);
+      end
+    join
+    for (int k = 1; k < 3; k++) begin
+      wait_until_ps(frame_end_ps(frames[k]));
+      $display("[%t] open_frames: frame number %0d sent, %0d cube chirps out, %0d misaligned", $realtime,
+               frame_number[frames[k]], align_chirps, align_wrong);
     end
     wait_links_idle();
-    wait_core_cycles(200);
-    check_counters("lag_defaults");
+    wait_aligned_whole(frames[2], 4000);
+    finish_aligned(frames[2], "open_frames");
+    check_counters("open_frames");
   endtask
 
   // Mutant steps
@@ -3481,17 +3469,9 @@ module chirp_merger_tb;
         watchdog_ns = 150000.0;
         run_review_deadlines();
       end
-      "open_length": begin
-        watchdog_ns = 70000.0;
-        run_open_length();
-      end
-      "open_enable": begin
-        watchdog_ns = 80000.0;
-        run_open_enable();
-      end
-      "lag_defaults": begin
-        watchdog_ns = 70000.0;
-        run_lag_defaults();
+      "open_frames": begin
+        watchdog_ns = 60000.0;
+        run_open_frames();
       end
       "mutant_steps": begin
         watchdog_ns = 40000.0;
