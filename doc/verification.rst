@@ -26,33 +26,38 @@ level takes about 12 minutes with its coverage and mutants.
    signoff run signoff/chirp_merger.toml --only bench,coverage,mutants --out build/signoff/NAME_merger
    signoff run signoff/chirp_lane.toml --only bench,coverage,mutants --out build/signoff/NAME_lane
 
-The eleven runs are listed in ``design.json`` and ``designs/chirp_lane.json``.
+The twelve runs are listed in ``design.json`` and ``designs/chirp_lane.json``.
 Each run's log and the command that repeats it are in the ``bench`` folder of
 the output. A run passes when its last line is ``BENCH PASS``. The workload run
 prints the ``FIGURE`` lines. The directed cases in ``tests/cases/bench`` come
 from ``model/generate_bench_cases.py``, which writes them from the Python model.
 
-The eleven runs simulate 439 us together. Almost all of their wall time goes to
+The twelve runs simulate 467 us together. Almost all of their wall time goes to
 the four lanes' RTL on every clk_core edge, so wall time follows simulated time.
 The budget is 40 s for all runs together, since gate simulation and the mutants
-repeat them many times. The table below gives the run time that the sign-off
-command reports for the bench in the runs named. The figure follows the
-machine's load. Keep any new step short and inside an existing run, and give
-any new frame at least four chirps.
+repeat them many times. The table below gives the time that the sign-off
+command reports for the bench check at 6c1917c, in ``--only bench`` with
+``-j 3`` on three cores of a loaded machine, and the twelve runs' own wall
+times added up. The check's time includes building the bench, about two
+minutes. The figures follow the machine's load. Keep any new step short and
+inside an existing run, and give any new frame at least four chirps.
 
-.. list-table:: Run time of the eleven runs
+.. list-table:: Run time of the twelve runs at 6c1917c
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 30 15 25 30
 
    * - Sign-off run
      - Simulated
-     - Wall time
+     - Bench check
+     - Runs' own wall time
    * - Top, ``chirp_merger``
-     - 439 us
-     - 32.7 s in ``--only design,bench`` at d7ed1a1, beside a partition's ECO
+     - 467 us
+     - 133.7 s
+     - 14.9 s
    * - Partition, ``chirp_lane``
-     - 439 us
-     - 33.3 s in ``--only design,bench`` at d7ed1a1, beside a partition's ECO
+     - 467 us
+     - 123.6 s
+     - 14.2 s
 
 Runs
 ----
@@ -141,6 +146,28 @@ Runs
        the cycle of a Frame Start, and a cut packet stored behind a Line Start
        that waits for its frame's relay.
        "Mutant survivors" gives what each catches.
+   * - ``test=open_frames``
+     - 28 us
+     - Three frames at the default interval and timeout, with links 1 and 2
+       lagging link 0 by 25 and 50 rx_clk cycles, link 3 by 600 clk_core
+       cycles, and every long packet 8 rx_clk cycles after its Line Start.
+       Lane 3 must stream every chirp of the first frame of four. Then
+       ``CONTROL.enable`` is written 0 about 300 cycles after link 0's Frame
+       Start of the second frame, while the lanes open it, and 1 within it.
+       ``CHIRPS_PER_FRAME`` is written 5 to 4 at the same point of the third
+       frame, which keeps its 5 chirps. Every lane must take each frame's
+       enable and length. From the second frame the bench judges the output
+       by alignment, below, and the third frame must leave whole.
+
+Where a write may land on either side of a frame's opening, the bench cannot
+tell which frame takes it, so ``test=open_frames`` judges those frames by
+alignment. Each lane that streams a cube chirp must carry the chirp of the
+same frame and index as every other lane that streams it, and that index must
+be the chirp's ``m_axis_tuser`` index. The run's last frame must leave whole,
+with all four lanes streamed. A lane that takes a frame's enable or length at
+a different point from the others falls out of step, and the run fails with
+``cube chirp N (tuser index I, first flag F) is misaligned`` or ``chirp N of
+the last frame never left with all four lanes streamed in step``.
 
 A run reads the counters once the last count of a phase has come. Where the
 next frame's first count comes late enough, the bench starts that frame first
