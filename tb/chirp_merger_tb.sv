@@ -2815,31 +2815,22 @@ module chirp_merger_tb;
   // Register write path from the task's call to the register file, about 20 cycles
   localparam int WRITE_PATH_CYCLES = 20;
 
-  // Watch the register file take a configuration write
-  longint chirps_write_cycle = -1;
-  longint enable_write_cycle = -1;
-  logic [15:0] chirps_before;
-  logic enable_before;
-
-  always @(posedge clk_core) begin
-    if (rst_core_n && dut.ctl_chirps_per_frame != chirps_before) chirps_write_cycle = core_cycle;
-    if (rst_core_n && dut.ctl_enable != enable_before) enable_write_cycle = core_cycle;
-    chirps_before = dut.ctl_chirps_per_frame;
-    enable_before = dut.ctl_enable;
-  end
+  // Core cycle of the last timed write's acknowledge at the register port
+  longint write_ack_cycle = -1;
 
   // Write a register so that it reaches the register file a number of cycles after a time
   task automatic write_at(input longint when, input int cycles, input logic [7:0] address,
                           input logic [31:0] value);
     wait_until_ps(when + longint'(cycles - WRITE_PATH_CYCLES) * core_period_ps());
     register_write(address, value);
+    write_ack_cycle = core_cycle;
   endtask
 
-  // Report where a write reached the register file against link 0's Frame Start
+  // Report where a write was acknowledged against link 0's Frame Start
   function automatic void report_write(string what, longint cycle, longint frame_start, int frame_id);
     longint start_cycle;
     start_cycle = core_cycle - (now_ps() - frame_start) / core_period_ps();
-    $display("[%t] open_frames: %s reaches the register file %0d cycles after link 0's Frame Start of frame number %0d",
+    $display("[%t] open_frames: %s acknowledged at the register port %0d cycles after link 0's Frame Start of frame number %0d",
              $realtime, what, cycle - start_cycle, frame_number[frame_id]);
   endfunction
 
@@ -2893,7 +2884,7 @@ module chirp_merger_tb;
         // Disable the lanes as they open the second frame, and enable them again within it
         frame_start = frame_start_ps[frames[1]] - FRAME_START_LEAD_PS;
         write_at(frame_start, OPEN_WRITE_CYCLES, ADDRESS_CONTROL, 32'd0);
-        report_write("CONTROL.enable 0", enable_write_cycle, frame_start, frames[1]);
+        report_write("CONTROL.enable 0", write_ack_cycle, frame_start, frames[1]);
         wait_until_ps(chirp_time_ps(frames[1], 0, 2));
         register_write(ADDRESS_CONTROL, 32'd1);
         $display("[%t] open_frames: CONTROL.enable 1 written in frame number %0d", $realtime,
@@ -2905,7 +2896,7 @@ module chirp_merger_tb;
         // Shorten the frame length as the lanes open the third frame, which keeps 5 chirps
         frame_start = frame_start_ps[frames[2]] - FRAME_START_LEAD_PS;
         write_at(frame_start, OPEN_WRITE_CYCLES, ADDRESS_CHIRPS, 32'd4);
-        report_write("CHIRPS_PER_FRAME 4", chirps_write_cycle, frame_start, frames[2]);
+        report_write("CHIRPS_PER_FRAME 4", write_ack_cycle, frame_start, frames[2]);
       end
     join
     for (int k = 1; k < 3; k++) begin
