@@ -26,8 +26,9 @@ MERGER_LANE_PORTS_RTL := $(CHIRP_PKG) $(PROJECT_ROOT)/rtl/chirp_lane.sv
 # MERGER_LANE_ODB names, else the routed partition's hand-off views once all
 # of them exist, else budget views from its ports. With MERGER_LANE_ODB set
 # to the partition's tree database, the top is placed, built and routed while
-# the partition routes, and its ECO takes the routed views (below). Give the
-# same MERGER_LANE_ODB to every later make of the top.
+# the partition routes, and its ECO takes the routed views, whose pins must
+# match, and widens the partition's obstructions to theirs. Give the same
+# MERGER_LANE_ODB to every later make of the top.
 MERGER_LANE_ODB ?=
 MERGER_LANE_SDC := constraints/chirp_lane_func.sdc
 MERGER_VIEWS := $(MERGER_BUILD)/lane
@@ -247,7 +248,7 @@ MERGER_SHIFT_OPENROAD := $(MERGER_OPENROAD)
 MERGER_SHIFT_BUILD := $(MERGER_BUILD)
 $(MERGER_ECO): | $(MERGER_ROUTE) $(MERGER_CLOSING_VIEWS)
 ifeq ($(MERGER_VIEWS_FROM),placed)
-	cmp $(MERGER_VIEWS)/chirp_lane.lef $(MERGER_LANE_HANDOFF)/chirp_lane.lef
+	diff <(sed '/^ *OBS/,$$d' $(MERGER_VIEWS)/chirp_lane.lef) <(sed '/^ *OBS/,$$d' $(MERGER_LANE_HANDOFF)/chirp_lane.lef)
 	cp $(MERGER_LANE_ROUTED) $(MERGER_VIEWS)/
 endif
 	$(call run_stage,$(MERGER_FLOW)/eco.tcl,$(MERGER_BUILD)/7_route.odb,$(MERGER_BUILD)/7_eco_func.odb,MERGER)

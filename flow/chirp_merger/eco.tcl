@@ -14,6 +14,33 @@ source $::env(PROJECT_ROOT)/flow/common/clock_tree.tcl
 source $::env(PROJECT_ROOT)/flow/chirp_merger/clock_branches.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
 set report_dir $::env(LEVEL_BUILD)/reports
+
+# Widen the partition's obstructions to those of its routed abstract. A top
+# built on the tree database's abstract has each layer blocked a few nm
+# short of the routed partition's shapes, and the detailed routing below
+# then keeps its spacing to them.
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set lane_master [[ord::get_db] findMaster chirp_lane]
+set layer ""
+set in_obstructions 0
+set lef [open $::env(LEVEL_BUILD)/lane/chirp_lane.lef]
+foreach line [split [read $lef] "\n"] {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obstructions 1
+  } elseif {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+  } elseif {$in_obstructions && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+    set coordinates {}
+    foreach value [list $x1 $y1 $x2 $y2] {
+      lappend coordinates [expr {round($value * $dbu)}]
+    }
+    odb::dbBox_create $lane_master [[[ord::get_db] getTech] findLayer $layer] {*}$coordinates
+  } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+    set in_obstructions 0
+  }
+}
+close $lef
+puts "Partition obstructions: [llength [$lane_master getObstructions]] boxes"
+
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
 
 # Read the routed layout's parasitics, which the routing stage extracted
