@@ -649,11 +649,13 @@ include flow/common/hold.mk
 # Whole sign-off of both levels, outside CI
 # ==============================================================================
 
-# Rebuild both levels to their GDS, run the whole sign-off at each, then the
+# Rebuild both levels to their GDS, the top beside the partition from the
+# partition's tree database on, run the whole sign-off at each, then the
 # project's own simulations and measurements on the final databases, and
 # build the hand-off set with its check
 .PHONY: signoff
-signoff: lane-signoff
+signoff:
+	$(MAKE) --no-print-directory -j2 lane-signoff merger-complete
 	$(MAKE) --no-print-directory merger-signoff
 	$(MAKE) --no-print-directory reset-x-netlist
 	$(MAKE) --no-print-directory scan-shift SCAN_LANE_ODB=$(LANE_BUILD)/8_final.odb SCAN_MERGER_ODB=$(MERGER_BUILD)/8_final.odb

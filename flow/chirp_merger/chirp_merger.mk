@@ -23,13 +23,17 @@ MERGER_SYNTH_RTL := $(CHIRP_PKG) $(MERGER_RTL) $(patsubst %,$(PROJECT_ROOT)/rtl/
 MERGER_LANE_PORTS_RTL := $(CHIRP_PKG) $(PROJECT_ROOT)/rtl/chirp_lane.sv
 
 # Partition views: views written from the partition's database that
-# MERGER_LANE_ODB names, else the routed partition's hand-off views once all
-# of them exist, else budget views from its ports. With MERGER_LANE_ODB set
-# to the partition's tree database, the top is placed, built and routed while
-# the partition routes, and its ECO takes the routed views, whose pins must
-# match, and widens the partition's obstructions to theirs. Give the same
-# MERGER_LANE_ODB to every later make of the top.
-MERGER_LANE_ODB ?=
+# MERGER_LANE_ODB names, by default its tree database, else the routed
+# partition's hand-off views once all of them exist, else budget views from
+# its ports. On the tree database's views the top is placed, built and
+# routed while the partition routes, and its ECO takes the routed views,
+# whose pins must match, and widens the partition's obstructions to theirs.
+# Give the same MERGER_LANE_ODB to every make of the top.
+MERGER_LANE_TREE_ODB := $(LANE_BUILD)/6_cts.odb
+MERGER_LANE_ODB ?= $(MERGER_LANE_TREE_ODB)
+ifeq ($(MERGER_LANE_ODB),$(MERGER_LANE_TREE_ODB))
+MERGER_LANE_STAGE := $(LANE_CTS)
+endif
 MERGER_LANE_SDC := constraints/chirp_lane_func.sdc
 MERGER_VIEWS := $(MERGER_BUILD)/lane
 MERGER_LANE_HANDOFF := $(LANE_BUILD)/views
@@ -46,16 +50,19 @@ endif
 # Elaborate only the partition's ports for its port list, its modules black boxes
 MERGER_LANE_MODULES := $(filter-out chirp_lane,$(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(LANE_RTL)))
 
-# Run the top's stages on more cores than the partition's, since they run
-# after them, pinned as THREADS is
+# Run the stages up to detailed routing on 7 threads, beside the
+# partition's routing, and the ECO and later stages on 12, each count
+# pinned as THREADS is
 MERGER_THREADS := 12
 MERGER_OPENROAD := openroad -no_init -no_splash -exit -threads $(MERGER_THREADS)
+MERGER_EARLY_THREADS := 7
+MERGER_EARLY_OPENROAD := openroad -no_init -no_splash -exit -threads $(MERGER_EARLY_THREADS)
 
 # Call ORFS for synthesis, with the flow's own list of cells kept out
 MERGER_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/$(MERGER_FLOW)/config.mk \
   WORK_HOME=$(PROJECT_ROOT)/$(MERGER_BUILD)/orfs \
-  NUM_CORES=$(MERGER_THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  NUM_CORES=$(MERGER_EARLY_THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   ASAP7_USE_VT="$(MERGER_VT)" MERGER_SYNTH_RTL="$(MERGER_SYNTH_RTL)"
 
 # Pass the settings to the openroad stages
@@ -64,6 +71,8 @@ MERGER_ENV := PROJECT_ROOT=$(PROJECT_ROOT) THREADS=$(MERGER_THREADS) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" FAKERAM_LIB=$(FAKERAM_LIB) \
   LEVEL_FLOW=$(MERGER_FLOW) LEVEL_BUILD=$(MERGER_BUILD) \
   FUNC_SDC=$(MERGER_FUNC_SDC) SHIFT_SDC=$(MERGER_SHIFT_SDC)
+MERGER_EARLY_ENV := $(subst THREADS=$(MERGER_THREADS),THREADS=$(MERGER_EARLY_THREADS),$(MERGER_ENV))
+MERGER_EARLY_BUILD := $(MERGER_BUILD)
 
 # Key each stage by its inputs and the key of the stage before it. The
 # openroad stages are keyed by the settings that reach them, the thread
@@ -157,7 +166,7 @@ merger-complete: merger-gds merger-handoff
 # Take the partition's views: the routed partition's hand-off views, or
 # views from the placed partition, one session for each corner, or views
 # from its port list at the planned size
-$(MERGER_VIEWS_DONE):
+$(MERGER_VIEWS_DONE): | $(MERGER_LANE_STAGE)
 	mkdir -p $(MERGER_STAMPS) $(MERGER_VIEWS) $(MERGER_BUILD)/logs
 ifeq ($(MERGER_VIEWS_FROM),routed)
 	cp $(MERGER_LANE_ROUTED) $(MERGER_VIEWS)/
@@ -171,9 +180,9 @@ else ifeq ($(MERGER_VIEWS_FROM),budget)
 else
 	grep -v '^ *set_driving_cell' $(MERGER_LANE_SDC) > $(MERGER_VIEWS)/chirp_lane_views.sdc
 	for corner in slow typical fast; do \
-	  env $(MERGER_ENV) ASAP7_USE_VT="$(ASAP7_USE_VT)" VIEW_CORNER=$$corner \
+	  env $(MERGER_EARLY_ENV) ASAP7_USE_VT="$(ASAP7_USE_VT)" VIEW_CORNER=$$corner \
 	    LANE_ODB=$(MERGER_LANE_ODB) VIEW_SDC=$(MERGER_VIEWS)/chirp_lane_views.sdc VIEW_DIR=$(MERGER_VIEWS) \
-	    $(MERGER_OPENROAD) $(MERGER_FLOW)/lane_views.tcl 2>&1 | tee $(MERGER_BUILD)/logs/lane_views_$$corner.log; \
+	    $(MERGER_EARLY_OPENROAD) $(MERGER_FLOW)/lane_views.tcl 2>&1 | tee $(MERGER_BUILD)/logs/lane_views_$$corner.log; \
 	done
 endif
 	$(call restamp,$@)
@@ -186,32 +195,32 @@ $(MERGER_SYNTH): | $(MERGER_VIEWS_DONE)
 	cp $(MERGER_ORFS_RESULTS)/1_synth.odb $(MERGER_BUILD)/1_synth.odb
 	cp $(MERGER_ORFS_RESULTS)/1_2_yosys.v $(MERGER_BUILD)/1_synth.v
 	cp $(MERGER_ORFS_REPORTS)/synth_stat.txt $(MERGER_BUILD)/reports/synth_stat.txt
-	$(call run_stage,flow/common/count_cells.tcl,$(MERGER_BUILD)/1_synth.odb,$(MERGER_BUILD)/reports/synth_cells.txt,MERGER)
+	$(call run_stage,flow/common/count_cells.tcl,$(MERGER_BUILD)/1_synth.odb,$(MERGER_BUILD)/reports/synth_cells.txt,MERGER_EARLY)
 	$(call restamp,$@)
 
 # Size the L, place the partitions, banks, taps and pins
 $(MERGER_FLOORPLAN): | $(MERGER_SYNTH)
-	$(call run_stage,$(MERGER_FLOW)/floorplan.tcl,$(MERGER_BUILD)/1_synth.odb,$(MERGER_BUILD)/2_floorplan.odb,MERGER)
+	$(call run_stage,$(MERGER_FLOW)/floorplan.tcl,$(MERGER_BUILD)/1_synth.odb,$(MERGER_BUILD)/2_floorplan.odb,MERGER_EARLY)
 	$(call restamp,$@)
 
 # Build the power grid and list the bumps
 $(MERGER_PDN): | $(MERGER_FLOORPLAN)
-	$(call run_stage,$(MERGER_FLOW)/pdn.tcl,$(MERGER_BUILD)/2_floorplan.odb,$(MERGER_BUILD)/3_pdn.odb,MERGER)
+	$(call run_stage,$(MERGER_FLOW)/pdn.tcl,$(MERGER_BUILD)/2_floorplan.odb,$(MERGER_BUILD)/3_pdn.odb,MERGER_EARLY)
 	$(call restamp,$@)
 
 # Swap flops for scan flops and join the partitions' chains
 $(MERGER_SCAN): | $(MERGER_PDN)
-	$(call run_stage,$(MERGER_FLOW)/scan.tcl,$(MERGER_BUILD)/3_pdn.odb,$(MERGER_BUILD)/4_scan.odb,MERGER)
+	$(call run_stage,$(MERGER_FLOW)/scan.tcl,$(MERGER_BUILD)/3_pdn.odb,$(MERGER_BUILD)/4_scan.odb,MERGER_EARLY)
 	$(call restamp,$@)
 
 # Place globally
 $(MERGER_GLOBAL_PLACE): | $(MERGER_SCAN)
-	$(call run_stage,$(MERGER_FLOW)/global_place.tcl,$(MERGER_BUILD)/4_scan.odb,$(MERGER_BUILD)/5_1_global_place.odb,MERGER)
+	$(call run_stage,$(MERGER_FLOW)/global_place.tcl,$(MERGER_BUILD)/4_scan.odb,$(MERGER_BUILD)/5_1_global_place.odb,MERGER_EARLY)
 	$(call restamp,$@)
 
 # Stitch the top's chains, repair and legalize
 $(MERGER_PLACE): | $(MERGER_GLOBAL_PLACE)
-	$(call run_stage,$(MERGER_FLOW)/place.tcl,$(MERGER_BUILD)/5_1_global_place.odb,$(MERGER_BUILD)/5_place.odb,MERGER)
+	$(call run_stage,$(MERGER_FLOW)/place.tcl,$(MERGER_BUILD)/5_1_global_place.odb,$(MERGER_BUILD)/5_place.odb,MERGER_EARLY)
 	$(call restamp,$@)
 
 # Draw the placed top
@@ -227,17 +236,17 @@ merger-final-image: | $(MERGER_FINAL)
 # Build the clk_core trunk and the local trees, hang the banks on early
 # branches, repair setup and hold
 $(MERGER_CTS): | $(MERGER_PLACE)
-	$(call run_stage,$(MERGER_FLOW)/cts.tcl,$(MERGER_BUILD)/5_place.odb,$(MERGER_BUILD)/6_cts.odb,MERGER)
+	$(call run_stage,$(MERGER_FLOW)/cts.tcl,$(MERGER_BUILD)/5_place.odb,$(MERGER_BUILD)/6_cts.odb,MERGER_EARLY)
 	$(call restamp,$@)
 
 # Route globally and repair on the routed estimates; judge this before detailed routing
 $(MERGER_GLOBAL_ROUTE): | $(MERGER_CTS)
-	$(call run_stage,$(MERGER_FLOW)/global_route.tcl,$(MERGER_BUILD)/6_cts.odb,$(MERGER_BUILD)/7_1_global_route.odb,MERGER)
+	$(call run_stage,$(MERGER_FLOW)/global_route.tcl,$(MERGER_BUILD)/6_cts.odb,$(MERGER_BUILD)/7_1_global_route.odb,MERGER_EARLY)
 	$(call restamp,$@)
 
 # Fill the rows, route in detail, check antennas and extract
 $(MERGER_ROUTE): | $(MERGER_GLOBAL_ROUTE)
-	$(call run_stage,$(MERGER_FLOW)/route.tcl,$(MERGER_BUILD)/7_1_global_route.odb,$(MERGER_BUILD)/7_route.odb,MERGER)
+	$(call run_stage,$(MERGER_FLOW)/route.tcl,$(MERGER_BUILD)/7_1_global_route.odb,$(MERGER_BUILD)/7_route.odb,MERGER_EARLY)
 	$(call restamp,$@)
 
 # Repair what the extracted routed layout still misses, the functional
