@@ -296,7 +296,7 @@ define merger_stream
 	  -r $(FLOW_HOME)/util/def2stream.py > $(3) 2>&1
 endef
 
-$(MERGER_GDS): | $(MERGER_FINAL)
+$(MERGER_GDS): | $(MERGER_FINAL) $(LANE_GDS)
 	mkdir -p $(MERGER_GDS_DIR)
 	test -f $(MERGER_LANE_GDS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
