@@ -13,6 +13,7 @@ module wrappers_tb;
   logic        reset_in_n = 1'b0;
   logic        test_mode = 1'b0;
   logic        reset_out_n;
+  logic        flop_reset_out_n;
   logic        sync_reset_n = 1'b0;
   logic        data_in = 1'b0;
   logic        data_out;
@@ -31,6 +32,15 @@ module wrappers_tb;
     .reset_in_n(reset_in_n),
     .test_mode(test_mode),
     .reset_out_n(reset_out_n)
+  );
+
+  reset_sync #(
+    .SYNCHRONOUS_ASSERT(1'b1)
+  ) u_flop_reset_sync (
+    .clk(clk),
+    .reset_in_n(reset_in_n),
+    .test_mode(test_mode),
+    .reset_out_n(flop_reset_out_n)
   );
 
   sync_bit #(.RESET_VALUE(1'b1)) u_sync_bit (
@@ -102,14 +112,16 @@ module wrappers_tb;
     #0.1;
     check(64'(reset_out_n), 64'd0, "reset asserted between edges");
 
-    // Follow the reset port in test mode
+    // Follow the reset port in test mode, in both forms
     test_mode = 1'b1;
     reset_in_n = 1'b1;
     #0.1;
     check(64'(reset_out_n), 64'd1, "test mode release");
+    check(64'(flop_reset_out_n), 64'd1, "test mode release through flops");
     reset_in_n = 1'b0;
     #0.1;
     check(64'(reset_out_n), 64'd0, "test mode assert");
+    check(64'(flop_reset_out_n), 64'd0, "test mode assert through flops");
     test_mode = 1'b0;
     $display("wrappers: reset_sync passes");
 
