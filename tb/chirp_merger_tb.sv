@@ -3258,6 +3258,12 @@ module chirp_merger_tb;
   localparam longint WRAP_LAST_BEAT_CYCLE = 29755;
   localparam longint WRAP_RESET_CYCLES = 28;
 
+  // Lane 1's counter is read this many cycles after link 1 repeats a Line Start of frame
+  // one. It must count frame one's four chirps and chirp 0 of frame two, whose deadline
+  // has passed, but not chirps 1 and 2, whose deadlines are still ahead.
+  localparam int WRAP_STALE_CYCLES = 200;
+  localparam int WRAP_STALE_MISSING = 5;
+
   // Store a cut packet behind a Line Start held for its frame's relay
   task automatic step_writer_wrap();
     int frames [3];
@@ -3323,6 +3329,79 @@ module chirp_merger_tb;
                     "a cut packet ending behind a Line Start held for its relay on link 0");
     register_expect(counter_address(0, COUNT_MISSING), 32'd7,
                     "chirps missing on link 0 in the buffer wrap step");
+
+    // Announce chirp 3 of frame one again on link 1, which never sent frame two's Frame
+    // Start. Lane 1 holds frame two open and frame three pending, and the Line Start
+    // belongs to neither, so it must settle nothing.
+    $display("[%t] mutant_steps: a Line Start of a frame that lane 1 holds neither open nor pending",
+             $realtime);
+    queue_packet(1, now_ps(), PACKET_LINE_START, 3, frames[0], 3, FAULT_NONE, 0);
+    wait_core_cycles(WRAP_STALE_CYCLES);
+    register_expect(counter_address(1, COUNT_MISSING), WRAP_STALE_MISSING,
+                    "a Line Start on link 1 of a frame before the open one");
+    flush_links();
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+  endtask
+
+  // The age copy step starts at this fixed time, after the buffer wrap step, since it is
+  // placed to the cycle against the link clocks of seed 11
+  localparam longint AGE_STEP_PS = 28500000;
+  localparam int AGE_INTERVAL = 700;
+
+  // Link 0 sends frame two's Frame Start this many cycles after the step's start, 50
+  // cycles after the Line Start of frame one's chirp 2. With this timeout, chirp 3 of
+  // frame one settles on its deadline, and frame two opens when its pending reference
+  // is 4,095 cycles old, the age whose next count carries into the upper half.
+  localparam longint AGE_RELAY_CYCLES = 1450;
+  localparam int AGE_TIMEOUT = 2379;
+
+  // Lane 0's counter is read this many cycles after the step's start, about 350 cycles
+  // after the deadline of frame two's chirp 3 and 1,024 cycles before a deadline taken
+  // from an age that lost its carry
+  localparam longint AGE_CHECK_CYCLES = 6300;
+  localparam int AGE_MISSING = 8;
+
+  // Open a frame whose pending reference is an exact multiple of 1,024 cycles old
+  task automatic step_age_copy();
+    int frames [2];
+    longint base;
+    longint interval_ps;
+    longint core_ps;
+    $display("[%t] mutant_steps: a frame opens as its pending reference turns a multiple of 1024 cycles old",
+             $realtime);
+    configure(4);
+    register_write(ADDRESS_INTERVAL, AGE_INTERVAL);
+    register_write(ADDRESS_TIMEOUT, AGE_TIMEOUT);
+    for (int f = 0; f < 2; f++) begin
+      frames[f] = new_frame(4, SOURCE_FUNCTION);
+      frame_interval[frames[f]] = AGE_INTERVAL;
+    end
+    if (now_ps() > AGE_STEP_PS - SETUP_PS) fail("bench timing: the age copy step starts late");
+    base = AGE_STEP_PS;
+    core_ps = core_period_ps();
+    interval_ps = longint'(AGE_INTERVAL) * core_ps;
+
+    // Announce chirps 0 to 2 of frame one without packets, and nothing of frame two
+    for (int p = 0; p < LINKS; p++) begin
+      queue_packet(p, base - FRAME_START_LEAD_PS, PACKET_FRAME_START, frame_number[frames[0]],
+                   frames[0], 0, FAULT_NONE, 0);
+      for (int c = 0; c < 4; c++) begin
+        set_status(frames[0], p, c, SENT_NOTHING);
+        set_status(frames[1], p, c, SENT_NOTHING);
+        if (c == 3) continue;
+        queue_packet(p, base + c * interval_ps, PACKET_LINE_START, c, frames[0], c, FAULT_NONE, 0);
+        set_status(frames[0], p, c, SENT_NO_LONG);
+      end
+    end
+    queue_packet(0, base + AGE_RELAY_CYCLES * core_ps, PACKET_FRAME_START, frame_number[frames[1]],
+                 frames[1], 0, FAULT_NONE, 0);
+
+    // Chirp 3 of frame two enters the window after the frame opens, and must be missing
+    // once its deadline from the relayed Frame Start has passed
+    wait_until_ps(base + AGE_CHECK_CYCLES * core_ps);
+    register_expect(counter_address(0, COUNT_MISSING), AGE_MISSING,
+                    "chirps missing on link 0 after the deadline of frame two's chirp 3");
     flush_links();
     pulse_core_reset(30.0);
     wait_core_cycles(50);
@@ -3337,6 +3416,7 @@ module chirp_merger_tb;
     step_orphan_silent();
     step_frame_start_reset();
     step_writer_wrap();
+    step_age_copy();
   endtask
 
   // Start and finish
