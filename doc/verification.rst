@@ -32,7 +32,7 @@ the output. A run passes when its last line is ``BENCH PASS``. The workload run
 prints the ``FIGURE`` lines. The directed cases in ``tests/cases/bench`` come
 from ``model/generate_bench_cases.py``, which writes them from the Python model.
 
-The twelve runs simulate 467 us together. Almost all of their wall time goes to
+The twelve runs simulate 474 us together. Almost all of their wall time goes to
 the four lanes' RTL on every clk_core edge, so wall time follows simulated time.
 The budget is 40 s for all runs together, since gate simulation and the mutants
 repeat them many times. The table below gives the time that the sign-off
@@ -139,12 +139,14 @@ Runs
        ``TIMEOUT_CYCLES`` written while the window waits, and a link that
        announces chirp 33 early.
    * - ``test=mutant_steps``
-     - 27 us
+     - 34 us
      - A packet end placed to the cycle against a deadline taken from a relayed
        Frame Start, a link that announces chirp 128 of a pending frame, the
        rules for a long packet without a Line Start, an rx reset placed on
-       the cycle of a Frame Start, and a cut packet stored behind a Line Start
-       that waits for its frame's relay.
+       the cycle of a Frame Start, a cut packet stored behind a Line Start
+       that waits for its frame's relay, a Line Start of a frame that the lane
+       holds neither open nor pending, and a frame opened as its pending
+       reference's age carries.
        "Mutant survivors" gives what each catches.
    * - ``test=open_frames``
      - 28 us
@@ -261,14 +263,90 @@ legal input tells it apart at the ports. Numbers change with the draw, so the
 table names each survivor by its module, line and change. The lines are those
 that the check reports.
 
+The mutants check at 86db3b7 catches 28 of 30 and 17 of 20 at the top. The
+partition's run on the same RTL, with the bench before 86db3b7, catches 26 of
+30 and 19 of 20. Both are above the bars of 85 % and 70 %. The table below
+gives the survivors of these two runs that the older tables further below do
+not answer, and how each is answered now.
+
+.. list-table:: Survivors at 86db3b7
+   :header-rows: 1
+   :widths: 10 20 25 45
+
+   * - Level
+     - Module and line
+     - Change
+     - Outcome
+   * - partition
+     - reset_sync.sv, line 37, ``u_reset_rx_core``
+     - ``test_mode`` stuck at 0 as the condition of ``test_mode ? reset_in_n :
+       third_stage``
+     - Equivalent in functional mode. Both timing modes of functional use
+       hold ``test_mode`` at 0 by case analysis, and the bench ties it to 0,
+       so both designs pass ``third_stage``. The change differs only in test
+       mode, where the specification has the synchronizer follow its reset
+       port. The scan shift simulation does not cover it, since it runs the
+       stitched netlist from layout with the resets released. The wrapper
+       unit test in ``tests/receive`` checks the pass-through of both forms of
+       the synchronizer, and fails on this change with ``test mode release
+       through flops``.
+   * - partition
+     - chirp_tracker.sv, line 357
+     - ``link_frame == pending_number`` stuck at 1 in ``link_pending_equal``
+     - Caught by the stale Line Start at the end of the buffer wrap step. Link
+       1 never sends frame two's Frame Start, so its frame is still frame one
+       while lane 1 holds frame two open and frame three pending. Link 1 then
+       repeats the Line Start of chirp 3. The change classifies it against
+       frame three, 7 chirps ahead, and settles lane 1's window. MISSING_1
+       reads 7 where 5 is expected.
+       ``tests/cases/bench/link_pending_equal_stuck.patch``.
+   * - partition
+     - age_counter.sv, line 29
+     - Bit 0 of the constant in ``copy_age[19:10] + 10'd1`` inverted in
+       ``copy_next``, so a copied age loses the carry into its upper half
+     - Caught by the age copy step. The change differs only when a frame opens
+       in the one cycle in 1,024 in which its pending reference's age ends in
+       0x3FF. The step opens frame two when that age is 4,095, so the open
+       reference becomes 0 rather than 4,096 cycles old, and chirp 3 of frame
+       two, which enters the window after the frame opens, takes its deadline
+       1,024 cycles late. MISSING_0 reads 7 where 8 is expected.
+       ``tests/cases/bench/age_copy_carry_lost.patch``.
+   * - top
+     - age_counter.sv, line 48, ``u_pending_age`` of lane 0
+     - Bit 0 of the constant in ``age[9:0] + 10'd1`` inverted, so the pending
+       reference's age stops at its loaded value
+     - Open. The age copy step reads lane 0's counter after deadlines that
+       depend on the pending frame's age, and is expected to catch it, but no
+       run has yet shown it.
+   * - top
+     - chirp_tracker.sv, line 373, lane 2
+     - ``link_valid`` stuck at 0 in ``link_before_pending``
+     - Open. ``link_before_pending`` chooses the pending frame for a link
+       whose Line Start is below its highest index. With the frame numbers
+       counting up by one, the number after the link's own is then the
+       pending frame too, so a difference needs the relay to have passed
+       over a frame number. No step or proof covers it yet.
+   * - top
+     - chirp_tracker.sv, line 377, lane 0
+     - Bit 7 of ``high_pending_count`` stuck at 0
+     - Open. The high index step caught this change in the older draw below
+       (line 343 there). On the current RTL ``test=mutant_steps`` passes on
+       ``tests/cases/bench/high_pending_bit7_stuck.patch``, and no run
+       catches it.
+
+The top's other survivors, at chirp_tracker.sv line 511 (``open_base``) and
+line 842 (``expect_slot``), and the partition's at deadline_timer.sv line 305
+and lane_out.sv line 58, are equivalent by their arguments in the tables
+below, where the first two appear at lines 475 and 843.
+
 The steps and proofs below answer the draw on the RTL before the review-case
-changes. On the current RTL, CI's mutants runs at ac7d35f catch 29 of 30 and
+changes. On that RTL, CI's mutants runs at ac7d35f caught 29 of 30 and
 17 of 20 at the top and 28 of 30 and 19 of 20 in the partition, above the
-bars. Most of the new survivors sit on the rules for a long packet without a
-Line Start and for an rx reset. The last two steps of ``test=mutant_steps``
+bars. Most of the survivors there sit on the rules for a long packet without a
+Line Start and for an rx reset. Two steps of ``test=mutant_steps``
 answer them:
 
-.. list-table:: Survivors on the current RTL
+.. list-table:: Survivors at ac7d35f
    :header-rows: 1
    :widths: 10 20 25 45
 
@@ -331,7 +409,7 @@ The mutants checks at bedcd00 caught 29 of 30 and 17 of 20 at the top and
 28 of 30 and 20 of 20 in the partition.
 
 The run ``test=mutant_steps`` holds the directed steps for survivors. It
-simulates 26.8 us, and each step reads a lane's counters at a point where a
+simulates 34.2 us, and each step reads a lane's counters at a point where a
 surviving change moves them.
 
 .. list-table:: Steps of ``test=mutant_steps``
@@ -401,13 +479,32 @@ surviving change moves them.
        slot words. The Line Start waits about 40 cycles for the relay, which
        holds frame three until lane 1 opens frame two. Receiver 0 is reset in
        the cycle after lane 0 takes the packet's LONG_END, placed from frame
-       one's last beat. CRC_ERRORS_0 must read 2 and MISSING_0 7.
+       one's last beat. CRC_ERRORS_0 must read 2 and MISSING_0 7. Link 1,
+       which never sends frame two's Frame Start, then repeats the Line Start
+       of frame one's chirp 3. Lane 1 holds frame two open and frame three
+       pending, so the Line Start settles nothing, and 200 cycles later
+       MISSING_1 must read 5, frame one's four chirps and frame two's chirp 0.
+   * - Age copy
+     - 7.2 us
+     - Two frames of four chirps at an interval of 700 cycles from 28.5 us,
+       with ``TIMEOUT_CYCLES`` at 2,379. The links announce chirps 0 to 2 of
+       frame one without packets and send nothing of frame two but link 0's
+       Frame Start, 50 cycles after the Line Start of chirp 2. Chirp 3 of
+       frame one settles on its deadline, and every lane opens frame two
+       when its pending reference is 4,095 cycles old. Chirp 3 of frame two
+       enters the window after that and takes its deadline from the copied
+       age. MISSING_0 must read 8 some 350 cycles after that deadline.
 
 The deadline race is placed to the cycle against the link clocks of seed 11 and
 starts at a fixed time. The bench checks that the start-up ends before that time
 and that the two packets start at the planned times and end in the planned
 cycles, so a change to the bench's timing fails the run with ``bench timing``
 rather than weakening the step. With ``+seed=12`` the check fails.
+
+The age copy step starts at a fixed time and is placed to the cycle against
+the link clocks of seed 11 by its Frame Start and its timeout. A change to the
+bench's timing that moves the opening of frame two by a cycle leaves the step
+passing without testing the copy's carry, since no port shows the age.
 
 The buffer wrap step starts at a fixed time and checks that frame one's last
 beat leaves in the planned cycle, and fails with ``bench timing`` otherwise. Its
