@@ -315,9 +315,11 @@ not answer, and how each is answered now.
      - age_counter.sv, line 48, ``u_pending_age`` of lane 0
      - Bit 0 of the constant in ``age[9:0] + 10'd1`` inverted, so the pending
        reference's age stops at its loaded value
-     - Open. The age copy step reads lane 0's counter after deadlines that
-       depend on the pending frame's age, and is expected to catch it, but no
-       run has yet shown it.
+     - Caught by the age copy step, until the next mutants run confirms it
+       for lane 0 alone. Frame two's chirps take their deadlines from the
+       pending age, which the change leaves at 3 cycles. A copy of the RTL
+       that stops the pending age in all four lanes fails the step with
+       MISSING_0 reading 4 where 8 is expected.
    * - top
      - chirp_tracker.sv, line 373, lane 2
      - ``link_valid`` stuck at 0 in ``link_before_pending``
