@@ -495,7 +495,7 @@ surviving change moves them.
        frame one settles on its deadline, and every lane opens frame two
        when its pending reference is 4,095 cycles old. Chirp 3 of frame two
        enters the window after that and takes its deadline from the copied
-       age. MISSING_0 must read 8 some 350 cycles after that deadline.
+       age. MISSING_0 must read 8 some 330 cycles after that deadline.
 
 The deadline race is placed to the cycle against the link clocks of seed 11 and
 starts at a fixed time. The bench checks that the start-up ends before that time

@@ -3356,9 +3356,9 @@ module chirp_merger_tb;
   localparam longint AGE_RELAY_CYCLES = 1450;
   localparam int AGE_TIMEOUT = 2379;
 
-  // Lane 0's counter is read this many cycles after the step's start, about 350 cycles
-  // after the deadline of frame two's chirp 3 and 1,024 cycles before a deadline taken
-  // from an age that lost its carry
+  // Lane 0's counter is read this many cycles after the step's start, about 330 cycles
+  // after the deadline of frame two's chirp 3 and about 700 cycles before the deadline
+  // that an age without its carry gives, 1,024 cycles later
   localparam longint AGE_CHECK_CYCLES = 6300;
   localparam int AGE_MISSING = 8;
 
