@@ -50,6 +50,36 @@ dict for {name driver} $clock_drivers {
   puts "7_4_eco: leaf pad $name raised to BUFx8 for clock slew"
 }
 
+# Pad each other leaf whose clock pins pass the margin with a BUFx8 at its
+# registers' centre. Three gated leaves of the arbiter's buffer, each of 10
+# registers over 45 um, read 90 ps at TT from their BUFx12, and BUFx24
+# there still read 86 ps, since the leaf's wire sets the slew.
+set slow_leaves {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $clock_slew_margin} continue
+  set net [get_nets -of_objects $pin]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  if {[get_property $driver ref_name] ni {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}} {
+    dict set slow_leaves [get_full_name $net] $net
+  }
+}
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+dict for {name net} $slow_leaves {
+  set pins [get_pins -of_objects $net -filter "direction == input"]
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $units}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $units}]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name clk_core_slew_pad -net_name clk_core_slew_pad
+  puts "7_4_eco: leaf $name padded with a BUFx8 for clock slew, [llength $pins] registers"
+}
+
 # Repair hold and removal. Sign-off read hold within 1 ps of this session
 # between registers, but the core reset's removal 16 ps and input ports'
 # hold up to 13 ps worse, hence the larger margins at the ports.

@@ -125,7 +125,7 @@ merger_swap_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)
 merger_final_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/final.tcl $(MERGER_FLOW)/figures.tcl \
   $(MERGER_FLOW)/clock_branches.tcl flow/common/clock_tree.tcl flow/common/hold_buffers.tcl \
   flow/common/report.tcl flow/common/physical_cells.tcl flow/common/port_nets.tcl \
-  flow/common/connect_supplies.tcl,$(merger_swap_key))
+  flow/common/connect_supplies.tcl $(MERGER_FLOW)/final_abstract.tcl,$(merger_swap_key))
 merger_gds_key := $(call key,$(wildcard $(MERGER_LANE_GDS)),$(merger_final_key))
 merger_handoff_key := $(call key,$(MERGER_FUNC_SDC) $(MERGER_SHIFT_SDC) $(MERGER_FLOW)/handoff_views.tcl,$(merger_gds_key))
 
@@ -274,6 +274,8 @@ $(MERGER_SWAP): | $(MERGER_ECO)
 # extraction rule set, so the corners' SPEF files are the same extraction.
 $(MERGER_FINAL): | $(MERGER_SWAP)
 	$(call run_stage,$(MERGER_FLOW)/final.tcl,$(MERGER_BUILD)/7_5_swap.odb,$(MERGER_BUILD)/8_final.odb,MERGER)
+	env $(MERGER_ENV) STAGE_INPUT=$(MERGER_BUILD)/8_final.def STAGE_OUTPUT=$(MERGER_BUILD)/8_final.odb \
+	  $(MERGER_OPENROAD) $(MERGER_FLOW)/final_abstract.tcl 2>&1 | tee $(MERGER_BUILD)/logs/8_final_abstract.log
 	for corner in slow typical fast; do cp $(MERGER_BUILD)/8_final.spef $(MERGER_BUILD)/8_final_$$corner.spef; done
 	$(call restamp,$@)
 
