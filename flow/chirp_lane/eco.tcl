@@ -50,13 +50,16 @@ dict for {name driver} $clock_drivers {
   puts "7_4_eco: leaf pad $name raised to BUFx8 for clock slew"
 }
 
-# Pad each other leaf whose clock pins pass the margin with a BUFx8 at its
-# registers' centre. Three gated leaves of the arbiter's buffer, each of 10
-# registers over 45 um, read 90 ps at TT from their BUFx12, and BUFx24
-# there still read 86 ps, since the leaf's wire sets the slew.
+# Pad each other leaf whose clock pins pass the margin (ps) at the slow
+# corner with a BUFx8 at its registers' centre. Three gated leaves of the
+# arbiter's buffer, each of 10 registers over 45 um, read up to 90 ps at
+# TT from their BUFx12, and BUFx24 there still read 86 ps, since the
+# leaf's wire sets the slew. A wire's slew changes little between corners,
+# so this margin lies below the 60 ps that sign-off allows at TT.
+set leaf_slew_margin 55
 set slow_leaves {}
 foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] <= $clock_slew_margin} continue
+  if {[get_property $pin slew_max] <= $leaf_slew_margin} continue
   set net [get_nets -of_objects $pin]
   set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
   if {[get_property $driver ref_name] ni {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}} {
