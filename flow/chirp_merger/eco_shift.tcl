@@ -204,4 +204,102 @@ if {$change} {
   }
   puts [format "7_eco_shift: extracted hold WNS %.1f ps" [worst_hold]]
   report_stage 7_eco_shift $report_dir
+
+  # Buffer each net that passes the slew limit as extracted, halfway along
+  # from its driver to its loads. The hold buffers' nets have no parasitics
+  # in this session, and the reroute lengthens others: on an earlier layout
+  # a scan input behind a port's hold buffer read 363 ps at SS, and a
+  # partition's scan output 328 ps, over the 320 ps limit.
+  tee -quiet -variable electrical {report_check_types -max_slew -violators}
+  set slow_nets {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $electrical] {
+    set net [get_nets -of_objects [get_pins $name]]
+    dict set slow_nets [get_full_name $net] $net
+  }
+  if {[dict size $slow_nets]} {
+    set units [$block getDbUnitsPerMicron]
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    remove_fillers
+    global_route -start_incremental
+    set index 0
+    dict for {name net} $slow_nets {
+      set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set db_net [sta::sta_to_db_net $net]
+      set xs {}
+      set ys {}
+      foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$db_net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set load_x [expr {[tcl::mathfunc::max {*}$xs] / 2.0 + [tcl::mathfunc::min {*}$xs] / 2.0}]
+      set load_y [expr {[tcl::mathfunc::max {*}$ys] / 2.0 + [tcl::mathfunc::min {*}$ys] / 2.0}]
+      set driver_x $load_x
+      set driver_y $load_y
+      foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [[$iterm getInst] getLocation] driver_x driver_y
+        }
+      }
+      set x [expr {($driver_x + $load_x) / 2.0 / $units}]
+      set y [expr {($driver_y + $load_y) / 2.0 / $units}]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+        -buffer_name slew_buffer_$index -net_name slew_net_$index
+      puts [format "7_eco_shift: net %s buffered at (%.1f, %.1f) for slew" $name $x $y]
+      incr index
+    }
+
+    # Legalize the buffers with the other cells held, and route their nets
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set touched {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name]
+          && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+    fill_rows
+    dict for {name net} $touched {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    route_in_detail $report_dir/7_eco_slew_drc.rpt 3
+    write_db $::env(STAGE_OUTPUT)
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(LEVEL_BUILD)/7_eco.spef
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(LEVEL_BUILD)/7_eco.spef
+    }
+    puts [format "7_eco_shift: %d slew buffers, extracted hold WNS %.1f ps" $index [worst_hold]]
+    report_check_types -max_slew -violators
+    report_stage 7_eco_slew $report_dir
+  }
 }
