@@ -267,7 +267,12 @@ The mutants check at 86db3b7 catches 28 of 30 and 17 of 20 at the top. The
 partition's run on the same RTL, with the bench before 86db3b7, catches 26 of
 30 and 19 of 20. Both are above the bars of 85 % and 70 %. The table below
 gives the survivors of these two runs that the older tables further below do
-not answer, and how each is answered now.
+not answer, and how each is answered now. CI's mutants runs at 58dcf5a, with
+the steps below in the bench, passed at both levels. The partition's change
+at chirp_tracker.sv line 357 and the top's at age_counter.sv line 48 were
+caught there. The partition's change at age_counter.sv line 29 survived
+there, although the age copy step fails on its patch in a bench run of its
+own, so that step misses it in the check's own build.
 
 .. list-table:: Survivors at 86db3b7
    :header-rows: 1
@@ -304,7 +309,8 @@ not answer, and how each is answered now.
      - age_counter.sv, line 29
      - Bit 0 of the constant in ``copy_age[19:10] + 10'd1`` inverted in
        ``copy_next``, so a copied age loses the carry into its upper half
-     - Caught by the age copy step. The change differs only when a frame opens
+     - Caught by the age copy step in a bench run of its own, and not in the
+       mutants check's build at 58dcf5a (listed miss). The change differs only when a frame opens
        in the one cycle in 1,024 in which its pending reference's age ends in
        0x3FF. The step opens frame two when that age is 4,095, so the open
        reference becomes 0 rather than 4,096 cycles old, and chirp 3 of frame
@@ -315,8 +321,7 @@ not answer, and how each is answered now.
      - age_counter.sv, line 48, ``u_pending_age`` of lane 0
      - Bit 0 of the constant in ``age[9:0] + 10'd1`` inverted, so the pending
        reference's age stops at its loaded value
-     - Caught by the age copy step, until the next mutants run confirms it
-       for lane 0 alone. Frame two's chirps take their deadlines from the
+     - Caught by the age copy step, in CI's mutants run at 58dcf5a. Frame two's chirps take their deadlines from the
        pending age, which the change leaves at 3 cycles. A copy of the RTL
        that stops the pending age in all four lanes fails the step with
        MISSING_0 reading 4 where 8 is expected.
