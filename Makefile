@@ -149,9 +149,12 @@ LANE_ECO_EXTRACT := $(LANE_STAMPS)/eco_extract.$(lane_eco_extract_key)
 lane_eco_key := $(call key,$(LANE_COMMON) $(LANE_SHIFT_SDC) $(LANE_FLOW)/eco.tcl flow/common/eco.tcl \
   flow/common/port_nets.tcl flow/common/hold_buffers.tcl flow/common/report.tcl flow/common/connect_supplies.tcl,$(lane_eco_extract_key))
 LANE_ECO := $(LANE_STAMPS)/eco.$(lane_eco_key)
+lane_slew_key := $(call key,$(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_FLOW)/eco_slew.tcl flow/common/eco.tcl \
+  flow/common/port_nets.tcl flow/common/detail_route.tcl flow/common/connect_supplies.tcl,$(lane_eco_key))
+LANE_SLEW := $(LANE_STAMPS)/slew.$(lane_slew_key)
 lane_final_key := $(call key,$(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_FLOW)/final.tcl \
   flow/common/clock_tree.tcl flow/common/hold_buffers.tcl flow/common/report.tcl \
-  flow/common/physical_cells.tcl flow/common/port_nets.tcl flow/common/connect_supplies.tcl,$(lane_eco_key))
+  flow/common/physical_cells.tcl flow/common/port_nets.tcl flow/common/connect_supplies.tcl,$(lane_slew_key))
 LANE_FINAL := $(LANE_STAMPS)/final.$(lane_final_key)
 lane_gds_key := $(call key,flow/common/check_gds.py,$(lane_final_key))
 LANE_GDS := $(LANE_STAMPS)/gds.$(lane_gds_key)
@@ -242,11 +245,16 @@ $(LANE_ECO): | $(LANE_ECO_EXTRACT)
 	$(call run_stage,$(LANE_FLOW)/eco.tcl,$(LANE_BUILD)/7_route.odb,$(LANE_BUILD)/7_4_eco.odb,LANE_ECO)
 	$(call restamp,$@)
 
+# Buffer the nets that pass the slew limit as extracted, and route them again
+$(LANE_SLEW): | $(LANE_ECO)
+	$(call run_stage,$(LANE_FLOW)/eco_slew.tcl,$(LANE_BUILD)/7_4_eco.odb,$(LANE_BUILD)/7_5_slew.odb,LANE)
+	$(call restamp,$@)
+
 # Write the final database, DEF, netlist and extracted parasitics
 .PHONY: lane-final lane-gds lane-views lane-complete lane-signoff
 lane-final: $(LANE_FINAL)
-$(LANE_FINAL): | $(LANE_ECO)
-	$(call run_stage,$(LANE_FLOW)/final.tcl,$(LANE_BUILD)/7_4_eco.odb,$(LANE_BUILD)/8_final.odb,LANE)
+$(LANE_FINAL): | $(LANE_SLEW)
+	$(call run_stage,$(LANE_FLOW)/final.tcl,$(LANE_BUILD)/7_5_slew.odb,$(LANE_BUILD)/8_final.odb,LANE)
 	$(call restamp,$@)
 
 # Stream the GDS through KLayout with the platform's layer map, then hold

@@ -85,10 +85,10 @@ merger_views_key := $(call key,$(MERGER_LANE_ODB) $(MERGER_LANE_SDC) $(MERGER_FL
 else
 merger_views_key := $(call key,$(MERGER_LANE_PORTS_RTL) $(MERGER_FLOW)/lane_budget_views.py)
 endif
-# Key the ECO and what follows by the routed views too, when the top was
-# built on views from an earlier partition database
+# Key the ECO and what follows by the routed views' contents too, when the
+# top was built on views from an earlier partition database
 ifeq ($(MERGER_VIEWS_FROM),placed)
-merger_closing_key := $(lane_views_key)
+merger_closing_key := $(call key,$(MERGER_LANE_ROUTED))
 MERGER_CLOSING_VIEWS := $(LANE_VIEWS)
 else
 merger_closing_key :=
