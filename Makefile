@@ -149,7 +149,7 @@ LANE_ECO_EXTRACT := $(LANE_STAMPS)/eco_extract.$(lane_eco_extract_key)
 lane_eco_key := $(call key,$(LANE_COMMON) $(LANE_SHIFT_SDC) $(LANE_FLOW)/eco.tcl flow/common/eco.tcl \
   flow/common/port_nets.tcl flow/common/hold_buffers.tcl flow/common/report.tcl flow/common/connect_supplies.tcl,$(lane_eco_extract_key))
 LANE_ECO := $(LANE_STAMPS)/eco.$(lane_eco_key)
-lane_slew_key := $(call key,$(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_FLOW)/eco_slew.tcl flow/common/eco.tcl \
+lane_slew_key := $(call key,$(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_FLOW)/eco_slew.tcl $(LANE_FLOW)/eco_extract.tcl flow/common/eco.tcl \
   flow/common/port_nets.tcl flow/common/detail_route.tcl flow/common/connect_supplies.tcl,$(lane_eco_key))
 LANE_SLEW := $(LANE_STAMPS)/slew.$(lane_slew_key)
 lane_final_key := $(call key,$(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_FLOW)/final.tcl \
@@ -246,8 +246,11 @@ $(LANE_ECO): | $(LANE_ECO_EXTRACT)
 	$(call restamp,$@)
 
 # Buffer the nets that pass the slew limit as extracted, and route them again
+LANE_SLEW_ENV := $(LANE_ENV) ECO_SPEF=$(LANE_BUILD)/7_5_extract.spef
+LANE_SLEW_BUILD := $(LANE_BUILD)
 $(LANE_SLEW): | $(LANE_ECO)
-	$(call run_stage,$(LANE_FLOW)/eco_slew.tcl,$(LANE_BUILD)/7_4_eco.odb,$(LANE_BUILD)/7_5_slew.odb,LANE)
+	$(call run_stage,$(LANE_FLOW)/eco_extract.tcl,$(LANE_BUILD)/7_4_eco.odb,$(LANE_BUILD)/7_5_extract.spef,LANE)
+	$(call run_stage,$(LANE_FLOW)/eco_slew.tcl,$(LANE_BUILD)/7_4_eco.odb,$(LANE_BUILD)/7_5_slew.odb,LANE_SLEW)
 	$(call restamp,$@)
 
 # Write the final database, DEF, netlist and extracted parasitics

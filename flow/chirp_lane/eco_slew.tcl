@@ -16,13 +16,12 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_
 set report_dir $::env(LEVEL_BUILD)/reports
 set block [ord::get_db_block]
 
-# Name the leaf pads' nets apart from their buffers, then extract
+# Name the leaf pads' nets apart from their buffers, as the extraction
+# did, and read it. Extraction drops the router's patches, so it ran on
+# the same database in a session of its own.
 name_nets_apart_from_cells
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(LEVEL_BUILD)/7_5_slew.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(LEVEL_BUILD)/7_5_slew.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 # Find the nets that pass the limit at either corner
