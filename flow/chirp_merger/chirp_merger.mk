@@ -120,8 +120,10 @@ merger_eco_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_SHIFT_
   $(MERGER_FLOW)/fill.tcl flow/common/detail_route.tcl flow/common/report.tcl flow/common/eco.tcl \
   flow/common/clock_tree.tcl $(MERGER_FLOW)/clock_branches.tcl \
   flow/common/connect_supplies.tcl,$(merger_route_key) $(merger_closing_key))
+merger_slew_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/eco_slew.tcl \
+  $(MERGER_FLOW)/fill.tcl flow/common/detail_route.tcl flow/common/report.tcl,$(merger_eco_key))
 merger_swap_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/eco_swap.tcl \
-  flow/common/report.tcl flow/common/clock_tree.tcl,$(merger_eco_key))
+  flow/common/report.tcl flow/common/clock_tree.tcl,$(merger_slew_key))
 merger_final_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/final.tcl $(MERGER_FLOW)/figures.tcl \
   $(MERGER_FLOW)/clock_branches.tcl flow/common/clock_tree.tcl flow/common/hold_buffers.tcl \
   flow/common/report.tcl flow/common/physical_cells.tcl flow/common/port_nets.tcl \
@@ -140,6 +142,7 @@ MERGER_CTS := $(MERGER_STAMPS)/cts.$(merger_cts_key)
 MERGER_GLOBAL_ROUTE := $(MERGER_STAMPS)/global_route.$(merger_global_route_key)
 MERGER_ROUTE := $(MERGER_STAMPS)/route.$(merger_route_key)
 MERGER_ECO := $(MERGER_STAMPS)/eco.$(merger_eco_key)
+MERGER_SLEW := $(MERGER_STAMPS)/slew.$(merger_slew_key)
 MERGER_SWAP := $(MERGER_STAMPS)/swap.$(merger_swap_key)
 MERGER_FINAL := $(MERGER_STAMPS)/final.$(merger_final_key)
 MERGER_GDS := $(MERGER_STAMPS)/gds.$(merger_gds_key)
@@ -264,10 +267,15 @@ endif
 	$(call run_stage,$(MERGER_FLOW)/eco_shift.tcl,$(MERGER_BUILD)/7_eco_func.odb,$(MERGER_BUILD)/7_eco.odb,MERGER_SHIFT)
 	$(call restamp,$@)
 
+# Buffer the nets that pass the slew limit as extracted, and route them again
+$(MERGER_SLEW): | $(MERGER_ECO)
+	$(call run_stage,$(MERGER_FLOW)/eco_slew.tcl,$(MERGER_BUILD)/7_eco.odb,$(MERGER_BUILD)/7_4_slew.odb,MERGER)
+	$(call restamp,$@)
+
 # Mend the last misses by threshold-voltage swaps, which move no cell and
 # change no wire
-$(MERGER_SWAP): | $(MERGER_ECO)
-	$(call run_stage,$(MERGER_FLOW)/eco_swap.tcl,$(MERGER_BUILD)/7_eco.odb,$(MERGER_BUILD)/7_5_swap.odb,MERGER)
+$(MERGER_SWAP): | $(MERGER_SLEW)
+	$(call run_stage,$(MERGER_FLOW)/eco_swap.tcl,$(MERGER_BUILD)/7_4_slew.odb,$(MERGER_BUILD)/7_5_swap.odb,MERGER)
 	$(call restamp,$@)
 
 # Write the final database, DEF, netlist and parasitics. ASAP7 has one

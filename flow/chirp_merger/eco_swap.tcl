@@ -13,7 +13,7 @@ set report_dir $::env(LEVEL_BUILD)/reports
 
 # Read the routed layout's parasitics
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(LEVEL_BUILD)/7_eco.spef
+  read_spef -corner $corner $::env(LEVEL_BUILD)/7_4_slew.spef
 }
 report_stage 7_5_swap_before $report_dir
 
