@@ -150,7 +150,7 @@ lane_eco_key := $(call key,$(LANE_COMMON) $(LANE_SHIFT_SDC) $(LANE_FLOW)/eco.tcl
   flow/common/port_nets.tcl flow/common/hold_buffers.tcl flow/common/report.tcl flow/common/connect_supplies.tcl,$(lane_eco_extract_key))
 LANE_ECO := $(LANE_STAMPS)/eco.$(lane_eco_key)
 lane_slew_key := $(call key,$(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_FLOW)/eco_slew.tcl $(LANE_FLOW)/eco_extract.tcl flow/common/eco.tcl \
-  flow/common/port_nets.tcl flow/common/detail_route.tcl flow/common/connect_supplies.tcl,$(lane_eco_key))
+  flow/common/port_nets.tcl flow/common/connect_supplies.tcl,$(lane_eco_key))
 LANE_SLEW := $(LANE_STAMPS)/slew.$(lane_slew_key)
 lane_final_key := $(call key,$(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_FLOW)/final.tcl \
   flow/common/clock_tree.tcl flow/common/hold_buffers.tcl flow/common/report.tcl \

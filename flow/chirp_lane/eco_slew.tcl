@@ -1,7 +1,7 @@
 # Lane partition slew ECO on the routed database
 
 # Buffers each net that passes the slew limit once the ECO's layout is
-# extracted, halfway from its driver to its loads, and routes those nets
+# extracted, halfway from its driver to its loads, and routes the layout
 # again. After the ECO's full reroute a data net of 55 loads in the slot
 # arbiter read 332 ps at FF, over the 320 ps limit, and a BUFx16f in SLVT
 # as its driver still read 326 ps.
@@ -11,7 +11,6 @@ source $::env(PROJECT_ROOT)/flow/common/stage.tcl
 source $::env(PROJECT_ROOT)/flow/common/report.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
 source $::env(PROJECT_ROOT)/flow/common/port_nets.tcl
-source $::env(PROJECT_ROOT)/flow/common/detail_route.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
 set report_dir $::env(LEVEL_BUILD)/reports
 set block [ord::get_db_block]
@@ -88,7 +87,20 @@ if {[dict size $slow_nets]} {
   filler_placement $fill_cells
   check_placement -verbose
   source $::env(PROJECT_ROOT)/flow/common/connect_supplies.tcl
-  route_in_detail $report_dir/7_5_slew_drc.rpt 3
+
+  # Route every net again from its guides, as the ECO does. Routing the
+  # changed nets alone kept 347 spacing violations on M1 and M2 across
+  # the refilled rows through its passes.
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  puts "7_5_slew: unrouted all $count signal nets"
+  detailed_route -output_drc $report_dir/7_5_slew_drc.rpt -verbose 1
+  set drc_count [llength [regexp -all -inline -line {^violation type} [read [open $report_dir/7_5_slew_drc.rpt]]]]
+  puts "7_5_slew: $drc_count routing violations"
 }
 
 # Save
