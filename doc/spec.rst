@@ -1047,7 +1047,11 @@ latest leaf's gets a BUFx4 in front of its registers. Every level of the tree
 is built from BUFx12 on M5, so that the spread scales alike from FF to SS.
 A BUFx4 keeps the clock slew within the 60 ps allowed at TT for about a dozen
 registers. Each level's routed ECO therefore raises to BUFx8 each pad whose
-clock pins' slew passes 65 ps at SS. The top's last ECO swaps the clock
+clock pins' slew passes 65 ps at SS. In the partition, a gated leaf driven
+straight from a tree buffer can spread its registers over 45 um, where the
+wire sets the slew and a stronger driver gains only a few ps. The
+partition's ECO gives each such leaf whose clock pins pass 55 ps at SS a
+BUFx8 at its registers' centre. The top's last ECO swaps the clock
 buffers of cube RAMs more than 25 ps after the registers' mean at SS, and
 the leaf buffer ahead of them where it drives only such RAMs and register
 pads, to SLVT. Those swaps change no cell's footprint and no wire.
