@@ -45,7 +45,22 @@ scratch session on the final layout a BUFx16f read 87.7 ps there and a BUFx24
 85.8 ps, so the leaf's wire sets the slew. The ECO now pads each leaf that
 passes 55 ps at SS, and is not already behind a leaf pad, with a BUFx8 at its
 registers' centre. A first try at 65 ps left a leaf at 60.4 ps at TT, since
-a wire's slew changes little between corners.
+a wire's slew changes little between corners. The ECO at 2afde61 padded
+eight such leaves and rerouted in full. Its final stage read setup +39.1 ps
+at SS, hold +2.9 ps at FF and clk_core skew 53.3 ps at SS, with 4,374 hold
+buffers (5.72%).
+
+The second sign-off run on that layout failed ``electrical``: a data net of
+55 loads in the slot arbiter, driven by a BUFx10, read 332 ps of slew at FF
+against 320, where the first layout had passed. In a scratch session a
+BUFx16f in SLVT still read 326 ps there. A stage after the ECO now buffers
+each net over the limit halfway from its driver to its loads. Its first run
+extracted in the same session, which drops the router's patches, and the
+router stopped with a segmentation fault on the broken nets. Its second run,
+with the extraction in a session of its own, routed the two changed nets
+alone and kept 347 spacing violations on M1 and M2 across the refilled rows
+through its passes. The stage now routes the whole partition again, as the
+ECO does.
 
 Top
 ---
