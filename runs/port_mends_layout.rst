@@ -45,8 +45,8 @@ scratch session on the final layout a BUFx16f read 87.7 ps there and a BUFx24
 85.8 ps, so the leaf's wire sets the slew. The ECO now pads each leaf that
 passes 55 ps at SS, and is not already behind a leaf pad, with a BUFx8 at its
 registers' centre. A first try at 65 ps left a leaf at 60.4 ps at TT, since
-a wire's slew changes little between corners. The ECO at 2afde61 padded
-eight such leaves and rerouted in full. Its final stage read setup +39.1 ps
+a wire's slew changes little between corners. The ECO at 2afde61 padded seven
+such leaves, raised one BUFx4 pad and rerouted in full. Its final stage read setup +39.1 ps
 at SS, hold +2.9 ps at FF and clk_core skew 53.3 ps at SS, with 4,374 hold
 buffers (5.72%).
 
