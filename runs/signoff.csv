@@ -2,19 +2,19 @@ name,figure,value
 chirp_lane,bench_merge_latency_cycles,570
 chirp_lane,bench_rebuild_cycles,512
 chirp_lane,bench_rebuild_latency_cycles,21
-chirp_lane,cell_area_um2,5588.69
-chirp_lane,core_area_um2,13647.4
-chirp_lane,die_area_um2,13795.5
-chirp_lane,excepted_endpoints,285
+chirp_lane,cell_area_um2,5574.56
+chirp_lane,core_area_um2,13692.9
+chirp_lane,die_area_um2,13841
+chirp_lane,excepted_endpoints,277
 chirp_lane,exceptions,17
-chirp_lane,hold_slack_ns,0.002649
+chirp_lane,hold_slack_ns,0.001887
 chirp_lane,max_delays_ns,0.888889
 chirp_lane,period_ns,0.888889
-chirp_lane,power_mw,28.1423
-chirp_lane,setup_slack_ns,0.026309
-chirp_lane,synth_cells,33622
-chirp_lane,timed_endpoints,23910
-chirp_lane,wire_length_um,192700
+chirp_lane,power_mw,27.844
+chirp_lane,setup_slack_ns,0.029132
+chirp_lane,synth_cells,33762
+chirp_lane,timed_endpoints,24062
+chirp_lane,wire_length_um,189597
 chirp_merger,bench_merge_latency_cycles,570
 chirp_merger,bench_rebuild_cycles,512
 chirp_merger,bench_rebuild_latency_cycles,21
