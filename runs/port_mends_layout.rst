@@ -101,3 +101,33 @@ a port's hold buffer read 363 ps of slew at SS and a partition's scan output
 the hold buffers' new nets. It now buffers every net that passes the limit
 once its layout is extracted, halfway from driver to loads, and routes those
 nets again.
+
+The third run buffered the one arbiter net and routed the partition again in
+41 minutes, with 0 violations after the passes (11,295, 1,480, 45, 9, then
+0). The final stage read setup +39.7 ps at SS, hold +1.9 ps at FF and
+clk_core skew 52.3 ps at SS.
+
+.. list-table:: Partition sign-off at 382c2f4
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - Verdict
+     - SIGNOFF PASS, 28 checks passed
+   * - Setup and hold
+     - setup +29.1 ps at SS, hold +1.9 ps at FF in both modes (a buffer
+       register into a slot RAM), removal +26.1 ps at FF in shift mode
+   * - Clocks
+     - clock slew 42.0 ps at TT, no pin over 60
+   * - Drop and power
+     - 0.21% and 0.18%, 27.8 mW at TT
+   * - Mutants and coverage
+     - 27 of 30 and 19 of 20, lines 99.6% and branches 98.7%
+   * - Cells as placed
+     - 38,658, of which 4,374 hold buffers (5.72% of the cell area)
+
+The run was ``signoff run signoff/chirp_lane.toml --record -j 5`` from a
+clean clone at 382c2f4. The top's ECO on this partition's views was running
+when the records were written, so the top is not signed off on the current
+RTL, and the project's own flat timing, clock report, hand-off check and scan
+shift were not run on these layouts.
