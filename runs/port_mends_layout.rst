@@ -103,8 +103,8 @@ once its layout is extracted, halfway from driver to loads, and routes those
 nets again.
 
 The third run buffered the one arbiter net and routed the partition again in
-41 minutes, with 0 violations after the passes (11,295, 1,480, 45, 9, then
-0). The final stage read setup +39.7 ps at SS, hold +1.9 ps at FF and
+41 minutes, with 0 violations after 17 passes (11,295 after the first, 36
+after the fifteenth, then 9 and 0). The final stage read setup +39.7 ps at SS, hold +1.9 ps at FF and
 clk_core skew 52.3 ps at SS.
 
 .. list-table:: Partition sign-off at 382c2f4
