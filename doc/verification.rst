@@ -336,10 +336,12 @@ own, so that step misses it in the check's own build.
    * - top
      - chirp_tracker.sv, line 377, lane 0
      - Bit 7 of ``high_pending_count`` stuck at 0
-     - Open. The high index step caught this change in the older draw below
-       (line 343 there). On the current RTL ``test=mutant_steps`` passes on
-       ``tests/cases/bench/high_pending_bit7_stuck.patch``, and no run
-       catches it.
+     - Caught by the high index step. The highest Line Start of the pending
+       frame falls from running count 133 to 5, so chirp 1 of that frame,
+       entering lane 0's window at running count 6 behind a stopped readout,
+       is no longer missing at once. Its deadline, from link 1's Line Start of
+       chirp 0, is still far ahead. MISSING_0 reads 6 where 7 is expected.
+       ``tests/cases/bench/high_pending_bit7_stuck.patch``.
 
 The top's other survivors, at chirp_tracker.sv line 511 (``open_base``) and
 line 842 (``expect_slot``), and the partition's at deadline_timer.sv line 305
@@ -438,16 +440,18 @@ surviving change moves them.
        lane 3's LONG_END of that chirp reaches the tracker, and a cycle before
        lane 2's. Lane 3 takes its packet and lane 2 drops its own.
    * - High index
-     - 2.7 us
-     - All links announce the chirps of a five-chirp frame without packets,
-       link 0 only up to chirp 2. Link 0 then sends the Frame Start of the next
-       frame, which the lanes hold pending, a Line Start of its chirp 128 and
-       one of its chirp 0. ``CHIRPS_PER_FRAME`` is 200 for that frame. The
-       Line Start of chirp 0 moves the frame's reference back, so that chirp 1
-       keeps a deadline far ahead. Chirp 1 enters lane 0's window while the
-       frame is pending, at running count 6, below the highest Line Start at
-       5 + 128 = 133, and is missing at once. Link 0 sends chirp 1 while lane 0
-       rebuilds the first frame's last chirp, and lane 0 drops it.
+     - 2.6 us
+     - The readout is stopped. All links announce the chirps of a five-chirp
+       frame without packets, link 0 only up to chirp 2. Link 0 then sends the
+       Frame Start of the next frame, which the lanes hold pending, and a Line
+       Start of its chirp 128. Link 1 then announces chirp 0 of that frame,
+       which moves the frame's reference back, so that chirp 1 keeps a deadline
+       far ahead. Link 0 cannot, since a Line Start below 128 would move it to
+       the frame after. Lane 0 rebuilds chirps 0 to 3 of the first frame into
+       the four bank quarters and holds chirp 4. Chirp 1 of the pending frame
+       then enters its window at running count 6, below the highest Line Start
+       at 5 + 128 = 133, and is missing at once. MISSING_0 must read 7 about
+       250 ns later.
    * - Orphan packets
      - 7.1 us
      - A frame of three chirps with ``TIMEOUT_CYCLES`` at 4,500. Link 1's
@@ -521,12 +525,16 @@ are all in clk_core once link 1's chirp 3 and link 0's packets have arrived.
 
 The rx reset step is placed to the core cycle in the same way, against the link
 clocks of seed 11, and fails with ``bench timing`` when its first frame ends
-less than 50 ns before the Frame Start. The first frame ends about 320 ns
-before it in the bench and about 105 ns before it in the mutants check, whose
-reading of the RTL runs the earlier steps some 200 ns longer. A reset a core cycle later lets lane 0 take the Frame Start,
+less than 50 ns before the Frame Start. The first frame ends about 380 ns
+before it in the bench. The mutants check's reading of the RTL runs the earlier
+steps some 200 ns longer. A reset a core cycle later lets lane 0 take the Frame Start,
 and the step fails as on the change. A reset a core cycle earlier loses the
 Frame Start with rx_fifo's contents, and the step passes without testing the
 rule, since no port tells the two apart within the step.
+
+The high index step is not placed to the cycle. It reads MISSING_0 about
+250 ns after chirp 1 of the pending frame enters lane 0's window and about
+2,600 cycles before that chirp's deadline.
 
 Each patch in ``tests/cases/bench`` makes a caught change in a copy of the RTL.
 You apply it with ``patch -p1`` in a folder that holds a copy of ``rtl/``, build
@@ -552,10 +560,8 @@ fail as the patch's first lines say.
    * - top
      - chirp_tracker.sv, line 343, lane 0
      - Bit 7 of ``high_pending_count`` stuck at 0
-     - Caught by the high index step. The highest Line Start of the pending
-       frame falls from running count 133 to 5, chirp 1 at 6 lies above it and
-       stays open, and lane 0 stores its packet. DROPPED_0 reads 0 where 1 is
-       expected. ``tests/cases/bench/high_pending_bit7_stuck.patch``.
+     - Caught by the high index step, as at line 377 in the first table.
+       ``tests/cases/bench/high_pending_bit7_stuck.patch``.
    * - top
      - slot_arbiter.sv, line 67, lane 3
      - ``below_read`` compare stuck at 1

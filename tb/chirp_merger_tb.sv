@@ -2927,9 +2927,14 @@ module chirp_merger_tb;
   localparam longint DEADLINE_START_PS [2] = '{2338869, 2336665};
   localparam longint DEADLINE_END_CYCLE [2] = '{4479, 4477};
 
-  // Chirp 1 of frame two in the high index step leaves link 0 at this time after the
-  // step's start, while lane 0 rebuilds the last chirp of frame one
-  localparam longint HIGH_CHIRP_PS = 2100000;
+  // Link 1 announces chirp 0 of frame two in the high index step this long after
+  // the step's start, after link 0's Line Start of chirp 128 has been relayed
+  localparam longint HIGH_REFERENCE_PS = 300000;
+
+  // MISSING_0 is read in the high index step this long after the step's start, about
+  // 250 ns after lane 0 has rebuilt chirps 0 to 3 of frame one and chirp 1 of frame two
+  // has entered its window, and about 2,600 cycles before that chirp's deadline
+  localparam longint HIGH_READ_PS = 2250000;
 
   // Race the deadline that a relayed Frame Start gives chirp 0 against its packet end
   task automatic step_relay_deadline();
@@ -2998,16 +3003,20 @@ module chirp_merger_tb;
     wait_core_cycles(50);
   endtask
 
-  // Announce chirp 128 of a pending frame, then send a chirp that enters the window below it
+  // Announce chirp 128 of a pending frame, then let a chirp enter the window below it
   task automatic step_high_index();
     int frame_one;
     int frame_two;
     longint start;
     $display("[%t] mutant_steps: a Line Start 128 chirps ahead in the pending frame", $realtime);
-    configure(5);
+    register_write(ADDRESS_CHIRPS, 32'd5);
     frame_one = new_frame(5, SOURCE_FUNCTION);
-    frame_two = new_frame(200, SOURCE_FUNCTION);
+    frame_two = new_frame(4, SOURCE_FUNCTION);
     start = now_ps() + SETUP_PS;
+
+    // Stop the readout, so that each lane holds the last chirp of frame one once
+    // chirps 0 to 3 fill the four bank quarters
+    ready_mode = READY_LOW;
 
     // Announce the chirps of frame one without their packets, on link 0 up to chirp 2
     for (int p = 0; p < LINKS; p++) begin
@@ -3020,22 +3029,27 @@ module chirp_merger_tb;
       end
     end
 
-    // Link 0 then announces chirp 128 of frame two, and chirp 0 to move the reference back
+    // Link 0 then announces chirp 128 of frame two, which the lanes hold pending
     queue_packet(0, start, PACKET_FRAME_START, frame_number[frame_two], frame_two, 0, FAULT_NONE, 0);
     queue_packet(0, start, PACKET_LINE_START, 128, frame_two, 0, FAULT_NONE, 0);
-    queue_packet(0, start, PACKET_LINE_START, 0, frame_two, 0, FAULT_NONE, 0);
-    wait_until_ps(start + 100000);
-    register_write(ADDRESS_CHIRPS, 32'd200);
 
-    // Send chirp 1 of frame two while lane 0 rebuilds chirp 4 of frame one
-    queue_packet(0, start + HIGH_CHIRP_PS, PACKET_LINE_START, 1, frame_two, 1, FAULT_NONE, 0);
-    queue_packet(0, 0, PACKET_CHIRP, 2048, frame_two, 1, FAULT_NONE, 0);
-    wait_long_start(frame_two, 0, 1);
-    wait_core_cycles(100);
-    register_expect(counter_address(0, COUNT_DROPPED), 32'd1,
-                    "chirp 1 of a frame whose link announced chirp 128");
+    // Link 1 announces chirp 0 of frame two after it, which moves the frame's reference
+    // back, so that chirp 1 keeps a deadline far ahead. Link 0 itself cannot, since a
+    // Line Start below 128 would move it to the next frame.
+    queue_packet(1, start + HIGH_REFERENCE_PS, PACKET_FRAME_START, frame_number[frame_two],
+                 frame_two, 0, FAULT_NONE, 0);
+    queue_packet(1, start + HIGH_REFERENCE_PS, PACKET_LINE_START, 0, frame_two, 0, FAULT_NONE, 0);
+
+    // Chirp 1 of frame two enters lane 0's window when lane 0 holds chirp 4 of frame
+    // one, at running count 6, below the highest Line Start at 5 + 128 = 133, and is
+    // missing at once with chirp 0. MISSING_0 then counts all five chirps of frame one
+    // and chirps 0 and 1 of frame two.
+    wait_until_ps(start + HIGH_READ_PS);
+    register_expect(counter_address(0, COUNT_MISSING), 32'd7,
+                    "chirp 1 of a pending frame whose link announced chirp 128");
     flush_links();
     pulse_core_reset(30.0);
+    ready_mode = READY_HIGH;
     wait_core_cycles(50);
   endtask
 
