@@ -32,7 +32,7 @@ the output. A run passes when its last line is ``BENCH PASS``. The workload run
 prints the ``FIGURE`` lines. The directed cases in ``tests/cases/bench`` come
 from ``model/generate_bench_cases.py``, which writes them from the Python model.
 
-The twelve runs simulate 474 us together. Almost all of their wall time goes to
+The twelve runs simulate 501 us together. Almost all of their wall time goes to
 the four lanes' RTL on every clk_core edge, so wall time follows simulated time.
 The budget is 40 s for all runs together, since gate simulation and the mutants
 repeat them many times. The table below gives the time that the sign-off
@@ -139,14 +139,15 @@ Runs
        ``TIMEOUT_CYCLES`` written while the window waits, and a link that
        announces chirp 33 early.
    * - ``test=mutant_steps``
-     - 34 us
+     - 61 us
      - A packet end placed to the cycle against a deadline taken from a relayed
        Frame Start, a link that announces chirp 128 of a pending frame, the
        rules for a long packet without a Line Start, an rx reset placed on
        the cycle of a Frame Start, a cut packet stored behind a Line Start
        that waits for its frame's relay, a Line Start of a frame that the lane
-       holds neither open nor pending, and a frame opened as its pending
-       reference's age carries.
+       holds neither open nor pending, a frame opened as its pending
+       reference's age carries, and a link that misses a frame which the
+       relay skips behind a stopped readout.
        "Mutant survivors" gives what each catches.
    * - ``test=open_frames``
      - 28 us
@@ -328,11 +329,17 @@ own, so that step misses it in the check's own build.
    * - top
      - chirp_tracker.sv, line 373, lane 2
      - ``link_valid`` stuck at 0 in ``link_before_pending``
-     - Open. ``link_before_pending`` chooses the pending frame for a link
-       whose Line Start is below its highest index. With the frame numbers
-       counting up by one, the number after the link's own is then the
-       pending frame too, so a difference needs the relay to have passed
-       over a frame number. No step or proof covers it yet.
+     - Caught by the skipped frame step. ``link_before_pending`` chooses the
+       pending frame for a link whose Line Start restarts below its highest
+       index. The change takes the number after the link's own instead. With
+       the frame numbers counting up by one, the two differ only when the relay
+       has passed over a frame number while the lane still holds an open
+       frame, which a stopped readout allows. In the step link 2 misses frame
+       three, which the relay skips, and then its Line Start of chirp 1 of
+       frame four must move it to frame four. The change moves it to frame
+       three, which no lane holds, and lane 2 drops chirp 2 of frame four.
+       DROPPED_2 reads 1 where 0 is expected.
+       ``tests/cases/bench/link_before_pending_stuck.patch``.
    * - top
      - chirp_tracker.sv, line 377, lane 0
      - Bit 7 of ``high_pending_count`` stuck at 0
@@ -418,7 +425,7 @@ The mutants checks at bedcd00 caught 29 of 30 and 17 of 20 at the top and
 28 of 30 and 20 of 20 in the partition.
 
 The run ``test=mutant_steps`` holds the directed steps for survivors. It
-simulates 34.2 us, and each step reads a lane's counters at a point where a
+simulates 61.0 us, and each step reads a lane's counters at a point where a
 surviving change moves them.
 
 .. list-table:: Steps of ``test=mutant_steps``
@@ -505,6 +512,19 @@ surviving change moves them.
        when its pending reference is 4,095 cycles old. Chirp 3 of frame two
        enters the window after that and takes its deadline from the copied
        age. MISSING_0 must read 8 some 330 cycles after that deadline.
+   * - Skipped frame
+     - 26.8 us
+     - Four frames at an interval of 1,950 cycles, every chirp a Line Start
+       without its packet, the first of five chirps and the others of four.
+       The readout is stopped, so the lanes hold chirp 4 of frame one and
+       frame two pending behind it. The relay holds frame three and then
+       frame four in its place. Link 2 sends nothing of frame three, and
+       nothing of frame four before the Line Start of chirp 1, which comes
+       after the readout runs again and the relay has passed frame four. That
+       Line Start lies below link 2's highest index in frame two, and must
+       move link 2 to frame four, which lane 2 holds pending. Link 2 sends
+       chirp 2 of frame four with its packet, and DROPPED_2 must read 0 once
+       the packet has started.
 
 The deadline race is placed to the cycle against the link clocks of seed 11 and
 starts at a fixed time. The bench checks that the start-up ends before that time
@@ -532,9 +552,17 @@ and the step fails as on the change. A reset a core cycle earlier loses the
 Frame Start with rx_fifo's contents, and the step passes without testing the
 rule, since no port tells the two apart within the step.
 
-The high index step is not placed to the cycle. It reads MISSING_0 about
-250 ns after chirp 1 of the pending frame enters lane 0's window and about
-2,600 cycles before that chirp's deadline.
+The skipped frame step keeps to the specification and the interface, with a
+long packet's time between a link's Line Starts, a frame's length matching
+``CHIRPS_PER_FRAME`` and back-pressure as the only cause of the skip. Its four
+frames take most of its 26.8 us.
+
+The high index step and the skipped frame step are not placed to the cycle.
+The high index step reads MISSING_0 about 250 ns after chirp 1 of the pending
+frame enters lane 0's window and about 2,600 cycles before that chirp's
+deadline. In the skipped frame step link 2's Line Start of chirp 1 comes about
+860 ns after the relay of frame four, and lane 2 opens frame four about 700 ns
+before the Line Start of chirp 2.
 
 Each patch in ``tests/cases/bench`` makes a caught change in a copy of the RTL.
 You apply it with ``patch -p1`` in a folder that holds a copy of ``rtl/``, build

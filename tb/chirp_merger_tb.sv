@@ -3421,6 +3421,67 @@ module chirp_merger_tb;
     wait_core_cycles(50);
   endtask
 
+  // Chirp interval of the skipped frame step. Its frames keep to the link's spacing of
+  // a long packet between Line Starts, with about 80 idle cycles after each packet.
+  localparam int SKIP_INTERVAL = 1950;
+
+  // The skipped frame step releases the readout this long after frame four starts,
+  // once the relay holds frame four in place of frame three
+  localparam longint SKIP_RELEASE_PS = 200000;
+
+  // Let the relay skip a frame that link 2 misses, then restart link 2's Line Starts
+  task automatic step_skipped_frame();
+    int frames [4];
+    longint base;
+    $display("[%t] mutant_steps: link 2 restarts its Line Starts after the relay skipped the frame that it missed",
+             $realtime);
+    configure(5);
+    register_write(ADDRESS_INTERVAL, SKIP_INTERVAL);
+    base = now_ps() + SETUP_PS;
+    for (int f = 0; f < 4; f++) begin
+      frames[f] = new_frame((f == 0) ? 5 : 4, SOURCE_FUNCTION);
+      frame_interval[frames[f]] = SKIP_INTERVAL;
+      frame_start_ps[frames[f]] = base;
+      base += frame_length_ps(frames[f]);
+      for (int p = 0; p < LINKS; p++) begin
+        for (int c = 0; c < frame_cpf[frames[f]]; c++) set_status(frames[f], p, c, SENT_NO_LONG);
+      end
+    end
+
+    // Stop the readout, so that every lane holds chirp 4 of frame one open once chirps 0
+    // to 3 fill the four bank quarters, and frame two pending behind it. The relay then
+    // holds frame three and replaces it with frame four, which it relays once the readout
+    // runs again. The lanes never open frame three.
+    ready_mode = READY_LOW;
+    frame_opened[frames[2]] = 1'b0;
+
+    // Keep link 2 silent through frame three and lose its Frame Start and chirp 0 of
+    // frame four, so that its first Line Start of frame four, chirp 1, comes after that
+    // relay and lies below link 2's highest index in frame two
+    frame_silent[frames[2]][2] = 1'b1;
+    frame_start_lost[frames[3]][2] = 1'b1;
+    set_status(frames[3], 2, 0, SENT_NOTHING);
+    set_status(frames[3], 2, 2, SENT_GOOD);
+    for (int f = 0; f < 4; f++) queue_frame(frames[f]);
+
+    // Give the frames after frame one their length of 4 chirps
+    wait_until_ps(frame_start_ps[frames[0]] + 1000000);
+    register_write(ADDRESS_CHIRPS, 32'd4);
+    wait_until_ps(frame_start_ps[frames[3]] + SKIP_RELEASE_PS);
+    ready_mode = READY_HIGH;
+
+    // Chirp 1 moves link 2 to frame four, which lane 2 holds pending while frame two is
+    // open, and not to frame three, the number after its own. Lane 2 then stores chirp 2
+    // of frame four.
+    wait_long_start(frames[3], 2, 2);
+    wait_core_cycles(200);
+    register_expect(counter_address(2, COUNT_DROPPED), 32'd0,
+                    "chirp 2 of frame four on link 2, after the relay skipped frame three");
+    flush_links();
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+  endtask
+
   // Steps for mutants that the other runs leave alive
   task automatic run_mutant_steps();
     start_up(4, 40.0);
@@ -3431,6 +3492,7 @@ module chirp_merger_tb;
     step_frame_start_reset();
     step_writer_wrap();
     step_age_copy();
+    step_skipped_frame();
   endtask
 
   // Start and finish
@@ -3559,7 +3621,7 @@ module chirp_merger_tb;
         run_open_frames();
       end
       "mutant_steps": begin
-        watchdog_ns = 40000.0;
+        watchdog_ns = 80000.0;
         run_mutant_steps();
       end
       default: fail($sformatf("unknown test %s", test_name));
