@@ -41,7 +41,8 @@ endef
 CI_MUTANTS := ci-signoff-merger-mutants ci-signoff-lane-mutants
 CI_SIGNOFF := ci-signoff-merger-bench ci-signoff-merger-coverage \
   ci-signoff-lane-bench ci-signoff-lane-coverage
-CI_UNITS := ci-unit-latency ci-unit-top ci-unit-lane ci-unit-receive ci-unit-predictor
+CI_UNITS := ci-unit-latency ci-unit-top ci-unit-lane ci-unit-receive ci-unit-predictor \
+  ci-unit-equivalence
 .PHONY: ci ci-flow $(CI_MUTANTS)
 ci:
 	$(MAKE) --no-print-directory -j8 --output-sync=target $(CI_MUTANTS) ci-flow $(CI_SIGNOFF) $(CI_UNITS)
@@ -49,7 +50,7 @@ ci-flow:
 	$(MAKE) --no-print-directory -j1 lane-gate lane-check lane-check-cases lane-early
 	$(MAKE) --no-print-directory merger-early MERGER_LANE_ODB=$(LANE_BUILD)/5_place.odb
 
-# Run the units' own tests and the latency probe, each on its own
+# Run the units' own tests, the latency probe and the equivalence proofs, each on its own
 .PHONY: ci-units $(CI_UNITS)
 ci-units: $(CI_UNITS)
 $(CI_UNITS): ci-unit-%:

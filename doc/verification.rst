@@ -349,11 +349,22 @@ own, so that step misses it in the check's own build.
        is no longer missing at once. Its deadline, from link 1's Line Start of
        chirp 0, is still far ahead. MISSING_0 reads 6 where 7 is expected.
        ``tests/cases/bench/high_pending_bit7_stuck.patch``.
+   * - top
+     - chirp_tracker.sv, line 842, lane 0
+     - ``rx_reset_n`` stuck at 1 in the logic of ``expect_slot``
+     - Equivalent, by proof. ``expect_slot`` then also loads in the first
+       cycle of an rx reset, when ``line_act`` may still be high. The reset
+       clears ``expect_long``, and the tracker uses ``expect_slot`` only while
+       ``expect_long`` is high, or through ``store_slot`` while ``storing`` is
+       high, or through the link writer's entries that a push loaded.
+       ``tests/equivalence/run.py`` proves the tracker with the change
+       equivalent to the design at all its ports, below.
+       ``tests/cases/equivalence/expect_slot_in_rx_reset.patch``.
 
-The top's other survivors, at chirp_tracker.sv line 511 (``open_base``) and
-line 842 (``expect_slot``), and the partition's at deadline_timer.sv line 305
-and lane_out.sv line 58, are equivalent by their arguments in the tables
-below, where the first two appear at lines 475 and 843.
+The top's other survivor, at chirp_tracker.sv line 511 (``open_base``), and the
+partition's at deadline_timer.sv line 305 and lane_out.sv line 58, are
+equivalent by their arguments in the tables below, where the first appears at
+line 475.
 
 The steps and proofs below answer the draw on the RTL before the review-case
 changes. On that RTL, CI's mutants runs at ac7d35f caught 29 of 30 and
@@ -392,7 +403,8 @@ answer them:
        ``expect_long``, and every read of ``expect_slot`` is gated by
        ``expect_long`` or by ``storing``, which rises only under
        ``expect_long``. ``expect_long`` rises again only at a later
-       ``line_act``, which loads ``expect_slot`` in both designs.
+       ``line_act``, which loads ``expect_slot`` in both designs. The proof of
+       line 842 in the first table covers it.
    * - top
      - chirp_tracker.sv, line 869, lane 1
      - ``line_act`` stuck at 1 in the logic of ``link_known``
@@ -568,6 +580,45 @@ Each patch in ``tests/cases/bench`` makes a caught change in a copy of the RTL.
 You apply it with ``patch -p1`` in a folder that holds a copy of ``rtl/``, build
 the bench on that copy, and run the test that the table names. The run must
 fail as the patch's first lines say.
+
+Equivalence proofs
+------------------
+
+Where no legal input tells a survivor apart at the ports, a proof answers it.
+You run the proofs from the project's root with ``python3
+tests/equivalence/run.py``, which takes about half a minute and prints each
+result as it comes. The proof copies ``rtl/`` twice into ``build/equivalence``,
+applies the mutant's patch from ``tests/cases/equivalence`` to one copy, and
+``tests/cases/equivalence/observe.patch`` to both. That patch adds observation
+points that nothing in the design reads.
+
+.. list-table:: Proofs of ``tests/equivalence/run.py``
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Proof
+     - What it shows
+   * - Push rule
+     - The tracker pushes a word into its link writer only together with a
+       load into a buffer that is not full. Proved by sby for every state and
+       input (``push_allowed.sby``).
+   * - Arbiter lemma
+     - Under the push rule, the link writer's entry at the read pointer of a
+       buffer that is not empty was loaded by a push. Proved by sby with PDR
+       from a start of zeros (``arbiter_lemma.sby``).
+   * - ``expect_slot`` mutant
+     - The tracker with ``expect_slot_in_rx_reset.patch`` is equivalent to the
+       design at every port, from the same start of zeros. Yosys matches the
+       ports and every named signal of the two copies, but the slots that may
+       differ while unused (``unmatched.txt``), and proves all 5,618 matches
+       together by induction, under the arbiter lemma (``tracker.ys``). The
+       observation points give the slots where the tracker uses them:
+       ``expect_slot`` while ``expect_long`` is high, ``store_slot`` while
+       ``storing`` is high, and a buffer entry's slot once a push loaded it.
+   * - Control
+     - The same check on ``tests/cases/bench/link_known_after_rx_reset.patch``,
+       which the orphan step catches, must fail. It leaves ``link_known``
+       unproven.
 
 .. list-table:: Survivors of the draw on the frozen RTL
    :header-rows: 1
