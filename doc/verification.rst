@@ -275,6 +275,11 @@ caught there. The partition's change at age_counter.sv line 29 survived
 there, although the age copy step fails on its patch in a bench run of its
 own, so that step misses it in the check's own build.
 
+The top's mutants check at 332337c, with the high index and skipped frame steps
+below, catches 30 of 30 and 18 of 20. Its two survivors are the changes at
+chirp_tracker.sv line 511, equivalent by its argument further below, and line
+842, which the table gives with its proof.
+
 .. list-table:: Survivors at 86db3b7
    :header-rows: 1
    :widths: 10 20 25 45
@@ -358,7 +363,8 @@ own, so that step misses it in the check's own build.
        ``expect_long`` is high, or through ``store_slot`` while ``storing`` is
        high, or through the link writer's entries that a push loaded.
        ``tests/equivalence/run.py`` proves the tracker with the change
-       equivalent to the design at all its ports, below.
+       equivalent to the design at all its ports, as "Equivalence proofs"
+       gives.
        ``tests/cases/equivalence/expect_slot_in_rx_reset.patch``.
 
 The top's other survivor, at chirp_tracker.sv line 511 (``open_base``), and the
@@ -558,8 +564,8 @@ are all in clk_core once link 1's chirp 3 and link 0's packets have arrived.
 The rx reset step is placed to the core cycle in the same way, against the link
 clocks of seed 11, and fails with ``bench timing`` when its first frame ends
 less than 50 ns before the Frame Start. The first frame ends about 380 ns
-before it in the bench. The mutants check's reading of the RTL runs the earlier
-steps some 200 ns longer. A reset a core cycle later lets lane 0 take the Frame Start,
+before it in the bench and about 180 ns before it in the mutants check, whose
+reading of the RTL runs the earlier steps some 200 ns longer. A reset a core cycle later lets lane 0 take the Frame Start,
 and the step fails as on the change. A reset a core cycle earlier loses the
 Frame Start with rx_fifo's contents, and the step passes without testing the
 rule, since no port tells the two apart within the step.

@@ -1,4 +1,4 @@
-# Arbiter lemma: a buffer that is not empty has a pushed entry at its read pointer
+# Arbiter lemma
 
 [options]
 mode prove
@@ -10,9 +10,12 @@ abc pdr
 read_slang -D FUNCTIONAL chirp_pkg.sv slot_arbiter.sv --top slot_arbiter
 chformal -remove
 proc
-add -assert head_pushed
+# Assume the push rule and start from zeros
 add -assume push_allowed
 setundef -zero -init
+
+# Prove a pushed entry at the read pointer of a buffer that is not empty
+add -assert head_pushed
 opt_clean
 
 [files]

@@ -1,4 +1,4 @@
-# Push rule: the tracker pushes only with a load into a buffer that is not full
+# Push rule
 
 [options]
 mode prove
@@ -13,6 +13,7 @@ chformal -remove
 proc
 flatten
 opt_clean
+# Prove that a push comes only with a load into a buffer that is not full
 add -assert u_arbiter.push_allowed
 
 [files]
