@@ -32,7 +32,7 @@ the output. A run passes when its last line is ``BENCH PASS``. The workload run
 prints the ``FIGURE`` lines. The directed cases in ``tests/cases/bench`` come
 from ``model/generate_bench_cases.py``, which writes them from the Python model.
 
-The twelve runs simulate 501 us together. Almost all of their wall time goes to
+The twelve runs simulate 505 us together. Almost all of their wall time goes to
 the four lanes' RTL on every clk_core edge, so wall time follows simulated time.
 The budget is 40 s for all runs together, since gate simulation and the mutants
 repeat them many times. The table below gives the time that the sign-off
@@ -139,15 +139,16 @@ Runs
        ``TIMEOUT_CYCLES`` written while the window waits, and a link that
        announces chirp 33 early.
    * - ``test=mutant_steps``
-     - 61 us
+     - 65 us
      - A packet end placed to the cycle against a deadline taken from a relayed
        Frame Start, a link that announces chirp 128 of a pending frame, the
        rules for a long packet without a Line Start, an rx reset placed on
        the cycle of a Frame Start, a cut packet stored behind a Line Start
        that waits for its frame's relay, a Line Start of a frame that the lane
        holds neither open nor pending, a frame opened as its pending
-       reference's age carries, and a link that misses a frame which the
-       relay skips behind a stopped readout.
+       reference's age carries, a link that misses a frame which the relay
+       skips behind a stopped readout, and a frame whose Frame Start every
+       link loses.
        "Mutant survivors" gives what each catches.
    * - ``test=open_frames``
      - 28 us
@@ -366,6 +367,17 @@ chirp_tracker.sv line 511, equivalent by its argument further below, and line
        equivalent to the design at all its ports, as "Equivalence proofs"
        gives.
        ``tests/cases/equivalence/expect_slot_in_rx_reset.patch``.
+   * - partition
+     - chirp_tracker.sv, line 365
+     - ``link_before_pending`` stuck at 1
+     - Caught by the Frame Start loss step. A Line Start below the link's
+       highest index then moves the link to the pending frame's number even
+       when the lane holds no pending frame, and the lane reports nothing for
+       relay. When every link loses a Frame Start, no lane holds the new
+       frame, so the link keeps its old frame and the Line Start restarts
+       again and again. The tracker's assertion that a restart changes the
+       link's frame fails, and with assertions off the step's second frame
+       never leaves. ``tests/cases/bench/link_before_pending_high.patch``.
 
 The top's other survivor, at chirp_tracker.sv line 511 (``open_base``), and the
 partition's at deadline_timer.sv line 305 and lane_out.sv line 58, are
@@ -443,7 +455,7 @@ The mutants checks at bedcd00 caught 29 of 30 and 17 of 20 at the top and
 28 of 30 and 20 of 20 in the partition.
 
 The run ``test=mutant_steps`` holds the directed steps for survivors. It
-simulates 61.0 us, and each step reads a lane's counters at a point where a
+simulates 65.2 us, and each step reads a lane's counters at a point where a
 surviving change moves them.
 
 .. list-table:: Steps of ``test=mutant_steps``
@@ -531,7 +543,7 @@ surviving change moves them.
        enters the window after that and takes its deadline from the copied
        age. MISSING_0 must read 8 some 330 cycles after that deadline.
    * - Skipped frame
-     - 26.8 us
+     - 26.7 us
      - Four frames at an interval of 1,950 cycles, every chirp a Line Start
        without its packet, the first of five chirps and the others of four.
        The readout is stopped, so the lanes hold chirp 4 of frame one and
@@ -543,6 +555,13 @@ surviving change moves them.
        move link 2 to frame four, which lane 2 holds pending. Link 2 sends
        chirp 2 of frame four with its packet, and DROPPED_2 must read 0 once
        the packet has started.
+   * - Frame Start loss
+     - 4.2 us
+     - Two frames of four chirps, every chirp a Line Start without its packet,
+       and every link loses the Frame Start of the second. Each link's Line
+       Start of chirp 0 of the second frame lies below its highest index, and
+       no lane holds a later frame, so each lane reports the number after its
+       link's own. The relay passes it, and the second frame must leave whole.
 
 The deadline race is placed to the cycle against the link clocks of seed 11 and
 starts at a fixed time. The bench checks that the start-up ends before that time
@@ -573,7 +592,7 @@ rule, since no port tells the two apart within the step.
 The skipped frame step keeps to the specification and the interface, with a
 long packet's time between a link's Line Starts, a frame's length matching
 ``CHIRPS_PER_FRAME`` and back-pressure as the only cause of the skip. Its four
-frames take most of its 26.8 us.
+frames take most of its 26.7 us.
 
 The high index step and the skipped frame step are not placed to the cycle.
 The high index step reads MISSING_0 about 250 ns after chirp 1 of the pending
@@ -593,7 +612,7 @@ Equivalence proofs
 Where no legal input tells a survivor apart at the ports, a proof answers it.
 You run the proofs from the project's root with ``python3
 tests/equivalence/run.py``, which takes about half a minute and prints each
-result as it comes. The proof copies ``rtl/`` twice into ``build/equivalence``,
+result as it comes. The script copies ``rtl/`` twice into ``build/equivalence``,
 applies the mutant's patch from ``tests/cases/equivalence`` to one copy, and
 ``tests/cases/equivalence/observe.patch`` to both. That patch adds observation
 points that nothing in the design reads.

@@ -3482,6 +3482,36 @@ module chirp_merger_tb;
     wait_core_cycles(50);
   endtask
 
+  // Lose the Frame Start of a frame on every link, so that the lanes find it themselves
+  task automatic step_frame_start_lost();
+    int frames [2];
+    longint start;
+    $display("[%t] mutant_steps: every link loses the Frame Start of frame two", $realtime);
+    configure(4);
+    for (int f = 0; f < 2; f++) frames[f] = new_frame(4, SOURCE_FUNCTION);
+    start = now_ps() + SETUP_PS;
+
+    // Announce the chirps of both frames without their packets, and frame two without
+    // its Frame Start
+    for (int p = 0; p < LINKS; p++) begin
+      queue_packet(p, start, PACKET_FRAME_START, frame_number[frames[0]], frames[0], 0, FAULT_NONE, 0);
+      for (int f = 0; f < 2; f++) begin
+        for (int c = 0; c < 4; c++) begin
+          queue_packet(p, start, PACKET_LINE_START, c, frames[f], c, FAULT_NONE, 0);
+          set_status(frames[f], p, c, SENT_NO_LONG);
+        end
+      end
+    end
+
+    // Each link's Line Start of chirp 0 of frame two lies below its highest index, and
+    // no lane holds a later frame, so each lane reports the number after its link's own.
+    // The relay passes it, and frame two must leave whole.
+    wait_frame_done(frames[1], 6000000);
+    flush_links();
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+  endtask
+
   // Steps for mutants that the other runs leave alive
   task automatic run_mutant_steps();
     start_up(4, 40.0);
@@ -3493,6 +3523,7 @@ module chirp_merger_tb;
     step_writer_wrap();
     step_age_copy();
     step_skipped_frame();
+    step_frame_start_lost();
   endtask
 
   // Start and finish
