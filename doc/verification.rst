@@ -276,10 +276,13 @@ caught there. The partition's change at age_counter.sv line 29 survived
 there, although the age copy step fails on its patch in a bench run of its
 own, so that step misses it in the check's own build.
 
-The top's mutants check at 332337c, with the high index and skipped frame steps
-below, catches 30 of 30 and 18 of 20. Its two survivors are the changes at
+The mutants checks at aa8e583, with the high index, skipped frame and Frame
+Start loss steps below, catch 30 of 30 and 18 of 20 at the top and 27 of 30 and
+19 of 20 in the partition. The top's two survivors are the changes at
 chirp_tracker.sv line 511, equivalent by its argument further below, and line
-842, which the table gives with its proof.
+842, which the table gives with its proof. The partition's are the changes at
+reset_sync.sv line 37, deadline_timer.sv line 305 and lane_out.sv line 58,
+which the tables answer, and at age_counter.sv line 29, the listed miss.
 
 .. list-table:: Survivors at 86db3b7
    :header-rows: 1
