@@ -1,13 +1,14 @@
 # Chirp merger slew ECO on the routed database
 
-# Buffers each net that passes the slew limit once the ECOs' layout is
-# extracted, halfway from its driver to its loads, and routes those nets
-# again. The shift ECO's session has no parasitics for its hold buffers'
-# new nets, and its full reroute lengthens others: on an earlier layout a
-# scan input behind a port's hold buffer read 363 ps at SS, and a
-# partition's scan output 328 ps, over the 320 ps limit. This runs in a
-# session of its own because extraction drops the router's patches from
-# the database that it reads.
+# Buffers each net within a quarter of the slew limit once the ECOs' layout
+# is extracted, and routes the layout again. A net of few loads gets one
+# buffer halfway from its driver to its loads, and a net of many loads a
+# buffer for each group of 32. The shift ECO's session has no parasitics
+# for its hold buffers' new nets, and its full reroute lengthens others: on
+# an earlier layout a scan input behind a port's hold buffer read 363 ps at
+# SS, and a partition's scan output 328 ps, over the 320 ps limit. This
+# runs in a session of its own because extraction drops the router's
+# patches from the database that it reads.
 
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/chirp_merger/top_stage.tcl
@@ -23,13 +24,20 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(LEVEL_BUILD)/7_eco.spef
 }
 
-# Find the nets over the limit at either corner
+# Find the nets within a quarter of the functional constraints' slew limit
+# at either corner. The full reroute below moves slews: a net of 121
+# loads read 254 ps at SS on the ECO's layout and 387 ps after it.
+regexp {set_max_transition (\S+)} [read [open $::env(FUNC_SDC)]] -> slew_limit
+set_max_transition [expr {0.75 * $slew_limit}] [current_design]
 tee -quiet -variable electrical {report_check_types -max_slew -violators}
+set_max_transition $slew_limit [current_design]
 set slow_nets {}
 foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $electrical] {
   set net [get_nets -of_objects [get_pins $name]]
   dict set slow_nets [get_full_name $net] $net
 }
+puts "7_4_slew: [dict size $slow_nets] nets within a quarter of the $slew_limit ps slew limit"
+
 # Return the centre of a pin's box, in database units
 proc pin_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -46,56 +54,91 @@ if {[dict size $slow_nets]} {
   global_route -start_incremental
   set index 0
   dict for {name net} $slow_nets {
-    # Find the driver's pin and the middle of the loads' pins. A
-    # partition's origin lies far from its pins, so pins count, not cells.
-    set loads [get_pins -of_objects $net -filter "direction == input"]
+    # Find the driver's pin and the loads' pins. A partition's origin lies
+    # far from its pins, so pins count, not cells.
     set db_net [sta::sta_to_db_net $net]
-    set xs {}
-    set ys {}
     set driver {}
     foreach iterm [$db_net getITerms] {
-      set centre [pin_centre [$iterm getBBox]]
       if {[$iterm isOutputSignal]} {
-        set driver $centre
-      } else {
-        lappend xs [lindex $centre 0]
-        lappend ys [lindex $centre 1]
+        set driver [pin_centre [$iterm getBBox]]
       }
     }
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lappend loads [list $pin {*}[pin_centre [[sta::sta_to_db_pin $pin] getBBox]]]
+    }
+    if {![llength $loads]} {
+      puts "7_4_slew: net $name drives ports only and is left as it is"
+      continue
+    }
+    set port_loads {}
     foreach bterm [$db_net getBTerms] {
       set centre [pin_centre [[lindex [$bterm getBPins] 0] getBBox]]
       if {[$bterm getIoType] eq "INPUT"} {
         set driver $centre
       } else {
-        lappend xs [lindex $centre 0]
-        lappend ys [lindex $centre 1]
+        lappend port_loads $centre
       }
     }
-    set load_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
-    set load_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
-    if {![llength $driver]} {
-      set driver [list $load_x $load_y]
-    }
-    set x [expr {([lindex $driver 0] + $load_x) / 2}]
-    set y [expr {([lindex $driver 1] + $load_y) / 2}]
 
-    # Clear the fill cells within 2 um and a row of the spot, so that the
-    # buffer lands there and the other rows keep their fill
-    set cleared 0
-    foreach inst [$block getInsts] {
-      if {![string match FILLER_* [$inst getName]]} continue
-      set box [$inst getBBox]
-      if {[$box xMax] < $x - 2 * $units || [$box xMin] > $x + 2 * $units} continue
-      if {[$box yMax] < $y - $row_height || [$box yMin] > $y + $row_height} continue
-      odb::dbInst_destroy $inst
-      incr cleared
+    # Split a net of many loads into groups of 32 along its longer side,
+    # each behind a buffer at its middle. Buffer a net of few loads once,
+    # halfway from its driver to their middle.
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    if {[llength $loads] > 16} {
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set sorted [lsort -integer -index $axis $loads]
+      set count [expr {([llength $sorted] + 31) / 32}]
+      set size [expr {([llength $sorted] + $count - 1) / $count}]
+      set groups {}
+      for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+        lappend groups [lrange $sorted $first [expr {$first + $size - 1}]]
+      }
+      set buffer_cell BUFx8_ASAP7_75t_L
+    } else {
+      set groups [list $loads]
+      set buffer_cell BUFx4_ASAP7_75t_L
     }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-      -buffer_name slew_buffer_$index -net_name slew_net_$index
-    puts [format "7_4_slew: net %s buffered at (%.1f, %.1f), %d fill cells cleared" \
-      $name [expr {double($x) / $units}] [expr {double($y) / $units}] $cleared]
-    incr index
+    foreach group $groups {
+      set group_xs [lmap load $group {lindex $load 1}]
+      set group_ys [lmap load $group {lindex $load 2}]
+      if {[llength $groups] == 1} {
+        foreach centre $port_loads {
+          lappend group_xs [lindex $centre 0]
+          lappend group_ys [lindex $centre 1]
+        }
+      }
+      set x [expr {([tcl::mathfunc::max {*}$group_xs] + [tcl::mathfunc::min {*}$group_xs]) / 2}]
+      set y [expr {([tcl::mathfunc::max {*}$group_ys] + [tcl::mathfunc::min {*}$group_ys]) / 2}]
+      if {[llength $groups] == 1 && [llength $driver]} {
+        set x [expr {([lindex $driver 0] + $x) / 2}]
+        set y [expr {([lindex $driver 1] + $y) / 2}]
+      }
+
+      # Clear the fill cells within 2 um and a row of the spot, so that the
+      # buffer lands there and the other rows keep their fill. Where the
+      # logic leaves no fill so near, reach twice as far, since the
+      # legalizer's search ends a few sites from a spot among held cells.
+      set cleared 0
+      for {set reach 2} {$cleared < 4 && $reach <= 32} {set reach [expr {2 * $reach}]} {
+        foreach inst [$block getInsts] {
+          if {![string match FILLER_* [$inst getName]]} continue
+          set box [$inst getBBox]
+          if {[$box xMax] < $x - $reach * $units || [$box xMin] > $x + $reach * $units} continue
+          if {[$box yMax] < $y - $row_height || [$box yMin] > $y + $row_height} continue
+          odb::dbInst_destroy $inst
+          incr cleared
+        }
+      }
+      insert_buffer -buffer_cell $buffer_cell -load_pins [lmap load $group {lindex $load 0}] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name slew_buffer_$index -net_name slew_net_$index
+      puts [format "7_4_slew: net %s, %d of its loads buffered at (%.1f, %.1f), %d fill cells cleared" \
+        $name [llength $group] [expr {double($x) / $units}] [expr {double($y) / $units}] $cleared]
+      incr index
+    }
   }
 
   # Legalize the buffers with the other cells held FIRM, since the
