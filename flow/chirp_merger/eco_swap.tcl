@@ -72,7 +72,11 @@ proc path_cells {corner side slack clock} {
       set points [concat [get_property [get_property $path_end capture_clock_path] points] $points]
     }
     foreach point $points {
+      # Skip the ports, which name no cell. The timer stops on signal 11
+      # reading is_hierarchical of a port, such as scan_out[92] at the end
+      # of a slew buffer's path.
       set pin [get_property $point pin]
+      if {[string first / [get_full_name $pin]] < 0} continue
       if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "output"} continue
       set cell [get_cells -of_objects $pin]
       if {!$clock && [get_property $pin is_clock]} continue
