@@ -127,7 +127,109 @@ clk_core skew 52.3 ps at SS.
      - 38,658, of which 4,374 hold buffers (5.72% of the cell area)
 
 The run was ``signoff run signoff/chirp_lane.toml --record -j 5`` from a
-clean clone at 382c2f4. The top's ECO on this partition's views was running
-when the records were written, so the top is not signed off on the current
-RTL, and the project's own flat timing, clock report, hand-off check and scan
-shift were not run on these layouts.
+clean clone at 382c2f4. The same layout passed again, with the same
+figures, in ``signoff run signoff/chirp_lane.toml --record -j 4`` from a clean
+clone at 35840cb, beside the top's run below. Mutants there caught 27 of 30
+and 19 of 20.
+
+Top on the signed-off partition
+-------------------------------
+
+The top's ECO took the signed-off partition's routed views. Its functional
+session read setup +35.9 ps and hold -19.9 ps at SS as extracted before it,
+raised 18 leaf pads and left setup +3.2 ps and hold +10.0 ps before
+routing. The shift session repaired shift hold, removal and the ports,
+routed every net again and extracted setup +5618 ps and hold -4.4 ps at FF
+in shift mode.
+
+The slew stage took four runs.
+
+.. list-table:: Top slew stage runs
+   :header-rows: 1
+
+   * - Run
+     - What it did
+     - Outcome
+   * - 1, at 3c073af
+     - Buffered the three pins over the limit (two nets) halfway from the
+       driver cell's origin, refilled every row and routed the changed
+       nets
+     - The buffer of net903, driven by u_lane1's scan output, aimed inside
+       the partition and was legalized 85 um away at the die's edge. The
+       router kept 327 spacing violations between the rails and clock nets
+       that no change had touched through 64 iterations. Stopped
+   * - 2, at e73866d
+     - Buffers placed by pin, fill cleared only around them, every net
+       routed again
+     - 0 violations. setup +6.4 ps and hold +4.7 ps after the swaps, but
+       g_link[1]'s lane slice enable, 121 loads behind one BUFx10, read
+       254 ps at SS before the reroute and 387 ps after. ``signoff run
+       --only timing`` failed ``electrical`` on 63 of its pins
+   * - 3, at 75917c1
+     - Every net within a quarter of the limit (21 nets) buffered, nets of
+       many loads split into groups of 32 behind a BUFx8 each, 27 buffers
+     - 0 violations after five passes (4,895, 620, 369, 8, 0). The swap
+       stage then stopped on signal 11 reading a port among its path points
+   * - 4, at 35840cb
+     - The swap stage passes over ports
+     - setup +5.2 ps at SS, hold +5.1 ps at FF, no slew over the limit
+
+A router run on the ECO's saved database with no change at all found over
+220 spacing violations in its first pass, so they come with reading the
+routed database back, and each slew run routes the whole top again.
+
+Sign-off of both levels at 35840cb
+----------------------------------
+
+.. list-table:: Top sign-off at 35840cb
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - Verdict
+     - SIGNOFF PASS, 29 checks passed, ``levels`` and ``macros`` among them
+   * - Setup and hold
+     - setup +7.3 ps at SS, hold +5.1 ps at FF in both modes, removal
+       +125.8 ps at FF in shift mode
+   * - Clocks
+     - clock slew 45.4 ps at TT, skew 72.7 ps, port skew 35.5 ps at SS
+   * - Signal slew
+     - 282 ps at worst at SS (slew_buffer_18165/A), no pin over 320
+   * - Drop and power
+     - VDD 1.62%, VSS 1.54%, 200.0 mW at TT with the partitions
+   * - Mutants and coverage
+     - 30 of 30 and 18 of 20, lines 99.6% and branches 98.3%
+   * - DRC, LVS, routing
+     - clean, 258 rules of the deck
+   * - Cells as placed
+     - 16,821 (11,256 at synthesis)
+
+The run was ``signoff run signoff/chirp_merger.toml --record -j 10`` from a
+clean clone at 35840cb. Its ``levels`` check read the partition's whole run
+on the same GDS and RTL.
+
+.. list-table:: The project's own checks on these layouts, at 35840cb
+   :header-rows: 1
+
+   * - Command
+     - Outcome
+   * - ``make scan-shift``
+     - PASS. 24 chains of 234 to 240 flops in the partition, 116 chains of
+       48 to 240 flops at the top
+   * - ``make handoff handoff-check``
+     - PASS. Every figure of both hand-off sets within 0.05 ps of the
+       final layouts
+   * - ``make slvt-share``
+     - 12.4% in the partition, 4.8% at the top
+   * - ``make clock-report``
+     - FAIL. clk_core reaches u_lane0, u_lane1 and u_lane3 263.7, 265.4
+       and 267.1 ps after their rx_clk at SS, over the specification's 255
+       ps (u_lane2 253.1 ps, every lane within at TT and FF). Skew across
+       the hierarchy 82.6 ps and insertion 581.1 ps at SS pass
+   * - ``make flat-timing``
+     - FAIL. Shift hold -27.5 ps at FF and -16.0 ps at TT, at the removal
+       of u_lane3's ``u_reset_rx_core`` first stage from ``rst_rx_n3``
+       (u_lane1 -14.5 ps, u_lane2 -7.8 ps at FF), and -6.4 ps at
+       ``scan_out[19]``. Functional hold -0.9 ps at SS at
+       ``u_reg_file.lane_sample[36]``. Functional setup +7.3 ps at SS,
+       every other figure met

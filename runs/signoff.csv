@@ -18,16 +18,16 @@ chirp_lane,wire_length_um,189597
 chirp_merger,bench_merge_latency_cycles,570
 chirp_merger,bench_rebuild_cycles,512
 chirp_merger,bench_rebuild_latency_cycles,21
-chirp_merger,cell_area_um2,2536.15
+chirp_merger,cell_area_um2,2509.47
 chirp_merger,core_area_um2,155197
 chirp_merger,die_area_um2,158714
-chirp_merger,excepted_endpoints,442
+chirp_merger,excepted_endpoints,440
 chirp_merger,exceptions,18
-chirp_merger,hold_slack_ns,0.004075
+chirp_merger,hold_slack_ns,0.005079
 chirp_merger,max_delays_ns,0.888889
 chirp_merger,period_ns,0.888889
-chirp_merger,power_mw,201.541
-chirp_merger,setup_slack_ns,0.018169
-chirp_merger,synth_cells,11116
-chirp_merger,timed_endpoints,18698
-chirp_merger,wire_length_um,308744
+chirp_merger,power_mw,200.04
+chirp_merger,setup_slack_ns,0.007257
+chirp_merger,synth_cells,11256
+chirp_merger,timed_endpoints,18776
+chirp_merger,wire_length_um,306141
