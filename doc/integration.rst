@@ -222,10 +222,14 @@ What was not checked
 Open items
 ----------
 
-* Both levels are signed off on the current RTL, the partition at 3526d21
-  and the top at 9b54ab2 on the partition's final views.
-* Flat timing misses functional hold by up to 5.6 ps at SS and 1.5 ps at TT
-  at eight ``u_announce_relay`` registers fed straight from ``u_lane3``'s
-  announcement outputs. If you time the block flat, expect those eight.
+* Both levels are signed off on the current RTL at 35840cb, the top on the
+  partition's final views.
+* Flat timing misses shift hold by up to 27.5 ps at FF and 16.0 ps at TT at
+  the removal of each partition's rx reset synchronizer into clk_core
+  (``u_reset_rx_core``, first stage, from ``rst_rx_n``), and functional hold
+  by 0.9 ps at SS at ``u_reg_file.lane_sample[36]``. If you time the block
+  flat, expect those.
+* The top's tree brings clk_core to three partitions up to 267.1 ps after
+  their rx_clk at SS, over the 255 ps that the specification sets.
 * Timing at the RAMs' pins rests on a typical-only view derated by 10% at
   every corner, so those figures are estimates.

@@ -920,9 +920,9 @@ partition at ``LANES`` = 2.
 
 As placed, the block holds more cells than the requirements' 118,000 (four
 partitions of 26,000 and a top of 14,000). Scan, the clock trees with their
-leaf pads, about 4,600 hold buffers and the timing repairs add about 5,300
-cells to each partition after synthesis. Its 5,679 flops and the SLVT and
-LVT mapping that meets 1.125 GHz at SS already put it at 33,689 cells at
+leaf pads, about 4,400 hold buffers and the timing repairs add about 4,900
+cells to each partition after synthesis. Its 5,717 flops and the SLVT and
+LVT mapping that meets 1.125 GHz at SS already put it at 33,762 cells at
 synthesis.
 
 .. list-table:: Cells as placed
@@ -932,18 +932,18 @@ synthesis.
      - Cells
      - Macros
    * - chirp_lane, each of four
-     - 39,005
+     - 38,658
      - 4 slot RAMs
    * - chirp_merger, partitions aside
-     - 17,111
+     - 16,821
      - 16 cube banks
    * - Block
-     - 173,131 against about 118,000
+     - 171,453 against about 118,000
      - 32 against 32
 
-The counts are those of ``make slvt-share`` on the signed-off layouts of
-both levels, the partition's from the flow at edd4416 and the top's from
-5145e59, which counts every standard cell but taps, fillers and decaps.
+The counts are those of ``make slvt-share`` on the layouts of both levels
+signed off at 35840cb, which counts every standard cell but taps, fillers
+and decaps.
 
 The partition's core is (4,596.0 + 2,809.0) / 0.54 = 13,713 um2, kept at the
 plan's aspect of 190 to 60. That gives a core of 208.17 by 65.88 um (244 rows)
