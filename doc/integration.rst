@@ -205,9 +205,10 @@ alone cannot show a path that crosses a partition's edge at both ends.
 The partitions' views set no slew limit at their input pins, so the top's
 constraints set the kit's 320 ps design-wide in both modes. Keep such a
 limit in your own constraints. Flat timing also reads hold at the top's
-registers fed straight from a partition worse than the views do, 11.6 ps at
-FF on one layout and at least 19.6 ps at SS on the next, so the top's ECO keeps
-14 ps of hold there, which is not enough at SS.
+registers fed straight from a partition worse than the views do. The top's
+ECO keeps 14 ps of hold there, which is not enough at SS. On the layouts
+signed off at 35840cb, ``u_reg_file.lane_sample[36]``, launched in
+``u_lane2``'s counters, reads -0.9 ps flat at SS.
 
 What was not checked
 --------------------

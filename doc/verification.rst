@@ -278,7 +278,8 @@ own, so that step misses it in the check's own build.
 
 The mutants checks at aa8e583, with the high index, skipped frame and Frame
 Start loss steps below, catch 30 of 30 and 18 of 20 at the top and 27 of 30 and
-19 of 20 in the partition. The top's two survivors are the changes at
+19 of 20 in the partition, and so do both levels' sign-off runs at 35840cb,
+with the same survivors. The top's two survivors are the changes at
 chirp_tracker.sv line 511, equivalent by its argument further below, and line
 842, which the table gives with its proof. The partition's are the changes at
 reset_sync.sv line 37, deadline_timer.sv line 305 and lane_out.sv line 58,
