@@ -310,3 +310,4 @@ Records
 * ``runs/top_clock_tree_trial.rst``: the top's tree stage with padded leaves and banks aimed at SS, on the old partition views and on the new partition's views.
 * ``runs/lane_rebuild.rst``: the partition's layout on the reviewed RTL, its ECO runs and the shift output hold that moved to rx_clk.
 * ``runs/top_rebuild.rst``: the top built again on the rebuilt partition's views, its ECO changes and its ECO's router stops.
+* ``runs/port_mends_layout.rst``: both levels laid out again on the mended ports, the slew stages at both levels, and both levels signed off at 35840cb.
