@@ -3,8 +3,8 @@ Hold closure
 
 This note shows you where hold is met in the chirp merger, which corner
 drives the repair, and how the four hold risks of the requirements closed
-on the signed-off layouts. It also tells you how to measure the same
-figures again on a new layout.
+on the layouts signed off at 35840cb. It also tells you how to measure the
+same figures again on a new layout.
 
 The design
 ----------
@@ -34,7 +34,7 @@ together, so a buffer goes in wherever either corner misses.
    * - chirp_lane
      - Shift session after the tree
      - Shift
-     - 10 ps
+     - 8 ps, 25 ps for removal, 20 ps at the inputs
    * - chirp_lane
      - Global route
      - Functional
@@ -54,20 +54,22 @@ together, so a buffer goes in wherever either corner misses.
    * - chirp_merger
      - ECO on the extracted routing
      - Functional
-     - 10 ps, 25 ps at the inputs
+     - 10 ps, 14 ps behind the partitions' outputs, 25 ps at the inputs
    * - chirp_merger
      - ECO on the extracted routing
      - Shift
      - 8 ps, 25 ps at the ports and for removal
+   * - chirp_merger
+     - Threshold-voltage swaps
+     - Functional
+     - 5 ps, by RVT swaps without buffers
 
 Where the figures come from
 ---------------------------
 
-Every figure below was measured on the signed-off layouts, the partition
-built by the flow at 35432ba and the top by the flow at d4accc6, each timed
-with the constraints of its own commit (they are also those of the sign-off
-run at deca5ea). New layouts of both levels are being built with the
-checkout's flow and constraints, and these figures will be renewed on them.
+Every figure below was measured on the layouts signed off at 35840cb, both
+levels built and timed with the flow and constraints of that commit, unless
+it names another record.
 
 .. list-table:: Runs behind this note
    :header-rows: 1
@@ -76,21 +78,27 @@ checkout's flow and constraints, and these figures will be renewed on them.
      - Command
      - Record
    * - Hold buffers and hold slack by level and corner
-     - ``make hold-table`` at 3998c30
+     - ``make hold-table`` from a clone at 35840cb, recorded at 4c6771c
      - Hold buffers and hold slack by level and corner
    * - The hold risks' paths
-     - ``make hold-risks`` at 4b43be6
+     - ``make hold-risks`` from a clone at 35840cb, recorded at a339dcd
      - Hold risk paths
-   * - The signed-off partition with the checkout's constraints
-     - ``scripts/hold_risks.py`` with ``constraints/chirp_lane_func.sdc``
-       and ``constraints/chirp_lane_shift.sdc`` at 4b43be6
-     - none, figures quoted below
+   * - The partition's shift exceptions
+     - ``make shift-exceptions`` with ``MEASURE_LANE_NETLIST`` set to the
+       signed-off partition's netlist, on the shift constraints of 35840cb
+     - none, the result is quoted below
+   * - Flat timing of both levels together
+     - ``make flat-timing`` at 35840cb
+     - Both levels laid out again on the mended ports, section "Sign-off of
+       both levels at 35840cb"
 
-Both commands were run with ``HOLD_LANE_DIR`` and ``HOLD_TOP_DIR`` set to
-the signed-off build folders, ``HOLD_LANE_COMMIT=35432ba`` and
-``HOLD_TOP_COMMIT=d4accc6``. Hold at FF and setup at SS are read on the same
-endpoints, each level with its own constraints and extracted parasitics, and
-the top with the partition's Liberty views.
+Both hold commands were run with ``HOLD_LANE_DIR`` and ``HOLD_TOP_DIR`` set
+to the signed-off build folders, ``HOLD_JOBS=2`` and ``HOLD_THREADS=3``, on
+the checkout's flow and constraints. Hold at FF and setup at SS are read on
+the same endpoints, each level with its own constraints and extracted
+parasitics, and the top with the partition's Liberty views. Medians and
+counts over a group's endpoints come from the logs of ``make hold-risks``,
+which give each endpoint's worst path with its hold buffers and clock skew.
 
 Which corner drives the repair
 ------------------------------
@@ -107,34 +115,47 @@ only that corner's Liberty loaded.
      - chirp_lane
      - chirp_merger
    * - SS alone
-     - 728 (1.00%)
-     - 221 (0.71%)
+     - 791 (1.09%)
+     - 408 (1.28%)
    * - TT alone
-     - 1,859 (2.52%)
-     - 457 (1.46%)
+     - 1,973 (2.66%)
+     - 710 (2.20%)
    * - FF alone
-     - 3,740 (4.93%)
-     - 995 (3.13%)
+     - 4,070 (5.35%)
+     - 1,550 (4.69%)
    * - SS and FF, as the stage
-     - 3,784 (4.99%)
-     - 989 (3.11%)
+     - 4,118 (5.40%)
+     - 1,578 (4.77%)
    * - The stage's own session
-     - 3,786 (4.99%)
-     - 1,002 (3.15%)
+     - 4,083 (5.36%)
+     - 1,573 (4.75%)
    * - The flow's database after the stage
-     - 3,786
-     - 1,002
+     - 4,083
+     - 1,335
 
-Shares are of the standard-cell area after each repair. The stage's own
-session, run again, inserts exactly as many buffers as the flow's database
-holds, so the scratch database is the one that the flow repaired. A scratch
-session with SS and FF loaded comes within 2 buffers of it in the partition
-and 13 at the top. SS alone would need about a fifth of either level's
-buffers, and FF alone 99% of them.
+Shares are of the standard-cell area after each repair. Against the
+session with SS and FF loaded, SS alone would need about a fifth of the
+partition's buffers and a quarter of the top's, and FF alone 98% to 99% of
+them.
 
-On the final layouts the hold buffers stay well inside their budgets. The
-count includes the buffers of every later stage, and the flow's own input,
-output and removal buffers.
+In the partition the stage's own session, run again, inserts exactly as
+many buffers as the flow's database holds, so the scratch database is the
+one that the flow repaired. A scratch session with SS and FF loaded inserts
+35 more than the stage's own.
+
+At the top the stage's own session inserts 238 buffers more than the flow's
+database holds, so the top's column does not start from the database that
+the flow repaired. The replay reads the partition's views from the top's
+build folder, which now holds the routed partition's views that the top's
+ECO copies there, while the flow's tree stage read views of the partition's
+tree database. The two sessions already differ before the repair. The
+replay finds 913 endpoints under the repair's margin and hold at FF of
+-68.5 ps, where the flow's log of that stage reads 872 endpoints and
+-52.4 ps.
+
+On the final layouts the hold buffers stay inside their budgets. The count
+includes the buffers of every later stage, and the flow's own removal, port
+and output hold buffers.
 
 .. list-table:: Hold buffers and worst hold on the final layouts
    :header-rows: 1
@@ -145,19 +166,19 @@ output and removal buffers.
      - Worst hold, functional
      - Worst hold, shift
    * - chirp_lane
-     - 4,142
-     - 5.44% (8%)
-     - +5.7 ps
-     - +8.2 ps
+     - 4,374
+     - 5.72% (8%)
+     - +1.9 ps
+     - +4.9 ps
    * - chirp_merger
-     - 1,898
-     - 5.79% (10%)
-     - +6.3 ps
-     - +7.6 ps
+     - 2,744
+     - 7.97% (10%)
+     - +5.1 ps
+     - +5.1 ps
 
 The worst hold of each mode is at FF in both levels. At SS the partition
-keeps +22.4 ps and the top +23.3 ps. By the estimate of ``make
-hold-buffers``, only 1,075 of the partition's buffers and 617 of the top's
+keeps +20.8 ps and the top +10.0 ps. By the estimate of ``make
+hold-table``, only 1,208 of the partition's buffers and 1,041 of the top's
 are needed at FF on the final layout, and the slack of the rest would cover
 their removal.
 
@@ -180,60 +201,68 @@ FIFO, whose Gray pointers pass through two-flop synchronizers.
      - Hold buffers
    * - Link inputs to the link registers, partition
      - Functional
-     - +116.9 ps at ``u_csi_rx/link_data[45]``
-     - +3,853.1 ps
+     - +124.5 ps at ``u_csi_rx/link_data[14]``
+     - +3,844.1 ps
+     - none
+   * - Link inputs to the link registers, partition
+     - Shift
+     - +323.7 ps
+     - +5,719.5 ps
      - none
    * - Link inputs to the partitions' pins, top
      - Functional
-     - +122.2 ps at ``u_lane1/rx_data[45]``
-     - +4,000.0 ps
+     - +129.9 ps at ``u_lane3/rx_data[44]``
+     - +3,988.7 ps
+     - none
+   * - Link inputs to the partitions' pins, top
+     - Shift
+     - +190.0 ps
+     - +6,246.7 ps
      - none
    * - ``rx_clk`` registers to ``clk_core`` registers, partition
      - Functional
      - no check
-     - +647.6 ps at ``u_rx_fifo/read_data[17]``
+     - +652.5 ps at ``u_rx_fifo/read_data[36]``
      - none
    * - ``rx_clk`` registers to ``clk_core`` registers, partition
      - Shift
-     - +8.8 ps at ``u_rx_fifo/g_write_sync[1]`` first stage
-     - +9,504.4 ps
-     - on all 5 endpoints
+     - no check
+     - +9,857.1 ps
+     - none
 
-The 250 ps minimum input delay closes the link inputs by itself. The
-partition's ``rx_clk`` tree reaches the link registers about 132 ps after
-the pin at FF, so the data arrive more than 100 ps after the hold window
-without a single hold buffer.
+The 250 ps minimum input delay closes the link inputs by itself, with
+124.5 ps to spare at FF and without a single hold buffer. These runs do not
+measure how late the partition's ``rx_clk`` tree reaches the link registers.
 
 In functional mode the constraints remove hold at every crossing into
 ``clk_core``. The Gray pointers' first synchronizer stages resolve their own
 timing, and the read side takes a FIFO entry at least two core cycles after
 its write pointer moves. One core period bounds each of these paths, and the
-worst keeps 647.6 ps of it at SS.
+worst keeps 652.5 ps of it at SS.
 
-In shift mode the sign-off constraints time the write pointer's five Gray
-bits into their first synchronizer stages on one clock. The capture clock
-there arrives up to 56.3 ps after the launch clock at FF, and 15 hold
-buffers close it. The worst path carries three of them, 32.4 ps in all.
-Flat, however, the top brings ``clk_core`` to each partition about 240 ps
-after ``rx_clk``, and the record "clk_core and flat timing across the
-hierarchy" (section "Flat timing") reads shift hold at these 20 first stages
-short by up to 165.4 ps at FF.
+In shift mode the constraints give the partition's clock pins the top's
+arrivals, ``rx_clk`` at 20 ps and ``clk_core`` at 300 ps. They remove hold
+at the D pins of the FIFO's read register and of both pointers' first
+synchronizer stages, which take their scan input while ``scan_en`` is 1.
+``make shift-exceptions`` proves that for each of these 77 pins on the
+signed-off partition's netlist. The partition thus keeps no shift hold
+check from ``rx_clk`` into ``clk_core``. The write pointer's five first
+stages keep +9,857.1 ps of shift setup at SS, with their clock about 303 ps
+after the pointer's.
 
-The checkout's shift constraints give the partition's clock pins the top's
-arrivals, ``rx_clk`` at 20 ps and ``clk_core`` at 300 ps, and remove hold at
-these D pins, which take their scan input while ``scan_en`` is 1.
-``make shift-exceptions`` proves that for each pin. Timed with them, the
-signed-off partition keeps no shift hold check from ``rx_clk`` into
-``clk_core``, and its link inputs keep +313.1 ps in shift at FF. The risk
-closes this way on the new layouts, once flat timing confirms it there.
+Flat timing reads the rx reset's crossing into ``clk_core`` short in shift
+mode. The removal check at the ``u_reset_rx_core`` first stage of
+``u_lane3``, ``u_lane1`` and ``u_lane2``, from the top's ``rst_rx_n``
+ports, misses by 27.5, 14.5 and 7.8 ps at FF, as the record "Both levels
+laid out again on the mended ports" shows. These runs time neither removal
+nor the two levels flat, so that miss stays open here.
 
 RAM inputs repaired at FF on setup-critical nets
 ------------------------------------------------
 
 Every RAM input is fed from a register close by, so its hold path is short.
-A slot RAM's write-data pin sees both a short path from the write-back
-register and a long one from the arbiter, and the partition's worst setup
-at SS ends at one of these pins.
+A slot RAM's write-data pins are fed from both the write-back register and
+the arbiter's buffer register.
 
 .. list-table:: RAM inputs, hold at FF and setup at SS
    :header-rows: 1
@@ -246,33 +275,39 @@ at SS ends at one of these pins.
      - Setup at SS on those
    * - Slot RAMs, partition
      - 296
-     - +18.3 ps at ``slot_ram[2]`` ``wd_in[17]``
-     - +20.9 ps at ``slot_ram[1]`` ``wd_in[34]``
-     - 20, through 7 buffers
-     - +130.1 ps
+     - +1.9 ps at ``slot_ram[2]`` ``wd_in[52]``
+     - +94.4 ps at ``slot_ram[0]`` ``wd_in[3]``
+     - 70, through 49 buffers
+     - +105.9 ps
    * - Cube banks, top
      - 1,184
-     - +8.1 ps at ``u_cube_ram11`` ``ce_in``
-     - +347.1 ps at ``u_cube_ram6`` ``addr_in[2]``
-     - 62, through 24 buffers
-     - +444.6 ps
+     - +5.1 ps at ``u_cube_ram11`` ``addr_in[1]``
+     - +316.0 ps at ``u_cube_ram15`` ``wd_in[29]``
+     - 594, through 494 buffers
+     - +316.0 ps
 
-In the partition the RAMs' clocks closed most of this risk, not hold
-buffers. Each slot RAM hangs on a clock buffer of its own, aimed before the
-registers that feed it. At FF its clock pin arrives before theirs on nearly
-every input path, by 12.7 ps at the median and by up to 49.1 ps, and each
-input gains that much hold. The setup-critical net pays for it at SS, where
-the path into ``wd_in[34]`` of ``slot_ram[1]`` loses 94.0 ps to the early
-RAM clock and keeps 20.9 ps. That pin needs no hold buffer, since it has
-+54.2 ps of hold at FF. The 20 inputs that do carry a hold buffer are
-write-data bits, one buffer of about 12 ps on each shared write-back net,
-and they keep at least 130.1 ps of setup at SS.
+In the partition a slot RAM's clock pin trails the clock of the register
+that feeds it at FF on 167 of the 296 inputs, by up to 42.4 ps, and leads
+it on the other 129, by up to 11.4 ps. At the median it trails by 11.2 ps.
+The worst input,
+``wd_in[52]`` of ``slot_ram[2]``, keeps +1.9 ps on its path from the
+arbiter's buffer register, with the RAM's clock 24.9 ps behind and no hold
+buffer, and it sets the partition's worst hold. The partition repairs
+functional hold last at global routing, on estimated parasitics, since its
+ECO repairs shift mode only. In shift mode the same pin keeps +4.9 ps. The
+70 inputs that do carry a hold buffer are mostly write-data bits from the
+write-back register, 59 of them through one buffer of about 13 ps, and they
+keep at least 105.9 ps of setup at SS.
 
-At the top the bank clocks arrive 7.8 ps after their registers' at FF at
-the median, so the bank inputs need hold buffers more often. They have over
-340 ps of setup at SS, so those buffers take no setup that matters. The
-worst input, ``ce_in`` of ``u_cube_ram11``, has its bank clock 22.6 ps after
-the register's and one buffer of 18.8 ps.
+At the top every bank clock trails the clocks of the registers that feed it
+at FF, by 40.1 ps at the median and by 1.6 to 70.9 ps, so half the bank
+inputs carry hold buffers. Of those 594 inputs, 568 are write-data bits
+from the bank writers, each behind one to six buffers of about 16 ps. They
+have over 300 ps of setup at SS, so those buffers take no setup that
+matters. The worst input, ``addr_in[1]`` of ``u_cube_ram11``, keeps
++5.1 ps with its bank clock 28.3 ps behind the read address register's and
+no hold buffer. That register, ``u_merge_readout.read_address[9]``, is one
+that the swap stage slowed to RVT.
 
 Scan shift across the partition boundary
 ----------------------------------------
@@ -291,64 +326,64 @@ partition's pin between the two levels' constraints.
      - Endpoints with hold buffers
    * - ``scan_in`` ports to the first flops, partition
      - Functional
-     - +20.2 ps
-     - +111.5 ps
-     - 4 of 17
+     - +16.0 ps
+     - +18.2 ps
+     - 5 of 17
    * - ``scan_in`` ports to the first flops, partition
      - Shift
-     - +20.6 ps
-     - +5,948.8 ps
-     - 3 of 9
+     - +23.2 ps
+     - +5,677.3 ps
+     - 4 of 8
    * - Last flops to ``scan_out`` ports, partition
      - Functional
-     - +37.6 ps
-     - +193.4 ps
+     - +50.4 ps
+     - +179.8 ps
      - none
    * - Last flops to ``scan_out`` ports, partition
      - Shift
-     - +49.3 ps
-     - +5,992.7 ps
+     - +107.4 ps at ``scan_out[19]``
+     - +5,938.5 ps
      - none
    * - Top's scan ports to the partitions' ``scan_in`` pins
      - Functional
-     - +64.0 ps
-     - +103.8 ps at ``u_lane3/scan_in[22]``
-     - 14 of 68
+     - +76.1 ps
+     - +38.8 ps at ``u_lane3/scan_in[19]``
+     - 35 of 68
    * - Top's scan ports to the partitions' ``scan_in`` pins
      - Shift
-     - +29.4 ps at ``u_lane1/scan_in[16]``
-     - +5,989.5 ps
-     - 14 of 68
+     - +64.6 ps at ``u_lane1/scan_in[12]``
+     - +5,966.9 ps
+     - 35 of 68
    * - Partitions' ``scan_out`` pins to the top's scan ports
      - Functional
-     - +94.9 ps
-     - +55.0 ps at ``scan_out[90]``
+     - +111.7 ps
+     - +57.3 ps at ``scan_out[92]``
      - none
    * - Partitions' ``scan_out`` pins to the top's scan ports
      - Shift
-     - +32.1 ps at ``scan_out[18]``
-     - +6,021.3 ps
-     - 5 of 96
+     - +6.8 ps at ``scan_out[22]``
+     - +6,088.8 ps
+     - 4 of 96
 
-Hold closed at each level with a few buffers on the port nets, among them
-the flow's own input hold buffers, so that each side keeps 20 ps or more
-against its own constraints. Setup matters in functional mode only, since
-the kit's scan flop times its scan input whatever ``scan_en`` holds. Flat,
-the path from ``scan_in[94]`` into ``u_lane3/scan_in[22]``, which the top
-alone times at +103.8 ps, misses setup at SS by 39.3 ps at a FIFO entry's
-scan input, as the record "clk_core and flat timing across the hierarchy"
-shows. The checkout's constraints split the one-period bound of these paths
-at the partition's pin, 400 ps for the top and the rest for the partition,
-which the new layouts will be built to.
+Hold closed at each level against its own constraints with buffers on the
+port nets, among them the flow's own port hold buffers. The thinnest margin
+is at the top's ``scan_out[22]`` in shift mode, whose path from ``u_lane0``
+carries four hold buffers, 70.9 ps in all. Setup matters in functional mode
+only, since the kit's scan flop times its scan input whatever ``scan_en``
+holds. The constraints split the one-period bound of these paths at the
+partition's pin, 400 ps for the top and the rest for the partition. The
+partition's worst, +18.2 ps, is the path from ``scan_in[19]`` to a FIFO
+entry's scan input. Flat, the record "Both levels laid out again on the
+mended ports" reads functional setup met everywhere, with +7.3 ps at worst.
 
-The checkout's shift constraints open one new hold risk here. They put
-``rx_clk`` 280 ps ahead of ``clk_core`` at the partition's pins, while the
-scan outputs' budget still counts from the mean clock arrival of the
-partition's registers, about 70% of them on ``clk_core``. Timed with them,
-the signed-off partition misses shift hold at FF at the four scan outputs
-whose chains end in the link domain, by 177.0 to 202.0 ps, worst at
-``scan_out[23]``. The new partition's shift repair has to delay those four
-outputs by about 200 ps, or their budget has to count from ``rx_clk``.
+The partition's shift constraints count its outputs' hold from the mean
+clock arrival of its ``rx_clk`` registers, the earlier of its two clocks, so
+a chain that ends in the link domain needs no added delay at its output.
+Its scan outputs keep +107.4 ps of shift hold at FF without a hold buffer.
+Flat, the same record reads shift hold at the top's ``scan_out[19]`` short
+by 6.4 ps at FF, where the top keeps +8.4 ps through the partitions' views
+on the path from ``u_lane0/scan_out[19]``. These runs do not time the two
+levels flat, so that miss stays open here.
 
 The readout mux across the bank field
 -------------------------------------
@@ -356,7 +391,7 @@ The readout mux across the bank field
 The readout loads each bank's word into its part of the 1,024-bit staging
 register, and a four-way beat mux takes 256 bits of it into the AXI slice.
 The staging registers sit across the whole bank field behind 16 clock
-gates, so their clocks spread wider than any other group at the top.
+gates.
 
 .. list-table:: Readout paths, hold at FF and setup at SS
    :header-rows: 1
@@ -368,23 +403,21 @@ gates, so their clocks spread wider than any other group at the top.
      - Clock skew on the worst hold path
    * - Bank outputs to the staging register
      - 1,024
-     - +116.7 ps at ``staging[192]``
-     - +569.8 ps
-     - capture 88.1 ps later
+     - +141.0 ps at ``staging[512]``
+     - +542.1 ps
+     - capture 58.2 ps later
    * - Staging register through the beat mux to the AXI slice
      - 512
-     - +21.2 ps at ``u_axi_slice.skid_data[166]``
-     - +340.6 ps
-     - capture 41.9 ps later
+     - +35.8 ps at ``u_axi_slice.skid_data[234]``
+     - +356.7 ps
+     - capture 31.6 ps later
 
 No hold buffer sits on either group. The banks' clock-to-output covers the
-88.1 ps by which their clocks lead the staging registers', and the beat
-mux's own delay covers the 41.9 ps by which the AXI slice's clock trails the
-staging register's. The beat mux keeps the smaller margin, and its skew
-comes from the staging registers' spread across the bank field. The
-checkout's tree stage pads the top's early leaves, which halved the top's
-register skew in the tree trial of the record "clk_core and flat timing
-across the hierarchy". A narrower spread leaves the beat mux more margin.
+58.2 ps by which the staging register's clock trails the bank's, and the
+beat mux's own delay covers the 31.6 ps by which the AXI slice's clock
+trails the staging register's. Over all 512 beat mux paths the AXI slice's
+clock comes 12.2 to 51.4 ps later, 30.2 ps at the median. The beat mux
+keeps the smaller margin.
 
 Measuring again
 ---------------
@@ -403,15 +436,24 @@ Run these from the project's root once a level reaches its final stage.
    * - ``make hold-table``
      - ``make hold-corners``, then the final layouts' hold buffers, as the
        record "Hold buffers and hold slack by level and corner"
-     - 25 to 60 minutes on 4 cores
+     - About 20 minutes with ``HOLD_JOBS=2`` and ``HOLD_THREADS=3``
    * - ``make hold-cases``
      - Each hold script failing on its bad input
      - Under a minute
 
 By default they read ``build/chirp_lane`` and ``build/chirp_merger`` with
-the checkout's flow and constraints. ``make hold-corners`` needs each
-level's placed database, and it compares with the flow's own database after
-the tree stage where one is found. The path groups of each risk are listed
-in ``scripts/hold_risks.toml``. A group that finds no endpoint, a check that
-finds no path where the constraints keep one, and a hold or setup miss all
-fail the run.
+the checkout's flow and constraints. ``HOLD_LANE_DIR`` and ``HOLD_TOP_DIR``
+point them at other build folders, and ``HOLD_LANE_COMMIT`` and
+``HOLD_TOP_COMMIT`` take the flow and constraints from the commit that
+built each layout. ``HOLD_JOBS`` sets the scratch sessions at a time and
+``HOLD_THREADS`` the replayed tree stage's threads. The path groups of each
+risk are listed in ``scripts/hold_risks.toml``. A group that finds no
+endpoint, a check that finds no path where the constraints keep one, and a
+hold or setup miss all fail the run.
+
+``make hold-corners`` needs each level's placed database, and it compares
+with the flow's own database after the tree stage where one is found. At
+the top the replay reads the partition's views in the top's build folder.
+Once the top's ECO has copied the routed partition's views there, the
+replay no longer starts from the database that the flow repaired, and the
+comparison shows by how much.
