@@ -1741,20 +1741,18 @@ module chirp_merger_tb;
     ready_mode = READY_RANDOM;
     register_write(ADDRESS_TIMEOUT, 32'd2547);
 
-    // Disable the lanes before the next frame opens
+    // Disable the lanes before the next frame opens, and send that frame right behind
     wait_until_ps(chirp_time_ps(frame_b, 0, 4));
     register_write(ADDRESS_CONTROL, 32'h0);
-    wait_frame_done(frame_b, 20000000);
-    ready_mode = READY_HIGH;
-    wait_core_cycles(100);
-
-    // Send a frame to the disabled lanes, and read the counters while it passes
     frame_c = new_frame(4, SOURCE_FUNCTION);
     frame_opened[frame_c] = 1'b0;
-    frame_start_ps[frame_c] = now_ps() + SETUP_PS;
+    frame_start_ps[frame_c] = frame_start_ps[frame_b] + frame_length_ps(frame_b);
     set_status(frame_c, 0, 1, SENT_CRC);
     set_status(frame_c, 3, 0, SENT_NOTHING);
     queue_frame(frame_c);
+    wait_frame_done(frame_b, 20000000);
+    ready_mode = READY_HIGH;
+    wait_core_cycles(100);
     check_counters("back-pressure");
 
     // Check field widths, ignored address bits, read-only counters and unmapped addresses
