@@ -105,10 +105,12 @@ module chirp_tracker #(
   logic [15:0] open_base;
   logic [15:0] open_chirps;
   logic        pending_valid;
+  logic        pending_enable;
   logic [15:0] pending_number;
   logic [15:0] pending_base;
   logic        last_valid;
   logic [15:0] last_number;
+  logic        link_listening;
 
   // Window
   logic [15:0] head_count;
@@ -334,11 +336,12 @@ module chirp_tracker #(
 
   // Window positions
 
-  // Place positions n to n + 2 in the open or pending frame
+  // Place positions n to n + 2 in the open or pending frame. A pending frame
+  // with enable low takes no position, so the lane stores none of its chirps.
   assign position_open[0] = open_valid & (remaining != 16'd0);
   assign position_open[1] = open_valid & (remaining[15:1] != 15'd0);
   assign position_open[2] = open_valid & ((remaining[15:2] != 14'd0) | (remaining[1:0] == 2'd3));
-  assign position_pending = {3{pending_valid}} & ~position_open;
+  assign position_pending = {3{pending_valid & pending_enable}} & ~position_open;
   assign position_window = position_open | position_pending;
   assign head_slot = head_count[1:0];
   assign slot_active = to_slots(position_window, head_slot);
@@ -514,6 +517,7 @@ module chirp_tracker #(
       remaining <= 16'd0;
       open_valid <= 1'b0;
       pending_valid <= 1'b0;
+      pending_enable <= 1'b0;
       last_valid <= 1'b0;
       listening <= 1'b0;
     end else if (advance_grant) begin
@@ -538,6 +542,7 @@ module chirp_tracker #(
       end
     end else if (relay_grant && !relay_copy) begin
       pending_valid <= 1'b1;
+      pending_enable <= control_enable;
       pending_number <= relay_request_number;
       pending_base <= end_count;
     end
@@ -1042,8 +1047,11 @@ module chirp_tracker #(
 
   // Counters
 
+  // Count nothing of the link while it is in a pending frame with enable low
+  assign link_listening = listening & ~(link_is_pending & ~pending_enable);
+
   // Count dropped long packets
-  assign drop_now = (long_start_go & listening & ~(long_target_ok & ~long_conflict)) | (store_abort & ~long_start_go);
+  assign drop_now = (long_start_go & link_listening & ~(long_target_ok & ~long_conflict)) | (store_abort & ~long_start_go);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -1055,8 +1063,8 @@ module chirp_tracker #(
       count_dropped <= 1'b0;
     end else begin
       count_crc_error <= long_end_settle & ~long_end_good;
-      count_header_corrected <= listening & entry_done & (is_header_corrected | ((is_frame_start | is_line_start | is_long_start) & entry_data[16]));
-      count_header_uncorrectable <= is_header_error & listening;
+      count_header_corrected <= link_listening & entry_done & (is_header_corrected | ((is_frame_start | is_line_start | is_long_start) & entry_data[16]));
+      count_header_uncorrectable <= is_header_error & link_listening;
       count_missing <= missing_now;
       count_rebuilt <= start_rebuild;
       count_dropped <= drop_now;
