@@ -23,10 +23,14 @@ package chirp_pkg;
   // one that sets the reference. Its long packet ends at most 8 + 257 rx_clk
   // cycles after its Line Start's header word (the gap and the packet's
   // words), at 7.2 clk_core cycles each, and its LONG_END reaches the
-  // tracker up to 39 cycles later.
+  // tracker up to 39 cycles later. Chirps 0 to 2 count from the relayed
+  // Frame Start until a Line Start arrives, so the default also covers a
+  // Frame Start up to 170 cycles ahead of its frame's first Line Start.
   localparam int TIMEOUT_LINK_CYCLES = ((8 + 257) * 72 + 9) / 10;
   localparam int TIMEOUT_LONG_END_CYCLES = 39;
   localparam int TIMEOUT_LAG_CYCLES = 600;
-  localparam logic [15:0] DEFAULT_TIMEOUT = 16'(TIMEOUT_LINK_CYCLES + TIMEOUT_LONG_END_CYCLES + TIMEOUT_LAG_CYCLES);
+  localparam int TIMEOUT_LEAD_CYCLES = 170;
+  localparam logic [15:0] DEFAULT_TIMEOUT = 16'(TIMEOUT_LINK_CYCLES + TIMEOUT_LONG_END_CYCLES + TIMEOUT_LAG_CYCLES
+    + TIMEOUT_LEAD_CYCLES);
 
 endpackage

@@ -1665,7 +1665,7 @@ module chirp_merger_tb;
     register_expect(ADDRESS_CONTROL, 32'h1, "defaults");
     register_expect(ADDRESS_CHIRPS, 32'd128, "defaults");
     register_expect(ADDRESS_INTERVAL, 32'd2250, "defaults");
-    register_expect(ADDRESS_TIMEOUT, 32'd2547, "defaults");
+    register_expect(ADDRESS_TIMEOUT, 32'd2717, "defaults");
     configure(6);
 
     // Frame with every kind of packet fault
@@ -1739,7 +1739,7 @@ module chirp_merger_tb;
     ready_mode = READY_LOW;
     wait_core_cycles(3000);
     ready_mode = READY_RANDOM;
-    register_write(ADDRESS_TIMEOUT, 32'd2547);
+    register_write(ADDRESS_TIMEOUT, 32'd2717);
 
     // Disable the lanes before the next frame opens, and send that frame right behind
     wait_until_ps(chirp_time_ps(frame_b, 0, 4));
@@ -1925,7 +1925,7 @@ module chirp_merger_tb;
     end
     register_expect(ADDRESS_CHIRPS, 32'd128, "after all resets");
     register_expect(ADDRESS_INTERVAL, 32'd2250, "after all resets");
-    register_expect(ADDRESS_TIMEOUT, 32'd2547, "after all resets");
+    register_expect(ADDRESS_TIMEOUT, 32'd2717, "after all resets");
     configure(8);
 
     // rx reset alone in mid-packet, then a packet start in the first cycle after it
@@ -1978,7 +1978,7 @@ module chirp_merger_tb;
       end
     join
     register_expect(ADDRESS_INTERVAL, 32'd2250, "after the core reset");
-    register_expect(ADDRESS_TIMEOUT, 32'd2547, "after the core reset");
+    register_expect(ADDRESS_TIMEOUT, 32'd2717, "after the core reset");
     configure(4);
     expect_count(2, COUNT_DROPPED, 0, 1);
     wait_links_idle();
@@ -1993,7 +1993,7 @@ module chirp_merger_tb;
 
     // cfg resets stepped through a read and a write, in mid-traffic
     $display("[%t] resets: rst_cfg_n stepped through each cycle of a read and a write", $realtime);
-    timeout_value = 32'd2547;
+    timeout_value = 32'd2717;
     for (int step = 0; step < 20; step++) begin
       bit write;
       write = step >= 10;
@@ -2020,7 +2020,7 @@ module chirp_merger_tb;
       timeout_value = value;
       register_expect(ADDRESS_CHIRPS, 32'd4, "after a cfg reset");
     end
-    register_write(ADDRESS_TIMEOUT, 32'd2547);
+    register_write(ADDRESS_TIMEOUT, 32'd2717);
     wait_frame_done(frame_b, frame_end_ps(frame_b) - now_ps() + 20000000);
     wait_core_cycles(100);
     check_counters("cfg resets");
@@ -2709,13 +2709,13 @@ module chirp_merger_tb;
       queue_frame(frame_lost[k]);
     end
 
-    // Delay the next frame's chirp 1 by 830 cycles on every link, so that it is rebuilt.
+    // Delay the next frame's chirp 1 by 1,000 cycles on every link, so that it is rebuilt.
     // Lane 0 still owes the last chirps of the frame before and holds this frame pending
     // when its chirp 1 enters the window, so that deadline comes from the pending reference.
     frame_late = new_frame(4, SOURCE_FUNCTION);
     frame_start_ps[frame_late] = start;
     for (int p = 0; p < LINKS; p++) begin
-      chirp_extra_ps[frame_late][p][1] = 830 * core_period_ps();
+      chirp_extra_ps[frame_late][p][1] = 1000 * core_period_ps();
       expect_kind[frame_late][p][1] = EXPECT_REBUILD;
     end
     queue_frame(frame_late);
@@ -2757,7 +2757,7 @@ module chirp_merger_tb;
     register_write(ADDRESS_TIMEOUT, 32'd600);
     register_expect(ADDRESS_TIMEOUT, 32'd600, "timeout written mid-frame");
     wait_until_ps(last_line_ps + 2000 * core_period_ps());
-    register_write(ADDRESS_TIMEOUT, 32'd2547);
+    register_write(ADDRESS_TIMEOUT, 32'd2717);
     ready_mode = READY_HIGH;
     wait_frame_done(frame_write, frame_end_ps(frame_write) - now_ps() + 20000000);
     wait_core_cycles(100);

@@ -117,7 +117,7 @@ module register_test;
   logic [15:0] allowed [4][$];
   logic [15:0] allowed_at_ack [4][$];
   int          core_resets_at_ack;
-  localparam logic [15:0] DEFAULTS [4] = '{16'd1, 16'd128, 16'd2250, 16'd2547};
+  localparam logic [15:0] DEFAULTS [4] = '{16'd1, 16'd128, 16'd2250, 16'd2717};
 
   // Write in flight
   bit          write_pending;
