@@ -173,6 +173,7 @@ module chirp_tracker #(
   logic        link_after_high;
   logic        link_before_open;
   logic        link_before_pending;
+  logic        link_unknown;
   logic [15:0] link_following;
 
   // Highest Line Start seen on the link
@@ -374,6 +375,7 @@ module chirp_tracker #(
     link_after_high <= link_valid & (~high_valid | is_later(link_high_difference));
     link_before_open <= link_valid & open_valid & link_open_difference[15];
     link_before_pending <= link_valid & pending_valid & link_pending_difference[15];
+    link_unknown <= ~link_valid & (open_valid | pending_valid);
   end
 
   // Place the highest Line Start against the window, four cycles behind
@@ -683,8 +685,9 @@ module chirp_tracker #(
 
     // Take a Line Start below the highest index in the link's frame as the
     // first of the link's next frame, and classify it again once the link
-    // has moved on
-    classify_restart = listening & ~entry_kind[0] & link_is_high & line_below_high;
+    // has moved on. A link that has had no Frame Start since the core reset
+    // lost its first one, and its first Line Start moves it the same way.
+    classify_restart = listening & ~entry_kind[0] & ((link_is_high & line_below_high) | link_unknown);
 
     classify_target = 3'd0;
     classify_settle = 3'd0;
@@ -727,11 +730,17 @@ module chirp_tracker #(
   end
 
   // Move the link to the lane's first frame after its own, or to the number
-  // after its own when the lane holds none, which is reported for relay
+  // after its own when the lane holds none, which is reported for relay. A
+  // link with no frame takes the open frame, or the pending one if none is open.
   always_ff @(posedge clk) begin
     if (line_classify) begin
-      restart_number <= link_before_open ? open_number : (link_before_pending ? pending_number : link_following);
-      restart_report <= ~link_before_open & ~link_before_pending;
+      if (link_unknown) begin
+        restart_number <= open_valid ? open_number : pending_number;
+        restart_report <= 1'b0;
+      end else begin
+        restart_number <= link_before_open ? open_number : (link_before_pending ? pending_number : link_following);
+        restart_report <= ~link_before_open & ~link_before_pending;
+      end
     end
   end
 
@@ -854,6 +863,7 @@ module chirp_tracker #(
         link_frame <= entry_data[15:0];
         link_frame_age <= 6'd0;
       end else if (line_restart) begin
+        link_valid <= 1'b1;
         link_frame <= restart_number;
         link_frame_age <= 6'd0;
       end else if (link_frame_age != RELAY_WAIT) begin
