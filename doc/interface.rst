@@ -279,7 +279,7 @@ as zero.
    * - 0x0C
      - TIMEOUT_CYCLES
      - read/write
-     - 2,547
+     - 2,717
      - Bits 15:0, clk_core cycles from a chirp's expected time to its deadline
    * - 0x40 + 0x20p
      - CRC_ERRORS_p
@@ -314,8 +314,12 @@ as zero.
      - Long packets discarded while enabled
 
 Counters count up to 65,535 and stay there. Only a core reset clears them.
-A lane counts header errors and dropped packets only from the first frame
-that it opens with enable high after a core reset, and not while disabled.
+A lane counts header errors and dropped packets only while it listens to its
+link. It starts in the cycle in which it opens its first frame with enable high
+after a core reset, a few cycles after that frame's first relayed Frame Start
+reaches it, and it stops while disabled. Packets that reach it earlier are not
+counted, even those of that frame. Nor does it count them while its link is in
+a pending frame relayed with enable low.
 
 Where requests meet
 -------------------
@@ -332,9 +336,13 @@ Where requests meet
      - The write takes effect in the register file at once. ``enable`` and
        ``chirps_per_frame`` apply to every lane from the first Frame Start that
        the top relays after the write, so frames already relayed are not
-       changed and all lanes take the same values. ``chirp_interval_cycles`` and
-       ``timeout_cycles`` apply to deadlines given from the next cycle on, and
-       a deadline already given is kept.
+       changed and all lanes take the same values. A frame relayed with
+       ``enable`` low while the lanes still send the open frame waits as the
+       pending frame. The lanes store and count nothing of it, and take it
+       without opening it once the open frame is sent, so the window does not
+       move. ``chirp_interval_cycles`` and ``timeout_cycles`` apply to
+       deadlines given from the next cycle on, and a deadline already given is
+       kept.
    * - A register access in the first cycle after rst_cfg_n is released
      - The request is taken in that cycle if the core side has finished the
        abandoned access, and otherwise once it has.
@@ -401,8 +409,10 @@ Where requests meet
      - The link's first Line Start below the highest index seen in its frame
        moves the link to the frame relayed from the other links. When no link
        delivered the Frame Start, the lane reports the number after the link's
-       last one on ``frm_start_out`` and the top relays it. The frame's chirps
-       are taken as received.
+       last one on ``frm_start_out`` and the top relays it. A link whose first
+       Frame Start after a core reset is lost takes the frame that its lane
+       holds open, or the pending one, at its first Line Start. The frame's
+       chirps are taken as received.
    * - A deadline in the cycle of the chirp's LONG_END
      - The LONG_END settles the chirp, which is not counted in
        ``cnt_missing``. A chirp whose CRC is good is sent as received.

@@ -468,6 +468,15 @@ the first Frame Start relayed after it reaches the register file. A lane with
 ``enable`` low still reports its link's Frame Starts on ``frm_start_out`` and
 ignores the rest of its link. ``chirps_per_frame`` must be at least 4.
 
+A frame relayed with ``enable`` low stays pending in every lane until the lane
+has sent the last chirp of its open frame, as any pending frame does. It takes
+no place in the window, so the lanes store none of its chirps and give them no
+deadline. A lane counts none of its link's header errors or dropped packets
+while the link is in that frame. When the lanes take the frame, they close it
+at once without moving the window, so the next frame that they open starts at
+the running count where the last open frame ended. The readout sends nothing
+of the disabled frame.
+
 Each lane also keeps the frame of its own link, which a Frame Start on the link
 sets to its number. A chirp announced on the link belongs to that frame. The own
 link's Frame Start can reach the tracker ahead of its relayed copy, so a Line
@@ -489,6 +498,14 @@ the number from other lanes, and the other links' own Frame Starts of that
 frame, are ignored as copies. A Line Start of the new frame at or above that
 highest index, before the first one below it, is taken as a Line Start of the
 link's earlier frame.
+
+A link that has had no Frame Start since a core reset, because its first one
+was lost to an uncorrectable header or an rx reset, has no frame of its own. Its
+first Line Start that the lane listens to moves it to the frame that the lane
+holds open, or to the pending frame when none is open, and is then taken in
+that frame. The lane reports no Frame Start for it, since that frame was
+relayed from the other links. The link's later frames follow from its Frame
+Starts and Line Start indices as above.
 
 Running chirp count and slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -527,8 +544,8 @@ A chirp in the window is settled when one of these happens:
 * its long packet is dropped under the n + 2 rule below.
 
 A settled chirp that is not good is flagged and will be rebuilt. A chirp is
-missing when it is flagged without a complete long packet. A chirp is settled
-once. When its long packet ends in the cycle in which another of these settles
+missing when it is flagged without a stored long packet. One whose long packet
+ends early is CRC-bad, not missing. A chirp is settled once. When its long packet ends in the cycle in which another of these settles
 it, for example its deadline, the end of the long packet settles it.
 
 A long packet is stored only when it follows a good Line Start of a chirp in the
@@ -633,18 +650,19 @@ open or pending has no deadline and cannot enter the window.
 LONG_END at the tracker, plus the largest lag between links. A long packet may
 start 8 rx_clk cycles after its Line Start's header word and takes 257 words,
 so it ends up to 265 rx_clk cycles (1,908 cycles) after the Line Start, and its
-LONG_END reaches the tracker up to 39 cycles later. The default of 2,547 is
-that 1,947 cycles plus 600 cycles of lag, so links up to 600 cycles apart lose
-nothing, provided that a Frame Start leads its frame's first Line Start by less
-than about 170 cycles. Chirps 0 to 2 take their deadlines from the relayed
-Frame Start until a Line Start arrives, so a longer lead shortens their margin
-by the same amount.
+LONG_END reaches the tracker up to 39 cycles later. Chirps 0 to 2 take their
+deadlines from the relayed Frame Start until a Line Start arrives, so the lead
+of a Frame Start over its frame's first Line Start comes off their margin. The
+default of 2,717 is those 1,947 cycles plus 600 cycles of lag plus 170 cycles
+of lead, so links up to 600 cycles apart lose nothing when a Frame Start leads
+its frame's first Line Start by up to 170 cycles. A longer lead shortens the
+margin of chirps 0 to 2 by the difference.
 
 ``timeout_cycles`` plus that lag must also stay below ``chirps_per_frame`` x
 ``chirp_interval_cycles``. Otherwise a link whose Frame Start was lost could
 deliver the next frame's chirp 0 before the deadline of the open frame's chirp 0
 had passed, and it would be taken for it. The default and 600 cycles of lag
-make 3,147 cycles, below the 9,000 of the smallest frame (4 chirps) at the
+make 3,317 cycles, below the 9,000 of the smallest frame (4 chirps) at the
 default interval.
 
 Stream or rebuild
