@@ -57,6 +57,14 @@ set inputs [get_ports {rst_core_n rst_rx_n rx_data[*] rx_valid mrg_ready mrg_spa
 set_input_delay {*}$tester -max 3500 $inputs
 set_input_delay {*}$tester -min 20 $inputs
 
+# Let the reset ports arrive 40 ps before the mean instead. Their removal at
+# the synchronizers' first stages counts only in this mode, since the
+# functional constraints remove it, so the top's sign-off never sees it
+# through the partition's views. Flat, the top's tester counts from the top's
+# register mean, which came up to 16 ps before this partition's at FF, and
+# the first stages take clk_core late in the tree.
+set_input_delay {*}$tester -min -40 [get_ports {rst_core_n rst_rx_n}]
+
 # Every output, to the tester through the top. Hold counts from rx_clk's
 # mean arrival, the earlier of the two. The top's tester strobes against
 # the mean arrival at the top's own registers, which comes before this

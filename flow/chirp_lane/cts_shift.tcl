@@ -23,12 +23,14 @@ report_stage 6_2_shift_before $report_dir
 # Repair hold, removal and the ports' hold with the routed ECO's margins,
 # so that the ECO after routing has little or nothing left to repair. The
 # clock pins arrive as the top delivers them, clk_core up to 260 ps after
-# rx_clk, which the shift constraints give.
+# rx_clk, which the shift constraints give. The reset ports arrive 40 ps
+# before the mean there, so the synchronizers' first stages may take more
+# rounds of removal buffers than the other pins.
 set hold_margin 8
 set removal_margin 25
 set port_hold_margin 20
 repair_timing -hold -hold_margin $hold_margin
-repair_removal BUFx2_ASAP7_75t_L $removal_margin 4 shift_removal
+repair_removal BUFx2_ASAP7_75t_L $removal_margin 8 shift_removal
 repair_port_hold BUFx2_ASAP7_75t_L $port_hold_margin 4 -inf shift_port
 
 # Legalize and save

@@ -90,7 +90,7 @@ set hold_margin 8
 set removal_margin 25
 set port_hold_margin 20
 repair_timing -hold -hold_margin $hold_margin
-repair_removal BUFx2_ASAP7_75t_L $removal_margin 4
+repair_removal BUFx2_ASAP7_75t_L $removal_margin 8
 repair_port_hold BUFx2_ASAP7_75t_L $port_hold_margin 4
 
 # Legalize the new cells only
