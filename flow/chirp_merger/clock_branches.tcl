@@ -188,13 +188,25 @@ proc report_top_clock_trees {stage report_file corners skip_ports} {
   close $out
 }
 
+# Return how long after its rx_clk a partition's clk_core pin takes the
+# clock at one corner, in ps
+proc lane_offset {branch corner} {
+  sta::worst_slack_cmd max
+  set link rx_clk[string index $branch end]
+  set core_time [clock_arrival [sta::find_pin $branch/clk_core] clk_core $corner]
+  set link_time [clock_arrival [sta::find_pin $branch/rx_clk] $link $corner]
+  return [expr {$core_time - $link_time}]
+}
+
 # Pad the earlier branches at their heads, one buffer at a time, until
 # each lies within the tolerance of the latest at one corner, and return
 # the number of buffers added. The target stays the latest branch's
 # arrival before padding, since each pad (about 10 ps) can overshoot it a
-# little. ESTIMATE is run after each round: the command that estimates
-# the parasitics, or nothing where they were read from a file.
-proc pad_branches {corner tolerance buffer estimate} {
+# little. A partition's branch stops short of the target once its
+# lane_offset passes OFFSET_LIMIT (ps). ESTIMATE is run after each round:
+# the command that estimates the parasitics, or nothing where they were
+# read from a file.
+proc pad_branches {corner tolerance buffer estimate offset_limit} {
   global heads
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -204,6 +216,9 @@ proc pad_branches {corner tolerance buffer estimate} {
   for {set round 0} {$round < 60} {incr round} {
     set padded 0
     foreach {branch head} $heads {
+      if {[string match u_lane* $branch] && [lane_offset $branch $corner] > $offset_limit} {
+        continue
+      }
       if {$target - [lindex [dict get $arrivals $branch] 0] > $tolerance} {
         lassign [[$block findInst $head] getLocation] x y
         insert_buffer -buffer_cell $buffer -load_pins [get_pins $head/A] \
@@ -218,5 +233,10 @@ proc pad_branches {corner tolerance buffer estimate} {
     set arrivals [branch_arrivals $corner]
   }
   puts "Padded the branches with $pads buffers at the $corner corner"
+  foreach {branch head} $heads {
+    if {[string match u_lane* $branch]} {
+      puts [format "clk_core reaches %s %.1f ps after its rx_clk at the %s corner" $branch [lane_offset $branch $corner] $corner]
+    }
+  }
   return $pads
 }

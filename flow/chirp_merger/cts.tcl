@@ -289,10 +289,15 @@ set leaf_tolerance 15
 set leaf_rounds 3
 pad_leaves clk_core slow $leaf_tolerance BUFx4_ASAP7_75t_L $leaf_rounds
 
-# Pad the earlier branches at their heads to the latest at the slow corner
+# Pad the earlier branches at their heads to the latest at the slow corner.
+# The specification wants clk_core at each partition's pin at most 255 ps
+# after its rx_clk. Placement parasitics put the pins 28 to 43 ps later
+# than the extracted routed layout does, so no partition's branch is padded
+# past 255 ps here, and the ECO pads them on the extracted layout.
 set pad_tolerance 6.0
 set pad_buffer BUFx2_ASAP7_75t_L
-pad_branches slow $pad_tolerance $pad_buffer {estimate_parasitics -placement}
+set lane_offset_limit 255
+pad_branches slow $pad_tolerance $pad_buffer {estimate_parasitics -placement} $lane_offset_limit
 
 # Pad cfg_clk at its port up to clk_core's mean at the slow corner. In
 # shift mode one tester clock drives every clock port, and cfg_clk's

@@ -100,6 +100,11 @@ report_branches 7_route $report_dir/7_route.branches.txt
 set pad_tolerance 6.0
 set pad_buffer BUFx2_ASAP7_75t_L
 set arrivals [branch_arrivals slow]
+
+# Pad no partition's branch past 230 ps after its rx_clk at SS, which
+# leaves 25 ps of the specification's 255 ps for a pad's own delay and the
+# changes of the later stages
+set lane_offset_limit 230
 set means [lmap times [dict values $arrivals] {lindex $times 0}]
 set apart [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
 puts [format "7_eco: branches %.1f ps apart at the slow corner" $apart]
@@ -154,7 +159,7 @@ if {!$change} {
     replace_cell $driver BUFx8_ASAP7_75t_L
   }
   puts "7_eco: [dict size $clock_drivers] leaf pads raised to BUFx8 for clock slew"
-  pad_branches slow $pad_tolerance $pad_buffer {}
+  pad_branches slow $pad_tolerance $pad_buffer {} $lane_offset_limit
 
   # Swap each clock gate whose enable keeps under the margin (ps) of setup
   # slack to its SLVT twin, of the same footprint. On the padded tree the
