@@ -190,10 +190,10 @@ if {!$change} {
   repair_timing -hold -hold_margin 10 -setup_margin 2
 
   # Flat timing of the final layout read hold at the top's registers
-  # straight behind partition outputs 11.6 ps worse than the partitions'
-  # views at FF, against the 8 ps that the margin above allows for, so
-  # those pins keep 14 ps
-  repair_partition_hold $pad_buffer 14 4 $port_setup_margin
+  # straight behind partition outputs up to 15 ps worse than the
+  # partitions' views (11.6 ps at FF, 14.9 ps at SS at the register file's
+  # counter samples), so those pins keep 22 ps
+  repair_partition_hold $pad_buffer 22 4 $port_setup_margin
 
   # Leave to sign-off any input that the rounds cannot bring to the margin,
   # since one input's hold did not move with its added buffers

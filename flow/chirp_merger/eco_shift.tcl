@@ -87,6 +87,11 @@ set pad_buffer BUFx2_ASAP7_75t_L
 set hold_margin 8
 set port_hold_margin 25
 set removal_margin 25
+
+# Flat timing read hold at scan_out[19], behind a partition's rx_clk
+# chain end, 31 ps worse than this session did through the partition's
+# view, so outputs keep more
+set output_hold_margin 45
 set hold [worst_hold]
 set removal_count [llength [concat {*}[dict values [removal_misses $removal_margin]]]]
 puts [format "7_eco_shift: hold WNS %.1f ps, %d pins under %d ps of removal slack" \
@@ -128,9 +133,9 @@ if {!$change} {
     puts "7_eco_shift: $message"
     report_port_hold [all_inputs] $port_hold_margin
   }
-  if {[catch {repair_output_hold $pad_buffer $port_hold_margin 8} message]} {
+  if {[catch {repair_output_hold $pad_buffer $output_hold_margin 8} message]} {
     puts "7_eco_shift: $message"
-    report_port_hold [all_outputs] $port_hold_margin
+    report_port_hold [all_outputs] $output_hold_margin
   }
   puts [format "7_eco_shift: hold WNS %.1f ps after repair, before extraction" [worst_hold]]
 
