@@ -77,18 +77,23 @@ MERGER_EARLY_BUILD := $(MERGER_BUILD)
 # Key each stage by its inputs and the key of the stage before it. The
 # openroad stages are keyed by the settings that reach them, the thread
 # count aside, rather than by the make files, so that a new target leaves
-# the stages before it standing.
+# the stages before it standing. A partition database or view that this
+# make builds is keyed by its stage's key, since on a clean build it does
+# not exist yet when make reads these lines, and a later make would
+# otherwise find a new key and build the top again.
 ifeq ($(MERGER_VIEWS_FROM),routed)
 merger_views_key := $(call key,$(MERGER_LANE_ROUTED))
+else ifeq ($(MERGER_LANE_ODB),$(MERGER_LANE_TREE_ODB))
+merger_views_key := $(call key,$(MERGER_LANE_SDC) $(MERGER_FLOW)/lane_views.tcl flow/common/split_supply_pins.tcl,$(lane_cts_key))
 else ifeq ($(MERGER_VIEWS_FROM),placed)
 merger_views_key := $(call key,$(MERGER_LANE_ODB) $(MERGER_LANE_SDC) $(MERGER_FLOW)/lane_views.tcl flow/common/split_supply_pins.tcl)
 else
 merger_views_key := $(call key,$(MERGER_LANE_PORTS_RTL) $(MERGER_FLOW)/lane_budget_views.py)
 endif
-# Key the ECO and what follows by the routed views' contents too, when the
-# top was built on views from an earlier partition database
+# Key the ECO and what follows by the routed views too, when the top was
+# built on views from an earlier partition database
 ifeq ($(MERGER_VIEWS_FROM),placed)
-merger_closing_key := $(call key,$(MERGER_LANE_ROUTED))
+merger_closing_key := $(lane_views_key)
 MERGER_CLOSING_VIEWS := $(LANE_VIEWS)
 else
 merger_closing_key :=
@@ -128,7 +133,7 @@ merger_final_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW
   $(MERGER_FLOW)/clock_branches.tcl flow/common/clock_tree.tcl flow/common/hold_buffers.tcl \
   flow/common/report.tcl flow/common/physical_cells.tcl flow/common/port_nets.tcl \
   flow/common/connect_supplies.tcl $(MERGER_FLOW)/final_abstract.tcl,$(merger_swap_key))
-merger_gds_key := $(call key,$(wildcard $(MERGER_LANE_GDS)),$(merger_final_key))
+merger_gds_key := $(call key,$(FLOW_HOME)/util/def2stream.py,$(lane_gds_key) $(merger_final_key))
 merger_handoff_key := $(call key,$(MERGER_FUNC_SDC) $(MERGER_SHIFT_SDC) $(MERGER_FLOW)/handoff_views.tcl,$(merger_gds_key))
 
 MERGER_VIEWS_DONE := $(MERGER_STAMPS)/views.$(merger_views_key)
