@@ -78,10 +78,12 @@ Runs
    * - ``test=registers``
      - 39 us
      - Reset values, then every packet fault with its counter, counters read
-       while they count, a new frame length and a stop of 3,000 cycles. Field
-       widths, ignored address bits, read-only counters and unmapped addresses
-       while a frame passes the disabled lanes, and a frame after the lanes
-       are enabled again.
+       while they count, a new frame length and a stop of 3,000 cycles.
+       ``CONTROL`` written to 0 inside a frame with the next frame sent right
+       behind it, which the lanes hold pending and neither store nor count.
+       Field widths, ignored address bits, read-only counters and unmapped
+       addresses while that frame passes the disabled lanes, and a frame after
+       the lanes are enabled again.
    * - ``test=resets``
      - 42 us
      - All resets from a random start state, an rx reset in mid-packet, a core
@@ -243,18 +245,6 @@ the design does not behave as the specification says.
 through its chirp, and ``tests/cases/bench/rebuild_start_ignored.patch`` drops
 chirp n + 2 while the rebuild of n runs. Each makes the change in a copy of
 the RTL, and the step's run fails on it with the message in the table.
-
-Listed misses
--------------
-
-``tests/cases/bench/control_off_mid_frame.patch`` changes ``test=registers`` to
-write ``CONTROL`` = 0 inside a frame and send the next frame right behind it.
-The lanes then store chirps of a pending frame that they never open, and the
-run stops on the tracker's assertion against a payload word into an inactive
-slot (``rtl/chirp_tracker.sv``). The specification does not say what the lanes
-do with a pending frame once disabled, so the run keeps the disabled frame
-after the previous one ends until it does. This is an open fault, not a bench
-error.
 
 Mutant survivors
 ----------------
