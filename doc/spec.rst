@@ -1053,7 +1053,12 @@ Clock trees
 has one branch to each partition's ``clk_core`` pin, one to the bank field and
 one to the top's logic in the west leg. Each partition builds its own
 ``clk_core`` tree from its pin, and the top pads its branches so that the mean
-arrival at the partitions' registers matches the mean at its own. Across the
+arrival at the partitions' registers matches the mean at its own. A
+partition's branch is padded only while ``clk_core`` reaches its pin less than
+230 ps after its ``rx_clk`` at SS on the extracted layout, 255 ps on the
+placement estimate of the tree stage, which reads the pins later. Where that
+limit stops a branch short, the partition's registers stay earlier than the
+top's mean. Across the
 hierarchy, measured flat over every ``clk_core`` sink with the RAM clock pins
 included, insertion must stay within 600 ps and skew within 100 ps.
 
