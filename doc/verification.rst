@@ -576,9 +576,12 @@ are all in clk_core once link 1's chirp 3 and link 0's packets have arrived.
 
 The rx reset step is placed to the core cycle in the same way, against the link
 clocks of seed 11, and fails with ``bench timing`` when its first frame ends
-less than 50 ns before the Frame Start. The first frame ends about 380 ns
-before it in the bench and about 180 ns before it in the mutants check, whose
-reading of the RTL runs the earlier steps some 200 ns longer. A reset a core cycle later lets lane 0 take the Frame Start,
+less than 50 ns before the Frame Start. Link 0's clock and clk_core return to
+one phase every 710.4 ns in the bench, so the step and the buffer wrap step
+after it are placed a whole number of those periods from their first
+placement. The first frame ends about 940 ns before the Frame Start in the
+bench, and the mutants check's reading of the RTL runs the earlier steps some
+200 ns longer. A reset a core cycle later lets lane 0 take the Frame Start,
 and the step fails as on the change. A reset a core cycle earlier loses the
 Frame Start with rx_fifo's contents, and the step passes without testing the
 rule, since no port tells the two apart within the step.

@@ -3179,10 +3179,11 @@ module chirp_merger_tb;
   endtask
 
   // The rx reset step sends frame two's Frame Start on link 0 at this fixed time, since
-  // the reset is placed to the core cycle against it. Frame one leaves about 300 ns
-  // before it in the bench and about 100 ns before it in the mutants check, whose
-  // reading of the RTL runs the earlier steps some 200 ns longer.
-  localparam longint FRAME_RESET_PS = 22200000;
+  // the reset is placed to the core cycle against it. Link 0's clock (6,400 ps) and
+  // clk_core as the bench generates it (888 ps) return to one phase every 710.4 ns, so
+  // the time is given as 22.2 us plus one such period.
+  localparam longint PHASE_PERIOD_PS = 710400;
+  localparam longint FRAME_RESET_PS = 22200000 + PHASE_PERIOD_PS;
   localparam longint FRAME_RESET_MARGIN_PS = 50000;
 
   // Receiver 0's reset falls this long after the link edge that drives that Frame Start.
@@ -3250,7 +3251,7 @@ module chirp_merger_tb;
 
   // The buffer wrap step starts at this fixed time, after the rx reset step, since it
   // is placed to the cycle against the link clocks of seed 11
-  localparam longint WRAP_STEP_PS = 23200000;
+  localparam longint WRAP_STEP_PS = 23200000 + PHASE_PERIOD_PS;
 
   // Timeout of the buffer wrap step, which keeps every deadline behind the step's packets
   localparam int WRAP_TIMEOUT = 8000;
@@ -3267,7 +3268,7 @@ module chirp_merger_tb;
 
   // Cycle of frame one's last beat. Lane 0 takes the cut packet's LONG_END 28 cycles
   // later, and receiver 0's reset falls in the cycle after.
-  localparam longint WRAP_LAST_BEAT_CYCLE = 29755;
+  localparam longint WRAP_LAST_BEAT_CYCLE = 29755 + PHASE_PERIOD_PS / 888;
   localparam longint WRAP_RESET_CYCLES = 28;
 
   // Lane 1's counter is read this many cycles after link 1 repeats a Line Start of frame
