@@ -153,9 +153,12 @@ LANE_ECO := $(LANE_STAMPS)/eco.$(lane_eco_key)
 lane_slew_key := $(call key,$(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_FLOW)/eco_slew.tcl $(LANE_FLOW)/eco_extract.tcl flow/common/eco.tcl \
   flow/common/port_nets.tcl flow/common/connect_supplies.tcl,$(lane_eco_key))
 LANE_SLEW := $(LANE_STAMPS)/slew.$(lane_slew_key)
+lane_swap_key := $(call key,$(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_FLOW)/eco_swap.tcl $(LANE_FLOW)/eco_extract.tcl \
+  flow/common/port_nets.tcl flow/common/report.tcl,$(lane_slew_key))
+LANE_SWAP := $(LANE_STAMPS)/swap.$(lane_swap_key)
 lane_final_key := $(call key,$(LANE_COMMON) $(LANE_FUNC_SDC) $(LANE_FLOW)/final.tcl \
   flow/common/clock_tree.tcl flow/common/hold_buffers.tcl flow/common/report.tcl \
-  flow/common/physical_cells.tcl flow/common/port_nets.tcl flow/common/connect_supplies.tcl,$(lane_slew_key))
+  flow/common/physical_cells.tcl flow/common/port_nets.tcl flow/common/connect_supplies.tcl,$(lane_swap_key))
 LANE_FINAL := $(LANE_STAMPS)/final.$(lane_final_key)
 lane_gds_key := $(call key,flow/common/check_gds.py,$(lane_final_key))
 LANE_GDS := $(LANE_STAMPS)/gds.$(lane_gds_key)
@@ -254,11 +257,20 @@ $(LANE_SLEW): | $(LANE_ECO)
 	$(call run_stage,$(LANE_FLOW)/eco_slew.tcl,$(LANE_BUILD)/7_4_eco.odb,$(LANE_BUILD)/7_5_slew.odb,LANE_SLEW)
 	$(call restamp,$@)
 
+# Mend the last setup, recovery and hold misses by threshold-voltage swaps
+# on the extracted layout, which move no cell and no wire
+LANE_SWAP_ENV := $(LANE_ENV) ECO_SPEF=$(LANE_BUILD)/7_6_extract.spef
+LANE_SWAP_BUILD := $(LANE_BUILD)
+$(LANE_SWAP): | $(LANE_SLEW)
+	$(call run_stage,$(LANE_FLOW)/eco_extract.tcl,$(LANE_BUILD)/7_5_slew.odb,$(LANE_BUILD)/7_6_extract.spef,LANE)
+	$(call run_stage,$(LANE_FLOW)/eco_swap.tcl,$(LANE_BUILD)/7_5_slew.odb,$(LANE_BUILD)/7_6_swap.odb,LANE_SWAP)
+	$(call restamp,$@)
+
 # Write the final database, DEF, netlist and extracted parasitics
 .PHONY: lane-final lane-gds lane-views lane-complete lane-signoff
 lane-final: $(LANE_FINAL)
-$(LANE_FINAL): | $(LANE_SLEW)
-	$(call run_stage,$(LANE_FLOW)/final.tcl,$(LANE_BUILD)/7_5_slew.odb,$(LANE_BUILD)/8_final.odb,LANE)
+$(LANE_FINAL): | $(LANE_SWAP)
+	$(call run_stage,$(LANE_FLOW)/final.tcl,$(LANE_BUILD)/7_6_swap.odb,$(LANE_BUILD)/8_final.odb,LANE)
 	$(call restamp,$@)
 
 # Stream the GDS through KLayout with the platform's layer map, then hold

@@ -59,7 +59,7 @@ reason = "the link and core resets, each released through a two-flop synchronize
 [[crossing]]
 scheme = "other"
 to = ["scan_out"]
-from = ["u_rx_fifo.memory_data", "u_csi_rx.link_data[36]", "u_csi_rx.link_upper[9]", "u_csi_rx.queue_data[65]", "u_csi_rx.start_number[14]"]
+from = ["u_rx_fifo.memory_data", "u_csi_rx.link_data[33]", "u_csi_rx.slot_word2_upper[31]", "u_csi_rx.start_number[9]", "u_reset_core_rx.second_stage"]
 reason = "scan outputs carry data only in shift mode, where every clock is the one tester clock. The names are the last flops of the link-domain chains, which the scan stage picks anew for each layout"
 
 [[crossing]]
