@@ -2108,6 +2108,7 @@ module chirp_merger_tb;
     check_counters("after the Frame Start test");
     pulse_core_reset(30.0);
     wait_links_idle();
+    case_first_frame_start_lost();
   endtask
 
   // Reset step c's link a number of words into its long packet, and the next link across
@@ -2579,7 +2580,8 @@ module chirp_merger_tb;
     check_counters("silent link under back-pressure");
   endtask
 
-  // Back-to-back frames, lagging links, copies of Frame Start and a frame gap
+  // Back-to-back frames, lagging links, copies of Frame Start and a frame gap, then a
+  // frame relayed with enable low right behind one that every lane ends with a rebuild
   task automatic run_review_frames();
     int frames [3];
     int quick [3];
@@ -2664,6 +2666,7 @@ module chirp_merger_tb;
     flush_links();
     pulse_core_reset(30.0);
     wait_core_cycles(50);
+    case_control_off_rebuilding();
   endtask
 
   // Deadlines against the references, lost Frame Starts and a timeout written mid-frame
@@ -2843,6 +2846,8 @@ module chirp_merger_tb;
   // checks that link 3, 600 cycles behind, loses nothing. CONTROL.enable is written to 0
   // while the lanes open the second and to 1 within it, and CHIRPS_PER_FRAME from 5 to 4
   // while they open the third. Every lane must take each frame's enable and length.
+  // Three more frames then lead their chirp 0 by 20 rx_clk cycles with link 3 600
+  // cycles behind.
   task automatic run_open_frames();
     int frames [3];
     longint start;
@@ -2906,6 +2911,244 @@ module chirp_merger_tb;
     wait_aligned_whole(frames[2], 4000);
     finish_aligned(frames[2], "open_frames");
     check_counters("open_frames");
+    case_lead_and_lag();
+  endtask
+
+  // Cases that end the resets, review_frames and open_frames runs
+
+  // Chirps 280 rx_clk cycles apart, and each Frame Start 20 rx_clk cycles (144 clk_core
+  // cycles) ahead of its chirp 0 and behind the last chirp's slot of the frame before
+  localparam int FAULT_INTERVAL = 2016;
+  localparam longint FAULT_LEAD_PS = 20 * 6400;
+
+  // Lag of the late link behind the first of the others, the most that the default
+  // timeout allows for
+  localparam int FAULT_LAG_CYCLES = 600;
+
+  // Give a frame the fault cases' lead on every link
+  function automatic void lead_frame(int frame_id);
+    for (int p = 0; p < LINKS; p++) frame_start_offset_ps[frame_id][p] = FRAME_START_LEAD_PS - FAULT_LEAD_PS;
+  endfunction
+
+  // Start of the frame right behind a frame with that lead
+  function automatic longint after_frame(int frame_id);
+    return frame_start_ps[frame_id] + frame_length_ps(frame_id) + 2 * FAULT_LEAD_PS;
+  endfunction
+
+  // Send time of the late link's packet, so that the link takes it at its last edge no
+  // more than the lag after the first edge at which links 0 to 2 take theirs
+  function automatic longint late_send_ps(int link, longint when);
+    longint first;
+    longint latest;
+    first = next_rx_edge_ps(0, when);
+    for (int p = 1; p < 3; p++) begin
+      if (next_rx_edge_ps(p, when) < first) first = next_rx_edge_ps(p, when);
+    end
+    latest = first + longint'(FAULT_LAG_CYCLES * core_period_ns * 1000.0);
+    return next_rx_edge_ps(link, latest - rx_period_ps(link) + 1) - 1000;
+  endfunction
+
+  // Give a frame link lags in rx_clk cycles
+  function automatic void lag_frame(int frame_id, int lag0, int lag1, int lag2, int lag3);
+    frame_lag_ps[frame_id][0] = longint'(lag0) * 6400;
+    frame_lag_ps[frame_id][1] = longint'(lag1) * 6400;
+    frame_lag_ps[frame_id][2] = longint'(lag2) * 6400;
+    frame_lag_ps[frame_id][3] = longint'(lag3) * 6400;
+  endfunction
+
+  // Send time of a link's Frame Start
+  function automatic longint frame_start_send_ps(int frame_id, int link);
+    return frame_start_ps[frame_id] + frame_lag_ps[frame_id][link] - FRAME_START_LEAD_PS +
+           frame_start_offset_ps[frame_id][link];
+  endfunction
+
+  // Read each lane's loss counters and hold them to the chirps rebuilt from CRC errors
+  task automatic check_losses(input string where, input int rebuilt);
+    logic [31:0] missing;
+    logic [31:0] rebuilt_count;
+    logic [31:0] dropped;
+    for (int p = 0; p < LINKS; p++) begin
+      register_read(counter_address(p, COUNT_MISSING), missing);
+      register_read(counter_address(p, COUNT_REBUILT), rebuilt_count);
+      register_read(counter_address(p, COUNT_DROPPED), dropped);
+      $display("[%t] %s: lane %0d MISSING %0d, REBUILT %0d, DROPPED %0d", $realtime, where, p,
+               missing, rebuilt_count, dropped);
+      if (missing != 0 || rebuilt_count != rebuilt || dropped != 0) begin
+        fail($sformatf("%s: lane %0d counts MISSING %0d, REBUILT %0d, DROPPED %0d, expected 0, %0d, 0",
+                       where, p, missing, rebuilt_count, dropped, rebuilt));
+      end
+    end
+  endtask
+
+  // Three frames of five chirps at the default timeout. Link 3 lags links 0 to 2 by up to
+  // 600 cycles and starts each long packet 8 rx_clk cycles after its Line Start. Chirps 0
+  // to 2 take their deadlines from the relayed Frame Start until a Line Start arrives, so
+  // the Frame Start's lead of 144 cycles comes off their margin besides the lag. Every
+  // chirp must be streamed.
+  task automatic case_lead_and_lag();
+    int frames [3];
+    int lag;
+    int lag_low;
+    int lag_high;
+    int first;
+    longint start;
+    longint send_ps;
+    logic [31:0] timeout;
+    chirp_interval = FAULT_INTERVAL;
+    start_up(5, 40.0);
+    register_read(ADDRESS_TIMEOUT, timeout);
+    $display("[%t] open_frames: TIMEOUT_CYCLES %0d at its default, Frame Starts 20 rx_clk cycles ahead, link 3 up to %0d cycles behind",
+             $realtime, timeout, FAULT_LAG_CYCLES);
+
+    // Queue the frames with link 3's packets placed behind the first of the other links
+    for (int p = 0; p < LINKS; p++) long_gap_cycles[p] = (p == 3) ? 8 : 0;
+    start = now_ps() + SETUP_PS;
+    foreach (frames[k]) begin
+      frames[k] = new_frame(5, SOURCE_FUNCTION);
+      frame_start_ps[frames[k]] = start;
+      lead_frame(frames[k]);
+      send_ps = frame_start_send_ps(frames[k], 0);
+      frame_start_offset_ps[frames[k]][3] += late_send_ps(3, send_ps) - send_ps;
+      for (int c = 0; c < 5; c++) begin
+        send_ps = chirp_time_ps(frames[k], 0, c);
+        chirp_extra_ps[frames[k]][3][c] = late_send_ps(3, send_ps) - send_ps;
+      end
+      queue_frame(frames[k]);
+      start = after_frame(frames[k]);
+    end
+    foreach (frames[k]) wait_frame_done(frames[k], frame_end_ps(frames[k]) - now_ps() + 20000000);
+    wait_links_idle();
+    for (int p = 0; p < LINKS; p++) long_gap_cycles[p] = 0;
+
+    // Report link 3's lag at its Line Starts
+    lag_low = 1 << 30;
+    lag_high = 0;
+    foreach (frames[k]) begin
+      for (int c = 0; c < 5; c++) begin
+        first = 0;
+        for (int p = 1; p < 3; p++) begin
+          if (line_start_cycle[frames[k]][p][c] < line_start_cycle[frames[k]][first][c]) first = p;
+        end
+        lag = int'(line_start_cycle[frames[k]][3][c] - line_start_cycle[frames[k]][first][c]);
+        if (lag < lag_low) lag_low = lag;
+        if (lag > lag_high) lag_high = lag;
+      end
+    end
+    $display("[%t] open_frames: link 3's Line Starts reached its receiver %0d to %0d cycles after the first of links 0 to 2",
+             $realtime, lag_low, lag_high);
+    wait_core_cycles(100);
+    check_counters("lead and lag");
+    check_losses("lead and lag", 0);
+  endtask
+
+  // Lose the first Frame Start after a core reset on a link, to an uncorrectable header or
+  // to an rx reset. The link's first Line Start moves it to the frame that its lane holds,
+  // and every chirp must be streamed as received.
+  task automatic case_first_frame_start_lost();
+    int frames [3];
+    int lost [2] = '{0, 1};
+    longint word_ps;
+    logic [31:0] value;
+
+    // Flip two header bits of the first Frame Start on links 0 and 1. Link 0 leads link
+    // 2, whose Frame Start the top relays first, by 8 rx_clk cycles, so lane 0 is not yet
+    // listening and does not count its header. Link 1 lags by 40, and lane 1 counts it.
+    $display("[%t] resets: first Frame Start after a core reset uncorrectable on links 0 and 1",
+             $realtime);
+    chirp_interval = FAULT_INTERVAL;
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+    configure(4);
+    frames[0] = new_frame(4, SOURCE_FUNCTION);
+    frame_start_ps[frames[0]] = now_ps() + SETUP_PS;
+    frames[1] = new_frame(4, SOURCE_FUNCTION);
+    frame_start_ps[frames[1]] = after_frame(frames[0]);
+    for (int f = 0; f < 2; f++) begin
+      lead_frame(frames[f]);
+      lag_frame(frames[f], 0, 40, 8, 60);
+    end
+    foreach (lost[i]) begin
+      frame_start_lost[frames[0]][lost[i]] = 1'b1;
+      queue_packet(lost[i], frame_start_send_ps(frames[0], lost[i]), PACKET_FRAME_START,
+                   frame_number[frames[0]], frames[0], 0, FAULT_ECC_DOUBLE, random_below(24));
+    end
+    expect_count(1, COUNT_UNCORRECTABLE, 1, 1);
+    for (int f = 0; f < 2; f++) queue_frame(frames[f]);
+    for (int f = 0; f < 2; f++) wait_frame_done(frames[f], frame_end_ps(frames[f]) - now_ps() + 20000000);
+    wait_links_idle();
+    wait_core_cycles(100);
+    register_read(counter_address(0, COUNT_UNCORRECTABLE), value);
+    $display("[%t] resets: HEADER_UNCORRECTABLE_0 reads %0d, before lane 0 listens", $realtime, value);
+    register_read(counter_address(1, COUNT_UNCORRECTABLE), value);
+    $display("[%t] resets: HEADER_UNCORRECTABLE_1 reads %0d, once lane 1 listens", $realtime, value);
+    check_counters("first Frame Start uncorrectable");
+    check_losses("first Frame Start uncorrectable", 0);
+
+    // Reset receiver 2 for 5 rx_clk cycles across its first Frame Start after a core reset
+    $display("[%t] resets: first Frame Start after a core reset covered by an rx reset of link 2",
+             $realtime);
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+    configure(4);
+    frames[2] = new_frame(4, SOURCE_FUNCTION);
+    frame_start_ps[frames[2]] = now_ps() + SETUP_PS;
+    lead_frame(frames[2]);
+    lag_frame(frames[2], 0, 15, 30, 45);
+    queue_frame(frames[2]);
+    word_ps = next_rx_edge_ps(2, frame_start_send_ps(frames[2], 2)) + rx_period_ps(2);
+    wait_until_exact(word_ps - 5 * rx_period_ps(2) / 2);
+    if (link_busy[2] || link_queue[2].size() == 0 || int'(link_queue[2][0].kind) != PACKET_FRAME_START) begin
+      fail("bench timing: link 2 is not waiting to send its Frame Start at the rx reset");
+    end
+    pulse_rx_reset(2, 5 * rx_period_ps(2) / 1000.0);
+    wait_frame_done(frames[2], frame_end_ps(frames[2]) - now_ps() + 20000000);
+    wait_links_idle();
+    wait_core_cycles(100);
+    check_counters("first Frame Start in an rx reset");
+    check_losses("first Frame Start in an rx reset", 0);
+  endtask
+
+  // Write CONTROL to 0 in frame one, whose last chirp every lane rebuilds, and send frame
+  // two right behind it. Chirp 0 of frame two, relayed with enable low, arrives while
+  // the lanes still rebuild. CONTROL returns to 1 in frame two. Frame one must leave whole,
+  // no lane may take frame two or count its header faults and packets, and frame three
+  // must leave whole.
+  task automatic case_control_off_rebuilding();
+    int frames [3];
+    longint start;
+    $display("[%t] review_frames: CONTROL written to 0 while every lane rebuilds the last chirp, next frame right behind",
+             $realtime);
+    chirp_interval = FAULT_INTERVAL;
+    wait_links_idle();
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+    configure(4);
+    start = now_ps() + SETUP_PS;
+    foreach (frames[k]) begin
+      frames[k] = new_frame(4, SOURCE_FUNCTION);
+      frame_start_ps[frames[k]] = start;
+      lead_frame(frames[k]);
+      lag_frame(frames[k], 0, 3, 1, 5);
+      start = after_frame(frames[k]);
+    end
+    for (int p = 0; p < LINKS; p++) set_status(frames[0], p, 3, SENT_CRC);
+    frame_opened[frames[1]] = 1'b0;
+    set_status(frames[1], 0, 0, SENT_LINE_CORRECTED);
+    set_status(frames[1], 1, 0, SENT_LINE_UNCORRECTABLE);
+    set_status(frames[1], 3, 1, SENT_CRC);
+    foreach (frames[k]) queue_frame(frames[k]);
+
+    // Disable the lanes after frame one's relay, and enable them again in frame two
+    wait_until_ps(chirp_time_ps(frames[0], 0, 1));
+    register_write(ADDRESS_CONTROL, 32'h0);
+    wait_until_ps(chirp_time_ps(frames[1], 0, 2));
+    register_write(ADDRESS_CONTROL, 32'h1);
+    $display("[%t] review_frames: CONTROL back to 1 in frame number %0d", $realtime, frame_number[frames[1]]);
+    wait_frame_done(frames[2], frame_end_ps(frames[2]) - now_ps() + 20000000);
+    wait_links_idle();
+    wait_core_cycles(100);
+    check_counters("CONTROL written to 0 while rebuilding");
+    check_losses("CONTROL written to 0 while rebuilding", 1);
   endtask
 
   // Mutant steps
@@ -3646,7 +3889,7 @@ module chirp_merger_tb;
         run_review_deadlines();
       end
       "open_frames": begin
-        watchdog_ns = 60000.0;
+        watchdog_ns = 100000.0;
         run_open_frames();
       end
       "mutant_steps": begin
