@@ -32,7 +32,7 @@ the output. A run passes when its last line is ``BENCH PASS``. The workload run
 prints the ``FIGURE`` lines. The directed cases in ``tests/cases/bench`` come
 from ``model/generate_bench_cases.py``, which writes them from the Python model.
 
-The twelve runs simulate 505 us together. Almost all of their wall time goes to
+The twelve runs simulate 589 us together. Almost all of their wall time goes to
 the four lanes' RTL on every clk_core edge, so wall time follows simulated time.
 The budget is 40 s for all runs together, since gate simulation and the mutants
 repeat them many times. The table below gives the time that the sign-off
@@ -78,16 +78,22 @@ Runs
    * - ``test=registers``
      - 39 us
      - Reset values, then every packet fault with its counter, counters read
-       while they count, a new frame length and a stop of 3,000 cycles. Field
-       widths, ignored address bits, read-only counters and unmapped addresses
-       while a frame passes the disabled lanes, and a frame after the lanes
-       are enabled again.
+       while they count, a new frame length and a stop of 3,000 cycles.
+       ``CONTROL`` written 0 in the last chirp of a frame, with the next frame
+       right behind. Field widths, ignored address bits, read-only counters
+       and unmapped addresses while that frame passes the disabled lanes, and
+       a frame after the lanes are enabled again.
    * - ``test=resets``
-     - 42 us
+     - 70 us
      - All resets from a random start state, an rx reset in mid-packet, a core
        reset in mid-traffic with a register request inside it, cfg and core
        resets stepped through register accesses, and a Frame Start in the first
-       link cycle after a core reset (review findings R9 and M2).
+       link cycle after a core reset (review findings R9 and M2). Then the first
+       Frame Start after a core reset is lost on a link, to an uncorrectable
+       header on links 0 and 1 and to an rx reset of 5 rx_clk cycles on link
+       2, in frames whose Frame Start leads chirp 0 by 20 rx_clk cycles. Each
+       frame must be streamed as received. Only lane 1, whose header comes
+       once it listens, counts the header.
    * - ``test=reset_steps``
      - 69 us
      - Core resets across a Frame Start on each link and in mid-packet at four
@@ -124,14 +130,17 @@ Runs
        and S2). The first frame also carries the burst of corrected headers,
        below.
    * - ``test=review_frames``
-     - 24 us
+     - 49 us
      - Back-to-back frames with one link lagging, last chirps lost or CRC-bad
        across the frame boundary, copies of a Frame Start and a frame gap of
        2,000 cycles (R10, S2 and S3), and two adjacent losses, below. Then
        three Frame Starts 50 cycles apart with a Line Start and a corrected
        header behind them. The relay must hold the third frame while the lanes
        hold the second pending, so the corrected header is counted within 400
-       cycles.
+       cycles. Last, ``CONTROL`` is written 0 in a frame whose last chirp
+       every lane rebuilds, the next frame follows right behind with header
+       faults, and ``CONTROL`` is written 1 within it. No lane may take or
+       count that frame, and the frame after it must leave whole.
    * - ``test=review_deadlines``
      - 68 us
      - Deadlines against the references. Chirps 2,400 cycles apart against the
@@ -151,7 +160,7 @@ Runs
        link loses.
        "Mutant survivors" gives what each catches.
    * - ``test=open_frames``
-     - 28 us
+     - 59 us
      - Three frames at the default interval and timeout, with links 1 and 2
        lagging link 0 by 25 and 50 rx_clk cycles, link 3 by 600 clk_core
        cycles, and every long packet 8 rx_clk cycles after its Line Start.
@@ -161,7 +170,12 @@ Runs
        ``CHIRPS_PER_FRAME`` is written 5 to 4 at the same point of the third
        frame, which keeps its 5 chirps. Every lane must take each frame's
        enable and length. From the second frame the bench judges the output
-       by alignment, below, and the third frame must leave whole.
+       by alignment, below, and the third frame must leave whole. Then three
+       frames of five chirps at the default timeout, 2,016 cycles between
+       chirps, each Frame Start 20 rx_clk cycles ahead of chirp 0, and link 3
+       up to 600 cycles behind the first of the other links with its long
+       packets 8 rx_clk cycles after their Line Starts. Every chirp must be
+       streamed, and no lane may count a chirp missing, rebuilt or dropped.
 
 Where a write may land on either side of a frame's opening, the bench cannot
 tell which frame takes it, so ``test=open_frames`` judges those frames by
