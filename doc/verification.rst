@@ -261,14 +261,17 @@ the RTL, and the step's run fails on it with the message in the table.
 Listed misses
 -------------
 
-``tests/cases/bench/control_off_mid_frame.patch`` changes ``test=registers`` to
-write ``CONTROL`` = 0 inside a frame and send the next frame right behind it.
-The lanes then store chirps of a pending frame that they never open, and the
-run stops on the tracker's assertion against a payload word into an inactive
-slot (``rtl/chirp_tracker.sv``). The specification does not say what the lanes
-do with a pending frame once disabled, so the run keeps the disabled frame
-after the previous one ends until it does. This is an open fault, not a bench
-error.
+``tests/cases/bench/first_frame_start_lost_leading.patch`` changes
+``test=resets`` so that link 2, whose Frame Start the top relays first,
+comes 30 rx_clk cycles after link 0 instead of 8, where link 0's first Frame
+Start after a core reset is uncorrectable. Link 0's Line Start of chirp 0, 20
+rx_clk cycles after that Frame Start, then reaches lane 0 before the lane opens
+the frame and listens. The lane discards it with its long packet, as the
+specification's Frame state gives for a Line Start that the lane does not
+listen to, and rebuilds chirp 0 as missing. The interface's row on a Frame
+Start lost on a link says that the frame's chirps are taken as received, so the
+run fails with ``lane 0 frame N chirp 0: rebuilt, but it was sent good``. This
+is an open case, not a bench error.
 
 Mutant survivors
 ----------------
