@@ -169,6 +169,37 @@ foreach cell [path_cells fast min $hold_margin 0] {
   try_swap $cell R max $setup_margin
 }
 
+# Slow the top's part of each scan output behind a link-domain chain end
+# of a partition to RVT. A partition's view gives each output one, late,
+# clock-to-output, and flat timing of the layout of b9598c1 put the chain
+# end at u_lane0's scan_out[18] about 90 ps earlier at FF, which missed
+# shift hold at scan_out[18] by 8.7 ps where this stage read 45 ps of
+# slack. The output keeps its setup margin under its one-period bound.
+set scan_setup_margin 100.0
+set link_outputs {}
+foreach path_end [find_timing_paths -path_delay max -from [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}] \
+    -to [get_ports {scan_out[*]}] -group_path_count 1000 -endpoint_path_count 1] {
+  set cells {}
+  set inside 0
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    if {[string match u_lane*/scan_out* $name]} {
+      set inside 1
+      continue
+    }
+    if {!$inside || [string first / $name] < 0 || [get_property $pin direction] ne "output"} continue
+    lappend cells $name
+  }
+  dict set link_outputs [get_full_name [$path_end pin]] $cells
+}
+dict for {port pins} $link_outputs {
+  foreach pin $pins {
+    try_swap [get_cells -of_objects [get_pins $pin]] R max $scan_setup_margin
+  }
+}
+puts "7_5_swap: [dict size $link_outputs] scan outputs behind link-domain chain ends"
+
 # Speed the worst setup paths. Inputs keep 40 ps of setup slack, since
 # sign-off counts their input delay from a reference register that this
 # session, with two corners, places 31 ps earlier.
