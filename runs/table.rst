@@ -311,3 +311,4 @@ Records
 * ``runs/lane_rebuild.rst``: the partition's layout on the reviewed RTL, its ECO runs and the shift output hold that moved to rx_clk.
 * ``runs/top_rebuild.rst``: the top built again on the rebuilt partition's views, its ECO changes and its ECO's router stops.
 * ``runs/port_mends_layout.rst``: both levels laid out again on the mended ports, the slew stages at both levels, and both levels signed off at 35840cb.
+* ``runs/fault_mends_layout.rst``: both levels laid out again on the frame mends by ``make signoff`` from a clean clone, the partition's and the top's swap stages, and both levels signed off at d6b4e1e with flat timing and the clock report passing.
