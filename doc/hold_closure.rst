@@ -20,7 +20,7 @@ shift. In scan shift one tester clock drives every clock port.
 The flow repairs hold in several stages. Each stage loads SS and FF
 together, so a buffer goes in wherever either corner misses.
 
-.. list-table:: Hold repair in the flow that built the signed-off layouts
+.. list-table:: Hold repair in the flow
    :header-rows: 1
 
    * - Level
@@ -43,6 +43,10 @@ together, so a buffer goes in wherever either corner misses.
      - ECO on the extracted routing
      - Shift
      - 8 ps, 25 ps for removal, 20 ps at the inputs
+   * - chirp_lane
+     - Threshold-voltage swaps
+     - Functional
+     - 2 ps, by taking the capture clock earlier with SLVT swaps
    * - chirp_merger
      - Tree stage
      - Functional, ``scan_en`` free
@@ -54,11 +58,11 @@ together, so a buffer goes in wherever either corner misses.
    * - chirp_merger
      - ECO on the extracted routing
      - Functional
-     - 10 ps, 14 ps behind the partitions' outputs, 25 ps at the inputs
+     - 10 ps, 22 ps behind the partitions' outputs, 25 ps at the inputs
    * - chirp_merger
      - ECO on the extracted routing
      - Shift
-     - 8 ps, 25 ps at the ports and for removal
+     - 8 ps, 25 ps at the inputs and for removal, 45 ps at the outputs
    * - chirp_merger
      - Threshold-voltage swaps
      - Functional
@@ -67,7 +71,9 @@ together, so a buffer goes in wherever either corner misses.
 Where the figures come from
 ---------------------------
 
-Every figure below was measured on the layouts signed off at 35840cb, both
+The current layouts, signed off at d6b4e1e, were built with the margins
+above. Their hold by level and corner and the four risks' paths were not
+measured again. Every figure below was measured on the layouts signed off at 35840cb, both
 levels built and timed with the flow and constraints of that commit, unless
 it names another record.
 

@@ -95,9 +95,9 @@ the VSS bumps midway between the VDD bumps. ``chirp_merger_bumps.toml``
 gives the three feed points of each bump on its M9 strap.
 
 The static drop allowed on each rail is 2.5% of the supply, of which the top
-takes 2.0% and each partition 0.5%. Fed from those bumps, the top drops 1.63%
-on VDD and 1.25% on VSS, and a partition 0.21% and 0.19%. Each RAM is taken
-at 2.0 mW, since the kit's RAM views give no power. The block draws 201.5 mW
+takes 2.0% and each partition 0.5%. Fed from those bumps, the top drops 1.62%
+on VDD and 1.40% on VSS, and a partition 0.22% and 0.26%. Each RAM is taken
+at 2.0 mW, since the kit's RAM views give no power. The block draws 200.1 mW
 at TT on the bench's workload. The drop and the power are estimates for that
 reason.
 
@@ -120,8 +120,8 @@ Clocks and resets
      - 100 MHz
      - The control fabric
 
-The three kinds of clock are asynchronous to each other. clk_core reached its
-latest register 561.8 ps after the pin at SS in the signed-off layout, and
+The three kinds of clock are asynchronous to each other. clk_core reaches its
+latest register 560.6 ps after the pin at SS in the signed-off layout, and
 the timing views carry the block's own insertion in their arcs, so you
 balance your tree to the views. The four rx_clk trees stay inside the
 partitions.
@@ -159,14 +159,14 @@ Port budgets
    * - Register port
      - 5 ns of cfg_clk in and out
 
-The block's setup slack is +18.2 ps at SS and its hold slack +4.1 ps at FF
+The block's setup slack is +4.5 ps at SS and its hold slack +5.7 ps at FF
 in both modes, in its sign-off with the partitions as views.
 
 Test
 ----
 
 The block has 116 scan chains on ``scan_in[115:0]`` and ``scan_out[115:0]``
-of 46 to 238 flops each, those of the partitions 234 to 238. The partitions' 96 chains take the first 96
+of 48 to 240 flops each, those of the partitions 234 to 240. The partitions' 96 chains take the first 96
 ports. Set ``test_mode`` to 1 for test, and ``scan_en`` to 1 to shift. In
 shift mode every clock pin carries the same tester clock at 100 MHz, and each
 reset pin drives its domain directly. The kit's scan flop has only an
@@ -204,11 +204,14 @@ alone cannot show a path that crosses a partition's edge at both ends.
 
 The partitions' views set no slew limit at their input pins, so the top's
 constraints set the kit's 320 ps design-wide in both modes. Keep such a
-limit in your own constraints. Flat timing also reads hold at the top's
-registers fed straight from a partition worse than the views do. The top's
-ECO keeps 14 ps of hold there, which is not enough at SS. On the layouts
-signed off at 35840cb, ``u_reg_file.lane_sample[36]``, launched in
-``u_lane2``'s counters, reads -0.9 ps flat at SS.
+limit in your own constraints. A partition's view also gives each output one
+clock-to-output, the latest, so flat timing reads hold at the top's registers
+fed straight from a partition worse than the views do, by up to about 15 ps.
+The top's ECO keeps 22 ps of hold there. At a link-domain scan chain's end the
+true path is about 90 ps shorter at FF than the view's, and the top's
+buffers behind those ``scan_out`` ports are RVT. On the signed-off layouts
+flat timing meets setup and hold at SS, TT and FF in both modes, with hold
++2.7 ps at FF in functional mode and +6.8 ps at FF in shift mode.
 
 What was not checked
 --------------------
@@ -223,14 +226,9 @@ What was not checked
 Open items
 ----------
 
-* Both levels are signed off on the current RTL at 35840cb, the top on the
-  partition's final views.
-* Flat timing misses shift hold by up to 27.5 ps at FF and 16.0 ps at TT at
-  the removal of each partition's rx reset synchronizer into clk_core
-  (``u_reset_rx_core``, first stage, from ``rst_rx_n``), and functional hold
-  by 0.9 ps at SS at ``u_reg_file.lane_sample[36]``. If you time the block
-  flat, expect those.
-* The top's tree brings clk_core to three partitions up to 267.1 ps after
-  their rx_clk at SS, over the 255 ps that the specification sets.
 * Timing at the RAMs' pins rests on a typical-only view derated by 10% at
   every corner, so those figures are estimates.
+* A link whose first Frame Start after a core reset is lost, and which leads
+  the link whose Frame Start the top relays by more than its own Frame Start
+  leads its first Line Start, loses that first chirp, which is rebuilt. The
+  lane is not yet listening when that Line Start arrives.

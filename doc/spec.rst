@@ -938,9 +938,9 @@ partition at ``LANES`` = 2.
 
 As placed, the block holds more cells than the requirements' 118,000 (four
 partitions of 26,000 and a top of 14,000). Scan, the clock trees with their
-leaf pads, about 4,400 hold buffers and the timing repairs add about 4,900
-cells to each partition after synthesis. Its 5,717 flops and the SLVT and
-LVT mapping that meets 1.125 GHz at SS already put it at 33,762 cells at
+leaf pads, about 3,900 hold buffers and the timing repairs add about 4,400
+cells to each partition after synthesis. Its 5,719 flops and the SLVT and
+LVT mapping that meets 1.125 GHz at SS already put it at 33,784 cells at
 synthesis.
 
 .. list-table:: Cells as placed
@@ -950,17 +950,17 @@ synthesis.
      - Cells
      - Macros
    * - chirp_lane, each of four
-     - 38,658
+     - 38,160
      - 4 slot RAMs
    * - chirp_merger, partitions aside
-     - 16,821
+     - 18,156
      - 16 cube banks
    * - Block
-     - 171,453 against about 118,000
+     - 170,796 against about 118,000
      - 32 against 32
 
 The counts are those of ``make slvt-share`` on the layouts of both levels
-signed off at 35840cb, which counts every standard cell but taps, fillers
+signed off at d6b4e1e, which counts every standard cell but taps, fillers
 and decaps.
 
 The partition's core is (4,596.0 + 2,809.0) / 0.54 = 13,713 um2, kept at the
@@ -1077,7 +1077,10 @@ partition's ECO gives each such leaf whose clock pins pass 55 ps at SS a
 BUFx8 at its registers' centre. The top's last ECO swaps the clock
 buffers of cube RAMs more than 25 ps after the registers' mean at SS, and
 the leaf buffer ahead of them where it drives only such RAMs and register
-pads, to SLVT. Those swaps change no cell's footprint and no wire.
+pads, to SLVT. It also swaps the top's buffers behind each partition's
+link-domain scan chain end to RVT, since the partition's view gives that
+output one, late, clock-to-output and the true path is about 90 ps shorter
+at FF. Those swaps change no cell's footprint and no wire.
 
 .. list-table:: clk_core skew budget across the hierarchy
    :header-rows: 1

@@ -297,11 +297,16 @@ own, so that step misses it in the check's own build.
 The mutants checks at aa8e583, with the high index, skipped frame and Frame
 Start loss steps below, catch 30 of 30 and 18 of 20 at the top and 27 of 30 and
 19 of 20 in the partition, and so do both levels' sign-off runs at 35840cb,
-with the same survivors. The top's two survivors are the changes at
-chirp_tracker.sv line 511, equivalent by its argument further below, and line
-842, which the table gives with its proof. The partition's are the changes at
-reset_sync.sv line 37, deadline_timer.sv line 305 and lane_out.sv line 58,
-which the tables answer, and at age_counter.sv line 29, the listed miss.
+with the same survivors. On the RTL of the frame mends the same changes
+survive, in the mutants checks at 0be3764 and in both levels' sign-off runs
+at d6b4e1e, which catch 30 of 30 and 18 of 20 at the top and 27 of 30 and 19
+of 20 in the partition. The top's two survivors are the changes at chirp_tracker.sv lines 516
+and 856, which the tables below give at lines 511 and 842 of the RTL they
+name. The first is equivalent by its argument further below, and the table
+gives the second's proof. The partition's
+are the changes at reset_sync.sv line 37, deadline_timer.sv line 305 and
+lane_out.sv line 58, which the tables answer, and at age_counter.sv line 29,
+the listed miss.
 
 .. list-table:: Survivors at 86db3b7
    :header-rows: 1
