@@ -122,8 +122,9 @@ with recovery +17.9 ps at SS and hold +1.9 ps at FF.
        gate enable, which sign-off, counting the port from another reference
        register, reads +4.5 ps. 2,677 hold buffers (7.32%)
 
-The top's sign-off run at fb24bed passed with 29 checks, and the project's
-clock report passed on that layout, with clk_core at the partitions' pins
+The top's sign-off run on that layout, from a clone at b9598c1, whose changes
+after fb24bed are the bench's and the documents', passed with 29 checks, and
+the project's clock report passed on that layout, with clk_core at the partitions' pins
 239.2 to 254.2 ps after their rx_clk at SS. Flat timing missed shift hold at
 ``scan_out[18]`` by 8.7 ps at FF and 5.1 ps at TT, behind u_lane0's
 link-domain chain end ``u_csi_rx/link_data[33]``, where the top's shift ECO
