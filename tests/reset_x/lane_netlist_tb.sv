@@ -81,9 +81,24 @@ module lane_netlist_tb;
     .scan_out(scan_out)
   );
 
+  // Resolve reset values that Icarus leaves unknown
+  `include "reset_resolution.svh"
+
   // Run the clocks at their own periods and phases
-  always #0.444 clk_core = ~clk_core;
-  initial #1.1 forever #3.2 rx_clk = ~rx_clk;
+  always begin
+    #0.444;
+    resolve_edge();
+    clk_core = ~clk_core;
+  end
+
+  initial begin
+    #1.1;
+    forever begin
+      #3.2;
+      resolve_edge();
+      rx_clk = ~rx_clk;
+    end
+  end
 
   // Count each unknown output, showing its first sample
   string unknown_names[$];
@@ -153,10 +168,14 @@ module lane_netlist_tb;
     $display("resets asserted at %0t ps", $realtime);
     rst_core_n = 1'b0;
     rst_rx_n = 1'b0;
+    resolving = 1'b1;
     #(RX_RESET);
     rst_rx_n = 1'b1;
     #(CORE_RESET - RX_RESET);
     rst_core_n = 1'b1;
+    resolving = 1'b0;
+    $display("%0d trials on unknown flops in the first reset, %0d reset values resolved",
+             resolve_tried, resolve_resolved);
     $display("resets released at %0t ps, checking from here", $realtime);
     checking = 1'b1;
     #2000;

@@ -79,13 +79,33 @@ module top_netlist_tb;
     .scan_out(scan_out)
   );
 
+  // Resolve reset values that Icarus leaves unknown
+  `include "reset_resolution.svh"
+
   // Run the clocks at their own periods and phases
-  always #0.444 clk_core = ~clk_core;
-  always #5 cfg_clk = ~cfg_clk;
-  initial #1.1 forever #3.2 rx_clk[0] = ~rx_clk[0];
-  initial #2.3 forever #3.2 rx_clk[1] = ~rx_clk[1];
-  initial #0.7 forever #3.2 rx_clk[2] = ~rx_clk[2];
-  initial #4.9 forever #3.2 rx_clk[3] = ~rx_clk[3];
+  always begin
+    #0.444;
+    resolve_edge();
+    clk_core = ~clk_core;
+  end
+
+  always begin
+    #5;
+    resolve_edge();
+    cfg_clk = ~cfg_clk;
+  end
+
+  for (genvar link = 0; link < 4; link++) begin : g_rx_clock
+    localparam realtime PHASE = link == 0 ? 1.1 : link == 1 ? 2.3 : link == 2 ? 0.7 : 4.9;
+    initial begin
+      #(PHASE);
+      forever begin
+        #3.2;
+        resolve_edge();
+        rx_clk[link] = ~rx_clk[link];
+      end
+    end
+  end
 
   // Count each unknown output, showing its first sample
   string unknown_names[$];
@@ -183,11 +203,15 @@ module top_netlist_tb;
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
     rst_rx_n = '0;
+    resolving = 1'b1;
     #(RX_RESET);
     rst_rx_n = '1;
     #(CORE_RESET - RX_RESET);
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
+    resolving = 1'b0;
+    $display("%0d trials on unknown flops in the first reset, %0d reset values resolved",
+             resolve_tried, resolve_resolved);
     $display("resets released at %0t ps, checking from here", $realtime);
     checking = 1'b1;
     read_registers();

@@ -196,8 +196,9 @@ def simulate(args, out):
                     "endmodule\n")
     simulation = out / "sim"
     sources = [args.lane_netlist, ROOT / "tb" / "fakeram_256x64.sv", cells, HERE / "lane_netlist_tb.sv", dump]
+    reset_x.resolution([args.lane_netlist], "chirp_lane", out)
     print(f"compiling {args.lane_netlist}")
-    run = subprocess.run(["iverilog", "-g2012", "-o", str(simulation), "-s", BENCH, "-s", "trace_dump"]
+    run = subprocess.run(["iverilog", "-g2012", f"-I{out}", "-o", str(simulation), "-s", BENCH, "-s", "trace_dump"]
                          + [str(s) for s in sources], cwd=ROOT, capture_output=True, text=True)
     if run.returncode != 0:
         print(run.stdout + run.stderr)
