@@ -252,6 +252,7 @@ module chirp_merger_tb;
   longint long_end_cycle [MAX_FRAMES][LINKS][MAX_CHIRPS];
   longint long_start_ps [MAX_FRAMES][LINKS][MAX_CHIRPS];
   longint line_start_cycle [MAX_FRAMES][LINKS][MAX_CHIRPS];
+  longint frame_start_cycle [MAX_FRAMES][LINKS];
   bit constant_payload [MAX_FRAMES][LINKS][MAX_CHIRPS];
   int merge_latency [MAX_FRAMES][MAX_CHIRPS];
   bit merge_measured [MAX_FRAMES][MAX_CHIRPS];
@@ -294,6 +295,7 @@ module chirp_merger_tb;
       frame_start_offset_ps[id][p] = 0;
       frame_silent[id][p] = 1'b0;
       frame_start_lost[id][p] = 1'b0;
+      frame_start_cycle[id][p] = -1;
       for (int c = 0; c < MAX_CHIRPS; c++) begin
         sent_status[id][p][c] = SENT_GOOD;
         expect_kind[id][p][c] = EXPECT_STREAM;
@@ -599,6 +601,9 @@ module chirp_merger_tb;
             // Note when the receiver takes the first and last words
             if (int'(packet.kind) == PACKET_LINE_START && i == 0) begin
               line_start_cycle[packet.frame_id][p][packet.chirp] = core_cycle;
+            end
+            if (int'(packet.kind) == PACKET_FRAME_START && i == 0) begin
+              frame_start_cycle[packet.frame_id][p] = core_cycle;
             end
             if (chirp_packet && i == 0) begin
               long_start_ps[packet.frame_id][p][packet.chirp] = now_ps();
@@ -2109,6 +2114,8 @@ module chirp_merger_tb;
     pulse_core_reset(30.0);
     wait_links_idle();
     case_first_frame_start_lost();
+    case_reset_mid_frame();
+    case_lone_frame();
   endtask
 
   // Reset step c's link a number of words into its long packet, and the next link across
@@ -3039,21 +3046,26 @@ module chirp_merger_tb;
     wait_core_cycles(100);
     check_counters("lead and lag");
     check_losses("lead and lag", 0);
+    foreach (SILENT_NAME[v]) case_silent_first_frame(v);
   endtask
 
   // Lose the first Frame Start after a core reset on a link, to an uncorrectable header or
-  // to an rx reset. The link's first Line Start moves it to the frame that its lane holds,
-  // and every chirp must be streamed as received.
+  // to an rx reset. A link behind the relayed Frame Start takes the lane's frame at its
+  // first Line Start. A link ahead of it sends its Line Start of chirp 0 before any frame
+  // is relayed. Every chirp must still be streamed as received.
   task automatic case_first_frame_start_lost();
-    int frames [3];
+    int frames [6];
     int lost [2] = '{0, 1};
     longint word_ps;
+    longint relay_cycle;
+    longint ahead;
     logic [31:0] value;
 
     // Flip two header bits of the first Frame Start on links 0 and 1. Link 0 leads link
-    // 2, whose Frame Start the top relays first, by 8 rx_clk cycles, so lane 0 is not yet
+    // 2, whose Frame Start the top relays first, by 30 rx_clk cycles, so its Line Start of
+    // chirp 0 comes 10 rx_clk cycles before link 2's Frame Start. Lane 0 is not yet
     // listening and does not count its header. Link 1 lags by 40, and lane 1 counts it.
-    $display("[%t] resets: first Frame Start after a core reset uncorrectable on links 0 and 1",
+    $display("[%t] resets: first Frame Start after a core reset uncorrectable on links 0 and 1, link 0 30 rx_clk cycles ahead",
              $realtime);
     chirp_interval = FAULT_INTERVAL;
     pulse_core_reset(30.0);
@@ -3065,7 +3077,7 @@ module chirp_merger_tb;
     frame_start_ps[frames[1]] = after_frame(frames[0]);
     for (int f = 0; f < 2; f++) begin
       lead_frame(frames[f]);
-      lag_frame(frames[f], 0, 40, 8, 60);
+      lag_frame(frames[f], 0, 40, 30, 60);
     end
     foreach (lost[i]) begin
       frame_start_lost[frames[0]][lost[i]] = 1'b1;
@@ -3077,12 +3089,18 @@ module chirp_merger_tb;
     for (int f = 0; f < 2; f++) wait_frame_done(frames[f], frame_end_ps(frames[f]) - now_ps() + 20000000);
     wait_links_idle();
     wait_core_cycles(100);
+
+    // Check that link 0's Line Start came ahead of the relayed Frame Start
+    ahead = frame_start_cycle[frames[0]][2] - line_start_cycle[frames[0]][0][0];
+    $display("[%t] resets: link 0's Line Start of chirp 0 reached its receiver %0d cycles before link 2's Frame Start",
+             $realtime, ahead);
+    if (ahead < 36) fail($sformatf("bench timing: link 0's Line Start of chirp 0 came only %0d cycles ahead", ahead));
     register_read(counter_address(0, COUNT_UNCORRECTABLE), value);
     $display("[%t] resets: HEADER_UNCORRECTABLE_0 reads %0d, before lane 0 listens", $realtime, value);
     register_read(counter_address(1, COUNT_UNCORRECTABLE), value);
     $display("[%t] resets: HEADER_UNCORRECTABLE_1 reads %0d, once lane 1 listens", $realtime, value);
-    check_counters("first Frame Start uncorrectable");
-    check_losses("first Frame Start uncorrectable", 0);
+    check_counters("first Frame Start lost 30 rx_clk cycles ahead");
+    check_losses("first Frame Start lost 30 rx_clk cycles ahead", 0);
 
     // Reset receiver 2 for 5 rx_clk cycles across its first Frame Start after a core reset
     $display("[%t] resets: first Frame Start after a core reset covered by an rx reset of link 2",
@@ -3106,6 +3124,220 @@ module chirp_merger_tb;
     wait_core_cycles(100);
     check_counters("first Frame Start in an rx reset");
     check_losses("first Frame Start in an rx reset", 0);
+
+    // Lose the first Frame Start on link 0 to an rx reset of 5 rx_clk cycles and on link 1
+    // to an uncorrectable header, in three frames. Links 2 and 3 lag link 0 by 60 rx_clk
+    // cycles and send their Frame Starts 20 ns ahead of chirp 0, so links 0 and 1 send
+    // chirp 0 about 57 rx_clk cycles before the top can relay a Frame Start. Each long
+    // packet follows its Line Start after one idle cycle, the earliest that a link allows.
+    // Neither lane listens when its link's Frame Start is lost, so neither counts a header.
+    $display("[%t] resets: first Frame Start after a core reset lost on links 0 and 1, 60 rx_clk cycles ahead of links 2 and 3",
+             $realtime);
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+    configure(4);
+    for (int f = 3; f < 6; f++) begin
+      frames[f] = new_frame(4, SOURCE_FUNCTION);
+      frame_start_ps[frames[f]] = (f == 3) ? now_ps() + SETUP_PS : after_frame(frames[f - 1]);
+      lead_frame(frames[f]);
+      lag_frame(frames[f], 0, 1, 60, 60);
+      for (int p = 2; p < LINKS; p++) frame_start_offset_ps[frames[f]][p] = 0;
+    end
+    frame_start_lost[frames[3]][1] = 1'b1;
+    queue_packet(1, frame_start_send_ps(frames[3], 1), PACKET_FRAME_START, frame_number[frames[3]],
+                 frames[3], 0, FAULT_ECC_DOUBLE, random_below(24));
+    for (int f = 3; f < 6; f++) queue_frame(frames[f]);
+    word_ps = next_rx_edge_ps(0, frame_start_send_ps(frames[3], 0)) + rx_period_ps(0);
+    wait_until_exact(word_ps - 5 * rx_period_ps(0) / 2);
+    if (link_busy[0] || link_queue[0].size() == 0 || int'(link_queue[0][0].kind) != PACKET_FRAME_START) begin
+      fail("bench timing: link 0 is not waiting to send its Frame Start at the rx reset");
+    end
+    pulse_rx_reset(0, 5 * rx_period_ps(0) / 1000.0);
+    for (int f = 3; f < 6; f++) wait_frame_done(frames[f], frame_end_ps(frames[f]) - now_ps() + 20000000);
+    wait_links_idle();
+    wait_core_cycles(100);
+
+    // Check that chirp 0 of links 0 and 1 came ahead of the first Frame Start relayed
+    relay_cycle = frame_start_cycle[frames[3]][2];
+    if (frame_start_cycle[frames[3]][3] < relay_cycle) relay_cycle = frame_start_cycle[frames[3]][3];
+    for (int p = 0; p < 2; p++) begin
+      ahead = relay_cycle - line_start_cycle[frames[3]][p][0];
+      $display("[%t] resets: link %0d's Line Start of chirp 0 reached its receiver %0d cycles before the first Frame Start of links 2 and 3",
+               $realtime, p, ahead);
+      if (ahead < 360) fail($sformatf("bench timing: link %0d's Line Start of chirp 0 came only %0d cycles ahead", p, ahead));
+    end
+    check_counters("first Frame Start lost 60 rx_clk cycles ahead");
+    check_losses("first Frame Start lost 60 rx_clk cycles ahead", 0);
+  endtask
+
+  // A Frame Start leads chirp 0 by 6 rx_clk cycles in the silent link case, and the
+  // next Frame Start follows the last chirp's slot by 20
+  localparam int SILENT_LEAD_CYCLES = 6;
+  localparam int SILENT_GAP_CYCLES = 20;
+
+  // Silent link cases with the link leading, lagging, and losing its Frame Start to an
+  // rx reset, and each link's lag in rx_clk cycles
+  localparam string SILENT_NAME [3] = '{"silent_leading", "silent_lagging", "silent_rx_reset"};
+  localparam int SILENT_LINK [3] = '{0, 3, 2};
+  localparam int SILENT_CHIRPS [3] = '{5, 6, 4};
+  localparam int SILENT_LAGS [3][LINKS] = '{'{0, 56, 58, 60}, '{0, 10, 20, 60}, '{50, 55, 0, 60}};
+  localparam bit SILENT_RX_RESET [3] = '{1'b0, 1'b0, 1'b1};
+
+  // Read each lane's loss and header counters and hold them to the silent link's first frame
+  task automatic check_silent_counts(input string where, input int link, input int cpf, input bit in_rx_reset);
+    logic [31:0] value [6];
+    int missing;
+    int uncorrectable;
+    for (int p = 0; p < LINKS; p++) begin
+      for (int k = 0; k < 6; k++) register_read(counter_address(p, k), value[k]);
+      missing = (p == link) ? cpf : 0;
+      uncorrectable = (p == link && !in_rx_reset) ? 1 : 0;
+      $display("[%t] %s: lane %0d MISSING %0d, REBUILT %0d, DROPPED %0d, HEADER_UNCORRECTABLE %0d", $realtime,
+               where, p, value[COUNT_MISSING], value[COUNT_REBUILT], value[COUNT_DROPPED], value[COUNT_UNCORRECTABLE]);
+      if (value[COUNT_MISSING] != missing || value[COUNT_REBUILT] != missing || value[COUNT_DROPPED] != 0 ||
+          value[COUNT_UNCORRECTABLE] != uncorrectable) begin
+        fail($sformatf("%s: lane %0d counts MISSING %0d, REBUILT %0d, DROPPED %0d, HEADER_UNCORRECTABLE %0d, expected %0d, %0d, 0, %0d",
+                       where, p, value[COUNT_MISSING], value[COUNT_REBUILT], value[COUNT_DROPPED],
+                       value[COUNT_UNCORRECTABLE], missing, missing, uncorrectable));
+      end
+    end
+  endtask
+
+  // After a core reset, a link sends nothing in the first of three frames and loses its
+  // Frame Start of the second, to an uncorrectable header or to an rx reset of 5 rx_clk
+  // cycles. Its lane still holds the first frame open for the missing chirps when the
+  // link's Line Start of chirp 0 of the second frame arrives. Only the first frame's
+  // chirps may be rebuilt on that lane, and the second and third frames must be streamed
+  // as received.
+  task automatic case_silent_first_frame(input int variant);
+    int frames [3];
+    int link;
+    int cpf;
+    bit in_rx_reset;
+    longint start;
+    longint word_ps;
+    string where;
+    string loss;
+    link = SILENT_LINK[variant];
+    cpf = SILENT_CHIRPS[variant];
+    in_rx_reset = SILENT_RX_RESET[variant];
+    where = $sformatf("link %0d silent in the first frame", link);
+    if (in_rx_reset) loss = "in an rx reset";
+    else loss = "uncorrectable";
+    $display("[%t] open_frames: %s, its next Frame Start %s, links lagging %0d, %0d, %0d and %0d rx_clk cycles, %0d chirps",
+             $realtime, where, loss, SILENT_LAGS[variant][0],
+             SILENT_LAGS[variant][1], SILENT_LAGS[variant][2], SILENT_LAGS[variant][3], cpf);
+    chirp_interval = FAULT_INTERVAL;
+    wait_links_idle();
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+    configure(cpf);
+
+    // Queue three frames, each Frame Start 6 rx_clk cycles ahead of its chirp 0
+    start = now_ps() + SETUP_PS;
+    foreach (frames[k]) begin
+      frames[k] = new_frame(cpf, SOURCE_FUNCTION);
+      frame_start_ps[frames[k]] = start;
+      for (int p = 0; p < LINKS; p++) begin
+        frame_lag_ps[frames[k]][p] = longint'(SILENT_LAGS[variant][p]) * 6400;
+        frame_start_offset_ps[frames[k]][p] = FRAME_START_LEAD_PS - SILENT_LEAD_CYCLES * 6400;
+      end
+      start = start + frame_length_ps(frames[k]) + (SILENT_LEAD_CYCLES + SILENT_GAP_CYCLES) * 6400;
+    end
+    frame_silent[frames[0]][link] = 1'b1;
+    for (int c = 0; c < cpf; c++) set_status(frames[0], link, c, SENT_NOTHING);
+    queue_frame(frames[0]);
+    if (!in_rx_reset) begin
+      frame_start_lost[frames[1]][link] = 1'b1;
+      queue_packet(link, frame_start_send_ps(frames[1], link), PACKET_FRAME_START, frame_number[frames[1]],
+                   frames[1], 0, FAULT_ECC_DOUBLE, random_below(24));
+      expect_count(link, COUNT_UNCORRECTABLE, 1, 1);
+    end
+    for (int k = 1; k < 3; k++) queue_frame(frames[k]);
+
+    // Reset the receiver for 5 rx_clk cycles across the Frame Start of the second frame
+    if (in_rx_reset) begin
+      word_ps = next_rx_edge_ps(link, frame_start_send_ps(frames[1], link)) + rx_period_ps(link);
+      wait_until_exact(word_ps - 5 * rx_period_ps(link) / 2);
+      if (link_busy[link] || link_queue[link].size() == 0 ||
+          int'(link_queue[link][0].kind) != PACKET_FRAME_START) begin
+        fail($sformatf("bench timing: link %0d is not waiting to send its Frame Start at the rx reset", link));
+      end
+      pulse_rx_reset(link, 5 * rx_period_ps(link) / 1000.0);
+    end
+    foreach (frames[k]) wait_frame_done(frames[k], frame_end_ps(frames[k]) - now_ps() + 20000000);
+    wait_links_idle();
+    wait_core_cycles(100);
+    check_counters(where);
+    check_silent_counts(where, link, cpf, in_rx_reset);
+  endtask
+
+  // Release a core reset while every link is inside a frame, so that the links' first Line
+  // Starts after it come with no Frame Start. The first frame after the reset must leave
+  // whole and carry none of the cut frame's chirps.
+  task automatic case_reset_mid_frame();
+    int cut;
+    int whole;
+    $display("[%t] resets: core reset released while every link is inside a frame", $realtime);
+    chirp_interval = FAULT_INTERVAL;
+    wait_links_idle();
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+    configure(4);
+    cut = new_frame(4, SOURCE_FUNCTION);
+    frame_start_ps[cut] = now_ps() + SETUP_PS;
+    lead_frame(cut);
+    lag_frame(cut, 0, 15, 30, 45);
+    queue_frame(cut);
+
+    // Reset the core inside chirp 1's long packet on every link, and keep the links sending
+    wait_until_ps(chirp_time_ps(cut, 3, 1) + 800000);
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+    configure(4);
+    whole = new_frame(4, SOURCE_FUNCTION);
+    frame_start_ps[whole] = after_frame(cut);
+    lead_frame(whole);
+    lag_frame(whole, 0, 15, 30, 45);
+    queue_frame(whole);
+    wait_frame_done(whole, frame_end_ps(whole) - now_ps() + 20000000);
+    wait_links_idle();
+    wait_core_cycles(100);
+    check_counters("core reset inside a frame");
+    check_losses("core reset inside a frame", 0);
+  endtask
+
+  // After a core reset, link 0 alone sends a frame whose Frame Start is uncorrectable,
+  // and then every link sends two frames. No lane listens while link 0's lone frame
+  // arrives. The two frames must leave whole and carry none of its chirps.
+  task automatic case_lone_frame();
+    int frames [3];
+    $display("[%t] resets: link 0 alone sends a frame whose Frame Start is lost, then every link sends two frames",
+             $realtime);
+    chirp_interval = FAULT_INTERVAL;
+    wait_links_idle();
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+    configure(4);
+    foreach (frames[k]) begin
+      frames[k] = new_frame(4, SOURCE_FUNCTION);
+      frame_start_ps[frames[k]] = (k == 0) ? now_ps() + SETUP_PS : after_frame(frames[k - 1]);
+      lead_frame(frames[k]);
+      lag_frame(frames[k], 0, 15, 30, 45);
+    end
+
+    // Leave the lone frame out of the output, since no lane opens it
+    frame_opened[frames[0]] = 1'b0;
+    for (int p = 1; p < LINKS; p++) frame_silent[frames[0]][p] = 1'b1;
+    frame_start_lost[frames[0]][0] = 1'b1;
+    queue_packet(0, frame_start_send_ps(frames[0], 0), PACKET_FRAME_START, frame_number[frames[0]],
+                 frames[0], 0, FAULT_ECC_DOUBLE, random_below(24));
+    foreach (frames[k]) queue_frame(frames[k]);
+    for (int k = 1; k < 3; k++) wait_frame_done(frames[k], frame_end_ps(frames[k]) - now_ps() + 20000000);
+    wait_links_idle();
+    wait_core_cycles(100);
+    check_counters("lone frame on link 0");
+    check_losses("lone frame on link 0", 0);
   endtask
 
   // Write CONTROL to 0 in frame one, whose last chirp every lane rebuilds, and send frame
@@ -3149,6 +3381,27 @@ module chirp_merger_tb;
     wait_core_cycles(100);
     check_counters("CONTROL written to 0 while rebuilding");
     check_losses("CONTROL written to 0 while rebuilding", 1);
+  endtask
+
+  // Run one of the cases that end the resets and open_frames runs alone, as +case names it
+  task automatic run_case();
+    string name;
+    int variant;
+    name = "";
+    void'($value$plusargs("case=%s", name));
+    $display("[%t] case %s alone", $realtime, name);
+    start_up(4, 40.0);
+    case (name)
+      "first_frame_start_lost": case_first_frame_start_lost();
+      "reset_mid_frame": case_reset_mid_frame();
+      "lone_frame": case_lone_frame();
+      default: begin
+        variant = -1;
+        foreach (SILENT_NAME[v]) if (name == SILENT_NAME[v]) variant = v;
+        if (variant < 0) fail($sformatf("unknown case %s", name));
+        else case_silent_first_frame(variant);
+      end
+    endcase
   endtask
 
   // Mutant steps
@@ -3853,7 +4106,7 @@ module chirp_merger_tb;
       end
       "resets": begin
         chirp_interval = 1950;
-        watchdog_ns = 150000.0;
+        watchdog_ns = 200000.0;
         run_resets();
       end
       "reset_steps": begin
@@ -3890,8 +4143,12 @@ module chirp_merger_tb;
         run_review_deadlines();
       end
       "open_frames": begin
-        watchdog_ns = 100000.0;
+        watchdog_ns = 220000.0;
         run_open_frames();
+      end
+      "one_case": begin
+        watchdog_ns = 100000.0;
+        run_case();
       end
       "mutant_steps": begin
         watchdog_ns = 80000.0;
