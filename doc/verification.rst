@@ -32,7 +32,7 @@ the output. A run passes when its last line is ``BENCH PASS``. The workload run
 prints the ``FIGURE`` lines. The directed cases in ``tests/cases/bench`` come
 from ``model/generate_bench_cases.py``, which writes them from the Python model.
 
-The twelve runs simulate 589 us together. Almost all of their wall time goes to
+The twelve runs simulate 749 us together. Almost all of their wall time goes to
 the four lanes' RTL on every clk_core edge, so wall time follows simulated time.
 The budget is 40 s for all runs together, since gate simulation and the mutants
 repeat them many times. The table below gives the time that the sign-off
@@ -85,16 +85,24 @@ Runs
        addresses while that frame passes the disabled lanes, and a frame after
        the lanes are enabled again.
    * - ``test=resets``
-     - 70 us
+     - 139 us
      - All resets from a random start state, an rx reset in mid-packet, a core
        reset in mid-traffic with a register request inside it, cfg and core
        resets stepped through register accesses, and a Frame Start in the first
        link cycle after a core reset (review findings R9 and M2). Then the first
-       Frame Start after a core reset is lost on a link, to an uncorrectable
-       header on links 0 and 1 and to an rx reset of 5 rx_clk cycles on link
-       2, in frames whose Frame Start leads chirp 0 by 20 rx_clk cycles. Each
-       frame must be streamed as received. Only lane 1, whose header comes
-       once it listens, counts the header.
+       Frame Start after a core reset is lost on a link, in frames whose Frame
+       Start leads chirp 0 by 20 rx_clk cycles. Links 0 and 1 lose it to an
+       uncorrectable header, with link 0 30 rx_clk cycles ahead of link 2,
+       whose Frame Start the top relays first. Link 2 loses it to an rx reset
+       of 5 rx_clk cycles. In three more frames link 0 loses it to an rx reset
+       and link 1 to an uncorrectable header, about 57 rx_clk cycles ahead of
+       the first Frame Start relayed, with each long packet 1 rx_clk cycle
+       after its Line Start. Each frame must be streamed as received. Only
+       lane 1, whose header comes once it listens, counts the header. Last, a
+       core reset is released while every link is inside a frame, and link 0
+       alone sends a frame whose Frame Start is lost before every link sends
+       two. The frames that follow must leave whole and carry no chirp of the
+       cut or lone frame.
    * - ``test=reset_steps``
      - 69 us
      - Core resets across a Frame Start on each link and in mid-packet at four
@@ -161,7 +169,7 @@ Runs
        link loses.
        "Mutant survivors" gives what each catches.
    * - ``test=open_frames``
-     - 59 us
+     - 150 us
      - Three frames at the default interval and timeout, with links 1 and 2
        lagging link 0 by 25 and 50 rx_clk cycles, link 3 by 600 clk_core
        cycles, and every long packet 8 rx_clk cycles after its Line Start.
@@ -177,6 +185,13 @@ Runs
        up to 600 cycles behind the first of the other links with its long
        packets 8 rx_clk cycles after their Line Starts. Every chirp must be
        streamed, and no lane may count a chirp missing, rebuilt or dropped.
+       Last, three sets of three frames after a core reset, each Frame Start 6
+       rx_clk cycles ahead of chirp 0, in which one link sends nothing in the
+       first frame and loses its Frame Start of the second. Link 0 leads the
+       others by 56 rx_clk cycles with 5 chirps a frame, and link 3 lags them
+       by 40 with 6, each losing the Frame Start to an uncorrectable header.
+       Link 2 leads by 50 with 4 and loses it to an rx reset of 5 rx_clk
+       cycles. Only the first frame's chirps may be rebuilt on that lane.
 
 Where a write may land on either side of a frame's opening, the bench cannot
 tell which frame takes it, so ``test=open_frames`` judges those frames by
@@ -194,6 +209,38 @@ and reads the counters while its first chirp arrives. Where the last chirps of
 a frame have no fault, it reads them while those chirps arrive.
 
 The findings R1 to R10, S1 to S3 and M1 to M3 are those of the design review.
+
+You run one of the cases that end ``test=resets`` and ``test=open_frames``
+alone, after a start-up, with ``+test=one_case +case=NAME`` in place of the
+run's ``+test``. Take the run's command from the ``.cmd`` file in the ``bench``
+folder of the sign-off's output.
+
+.. list-table:: Cases that run alone
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ``+case``
+     - Run
+     - Case
+   * - ``first_frame_start_lost``
+     - ``test=resets``
+     - First Frame Start after a core reset lost on a link, 30 and 57 rx_clk
+       cycles ahead of the first Frame Start relayed, or in an rx reset
+   * - ``reset_mid_frame``
+     - ``test=resets``
+     - Core reset released while every link is inside a frame
+   * - ``lone_frame``
+     - ``test=resets``
+     - Link 0 alone sends a frame whose Frame Start is lost
+   * - ``silent_leading``
+     - ``test=open_frames``
+     - Link 0 silent in the first frame, 56 rx_clk cycles ahead of the others
+   * - ``silent_lagging``
+     - ``test=open_frames``
+     - Link 3 silent in the first frame, 40 rx_clk cycles behind the others
+   * - ``silent_rx_reset``
+     - ``test=open_frames``
+     - Link 2 silent in the first frame, its next Frame Start in an rx reset
 
 Steps for further cases
 -----------------------
@@ -262,17 +309,31 @@ the RTL, and the step's run fails on it with the message in the table.
 Listed misses
 -------------
 
-``tests/cases/bench/first_frame_start_lost_leading.patch`` changes
-``test=resets`` so that link 2, whose Frame Start the top relays first,
-comes 30 rx_clk cycles after link 0 instead of 8, where link 0's first Frame
-Start after a core reset is uncorrectable. Link 0's Line Start of chirp 0, 20
-rx_clk cycles after that Frame Start, then reaches lane 0 before the lane opens
-the frame and listens. The lane discards it with its long packet, as the
-specification's Frame state gives for a Line Start that the lane does not
-listen to, and rebuilds chirp 0 as missing. The interface's row on a Frame
-Start lost on a link says that the frame's chirps are taken as received, so the
-run fails with ``lane 0 frame N chirp 0: rebuilt, but it was sent good``. This
-is an open case, not a bench error.
+Two cases of a link whose first Frame Start after a core reset is lost fail
+on the design. The interface's row on a Frame Start lost on a link says that
+the frame's chirps are taken as received, so these are open cases, not bench
+errors.
+
+.. list-table:: Listed misses
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Case
+     - Run
+     - Failure
+   * - The link leads the first Frame Start relayed by 30 or 57 rx_clk cycles
+     - ``test=resets``
+     - The link's Line Start of chirp 0 reaches the lane before the lane
+       listens, and the lane discards it with its long packet. The run fails
+       with ``lane 0 frame N chirp 0: rebuilt, but it was sent good``, and
+       each such lane counts MISSING 1, REBUILT 1 and DROPPED 0.
+   * - The link sent nothing in the first frame
+     - ``test=open_frames``
+     - The lane still holds the first frame open for its missing chirps, so
+       it takes the link's chirps of the second frame for the first and drops
+       them. The run fails with ``lane 0 frame N chirp 0: rebuilt, but it was
+       sent good`` for every chirp of the second frame, and lane 0 counts
+       MISSING 10, REBUILT 10 and DROPPED 5 where 5, 5 and 0 are due.
 
 Mutant survivors
 ----------------
