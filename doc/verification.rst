@@ -32,7 +32,7 @@ the output. A run passes when its last line is ``BENCH PASS``. The workload run
 prints the ``FIGURE`` lines. The directed cases in ``tests/cases/bench`` come
 from ``model/generate_bench_cases.py``, which writes them from the Python model.
 
-The twelve runs simulate 749 us together. Almost all of their wall time goes to
+The twelve runs simulate 753 us together. Almost all of their wall time goes to
 the four lanes' RTL on every clk_core edge, so wall time follows simulated time.
 The budget is 40 s for all runs together, since gate simulation and the mutants
 repeat them many times. The table below gives the time that the sign-off
@@ -169,7 +169,7 @@ Runs
        link loses.
        "Mutant survivors" gives what each catches.
    * - ``test=open_frames``
-     - 150 us
+     - 154 us
      - Three frames at the default interval and timeout, with links 1 and 2
        lagging link 0 by 25 and 50 rx_clk cycles, link 3 by 600 clk_core
        cycles, and every long packet 8 rx_clk cycles after its Line Start.
