@@ -410,9 +410,10 @@ Where requests meet
        moves the link to the frame relayed from the other links. When no link
        delivered the Frame Start, the lane reports the number after the link's
        last one on ``frm_start_out`` and the top relays it. A link whose first
-       Frame Start after a core reset is lost takes the frame that its lane
-       holds open, or the pending one, at its first Line Start. The frame's
-       chirps are taken as received.
+       Frame Start after a core reset is lost takes the frame of its first
+       Line Start's chirp, open, pending or an early frame that the next
+       relayed Frame Start numbers (the specification, section Frame state).
+       The frame's chirps are taken as received.
    * - A deadline in the cycle of the chirp's LONG_END
      - The LONG_END settles the chirp, which is not counted in
        ``cnt_missing``. A chirp whose CRC is good is sent as received.

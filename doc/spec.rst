@@ -208,8 +208,9 @@ announcement numbers (``frm_number_out``, ``ann_chirp_out``,
      - Every tracker, slot state, bank state, the readout, the relays and the
        register file are cleared, and the configuration returns to its
        defaults. Every rx_fifo is emptied, its write side two or three rx_clk
-       cycles after rst_core_n falls. Each lane then discards link traffic
-       until the next Frame Start has been relayed to it. The register port
+       cycles after rst_core_n falls. Each lane then sends nothing of its
+       link until the next Frame Start has been relayed to it. A Line Start
+       that comes first is kept only in an early frame (Frame state). The register port
        takes the core reset two or three cfg_clk cycles after it falls and
        until three after the release. An access whose acknowledge was already
        crossing completes with its read data, and any other waits and is
@@ -500,12 +501,26 @@ highest index, before the first one below it, is taken as a Line Start of the
 link's earlier frame.
 
 A link that has had no Frame Start since a core reset, because its first one
-was lost to an uncorrectable header or an rx reset, has no frame of its own. Its
-first Line Start that the lane listens to moves it to the frame that the lane
-holds open, or to the pending frame when none is open, and is then taken in
-that frame. The lane reports no Frame Start for it, since that frame was
-relayed from the other links. The link's later frames follow from its Frame
-Starts and Line Start indices as above.
+was lost to an uncorrectable header or an rx reset, has no frame of its own.
+Its first Line Start places it by the Line Start's index. The link takes the
+open frame unless that chirp is behind the open frame's oldest chirp in the
+window and fits the next frame's place in the window. Otherwise the chirp
+belongs to the next frame, and the link takes the pending frame.
+
+When the lane holds no pending frame, the link leads the links whose Frame
+Starts are relayed, and its Line Start opens an early frame in the pending
+frame's place. The lane stores the early frame's chirps as it stores a pending
+frame's, but gives them no deadline and counts nothing of the link while the
+frame is early. The next relayed Frame Start numbers the early frame, which is
+then a pending frame like any other. When that relay brings ``enable`` low, the
+lane drops the early frame's chirps. An early frame whose relay has not come
+1,023 cycles after it opened is given up with its chirps, and the link has no
+frame again. This happens when the core reset ends in the middle of a frame,
+since no link then has a frame until its next Frame Start.
+
+The lane reports no Frame Start for such a link, since its frame is relayed
+from the other links. The link's later frames follow from its Frame Starts and
+Line Start indices as above.
 
 Running chirp count and slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -61,6 +61,11 @@ module chirp_tracker #(
   // Cycles that an own Line Start waits for its frame to be relayed
   localparam logic [5:0] RELAY_WAIT = 6'd63;
 
+  // Cycles that a frame opened by an early Line Start waits for its relay.
+  // A relayed Frame Start comes within the links' lag of the early one, and
+  // the link's next Line Start comes at least 1,850 cycles after it.
+  localparam logic [9:0] EARLY_WAIT = 10'd1023;
+
   // Age of a relayed announcement when it becomes the reference
   localparam logic [7:0] ANNOUNCE_AGE = 8'd3;
 
@@ -112,6 +117,12 @@ module chirp_tracker #(
   logic [15:0] last_number;
   logic        link_listening;
 
+  // Early frame, pending before its relay
+  logic        early;
+  logic [15:0] early_number;
+  logic [9:0]  early_age;
+  logic [2:0]  position_early;
+
   // Window
   logic [15:0] head_count;
   logic [15:0] head_index;
@@ -138,18 +149,24 @@ module chirp_tracker #(
   logic [7:0]  relay_request_age;
   logic        relay_checked;
   logic        relay_copy;
+  logic        forget_request;
   logic        open_request;
   logic        change_request;
   logic        change_free;
   logic        advance_pick;
   logic        open_pick;
   logic        relay_pick;
+  logic        forget_pick;
   logic        advance_apply;
   logic        open_apply;
   logic        relay_apply;
+  logic        forget_apply;
   logic        advance_grant;
   logic        open_grant;
   logic        relay_grant;
+  logic        forget_grant;
+  logic        early_relay;
+  logic        early_drop;
   logic        advance_entered;
   logic [2:0]  pending_entered;
   logic [1:0]  hold;
@@ -216,6 +233,11 @@ module chirp_tracker #(
   logic        line_restart;
   logic [15:0] restart_number;
   logic        restart_report;
+  logic        restart_early;
+  logic        line_early;
+  logic        classify_early;
+  logic        unknown_open;
+  logic        unknown_next;
   logic [3:0]  line_target_slots;
   logic [3:0]  line_settle_slots;
   logic        line_raise_high;
@@ -344,6 +366,7 @@ module chirp_tracker #(
   assign position_open[2] = open_valid & ((remaining[15:2] != 14'd0) | (remaining[1:0] == 2'd3));
   assign position_pending = {3{pending_valid & pending_enable}} & ~position_open;
   assign position_window = position_open | position_pending;
+  assign position_early = {3{early}} & position_pending;
   assign head_slot = head_count[1:0];
   assign slot_active = to_slots(position_window, head_slot);
   assign head_last = remaining == 16'd1;
@@ -375,7 +398,7 @@ module chirp_tracker #(
     link_after_high <= link_valid & (~high_valid | is_later(link_high_difference));
     link_before_open <= link_valid & open_valid & link_open_difference[15];
     link_before_pending <= link_valid & pending_valid & link_pending_difference[15];
-    link_unknown <= ~link_valid & (open_valid | pending_valid);
+    link_unknown <= ~link_valid;
   end
 
   // Place the highest Line Start against the window, four cycles behind
@@ -408,7 +431,7 @@ module chirp_tracker #(
     for (int k = 0; k < 3; k++) begin
       logic reached;
       reached = ~mark_offset[15] & (mark_offset >= 16'(k));
-      below_high[k] <= (position_open[k] & (offset_after_open | (offset_open & reached))) | (position_pending[k] & (offset_after_pending | (offset_pending & reached)));
+      below_high[k] <= (position_open[k] & (offset_after_open | (offset_open & reached))) | (position_pending[k] & ~position_early[k] & (offset_after_pending | (offset_pending & reached)));
     end
   end
 
@@ -451,23 +474,31 @@ module chirp_tracker #(
     relay_copy <= (last_valid & (relay_request_number == last_number)) | (open_valid & (relay_request_number == open_number));
   end
 
-  // Pick one change a cycle: advance, open, then a relayed Frame Start
-  assign open_request = pending_valid & ~open_valid;
-  assign change_request = advance_request | open_request | relay_request;
-  assign change_free = ~line_busy & ~announce_busy & (hold == 2'd0) & ~advance_apply & ~open_apply & ~relay_apply;
+  // Give up an early frame whose relay has not come, once no packet is stored
+  // or awaited for it
+  assign forget_request = early & (early_age == EARLY_WAIT) & ~storing & ~expect_long;
+
+  // Pick one change a cycle: advance, open, a relayed Frame Start, then forget.
+  // A relayed Frame Start may meet an early frame, which it numbers.
+  assign open_request = pending_valid & ~early & ~open_valid;
+  assign change_request = advance_request | open_request | relay_request | forget_request;
+  assign change_free = ~line_busy & ~announce_busy & (hold == 2'd0) & ~advance_apply & ~open_apply & ~relay_apply & ~forget_apply;
   assign advance_pick = advance_request & change_free;
   assign open_pick = open_request & change_free & ~advance_request;
-  assign relay_pick = relay_request & relay_checked & ~pending_valid & change_free & ~advance_request & ~open_request;
+  assign relay_pick = relay_request & relay_checked & (~pending_valid | early) & change_free & ~advance_request & ~open_request;
+  assign forget_pick = forget_request & change_free & ~advance_request & ~open_request & ~relay_request;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       advance_apply <= 1'b0;
       open_apply <= 1'b0;
       relay_apply <= 1'b0;
+      forget_apply <= 1'b0;
     end else begin
       advance_apply <= advance_pick;
       open_apply <= open_pick;
       relay_apply <= relay_pick;
+      forget_apply <= forget_pick;
     end
   end
 
@@ -476,9 +507,15 @@ module chirp_tracker #(
   assign advance_grant = advance_apply;
   assign open_grant = open_apply & ~announce_in_valid;
   assign relay_grant = relay_apply & ~announce_in_valid;
+  assign forget_grant = forget_apply & ~announce_in_valid;
+
+  // Number an early frame with the relayed Frame Start, or drop its chirps
+  // when the relay brings enable low
+  assign early_relay = relay_grant & ~relay_copy & early;
+  assign early_drop = early_relay & ~control_enable;
 
   // Hold entry actions while derived comparisons catch up
-  assign rule_restart = advance_grant | open_grant | relay_grant | is_frame_start | line_act | line_restart;
+  assign rule_restart = advance_grant | open_grant | relay_grant | forget_grant | is_frame_start | line_act | line_restart;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -547,6 +584,43 @@ module chirp_tracker #(
       pending_enable <= control_enable;
       pending_number <= relay_request_number;
       pending_base <= end_count;
+    end else if (forget_grant) begin
+      pending_valid <= 1'b0;
+      listening <= open_valid;
+    end else if (line_early) begin
+      pending_valid <= 1'b1;
+      pending_enable <= control_enable;
+      pending_number <= early_number;
+      pending_base <= end_count;
+      listening <= control_enable;
+    end
+  end
+
+  // Keep an early frame until its relay, at most EARLY_WAIT cycles
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      early <= 1'b0;
+    end else if (line_early) begin
+      early <= 1'b1;
+    end else if ((relay_grant && !relay_copy) || forget_grant) begin
+      early <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_early) begin
+      early_age <= 10'd0;
+    end else if (early_age != EARLY_WAIT) begin
+      early_age <= early_age + 10'd1;
+    end
+  end
+
+  // Number an early frame as the frame after the last one opened
+  always_ff @(posedge clk) begin
+    if (last_valid) begin
+      early_number <= last_number + ((last_number == 16'hFFFF) ? 16'd2 : 16'd1);
+    end else begin
+      early_number <= 16'd1;
     end
   end
 
@@ -572,9 +646,15 @@ module chirp_tracker #(
       if (open_grant && !control_enable) begin
         slot_clear <= 4'hF;
       end
-      if (relay_grant && !relay_copy) begin
+      if (relay_grant && !relay_copy && !early) begin
         slot_clear <= to_slots(~position_window, head_slot);
         pending_entered <= ~position_window;
+      end
+      if (early_drop || forget_grant) begin
+        slot_clear <= to_slots(position_pending, head_slot);
+      end
+      if (line_early) begin
+        slot_clear <= to_slots(~position_window, head_slot);
       end
     end
   end
@@ -592,7 +672,7 @@ module chirp_tracker #(
       announce_valid <= announce_in_valid;
     end
     announce_open <= open_valid & (announce_in_frame == open_number);
-    announce_pending <= pending_valid & (announce_in_frame == pending_number);
+    announce_pending <= pending_valid & ~early & (announce_in_frame == pending_number);
     announce_open_count <= open_base + announce_in_chirp;
     announce_pending_count <= pending_base + announce_in_chirp;
   end
@@ -612,7 +692,7 @@ module chirp_tracker #(
     .head_count(head_count),
     .position_open(position_open),
     .position_pending(position_pending),
-    .enter({advance_entered & position_window[2], 2'd0} | (pending_entered & position_pending)),
+    .enter({advance_entered & position_window[2] & ~position_early[2], 2'd0} | (pending_entered & position_pending)),
     .open_load(reference_open_load),
     .pending_load(reference_pending_load),
     .pending_to_open(pending_to_open),
@@ -683,11 +763,19 @@ module chirp_tracker #(
       pending_hit[k] = (line_pending_offset == 16'(k)) & position_pending[k];
     end
 
+    // Place the first Line Start of a link with no frame. It belongs to the
+    // open frame unless its chirp has passed there and fits the next frame's
+    // window. The next frame is the pending one, or else an early frame that
+    // the Line Start opens ahead of its relay.
+    unknown_next = ~open_valid | (open_behind & ~pending_beyond);
+    unknown_open = open_valid & ~unknown_next;
+    classify_early = ~unknown_open & ~pending_valid;
+
     // Take a Line Start below the highest index in the link's frame as the
     // first of the link's next frame, and classify it again once the link
     // has moved on. A link that has had no Frame Start since the core reset
     // lost its first one, and its first Line Start moves it the same way.
-    classify_restart = listening & ~entry_kind[0] & ((link_is_high & line_below_high) | link_unknown);
+    classify_restart = ~entry_kind[0] & ((listening & link_is_high & line_below_high) | (link_unknown & (~classify_early | ~pending_beyond)));
 
     classify_target = 3'd0;
     classify_settle = 3'd0;
@@ -729,17 +817,22 @@ module chirp_tracker #(
     end
   end
 
+  // Open an early frame with the restart
+  assign line_early = line_restart & restart_early;
+
   // Move the link to the lane's first frame after its own, or to the number
   // after its own when the lane holds none, which is reported for relay. A
-  // link with no frame takes the open frame, or the pending one if none is open.
+  // link with no frame takes the frame placed above.
   always_ff @(posedge clk) begin
     if (line_classify) begin
       if (link_unknown) begin
-        restart_number <= open_valid ? open_number : pending_number;
+        restart_number <= unknown_open ? open_number : (pending_valid ? pending_number : early_number);
         restart_report <= 1'b0;
+        restart_early <= classify_early;
       end else begin
         restart_number <= link_before_open ? open_number : (link_before_pending ? pending_number : link_following);
         restart_report <= ~link_before_open & ~link_before_pending;
+        restart_early <= 1'b0;
       end
     end
   end
@@ -765,6 +858,10 @@ module chirp_tracker #(
       high_valid <= 1'b1;
       high_frame <= link_frame;
       high_index <= line_index;
+    end else if (early_relay && high_pending_equal) begin
+      high_frame <= relay_request_number;
+    end else if (forget_grant && high_pending_equal) begin
+      high_valid <= 1'b0;
     end
   end
 
@@ -810,7 +907,7 @@ module chirp_tracker #(
       storing <= 1'b0;
     end else if (long_start_go) begin
       storing <= listening & long_target_ok & ~long_conflict;
-    end else if (long_end_go || store_abort) begin
+    end else if (long_end_go || store_abort || early_drop) begin
       storing <= 1'b0;
     end
   end
@@ -825,7 +922,7 @@ module chirp_tracker #(
   end
 
   // Flush the writer when a stored packet is given up
-  assign writer_flush = ~rx_reset_n | store_abort | (long_start_go & storing);
+  assign writer_flush = ~rx_reset_n | store_abort | early_drop | (long_start_go & storing);
 
   // Count the cycles that a Line Start waits for its long packet. Only cycles
   // without an entry held count, so a tracker held up never ends the wait.
@@ -866,6 +963,10 @@ module chirp_tracker #(
         link_valid <= 1'b1;
         link_frame <= restart_number;
         link_frame_age <= 6'd0;
+      end else if (early_relay && link_pending_equal) begin
+        link_frame <= relay_request_number;
+      end else if (forget_grant && link_pending_equal) begin
+        link_valid <= 1'b0;
       end else if (link_frame_age != RELAY_WAIT) begin
         link_frame_age <= link_frame_age + 6'd1;
       end
@@ -1058,7 +1159,8 @@ module chirp_tracker #(
   // Counters
 
   // Count nothing of the link while it is in a pending frame with enable low
-  assign link_listening = listening & ~(link_is_pending & ~pending_enable);
+  // or in an early frame
+  assign link_listening = listening & ~(link_is_pending & (~pending_enable | early));
 
   // Count dropped long packets
   assign drop_now = (long_start_go & link_listening & ~(long_target_ok & ~long_conflict)) | (store_abort & ~long_start_go);
@@ -1075,7 +1177,7 @@ module chirp_tracker #(
       count_crc_error <= long_end_settle & ~long_end_good;
       count_header_corrected <= link_listening & entry_done & (is_header_corrected | ((is_frame_start | is_line_start | is_long_start) & entry_data[16]));
       count_header_uncorrectable <= is_header_error & link_listening;
-      count_missing <= missing_now;
+      count_missing <= missing_now & ~to_slots(position_early, head_slot);
       count_rebuilt <= start_rebuild;
       count_dropped <= drop_now;
     end
@@ -1089,6 +1191,9 @@ module chirp_tracker #(
       assert (!(advance_grant && (line_busy || long_start_go)));
       assert (!(open_grant && (line_busy || long_start_go)));
       assert (!(relay_grant && (line_busy || long_start_go)));
+      assert (!(forget_grant && (line_busy || long_start_go || storing)));
+      assert (!(open_grant && early));
+      assert (!early || pending_valid);
       assert (!(push_valid && !push_ready));
       assert (!(payload_push && (slot_active[store_slot] == 1'b0)));
       if (open_grant) begin
@@ -1097,8 +1202,9 @@ module chirp_tracker #(
       assert (((missing_now | long_end_slot) & settled) == 4'd0);
       assert ((missing_now & long_end_slot) == 4'd0);
       if (line_restart && rx_reset_n) begin
-        assert (restart_number != link_frame);
-        assert (!line_act && is_line_start && listening);
+        assert (!link_valid || (restart_number != link_frame));
+        assert (!line_act && is_line_start && (listening || !link_valid));
+        assert (!restart_early || !pending_valid);
       end
     end
   end
