@@ -3,8 +3,8 @@ Hold closure
 
 This note shows you where hold is met in the chirp merger, which corner
 drives the repair, and how the four hold risks of the requirements closed
-on the layouts signed off at 35840cb. It also tells you how to measure the
-same figures again on a new layout.
+on the layouts of d6b4e1e. It also tells you how to measure the same figures
+again on a new layout.
 
 The design
 ----------
@@ -72,10 +72,9 @@ Where the figures come from
 ---------------------------
 
 The current layouts, signed off at d6b4e1e, were built with the margins
-above. Their hold by level and corner and the four risks' paths were not
-measured again. Every figure below was measured on the layouts signed off at 35840cb, both
-levels built and timed with the flow and constraints of that commit, unless
-it names another record.
+above. Every figure below was measured on the layouts of d6b4e1e, both levels
+built with the flow and constraints of that commit, unless it names another
+record.
 
 .. list-table:: Runs behind this note
    :header-rows: 1
@@ -84,27 +83,27 @@ it names another record.
      - Command
      - Record
    * - Hold buffers and hold slack by level and corner
-     - ``make hold-table`` from a clone at 35840cb, recorded at 4c6771c
+     - ``make hold-table`` at 0da2fce on the build folders of d6b4e1e
      - Hold buffers and hold slack by level and corner
    * - The hold risks' paths
-     - ``make hold-risks`` from a clone at 35840cb, recorded at a339dcd
+     - ``make hold-risks`` at 0da2fce on the build folders of d6b4e1e
      - Hold risk paths
    * - The partition's shift exceptions
-     - ``make shift-exceptions`` with ``MEASURE_LANE_NETLIST`` set to the
-       signed-off partition's netlist, on the shift constraints of 35840cb
-     - none, the result is quoted below
+     - ``make shift-exceptions`` on the layouts of d6b4e1e
+     - Both levels laid out again on the frame mends, section "Sign-off and
+       the project's checks, d6b4e1e"
    * - Flat timing of both levels together
-     - ``make flat-timing`` at 35840cb
-     - Both levels laid out again on the mended ports, section "Sign-off of
-       both levels at 35840cb"
+     - ``make flat-timing`` on the layouts of d6b4e1e
+     - the same record and section
 
 Both hold commands were run with ``HOLD_LANE_DIR`` and ``HOLD_TOP_DIR`` set
-to the signed-off build folders, ``HOLD_JOBS=2`` and ``HOLD_THREADS=3``, on
-the checkout's flow and constraints. Hold at FF and setup at SS are read on
-the same endpoints, each level with its own constraints and extracted
-parasitics, and the top with the partition's Liberty views. Medians and
-counts over a group's endpoints come from the logs of ``make hold-risks``,
-which give each endpoint's worst path with its hold buffers and clock skew.
+to the build folders of d6b4e1e, ``HOLD_JOBS=3`` and ``HOLD_THREADS=2``, on
+the flow and constraints of 0da2fce, which are those of d6b4e1e. Hold at FF
+and setup at SS are read on the same endpoints, each level with its own
+constraints and extracted parasitics, and the top with the partition's
+Liberty views. Medians and counts over a group's endpoints come from the logs
+of ``make hold-risks``, which give each endpoint's worst path with its hold
+buffers and clock skew.
 
 Which corner drives the repair
 ------------------------------
