@@ -120,43 +120,46 @@ only that corner's Liberty loaded.
      - chirp_lane
      - chirp_merger
    * - SS alone
-     - 791 (1.09%)
-     - 408 (1.28%)
+     - 596 (0.82%)
+     - 364 (1.08%)
    * - TT alone
-     - 1,973 (2.66%)
-     - 710 (2.20%)
+     - 1,813 (2.46%)
+     - 660 (1.95%)
    * - FF alone
-     - 4,070 (5.35%)
-     - 1,550 (4.69%)
+     - 3,574 (4.73%)
+     - 1,444 (4.16%)
    * - SS and FF, as the stage
-     - 4,118 (5.40%)
-     - 1,578 (4.77%)
+     - 3,583 (4.74%)
+     - 1,472 (4.24%)
    * - The stage's own session
-     - 4,083 (5.36%)
-     - 1,573 (4.75%)
+     - 3,573 (4.73%)
+     - 1,470 (4.23%)
    * - The flow's database after the stage
-     - 4,083
-     - 1,335
+     - 3,573
+     - 1,495
 
 Shares are of the standard-cell area after each repair. Against the
-session with SS and FF loaded, SS alone would need about a fifth of the
-partition's buffers and a quarter of the top's, and FF alone 98% to 99% of
-them.
+session with SS and FF loaded, SS alone would need about a sixth of the
+partition's buffers and a quarter of the top's, and FF alone 99.7% of the
+partition's and 98% of the top's.
 
 In the partition the stage's own session, run again, inserts exactly as
 many buffers as the flow's database holds, so the scratch database is the
-one that the flow repaired. A scratch session with SS and FF loaded inserts
-35 more than the stage's own.
+one that the flow repaired. The replay and the flow's log of that stage
+both read 2,986 endpoints under the repair's margin and hold at FF of
+-21.8 ps before it. A scratch session with SS and FF loaded inserts 10
+more than the stage's own.
 
-At the top the stage's own session inserts 238 buffers more than the flow's
+At the top the stage's own session inserts 25 buffers fewer than the flow's
 database holds, so the top's column does not start from the database that
 the flow repaired. The replay reads the partition's views from the top's
 build folder, which now holds the routed partition's views that the top's
 ECO copies there, while the flow's tree stage read views of the partition's
 tree database. The two sessions already differ before the repair. The
-replay finds 913 endpoints under the repair's margin and hold at FF of
--68.5 ps, where the flow's log of that stage reads 872 endpoints and
--52.4 ps.
+replay's views put the partition's own ``clk_core`` insertion at 203.0 to
+263.9 ps at SS, where the flow's read 242.8 to 304.7 ps. The replay finds
+1,056 endpoints under the repair's margin and hold at FF of -38.2 ps, where
+the flow's log of that stage reads 1,066 endpoints and -42.2 ps.
 
 On the final layouts the hold buffers stay inside their budgets. The count
 includes the buffers of every later stage, and the flow's own removal, port
@@ -171,21 +174,21 @@ and output hold buffers.
      - Worst hold, functional
      - Worst hold, shift
    * - chirp_lane
-     - 4,374
-     - 5.72% (8%)
+     - 3,883
+     - 5.12% (8%)
      - +1.9 ps
-     - +4.9 ps
+     - +8.0 ps
    * - chirp_merger
-     - 2,744
-     - 7.97% (10%)
-     - +5.1 ps
-     - +5.1 ps
+     - 3,140
+     - 8.58% (10%)
+     - +5.7 ps
+     - +6.8 ps
 
 The worst hold of each mode is at FF in both levels. At SS the partition
-keeps +20.8 ps and the top +10.0 ps. By the estimate of ``make
-hold-table``, only 1,208 of the partition's buffers and 1,041 of the top's
-are needed at FF on the final layout, and the slack of the rest would cover
-their removal.
+keeps +16.9 ps and the top +14.8 ps in functional mode. By the estimate of
+``make hold-table``, only 990 of the partition's buffers and 1,317 of the
+top's are needed at FF on the final layout, and the slack of the rest would
+cover their removal.
 
 Link inputs and the link-to-core crossings
 ------------------------------------------
