@@ -209,44 +209,44 @@ FIFO, whose Gray pointers pass through two-flop synchronizers.
      - Hold buffers
    * - Link inputs to the link registers, partition
      - Functional
-     - +124.5 ps at ``u_csi_rx/link_data[14]``
-     - +3,844.1 ps
+     - +122.3 ps at ``u_csi_rx/link_data[44]``
+     - +3,853.1 ps
      - none
    * - Link inputs to the link registers, partition
      - Shift
-     - +323.7 ps
-     - +5,719.5 ps
+     - +310.2 ps
+     - +5,749.4 ps
      - none
    * - Link inputs to the partitions' pins, top
      - Functional
-     - +129.9 ps at ``u_lane3/rx_data[44]``
-     - +3,988.7 ps
+     - +127.4 ps at ``u_lane1/rx_data[44]``
+     - +4,001.4 ps
      - none
    * - Link inputs to the partitions' pins, top
      - Shift
-     - +190.0 ps
-     - +6,246.7 ps
+     - +170.4 ps
+     - +6,250.4 ps
      - none
    * - ``rx_clk`` registers to ``clk_core`` registers, partition
      - Functional
      - no check
-     - +652.5 ps at ``u_rx_fifo/read_data[36]``
+     - +651.0 ps at ``u_rx_fifo/read_data[48]``
      - none
    * - ``rx_clk`` registers to ``clk_core`` registers, partition
      - Shift
      - no check
-     - +9,857.1 ps
+     - +9,842.8 ps
      - none
 
 The 250 ps minimum input delay closes the link inputs by itself, with
-124.5 ps to spare at FF and without a single hold buffer. These runs do not
+122.3 ps to spare at FF and without a single hold buffer. These runs do not
 measure how late the partition's ``rx_clk`` tree reaches the link registers.
 
 In functional mode the constraints remove hold at every crossing into
 ``clk_core``. The Gray pointers' first synchronizer stages resolve their own
 timing, and the read side takes a FIFO entry at least two core cycles after
 its write pointer moves. One core period bounds each of these paths, and the
-worst keeps 652.5 ps of it at SS.
+worst keeps 651.0 ps of it at SS.
 
 In shift mode the constraints give the partition's clock pins the top's
 arrivals, ``rx_clk`` at 20 ps and ``clk_core`` at 300 ps. They remove hold
@@ -255,15 +255,17 @@ synchronizer stages, which take their scan input while ``scan_en`` is 1.
 ``make shift-exceptions`` proves that for each of these 77 pins on the
 signed-off partition's netlist. The partition thus keeps no shift hold
 check from ``rx_clk`` into ``clk_core``. The write pointer's five first
-stages keep +9,857.1 ps of shift setup at SS, with their clock about 303 ps
+stages keep +9,842.8 ps of shift setup at SS, with their clock about 289 ps
 after the pointer's.
 
-Flat timing reads the rx reset's crossing into ``clk_core`` short in shift
-mode. The removal check at the ``u_reset_rx_core`` first stage of
-``u_lane3``, ``u_lane1`` and ``u_lane2``, from the top's ``rst_rx_n``
-ports, misses by 27.5, 14.5 and 7.8 ps at FF, as the record "Both levels
-laid out again on the mended ports" shows. These runs time neither removal
-nor the two levels flat, so that miss stays open here.
+The rx reset's crossing into ``clk_core`` is timed flat. Its removal at
+the ``u_reset_rx_core`` first stages, from the top's ``rst_rx_n`` ports,
+counts only in shift mode, and the top's tester counts it from the top's
+register mean, which can come before the partition's. The partition's shift
+constraints therefore let its reset ports arrive 40 ps before its register
+mean. Flat timing passes at SS, TT and FF in both modes, as the record "Both
+levels laid out again on the frame mends" shows. These runs time neither
+removal nor the two levels flat.
 
 RAM inputs repaired at FF on setup-critical nets
 ------------------------------------------------
