@@ -285,39 +285,39 @@ the arbiter's buffer register.
      - Setup at SS on those
    * - Slot RAMs, partition
      - 296
-     - +1.9 ps at ``slot_ram[2]`` ``wd_in[52]``
-     - +94.4 ps at ``slot_ram[0]`` ``wd_in[3]``
-     - 70, through 49 buffers
-     - +105.9 ps
+     - +8.9 ps at ``slot_ram[2]`` ``addr_in[5]``
+     - +101.1 ps at ``slot_ram[3]`` ``wd_in[25]``
+     - 107, through 55 buffers
+     - +103.7 ps
    * - Cube banks, top
      - 1,184
-     - +5.1 ps at ``u_cube_ram11`` ``addr_in[1]``
-     - +316.0 ps at ``u_cube_ram15`` ``wd_in[29]``
-     - 594, through 494 buffers
-     - +316.0 ps
+     - +8.2 ps at ``u_cube_ram0`` ``wd_in[39]``
+     - +285.5 ps at ``u_cube_ram15`` ``wd_in[62]``
+     - 700, through 655 buffers
+     - +285.5 ps
 
 In the partition a slot RAM's clock pin trails the clock of the register
-that feeds it at FF on 167 of the 296 inputs, by up to 42.4 ps, and leads
-it on the other 129, by up to 11.4 ps. At the median it trails by 11.2 ps.
-The worst input,
-``wd_in[52]`` of ``slot_ram[2]``, keeps +1.9 ps on its path from the
-arbiter's buffer register, with the RAM's clock 24.9 ps behind and no hold
-buffer, and it sets the partition's worst hold. The partition repairs
-functional hold last at global routing, on estimated parasitics, since its
-ECO repairs shift mode only. In shift mode the same pin keeps +4.9 ps. The
-70 inputs that do carry a hold buffer are mostly write-data bits from the
-write-back register, 59 of them through one buffer of about 13 ps, and they
-keep at least 105.9 ps of setup at SS.
+that feeds it at FF on all 296 inputs, by 2.9 to 32.0 ps and by 17.5 ps at
+the median. The worst input, ``addr_in[5]`` of ``slot_ram[2]``, keeps
++8.9 ps in both modes on its path from the sender's request address
+register, with the RAM's clock 18.7 ps behind and one hold buffer of
+13.6 ps. The partition's worst hold, +1.9 ps at FF, lies outside the RAM
+inputs.
+Of the 107 inputs that carry a hold buffer, 87 are write-data bits, 62 of
+them from the write-back register and 25 from the arbiter's buffer
+register, and 19 are address bits. Of the 107, 91 go through one buffer of
+about 13 ps, and all keep at least 103.7 ps of setup at SS.
 
 At the top every bank clock trails the clocks of the registers that feed it
-at FF, by 40.1 ps at the median and by 1.6 to 70.9 ps, so half the bank
-inputs carry hold buffers. Of those 594 inputs, 568 are write-data bits
-from the bank writers, each behind one to six buffers of about 16 ps. They
-have over 300 ps of setup at SS, so those buffers take no setup that
-matters. The worst input, ``addr_in[1]`` of ``u_cube_ram11``, keeps
-+5.1 ps with its bank clock 28.3 ps behind the read address register's and
-no hold buffer. That register, ``u_merge_readout.read_address[9]``, is one
-that the swap stage slowed to RVT.
+at FF, by 50.3 ps at the median and by 10.1 to 72.7 ps, so more than half
+the bank inputs carry hold buffers. Of those 700 inputs, 668 are write-data
+bits from the bank writers, each behind one to six buffers of about 15 ps.
+They have over 285 ps of setup at SS, so those buffers take no setup that
+matters. The worst input, ``wd_in[39]`` of ``u_cube_ram0``, keeps +8.2 ps
+with its bank clock 50.3 ps behind its bank writer's register and two hold
+buffers of 46.2 ps in all. In shift mode the bank inputs keep +11.1 ps, at
+``ce_in`` of ``u_cube_ram13``. The top's worst hold, +5.7 ps at FF, lies
+outside the bank inputs.
 
 Scan shift across the partition boundary
 ----------------------------------------
