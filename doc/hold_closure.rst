@@ -336,64 +336,68 @@ partition's pin between the two levels' constraints.
      - Endpoints with hold buffers
    * - ``scan_in`` ports to the first flops, partition
      - Functional
-     - +16.0 ps
-     - +18.2 ps
-     - 5 of 17
+     - +20.3 ps
+     - +81.9 ps
+     - 8 of 17
    * - ``scan_in`` ports to the first flops, partition
      - Shift
-     - +23.2 ps
-     - +5,677.3 ps
-     - 4 of 8
+     - +20.6 ps
+     - +5,690.9 ps
+     - 7 of 12
    * - Last flops to ``scan_out`` ports, partition
      - Functional
-     - +50.4 ps
-     - +179.8 ps
+     - +43.9 ps
+     - +228.9 ps
      - none
    * - Last flops to ``scan_out`` ports, partition
      - Shift
-     - +107.4 ps at ``scan_out[19]``
-     - +5,938.5 ps
+     - +80.7 ps at ``scan_out[23]``
+     - +6,017.2 ps
      - none
    * - Top's scan ports to the partitions' ``scan_in`` pins
      - Functional
-     - +76.1 ps
-     - +38.8 ps at ``u_lane3/scan_in[19]``
-     - 35 of 68
+     - +53.6 ps
+     - +48.6 ps at ``u_lane3/scan_in[18]``
+     - 1 of 68
    * - Top's scan ports to the partitions' ``scan_in`` pins
      - Shift
-     - +64.6 ps at ``u_lane1/scan_in[12]``
-     - +5,966.9 ps
-     - 35 of 68
+     - +33.6 ps at ``u_lane0/scan_in[16]``
+     - +5,982.1 ps
+     - 1 of 68
    * - Partitions' ``scan_out`` pins to the top's scan ports
      - Functional
-     - +111.7 ps
-     - +57.3 ps at ``scan_out[92]``
+     - +86.3 ps
+     - +79.1 ps at ``scan_out[89]``
      - none
    * - Partitions' ``scan_out`` pins to the top's scan ports
      - Shift
-     - +6.8 ps at ``scan_out[22]``
-     - +6,088.8 ps
-     - 4 of 96
+     - +69.6 ps at ``scan_out[46]``
+     - +6,121.9 ps
+     - 11 of 96
 
 Hold closed at each level against its own constraints with buffers on the
 port nets, among them the flow's own port hold buffers. The thinnest margin
-is at the top's ``scan_out[22]`` in shift mode, whose path from ``u_lane0``
-carries four hold buffers, 70.9 ps in all. Setup matters in functional mode
-only, since the kit's scan flop times its scan input whatever ``scan_en``
-holds. The constraints split the one-period bound of these paths at the
-partition's pin, 400 ps for the top and the rest for the partition. The
-partition's worst, +18.2 ps, is the path from ``scan_in[19]`` to a FIFO
-entry's scan input. Flat, the record "Both levels laid out again on the
-mended ports" reads functional setup met everywhere, with +7.3 ps at worst.
+is at the partition's ``scan_in`` ports in functional mode, +20.3 ps at the
+scan input of ``u_tracker/announce_open_count[2]`` from ``scan_in[10]``,
+whose path carries two hold buffers, 18.7 ps in all. Setup matters in
+functional mode only, since the kit's scan flop times its scan input
+whatever ``scan_en`` holds. The constraints split the one-period bound of
+these paths at the partition's pin, 400 ps for the top and the rest for the
+partition. The partition's worst, +81.9 ps, is the path from ``scan_in[20]``
+to the scan input of ``u_csi_rx/queue_valid[1]``, and the top's, +48.6 ps,
+runs from ``scan_in[90]`` to ``u_lane3/scan_in[18]``. Flat, the record "Both
+levels laid out again on the frame mends" reads functional setup met
+everywhere, with +4.5 ps at worst.
 
 The partition's shift constraints count its outputs' hold from the mean
 clock arrival of its ``rx_clk`` registers, the earlier of its two clocks, so
 a chain that ends in the link domain needs no added delay at its output.
-Its scan outputs keep +107.4 ps of shift hold at FF without a hold buffer.
-Flat, the same record reads shift hold at the top's ``scan_out[19]`` short
-by 6.4 ps at FF, where the top keeps +8.4 ps through the partitions' views
-on the path from ``u_lane0/scan_out[19]``. These runs do not time the two
-levels flat, so that miss stays open here.
+Its scan outputs keep +80.7 ps of shift hold at FF without a hold buffer.
+The partition's views give each output a single, late clock-to-output, so
+the top's shift repair reads more slack behind a link-domain chain end than
+the flat path keeps. The top's swap stage therefore slows the top's buffers
+behind each such chain end to RVT. Flat, the same record reads shift hold
+met, with +6.8 ps at FF at worst.
 
 The readout mux across the bank field
 -------------------------------------
