@@ -417,20 +417,20 @@ gates.
      - Clock skew on the worst hold path
    * - Bank outputs to the staging register
      - 1,024
-     - +141.0 ps at ``staging[512]``
-     - +542.1 ps
-     - capture 58.2 ps later
+     - +144.6 ps at ``staging[896]``
+     - +523.3 ps
+     - capture 57.0 ps later
    * - Staging register through the beat mux to the AXI slice
      - 512
-     - +35.8 ps at ``u_axi_slice.skid_data[234]``
-     - +356.7 ps
-     - capture 31.6 ps later
+     - +19.6 ps at ``u_axi_slice.skid_data[1]``
+     - +322.2 ps
+     - capture 62.2 ps later
 
 No hold buffer sits on either group. The banks' clock-to-output covers the
-58.2 ps by which the staging register's clock trails the bank's, and the
-beat mux's own delay covers the 31.6 ps by which the AXI slice's clock
+57.0 ps by which the staging register's clock trails the bank's, and the
+beat mux's own delay covers the 62.2 ps by which the AXI slice's clock
 trails the staging register's. Over all 512 beat mux paths the AXI slice's
-clock comes 12.2 to 51.4 ps later, 30.2 ps at the median. The beat mux
+clock comes 17.5 to 66.0 ps later, 34.5 ps at the median. The beat mux
 keeps the smaller margin.
 
 Measuring again
@@ -454,6 +454,9 @@ Run these from the project's root once a level reaches its final stage.
    * - ``make hold-cases``
      - Each hold script failing on its bad input
      - Under a minute
+
+The times of ``make hold-risks`` and ``make hold-table`` were measured on the
+layouts of 35840cb.
 
 By default they read ``build/chirp_lane`` and ``build/chirp_merger`` with
 the checkout's flow and constraints. ``HOLD_LANE_DIR`` and ``HOLD_TOP_DIR``
