@@ -302,11 +302,10 @@ the median. The worst input, ``addr_in[5]`` of ``slot_ram[2]``, keeps
 +8.9 ps in both modes on its path from the sender's request address
 register, with the RAM's clock 18.7 ps behind and one hold buffer of
 13.6 ps. The partition's worst hold, +1.9 ps at FF, lies outside the RAM
-inputs.
-Of the 107 inputs that carry a hold buffer, 87 are write-data bits, 62 of
-them from the write-back register and 25 from the arbiter's buffer
-register, and 19 are address bits. Of the 107, 91 go through one buffer of
-about 13 ps, and all keep at least 103.7 ps of setup at SS.
+inputs. Of the 107 inputs that carry a hold buffer, 87 are write-data bits,
+62 of them from the write-back register and 25 from the arbiter's buffer
+register, and 19 are address bits. Most, 91, go through one buffer of about
+13 ps, and all keep at least 103.7 ps of setup at SS.
 
 At the top every bank clock trails the clocks of the registers that feed it
 at FF, by 50.3 ps at the median and by 10.1 to 72.7 ps, so more than half
