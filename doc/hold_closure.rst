@@ -83,10 +83,10 @@ record.
      - Command
      - Record
    * - Hold buffers and hold slack by level and corner
-     - ``make hold-table`` at 0da2fce on the build folders of d6b4e1e
+     - ``make hold-table`` at fbf13fb on the build folders of d6b4e1e
      - Hold buffers and hold slack by level and corner
    * - The hold risks' paths
-     - ``make hold-risks`` at 0da2fce on the build folders of d6b4e1e
+     - ``make hold-risks`` at fbf13fb on the build folders of d6b4e1e
      - Hold risk paths
    * - The partition's shift exceptions
      - ``make shift-exceptions`` on the layouts of d6b4e1e
@@ -98,7 +98,7 @@ record.
 
 Both hold commands were run with ``HOLD_LANE_DIR`` and ``HOLD_TOP_DIR`` set
 to the build folders of d6b4e1e, ``HOLD_JOBS=3`` and ``HOLD_THREADS=2``, on
-the flow and constraints of 0da2fce, which are those of d6b4e1e. Hold at FF
+the flow and constraints of fbf13fb, which are those of d6b4e1e. Hold at FF
 and setup at SS are read on the same endpoints, each level with its own
 constraints and extracted parasitics, and the top with the partition's
 Liberty views. Medians and counts over a group's endpoints come from the logs

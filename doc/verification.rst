@@ -309,31 +309,18 @@ the RTL, and the step's run fails on it with the message in the table.
 Listed misses
 -------------
 
-Two cases of a link whose first Frame Start after a core reset is lost fail
-on the design. The interface's row on a Frame Start lost on a link says that
-the frame's chirps are taken as received, so these are open cases, not bench
-errors.
+The bench lists no miss. The two cases of a link whose first Frame Start
+after a core reset is lost, in ``test=resets`` and ``test=open_frames``, pass
+since the tracker opens an early frame for a link that leads the relayed
+Frame Start. Before that mend they failed with ``lane 0 frame N chirp 0:
+rebuilt, but it was sent good``. A link leading by 30 or 57 rx_clk cycles
+then counted MISSING 1 and REBUILT 1, and a link silent in the first frame
+counted MISSING 10, REBUILT 10 and DROPPED 5 where 5, 5 and 0 are due.
 
-.. list-table:: Listed misses
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Case
-     - Run
-     - Failure
-   * - The link leads the first Frame Start relayed by 30 or 57 rx_clk cycles
-     - ``test=resets``
-     - The link's Line Start of chirp 0 reaches the lane before the lane
-       listens, and the lane discards it with its long packet. The run fails
-       with ``lane 0 frame N chirp 0: rebuilt, but it was sent good``, and
-       each such lane counts MISSING 1, REBUILT 1 and DROPPED 0.
-   * - The link sent nothing in the first frame
-     - ``test=open_frames``
-     - The lane still holds the first frame open for its missing chirps, so
-       it takes the link's chirps of the second frame for the first and drops
-       them. The run fails with ``lane 0 frame N chirp 0: rebuilt, but it was
-       sent good`` for every chirp of the second frame, and lane 0 counts
-       MISSING 10, REBUILT 10 and DROPPED 5 where 5, 5 and 0 are due.
+The guards of a core reset inside a frame and of a lone frame on link 0 fail,
+with 40 checks in ``test=resets``, when the tracker never gives up an early
+frame (``early_age`` held). The first failure is ``lane 0 frame 12 chirp 0:
+rebuilt, but it was sent good``.
 
 Mutant survivors
 ----------------
