@@ -228,7 +228,10 @@ Open items
 
 * Timing at the RAMs' pins rests on a typical-only view derated by 10% at
   every corner, so those figures are estimates.
-* A link whose first Frame Start after a core reset is lost, and which leads
-  the link whose Frame Start the top relays by more than its own Frame Start
-  leads its first Line Start, loses that first chirp, which is rebuilt. The
-  lane is not yet listening when that Line Start arrives.
+* The layouts handed over are of RTL without the tracker's early frame. In
+  them, a link whose first Frame Start after a core reset is lost loses that
+  frame's first chirp, which is rebuilt, when it leads the Frame Start that
+  the top relays by more than its own Frame Start leads its first Line Start.
+  When such a link sent nothing in the first frame after the reset, it loses
+  its whole second frame, which is rebuilt. The RTL mends both, and the next
+  layout takes the mend.

@@ -309,7 +309,8 @@ the RTL, and the step's run fails on it with the message in the table.
 Listed misses
 -------------
 
-The bench lists no miss. The two cases of a link whose first Frame Start
+No bench case fails. The mutants check's one listed miss is in Mutant
+survivors below. The two cases of a link whose first Frame Start
 after a core reset is lost, in ``test=resets`` and ``test=open_frames``, pass
 since the tracker opens an early frame for a link that leads the relayed
 Frame Start. Before that mend they failed with ``lane 0 frame N chirp 0:
@@ -348,13 +349,18 @@ Start loss steps below, catch 30 of 30 and 18 of 20 at the top and 27 of 30 and
 with the same survivors. On the RTL of the frame mends the same changes
 survive, in the mutants checks at 0be3764 and in both levels' sign-off runs
 at d6b4e1e, which catch 30 of 30 and 18 of 20 at the top and 27 of 30 and 19
-of 20 in the partition. The top's two survivors are the changes at chirp_tracker.sv lines 516
-and 856, which the tables below give at lines 511 and 842 of the RTL they
-name. The first is equivalent by its argument further below, and the table
-gives the second's proof. The partition's
-are the changes at reset_sync.sv line 37, deadline_timer.sv line 305 and
-lane_out.sv line 58, which the tables answer, and at age_counter.sv line 29,
-the listed miss.
+of 20 in the partition. On the RTL of the early frame, CI's mutants checks at
+0da2fce catch the same counts with the same survivors. The top's two
+survivors are the changes at chirp_tracker.sv lines 553 and 953 of that RTL,
+which the tables below give at lines 511 and 842 of the RTL they name. The
+first is equivalent by its argument further below, and the table gives the
+second's proof. The partition's are the changes at reset_sync.sv line 37,
+deadline_timer.sv line 305 and lane_out.sv line 58, which the tables answer,
+and at age_counter.sv line 29, the listed miss. A partition check of this RTL
+with the bench of fbf13fb, which lacks the new cases and their guards, caught
+25 of 30, and the change of ``early_age + 10'd1`` to ``+ 10'd0`` survived
+there. The guards of a core reset inside a frame and of a lone frame now
+catch it.
 
 .. list-table:: Survivors at 86db3b7
    :header-rows: 1
