@@ -1,5 +1,5 @@
 Both levels rebuilt and signed off by make signoff at fbf13fb
-===========================================================
+=============================================================
 
 The RTL, constraints and flow of fbf13fb are those of d6b4e1e. fbf13fb
 changes only the four-state reset check, which now settles flops whose D
