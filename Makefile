@@ -96,8 +96,10 @@ LANE_STAMPS := $(LANE_BUILD)/stamps
 LANE_FUNC_SDC := constraints/chirp_lane_func.sdc
 LANE_ORFS_RESULTS := $(LANE_BUILD)/orfs/results/$(PLATFORM)/chirp_lane/base
 
-# Call ORFS for synthesis, with the flow's own list of cells kept out
-LANE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# Call ORFS for synthesis, with the flow's own list of cells kept out.
+# ORFS names the netlist and its SDC as two targets of one rule, which a
+# parallel make runs twice at once into the same files, so it runs serially.
+LANE_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/$(LANE_FLOW)/config.mk \
   WORK_HOME=$(PROJECT_ROOT)/$(LANE_BUILD)/orfs \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)"

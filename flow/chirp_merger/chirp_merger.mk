@@ -58,8 +58,9 @@ MERGER_OPENROAD := openroad -no_init -no_splash -exit -threads $(MERGER_THREADS)
 MERGER_EARLY_THREADS := 7
 MERGER_EARLY_OPENROAD := openroad -no_init -no_splash -exit -threads $(MERGER_EARLY_THREADS)
 
-# Call ORFS for synthesis, with the flow's own list of cells kept out
-MERGER_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# Call ORFS for synthesis serially, as for the partition, with the flow's
+# own list of cells kept out
+MERGER_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/$(MERGER_FLOW)/config.mk \
   WORK_HOME=$(PROJECT_ROOT)/$(MERGER_BUILD)/orfs \
   NUM_CORES=$(MERGER_EARLY_THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
