@@ -66,21 +66,62 @@ foreach pin [get_pins -hierarchical */CLK] {
     dict set slow_leaves [get_full_name $net] $net
   }
 }
+
+# A leaf whose registers span more than the limit (um) along its longer
+# side is split at its widest gap until each part fits, and each part
+# gets its own pad. The tree stage gave the sender's gated clock a leaf of
+# 10 registers over 114 um, whose one pad at the centre read 76 ps at SS
+# on the routed layout. The tree's dummy loads stay on the leaf.
+set pad_span_limit 60
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 dict for {name net} $slow_leaves {
-  set pins [get_pins -of_objects $net -filter "direction == input"]
-  set xs {}
-  set ys {}
-  foreach pin $pins {
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "CLK"} continue
     lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
-    lappend xs $x
-    lappend ys $y
+    lappend loads [list $pin [expr {double($x) / $units}] [expr {double($y) / $units}]]
   }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $units}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $units}]
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-    -buffer_name clk_core_slew_pad -net_name clk_core_slew_pad
-  puts "7_4_eco: leaf $name padded with a BUFx8 for clock slew, [llength $pins] registers"
+
+  # Split each part wider than the limit at its widest gap
+  set parts {}
+  set pending [list $loads]
+  while {[llength $pending]} {
+    set part [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set xs [lmap load $part {lindex $load 1}]
+    set ys [lmap load $part {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $pad_span_limit} {
+      lappend parts $part
+      continue
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set part [lsort -real -index $axis $part]
+    set widest 0
+    set cut 1
+    for {set index 1} {$index < [llength $part]} {incr index} {
+      set gap [expr {[lindex $part $index $axis] - [lindex $part [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+    lappend pending [lrange $part 0 [expr {$cut - 1}]] [lrange $part $cut end]
+  }
+
+  # Pad each part at its centre
+  foreach part $parts {
+    set pins [lmap load $part {lindex $load 0}]
+    set xs [lmap load $part {lindex $load 1}]
+    set ys [lmap load $part {lindex $load 2}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+      -buffer_name clk_core_slew_pad -net_name clk_core_slew_pad
+    puts [format "7_4_eco: leaf %s padded with a BUFx8 for clock slew, %d registers at (%.1f, %.1f)" \
+      $name [llength $pins] $x $y]
+  }
 }
 
 # Repair hold and removal. Sign-off read hold within 1 ps of this session

@@ -1,10 +1,13 @@
-# Lane partition slew ECO on the routed database
+# Lane partition slew and hold ECO on the routed database
 
 # Buffers each net that passes the slew limit once the ECO's layout is
-# extracted, halfway from its driver to its loads, and routes the layout
-# again. After the ECO's full reroute a data net of 55 loads in the slot
-# arbiter read 332 ps at FF, over the 320 ps limit, and a BUFx16f in SLVT
-# as its driver still read 326 ps.
+# extracted, halfway from its driver to its loads, repairs hold on the
+# extracted layout, and routes the layout again. After the ECO's full
+# reroute a data net of 55 loads in the slot arbiter read 332 ps at FF,
+# over the 320 ps limit, and a BUFx16f in SLVT as its driver still read
+# 326 ps. The ECO times its new clock pads' nets with no wire, so once
+# routed their registers' capture clock comes later than its hold repair
+# saw.
 
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/common/stage.tcl
@@ -32,7 +35,12 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[
 }
 puts "7_5_slew: [dict size $slow_nets] nets over the slew limit"
 
-if {[dict size $slow_nets]} {
+# Find the worst hold over both corners against the ECO's margin (ps)
+set hold_margin 8
+set hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+puts [format "7_5_slew: hold WNS %.1f ps over both corners" $hold]
+
+if {[dict size $slow_nets] || $hold < $hold_margin} {
   set before [instance_masters]
   remove_fillers
   global_route -start_incremental
@@ -67,6 +75,9 @@ if {[dict size $slow_nets]} {
     puts [format "7_5_slew: net %s of %d loads buffered at (%.1f, %.1f)" $name [llength $loads] $x $y]
     incr index
   }
+
+  # Repair hold between registers and at the ports
+  repair_timing -hold -hold_margin $hold_margin
 
   # Legalize the buffers only and route their nets
   set locked [lock_cells $before]
