@@ -228,10 +228,12 @@ Open items
 
 * Timing at the RAMs' pins rests on a typical-only view derated by 10% at
   every corner, so those figures are estimates.
-* The layouts handed over are of RTL without the tracker's early frame. In
-  them, a link whose first Frame Start after a core reset is lost loses that
-  frame's first chirp, which is rebuilt, when it leads the Frame Start that
-  the top relays by more than its own Frame Start leads its first Line Start.
-  When such a link sent nothing in the first frame after the reset, it loses
-  its whole second frame, which is rebuilt. The RTL mends both, and the next
-  layout takes the mend.
+* The layouts handed over are of the RTL of d6b4e1e, without the tracker's
+  early frame and its placing of a link with no Frame Start since a core
+  reset. In them, a link whose first Frame Start after a core reset is lost
+  loses that frame's first chirp, which is rebuilt, when it leads the Frame
+  Start that the top relays by more than its own Frame Start leads its first
+  Line Start. When such a link sent nothing in the first frame after the
+  reset, it loses its whole second frame, which is rebuilt. When every link
+  loses the first Frame Start after a core reset, that frame is left out of
+  the cube. The RTL mends these, and the next layout takes the mends.

@@ -209,10 +209,13 @@ announcement numbers (``frm_number_out``, ``ann_chirp_out``,
        register file are cleared, and the configuration returns to its
        defaults. Every rx_fifo is emptied, its write side two or three rx_clk
        cycles after rst_core_n falls. Each lane then sends nothing of its
-       link until the next Frame Start has been relayed to it. A Line Start
-       that comes first is kept only in an early frame (Frame state). The register port
-       takes the core reset two or three cfg_clk cycles after it falls and
-       until three after the release. An access whose acknowledge was already
+       link until a frame has been relayed to it. A Line Start that comes
+       first opens an early frame, which the next relayed Frame Start
+       numbers. When every link lost that Frame Start, the lanes report the
+       early frame themselves if it began at chirp 0 and give it up
+       otherwise (Frame state). The register port takes the core reset two
+       or three cfg_clk cycles after it falls and until three after the
+       release. An access whose acknowledge was already
        crossing completes with its read data, and any other waits and is
        performed after the release.
    * - rst_cfg_n
@@ -503,9 +506,12 @@ link's earlier frame.
 A link that has had no Frame Start since a core reset, because its first one
 was lost to an uncorrectable header or an rx reset, has no frame of its own.
 Its first Line Start places it by the Line Start's index. The link takes the
-open frame unless that chirp is behind the open frame's oldest chirp in the
-window and fits the next frame's place in the window. Otherwise the chirp
-belongs to the next frame, and the link takes the pending frame.
+open frame while that chirp of the open frame is unsettled in the window or
+has yet to enter it. When the chirp is behind the open frame's oldest chirp
+in the window, or already settled, it belongs to the next frame, and the link
+takes the pending frame. Such a link has sent nothing that settles a chirp, so
+a settled chirp has passed its deadline, which the open frame's chirp cannot
+have done while its Line Start keeps within the allowed lag (Deadlines).
 
 When the lane holds no pending frame, the link leads the links whose Frame
 Starts are relayed, and its Line Start opens an early frame in the pending
@@ -513,14 +519,36 @@ frame's place. The lane stores the early frame's chirps as it stores a pending
 frame's, but gives them no deadline and counts nothing of the link while the
 frame is early. The next relayed Frame Start numbers the early frame, which is
 then a pending frame like any other. When that relay brings ``enable`` low, the
-lane drops the early frame's chirps. An early frame whose relay has not come
-1,023 cycles after it opened is given up with its chirps, and the link has no
-frame again. This happens when the core reset ends in the middle of a frame,
-since no link then has a frame until its next Frame Start.
+lane drops the early frame's chirps.
 
-The lane reports no Frame Start for such a link, since its frame is relayed
-from the other links. The link's later frames follow from its Frame Starts and
-Line Start indices as above.
+An early frame whose relay has not come 1,023 cycles after it opened lost its
+Frame Start on every link. When the Line Start that opened it was of chirp 0,
+the lane reports the frame to the top as a Frame Start of its link
+(``frm_start_out``), numbered as the frame after the last one opened, or 0
+when no frame has opened since the core reset. The top relays it, and every
+lane opens it and takes its chirps as received. An early frame that began
+above chirp 0 is given up with its chirps, and the link has no frame again.
+This happens when the core reset ends in the middle of a frame, since no link
+then has a frame until its next Frame Start. A reported frame whose relay has
+not come 1,023 cycles after the report is given up in the same way.
+
+No transceiver sends 0, so the relay takes 0 as older than any other number.
+A frame that the lanes number, and each frame found after it from Line Start
+indices alone, carries a number that no transceiver sent. The first relayed
+number other than the one after the last frame comes from a transceiver. Each
+lane then moves its numbers onto the transceivers' numbering, and the last
+frame takes the number before the relayed one. After a number that the lanes
+made up, the relay takes any new number but 0 and never lets the number after
+the last displace a held one. While the lane's last frame carries a made-up
+number, a link that leaves it by a Line Start below its highest index opens
+an early frame in the same way rather than reporting the next number at once.
+A lagging link's Frame Start of that frame then numbers it, where a report
+would open a second frame.
+
+The lane reports no other Frame Start for a link with no frame, since its
+frame is relayed from the other links or from the early frame's report. The
+link's later frames follow from its Frame Starts and Line Start indices as
+above.
 
 Running chirp count and slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

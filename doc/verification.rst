@@ -32,7 +32,7 @@ the output. A run passes when its last line is ``BENCH PASS``. The workload run
 prints the ``FIGURE`` lines. The directed cases in ``tests/cases/bench`` come
 from ``model/generate_bench_cases.py``, which writes them from the Python model.
 
-The twelve runs simulate 753 us together. Almost all of their wall time goes to
+The twelve runs simulate 894 us together. Almost all of their wall time goes to
 the four lanes' RTL on every clk_core edge, so wall time follows simulated time.
 The budget is 40 s for all runs together, since gate simulation and the mutants
 repeat them many times. The table below gives the time that the sign-off
@@ -85,7 +85,7 @@ Runs
        addresses while that frame passes the disabled lanes, and a frame after
        the lanes are enabled again.
    * - ``test=resets``
-     - 139 us
+     - 227 us
      - All resets from a random start state, an rx reset in mid-packet, a core
        reset in mid-traffic with a register request inside it, cfg and core
        resets stepped through register accesses, and a Frame Start in the first
@@ -98,11 +98,21 @@ Runs
        and link 1 to an uncorrectable header, about 57 rx_clk cycles ahead of
        the first Frame Start relayed, with each long packet 1 rx_clk cycle
        after its Line Start. Each frame must be streamed as received. Only
-       lane 1, whose header comes once it listens, counts the header. Last, a
-       core reset is released while every link is inside a frame, and link 0
-       alone sends a frame whose Frame Start is lost before every link sends
-       two. The frames that follow must leave whole and carry no chirp of the
-       cut or lone frame.
+       lane 1, whose header comes once it listens, counts the header. Then a
+       core reset is released while every link is inside a frame, and the
+       frame that follows must leave whole and carry no chirp of the cut
+       frame. Link 0 then sends a frame alone, whose Frame Start is lost,
+       before every link sends two. Lane 0 reports the lone frame for relay
+       and every lane opens it. Lane 0 must stream its chirps, lanes 1 to 3
+       must rebuild them all, and the two frames after it must leave whole.
+       Last, every link loses its first Frame Start after a core reset,
+       links 0 and 2 sending none and links 1 and 3 an uncorrectable one, in
+       three sets of three frames with the links 7 to 56 rx_clk cycles behind
+       a common schedule. Each lane reports its early frame for relay, and
+       the second frame's Frame Start numbers the rest. The frames are
+       numbered 1 to 3 with 6 chirps a frame, 0x9000 to 0x9002, and 0xFFFF, 1
+       and 2, the last two sets with 4 chirps. Every frame must be streamed as
+       received, and no lane may count a chirp missing, rebuilt or dropped.
    * - ``test=reset_steps``
      - 69 us
      - Core resets across a Frame Start on each link and in mid-packet at four
@@ -169,7 +179,7 @@ Runs
        link loses.
        "Mutant survivors" gives what each catches.
    * - ``test=open_frames``
-     - 154 us
+     - 206 us
      - Three frames at the default interval and timeout, with links 1 and 2
        lagging link 0 by 25 and 50 rx_clk cycles, link 3 by 600 clk_core
        cycles, and every long packet 8 rx_clk cycles after its Line Start.
@@ -185,13 +195,19 @@ Runs
        up to 600 cycles behind the first of the other links with its long
        packets 8 rx_clk cycles after their Line Starts. Every chirp must be
        streamed, and no lane may count a chirp missing, rebuilt or dropped.
-       Last, three sets of three frames after a core reset, each Frame Start 6
+       Last, five sets of three frames after a core reset, each Frame Start 6
        rx_clk cycles ahead of chirp 0, in which one link sends nothing in the
        first frame and loses its Frame Start of the second. Link 0 leads the
        others by 56 rx_clk cycles with 5 chirps a frame, and link 3 lags them
        by 40 with 6, each losing the Frame Start to an uncorrectable header.
        Link 2 leads by 50 with 4 and loses it to an rx reset of 5 rx_clk
-       cycles. Only the first frame's chirps may be rebuilt on that lane.
+       cycles. In the last two sets ``TIMEOUT_CYCLES`` is 6,340 and 5,000,
+       link 1 loses the Frame Start to an uncorrectable header, and the links
+       lag a common schedule by 18 to 59 rx_clk cycles with 4 chirps a frame.
+       The first frame's chirps must be rebuilt on that lane, and the second
+       and third frames streamed. At the longer timeouts the lane may find
+       link 1's chirp 0 of the second frame beyond its window, and the bench
+       then expects that chirp dropped, counted and rebuilt from chirp 1.
 
 Where a write may land on either side of a frame's opening, the bench cannot
 tell which frame takes it, so ``test=open_frames`` judges those frames by
@@ -231,7 +247,18 @@ folder of the sign-off's output.
      - Core reset released while every link is inside a frame
    * - ``lone_frame``
      - ``test=resets``
-     - Link 0 alone sends a frame whose Frame Start is lost
+     - Link 0 alone sends a frame whose Frame Start is lost, which every lane
+       opens
+   * - ``every_frame_start_lost``
+     - ``test=resets``
+     - Every link loses its first Frame Start after a core reset, frames
+       numbered 1, 2 and 3
+   * - ``every_frame_start_lost_far``
+     - ``test=resets``
+     - The same with frames numbered 0x9000, 0x9001 and 0x9002
+   * - ``every_frame_start_lost_wrapping``
+     - ``test=resets``
+     - The same with frames numbered 0xFFFF, 1 and 2
    * - ``silent_leading``
      - ``test=open_frames``
      - Link 0 silent in the first frame, 56 rx_clk cycles ahead of the others
@@ -241,6 +268,13 @@ folder of the sign-off's output.
    * - ``silent_rx_reset``
      - ``test=open_frames``
      - Link 2 silent in the first frame, its next Frame Start in an rx reset
+   * - ``silent_timeout_6340``
+     - ``test=open_frames``
+     - Link 1 silent in the first frame, its next Frame Start uncorrectable,
+       at ``TIMEOUT_CYCLES`` 6,340
+   * - ``silent_timeout_5000``
+     - ``test=open_frames``
+     - The same at ``TIMEOUT_CYCLES`` 5,000
 
 Steps for further cases
 -----------------------
@@ -310,18 +344,33 @@ Listed misses
 -------------
 
 No bench case fails. The mutants check's one listed miss is in Mutant
-survivors below. The two cases of a link whose first Frame Start
-after a core reset is lost, in ``test=resets`` and ``test=open_frames``, pass
-since the tracker opens an early frame for a link that leads the relayed
-Frame Start. Before that mend they failed with ``lane 0 frame N chirp 0:
-rebuilt, but it was sent good``. A link leading by 30 or 57 rx_clk cycles
-then counted MISSING 1 and REBUILT 1, and a link silent in the first frame
-counted MISSING 10, REBUILT 10 and DROPPED 5 where 5, 5 and 0 are due.
+survivors below.
 
-The guards of a core reset inside a frame and of a lone frame on link 0 fail,
-with 40 checks in ``test=resets``, when the tracker never gives up an early
-frame (``early_age`` held). The first failure is ``lane 0 frame 12 chirp 0:
-rebuilt, but it was sent good``.
+The cases of a link with no Frame Start since a core reset check the
+specification's Frame state as they run. Each has these weaknesses.
+
+.. list-table:: Weaknesses of the cases of a link with no Frame Start
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Weakness
+   * - ``silent_timeout_6340`` and ``silent_timeout_5000``
+     - Link 1's chirp 0 of the second frame may be streamed or dropped and
+       rebuilt, so the check also passes a design that drops it wrongly. The
+       tracker drops it, since that Line Start lies beyond the window.
+   * - ``every_frame_start_lost`` and its two variants
+     - Lanes 1 and 3 may count their uncorrectable Frame Start or not, since
+       the header comes before the lane listens. The variant numbered
+       0xFFFF, 1 and 2 tells the lanes nothing more than the first, since
+       they never see the number 0xFFFF. Only the variant numbered from
+       0x9000 needs the lanes to move their numbers onto the transceivers'.
+   * - None
+     - No case loses the second frame's Frame Start as well on every link,
+       or on the leading link alone after a frame numbered by the lanes. The
+       tracker's early frame for a link that leaves a made-up frame and the
+       relay's chain of made-up numbers run in no bench case. The relay's
+       chain runs in the top's unit test ``frame_number``.
 
 Mutant survivors
 ----------------
@@ -356,11 +405,10 @@ which the tables below give at lines 511 and 842 of the RTL they name. The
 first is equivalent by its argument further below, and the table gives the
 second's proof. The partition's are the changes at reset_sync.sv line 37,
 deadline_timer.sv line 305 and lane_out.sv line 58, which the tables answer,
-and at age_counter.sv line 29, the listed miss. A partition check of this RTL
-with the bench of fbf13fb, which lacks the new cases and their guards, caught
+and at age_counter.sv line 29, the listed miss. A partition check of that RTL
+with the bench of fbf13fb, which lacks the cases of the early frame, caught
 25 of 30, and the change of ``early_age + 10'd1`` to ``+ 10'd0`` survived
-there. The guards of a core reset inside a frame and of a lone frame now
-catch it.
+there.
 
 .. list-table:: Survivors at 86db3b7
    :header-rows: 1

@@ -122,6 +122,16 @@ module chirp_tracker #(
   logic [15:0] early_number;
   logic [9:0]  early_age;
   logic [2:0]  position_early;
+  logic        early_first;
+  logic        early_reported;
+  logic        early_report;
+
+  // Frames that the lanes numbered, with no number from a transceiver
+  logic        made_up;
+  logic        renumber;
+  logic [15:0] renumber_step;
+  logic        link_renumber;
+  logic        high_renumber;
 
   // Window
   logic [15:0] head_count;
@@ -234,10 +244,13 @@ module chirp_tracker #(
   logic [15:0] restart_number;
   logic        restart_report;
   logic        restart_early;
+  logic        restart_first;
   logic        line_early;
   logic        classify_early;
   logic        unknown_open;
   logic        unknown_next;
+  logic        restart_wait;
+  logic [2:0]  settled_position;
   logic [3:0]  line_target_slots;
   logic [3:0]  line_settle_slots;
   logic        line_raise_high;
@@ -474,9 +487,14 @@ module chirp_tracker #(
     relay_copy <= (last_valid & (relay_request_number == last_number)) | (open_valid & (relay_request_number == open_number));
   end
 
-  // Give up an early frame whose relay has not come, once no packet is stored
-  // or awaited for it
-  assign forget_request = early & (early_age == EARLY_WAIT) & ~storing & ~expect_long;
+  // Report an early frame that began at chirp 0 once its relay is overdue,
+  // since every link then lost the frame's Frame Start. The lane numbers it.
+  assign early_report = early & early_first & ~early_reported & (early_age == EARLY_WAIT) & ~is_frame_start & ~line_restart;
+
+  // Give up any other early frame whose relay has not come, once no packet is
+  // stored or awaited for it. A core reset that ends inside a frame leaves
+  // such a frame, whose first Line Start is above chirp 0.
+  assign forget_request = early & (~early_first | early_reported) & (early_age == EARLY_WAIT) & ~storing & ~expect_long;
 
   // Pick one change a cycle: advance, open, a relayed Frame Start, then forget.
   // A relayed Frame Start may meet an early frame, which it numbers.
@@ -513,6 +531,25 @@ module chirp_tracker #(
   // when the relay brings enable low
   assign early_relay = relay_grant & ~relay_copy & early;
   assign early_drop = early_relay & ~control_enable;
+
+  // Shift the numbers that the lanes made up onto a transceiver's numbering.
+  // A relayed number other than the one after the last frame came from a
+  // transceiver, and the last frame takes the number before it.
+  always_ff @(posedge clk) begin
+    renumber_step <= relay_request_number - early_number;
+    link_renumber <= link_frame != relay_request_number;
+    high_renumber <= high_frame != relay_request_number;
+  end
+
+  assign renumber = relay_grant & ~relay_copy & made_up & (renumber_step != 16'd0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      made_up <= 1'b0;
+    end else if (relay_grant && !relay_copy) begin
+      made_up <= (relay_request_number == 16'd0) | (made_up & (renumber_step == 16'd0));
+    end
+  end
 
   // Hold entry actions while derived comparisons catch up
   assign rule_restart = advance_grant | open_grant | relay_grant | forget_grant | is_frame_start | line_act | line_restart;
@@ -584,6 +621,10 @@ module chirp_tracker #(
       pending_enable <= control_enable;
       pending_number <= relay_request_number;
       pending_base <= end_count;
+      if (renumber) begin
+        last_number <= last_number + renumber_step;
+        open_number <= open_number + renumber_step;
+      end
     end else if (forget_grant) begin
       pending_valid <= 1'b0;
       listening <= open_valid;
@@ -596,7 +637,8 @@ module chirp_tracker #(
     end
   end
 
-  // Keep an early frame until its relay, at most EARLY_WAIT cycles
+  // Keep an early frame until its relay, at most EARLY_WAIT cycles before
+  // its report and as long again after it
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       early <= 1'b0;
@@ -608,19 +650,31 @@ module chirp_tracker #(
   end
 
   always_ff @(posedge clk) begin
-    if (line_early) begin
+    if (line_early || early_report) begin
       early_age <= 10'd0;
     end else if (early_age != EARLY_WAIT) begin
       early_age <= early_age + 10'd1;
     end
   end
 
-  // Number an early frame as the frame after the last one opened
+  always_ff @(posedge clk) begin
+    if (!reset_n || line_early) begin
+      early_reported <= 1'b0;
+    end else if (early_report) begin
+      early_reported <= 1'b1;
+    end
+    if (line_early) begin
+      early_first <= restart_first;
+    end
+  end
+
+  // Number an early frame as the frame after the last one opened. With none
+  // opened since the core reset it takes 0, which no transceiver sends.
   always_ff @(posedge clk) begin
     if (last_valid) begin
       early_number <= last_number + ((last_number == 16'hFFFF) ? 16'd2 : 16'd1);
     end else begin
-      early_number <= 16'd1;
+      early_number <= 16'd0;
     end
   end
 
@@ -764,12 +818,22 @@ module chirp_tracker #(
     end
 
     // Place the first Line Start of a link with no frame. It belongs to the
-    // open frame unless its chirp has passed there and fits the next frame's
-    // window. The next frame is the pending one, or else an early frame that
-    // the Line Start opens ahead of its relay.
-    unknown_next = ~open_valid | (open_behind & ~pending_beyond);
+    // open frame while that chirp is unsettled there or still to come. A chirp
+    // behind the window, or settled, which for such a link means past its
+    // deadline, places it in the next frame: the pending one, or else an early
+    // frame that the Line Start opens ahead of its relay.
+    for (int k = 0; k < 3; k++) begin
+      settled_position[k] = settled[2'(head_slot + 2'(k))];
+    end
+    unknown_next = ~open_valid | open_behind | ((open_hit & settled_position) != 3'd0);
     unknown_open = open_valid & ~unknown_next;
     classify_early = ~unknown_open & ~pending_valid;
+
+    // Open an early frame also for a link that leaves a frame the lanes
+    // numbered, when the lane holds no later frame. A transceiver's Frame
+    // Start from a lagging link may still come, and its relay then numbers
+    // the frame, where a number reported at once would open a second frame.
+    restart_wait = made_up & ~link_before_open & ~link_before_pending & ~pending_valid;
 
     // Take a Line Start below the highest index in the link's frame as the
     // first of the link's next frame, and classify it again once the link
@@ -829,10 +893,12 @@ module chirp_tracker #(
         restart_number <= unknown_open ? open_number : (pending_valid ? pending_number : early_number);
         restart_report <= 1'b0;
         restart_early <= classify_early;
+        restart_first <= line_index == 16'd0;
       end else begin
-        restart_number <= link_before_open ? open_number : (link_before_pending ? pending_number : link_following);
-        restart_report <= ~link_before_open & ~link_before_pending;
-        restart_early <= 1'b0;
+        restart_number <= link_before_open ? open_number : (link_before_pending ? pending_number : (restart_wait ? early_number : link_following));
+        restart_report <= ~link_before_open & ~link_before_pending & ~restart_wait;
+        restart_early <= restart_wait;
+        restart_first <= 1'b1;
       end
     end
   end
@@ -860,6 +926,8 @@ module chirp_tracker #(
       high_index <= line_index;
     end else if (early_relay && high_pending_equal) begin
       high_frame <= relay_request_number;
+    end else if (renumber && high_renumber) begin
+      high_frame <= high_frame + renumber_step;
     end else if (forget_grant && high_pending_equal) begin
       high_valid <= 1'b0;
     end
@@ -965,6 +1033,8 @@ module chirp_tracker #(
         link_frame_age <= 6'd0;
       end else if (early_relay && link_pending_equal) begin
         link_frame <= relay_request_number;
+      end else if (renumber && link_renumber) begin
+        link_frame <= link_frame + renumber_step;
       end else if (forget_grant && link_pending_equal) begin
         link_valid <= 1'b0;
       end else if (link_frame_age != RELAY_WAIT) begin
@@ -1008,12 +1078,14 @@ module chirp_tracker #(
     if (!reset_n) begin
       frame_start_out <= 1'b0;
     end else begin
-      frame_start_out <= is_frame_start | (line_restart & restart_report & rx_reset_n);
+      frame_start_out <= is_frame_start | (line_restart & restart_report & rx_reset_n) | early_report;
     end
     if (is_frame_start) begin
       frame_number_out <= entry_data[15:0];
     end else if (line_restart && restart_report) begin
       frame_number_out <= restart_number;
+    end else if (early_report) begin
+      frame_number_out <= pending_number;
     end
   end
 

@@ -23,6 +23,8 @@ module frame_relay (
   // Last relayed number
   logic        last_valid;
   logic [15:0] last_number;
+  logic [15:0] last_following;
+  logic        made_up;
 
   // Newest number waiting for relay
   logic        held_valid;
@@ -64,16 +66,31 @@ module frame_relay (
     return difference != 16'd0 && !difference[15];
   endfunction
 
+  // Take 0 as older than every other number. Only a lane sends 0, for the
+  // first frame after a core reset when every link lost its Frame Start, and
+  // the transceiver's next number may be any.
+  function automatic logic is_after(logic [15:0] number, logic [15:0] reference);
+    return number != 16'd0 && (reference == 16'd0 || is_later(number, reference));
+  endfunction
+
   // Pick a number later than the last relayed and the held one, so that
   // copies and late Frame Starts of a skipped frame are ignored. The highest
-  // lane wins a tie.
+  // lane wins a tie, but a 0 never displaces another lane's number. After a
+  // number that the lanes made up, any new number but 0 is taken, and one
+  // made up again, the number after the last, never displaces a held
+  // transceiver's number.
   always_comb begin
     arrival = 1'b0;
     arrival_number = held_number;
     for (int lane = 0; lane < 4; lane++) begin
       if (start_seen[lane]
-          && (!last_valid || is_later(number_seen[lane], last_number))
-          && (!held_valid || is_later(number_seen[lane], held_number))) begin
+          && (number_seen[lane] != 16'd0 || !arrival)
+          && (!last_valid
+              || (made_up ? (number_seen[lane] != 16'd0 && number_seen[lane] != last_number)
+                          : is_after(number_seen[lane], last_number)))
+          && (!held_valid
+              || (made_up ? (number_seen[lane] != held_number && number_seen[lane] != last_following)
+                          : is_after(number_seen[lane], held_number)))) begin
         arrival = 1'b1;
         arrival_number = number_seen[lane];
       end
@@ -117,6 +134,17 @@ module frame_relay (
     if (relay) begin
       last_number <= held_number;
       relay_number <= held_number;
+    end
+    last_following <= last_number + ((last_number == 16'hFFFF) ? 16'd2 : 16'd1);
+  end
+
+  // Note a chain of numbers that the lanes made up, which starts at 0 and
+  // goes on while each relayed number is the one after the last
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      made_up <= 1'b0;
+    end else if (relay) begin
+      made_up <= (held_number == 16'd0) | (made_up & (held_number == last_following));
     end
   end
 

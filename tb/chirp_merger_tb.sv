@@ -830,6 +830,10 @@ module chirp_merger_tb;
                                         logic [31:0] want [SAMPLES]);
     int wrong;
     int first_wrong;
+    int carried_frame;
+    int carried_chirp;
+    string carried;
+    string how;
     wrong = 0;
     first_wrong = -1;
     for (int s = 0; s < SAMPLES; s++) begin
@@ -839,9 +843,18 @@ module chirp_merger_tb;
       end
     end
     if (wrong != 0) begin
-      fail($sformatf("lane %0d frame %0d chirp %0d (%s): %0d of 512 samples differ, first bin %0d receiver %0d: got %08h, expected %08h",
-                     link, frame_id, chirp, rebuilt ? "rebuilt" : "streamed", wrong,
-                     first_wrong / 4, first_wrong % 4, seen[first_wrong], want[first_wrong]));
+      // Name the chirp sent on the link that a streamed chirp carries instead
+      carried = "";
+      how = "rebuilt";
+      if (!rebuilt) begin
+        how = "streamed";
+        identify_chirp(link, seen, carried_frame, carried_chirp);
+        if (carried_frame < 0) carried = ", no chirp sent on the link";
+        else carried = $sformatf(", it carries frame %0d chirp %0d", carried_frame, carried_chirp);
+      end
+      fail($sformatf("lane %0d frame %0d chirp %0d (%s): %0d of 512 samples differ, first bin %0d receiver %0d: got %08h, expected %08h%s",
+                     link, frame_id, chirp, how, wrong, first_wrong / 4, first_wrong % 4, seen[first_wrong],
+                     want[first_wrong], carried));
     end
   endfunction
 
@@ -1180,7 +1193,8 @@ module chirp_merger_tb;
   bit align_whole [MAX_FRAMES][MAX_CHIRPS];
 
   // Find the frame and chirp whose samples a lane carries, or -1
-  function automatic void identify_chirp(int link, output int frame_id, output int chirp);
+  function automatic void identify_chirp(int link, logic [31:0] seen [SAMPLES], output int frame_id,
+                                         output int chirp);
     bit same;
     frame_id = -1;
     chirp = -1;
@@ -1188,7 +1202,7 @@ module chirp_merger_tb;
       for (int c = 0; c < frame_cpf[f]; c++) begin
         same = 1'b1;
         for (int s = 0; s < SAMPLES && same; s++) begin
-          if (observed[link][s] !== chirp_sample(link, f, c, s)) same = 1'b0;
+          if (seen[s] !== chirp_sample(link, f, c, s)) same = 1'b0;
         end
         if (same) begin
           frame_id = f;
@@ -1218,7 +1232,7 @@ module chirp_merger_tb;
         carried = {carried, $sformatf(" lane %0d rebuilt", p)};
         continue;
       end
-      identify_chirp(p, frame_id[p], chirp[p]);
+      identify_chirp(p, observed[p], frame_id[p], chirp[p]);
       if (frame_id[p] < 0) begin
         carried = {carried, $sformatf(" lane %0d no chirp sent", p)};
         wrong = 1'b1;
@@ -2116,6 +2130,7 @@ module chirp_merger_tb;
     case_first_frame_start_lost();
     case_reset_mid_frame();
     case_lone_frame();
+    foreach (LOST_NAME[v]) case_every_frame_start_lost(v);
   endtask
 
   // Reset step c's link a number of words into its long packet, and the next link across
@@ -3175,30 +3190,44 @@ module chirp_merger_tb;
   localparam int SILENT_LEAD_CYCLES = 6;
   localparam int SILENT_GAP_CYCLES = 20;
 
-  // Silent link cases with the link leading, lagging, and losing its Frame Start to an
-  // rx reset, and each link's lag in rx_clk cycles
-  localparam string SILENT_NAME [3] = '{"silent_leading", "silent_lagging", "silent_rx_reset"};
-  localparam int SILENT_LINK [3] = '{0, 3, 2};
-  localparam int SILENT_CHIRPS [3] = '{5, 6, 4};
-  localparam int SILENT_LAGS [3][LINKS] = '{'{0, 56, 58, 60}, '{0, 10, 20, 60}, '{50, 55, 0, 60}};
-  localparam bit SILENT_RX_RESET [3] = '{1'b0, 1'b0, 1'b1};
+  // Silent link cases with the link leading, lagging, losing its Frame Start to an rx
+  // reset, and at two longer timeouts, and each link's lag in rx_clk cycles
+  localparam string SILENT_NAME [5] = '{"silent_leading", "silent_lagging", "silent_rx_reset",
+                                        "silent_timeout_6340", "silent_timeout_5000"};
+  localparam int SILENT_LINK [5] = '{0, 3, 2, 1, 1};
+  localparam int SILENT_CHIRPS [5] = '{5, 6, 4, 4, 4};
+  localparam int SILENT_LAGS [5][LINKS] = '{'{0, 56, 58, 60}, '{0, 10, 20, 60}, '{50, 55, 0, 60},
+                                            '{30, 59, 18, 45}, '{30, 59, 18, 45}};
+  localparam bit SILENT_RX_RESET [5] = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b0};
+  localparam int SILENT_TIMEOUT [5] = '{2717, 2717, 2717, 6340, 5000};
 
-  // Read each lane's loss and header counters and hold them to the silent link's first frame
-  task automatic check_silent_counts(input string where, input int link, input int cpf, input bit in_rx_reset);
+  // At the longer timeouts the lane still holds chirps of the first frame in its window
+  // when the silent link's Line Start of chirp 0 of the second frame arrives. That chirp
+  // may then lie beyond the window, and its Line Start and packet are dropped and it is
+  // rebuilt.
+  localparam bit SILENT_BEYOND [5] = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1};
+
+  // Read each lane's loss and header counters and hold them to the silent links' frame.
+  // Each silent lane counts missing chirps and may count up to dropped_high packets
+  // dropped, and each lane in the uncorrectable set counts one uncorrectable header.
+  task automatic check_silent_counts(input string where, input logic [LINKS-1:0] silent, input int missing,
+                                     input int dropped_high, input logic [LINKS-1:0] uncorrectable);
     logic [31:0] value [6];
-    int missing;
-    int uncorrectable;
+    int want_missing;
+    int want_dropped;
+    int want_uncorrectable;
     for (int p = 0; p < LINKS; p++) begin
       for (int k = 0; k < 6; k++) register_read(counter_address(p, k), value[k]);
-      missing = (p == link) ? cpf : 0;
-      uncorrectable = (p == link && !in_rx_reset) ? 1 : 0;
+      want_missing = silent[p] ? missing : 0;
+      want_dropped = silent[p] ? dropped_high : 0;
+      want_uncorrectable = uncorrectable[p] ? 1 : 0;
       $display("[%t] %s: lane %0d MISSING %0d, REBUILT %0d, DROPPED %0d, HEADER_UNCORRECTABLE %0d", $realtime,
                where, p, value[COUNT_MISSING], value[COUNT_REBUILT], value[COUNT_DROPPED], value[COUNT_UNCORRECTABLE]);
-      if (value[COUNT_MISSING] != missing || value[COUNT_REBUILT] != missing || value[COUNT_DROPPED] != 0 ||
-          value[COUNT_UNCORRECTABLE] != uncorrectable) begin
-        fail($sformatf("%s: lane %0d counts MISSING %0d, REBUILT %0d, DROPPED %0d, HEADER_UNCORRECTABLE %0d, expected %0d, %0d, 0, %0d",
+      if (value[COUNT_MISSING] != want_missing || value[COUNT_REBUILT] != want_missing ||
+          value[COUNT_DROPPED] > want_dropped || value[COUNT_UNCORRECTABLE] != want_uncorrectable) begin
+        fail($sformatf("%s: lane %0d counts MISSING %0d, REBUILT %0d, DROPPED %0d, HEADER_UNCORRECTABLE %0d, expected %0d, %0d, 0 to %0d, %0d",
                        where, p, value[COUNT_MISSING], value[COUNT_REBUILT], value[COUNT_DROPPED],
-                       value[COUNT_UNCORRECTABLE], missing, missing, uncorrectable));
+                       value[COUNT_UNCORRECTABLE], want_missing, want_missing, want_dropped, want_uncorrectable));
       end
     end
   endtask
@@ -3206,13 +3235,16 @@ module chirp_merger_tb;
   // After a core reset, a link sends nothing in the first of three frames and loses its
   // Frame Start of the second, to an uncorrectable header or to an rx reset of 5 rx_clk
   // cycles. Its lane still holds the first frame open for the missing chirps when the
-  // link's Line Start of chirp 0 of the second frame arrives. Only the first frame's
-  // chirps may be rebuilt on that lane, and the second and third frames must be streamed
-  // as received.
+  // link's Line Start of chirp 0 of the second frame arrives. That chirp of the first
+  // frame is already settled, so the Line Start belongs to the second frame. Every chirp
+  // of the first frame must be rebuilt on that lane, and the second and third frames
+  // must be streamed as received.
   task automatic case_silent_first_frame(input int variant);
     int frames [3];
     int link;
     int cpf;
+    int timeout;
+    int beyond;
     bit in_rx_reset;
     longint start;
     longint word_ps;
@@ -3221,7 +3253,9 @@ module chirp_merger_tb;
     link = SILENT_LINK[variant];
     cpf = SILENT_CHIRPS[variant];
     in_rx_reset = SILENT_RX_RESET[variant];
+    timeout = SILENT_TIMEOUT[variant];
     where = $sformatf("link %0d silent in the first frame", link);
+    if (timeout != 2717) where = $sformatf("%s, TIMEOUT_CYCLES %0d", where, timeout);
     if (in_rx_reset) loss = "in an rx reset";
     else loss = "uncorrectable";
     $display("[%t] open_frames: %s, its next Frame Start %s, links lagging %0d, %0d, %0d and %0d rx_clk cycles, %0d chirps",
@@ -3232,6 +3266,12 @@ module chirp_merger_tb;
     pulse_core_reset(30.0);
     wait_core_cycles(50);
     configure(cpf);
+
+    // Lengthen the timeout, which stays below the frame's length less the links' lag
+    if (timeout != 2717) begin
+      register_write(ADDRESS_TIMEOUT, timeout);
+      register_expect(ADDRESS_TIMEOUT, timeout, where);
+    end
 
     // Queue three frames, each Frame Start 6 rx_clk cycles ahead of its chirp 0
     start = now_ps() + SETUP_PS;
@@ -3246,6 +3286,7 @@ module chirp_merger_tb;
     end
     frame_silent[frames[0]][link] = 1'b1;
     for (int c = 0; c < cpf; c++) set_status(frames[0], link, c, SENT_NOTHING);
+    if (SILENT_BEYOND[variant]) expect_kind[frames[1]][link][0] = EXPECT_EITHER;
     queue_frame(frames[0]);
     if (!in_rx_reset) begin
       frame_start_lost[frames[1]][link] = 1'b1;
@@ -3269,7 +3310,16 @@ module chirp_merger_tb;
     wait_links_idle();
     wait_core_cycles(100);
     check_counters(where);
-    check_silent_counts(where, link, cpf, in_rx_reset);
+
+    // Count chirp 0 of the second frame when it was dropped beyond the window
+    beyond = observed_rebuilt[frames[1]][link][0] ? 1 : 0;
+    if (SILENT_BEYOND[variant] && beyond == 1) begin
+      $display("[%t] %s: link %0d's chirp 0 of the second frame was dropped beyond the window and rebuilt",
+               $realtime, where, link);
+    end else if (SILENT_BEYOND[variant]) begin
+      $display("[%t] %s: link %0d's chirp 0 of the second frame was streamed", $realtime, where, link);
+    end
+    check_silent_counts(where, LINKS'(1) << link, cpf + beyond, beyond, in_rx_reset ? '0 : LINKS'(1) << link);
   endtask
 
   // Release a core reset while every link is inside a frame, so that the links' first Line
@@ -3308,8 +3358,11 @@ module chirp_merger_tb;
   endtask
 
   // After a core reset, link 0 alone sends a frame whose Frame Start is uncorrectable,
-  // and then every link sends two frames. No lane listens while link 0's lone frame
-  // arrives. The two frames must leave whole and carry none of its chirps.
+  // and then every link sends two frames. Lane 0 opens an early frame at link 0's Line
+  // Start of chirp 0, and with no relay 1,023 cycles later reports it for relay as a
+  // Frame Start of its own. Every lane then opens the lone frame. Lane 0 must stream its
+  // chirps as received, lanes 1 to 3 must rebuild every chirp of it, and the two frames
+  // after it must leave whole.
   task automatic case_lone_frame();
     int frames [3];
     $display("[%t] resets: link 0 alone sends a frame whose Frame Start is lost, then every link sends two frames",
@@ -3326,18 +3379,75 @@ module chirp_merger_tb;
       lag_frame(frames[k], 0, 15, 30, 45);
     end
 
-    // Leave the lone frame out of the output, since no lane opens it
-    frame_opened[frames[0]] = 1'b0;
-    for (int p = 1; p < LINKS; p++) frame_silent[frames[0]][p] = 1'b1;
+    // Keep links 1 to 3 silent in the lone frame
+    for (int p = 1; p < LINKS; p++) begin
+      frame_silent[frames[0]][p] = 1'b1;
+      for (int c = 0; c < 4; c++) set_status(frames[0], p, c, SENT_NOTHING);
+    end
     frame_start_lost[frames[0]][0] = 1'b1;
     queue_packet(0, frame_start_send_ps(frames[0], 0), PACKET_FRAME_START, frame_number[frames[0]],
                  frames[0], 0, FAULT_ECC_DOUBLE, random_below(24));
     foreach (frames[k]) queue_frame(frames[k]);
-    for (int k = 1; k < 3; k++) wait_frame_done(frames[k], frame_end_ps(frames[k]) - now_ps() + 20000000);
+    foreach (frames[k]) wait_frame_done(frames[k], frame_end_ps(frames[k]) - now_ps() + 20000000);
     wait_links_idle();
     wait_core_cycles(100);
     check_counters("lone frame on link 0");
-    check_losses("lone frame on link 0", 0);
+    check_silent_counts("lone frame on link 0", 4'b1110, 4, 0, 4'b0000);
+  endtask
+
+  // Cases in which every link loses its first Frame Start after a core reset, with the
+  // frames' numbers on the links. The first frame's number is never seen, since links 0
+  // and 2 send no Frame Start and links 1 and 3 send it uncorrectable.
+  localparam string LOST_NAME [3] = '{"every_frame_start_lost", "every_frame_start_lost_far",
+                                      "every_frame_start_lost_wrapping"};
+  localparam int LOST_CHIRPS [3] = '{6, 4, 4};
+  localparam int LOST_NUMBERS [3][3] = '{'{1, 2, 3}, '{16'h9000, 16'h9001, 16'h9002}, '{16'hFFFF, 1, 2}};
+
+  // After a core reset, every link loses its Frame Start of the first of three frames.
+  // Each lane opens an early frame at its link's Line Start of chirp 0 and reports it for
+  // relay when no relay has come 1,023 cycles later, numbered 0 since no frame has been
+  // opened since the reset. The second frame's Frame Start then numbers the frames that
+  // follow, however far its number lies from 0. Every frame must be streamed as received.
+  task automatic case_every_frame_start_lost(input int variant);
+    int frames [3];
+    int cpf;
+    string where;
+    logic [31:0] value;
+    cpf = LOST_CHIRPS[variant];
+    where = $sformatf("every first Frame Start lost, frames numbered %04h, %04h and %04h",
+                      LOST_NUMBERS[variant][0], LOST_NUMBERS[variant][1], LOST_NUMBERS[variant][2]);
+    $display("[%t] resets: %s, %0d chirps, links lagging 7, 56, 40 and 24 rx_clk cycles", $realtime, where, cpf);
+    chirp_interval = FAULT_INTERVAL;
+    wait_links_idle();
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+    configure(cpf);
+    foreach (frames[k]) begin
+      frames[k] = new_frame(cpf, SOURCE_FUNCTION);
+      frame_number[frames[k]] = LOST_NUMBERS[variant][k];
+      frame_start_ps[frames[k]] = (k == 0) ? now_ps() + SETUP_PS : after_frame(frames[k - 1]);
+      lead_frame(frames[k]);
+      lag_frame(frames[k], 7, 56, 40, 24);
+    end
+
+    // Send no Frame Start on links 0 and 2, and an uncorrectable one on links 1 and 3.
+    // No lane listens yet when those headers arrive, so each may count 0 or 1.
+    for (int p = 0; p < LINKS; p++) frame_start_lost[frames[0]][p] = 1'b1;
+    for (int p = 1; p < LINKS; p += 2) begin
+      queue_packet(p, frame_start_send_ps(frames[0], p), PACKET_FRAME_START, frame_number[frames[0]],
+                   frames[0], 0, FAULT_ECC_DOUBLE, random_below(24));
+      expect_count(p, COUNT_UNCORRECTABLE, 0, 1);
+    end
+    foreach (frames[k]) queue_frame(frames[k]);
+    foreach (frames[k]) wait_frame_done(frames[k], frame_end_ps(frames[k]) - now_ps() + 20000000);
+    wait_links_idle();
+    wait_core_cycles(100);
+    for (int p = 1; p < LINKS; p += 2) begin
+      register_read(counter_address(p, COUNT_UNCORRECTABLE), value);
+      $display("[%t] resets: HEADER_UNCORRECTABLE_%0d reads %0d", $realtime, p, value);
+    end
+    check_counters(where);
+    check_losses(where, 0);
   endtask
 
   // Write CONTROL to 0 in frame one, whose last chirp every lane rebuilds, and send frame
@@ -3386,7 +3496,7 @@ module chirp_merger_tb;
   // Run one of the cases that end the resets and open_frames runs alone, as +case names it
   task automatic run_case();
     string name;
-    int variant;
+    bit found;
     name = "";
     void'($value$plusargs("case=%s", name));
     $display("[%t] case %s alone", $realtime, name);
@@ -3396,10 +3506,20 @@ module chirp_merger_tb;
       "reset_mid_frame": case_reset_mid_frame();
       "lone_frame": case_lone_frame();
       default: begin
-        variant = -1;
-        foreach (SILENT_NAME[v]) if (name == SILENT_NAME[v]) variant = v;
-        if (variant < 0) fail($sformatf("unknown case %s", name));
-        else case_silent_first_frame(variant);
+        found = 1'b0;
+        foreach (SILENT_NAME[v]) begin
+          if (name == SILENT_NAME[v]) begin
+            found = 1'b1;
+            case_silent_first_frame(v);
+          end
+        end
+        foreach (LOST_NAME[v]) begin
+          if (name == LOST_NAME[v]) begin
+            found = 1'b1;
+            case_every_frame_start_lost(v);
+          end
+        end
+        if (!found) fail($sformatf("unknown case %s", name));
       end
     endcase
   endtask
@@ -4106,7 +4226,7 @@ module chirp_merger_tb;
       end
       "resets": begin
         chirp_interval = 1950;
-        watchdog_ns = 200000.0;
+        watchdog_ns = 320000.0;
         run_resets();
       end
       "reset_steps": begin
@@ -4143,7 +4263,7 @@ module chirp_merger_tb;
         run_review_deadlines();
       end
       "open_frames": begin
-        watchdog_ns = 220000.0;
+        watchdog_ns = 260000.0;
         run_open_frames();
       end
       "one_case": begin

@@ -75,6 +75,15 @@ TESTS = {
         "pass": "RELAY TEST PASS",
         "seeds": [1, 2, 3],
     },
+    "frame_number": {
+        "top": "frame_number_test",
+        "files": COMMON + [
+            "rtl/frame_relay.sv",
+            "tests/top/frame_number_test.sv",
+        ],
+        "pass": "FRAME NUMBER TEST PASS",
+        "seeds": [1],
+    },
     "register": {
         "top": "register_test",
         "files": COMMON + [
@@ -114,6 +123,11 @@ def build(name, test):
     return os.path.join(folder, "obj", "V" + test["top"])
 
 
+def failing(line):
+    # Tell a failure in a run's log
+    return "FAIL" in line or "Assertion failed" in line or "%Error" in line
+
+
 def run(name, test, binary, seed, timeout):
     # Run one seed and judge its log
     log_path = os.path.join(BUILD, name, f"seed{seed}.log")
@@ -129,13 +143,14 @@ def run(name, test, binary, seed, timeout):
     with open(log_path, "w") as log:
         log.write(output)
     lines = output.splitlines()
-    failed = [line for line in lines if "FAIL" in line or "Assertion failed" in line or "%Error" in line]
+    failed = [line for line in lines if failing(line)]
     passed = code == 0 and not failed and any(line.strip() == test["pass"] for line in lines)
+    # Show progress and the first five failures in log order
+    shown = 0
     for line in lines:
-        if line.startswith(name + " test:"):
+        if line.startswith(name + " test:") or (failing(line) and shown < 5):
             print(f"    {line}")
-    for line in failed[:5]:
-        print(f"    {line}")
+            shown += failing(line)
     verdict = "pass" if passed else "FAIL"
     print(f"  {name} seed {seed}: {verdict} in {time.time() - started:.1f} s, log {log_path}")
     return passed
