@@ -71,10 +71,9 @@ together, so a buffer goes in wherever either corner misses.
 Where the figures come from
 ---------------------------
 
-The current layouts, signed off at d6b4e1e, were built with the margins
-above. Every figure below was measured on the layouts of d6b4e1e, both levels
-built with the flow and constraints of that commit, unless it names another
-record.
+The layouts signed off at d6b4e1e were built with the margins above. Every
+figure below was measured on those layouts, both levels built with the flow
+and constraints of that commit, unless it names another record.
 
 .. list-table:: Runs behind this note
    :header-rows: 1

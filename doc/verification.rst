@@ -85,7 +85,7 @@ Runs
        addresses while that frame passes the disabled lanes, and a frame after
        the lanes are enabled again.
    * - ``test=resets``
-     - 227 us
+     - 256 us
      - All resets from a random start state, an rx reset in mid-packet, a core
        reset in mid-traffic with a register request inside it, cfg and core
        resets stepped through register accesses, and a Frame Start in the first
@@ -113,6 +113,13 @@ Runs
        numbered 1 to 3 with 6 chirps a frame, 0x9000 to 0x9002, and 0xFFFF, 1
        and 2, the last two sets with 4 chirps. Every frame must be streamed as
        received, and no lane may count a chirp missing, rebuilt or dropped.
+       Then every link loses its first Frame Start again, and links 0 to 2
+       also lose their Line Start of chirp 0 to an uncorrectable header, 20 to
+       50 rx_clk cycles behind link 3. Lane 3 alone reports its early frame,
+       and lanes 0 to 2 place their chirps 1 to 3 in it by index. Lanes 0 to
+       2 must rebuild chirp 0, each counting it once in MISSING and REBUILT,
+       and the rest must be streamed. No lane listens before the relay, so
+       none may count the lost headers or the dropped long packets.
    * - ``test=reset_steps``
      - 69 us
      - Core resets across a Frame Start on each link and in mid-packet at four
@@ -259,6 +266,10 @@ folder of the sign-off's output.
    * - ``every_frame_start_lost_wrapping``
      - ``test=resets``
      - The same with frames numbered 0xFFFF, 1 and 2
+   * - ``chirp_zero_on_one_link``
+     - ``test=resets``
+     - Every link loses its first Frame Start after a core reset, and only
+       link 3 delivers chirp 0, which lane 3 reports for relay
    * - ``silent_leading``
      - ``test=open_frames``
      - Link 0 silent in the first frame, 56 rx_clk cycles ahead of the others
@@ -365,6 +376,11 @@ specification's Frame state as they run. Each has these weaknesses.
        0xFFFF, 1 and 2 tells the lanes nothing more than the first, since
        they never see the number 0xFFFF. Only the variant numbered from
        0x9000 needs the lanes to move their numbers onto the transceivers'.
+   * - ``chirp_zero_on_one_link``
+     - Only lane 3 opens an early frame, so a fault in another lane's report
+       passes here. The case holds the report to no cycle. A report later
+       than 1,023 cycles passes if it comes before the other links' Line
+       Starts of chirp 1.
    * - None
      - No case loses the second frame's Frame Start as well on every link,
        or on the leading link alone after a frame numbered by the lanes. The
@@ -409,6 +425,20 @@ and at age_counter.sv line 29, the listed miss. A partition check of that RTL
 with the bench of fbf13fb, which lacks the cases of the early frame, caught
 25 of 30, and the change of ``early_age + 10'd1`` to ``+ 10'd0`` survived
 there.
+
+CI's mutants checks at 1780c76, on the RTL that reports an early frame of
+chirp 0 and places a link with no frame by its chirp's settled state, catch
+30 of 30 and 17 of 20 at the top and 27 of 30 and 19 of 20 in the partition.
+The partition's four survivors are those above. The top's are the changes at
+chirp_tracker.sv lines 590 and 1021 of that RTL, the two above at lines 553
+and 953, and ``early_reported`` stuck at 1 in lane 3 at line 664. That lane
+then never reports its early frame and gives it up, but in every case of that
+bench another lane's early frame also began at chirp 0 and its report came
+first. The case ``chirp_zero_on_one_link``, in which only lane 3's link
+delivers chirp 0's Line Start, came after that run. It fails on a copy of
+the RTL with ``early_reported`` held at 1 in every lane, first with ``lane 0
+frame 0 chirp 0: streamed, but it must be rebuilt``, since frame 0 never
+opens. No mutants check has yet run with it.
 
 .. list-table:: Survivors at 86db3b7
    :header-rows: 1

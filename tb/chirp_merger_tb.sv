@@ -2131,6 +2131,7 @@ module chirp_merger_tb;
     case_reset_mid_frame();
     case_lone_frame();
     foreach (LOST_NAME[v]) case_every_frame_start_lost(v);
+    case_chirp_zero_on_one_link();
   endtask
 
   // Reset step c's link a number of words into its long packet, and the next link across
@@ -3450,6 +3451,72 @@ module chirp_merger_tb;
     check_losses(where, 0);
   endtask
 
+  // After a core reset, every link loses its Frame Start of the first of three frames of
+  // four chirps, and links 0 to 2 also lose their Line Start of chirp 0 to an uncorrectable
+  // header, with link 3 20 to 50 rx_clk cycles ahead of them. Lane 3 alone opens an early
+  // frame at chirp 0 and reports it for relay 1,023 cycles later. Lanes 0 to 2 open it and
+  // place their Line Starts of chirps 1 to 3 in it by index. Lanes 0 to 2 must rebuild
+  // chirp 0 and stream the rest, lane 3 must stream every chirp, and the two frames after
+  // it must leave whole. No lane listens before the relay, so none counts the lost
+  // headers or the long packets dropped behind them.
+  task automatic case_chirp_zero_on_one_link();
+    int frames [3];
+    longint ahead;
+    longint after_report;
+    string where;
+    where = "chirp 0 on link 3 alone";
+    $display("[%t] resets: every first Frame Start lost, Line Start of chirp 0 lost on links 0 to 2, link 3 20 to 50 rx_clk cycles ahead",
+             $realtime);
+    chirp_interval = 2250;
+    wait_links_idle();
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+    configure(4);
+    foreach (frames[k]) begin
+      frames[k] = new_frame(4, SOURCE_FUNCTION);
+      frame_start_ps[frames[k]] = (k == 0) ? now_ps() + SETUP_PS : after_frame(frames[k - 1]);
+      lead_frame(frames[k]);
+      lag_frame(frames[k], 35, 50, 20, 0);
+    end
+
+    // Send no Frame Start on links 0 and 2, and an uncorrectable one on links 1 and 3
+    for (int p = 0; p < LINKS; p++) frame_start_lost[frames[0]][p] = 1'b1;
+    for (int p = 1; p < LINKS; p += 2) begin
+      queue_packet(p, frame_start_send_ps(frames[0], p), PACKET_FRAME_START, frame_number[frames[0]],
+                   frames[0], 0, FAULT_ECC_DOUBLE, random_below(24));
+    end
+
+    // Lose chirp 0's Line Start on links 0 to 2. The long packet behind it comes before
+    // the lane listens, so take back the drop that its rebuilt chirp adds.
+    for (int p = 0; p < 3; p++) begin
+      set_status(frames[0], p, 0, SENT_LINE_UNCORRECTABLE);
+      expect_count(p, COUNT_DROPPED, -1, -1);
+    end
+    foreach (frames[k]) queue_frame(frames[k]);
+    foreach (frames[k]) wait_frame_done(frames[k], frame_end_ps(frames[k]) - now_ps() + 20000000);
+    wait_links_idle();
+    wait_core_cycles(100);
+
+    // Check that link 3 led, and that lane 3's report came before the others' chirp 1
+    ahead = 1 << 30;
+    after_report = 1 << 30;
+    for (int p = 0; p < 3; p++) begin
+      if (line_start_cycle[frames[0]][p][0] - line_start_cycle[frames[0]][3][0] < ahead) begin
+        ahead = line_start_cycle[frames[0]][p][0] - line_start_cycle[frames[0]][3][0];
+      end
+      if (line_start_cycle[frames[0]][p][1] - line_start_cycle[frames[0]][3][0] - 1023 < after_report) begin
+        after_report = line_start_cycle[frames[0]][p][1] - line_start_cycle[frames[0]][3][0] - 1023;
+      end
+    end
+    $display("[%t] resets: link 3's Line Start of chirp 0 came %0d cycles ahead, the others' of chirp 1 %0d cycles after its report was due",
+             $realtime, ahead, after_report);
+    if (ahead < 100 || after_report < 1000) begin
+      fail($sformatf("bench timing: link 3 leads by %0d cycles, chirp 1 follows the report by %0d", ahead, after_report));
+    end
+    check_counters(where);
+    check_silent_counts(where, 4'b0111, 1, 0, 4'b0000);
+  endtask
+
   // Write CONTROL to 0 in frame one, whose last chirp every lane rebuilds, and send frame
   // two right behind it. Chirp 0 of frame two, relayed with enable low, arrives while
   // the lanes still rebuild. CONTROL returns to 1 in frame two. Frame one must leave whole,
@@ -3505,6 +3572,7 @@ module chirp_merger_tb;
       "first_frame_start_lost": case_first_frame_start_lost();
       "reset_mid_frame": case_reset_mid_frame();
       "lone_frame": case_lone_frame();
+      "chirp_zero_on_one_link": case_chirp_zero_on_one_link();
       default: begin
         found = 1'b0;
         foreach (SILENT_NAME[v]) begin
