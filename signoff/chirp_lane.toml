@@ -59,8 +59,8 @@ reason = "the link and core resets, each released through a two-flop synchronize
 [[crossing]]
 scheme = "other"
 to = ["scan_out"]
-from = ["u_rx_fifo.memory_data", "u_csi_rx.link_data[33]", "u_csi_rx.slot_word2_upper[31]", "u_csi_rx.start_number[9]", "u_reset_core_rx.second_stage"]
-reason = "scan outputs carry data only in shift mode, where every clock is the one tester clock. The names are the last flops of the link-domain chains, which the scan stage picks anew for each layout"
+from = ["*"]
+reason = "scan outputs carry data only in shift mode, where every clock is the one tester clock. The scan stage picks the last flop of each link-domain chain anew for each layout, so any register may end one"
 
 [[crossing]]
 scheme = "qualified"
