@@ -32,7 +32,7 @@ the output. A run passes when its last line is ``BENCH PASS``. The workload run
 prints the ``FIGURE`` lines. The directed cases in ``tests/cases/bench`` come
 from ``model/generate_bench_cases.py``, which writes them from the Python model.
 
-The twelve runs simulate 894 us together. Almost all of their wall time goes to
+The twelve runs simulate 923 us together. Almost all of their wall time goes to
 the four lanes' RTL on every clk_core edge, so wall time follows simulated time.
 The budget is 40 s for all runs together, since gate simulation and the mutants
 repeat them many times. The table below gives the time that the sign-off
@@ -41,6 +41,12 @@ command reports for the bench check at 6c1917c, in ``--only bench`` with
 times added up. The check's time includes building the bench, about two
 minutes. The figures follow the machine's load. Keep any new step short and
 inside an existing run, and give any new frame at least four chirps.
+
+With the cases of a link with no Frame Start, at 6181f4d, the sign-off
+command counted 58 s for the twelve runs, and 51 s for the same runs without
+the newest case, both on a machine loaded with a layout run and CI checks.
+Both are over the budget. No run of these benches on a quiet machine has
+been timed.
 
 .. list-table:: Run time of the twelve runs at 6c1917c
    :header-rows: 1
@@ -438,7 +444,10 @@ first. The case ``chirp_zero_on_one_link``, in which only lane 3's link
 delivers chirp 0's Line Start, came after that run. It fails on a copy of
 the RTL with ``early_reported`` held at 1 in every lane, first with ``lane 0
 frame 0 chirp 0: streamed, but it must be rebuilt``, since frame 0 never
-opens. No mutants check has yet run with it.
+opens. CI's mutants checks at 6181f4d, with that case, catch 30 of 30 and
+18 of 20 at the top and 27 of 30 and 19 of 20 in the partition. The held
+``early_reported`` is caught there, and the other survivors are those
+above.
 
 .. list-table:: Survivors at 86db3b7
    :header-rows: 1
