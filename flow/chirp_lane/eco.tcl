@@ -132,7 +132,19 @@ set removal_margin 25
 set port_hold_margin 20
 repair_timing -hold -hold_margin $hold_margin
 repair_removal BUFx2_ASAP7_75t_L $removal_margin 8
-repair_port_hold BUFx2_ASAP7_75t_L $port_hold_margin 4
+
+# Give the inputs up to eight rounds, and leave to the swap stage and
+# sign-off an input that they cannot bring to the margin, named with its
+# slack
+if {[catch {repair_port_hold BUFx2_ASAP7_75t_L $port_hold_margin 8} message]} {
+  puts "7_4_eco: $message"
+  foreach port [all_inputs] {
+    set slack [get_property $port slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $port_hold_margin} {
+      puts [format "7_4_eco: input %s hold slack %.1f ps" [get_full_name $port] $slack]
+    }
+  }
+}
 
 # Legalize the new cells only
 set locked [lock_cells $before]
