@@ -1,0 +1,44 @@
+make signoff from a clean clone at 3ebf5e4, taken up at 2692b3f
+================================================================
+
+``make signoff SIGNOFF_ARGS="-j 4 --record"`` ran from a clean clone of
+3ebf5e4 into an empty build folder. It is the first layout of both levels on
+the current RTL. The partition's ECO stopped it, and the same command went on
+in the same clone and build folder at 2692b3f, whose only change is the
+number of input hold rounds in that ECO. The stages before the ECO were not
+run again, since their inputs did not change. Neither level is signed off by
+this run so far.
+
+.. list-table:: The partition's stages
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Global route
+     - setup +13.0 ps at SS, hold +10.0 ps at FF, 4,502 hold buffers (5.72%)
+   * - Detailed route
+     - 0 routing violations, 96 minutes
+   * - ECO at 3ebf5e4
+     - stopped. One input still had under 20 ps of hold slack after the
+       four rounds of port buffers, which delayed 8, 3, 1 and 1 inputs
+   * - ECO at 2692b3f
+     - the arbiter's two gated leaves padded, 10 registers each, and one leaf
+       pad raised to BUFx8. Input hold met the 20 ps margin after five
+       rounds (8, 3, 1, 1 and 1 inputs). 4,578 hold buffers (5.81%),
+       0 routing violations, 99 minutes of detailed routing
+   * - Slew and hold ECO
+     - no net over the slew limit, hold +4.4 ps over both corners repaired
+       with 20 buffers, all 40,188 signal nets routed again
+
+.. list-table:: The top's stages, on the partition's tree database
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Global route
+     - setup -13.7 ps at SS, hold -10.3 ps at FF, 0 overflowing tiles,
+       1,717 hold buffers (4.94%)
+   * - Detailed route
+     - setup -10.8 ps at SS, hold -34.5 ps at FF, 0 routing violations,
+       74 minutes. The top's ECO, which takes the routed partition's views,
+       repairs both
