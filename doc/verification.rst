@@ -382,10 +382,6 @@ specification's Frame state as they run. Each has these weaknesses.
        0xFFFF, 1 and 2 tells the lanes nothing more than the first, since
        they never see the number 0xFFFF. Only the variant numbered from
        0x9000 needs the lanes to move their numbers onto the transceivers'.
-       Run on the RTL of d6b4e1e, which leaves a frame out, the
-       three variants fail no check although only two frames of each
-       variant's three leave. Why the bench does not fail the frame that
-       never leaves is not yet known.
    * - ``chirp_zero_on_one_link``
      - Only lane 3 opens an early frame, so a fault in another lane's report
        passes here. The case holds the report to no cycle. A report later
