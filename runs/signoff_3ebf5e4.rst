@@ -28,7 +28,13 @@ this run so far.
        0 routing violations, 99 minutes of detailed routing
    * - Slew and hold ECO
      - no net over the slew limit, hold +4.4 ps over both corners repaired
-       with 20 buffers, all 40,188 signal nets routed again
+       with 20 buffers, all 40,188 signal nets routed again with 0
+       violations in 101 minutes
+   * - Threshold-voltage swap
+     - recovery +0.9 ps at SS at the core reset synchronizer before the
+       swap. 4 cells swapped to SLVT, the two removal delay buffers, one
+       wire buffer and one hold buffer. Setup +20.9 ps at SS, hold +6.3 ps at
+       FF, both over the extracted layout
 
 .. list-table:: The top's stages, on the partition's tree database
    :header-rows: 1
