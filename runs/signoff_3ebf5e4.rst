@@ -36,6 +36,11 @@ this run so far.
        wire buffer and one hold buffer. Setup +20.9 ps at SS, hold +6.3 ps at
        FF, both over the extracted layout
 
+The partition took 5 hours 40 minutes from synthesis to the end of its swap
+stage, on 8 threads, with the top's stages up to its detailed route beside
+it for the first two hours of that. Its detailed route, its ECO and its slew
+stage each route all signal nets, for 96, 99 and 101 minutes.
+
 .. list-table:: The top's stages, on the partition's tree database
    :header-rows: 1
 
