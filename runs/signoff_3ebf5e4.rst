@@ -53,3 +53,33 @@ stage each route all signal nets, for 96, 99 and 101 minutes.
      - setup -10.8 ps at SS, hold -34.5 ps at FF, 0 routing violations,
        74 minutes. The top's ECO, which takes the routed partition's views,
        repairs both
+
+.. list-table:: The partition's sign-off run at 2692b3f
+   :header-rows: 1
+
+   * - Check or figure
+     - Result
+   * - Verdict
+     - SIGNOFF FAIL, 26 checks passed, ``goals`` failed
+   * - goals
+     - failed. Die area 14,090.9 um2 against the 13,862.5 um2 of the outline
+       fixed at RTL freeze (208.71 by 66.42 um). The floorplan sizes the
+       core from the synthesized cells at 54% utilization, and the mended
+       RTL synthesizes to 34,943 cells against 33,784 at d6b4e1e, so the die
+       grew to 210.44 by 66.96 um
+   * - Setup and hold
+     - setup +20.2 ps, hold +6.3 ps, the ``slack`` check passed
+   * - bench, coverage, gatesim, mutants
+     - passed. The bench's twelve runs passed and took 66 s beside the top's
+       ECO. The mutants check left the four survivors that
+       ``doc/verification.rst`` answers
+   * - design, size, structure, grid, equiv, lvs, placement, electrical,
+       parasitics, corners, macros, crossings, exceptions, constrained,
+       clocks, sdc, routing, power, ir, rtl, drc
+     - passed
+   * - Power at TT
+     - 28.3 mW
+
+These figures were written to the clone's ``runs/signoff.csv`` by
+``--record`` and are not committed, since the run failed. The file keeps the
+figures of the layouts of d6b4e1e.
