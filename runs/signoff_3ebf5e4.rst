@@ -83,3 +83,15 @@ stage each route all signal nets, for 96, 99 and 101 minutes.
 These figures were written to the clone's ``runs/signoff.csv`` by
 ``--record`` and are not committed, since the run failed. The file keeps the
 figures of the layouts of d6b4e1e.
+
+The top's ECO then ran on the routed partition's views. Its functional ECO
+left setup +6.0 ps and hold +10.0 ps over both corners before extraction,
+with the input ``test_mode`` at 0.0 ps of hold, which the rounds could not
+raise without setup. Its shift ECO routed 4,893 nets again and read hold
+-2.3 ps at FF on the extracted layout. The top's slew stage found 17 nets
+within a quarter of the 320 ps slew limit and inserted 21 buffers, 12 of
+them between x = 214 and 227 um along the partitions' east edges. The
+legalizer, with the other cells held, placed 20 and failed on
+``slew_buffer_2010428`` (DPL-0036), and the stage stopped. The run ended
+there, with the partition's sign-off run failed on ``goals`` and no sign-off
+run of the top.

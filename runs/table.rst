@@ -314,4 +314,4 @@ Records
 * ``runs/fault_mends_layout.rst``: both levels laid out again on the frame mends by ``make signoff`` from a clean clone, the partition's and the top's swap stages, and both levels signed off at d6b4e1e with flat timing and the clock report passing.
 * ``runs/clean_signoff.rst``: ``make signoff`` from a clean clone at fbf13fb, which rebuilt the layouts of d6b4e1e and passed both sign-off runs, the four-state reset check and the project's own checks, once taken up again after the kernel stopped the top's ECO.
 * ``runs/signoff_2a6d864.rst``: ``make signoff`` from a clean clone at 2a6d864, whose partition passed its swap stage and reached its GDS, and which stopped at the partition's crossings check and the top's ECO.
-* ``runs/signoff_3ebf5e4.rst``: ``make signoff`` from a clean clone at 3ebf5e4, the first layout of the current RTL, which stopped in the partition's ECO on input hold and went on at 2692b3f.
+* ``runs/signoff_3ebf5e4.rst``: ``make signoff`` from a clean clone at 3ebf5e4, the first layout of the current RTL, taken up at 2692b3f after the partition's ECO, whose partition failed only its die area goal and whose top stopped in its slew stage.
