@@ -89,8 +89,8 @@ left setup +6.0 ps and hold +10.0 ps over both corners before extraction,
 with the input ``test_mode`` at 0.0 ps of hold, which the rounds could not
 raise without setup. Its shift ECO routed 4,893 nets again and read hold
 -2.3 ps at FF on the extracted layout. The top's slew stage found 17 nets
-within a quarter of the 320 ps slew limit and inserted 21 buffers, 12 of
-them between x = 214 and 227 um along the partitions' east edges. The
+within a quarter of the 320 ps slew limit and inserted 21 buffers, 16 of
+them between x = 214 and 227 um. The
 legalizer, with the other cells held, placed 20 and failed on
 ``slew_buffer_2010428`` (DPL-0036), and the stage stopped. The run ended
 there, with the partition's sign-off run failed on ``goals`` and no sign-off
