@@ -412,10 +412,12 @@ Where requests meet
        last one on ``frm_start_out`` and the top relays it. A link whose first
        Frame Start after a core reset is lost takes the frame of its first
        Line Start's chirp, open, pending or an early frame that the next
-       relayed Frame Start numbers. When every link lost that Frame Start,
-       the lanes report an early frame that began at chirp 0 themselves and
-       number it (the specification, section Frame state). The frame's
-       chirps are taken as received.
+       relayed Frame Start numbers. Within ``timeout_cycles`` of the relay
+       of a frame with ``enable`` low, such a Line Start belongs to that
+       frame and is ignored. When every link lost that Frame Start, the lanes
+       report an early frame that began at chirp 0 themselves and number it
+       (the specification, section Frame state). The frame's chirps are taken
+       as received.
    * - A deadline in the cycle of the chirp's LONG_END
      - The LONG_END settles the chirp, which is not counted in
        ``cnt_missing``. A chirp whose CRC is good is sent as received.

@@ -521,13 +521,30 @@ frame is early. The next relayed Frame Start numbers the early frame, which is
 then a pending frame like any other. When that relay brings ``enable`` low, the
 lane drops the early frame's chirps.
 
+The early frame takes the window's positions after the open frame. When the
+Line Start's chirp lies beyond the window, the Line Start settles every
+unsettled chirp of the window as missing and is dropped with its packet, as
+any Line Start beyond the window is. When the lane holds no open frame either,
+such a Line Start opens nothing, since its early frame would begin above chirp
+0 and be given up. It is dropped with its packet, and the link keeps no frame.
+
+A frame relayed with ``enable`` low takes no place in the window, so the window
+cannot place a Line Start in it. For ``timeout_cycles`` after such a frame's
+relay, while the lane holds no pending frame, a Line Start of a link with no
+frame belongs to that frame, since the chirp's deadline would not yet have
+passed. The lane ignores it, as it ignores the rest of its link, and the link
+keeps no frame. The next frame's first Line Start cannot come that early,
+because ``timeout_cycles`` plus the lag stays below the frame's length
+(Deadlines).
+
 An early frame whose relay has not come 1,023 cycles after it opened lost its
 Frame Start on every link. When the Line Start that opened it was of chirp 0,
 the lane reports the frame to the top as a Frame Start of its link
-(``frm_start_out``), numbered as the frame after the last one opened, or 0
-when no frame has opened since the core reset. The top relays it, and every
-lane opens it and takes its chirps as received. An early frame that began
-above chirp 0 is given up with its chirps, and the link has no frame again.
+(``frm_start_out``), numbered as the frame after the last one that the lane
+took, opened or with ``enable`` low, or 0 when it has taken none since the core
+reset. The top relays it, and every lane opens it and takes its chirps as
+received. An early frame that began above chirp 0 is given up with its chirps,
+and the link has no frame again.
 This happens when the core reset ends in the middle of a frame, since no link
 then has a frame until its next Frame Start. A reported frame whose relay has
 not come 1,023 cycles after the report is given up in the same way.

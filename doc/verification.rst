@@ -32,7 +32,7 @@ the output. A run passes when its last line is ``BENCH PASS``. The workload run
 prints the ``FIGURE`` lines. The directed cases in ``tests/cases/bench`` come
 from ``model/generate_bench_cases.py``, which writes them from the Python model.
 
-The twelve runs simulate 923 us together. Almost all of their wall time goes to
+The twelve runs simulate 1,032 us together. Almost all of their wall time goes to
 the four lanes' RTL on every clk_core edge, so wall time follows simulated time.
 The budget is 40 s for all runs together, since gate simulation and the mutants
 repeat them many times. The table below gives the time that the sign-off
@@ -91,7 +91,7 @@ Runs
        addresses while that frame passes the disabled lanes, and a frame after
        the lanes are enabled again.
    * - ``test=resets``
-     - 256 us
+     - 312 us
      - All resets from a random start state, an rx reset in mid-packet, a core
        reset in mid-traffic with a register request inside it, cfg and core
        resets stepped through register accesses, and a Frame Start in the first
@@ -126,6 +126,14 @@ Runs
        2 must rebuild chirp 0, each counting it once in MISSING and REBUILT,
        and the rest must be streamed. No lane listens before the relay, so
        none may count the lost headers or the dropped long packets.
+       Last, ``CONTROL.enable`` is written 0 before the first Frame Start
+       after a core reset, and one link loses that Frame Start while lagging
+       the others, link 3 by 30 rx_clk cycles with 4 chirps a frame and link
+       1 by 45 with 5. The top relays the frame with ``enable`` low before
+       that link's Line Start of chirp 0 reaches its lane. ``CONTROL`` returns
+       to 1 half-way through the frame. Nothing of it may leave, the next two
+       frames must leave whole with every chirp as received, and no lane may
+       count anything.
    * - ``test=reset_steps``
      - 69 us
      - Core resets across a Frame Start on each link and in mid-packet at four
@@ -192,7 +200,7 @@ Runs
        link loses.
        "Mutant survivors" gives what each catches.
    * - ``test=open_frames``
-     - 206 us
+     - 259 us
      - Three frames at the default interval and timeout, with links 1 and 2
        lagging link 0 by 25 and 50 rx_clk cycles, link 3 by 600 clk_core
        cycles, and every long packet 8 rx_clk cycles after its Line Start.
@@ -221,6 +229,13 @@ Runs
        and third frames streamed. At the longer timeouts the lane may find
        link 1's chirp 0 of the second frame beyond its window, and the bench
        then expects that chirp dropped, counted and rebuilt from chirp 1.
+       Two more sets run at ``TIMEOUT_CYCLES`` 6,283 with link 2 silent in
+       the first frame and leading the others by 25 to 55 rx_clk cycles. In
+       the first it loses its Frame Start of the second frame to an
+       uncorrectable header, and in the second, the control, that Frame
+       Start is whole. Link 2's chirps 1 to 3 of the second frame must be
+       streamed. Its chirp 0 may be dropped and rebuilt in the first set and
+       must be in the control, where it lies beyond the window.
 
 Where a write may land on either side of a frame's opening, the bench cannot
 tell which frame takes it, so ``test=open_frames`` judges those frames by
@@ -292,6 +307,20 @@ folder of the sign-off's output.
    * - ``silent_timeout_5000``
      - ``test=open_frames``
      - The same at ``TIMEOUT_CYCLES`` 5,000
+   * - ``silent_timeout_6283``
+     - ``test=open_frames``
+     - Link 2 silent in the first frame and leading, its next Frame Start
+       uncorrectable, at ``TIMEOUT_CYCLES`` 6,283
+   * - ``silent_timeout_6283_whole``
+     - ``test=open_frames``
+     - The same with the next Frame Start whole, the control
+   * - ``disabled_frame_start_lost``
+     - ``test=resets``
+     - ``CONTROL.enable`` 0 at the first Frame Start after a core reset,
+       which link 3 loses while lagging, 4 chirps, frames from 0x7FF6
+   * - ``disabled_frame_start_lost_link_1``
+     - ``test=resets``
+     - The same lost on link 1, 5 chirps, frames from 0x0200
 
 Steps for further cases
 -----------------------
@@ -382,6 +411,20 @@ specification's Frame state as they run. Each has these weaknesses.
        0xFFFF, 1 and 2 tells the lanes nothing more than the first, since
        they never see the number 0xFFFF. Only the variant numbered from
        0x9000 needs the lanes to move their numbers onto the transceivers'.
+   * - ``silent_timeout_6283``
+     - Link 2's chirp 0 of the second frame may be streamed or dropped, so a
+       design that drops it wrongly passes. The case runs at one set of lags
+       on one link. Its control ``silent_timeout_6283_whole`` holds the drop
+       to the case of a whole Frame Start only.
+   * - ``disabled_frame_start_lost`` and its variant
+     - The bench cannot see the relay, so that the frame is relayed before
+       the lost link's Line Start of chirp 0 rests on the links' timing,
+       which the case checks at the receivers with at least 200 cycles to
+       spare. Both variants lose the Frame Start on a lagging link, and no
+       case loses the next frame's Frame Start on a link that leads after a
+       frame relayed with ``enable`` low. A design that counted the lost
+       header in that lane would fail here, since the lane does not listen
+       before its first enabled frame.
    * - ``chirp_zero_on_one_link``
      - Only lane 3 opens an early frame, so a fault in another lane's report
        passes here. The case holds the report to no cycle. A report later

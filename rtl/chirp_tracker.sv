@@ -126,6 +126,11 @@ module chirp_tracker #(
   logic        early_reported;
   logic        early_report;
 
+  // Frame relayed with enable low, whose lagging Line Starts a link with no
+  // frame may still deliver
+  logic [15:0] disabled_wait;
+  logic        disabled_recent;
+
   // Frames that the lanes numbered, with no number from a transceiver
   logic        made_up;
   logic        renumber;
@@ -247,6 +252,7 @@ module chirp_tracker #(
   logic        restart_first;
   logic        line_early;
   logic        classify_early;
+  logic        classify_ignore;
   logic        unknown_open;
   logic        unknown_next;
   logic        restart_wait;
@@ -668,13 +674,33 @@ module chirp_tracker #(
     end
   end
 
-  // Number an early frame as the frame after the last one opened. With none
-  // opened since the core reset it takes 0, which no transceiver sends.
+  // Number an early frame as the frame after the last one that the lane took,
+  // opened or with enable low. With none taken since the core reset it takes
+  // 0, which no transceiver sends.
   always_ff @(posedge clk) begin
     if (last_valid) begin
       early_number <= last_number + ((last_number == 16'hFFFF) ? 16'd2 : 16'd1);
     end else begin
       early_number <= 16'd0;
+    end
+  end
+
+  // Time the timeout from the relay of a frame with enable low
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      disabled_wait <= 16'd0;
+    end else if (relay_grant && !relay_copy && !control_enable) begin
+      disabled_wait <= control_timeout;
+    end else if (disabled_wait != 16'd0) begin
+      disabled_wait <= disabled_wait - 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      disabled_recent <= 1'b0;
+    end else begin
+      disabled_recent <= (disabled_wait > 16'd1) | (relay_grant & ~relay_copy & ~control_enable);
     end
   end
 
@@ -829,6 +855,13 @@ module chirp_tracker #(
     unknown_open = open_valid & ~unknown_next;
     classify_early = ~unknown_open & ~pending_valid;
 
+    // Ignore that Line Start while the lane holds no pending frame and a
+    // frame relayed with enable low is within the timeout of its relay. It is
+    // then a lagging Line Start of that frame, which the lane took without
+    // opening, and the next frame's first Line Start cannot come before
+    // the timeout has passed (Deadlines).
+    classify_ignore = classify_early & disabled_recent;
+
     // Open an early frame also for a link that leaves a frame the lanes
     // numbered, when the lane holds no later frame. A transceiver's Frame
     // Start from a lagging link may still come, and its relay then numbers
@@ -839,7 +872,10 @@ module chirp_tracker #(
     // first of the link's next frame, and classify it again once the link
     // has moved on. A link that has had no Frame Start since the core reset
     // lost its first one, and its first Line Start moves it the same way.
-    classify_restart = ~entry_kind[0] & ((listening & link_is_high & line_below_high) | (link_unknown & (~classify_early | ~pending_beyond)));
+    // An early frame beyond the window with an open frame settles the open
+    // frame's chirps once classified again. With no open frame it would
+    // begin above chirp 0 and be given up, so that Line Start is dropped.
+    classify_restart = ~entry_kind[0] & ((listening & link_is_high & line_below_high) | (link_unknown & ~classify_ignore & (~classify_early | ~pending_beyond | open_valid)));
 
     classify_target = 3'd0;
     classify_settle = 3'd0;

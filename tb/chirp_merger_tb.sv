@@ -2132,6 +2132,7 @@ module chirp_merger_tb;
     case_lone_frame();
     foreach (LOST_NAME[v]) case_every_frame_start_lost(v);
     case_chirp_zero_on_one_link();
+    foreach (DISABLED_NAME[v]) case_disabled_frame_start_lost(v);
   endtask
 
   // Reset step c's link a number of words into its long packet, and the next link across
@@ -3191,22 +3192,34 @@ module chirp_merger_tb;
   localparam int SILENT_LEAD_CYCLES = 6;
   localparam int SILENT_GAP_CYCLES = 20;
 
+  // How the silent link loses its Frame Start of the second frame, or keeps it whole
+  localparam int LOSS_HEADER = 0;
+  localparam int LOSS_RX_RESET = 1;
+  localparam int LOSS_NONE = 2;
+
   // Silent link cases with the link leading, lagging, losing its Frame Start to an rx
-  // reset, and at two longer timeouts, and each link's lag in rx_clk cycles
-  localparam string SILENT_NAME [5] = '{"silent_leading", "silent_lagging", "silent_rx_reset",
-                                        "silent_timeout_6340", "silent_timeout_5000"};
-  localparam int SILENT_LINK [5] = '{0, 3, 2, 1, 1};
-  localparam int SILENT_CHIRPS [5] = '{5, 6, 4, 4, 4};
-  localparam int SILENT_LAGS [5][LINKS] = '{'{0, 56, 58, 60}, '{0, 10, 20, 60}, '{50, 55, 0, 60},
-                                            '{30, 59, 18, 45}, '{30, 59, 18, 45}};
-  localparam bit SILENT_RX_RESET [5] = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b0};
-  localparam int SILENT_TIMEOUT [5] = '{2717, 2717, 2717, 6340, 5000};
+  // reset, and at three longer timeouts, and each link's lag in rx_clk cycles. The last
+  // case keeps the Frame Start whole, as the control of the one before it.
+  localparam string SILENT_NAME [7] = '{"silent_leading", "silent_lagging", "silent_rx_reset",
+                                        "silent_timeout_6340", "silent_timeout_5000",
+                                        "silent_timeout_6283", "silent_timeout_6283_whole"};
+  localparam int SILENT_LINK [7] = '{0, 3, 2, 1, 1, 2, 2};
+  localparam int SILENT_CHIRPS [7] = '{5, 6, 4, 4, 4, 4, 4};
+  localparam int SILENT_LAGS [7][LINKS] = '{'{0, 56, 58, 60}, '{0, 10, 20, 60}, '{50, 55, 0, 60},
+                                            '{30, 59, 18, 45}, '{30, 59, 18, 45}, '{29, 55, 0, 25},
+                                            '{29, 55, 0, 25}};
+  localparam int SILENT_LOSS [7] = '{LOSS_HEADER, LOSS_HEADER, LOSS_RX_RESET, LOSS_HEADER, LOSS_HEADER,
+                                     LOSS_HEADER, LOSS_NONE};
+  localparam int SILENT_TIMEOUT [7] = '{2717, 2717, 2717, 6340, 5000, 6283, 6283};
 
   // At the longer timeouts the lane still holds chirps of the first frame in its window
   // when the silent link's Line Start of chirp 0 of the second frame arrives. That chirp
   // may then lie beyond the window, and its Line Start and packet are dropped and it is
-  // rebuilt.
-  localparam bit SILENT_BEYOND [5] = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1};
+  // rebuilt. At 6,283 cycles the first frame's chirp 1 has not reached its deadline then,
+  // so the window ends at chirp 3 of the first frame or earlier. The chirp must be rebuilt
+  // when the link's Frame Start is whole, and may be rebuilt when it is lost.
+  localparam int SILENT_FIRST [7] = '{EXPECT_STREAM, EXPECT_STREAM, EXPECT_STREAM, EXPECT_EITHER,
+                                      EXPECT_EITHER, EXPECT_EITHER, EXPECT_REBUILD};
 
   // Read each lane's loss and header counters and hold them to the silent links' frame.
   // Each silent lane counts missing chirps and may count up to dropped_high packets
@@ -3235,31 +3248,37 @@ module chirp_merger_tb;
 
   // After a core reset, a link sends nothing in the first of three frames and loses its
   // Frame Start of the second, to an uncorrectable header or to an rx reset of 5 rx_clk
-  // cycles. Its lane still holds the first frame open for the missing chirps when the
-  // link's Line Start of chirp 0 of the second frame arrives. That chirp of the first
-  // frame is already settled, so the Line Start belongs to the second frame. Every chirp
-  // of the first frame must be rebuilt on that lane, and the second and third frames
-  // must be streamed as received.
+  // cycles, or keeps it whole in the control case. Its lane still holds the first frame
+  // open for the missing chirps when the link's Line Start of chirp 0 of the second frame
+  // arrives. That chirp of the first frame is already settled, so the Line Start belongs
+  // to the second frame. Every chirp of the first frame must be rebuilt on that lane, and
+  // the second and third frames must be streamed as received.
   task automatic case_silent_first_frame(input int variant);
     int frames [3];
     int link;
     int cpf;
     int timeout;
     int beyond;
-    bit in_rx_reset;
+    int loss_kind;
     longint start;
     longint word_ps;
     string where;
     string loss;
     link = SILENT_LINK[variant];
     cpf = SILENT_CHIRPS[variant];
-    in_rx_reset = SILENT_RX_RESET[variant];
+    loss_kind = SILENT_LOSS[variant];
     timeout = SILENT_TIMEOUT[variant];
     where = $sformatf("link %0d silent in the first frame", link);
     if (timeout != 2717) where = $sformatf("%s, TIMEOUT_CYCLES %0d", where, timeout);
-    if (in_rx_reset) loss = "in an rx reset";
-    else loss = "uncorrectable";
-    $display("[%t] open_frames: %s, its next Frame Start %s, links lagging %0d, %0d, %0d and %0d rx_clk cycles, %0d chirps",
+    case (loss_kind)
+      LOSS_RX_RESET: loss = ", its next Frame Start in an rx reset";
+      LOSS_NONE: begin
+        loss = "";
+        where = $sformatf("%s, next Frame Start whole", where);
+      end
+      default: loss = ", its next Frame Start uncorrectable";
+    endcase
+    $display("[%t] open_frames: %s%s, links lagging %0d, %0d, %0d and %0d rx_clk cycles, %0d chirps",
              $realtime, where, loss, SILENT_LAGS[variant][0],
              SILENT_LAGS[variant][1], SILENT_LAGS[variant][2], SILENT_LAGS[variant][3], cpf);
     chirp_interval = FAULT_INTERVAL;
@@ -3287,9 +3306,9 @@ module chirp_merger_tb;
     end
     frame_silent[frames[0]][link] = 1'b1;
     for (int c = 0; c < cpf; c++) set_status(frames[0], link, c, SENT_NOTHING);
-    if (SILENT_BEYOND[variant]) expect_kind[frames[1]][link][0] = EXPECT_EITHER;
+    expect_kind[frames[1]][link][0] = SILENT_FIRST[variant];
     queue_frame(frames[0]);
-    if (!in_rx_reset) begin
+    if (loss_kind == LOSS_HEADER) begin
       frame_start_lost[frames[1]][link] = 1'b1;
       queue_packet(link, frame_start_send_ps(frames[1], link), PACKET_FRAME_START, frame_number[frames[1]],
                    frames[1], 0, FAULT_ECC_DOUBLE, random_below(24));
@@ -3298,7 +3317,7 @@ module chirp_merger_tb;
     for (int k = 1; k < 3; k++) queue_frame(frames[k]);
 
     // Reset the receiver for 5 rx_clk cycles across the Frame Start of the second frame
-    if (in_rx_reset) begin
+    if (loss_kind == LOSS_RX_RESET) begin
       word_ps = next_rx_edge_ps(link, frame_start_send_ps(frames[1], link)) + rx_period_ps(link);
       wait_until_exact(word_ps - 5 * rx_period_ps(link) / 2);
       if (link_busy[link] || link_queue[link].size() == 0 ||
@@ -3314,13 +3333,14 @@ module chirp_merger_tb;
 
     // Count chirp 0 of the second frame when it was dropped beyond the window
     beyond = observed_rebuilt[frames[1]][link][0] ? 1 : 0;
-    if (SILENT_BEYOND[variant] && beyond == 1) begin
+    if (SILENT_FIRST[variant] != EXPECT_STREAM && beyond == 1) begin
       $display("[%t] %s: link %0d's chirp 0 of the second frame was dropped beyond the window and rebuilt",
                $realtime, where, link);
-    end else if (SILENT_BEYOND[variant]) begin
+    end else if (SILENT_FIRST[variant] != EXPECT_STREAM) begin
       $display("[%t] %s: link %0d's chirp 0 of the second frame was streamed", $realtime, where, link);
     end
-    check_silent_counts(where, LINKS'(1) << link, cpf + beyond, beyond, in_rx_reset ? '0 : LINKS'(1) << link);
+    check_silent_counts(where, LINKS'(1) << link, cpf + beyond, beyond,
+                        (loss_kind == LOSS_HEADER) ? LINKS'(1) << link : '0);
   endtask
 
   // Release a core reset while every link is inside a frame, so that the links' first Line
@@ -3517,6 +3537,85 @@ module chirp_merger_tb;
     check_silent_counts(where, 4'b0111, 1, 0, 4'b0000);
   endtask
 
+  // Cases in which CONTROL.enable is 0 at the first Frame Start after a core reset and one
+  // link loses that Frame Start, with the lost link, the frame length, the first frame's
+  // number and each link's lag in rx_clk cycles. The lost link lags the first link by 30
+  // and 45 rx_clk cycles, so the top relays the frame before its Line Start of chirp 0.
+  localparam string DISABLED_NAME [2] = '{"disabled_frame_start_lost", "disabled_frame_start_lost_link_1"};
+  localparam int DISABLED_LINK [2] = '{3, 1};
+  localparam int DISABLED_CHIRPS [2] = '{4, 5};
+  localparam int DISABLED_NUMBER [2] = '{16'h7FF6, 16'h0200};
+  localparam int DISABLED_LAGS [2][LINKS] = '{'{3, 51, 13, 33}, '{30, 45, 0, 15}};
+
+  // After a core reset, CONTROL is written 0 before the first of three frames, and one
+  // link sends that frame's Frame Start with an uncorrectable header. The lanes take the
+  // frame relayed from the other links without opening it, and the lost link's Line Start
+  // of chirp 0 comes after that relay. CONTROL returns to 1 half-way through the frame.
+  // Nothing of the first frame may leave, and the second and third frames must leave
+  // whole with every chirp as received.
+  task automatic case_disabled_frame_start_lost(input int variant);
+    int frames [3];
+    int link;
+    int cpf;
+    int first;
+    longint behind;
+    string where;
+    link = DISABLED_LINK[variant];
+    cpf = DISABLED_CHIRPS[variant];
+    where = $sformatf("enable 0 at the first Frame Start, lost on link %0d", link);
+    $display("[%t] resets: %s, links lagging %0d, %0d, %0d and %0d rx_clk cycles, %0d chirps", $realtime, where,
+             DISABLED_LAGS[variant][0], DISABLED_LAGS[variant][1], DISABLED_LAGS[variant][2],
+             DISABLED_LAGS[variant][3], cpf);
+    chirp_interval = FAULT_INTERVAL;
+    wait_links_idle();
+    pulse_core_reset(30.0);
+    wait_core_cycles(50);
+    configure(cpf);
+    register_expect(ADDRESS_TIMEOUT, 32'd2717, where);
+    register_write(ADDRESS_CONTROL, 32'h0);
+    register_expect(ADDRESS_CONTROL, 32'h0, where);
+    foreach (frames[k]) begin
+      frames[k] = new_frame(cpf, SOURCE_FUNCTION);
+      frame_number[frames[k]] = DISABLED_NUMBER[variant] + k;
+      frame_start_ps[frames[k]] = (k == 0) ? now_ps() + SETUP_PS : after_frame(frames[k - 1]);
+      lead_frame(frames[k]);
+      lag_frame(frames[k], DISABLED_LAGS[variant][0], DISABLED_LAGS[variant][1], DISABLED_LAGS[variant][2],
+                DISABLED_LAGS[variant][3]);
+    end
+
+    // Send the first Frame Start uncorrectable on the link. No lane listens while
+    // disabled, so none counts it.
+    frame_opened[frames[0]] = 1'b0;
+    frame_start_lost[frames[0]][link] = 1'b1;
+    queue_packet(link, frame_start_send_ps(frames[0], link), PACKET_FRAME_START, frame_number[frames[0]],
+                 frames[0], 0, FAULT_ECC_DOUBLE, random_below(24));
+    foreach (frames[k]) queue_frame(frames[k]);
+
+    // Enable the lanes again at link 0's chirp 2 of the first frame
+    wait_until_ps(chirp_time_ps(frames[0], 0, 2));
+    register_write(ADDRESS_CONTROL, 32'h1);
+    $display("[%t] resets: CONTROL back to 1 in frame number %04h", $realtime, frame_number[frames[0]]);
+    for (int k = 1; k < 3; k++) wait_frame_done(frames[k], frame_end_ps(frames[k]) - now_ps() + 20000000);
+    wait_links_idle();
+    wait_core_cycles(100);
+
+    // Check that the first whole Frame Start came well ahead of the link's Line Start of chirp 0
+    first = -1;
+    for (int p = 0; p < LINKS; p++) begin
+      if (p == link) continue;
+      if (first < 0 || frame_start_cycle[frames[0]][p] < frame_start_cycle[frames[0]][first]) first = p;
+    end
+    behind = line_start_cycle[frames[0]][link][0] - frame_start_cycle[frames[0]][first];
+    $display("[%t] resets: link %0d's Line Start of chirp 0 reached its receiver %0d cycles after link %0d's Frame Start",
+             $realtime, link, behind, first);
+    if (behind < 200) begin
+      fail($sformatf("bench timing: link %0d's Line Start of chirp 0 came only %0d cycles after the first Frame Start",
+                     link, behind));
+    end
+    check_counters(where);
+    check_losses(where, 0);
+  endtask
+
   // Write CONTROL to 0 in frame one, whose last chirp every lane rebuilds, and send frame
   // two right behind it. Chirp 0 of frame two, relayed with enable low, arrives while
   // the lanes still rebuild. CONTROL returns to 1 in frame two. Frame one must leave whole,
@@ -3585,6 +3684,12 @@ module chirp_merger_tb;
           if (name == LOST_NAME[v]) begin
             found = 1'b1;
             case_every_frame_start_lost(v);
+          end
+        end
+        foreach (DISABLED_NAME[v]) begin
+          if (name == DISABLED_NAME[v]) begin
+            found = 1'b1;
+            case_disabled_frame_start_lost(v);
           end
         end
         if (!found) fail($sformatf("unknown case %s", name));
@@ -4294,7 +4399,7 @@ module chirp_merger_tb;
       end
       "resets": begin
         chirp_interval = 1950;
-        watchdog_ns = 320000.0;
+        watchdog_ns = 400000.0;
         run_resets();
       end
       "reset_steps": begin
@@ -4331,7 +4436,7 @@ module chirp_merger_tb;
         run_review_deadlines();
       end
       "open_frames": begin
-        watchdog_ns = 260000.0;
+        watchdog_ns = 320000.0;
         run_open_frames();
       end
       "one_case": begin
