@@ -22,19 +22,22 @@ if {[llength $macros] != [llength $MACRO_ORIENTATIONS]} {
   error "Found [llength $macros] $MACRO_MASTER instances, expected [llength $MACRO_ORIENTATIONS]"
 }
 
-# Size the core from the utilization and the aspect, in whole rows and sites
+# Fit the core inside the fixed die, in whole rows and sites
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
-set height [expr {round(sqrt($core_area / $CORE_ASPECT) / $row_height) * $row_height}]
-set width [expr {round($core_area / $height / $site_width) * $site_width}]
-puts [format "Core %.3f x %.3f um (%.1f um2 wanted, %.1f um2 made)" \
-  $width $height $core_area [expr {$width * $height}]]
+set margin $CORE_MARGIN
+set die_width $DIE_WIDTH
+set die_height $DIE_HEIGHT
+set height [expr {floor(($die_height - 2 * $margin) / $row_height + 1e-6) * $row_height}]
+set width [expr {floor(($die_width - 2 * $margin) / $site_width + 1e-6) * $site_width}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+puts [format "Core %.3f x %.3f um, %.1f%% utilization against %s +/- %s" \
+  $width $height $utilization $CORE_UTILIZATION $UTILIZATION_TOLERANCE]
+if {abs($utilization - $CORE_UTILIZATION) > $UTILIZATION_TOLERANCE} {
+  error "Utilization [format %.1f $utilization]% is outside $CORE_UTILIZATION +/- $UTILIZATION_TOLERANCE% in the fixed die"
+}
 
 # Leave one row height between core and die, so that the outer rails stay inside
-set margin $CORE_MARGIN
-set die_width [expr {$width + 2 * $margin}]
-set die_height [expr {$height + 2 * $margin}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]] \
   -site asap7sc7p5t

@@ -1,14 +1,15 @@
 # Lane partition layout settings
 
-# Size the core at this share of cells and macros, in percent
-set CORE_UTILIZATION 54
-set UTILIZATION_TOLERANCE 1.5
-
-# Keep the plan's long east-west strip (width over height)
-set CORE_ASPECT [expr {190.0 / 60.0}]
+# Hold the die outline fixed at RTL freeze, in um
+set DIE_WIDTH 208.71
+set DIE_HEIGHT 66.42
 
 # Leave one row height between core and die
 set CORE_MARGIN 0.27
+
+# Start the cells and macros at this share of the core, in percent
+set CORE_UTILIZATION 54
+set UTILIZATION_TOLERANCE 1.5
 
 # Place the slot RAMs in a row on the south edge, west to east.
 # Their pins are on the west edge on M4, so MY turns them east. Slots 0
