@@ -127,7 +127,8 @@ merger_eco_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_SHIFT_
   flow/common/clock_tree.tcl $(MERGER_FLOW)/clock_branches.tcl \
   flow/common/connect_supplies.tcl,$(merger_route_key) $(merger_closing_key))
 merger_slew_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/eco_slew.tcl \
-  $(MERGER_FLOW)/fill.tcl flow/common/detail_route.tcl flow/common/report.tcl,$(merger_eco_key))
+  $(MERGER_FLOW)/fill.tcl flow/common/detail_route.tcl flow/common/fill_place.tcl \
+  flow/common/report.tcl,$(merger_eco_key))
 merger_swap_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/eco_swap.tcl \
   flow/common/report.tcl flow/common/clock_tree.tcl,$(merger_slew_key))
 merger_final_key := $(call key,$(MERGER_COMMON) $(MERGER_FUNC_SDC) $(MERGER_FLOW)/final.tcl $(MERGER_FLOW)/figures.tcl \

@@ -15,6 +15,7 @@ source $::env(PROJECT_ROOT)/flow/chirp_merger/top_stage.tcl
 source $::env(PROJECT_ROOT)/flow/common/report.tcl
 source $::env(PROJECT_ROOT)/flow/chirp_merger/fill.tcl
 source $::env(PROJECT_ROOT)/flow/common/detail_route.tcl
+source $::env(PROJECT_ROOT)/flow/common/fill_place.tcl
 set report_dir $::env(LEVEL_BUILD)/reports
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
 set block [ord::get_db_block]
@@ -45,13 +46,13 @@ proc pin_centre {box} {
 
 if {[dict size $slow_nets]} {
   set units [$block getDbUnitsPerMicron]
-  set row_height [[lindex [$block getRows] 0] getSite]
-  set row_height [$row_height getHeight]
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
+  set ::fill_index [fill_by_row]
+  set ::row_orients [row_orientations]
   set index 0
   dict for {name net} $slow_nets {
     # Find the driver's pin and the loads' pins. A partition's origin lies
@@ -117,43 +118,17 @@ if {[dict size $slow_nets]} {
         set y [expr {([lindex $driver 1] + $y) / 2}]
       }
 
-      # Clear the fill cells within 2 um and a row of the spot, so that the
-      # buffer lands there and the other rows keep their fill. Where the
-      # logic leaves no fill so near, reach twice as far, since the
-      # legalizer's search ends a few sites from a spot among held cells.
-      set cleared 0
-      for {set reach 2} {$cleared < 4 && $reach <= 32} {set reach [expr {2 * $reach}]} {
-        foreach inst [$block getInsts] {
-          if {![string match FILLER_* [$inst getName]]} continue
-          set box [$inst getBBox]
-          if {[$box xMax] < $x - $reach * $units || [$box xMin] > $x + $reach * $units} continue
-          if {[$box yMax] < $y - $row_height || [$box yMin] > $y + $row_height} continue
-          odb::dbInst_destroy $inst
-          incr cleared
-        }
-      }
       insert_buffer -buffer_cell $buffer_cell -load_pins [lmap load $group {lindex $load 0}] \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
         -buffer_name slew_buffer_$index -net_name slew_net_$index
-      puts [format "7_4_slew: net %s, %d of its loads buffered at (%.1f, %.1f), %d fill cells cleared" \
-        $name [llength $group] [expr {double($x) / $units}] [expr {double($y) / $units}] $cleared]
+      set moved [place_in_fill [$block findInst slew_buffer_$index] $x $y 20]
+      puts [format "7_4_slew: net %s, %d of its loads buffered at (%.1f, %.1f), placed %.2f um away on fill" \
+        $name [llength $group] [expr {double($x) / $units}] [expr {double($y) / $units}] \
+        [expr {double($moved) / $units}]]
       incr index
     }
   }
 
-  # Legalize the buffers with the other cells held FIRM, since the
-  # legalizer fails on LOCKED cells here, and route their nets
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
   check_placement -verbose
   set touched {}
   foreach inst [$block getInsts] {
